@@ -1,0 +1,190 @@
+=========================
+Ambriza-RAW design review
+=========================
+
+Before design work started, the plan (*Ambriza-RAW architecture*) was
+reviewed by reviewers who had no part in it and saw only the statement of
+work and the plan. They worked concrete cases through it and reported only
+faults they could show. Rows R1 to R13 are their findings. The changes that
+followed, chiefly matching by time instead of written bits and the start
+queue's rules, were reviewed the same way, and rows S1 to S6 are the cases of
+that second review. The fixes are part of *Ambriza-RAW specification*.
+
+The first review also found these sound: the loop budgets (8 of 8 and 2 of 4
+cycles), the stage arithmetic against 6.73 ns, the 2-cycle buffer read, the
+written-bit bandwidth (200 against 139.8 Mb/s per lane), the pin counts per
+edge, the start queue depth for the plan's rules, and the static IR drop with
+TopMetal1 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Locking to the oldest queued start picks the wrong codeword. With a
+       head gap of 5,000 bits and a lane enabled in mid-stream, the first
+       start queued is codeword k while the head reads k-4, and the lane stays
+       4 codewords off.
+     - high
+     - Each detected sync mark is matched to the queued start whose age lies
+       within the tolerance of the head gap. Older starts are closed as not
+       verified, and with no match there is no grading.
+     - enable_midstream, dropout, sample_reset, fabric_reset
+   * - R2
+     - A lane that stops reading fills its buffer within 512 bits at
+       G = 7,680, and the shared ``wb_ready`` then stalls every lane and the
+       formatter.
+     - high
+     - The writer never stops and overwrites the oldest word. The reader
+       checks its distance to the writer and reports an overrun.
+       ``wb_ready`` falls only in and just after a fabric reset.
+     - starved, sample_reset
+   * - R3
+     - Codewords that pass without lock make no record, so the rewrite
+       controller books lane 3's grade of codeword 102 as codeword 100's and
+       never rewrites the damaged ones.
+     - high
+     - Every queued start yields exactly one record in order, with a per-lane
+       sequence number. Codewords not graded are flagged as not verified.
+     - dropout, enable_midstream
+   * - R4
+     - ``rst_fabric_n`` alone clears the write pointer while locked lanes
+       keep reading, and they grade against bits written 1,800 bits earlier.
+       A Gray pointer cleared asynchronously can also be caught half-changed.
+     - high
+     - Each domain's reset state crosses to the other through a synchronizer.
+       Lanes drop grading while the fabric side is in reset, and both pointer
+       ends restart from zero.
+     - fabric_reset, sample_reset, ahb
+   * - R5
+     - A word is written only when 16 transfers are packed, so the last bits
+       of a burst stay in the packing register and the session's last
+       codeword is never graded, or is graded against the next session's
+       bits.
+     - high
+     - After ``IDLE_LIMIT`` idle cycles the partial word is written with its
+       unwritten bits masked, and the reader takes its bit address from the
+       start queue.
+     - partial_word, write_pauses
+   * - R6
+     - The throughput figure counted graded slots, which the NCO caps at
+       0.971 per lane and cycle, below the required 0.999.
+     - high
+     - The figure counts the samples taken by the enabled lanes per lane and
+       valid cycle. Statistics counters were added for it, and graded,
+       dropped and ungraded slots must add up to it.
+     - workload
+   * - R7
+     - The west slice held the log, the control logic and lane pair 0, at 76%
+       local density against 43% elsewhere.
+     - high
+     - The band is shared by area. The log and control take about 350 um at
+       the west end, and each lane pair about 660 um east of it.
+     - first placement
+   * - R8
+     - At 7 lanes and 0.64 mm^2 of cells the core is 2,861 um wide, but a row
+       of four buffers with 20 um channels needs 2,871 um.
+     - high
+     - A fit test per lane count (a core at least 2,911 um wide), else three
+       buffers a row and the rest in the band at the east end.
+     - floorplan check
+   * - R9
+     - A clock trunk balanced only below its taps brings the written-bit
+       registers 0.4 to 0.8 ns after the AHB registers, outside the 500 ps
+       port window.
+     - medium
+     - Each clock runs from its west pin to the middle of the strip and fans
+       out in a balanced fishbone.
+     - sign-off clocks check
+   * - R10
+     - A scanned reset synchronizer drives a domain's reset, so a 0 shifting
+       through its last stage clears the domain and wipes the pattern.
+     - medium
+     - The reset synchronizers pass the reset port straight through when
+       ``scan_mode`` is 1.
+     - scan shift simulation
+   * - R11
+     - In ``func`` each chain's last flop drives ``scan_out`` with no output
+       delay, an unconstrained endpoint that fails CI at placement.
+     - medium
+     - ``scan_out`` is gated by ``scan_mode``, so it is constant in ``func``.
+     - first placement (CI's unconstrained-endpoint check and the early
+       sign-off run)
+   * - R12
+     - A 64-bit log entry read as two words can tear. A write between the two
+       reads pairs one record with another timestamp, about 11 times in a
+       full dump.
+     - medium
+     - Reading the low word captures the whole entry, and the high word comes
+       from the capture. ``WRITE_COUNT`` shows which entries are new.
+     - log_reads
+   * - R13
+     - The size budget did not add up, and the shared row could not hold a
+       512-flop output queue as well as the chain and distributor.
+     - medium
+     - The log doubles as the output queue, with the loss rule and lost flag.
+       The budget was redone at 30,600 cells and 7,350 flops.
+     - lost, log_reads, first placement (cell and flop counts)
+   * - S1
+     - An age counted in written bits stops during a write pause while the
+       tape moves on. After a pause of 1,024 bit times the next codeword looks
+       1,024 bits younger than it is, so its sync mark matches the wrong start
+       or none.
+     - high
+     - Each start is stamped with the fabric time at which it arrived, and its
+       age is the time since then.
+     - write_pauses
+   * - S2
+     - A start retires only once the next start's age passes G, and its
+       length is known only from the next start. The last codeword of a
+       session has neither, so it never yields a record.
+     - high
+     - The idle flush ends the newest codeword, and the newest start expires
+       on its own age beyond ``HEAD_GAP + GAP_TOLERANCE + CODEWORD_TIME``.
+     - write_pauses, partial_word
+   * - S3
+     - Retiring a start when the next start's age passes G closes a codeword
+       whose real gap lies a little above G before its sync mark arrives. A
+       lane whose gap is 40 bits above G, well inside a 64-bit tolerance,
+       would record nothing but not-verified codewords.
+     - high
+     - A start expires when the next start's age passes
+       ``HEAD_GAP + GAP_TOLERANCE``.
+     - write_pauses (lane 5)
+   * - S4
+     - A sample reset during grading means no result ever comes back, so the
+       grading entry never retires and holds back every later record of that
+       lane until its queue overflows.
+     - high
+     - While the sample side is in reset, grading entries close as not
+       verified and requests and results are ignored.
+     - sample_reset
+   * - S5
+     - At G = 7,680 bits with 1,024-bit codewords, nine starts are live at
+       once, eight across the gap and the one being graded. An 8-entry queue
+       drops a start every codeword.
+     - high
+     - The queue has 10 entries, and a start dropped on a full queue sets a
+       sticky status bit.
+     - write_pauses
+   * - S6
+     - Holding only the centre tap lets the LMS move g1 against g3, which
+       shifts the target's phase as the timing loop shifts the sampling phase.
+       The two loops then drift together while the residual stays small.
+     - medium
+     - ``TAP_HOLD`` chooses the held taps, and the cases hold g1 and g2. Its
+       reset value still holds only g2, so firmware must write it.
+     - workload (in part)
+
+None of the covering runs has been run yet. The bench runs wait for the RTL,
+which is still being written, and the first placement and the floorplan
+check wait for its first synthesis. The scan shift simulation is not yet
+built, and the sign-off clocks check comes with the first full sign-off
+pass. For S6 the workload run can show only that grading stays exact with
+g1 and g2 held over its 16,000 cycles. The drift is slow, and no run shows it
+with only the centre tap held.

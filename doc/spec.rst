@@ -1,0 +1,832 @@
+=========================
+Ambriza-RAW specification
+=========================
+
+Ambriza-RAW is the read-after-write verify slice of a linear tape drive
+controller. The read head trails the write head, so every codeword comes back
+from the tape a few thousand bit times after it was written. For each of its
+eight lanes the block interpolates the ADC samples to the bit instants,
+predicts each sample from the bits that were written, and grades every
+codeword by the residual between the two. Grade records go to the drive's
+rewrite controller and into a log that firmware reads over AHB-Lite.
+
+The block is one flat level, ``ambriza_raw``, in IHP SG13G2. It runs at
+144 MHz on the sample clock and 100 MHz on the fabric clock, and it sits as a
+4:1 strip between the write formatter (north) and the head front end (south).
+The controller carries four such slices for its head's 32 write channels.
+
+This document derives from *Ambriza-RAW: statement of work* and *Ambriza-RAW
+architecture*, with the fixes of *Design review of the architecture*. What is
+seen at the ports and registers is specified in *Ambriza-RAW interface*.
+Where the design departs from the architecture, the section "Differences from
+the architecture" says so.
+
+Lane count
+==========
+
+The parameter ``LANES`` is 8. It may be set to 6 or 7 after the first
+synthesis, whichever count of placed cells comes nearest 30,000. Buses,
+macros, scan chains and throughput follow it. Every figure here is for
+8 lanes.
+
+Function
+========
+
+Each lane takes one 6-bit ADC sample per sample-clock cycle. The ADC runs
+about 3% faster than the bit rate (144 MHz against 139.8 Mb/s), so a
+numerically controlled oscillator (NCO) steers a four-tap interpolator and
+drops one output slot in about every 34 cycles. Every output slot that is not
+dropped stands for exactly one written bit.
+
+The written bits of a lane are kept in its buffer macro across the head gap.
+A five-tap partial-response target turns them into an expected sample for
+every slot, and the residual ``e`` is the interpolated sample minus the
+expected one. The residual drives two loops. A data-aided timing loop steers
+the NCO, and an LMS loop adapts the target's taps.
+
+An alignment unit finds the sync mark at the start of each codeword in the
+interpolated samples and asks the fabric side which written codeword it
+belongs to. Every sync mark looks alike, so the codeword is chosen by its age
+in time, not by its order. The grader then sums ``e`` squared and counts large
+residuals over the codeword. Every codeword start that the write formatter
+sends to an enabled lane yields exactly one grade record, in order, whether
+or not it could be graded.
+
+Throughput is one sample per lane per sample-clock cycle, 1.152 GS/s for the
+slice.
+
+Lane pipeline
+=============
+
+The sample side of a lane is a pipeline in the sample domain that accepts a
+sample every cycle. The table names the work of each stage. Stages 6 and 7
+close the timing loop back to stage 1.
+
+======  =====================================  ================
+Stage   Work                                   Loop
+======  =====================================  ================
+0       sample window ``w0..w3``               timing
+1       products ``w_k * c_k``                 timing
+2       interpolated ``y``, expected samples   timing, LMS
+3       residual ``e``, slope ``d``, slicer    timing, LMS
+4       LMS tap update, timing gradient,       timing, LMS
+        grader
+5       loop filter, NCO step                  timing
+6       NCO phase ``mu`` and drop flag         timing
+7       coefficient register ``c``             timing
+======  =====================================  ================
+
+The timing loop closes in 8 cycles, from the sample window to the
+coefficients that the next interpolation uses. The LMS loop closes in
+2 cycles, from ``e`` to the expected sample that uses the new taps. No stage
+may be added to either loop.
+
+Fixed-point formats
+-------------------
+
+All values are two's complement unless the table says unsigned. ``LSB`` is
+one ADC step.
+
+==========================  =====  ========  ===========================
+Value                       Bits   Signed    Unit
+==========================  =====  ========  ===========================
+``w0..w3``                  6      yes       LSB
+``c0..c3``                  8      yes       1/64
+``p0..p3``                  14     yes       LSB/64
+``y``                       10     yes       LSB/4
+``tap0..tap4``              16     yes       LSB/256
+``tint_j``                  10     yes       LSB/4 (``tap_j[15:6]``)
+``yh``, ``yhn``, ``yhp``    13     yes       LSB/4
+``e``                       11     yes       LSB/4
+``d``                       8      yes       LSB
+``tg``                      19     yes       LSB^2/4
+``integ``                   20     yes       2^-16 sample
+``step``                    13     no        2^-16 sample
+``acc``                     16     no        2^-16 sample
+``mu``                      5      no        1/32 sample
+energy accumulator          20     no        LSB^2/256
+error count                 8      no        residuals
+==========================  =====  ========  ===========================
+
+Arithmetic of each stage
+------------------------
+
+We write ``>>>`` for an arithmetic shift right (rounding toward minus
+infinity) and ``satN(v)`` for ``v`` clamped to the N-bit signed range.
+``rshift(v, s)`` rounds half up, ``(v + 2^(s-1)) >>> s`` for s > 0 and ``v``
+for s = 0. ``a(b)`` is +1 when written bit ``b`` is 1 and -1 when it is 0.
+Every register updates on the rising edge of ``clk_sample`` and takes the
+values from before the edge, and the names below ending in ``_q`` are
+registers.
+
+A sample is taken when ``smp_valid`` is high and the lane is enabled
+(``take``). Stages 6 and 7 advance only when stage 0 holds a taken sample
+(``adv = s0_v_q``).
+
+Stage 0
+  ``s0_v_q <= take``. When ``take`` is high the window shifts,
+  ``w3 <= w2``, ``w2 <= w1``, ``w1 <= w0``, ``w0 <= x``.
+
+Stage 1
+  ``p_k <= w_k * c_k`` for k = 0 to 3. The slot is valid
+  (``p_v_q <= adv & ~cskip_q``) unless the NCO drops it
+  (``k_skip_q <= adv & cskip_q``).
+
+Stage 2
+  ``y_q <= sat10((p0 + p1 + p2 + p3) >>> 4)`` and ``y_v_q <= p_v_q``, and a
+  dropped slot's flag moves along beside ``y_q``. For the slot whose
+  products are in ``p``, standing for codeword bit ``i``, the expected
+  samples are computed with the taps as they are in that cycle,
+  ``yh_q <= sum_j tint_j * a(bit[i+2-j])`` and
+  ``yhn_q <= sum_j tint_j * a(bit[i+3-j])`` for j = 0 to 4. When ``y_v_q`` is
+  high, ``yhp_q <= yh_q``, so that ``yhp`` holds the expected sample of the
+  previous valid slot. The five bits used for ``yh_q`` travel with the slot
+  to stage 4.
+
+Stage 3
+  ``e_q <= sat11(y_q - yh_q)``, ``d_q <= sat8((yhp_q - yhn_q) >>> 2)`` and
+  ``g3_q`` is set when the slot is graded (see "Grading region").
+
+Stage 4
+  When ``g3_q`` is high, every tap whose ``TAP_HOLD`` bit is 0 updates,
+  ``tap_j <= sat16(tap_j + rshift((a(bit[i+2-j]) * e_q) << 6, lms_shift))``,
+  with the bits that travelled with the slot of ``e_q``. The timing gradient
+  is ``tg_q <= e_q * d_q`` when ``g3_q`` is high and 0 otherwise, with
+  ``tg_v_q <= g3_q``. The grader adds ``(e_q * e_q) >> 4`` to its energy
+  accumulator, saturating at 2^20 - 1, and adds one to its error count,
+  saturating at 255, when ``|e_q|`` exceeds ``ERROR_THRESHOLD``.
+
+Stage 5
+  When ``tg_v_q`` is high,
+  ``integ_q <= sat20(integ_q + rshift(tg_q, ki_shift))`` and
+  ``step_q <= clamp(nco_step + integ_new + (tg_q >>> kp_shift), 0, 8191)``,
+  where ``integ_new`` is the value just computed for ``integ_q``. Otherwise
+  both hold.
+
+Stages 6 and 7
+  When ``adv`` is high, ``c_q <= TABLE[mu_q]`` and ``cskip_q <= skip_q``. If
+  ``pend_q`` is set, ``skip_q <= 1`` and ``pend_q <= 0``, and ``mu`` and
+  ``acc`` hold. Otherwise ``skip_q <= 0``, ``mu_q <= acc_q[15:11]``, and
+  ``s = acc_q + step_q`` (17 bits) gives ``acc_q <= s[15:0]`` and
+  ``pend_q <= s[16]``.
+
+The gradient keeps the sign written above, since with the opposite sign the
+reference model never locks. The LMS update and the integrator round
+half up because a plain floor leaves a standing bias, with which the
+integrator runs away and the taps drift. The proportional term keeps the
+floor.
+
+The cases write ``LOOP_GAINS`` = 0x0A80 (``kp_shift`` 0, ``ki_shift`` 8,
+``lms_shift`` 10) and hold taps g1 and g2. With the reset value's
+``kp_shift`` of 6 the loop locks slowly and its integrator hunts.
+
+While a lane is disabled its state holds at the start values. The window,
+``acc``, ``pend``, ``mu`` and ``skip`` are 0, ``c_q`` is ``TABLE[0]``,
+``integ`` is 0, ``step`` is ``nco_step``, every tap is its ``TAP_INIT``
+value shifted left by 6, the grader is cleared and the aligner is unlocked.
+
+The NCO step is the phase advance per sample in units of 2^-16 sample. The
+reset value of ``NCO_STEP``, 1966, is 0.030 of a sample, so the accumulator
+carries once in about 33 advances and one slot in about 34 is dropped. That
+matches an ADC 3% faster than the bit rate.
+
+Interpolation coefficients
+--------------------------
+
+``TABLE[m]`` for m = 0 to 31 holds the cubic Lagrange coefficients at
+``mu = m/32`` for window nodes ``w3`` at t = -1, ``w2`` at t = 0, ``w1`` at
+t = 1 and ``w0`` at t = 2, each rounded from 64 times its value to an 8-bit
+signed integer. ``c_k`` multiplies ``w_k``.
+
+* ``L3 = -mu (mu - 1) (mu - 2) / 6``
+* ``L2 = (mu + 1) (mu - 1) (mu - 2) / 2``
+* ``L1 = -(mu + 1) mu (mu - 2) / 2``
+* ``L0 = (mu + 1) mu (mu - 1) / 6``
+
+The interpolated point therefore lies between ``w2`` and ``w1``. At m = 8 and
+m = 24 all four products fall exactly on a half. Those round away from zero,
+so that every row sums to 64 and ``TABLE[32 - m]`` is ``TABLE[m]`` reversed.
+The table lists ``(c0, c1, c2, c3)``.
+
+====  ==================  ====  ==================  ====  ==================  ====  ==================
+m     c                   m     c                   m     c                   m     c
+====  ==================  ====  ==================  ====  ==================  ====  ==================
+0     0, 0, 64, 0         8     -3, 18, 53, -4      16    -4, 36, 36, -4      24    -4, 53, 18, -3
+1     0, 2, 63, -1        9     -3, 20, 51, -4      17    -4, 38, 34, -4      25    -3, 54, 15, -2
+2     -1, 4, 62, -1       10    -3, 22, 49, -4      18    -4, 40, 31, -4      26    -3, 56, 13, -2
+3     -1, 6, 60, -2       11    -3, 24, 47, -4      19    -4, 43, 29, -4      27    -3, 58, 11, -2
+4     -1, 8, 59, -2       12    -3, 27, 45, -4      20    -4, 45, 27, -3      28    -2, 59, 8, -1
+5     -2, 11, 58, -3      13    -4, 29, 43, -4      21    -4, 47, 24, -3      29    -2, 60, 6, -1
+6     -2, 13, 56, -3      14    -4, 31, 40, -4      22    -4, 49, 22, -3      30    -1, 62, 4, -1
+7     -2, 15, 54, -3      15    -4, 34, 38, -4      23    -4, 51, 20, -3      31    -1, 63, 2, 0
+====  ==================  ====  ==================  ====  ==================  ====  ==================
+
+Sync detection and alignment
+============================
+
+The first 24 bits of every codeword are its sync mark. For every valid slot
+the slicer shifts the sign of ``y`` into a 24-bit register,
+``sl_q <= {sl_q[22:0], y_q >= 0}``, and one cycle later the detector fires
+when ``sl_q`` differs from ``SYNC_PATTERN`` in at most ``SYNC_MISMATCH``
+bits. A detection marks that slot as codeword bit 23, and each later valid
+slot is the next bit. Dropped slots are not counted. ``SYNC_PATTERN`` holds
+the noise-free slices of the mark, bit 23 for codeword bit 0. They can differ
+from the written bits where the target's intersymbol interference flips a
+sign. The cases' mark, 111100110011110000110000, slices to itself, so they
+set ``SYNC_PATTERN`` to 0xF33C30.
+
+A detection raises a match request to the fabric side at the next edge when
+the aligner is idle, that is, when it holds no hit, has no request
+outstanding and the previous handshake has fully closed. Detections at any
+other time are ignored. The fabric side answers with ``hit``, a 4-bit tag,
+the codeword's start bit address and its length in bits.
+
+Matching by age
+---------------
+
+Each start in the fabric side's queue carries the low 15 bits of the fabric
+timestamp at which the writer took its transfer. Its age is the present time
+minus that stamp, modulo 2^15 fabric cycles. On a request the fabric side
+takes the oldest queued start whose age is within ``GAP_TOLERANCE`` of
+``HEAD_GAP``, marks the queued starts older than it as not verified, and
+answers a hit with that entry. With no such start it answers a miss.
+
+``HEAD_GAP`` is the head gap in fabric cycles plus the constant latency from
+the sync mark passing the read head to the fabric side seeing the request
+(detection, pipeline and request synchronizer, a few cycles).
+``GAP_TOLERANCE`` covers tape speed variation and the synchronizers' cycle of
+uncertainty. The formatter must hand each transfer over at a fixed delay after
+its bits go to the head, so that time at the write side stands for tape
+position.
+
+For example, with the head gap at 4,096 bits the read head sees a sync mark
+29.3 us after it was written, so ``HEAD_GAP`` is about 2,930 fabric cycles
+plus the latency. If a lane is enabled in the middle of a stream, the first
+sync mark it detects belongs to a codeword written 29.3 us earlier, and the
+queued start with that age is chosen even though several newer starts are
+waiting behind it.
+
+Grading region
+--------------
+
+After a hit the lane grades codeword bits 64 to ``len - 4`` inclusive. The
+end leaves room for ``yhn`` of the last slot, which needs bit ``i + 3``. The
+start leaves time for the answer and the first buffer reads.
+
+The bit window holds ``a(bit)`` for bits ``i - 2`` to ``i + 3`` of the slot
+``i`` whose products are in ``p``. It shifts when a valid slot enters ``p``,
+taking in bit ``index + 3`` of the entering slot. That bit comes from the
+lane buffer at bit address ``(start + index + 3) mod 8192`` when a hit is
+held, the answer came in time and ``61 <= index + 3 <= len - 1``. Otherwise
+it is 0 (``a`` = -1), and nothing computed from it is graded. The first bit
+read is therefore ``start + 61``, which ``yhp`` of slot 64 needs through
+tap g4.
+
+A hit is in time when slot 58, the one that takes in bit 61, enters ``p`` at
+least 6 cycles after the edge at which the answer was taken. The cases
+answer by about slot 40, so any latency up to about 15 cycles gives the same
+records. A late hit grades nothing, and its result comes at the usual time
+with count 0, energy 0 and ``complete`` = 0.
+
+A slot is graded (``g3_q``) when it is valid, a hit is held and was in time,
+grading has not stopped, and its index lies in the region. Grading stops
+early in any cycle in which the error count exceeds ``ERROR_LIMIT``. The slot
+already in ``g3_q`` is still counted and nothing after it. An early stop
+gives ``complete`` = 0 and drops lock. Late bits or an overrun during
+grading also end the codeword with ``complete`` = 0.
+
+The region ends when slot ``len - 4`` is in ``y_q``. The result is formed in
+the first cycle after the region has ended or grading has stopped in which
+``g3_q`` is 0, from the count and energy bits 19 to 8 of the accumulator (a
+12-bit figure in LSB^2). ``complete`` is 1 when the hit was in time, grading
+did not stop early and there was no overrun. Count and energy clear at that
+edge, the result request rises, and the aligner is idle again. Every hit is
+answered by exactly one result unless the sample side is reset or the lane
+is disabled.
+
+Lock status
+-----------
+
+Matching does not depend on lock, which is a status for firmware. A lane is
+locked once a result with ``complete`` = 1 is formed. It unlocks when no
+detection fires by the slot of index ``len - 1 + SYNC_WINDOW``, counted from
+the previous codeword's detection, on an early stop, on a miss, and on a
+reset or disable.
+
+Statistics
+----------
+
+Each lane counts at the edge at which a slot leaves ``y_q``. Every valid or
+dropped slot counts as taken, a dropped one as skipped, a graded one as
+graded, and the rest as ungraded, so the four always add up. A shared counter
+counts the cycles with ``smp_valid`` high at the same pipeline depth. The
+counts are 20 bits wide, clear when the synchronized run bit rises, and
+freeze when it falls. The frozen flag crosses back to the fabric side and
+qualifies the reads there.
+
+Fabric side of a lane
+=====================
+
+Write side and packing
+----------------------
+
+The distributor registers every accepted transfer and hands each lane its two
+bits and start flag. The lane's writer packs 16 transfers into a 32-bit word
+and writes it to port A of its buffer when the word is full. Bit address
+``{word[7:0], t[3:0], b}`` is bit ``2t + b`` of the word, so bit 0 of a word
+is the earliest. The word pointer is published to the sample side in Gray
+code. Writes never stop, because the buffer is a delay line. The oldest word
+is simply overwritten, and a reader that falls behind finds out by its own
+distance check (see "Read side").
+
+Idle flush
+----------
+
+When ``wb_valid`` has been low for ``IDLE_LIMIT`` fabric cycles, every lane
+sets the end of its newest codeword at its present bit address. A lane with a
+partly filled word writes it with ``A_BM`` masking the unwritten bits and
+moves to the next word, and the masked bits are the codeword's padding. If
+the next transfer for that lane carries no start flag, the flush has cut the
+codeword, which is then not verified. The formatter must not pause longer
+than ``IDLE_LIMIT`` inside a codeword.
+
+Start queue
+-----------
+
+Each lane keeps a queue of 10 entries. An entry holds the start's bit
+address (13 bits), its time stamp (15 bits), the padding that closed it
+(5 bits), the cut flag, its state and, once graded, its result. The states
+are free, queued, grading and done. A start that arrives while the queue is
+full is dropped and sets the lane's sticky overflow bit. Its codeword then
+has no record. The queue takes starts only while the lane's ``LANE_ENABLE``
+bit is set, which the fabric side reads directly. A lane enabled in
+mid-stream therefore numbers its codewords from the first start after the
+enable, and a disabled lane makes no records.
+
+The length of entry ``k`` is ``addr(k+1) - pad(k) - addr(k)`` modulo 8,192,
+or, for the newest entry closed by a flush, the flush point minus its
+address. Bits between two starts belong to the earlier codeword. A match on
+an entry whose end is not yet known misses, so ``HEAD_GAP`` must be longer
+than the longest codeword plus ``IDLE_LIMIT``.
+
+Expiry
+  A queued entry is done and not verified when the next entry's age exceeds
+  ``HEAD_GAP + GAP_TOLERANCE``. The newest entry expires when its own age
+  exceeds ``HEAD_GAP + GAP_TOLERANCE + CODEWORD_TIME``, so the last codeword
+  of a session also yields its record.
+
+Result
+  The grading entry with the result's tag becomes done with the count and
+  energy. It is not verified when ``complete`` is 0, when it was cut, or when
+  the result reports an overrun.
+
+Retirement
+  Entries retire in queue order, one per cycle, when the oldest entry is done
+  and the lane's collection stage can take a record. Each record gets the
+  lane's 6-bit sequence number, which restarts at 0 after a fabric reset and
+  counts every record.
+
+While the sample side is in reset or the lane's ``LANE_ENABLE`` bit is 0,
+grading entries become done and not verified, and requests and results are
+ignored. A disabled lane's sample side forgets its hit and never answers it,
+so without this rule its grading entry would hold back the queue for good.
+An 8-bit saturating counter per lane counts results with an overrun.
+
+Read side
+---------
+
+The sample side reads its buffer on port B. Word ``w`` may be read only when
+``1 <= (wr_word - w) mod 256 <= 247``, where ``wr_word`` is the write
+pointer synchronized into the sample domain. A distance of 248 or more during
+grading is an overrun. A distance of 0 means the word is not written yet, and
+the read waits.
+
+The macro's ``B_CLK`` to ``B_DOUT`` delay is 5.15 to 5.57 ns at the slow
+corner, which leaves too little of a 6.944 ns cycle. The read port issues at
+most one read every two cycles, and the read data register loads on exactly
+the second cycle after each read, with the address held in between. That path
+carries a 2-cycle multicycle exception (setup 2, hold 1), backed by an
+assertion in the bit feeder. One word per two cycles is 16 bits per cycle,
+far above the 0.97 bits per cycle that a lane consumes.
+
+Records
+=======
+
+A record is one 32-bit word. It carries the lane, a 6-bit sequence number per
+lane, the not-verified and lost flags, a flag reserved for the final drop,
+the saturating error count and the energy in LSB^2. The same word goes to
+``gr_data`` and into the log's low word, except that the lost flag is only
+ever set on ``gr_data``. The bit layout is in *Ambriza-RAW interface*,
+section "Grade records".
+
+Collection chain, log and grade port
+====================================
+
+Records travel west along a collection chain of one stage per lane, lane 7 at
+the east end and lane 0 at the west end. Each stage holds one record and
+takes it from its east neighbour first, else from its own lane, with a
+valid and ready handshake. Records of one lane stay in order. Between lanes
+the order depends on timing.
+
+At the west end every record is written to the grade log with the 32-bit
+fabric timestamp, record in the low word and timestamp in the high word.
+The log is a ring of 256 entries and also serves as the output queue. The
+grade port reads entries in order at its own pointer into the registered
+``gr_data``. When a log write would overwrite the entry at the grade port's
+pointer before that entry has been read out, the pointer advances past it,
+``LOST_COUNT`` counts it, and the first record read after the lost ones has
+the lost bit set.
+
+Log writes, grade-port reads and AHB reads share the macro's one port. The
+priority in each cycle is AHB read first, then log write, then grade-port
+read. *Ambriza-RAW interface* gives the wait states that follow.
+
+Memories
+========
+
+=============  ===================================  =====  =======================
+Instance       Macro                                Count  Clocks
+=============  ===================================  =====  =======================
+lane buffer    ``RM_IHPSG13_2P_256x32_c2_bm_bist``  8      A ``clk_fabric`` write,
+               702.83 x 136.97 um                          B ``clk_sample`` read
+grade log      ``RM_IHPSG13_1P_256x64_c2_bm_bist``  1      ``clk_fabric``
+               784.48 x 118.78 um
+=============  ===================================  =====  =======================
+
+Each macro sits behind a wrapper that ties its BIST inputs off and its
+``A_DLY`` and ``B_DLY`` to 1. The log's ``A_DOUT`` comes 5.15 to 5.46 ns after
+the clock at the slow corner and is registered before any use, so it never
+drives ``hrdata`` or ``gr_data`` directly.
+
+Clock domains and crossings
+===========================
+
+``clk_sample`` (144 MHz, 6.944 ns, from the head ADCs) clocks the lane
+pipelines and the buffers' read ports. ``clk_fabric`` (100 MHz) clocks the
+written-bit input, the buffers' write ports, the start queues, the collection
+chain, the log, the registers and AHB. The two clocks are asynchronous. Every
+crossing goes through a two-flop synchronizer wrapper or is qualified by one,
+and each is bounded by ``set_max_delay`` of at most 6.9 ns.
+
+============================  ======  ======  ==================================
+Signal                        From    To      Scheme
+============================  ======  ======  ==================================
+``rst_sample_n``              port    sample  reset synchronizer
+``rst_fabric_n``              port    fabric  reset synchronizer
+``sample_alive``              sample  fabric  synchronizer
+``fabric_alive``              fabric  sample  synchronizer
+lane enable                   fabric  sample  synchronizer
+lane settings bus             fabric  sample  qualified by the synchronized
+                                              enable, captured only while low
+``wr_word_gray`` (8 bits)     fabric  sample  synchronizer, Gray code
+buffer words (macro)          fabric  sample  qualified by the synchronized
+                                              write pointer
+``match_req``                 sample  fabric  synchronizer, 4-phase
+``match_ack``                 fabric  sample  synchronizer, 4-phase
+hit, tag, start, length       fabric  sample  qualified by ``match_ack``
+``result_req``                sample  fabric  synchronizer, 4-phase
+``result_ack``                fabric  sample  synchronizer, 4-phase
+result tag, count, energy     sample  fabric  qualified by ``result_req``
+result complete, overrun      sample  fabric  qualified by ``result_req``
+``locked``                    sample  fabric  synchronizer, status
+``stats_run``                 fabric  sample  synchronizer
+``stats_frozen``              sample  fabric  synchronizer
+statistics counters           sample  fabric  qualified by ``stats_frozen``
+============================  ======  ======  ==================================
+
+The 4-phase handshakes run as follows. The requester raises its request with
+its data held. The responder acts once on the synchronized rising request and
+raises its acknowledge with its own data held. The requester takes that data
+on the synchronized acknowledge and drops its request. The responder drops
+the acknowledge on the synchronized low request, and the requester waits for
+the synchronized low acknowledge before its next request. A match round trip
+with the first buffer reads takes well under 100 ns, against the 35 slots
+(about 250 ns) between a detection at bit 23 and the deadline at slot 58.
+
+Resets
+======
+
+Each domain has its own active-low reset port, asserted asynchronously and
+released through a two-flop reset synchronizer. The internal reset of a
+domain ends at the second rising edge of its clock after its port rises. A
+reset of one domain alone leaves the other domain working. Each domain tells
+the other that it is out of reset through ``sample_alive`` and
+``fabric_alive``, and no port accepts a transfer while the logic behind it is
+in reset.
+
+Sample reset alone
+  The lanes' sample sides and statistics clear, and the samples that arrive
+  meanwhile are dropped. The fabric side keeps writing with ``wb_ready`` high,
+  starts keep queuing and expire as not verified, and grading entries become
+  not verified. After the release the lanes capture their settings again,
+  since their enables pass through a cleared synchronizer, and they lock again
+  by age.
+
+Fabric reset alone
+  The start queues, buffer write pointers, sequence numbers, log pointers,
+  timestamp, fabric counters and registers clear, so every lane is disabled.
+  ``wb_ready`` stays low during the reset and for 4 cycles after the
+  internal reset ends (*Ambriza-RAW interface*, section "Resets"). The
+  sample side sees ``fabric_alive`` fall, drops any request and its grading,
+  and sends no result. Firmware then programs the settings again. The log
+  macro keeps its contents, which are stale until written again.
+
+Both buffer pointers restart from zero once both sides are out of reset.
+
+Modes
+=====
+
+``func``
+  ``scan_mode`` = 0 and ``scan_en`` = 0 by case analysis.
+
+``shift``
+  ``scan_mode`` = 1 by case analysis, ``scan_en`` free and timed, both clocks
+  at 25 MHz (40 ns). The reset synchronizers pass their ports straight
+  through, so a shifted 0 never fires a reset, and the clock gates are held
+  open.
+
+The functional port budgets hold in both modes. Each ``scan_out`` is gated by
+``scan_mode`` and is constant in ``func``.
+
+Clock gating
+============
+
+Every clock gate is an explicit instance of a wrapper around
+``sg13g2_slgcp_1``, with its test enable driven by ``scan_mode``.
+
+======================  ================================================
+Gated group             Enabled while
+======================  ================================================
+lane sample datapath    the lane's synchronized enable is high, or its
+                        falling edge is being processed
+lane LMS taps           a tap update, or the start values load while
+                        disabled
+lane grader             grading or clearing
+register file bank      a write to that bank
+======================  ================================================
+
+Scan
+====
+
+Every flip-flop is scanned. There are 24 scan ports (``scan_in[23:0]`` and
+``scan_out[23:0]``). A chain holds at most 400 flops, and we aim at 360 or
+fewer. A chain never mixes clock domains and never ends on a synchronizer's
+first stage. Chains are split between the domains in proportion to their
+flops and are stitched after placement.
+
+The 24 chains hold at most 9,600 flops. The plan's 7,350 flops give about
+306 a chain, but the start queues and the captured settings push the count up
+(see "Die"). If the first synthesis passes about 8,600 flops, the number of
+scan ports must grow to keep chains at 360.
+
+Floorplan
+=========
+
+The core is a 4:1 strip, about 3,010 by 752 um with the plan's figures.
+The lane buffers stand in two rows along the long edges, with their pin edges
+facing the central band. The macro's pins lie on its bottom edge, so lanes 0,
+2, 4 and 6 use the north row in orientation R0 and lanes 1, 3, 5 and 7 the
+south row in orientation MX. Channels of at least 20 um separate the buffers
+and the row ends.
+
+A row of four needs a core at least 2,911 um wide (four macros and five
+channels). Where a lane count or a smaller placed area leaves a narrower
+core, each row holds three buffers and the rest lie in the band at the east
+end. The floorplan script makes this test and fails when a macro row leaves
+the core.
+
+The band between the rows is about 478 um high (752 um less two rows of
+136.97 um) and is shared by area, not by buffer pitch. The grade log lies
+along the band at its west end, at least 40 um from the west edge, with the
+AHB slave, register file and log controller around it. That takes the area
+of about 350 um of band, and each lane pair takes about 660 um east of it.
+Pair 0's logic therefore sits up to about 350 um east of its buffers, which
+the 2-cycle read and the 10 ns write side absorb.
+
+=========  ====================================================
+Edge       Pins
+=========  ====================================================
+north      written bits, in the north row's central channel
+           (between lanes 2 and 4)
+south      samples, each lane pair's pins at the channel beside
+           its pair
+west       AHB-Lite, grade records, clocks, resets, scan
+east       none
+=========  ====================================================
+
+Signals use Metal1 to Metal5. Over the macros only Metal5 is free, so wiring
+that runs the length of the strip (collection chain, settings bus, scan) uses
+Metal5 there. The grid has Metal1 rails, Metal5 straps across each macro's
+Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1
+stripes, which are also the block's supply pins. TopMetal2 belongs to the
+chip grid and carries nothing of ours.
+
+Clocking
+========
+
+Both clocks enter on the west edge. Each runs from its pin to the middle of
+the strip as a trunk, and fans out from there in a balanced fishbone, so that
+registers at both ends of the strip see the same latency. Port registers lie
+at the west end (AHB, grade records), in the middle of the north edge
+(written bits) and along the whole south edge (samples). Every port register
+must lie within 500 ps of its clock's mean arrival.
+
+Sizes and margins
+=================
+
+Die
+---
+
+The die is sized from the placed standard cells after scan insertion and
+placement repair, without tap, fill, decap and antenna cells. That area is
+50% of the core minus the macro footprints. With the plan's estimate of
+0.70 mm^2 of cells (30,600 cells at 64 um^2 a scan flop and 9.8 um^2 for the
+rest) and 0.863 mm^2 of macros (eight buffers at 0.0963 and the log at
+0.0932), the core is 0.70 / 0.5 + 0.863 = 2.263 mm^2. A 4:1 core of that
+area is about 3,010 by 752 um. These figures are estimates until the first
+placement gives the placed area, and the outline is fixed at base RTL freeze.
+Sign-off's utilization counts the macros and will read about 69%, so our own
+floorplan check measures utilization by the rule above.
+
+A row of four buffers needs 4 x 702.83 + 5 x 20 = 2,911 um of core width,
+which a 4:1 core reaches at 2.118 mm^2. That takes at least 0.63 mm^2 of
+cells at 8 lanes and 0.68 mm^2 at 7. At 3,010 um the spare 199 um give
+channels of about 40 um.
+
+The start queue is larger than the plan's budget. Ten entries of 36 bits are
+360 flops a lane before any held result, against 210 flops for the whole
+write and read side in the plan's table. At 64 um^2 a flop this may add up to
+0.2 mm^2 of cells at 8 lanes and widen the core to about 3,250 um. The first
+synthesis decides, and the lane count rule applies.
+
+Buffer and head gap
+-------------------
+
+A buffer holds 256 words of 32 bits, 8,192 bits. The largest head gap is
+7,680 bits and the tolerance about 64 bits, so the reader trails the writer
+by at most 7,744 bits, 242 words. The read limit of 247 words leaves 5 words
+(160 bits) for speed variation and the pointer synchronizer. The 8 words
+above the limit are a guard band that keeps a reader from reading a word the
+writer is about to replace.
+
+Start queue depth
+-----------------
+
+An entry lives from its start's arrival until its record retires, which is
+its codeword's age at the end of grading, about ``G`` plus one codeword
+length. With ``G`` at 7,680 bits and the shortest codeword of 1,024 bits
+that is 8,704 bits, so 9 starts can be live at once. The tenth entry covers
+the tolerance and the result's crossing. In time units the longest age that
+the queue compares is ``HEAD_GAP + GAP_TOLERANCE + CODEWORD_TIME``, at most
+8,191 + 511 + 8,191 = 16,893 fabric cycles, below the 32,768 that a 15-bit
+stamp tells apart.
+
+Written-bit bandwidth
+---------------------
+
+Each transfer carries two bits per lane, so the port moves 200 Mb/s per lane
+at 100 MHz against a bit rate of 139.8 Mb/s (144 MHz / 1.03). ``wb_valid``
+is high about 70% of the time, and the 43% of headroom lets the formatter
+catch up after the few cycles that ``wb_ready`` is low following a fabric
+reset.
+
+Loop budgets
+------------
+
+The timing loop must close from a sample to the next interpolator phase in at
+most 8 cycles, and it uses all 8. The LMS loop may take 4 and uses 2, and the
+two spare cycles are kept for the dropout hold-off of the final drop. The
+stage arithmetic must fit 6.944 ns less 0.21 ns of uncertainty, 6.73 ns, at
+the slow corner with 5% OCV. The widest stage is stage 4, whose 11 by 8 bit
+product ``e * d`` and tap update both end in registers.
+
+Port timing
+-----------
+
+=================  ======  =======  ======================================
+Interface          Input   Output   Left inside the block (setup)
+=================  ======  =======  ======================================
+samples            2.8 ns           3.93 ns of 6.944 ns
+written bits       4.5 ns  4.5 ns   5.2 ns of 10 ns
+grade records      5.5 ns  5.5 ns   4.2 ns of 10 ns
+AHB-Lite           5.0 ns  5.0 ns   4.7 ns of 10 ns
+=================  ======  =======  ======================================
+
+Every output comes straight from a register, and every input meets its first
+register after little logic, so these margins are spent mostly on wire from
+the pins.
+
+IR drop
+-------
+
+The static drop is held to 3% per rail, which is 36 mV on VDD and on VSS at
+the typical 1.2 V corner where sign-off measures it. We expect some tens of
+milliwatts, most of it in the sample-domain clock pins (about 21 fJ a cycle
+for a scan flop's clock pin in the typical Liberty), so a few tens of
+milliamps flow through the grid. The 3% is measured from the block's
+TopMetal1 pins, and the chip grid's own drop down to those pins is budgeted
+at the chip level, since the two add. The figure is a budget until sign-off
+runs the grid with the workload's activity.
+
+Differences from the architecture
+=================================
+
+These are deliberate, and each follows a review finding or a later decision.
+
+* The age of a queued start is measured in fabric-clock time from a 15-bit
+  time stamp, not in written bits. A write pause stops the bit count but not
+  the tape, so a bit-count age would be wrong for every codeword after a
+  pause.
+* The start queue has 10 entries, not 8. At a head gap of 7,680 bits with
+  1,024-bit codewords, 9 entries can be live at once.
+* A queued start expires when the next start's age passes
+  ``HEAD_GAP + GAP_TOLERANCE``, not ``G``. The newest start expires on its
+  own age plus ``CODEWORD_TIME``, so that the last codeword of a session
+  yields its record.
+* Every detected sync mark is matched by age. Lock is a status only.
+* The buffer is not trimmed word by word. The writer never stops and
+  overwrites the oldest word, and the reader checks its own distance to the
+  writer and reports an overrun. ``wb_ready`` falls only during and just
+  after a fabric reset.
+* Settings reach the lanes as a static bus from the register file, captured
+  in the sample domain while the lane's synchronized enable is low, instead of
+  a pipelined write chain. A setting changed while a lane runs takes effect
+  at its next enable.
+* The LMS holds any subset of the five taps, chosen by ``TAP_HOLD``. Holding
+  only the centre tap lets the timing loop and the LMS drift together.
+* Per-lane statistics counters and a valid-cycle counter exist for the
+  throughput figure.
+
+Verification plan
+=================
+
+The reference model in ``model/`` is bit- and cycle-exact for the lane's
+sample side and transaction-level for the rest. It writes the bench's cases
+to ``tests/cases/``, with the samples, written bits, register writes, resets
+and the expected records of each lane. Where a record depends on crossing
+timing that the model does not reproduce, its mask leaves those fields free.
+
+The self-checking testbench instantiates the whole block once. It replays
+each case cycle by cycle, compares every lane's records in order under the
+mask, checks that no record has an unknown bit, and checks that no port
+accepts a transfer during its domain's reset.
+
+================  ===============================================  =========
+Run               What it shows                                    Review
+================  ===============================================  =========
+workload          All lanes graded on a continuous stream,         R6, S6
+                  records exact. Prints
+                  ``FIGURE samples_per_lane_cycle``, which must
+                  be at least 0.999, and checks that graded,
+                  dropped and ungraded slots add up to the
+                  samples taken. Gives the activity for power.
+sample_reset      ``rst_sample_n`` alone for about 20 us in        R1, R2,
+                  mid-traffic. ``wb_ready`` stays high, later      R4, S4
+                  records are exact, and a transfer comes in the
+                  first cycle after the reset.
+fabric_reset      ``rst_fabric_n`` alone for about 2 us in         R1, R4
+                  mid-traffic. Sequence numbers restart at 0,
+                  ``wb_ready`` returns on its cycle, and an AHB
+                  access and a transfer come in the first cycle
+                  after the reset.
+enable_midstream  Lane 2 enabled in mid-stream records the right   R1, R3
+                  codewords.
+dropout           A dropout over two sync marks gives not-         R1, R3
+                  verified records, none missing, and the lane
+                  locks again to the right codeword.
+starved           Lane 6 reads noise for longer than its buffer    R2
+                  holds. ``wb_ready`` stays high and the other
+                  lanes are exact.
+partial_word      A burst ends on a partial word and writing       R5, S2
+                  pauses. The last codeword's record arrives and
+                  is exact.
+write_pauses      Head gap of 7,680 bits with 1,024-bit            S1, S2,
+                  codewords, a pause of 1,024 bit times while      S3, S5
+                  lane 1 misses a sync mark, a real gap 40 bits
+                  above ``HEAD_GAP`` on lane 5, and the write
+                  ending after the last codeword.
+lost              ``gr_ready`` held low until the log overwrites   R13
+                  unsent records. ``LOST_COUNT`` equals the
+                  missing records, and the lost bit marks the
+                  first record after the lost ones.
+log_reads         Log entries read while records arrive match      R12
+                  ``gr_data``, with ordered timestamps and
+                  ``WRITE_COUNT``.
+ahb               Reset values, reads and writes of every          R4
+                  register, wait states, errors, sizes, and an
+                  access in the first cycle after reset.
+================  ===============================================  =========
+
+The bit feeder carries two assertions. The read data register loads only on
+the second cycle after a read, with the buffer address unchanged from the
+read to the load, and no two reads come in consecutive cycles. They back the
+2-cycle multicycle exception from ``B_CLK`` through ``B_DOUT`` and are
+checked in every run that grades.
+
+Besides the bench, sign-off runs coverage, mutants, equivalence, crossings,
+timing in both modes and the layout checks. Our own scripts add a scan shift
+simulation through every chain with a 0011 pattern, a short four-state
+simulation in Icarus in which no control output is unknown after either
+reset, and the floorplan check in CI. *Ambriza-RAW design review* lists each
+review finding with the run that covers it and says which runs have not been
+run yet.

@@ -1,0 +1,477 @@
+# Floorplan and scan targets, checked on the placed database and the flow settings
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set passed 0
+set failed 0
+
+proc verdict {ok rule detail} {
+    upvar passed passed failed failed
+    if {$ok} {
+        puts "PASS $rule: $detail"
+        incr passed
+    } else {
+        puts "FAIL $rule: $detail"
+        incr failed
+    }
+}
+
+proc microns {value} {
+    upvar dbu dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# Flow settings, later files overriding earlier ones
+set settings {}
+foreach file $::env(FLOW_SETTINGS) {
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
+    }
+    close $channel
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_ux [microns [$core xMax]]
+set core_uy [microns [$core yMax]]
+set row_height 3.78
+
+# Utilization
+# Placed standard cells without tap, fill, decap and antenna cells, over the core less the
+# macro footprints. The die is sized for 50%, and the point of margin covers the snapping of
+# the die to rows and sites and the spread between placement runs.
+set utilization_target 50.0
+set utilization_margin 1.0
+set cell_area 0.0
+set macro_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE"} {
+        set cell_area [expr {$cell_area + $area}]
+        if {![$inst isPlaced]} {
+            incr unplaced
+        }
+    }
+}
+set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+verdict [expr {$unplaced == 0 && $utilization <= $utilization_target + $utilization_margin}] utilization \
+    [format "%.2f%% (%.0f um2 of cells in %.0f um2), limit %.1f%%, %d cells unplaced" \
+        $utilization $cell_area $free_area [expr {$utilization_target + $utilization_margin}] $unplaced]
+
+# Die aspect
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict [expr {$aspect >= 3.99 && $aspect <= 4.01}] die_aspect [format "%.4f (%.2f x %.2f um)" \
+    $aspect [microns [$die dx]] [microns [$die dy]]]
+
+# Macro rows and orientation
+# Even lanes stand in the north row in R0 and odd lanes in the south row in MX, pins facing the band.
+set buffers {}
+set logs {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        RM_IHPSG13_2P_256x32_c2_bm_bist {
+            if {[regexp {lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+                lappend buffers [list $lane $inst]
+            } else {
+                lappend buffers [list -1 $inst]
+            }
+        }
+        RM_IHPSG13_1P_256x64_c2_bm_bist {
+            lappend logs $inst
+        }
+    }
+}
+set faults {}
+set rows {north {} south {}}
+set band_ly $core_ly
+set band_uy $core_uy
+foreach entry [lsort -integer -index 0 $buffers] {
+    lassign $entry lane inst
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$lane < 0} {
+        lappend faults "[$inst getName] has no lane number"
+    } elseif {$lane % 2 == 0} {
+        if {$orient ne "R0" || [microns [$box yMax]] < $core_uy - $row_height} {
+            lappend faults "lane $lane is $orient at y [microns [$box yMin]], not R0 at the north edge"
+        }
+        dict lappend rows north [list [microns [$box xMin]] [microns [$box xMax]]]
+        set band_uy [expr {min($band_uy, [microns [$box yMin]])}]
+    } else {
+        if {$orient ne "MX" || [microns [$box yMin]] > $core_ly + $row_height} {
+            lappend faults "lane $lane is $orient at y [microns [$box yMin]], not MX at the south edge"
+        }
+        dict lappend rows south [list [microns [$box xMin]] [microns [$box xMax]]]
+        set band_ly [expr {max($band_ly, [microns [$box yMax]])}]
+    }
+}
+if {[llength $buffers] < 6 || [llength $buffers] > 8} {
+    lappend faults "[llength $buffers] lane buffers, expected 6 to 8"
+}
+if {[llength $logs] != 1} {
+    lappend faults "[llength $logs] grade logs, expected one"
+} else {
+    set box [[lindex $logs 0] getBBox]
+    set west_gap [expr {[microns [$box xMin]] - [microns [$die xMin]]}]
+    if {$west_gap < 40.0 || [microns [$box yMin]] < $band_ly || [microns [$box yMax]] > $band_uy ||
+        [microns [$box xMin]] > ($core_lx + $core_ux) / 2} {
+        lappend faults [format "grade log at (%.2f, %.2f) is not in the band's west end at least 40 um from the west edge" \
+            [microns [$box xMin]] [microns [$box yMin]]]
+    }
+}
+verdict [expr {[llength $faults] == 0}] orientation \
+    [expr {[llength $faults] ? [join $faults "; "] : "[llength $buffers] lane buffers face the band, log at the west end"}]
+
+# Channels between buffers and at the row ends
+set faults {}
+set channels {}
+set narrowest 1e9
+foreach row {north south} {
+    set edges [list $core_lx]
+    foreach span [lsort -real -index 0 [dict get $rows $row]] {
+        lappend edges {*}$span
+    }
+    lappend edges $core_ux
+    set index 0
+    foreach {x1 x2} $edges {
+        set width [expr {$x2 - $x1}]
+        set narrowest [expr {min($narrowest, $width)}]
+        if {$width < 20.0} {
+            lappend faults [format "%s channel %d is %.2f um" $row $index $width]
+        }
+        dict set channels $row $index [list $x1 $x2]
+        incr index
+    }
+}
+verdict [expr {[llength $faults] == 0}] channels \
+    [expr {[llength $faults] ? [join $faults "; "] : [format "narrowest %.2f um, at least 20 um" $narrowest]}]
+
+# Keep-outs
+# Every narrow channel, a strip along each buffer side in a wider channel, and a two-row
+# strip along every buffer pin edge must lie under a hard placement blockage, and no
+# standard cell may stand there.
+set narrow_channel 60.0
+set side_keepout 10.0
+set keep_outs {}
+foreach row {north south} {
+    if {$row eq "north"} {
+        set y1 $band_uy
+        set y2 $core_uy
+    } else {
+        set y1 $core_ly
+        set y2 $band_ly
+    }
+    dict for {index span} [dict get $channels $row] {
+        lassign $span x1 x2
+        if {$x2 - $x1 < $narrow_channel} {
+            lappend keep_outs [list "$row channel $index" $x1 $y1 $x2 $y2]
+            continue
+        }
+        if {$x1 > $core_lx} {
+            lappend keep_outs [list "$row channel $index west side" $x1 $y1 [expr {$x1 + $side_keepout}] $y2]
+        }
+        if {$x2 < $core_ux} {
+            lappend keep_outs [list "$row channel $index east side" [expr {$x2 - $side_keepout}] $y1 $x2 $y2]
+        }
+    }
+    foreach span [dict get $rows $row] {
+        if {$row eq "north"} {
+            lappend keep_outs [list "pin edge at x [lindex $span 0]" [lindex $span 0] [expr {$band_uy - 2 * $row_height}] [lindex $span 1] $band_uy]
+        } else {
+            lappend keep_outs [list "pin edge at x [lindex $span 0]" [lindex $span 0] $band_ly [lindex $span 1] [expr {$band_ly + 2 * $row_height}]]
+        }
+    }
+}
+set blockages {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
+    }
+    set box [$blockage getBBox]
+    lappend blockages [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set faults {}
+set tolerance 0.01
+foreach keep_out $keep_outs {
+    lassign $keep_out name x1 y1 x2 y2
+    set covered 0
+    foreach blockage $blockages {
+        lassign $blockage bx1 by1 bx2 by2
+        if {$bx1 <= $x1 + $tolerance && $by1 <= $y1 + $tolerance && $bx2 >= $x2 - $tolerance && $by2 >= $y2 - $tolerance} {
+            set covered 1
+            break
+        }
+    }
+    if {!$covered} {
+        lappend faults "$name has no blockage"
+    }
+}
+# Cells are judged once they are legalized, because global placement only spreads them
+# by density and leaves some over the blockage edges.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set site_height [$site getHeight]
+set intruders 0
+set legal 1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $site_height} {
+        set legal 0
+    }
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach keep_out $keep_outs {
+        lassign $keep_out name x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            incr intruders
+            break
+        }
+    }
+}
+if {!$legal} {
+    puts "NOTE keep_outs: placement not legalized yet, $intruders cell centres over keep-outs not judged"
+} elseif {$intruders} {
+    lappend faults "$intruders cells inside keep-outs"
+}
+verdict [expr {[llength $faults] == 0}] keep_outs \
+    [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "[llength $keep_outs] keep-outs blocked[expr {$legal ? { and empty} : {}}]"}]
+
+# Pin sides
+# Written bits in the north row's central channel, samples on the south edge in the channel
+# east of their lane pair, everything else on the west edge, nothing on the east edge.
+set lanes [llength $buffers]
+set north_count [dict size [dict get $channels north]]
+set central [expr {($north_count - 1) / 2}]
+set south_count [dict size [dict get $channels south]]
+set faults {}
+set counts {north 0 south 0 west 0 east 0}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    set boxes [expr {[llength $pins] ? [[lindex $pins 0] getBoxes] : {}}]
+    if {[llength $boxes] == 0} {
+        lappend faults "$name is not placed"
+        continue
+    }
+    set box [lindex $boxes 0]
+    set layer [[$box getTechLayer] getName]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$box yMax] >= [$die yMax]} {
+        set side north
+    } elseif {[$box yMin] <= [$die yMin]} {
+        set side south
+    } elseif {[$box xMin] <= [$die xMin]} {
+        set side west
+    } elseif {[$box xMax] >= [$die xMax]} {
+        set side east
+    } else {
+        lappend faults "$name is not on the die edge"
+        continue
+    }
+    dict incr counts $side
+    set span {}
+    if {[string match wb_* $name]} {
+        set expected north
+        set span [dict get $channels north $central]
+    } elseif {$name eq "smp_valid"} {
+        set expected south
+        set span [dict get $channels south [expr {min($central, $south_count - 1)}]]
+    } elseif {[regexp {^smp_data\[([0-9]+)\]$} $name -> bit]} {
+        set expected south
+        set pair [expr {$bit / 12}]
+        set span [dict get $channels south [expr {min($pair + 1, $south_count - 1)}]]
+    } else {
+        set expected west
+    }
+    if {$side ne $expected} {
+        lappend faults "$name on the $side edge, expected $expected"
+    } elseif {[llength $span] && ($x < [lindex $span 0] || $x > [lindex $span 1])} {
+        lappend faults [format "%s at x %.2f is outside its channel %.2f to %.2f" $name $x {*}$span]
+    } elseif {$side eq "west" && ($y < $band_ly || $y > $band_uy)} {
+        lappend faults [format "%s at y %.2f is outside the band" $name $y]
+    }
+    set expected_layer [expr {$side in {north south} ? "Metal2" : "Metal3"}]
+    if {$layer ne $expected_layer} {
+        lappend faults "$name is on $layer, expected $expected_layer"
+    }
+}
+if {[dict get $counts east]} {
+    lappend faults "[dict get $counts east] pins on the east edge"
+}
+verdict [expr {[llength $faults] == 0}] pins \
+    [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "north [dict get $counts north], south [dict get $counts south], west [dict get $counts west], east 0"}]
+
+# Routing layers
+# Signals stay on Metal1 to Metal5, the grid's top is TopMetal1, and TopMetal2 carries nothing.
+set faults {}
+set max_layer [expr {[dict exists $settings MAX_ROUTING_LAYER] ? [dict get $settings MAX_ROUTING_LAYER] : "unset"}]
+set min_layer [expr {[dict exists $settings MIN_ROUTING_LAYER] ? [dict get $settings MIN_ROUTING_LAYER] : "unset"}]
+if {$max_layer ne "Metal5"} {
+    lappend faults "MAX_ROUTING_LAYER is $max_layer"
+}
+if {$min_layer ni {Metal1 Metal2}} {
+    lappend faults "MIN_ROUTING_LAYER is $min_layer"
+}
+set top_shapes 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                incr top_shapes
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+                incr top_shapes
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                if {$layer ne "TopMetal1"} {
+                    lappend faults "supply pin [$bterm getName] on $layer"
+                }
+            } elseif {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+                lappend faults "signal pin [$bterm getName] on $layer"
+            }
+        }
+    }
+}
+if {$top_shapes} {
+    lappend faults "$top_shapes shapes on TopMetal2"
+}
+verdict [expr {[llength $faults] == 0}] layers \
+    [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "signals $min_layer to $max_layer, supply pins on TopMetal1, TopMetal2 empty"}]
+
+# Scan chains
+# Each chain runs from scan_in through the flops' SCD pins to its scan_out gate, holds at
+# most 400 flops, and stays in one clock domain.
+proc driver_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
+        }
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set inst [$other getInst]
+            set inputs {}
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal]} {
+                    lappend inputs $pin
+                }
+            }
+            if {[$inst findITerm SCD] eq "NULL" && [llength $inputs] == 1} {
+                return [driver_of [lindex $inputs 0]]
+            }
+            return [list inst $inst]
+        }
+    }
+    return {}
+}
+proc clock_root {inst} {
+    set pin [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set source [driver_of $pin]
+        if {[lindex $source 0] eq "port"} {
+            return [lindex $source 1]
+        }
+        if {[lindex $source 0] ne "inst"} {
+            return unknown
+        }
+        set pin [[lindex $source 1] findITerm CLK]
+        if {$pin eq "NULL"} {
+            return unknown
+        }
+    }
+    return unknown
+}
+set scan_flops {}
+set next {}
+set heads {}
+set stitched 0
+foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SCD]
+    if {$scan_input eq "NULL"} {
+        continue
+    }
+    lappend scan_flops $inst
+    set source [driver_of $scan_input]
+    switch [lindex $source 0] {
+        port {
+            dict set heads [lindex $source 1] $inst
+            incr stitched
+        }
+        inst {
+            dict set next [lindex $source 1] $inst
+            incr stitched
+        }
+    }
+}
+if {$stitched == 0} {
+    puts "NOTE chains: not stitched yet, [llength $scan_flops] scan flops with open scan inputs"
+} else {
+    set faults {}
+    set longest 0
+    set chained 0
+    dict for {port head} $heads {
+        set length 0
+        set domains {}
+        set inst $head
+        while {$inst ne "" && $length <= [llength $scan_flops]} {
+            incr length
+            set domain [clock_root $inst]
+            if {$domain ni $domains} {
+                lappend domains $domain
+            }
+            set inst [expr {[dict exists $next $inst] ? [dict get $next $inst] : ""}]
+        }
+        incr chained $length
+        set longest [expr {max($longest, $length)}]
+        if {$length > 400} {
+            lappend faults "$port chain holds $length flops"
+        }
+        if {[llength $domains] != 1} {
+            lappend faults "$port chain mixes [join $domains {, }]"
+        }
+    }
+    if {$chained != [llength $scan_flops]} {
+        lappend faults "[expr {[llength $scan_flops] - $chained}] scan flops on no chain"
+    }
+    verdict [expr {[llength $faults] == 0}] chains \
+        [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "[dict size $heads] chains, longest $longest flops, one domain each"}]
+}
+
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed} {
+    exit 1
+}

@@ -1,0 +1,2 @@
+# Supply pins of the cells that the step added
+global_connect

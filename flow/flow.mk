@@ -1,0 +1,98 @@
+# Implementation flow through placement, included by the top Makefile
+
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_THREADS ?= 8
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ambriza_raw/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+    WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
+OPENROAD_RUN := openroad -no_init -exit -threads 4
+
+# Stage inputs
+# Checkouts are laid anew, so a stage reruns when the content of its inputs changes,
+# never on file dates. Each stamp name carries the hash of its inputs and of the stage before.
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_INPUTS := design.json $(RTL_FILES) constraints/ambriza_raw.sdc flow/config.mk
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tcl \
+    flow/pdn.tcl flow/scan.tcl flow/tracks.tcl flow/fastroute.tcl
+GLOBAL_PLACE_INPUTS := flow/config.mk flow/global_place.tcl constraints/ambriza_raw.sdc
+PLACE_INPUTS := flow/config.mk flow/connect.tcl
+
+content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
+SYNTH_HASH := $(call content_hash,$(SYNTH_INPUTS),synth)
+FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
+GLOBAL_PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_INPUTS),$(FLOORPLAN_HASH))
+PLACE_HASH := $(call content_hash,$(PLACE_INPUTS),$(GLOBAL_PLACE_HASH))
+
+SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
+FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
+GLOBAL_PLACE_STAMP := $(FLOW_STAMPS)/global_place.$(GLOBAL_PLACE_HASH)
+PLACE_STAMP := $(FLOW_STAMPS)/place.$(PLACE_HASH)
+
+GLOBAL_PLACE_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACE_ODB := $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: synth floorplan global-place place ci-place early check-floorplan check-floorplan-bad placed-png
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+global-place: $(GLOBAL_PLACE_STAMP)
+place: $(PLACE_STAMP)
+
+# A stage that runs drops its own old stamp and every later one.
+$(SYNTH_STAMP):
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	rm -f $(FLOW_STAMPS)/*
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	rm -f $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/global_place.* $(FLOW_STAMPS)/place.*
+	$(ORFS) do-floorplan
+	touch $@
+
+$(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	rm -f $(FLOW_STAMPS)/global_place.* $(FLOW_STAMPS)/place.*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
+	rm -f $(FLOW_STAMPS)/place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# CI: through global placement, then the constraints in every mode, macros and supplies
+ci-place: $(GLOBAL_PLACE_STAMP)
+	for mode in func shift flow; do \
+	    CHECK_DB=$(GLOBAL_PLACE_ODB) CHECK_MODE=$$mode SDC=$(CURDIR)/constraints/ambriza_raw.sdc \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_$$mode || exit 1; \
+	done
+
+early: ci-place
+	signoff run signoff/ambriza_raw.toml --early $(GLOBAL_PLACE_ODB) --out build/signoff-early
+
+# Floorplan and scan targets on the placed database and the flow settings
+CHECK_FLOORPLAN_DB ?= $(GLOBAL_PLACE_ODB)
+check-floorplan: $(GLOBAL_PLACE_STAMP)
+	CHECK_DB=$(CHECK_FLOORPLAN_DB) FLOW_SETTINGS="$(FLOW_CONFIG)" \
+	    $(OPENROAD_RUN) flow/check_floorplan.tcl
+
+# The same check must fail on a known bad floorplan, and for each of its faults.
+BAD_FLOORPLAN := tests/cases/bad_floorplan
+check-floorplan-bad: $(GLOBAL_PLACE_STAMP)
+	CHECK_DB=$(GLOBAL_PLACE_ODB) BAD_DB=$(FLOW_WORK)/bad_floorplan.odb \
+	    $(OPENROAD_RUN) $(BAD_FLOORPLAN)/damage.tcl
+	! CHECK_DB=$(FLOW_WORK)/bad_floorplan.odb FLOW_SETTINGS="$(FLOW_CONFIG) $(BAD_FLOORPLAN)/settings.mk" \
+	    $(OPENROAD_RUN) flow/check_floorplan.tcl > $(FLOW_WORK)/bad_floorplan.log 2>&1
+	@cat $(FLOW_WORK)/bad_floorplan.log
+	@for rule in $$(cat $(BAD_FLOORPLAN)/expected_failures); do \
+	    grep -q "^FAIL $$rule:" $(FLOW_WORK)/bad_floorplan.log || { echo "bad floorplan: rule $$rule did not fail"; exit 1; }; \
+	done
+	@echo "bad floorplan: every expected rule failed"
+
+# Picture of the placed layout
+placed-png: $(PLACE_STAMP)
+	openroad -no_init -exit <(printf 'read_db %s\nwrite_def %s\n' $(PLACE_ODB) $(FLOW_WORK)/placed.def)
+	klayout -zz -rd def_file=$(FLOW_WORK)/placed.def -rd out_file=$(FLOW_WORK)/placed.png -rd width=2000 \
+	    -r flow/layout_image.py

@@ -1,0 +1,503 @@
+# Transaction-level model of the slice: write sides, start queues, resets and grade records
+
+import math
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import channel
+import lane_model
+
+# register map
+LANE_ENABLE = 0x004
+HEAD_GAP = 0x008
+GAP_TOLERANCE = 0x00C
+CODEWORD_TIME = 0x010
+IDLE_LIMIT = 0x014
+SYNC_PATTERN = 0x018
+SYNC_MISMATCH = 0x01C
+SYNC_WINDOW = 0x020
+ERROR_THRESHOLD = 0x024
+ERROR_LIMIT = 0x028
+NCO_STEP = 0x02C
+LOOP_GAINS = 0x030
+TAP_HOLD = 0x034
+TAP_INIT = (0x038, 0x03C, 0x040, 0x044, 0x048)
+
+RESET_VALUES = {
+    LANE_ENABLE: 0, HEAD_GAP: 0, GAP_TOLERANCE: 0, CODEWORD_TIME: 0, IDLE_LIMIT: 32,
+    SYNC_PATTERN: 0, SYNC_MISMATCH: 0, SYNC_WINDOW: 64, ERROR_THRESHOLD: 1023,
+    ERROR_LIMIT: 255, NCO_STEP: 1966, LOOP_GAINS: 0x0A80, TAP_HOLD: 0b00100,
+    TAP_INIT[0]: 0, TAP_INIT[1]: 0, TAP_INIT[2]: 0, TAP_INIT[3]: 0, TAP_INIT[4]: 0,
+}
+
+QUEUE_ENTRIES = 10
+SEQUENCE_BITS = 6
+READ_LIMIT_BITS = 247 * 32
+
+# Nominal crossing latencies. The RTL may differ by a cycle or two, so every
+# outcome that depends on them is checked over a margin and the case is
+# rejected when the outcome could change.
+SYNC_STAGES = 2
+AHB_WRITE_LATENCY = 2
+MARGIN_FABRIC = 6
+MARGIN_SAMPLE = 10
+RECORD_FLIGHT = 40
+
+QUEUED = 1
+GRADING = 2
+DONE = 3
+
+NEVER = math.inf
+
+
+class FragileCase(Exception):
+    pass
+
+
+def sign_extend(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def lane_settings(registers):
+    gains = registers[LOOP_GAINS]
+    return lane_model.LaneSettings(
+        sync_pattern=registers[SYNC_PATTERN] & 0xFFFFFF,
+        sync_mismatch=registers[SYNC_MISMATCH] & 0x1F,
+        sync_window=registers[SYNC_WINDOW] & 0xFF,
+        error_threshold=registers[ERROR_THRESHOLD] & 0x3FF,
+        error_limit=registers[ERROR_LIMIT] & 0xFF,
+        nco_step=registers[NCO_STEP] & 0x1FFF,
+        kp_shift=gains & 0xF,
+        ki_shift=(gains >> 4) & 0xF,
+        lms_shift=(gains >> 8) & 0xF,
+        tap_hold=registers[TAP_HOLD] & 0x1F,
+        tap_init=tuple(sign_extend(registers[address], 10) for address in TAP_INIT),
+    )
+
+
+def record_word(lane, sequence, not_verified, count, energy):
+    return ((lane << 29) | ((sequence % (1 << SEQUENCE_BITS)) << 23)
+            | (int(not_verified) << 22) | (min(count, 255) << 12) | min(energy, 4095))
+
+
+@dataclass
+class Entry:
+    address: int
+    stamp: int
+    era: int
+    era_end: float = NEVER
+    length: int = None
+    closed_at: int = None
+    pad: int = 0
+    cut: bool = False
+    cut_at: int = None
+    next_stamp: int = None
+    expiry: float = NEVER
+    state: int = QUEUED
+    matched_at: int = None
+    done_at: float = None
+    retired_at: float = None
+    count: int = 0
+    energy: int = 0
+    energy_full: int = 0
+    not_verified: bool = True
+
+
+@dataclass
+class Scenario:
+    name: str
+    clocks: channel.Clocks
+    sample_cycles: int
+    fabric_cycles: int
+    tape: channel.Tape
+    lane_gaps_bits: list
+    lane_gains: list
+    noise_lsb: float
+    seed: int
+    registers: dict
+    writes: list = field(default_factory=list)           # (fabric cycle, address, data)
+    sample_valid: np.ndarray = None
+    sample_reset: tuple = None                            # (sample cycle, length)
+    fabric_reset: tuple = None                            # (fabric cycle, length)
+    flags: int = 1
+    stats_window: tuple = (0, 0)
+    hold_window: tuple = (0, 0)
+
+
+@dataclass
+class LaneOutcome:
+    lane: int
+    records: list
+    entries: list
+    events: list
+    model: object
+    stats: list
+    queue_peak: int
+
+
+class Slice:
+    def __init__(self, scenario):
+        self.scenario = scenario
+        self.clocks = scenario.clocks
+        self.registers = dict(RESET_VALUES)
+        self.registers.update(scenario.registers)
+        self.head_gap = self.registers[HEAD_GAP]
+        self.tolerance = self.registers[GAP_TOLERANCE]
+        self.codeword_time = self.registers[CODEWORD_TIME]
+
+    # crossings
+
+    def sample_to_fabric(self, sample_cycle):
+        # fabric edge at which a flop set at this sample edge is seen through a synchronizer
+        time = self.clocks.sample_ns(sample_cycle)
+        return self.clocks.fabric_at_or_after(time + 0.001) + SYNC_STAGES
+
+    def fabric_to_sample(self, fabric_cycle):
+        time = self.clocks.fabric_ns(fabric_cycle)
+        return self.clocks.sample_at_or_after(time + 0.001) + SYNC_STAGES
+
+    # whole run
+
+    def run(self):
+        scenario = self.scenario
+        if scenario.sample_valid is None:
+            scenario.sample_valid = np.ones(scenario.sample_cycles, dtype=np.uint8)
+        if max(scenario.lane_gaps_bits) + 64 > READ_LIMIT_BITS:
+            raise FragileCase(f"{scenario.name}: head gap beyond the buffer's read limit")
+        valid, starts, data, _ = scenario.tape.transfers(scenario.fabric_cycles)
+        self.transfer_valid = valid
+        self.transfer_starts = starts
+        self.transfer_data = data
+        self.fabric_of_sample = np.array(
+            [self.clocks.fabric_at_or_after(self.clocks.sample_ns(m)) - 1
+             for m in range(scenario.sample_cycles)])
+        self.build_register_timeline()
+        self.check_transfers_against_resets()
+        self.build_enables()
+
+        rng = np.random.default_rng(scenario.seed)
+        seeds = rng.integers(1 << 62, size=channel.LANES)
+        self.samples = []
+        for lane in range(channel.LANES):
+            gap_ns = scenario.lane_gaps_bits[lane] * channel.BIT_PERIOD_NS
+            lane_rng = np.random.default_rng(int(seeds[lane]))
+            self.samples.append(scenario.tape.samples(
+                lane, scenario.sample_cycles, gap_ns, scenario.lane_gains[lane],
+                scenario.noise_lsb, lane_rng))
+        self.outcomes = [self.run_lane(lane) for lane in range(channel.LANES)]
+        return self.outcomes
+
+    # registers and enables
+
+    def build_register_timeline(self):
+        self.register_events = sorted((cycle + AHB_WRITE_LATENCY, address, data)
+                                      for cycle, address, data in self.scenario.writes)
+        reset = self.scenario.fabric_reset
+        self.fabric_reset_span = None
+        if reset:
+            self.fabric_reset_span = (reset[0], reset[0] + reset[1] + SYNC_STAGES)
+
+    def lane_enabled_fabric(self, lane, cycle):
+        table = self.enable_table
+        return bool(table[lane, min(max(cycle, -1), table.shape[1] - 2) + 1])
+
+    def build_enables(self):
+        # fabric-side enable per lane, indexed by fabric cycle + 1
+        scenario = self.scenario
+        span = self.fabric_reset_span
+        cycles = scenario.fabric_cycles + 2 * MARGIN_FABRIC
+        table = np.zeros((channel.LANES, cycles + 2), dtype=np.uint8)
+        enable = self.registers[LANE_ENABLE]
+        events = list(self.register_events)
+        position = 0
+        for cycle in range(-1, cycles + 1):
+            if span and cycle == span[0]:
+                enable = RESET_VALUES[LANE_ENABLE]
+                events = [event for event in events if event[0] >= span[0]]
+                position = 0
+            while position < len(events) and events[position][0] <= cycle:
+                if events[position][1] == LANE_ENABLE:
+                    enable = events[position][2]
+                position += 1
+            in_reset = bool(span and span[0] <= cycle < span[1])
+            for lane in range(channel.LANES):
+                table[lane, cycle + 1] = 0 if in_reset else (enable >> lane) & 1
+        self.enable_table = table
+
+        # sample-side enable: the fabric enable seen through a synchronizer
+        sample_cycles = scenario.sample_cycles
+        seen = np.concatenate([np.full(SYNC_STAGES, -1), self.fabric_of_sample[:-SYNC_STAGES]])
+        enables = table[:, np.clip(seen, -1, cycles) + 1].copy()
+        if scenario.sample_reset:
+            start, length = scenario.sample_reset
+            enables[:, start:start + length + 2 * SYNC_STAGES] = 0
+        self.enables = enables
+
+        # a lane start that rests on a crossing must fall where smp_valid is low
+        valid = scenario.sample_valid
+        for lane in range(channel.LANES):
+            rises = np.nonzero(np.diff(enables[lane].astype(int)) == 1)[0] + 1
+            for rise in rises:
+                low = max(0, rise - MARGIN_SAMPLE)
+                if valid[low:rise + MARGIN_SAMPLE].any():
+                    raise FragileCase(f"{scenario.name}: lane {lane} starts at sample cycle "
+                                      f"{rise} while smp_valid is high")
+
+    def check_transfers_against_resets(self):
+        span = self.fabric_reset_span
+        if span and self.transfer_valid[span[0] - MARGIN_FABRIC:span[1] + 4 + MARGIN_FABRIC].any():
+            raise FragileCase(f"{self.scenario.name}: transfer scheduled while wb_ready may be low")
+
+    # write side of one lane
+
+    def build_queue(self, lane):
+        scenario = self.scenario
+        idle_limit = self.registers[IDLE_LIMIT]
+        span = self.fabric_reset_span
+        entries = []
+        history = {}
+        address = 0
+        era = 0
+        idle = 0
+        open_codeword = False
+        cut_check = None
+        newest = None
+        for cycle in range(scenario.fabric_cycles):
+            if span and cycle == span[0]:
+                for entry in entries:
+                    if entry.era == era:
+                        entry.era_end = cycle
+                era += 1
+                address = 0
+                idle = 0
+                open_codeword = False
+                cut_check = None
+                newest = None
+            write_cycle = cycle + 1
+            if not self.transfer_valid[cycle]:
+                idle += 1
+                if idle == idle_limit and open_codeword:
+                    # idle flush: the partial word is written and the newest codeword ends here
+                    pad = (32 - address % 32) % 32
+                    if newest is not None and newest.length is None:
+                        newest.length = (address - newest.address) % lane_model.BUFFER_BITS
+                        newest.closed_at = write_cycle
+                        newest.pad = pad
+                        cut_check = newest
+                    address = (address + pad) % lane_model.BUFFER_BITS
+                    open_codeword = False
+                continue
+            idle = 0
+            open_codeword = True
+            pair = int(self.transfer_data[cycle]) >> (2 * lane) & 3
+            start = bool(int(self.transfer_starts[cycle]) >> lane & 1)
+            if cut_check is not None:
+                if not start:
+                    cut_check.cut = True
+                    cut_check.cut_at = write_cycle
+                cut_check = None
+            if start:
+                if newest is not None and newest.length is None:
+                    newest.length = (address - newest.address) % lane_model.BUFFER_BITS
+                    newest.closed_at = write_cycle
+                enabled = self.lane_enabled_fabric(lane, write_cycle)
+                for shift in (-MARGIN_FABRIC, MARGIN_FABRIC):
+                    if self.lane_enabled_fabric(lane, write_cycle + shift) != enabled:
+                        raise FragileCase(f"{scenario.name}: lane {lane} start near an enable change")
+                if enabled:
+                    if newest is not None and newest.era == era:
+                        newest.next_stamp = write_cycle
+                    newest = Entry(address=address, stamp=write_cycle, era=era)
+                    entries.append(newest)
+                elif newest is not None:
+                    newest = None
+            for offset in (0, 1):
+                history.setdefault((address + offset) % lane_model.BUFFER_BITS, []).append(
+                    (write_cycle, (pair >> offset) & 1))
+            address = (address + 2) % lane_model.BUFFER_BITS
+
+        for entry in entries:
+            own = entry.stamp + self.head_gap + self.tolerance + self.codeword_time + 1
+            if entry.next_stamp is not None and entry.next_stamp <= own:
+                entry.expiry = entry.next_stamp + self.head_gap + self.tolerance + 1
+            else:
+                entry.expiry = own
+        return entries, history
+
+    # fabric decisions
+
+    def queued(self, entry, cycle):
+        return (entry.state == QUEUED and entry.stamp <= cycle < entry.expiry
+                and cycle < entry.era_end)
+
+    def decide(self, entries, cycle):
+        candidates = [index for index, entry in enumerate(entries)
+                      if self.queued(entry, cycle)
+                      and abs((cycle - entry.stamp) - self.head_gap) <= self.tolerance]
+        if not candidates:
+            return None, (), False
+        chosen = candidates[0]
+        older = tuple(index for index in range(chosen) if self.queued(entries[index], cycle))
+        entry = entries[chosen]
+        known = entry.closed_at is not None and entry.closed_at <= cycle
+        # a codeword cut by an idle flush is never graded
+        if entry.cut_at is not None and entry.cut_at <= cycle:
+            known = False
+        return chosen, older, known
+
+    # sample side of one lane, with its fabric side alongside
+
+    def run_lane(self, lane):
+        scenario = self.scenario
+        entries, history = self.build_queue(lane)
+        current = [0]
+
+        def buffer_bit(address):
+            value = 0
+            for cycle, bit in history.get(address, ()):
+                if cycle >= current[0]:
+                    break
+                value = bit
+            return value
+
+        model = lane_model.Lane(lane_settings(self.registers), buffer_bit)
+        samples = self.samples[lane]
+        valid = scenario.sample_valid
+        enables = self.enables[lane]
+        reset_seen = None
+        if scenario.sample_reset:
+            start, length = scenario.sample_reset
+            reset_seen = (self.sample_to_fabric(start) + 1,
+                          self.sample_to_fabric(start + length) + SYNC_STAGES)
+
+        pending = None
+        tags = {}
+        events = []
+        stats = None
+        stats_start, stats_end = scenario.stats_window
+        for m in range(scenario.sample_cycles):
+            if stats_end and m == stats_start:
+                stats = (model.taken, model.skipped, model.graded, model.ungraded)
+            if stats_end and m == stats_end:
+                stats = (model.taken - stats[0], model.skipped - stats[1],
+                         model.graded - stats[2], model.ungraded - stats[3])
+            answer = None
+            if pending is not None and pending[0] == m:
+                answer = pending[1]
+                pending = None
+            if not enables[m]:
+                pending = None
+                tags.clear()
+            current[0] = self.fabric_of_sample[m]
+            model.step(int(valid[m]), int(samples[m]), int(enables[m]), answer)
+
+            if model.busy_ignored:
+                raise FragileCase(f"{scenario.name}: lane {lane} detection while a handshake closes")
+            if model.request:
+                cycle = self.sample_to_fabric(m) + 1
+                if reset_seen and reset_seen[0] - MARGIN_FABRIC <= cycle < reset_seen[1] + MARGIN_FABRIC:
+                    raise FragileCase(f"{scenario.name}: lane {lane} request near the sample reset")
+                chosen, older, known = self.decide(entries, cycle)
+                for shift in range(-MARGIN_FABRIC, MARGIN_FABRIC + 1):
+                    if self.decide(entries, cycle + shift) != (chosen, older, known):
+                        raise FragileCase(f"{scenario.name}: lane {lane} match at fabric cycle "
+                                          f"{cycle} depends on the crossing latency")
+                if chosen is not None and known:
+                    for index in older:
+                        entries[index].state = DONE
+                        entries[index].done_at = cycle
+                    entry = entries[chosen]
+                    entry.state = GRADING
+                    entry.matched_at = cycle
+                    tag = chosen % 16
+                    tags[tag] = chosen
+                    reply = lane_model.Answer(True, tag, entry.address, entry.length)
+                    events.append(("hit", m, cycle, chosen))
+                else:
+                    reply = lane_model.Answer(False)
+                    events.append(("miss", m, cycle, chosen))
+                pending = (self.fabric_to_sample(cycle + 1), reply)
+                if pending[0] - m > 40:
+                    raise FragileCase(f"{scenario.name}: answer slower than the fetch deadline allows")
+
+            if model.result is not None:
+                result = model.result
+                cycle = self.sample_to_fabric(m) + 1
+                entry = entries[tags.pop(result.tag)]
+                if entry.state != GRADING or cycle >= entry.era_end - MARGIN_FABRIC:
+                    raise FragileCase(f"{scenario.name}: lane {lane} result near a reset")
+                if entry.cut_at is not None and entry.cut_at > cycle - MARGIN_FABRIC:
+                    raise FragileCase(f"{scenario.name}: lane {lane} cut known only after the result")
+                entry.state = DONE
+                entry.done_at = cycle
+                entry.count = result.count
+                entry.energy = result.energy
+                entry.energy_full = result.energy_full
+                entry.not_verified = (not result.complete) or entry.cut or result.overrun
+                events.append(("result", m, cycle, entries.index(entry), result))
+
+            if reset_seen and self.fabric_of_sample[m] == reset_seen[0] and \
+                    (m == 0 or self.fabric_of_sample[m - 1] != reset_seen[0]):
+                for event in events:
+                    if abs(event[2] - reset_seen[0]) <= MARGIN_FABRIC:
+                        raise FragileCase(f"{scenario.name}: lane {lane} handshake near the sample reset")
+                for index, entry in enumerate(entries):
+                    if entry.state == GRADING:
+                        entry.state = DONE
+                        entry.done_at = reset_seen[0]
+                        events.append(("reset_abort", m, reset_seen[0], index))
+                tags.clear()
+
+        # starts that were never matched expire
+        for entry in entries:
+            if entry.state == QUEUED and entry.expiry < entry.era_end:
+                entry.state = DONE
+                entry.done_at = entry.expiry
+            if entry.state == GRADING and entry.era_end is NEVER:
+                raise FragileCase(f"{scenario.name}: lane {lane} codeword still grading at the end")
+        return self.collect(lane, entries, events, model, stats)
+
+    def collect(self, lane, entries, events, model, stats):
+        scenario = self.scenario
+        last_retired = {}
+        for entry in entries:
+            previous = last_retired.get(entry.era, -1)
+            done = entry.done_at if entry.done_at is not None else NEVER
+            if done >= entry.era_end:
+                done = NEVER
+            entry.retired_at = max(done, previous + 1)
+            last_retired[entry.era] = entry.retired_at
+
+        records = []
+        sequence = {}
+        for entry in entries:
+            if entry.retired_at >= entry.era_end - RECORD_FLIGHT:
+                near = entry.era_end - RECORD_FLIGHT <= entry.retired_at < entry.era_end + MARGIN_FABRIC
+                done_near = entry.done_at is not None and \
+                    entry.era_end - RECORD_FLIGHT <= entry.done_at < entry.era_end + MARGIN_FABRIC
+                if near or done_near:
+                    raise FragileCase(f"{scenario.name}: lane {lane} record retires near the fabric reset")
+                continue
+            if entry.retired_at == NEVER:
+                raise FragileCase(f"{scenario.name}: lane {lane} start never retires")
+            number = sequence.get(entry.era, 0)
+            sequence[entry.era] = number + 1
+            entry.sequence = number
+            value = record_word(lane, number, entry.not_verified, entry.count, entry.energy)
+            records.append((value, 0xFFFFFFFF, entry))
+
+        points = []
+        for entry in entries:
+            points.append((entry.stamp, 1))
+            points.append((min(entry.retired_at, entry.era_end) + 1, -1))
+        points.sort()
+        occupancy = 0
+        peak = 0
+        for _, delta in points:
+            occupancy += delta
+            peak = max(peak, occupancy)
+        if peak > QUEUE_ENTRIES:
+            raise FragileCase(f"{scenario.name}: lane {lane} start queue would overflow ({peak})")
+        return LaneOutcome(lane, records, entries, events, model, stats, peak)

@@ -1,0 +1,24 @@
+# Sign-off of the level ambriza_raw
+include = "signoff/ambriza_raw.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/ambriza_raw/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/ambriza_raw/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ambriza_raw/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ambriza_raw.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ambriza_raw.sdc"]
+vars = { SIGNOFF_MODE = "shift" }

@@ -1,0 +1,22 @@
+# Known bad floorplan: lane 1 buffer turned to R0 and wb_valid moved to the east edge
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist" && [regexp {lane\\?\[1\\?\]} [$inst getName]]} {
+        set x [[$inst getBBox] xMin]
+        set y [[$inst getBBox] yMin]
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+    }
+}
+
+set die [$block getDieArea]
+place_pin -pin_name wb_valid -layer Metal3 -pin_size {0.80 0.20} -force_to_die_boundary \
+    -location [list [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / 2.0 / $dbu}]]
+
+write_db $::env(BAD_DB)
