@@ -11,8 +11,9 @@ BUFFER_BITS = 8192
 SLICE_MASK = (1 << SYNC_BITS) - 1
 
 # A hit is in time when it is taken at least this many cycles before codeword
-# slot 58 enters stage 2. The cases keep a wide margin, so the RTL may differ.
-FEED_LATENCY = 6
+# slot 58 enters stage 2. The feeder needs two reads of two cycles each, spaced
+# by three, before its first word and the word behind it are held.
+FEED_LATENCY = 8
 
 # Cycles after a taken answer during which the request handshake is still
 # closing; a detection then is ignored.
@@ -144,14 +145,14 @@ class Lane:
         self.yh = 0
         self.yhn = 0
         self.yhp = 0
-        self.y_bits = (0, 0, 0, 0, 0)
-        self.bit_window = [0, 0, 0, 0, 0, 0]
+        self.y_bits = (-1, -1, -1, -1, -1)
+        self.bit_window = [-1, -1, -1, -1, -1, -1]
 
         # stage 3
         self.e = 0
         self.d = 0
         self.g3 = 0
-        self.e_bits = (0, 0, 0, 0, 0)
+        self.e_bits = (-1, -1, -1, -1, -1)
 
         # stage 4 and 5
         self.taps = [saturate(t << 6, 16) for t in settings.tap_init]
@@ -357,8 +358,9 @@ class Lane:
             step_next = settings.nco_step + integ_next + (self.tg >> settings.kp_shift)
             step_next = min(8191, max(0, step_next))
 
-        # aligner: result once the last graded slot has left stage 4
-        if self.state == CODEWORD and (self.region_done or self.stopped) and not self.g3:
+        # aligner: result once the last graded slot has left stage 4 (a skip slot just
+        # before slot len-4 ends the region at the edge that grades that slot)
+        if self.state == CODEWORD and (self.region_done or self.stopped) and not self.g3 and not graded:
             complete = self.fetch_ok and not self.stopped
             self.result = Result(self.answer.tag, self.count, self.energy >> 8,
                                  complete, False, self.energy)

@@ -109,11 +109,12 @@ module lane_aligner (
     assign region_now = fetch & y_valid & y_at_end_q;
     assign region_done_now = (region_done_q & ~take) | region_now;
 
-    // result once the last graded slot has left stage 4
-    assign finish = fetch & alive & (region_done_now | stopped_now | ~run) & ~graded
+    // Result once the last graded slot has left stage 4. When a skip slot comes just before
+    // slot len-4, the region ends at the edge that grades that slot, so we wait for it too.
+    assign finish = fetch & alive & run & (region_done_now | stopped_now) & ~graded & ~graded_next
                   & ~result_req & ~result_ack;
-    assign complete = fetch_ok_now & ~stopped_now & ~feed_overrun & run;
-    assign grader_clear = finish | (fetch & ~alive);
+    assign complete = fetch_ok_now & ~stopped_now & ~feed_overrun;
+    assign grader_clear = finish | (fetch & ~(alive & run));
 
     // lock window after a complete codeword
     assign window_last = {1'b0, length} - 14'd1 + {6'd0, sync_window};
@@ -155,7 +156,8 @@ module lane_aligner (
         end
     end
 
-    // match handshake and the codeword held
+    // Match handshake and the codeword held. A disabled lane drops its request and its codeword
+    // with no result, as a reset would, because the fabric side closes both as not verified.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             match_req <= 1'b0;
@@ -163,7 +165,7 @@ module lane_aligner (
             tag_q <= '0;
             start <= '0;
             length <= '0;
-        end else if (!alive) begin
+        end else if (!alive || !run) begin
             match_req <= 1'b0;
             fetch <= 1'b0;
         end else begin

@@ -161,13 +161,15 @@ module lane_bit_feeder (
 
     // B_CLK to the read data register is a two-cycle path. The register must load exactly
     // two cycles after its read, with buf_addr unchanged from the read to the load.
+    // The checks are off while run is low, which includes the edge at which the lane starts,
+    // because the history they look back on may come from before the reset or an earlier run.
     read_data_two_cycle : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || !run)
         read_load_q |-> $past(buf_read, 2) && $stable(buf_addr) && $past($stable(buf_addr))
     );
 
     read_spacing : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || !run)
         buf_read |-> !$past(buf_read)
     );
 

@@ -75,6 +75,11 @@ module lane_expected (
             expected_next_q <= '0;
             expected_previous_q <= '0;
             y_bits_q <= '0;
+        end else if (!run) begin
+            expected_q <= '0;
+            expected_next_q <= '0;
+            expected_previous_q <= '0;
+            y_bits_q <= '0;
         end else begin
             expected_q <= expected_sum;
             expected_next_q <= expected_next_sum;
@@ -96,6 +101,10 @@ module lane_expected (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            error <= '0;
+            slope <= '0;
+            error_bits_q <= '0;
+        end else if (!run) begin
             error <= '0;
             slope <= '0;
             error_bits_q <= '0;

@@ -102,6 +102,8 @@ module lane_interpolator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sum_q <= '0;
+        end else if (!run) begin
+            sum_q <= '0;
         end else begin
             sum_q <= product_sum[13:4];
         end
@@ -123,6 +125,8 @@ module lane_interpolator (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            y <= '0;
+        end else if (!run) begin
             y <= '0;
         end else begin
             y <= sum_q;

@@ -61,6 +61,8 @@ module lane_sample #(
     // enable and gated clocks
     logic run_q;
     logic run_delay_q;
+    logic alive_q;
+    logic lane_start;
     logic clk_datapath;
     logic clk_taps;
     logic clk_grader;
@@ -154,33 +156,42 @@ module lane_sample #(
 
     // One register after the synchronizer lets the datapath clock run for the edge at which
     // the lane starts, so that it loads its start values from the settings just captured.
+    // The alive bit takes the same delay. A fabric reset clears the enable as well, so the
+    // aligner and the datapath then stop at the same edge.
     always_ff @(posedge clk_sample or negedge rst_n) begin
         if (!rst_n) begin
             run_q <= 1'b0;
             run_delay_q <= 1'b0;
+            alive_q <= 1'b0;
         end else begin
             run_q <= enable_sync;
             run_delay_q <= run_q;
+            alive_q <= alive_sync;
         end
     end
 
+    assign lane_start = enable_sync & ~run_q;
+
+    // The gated clocks also run while the domain is in reset. In simulation a reset that is
+    // already low at power-up has no falling edge, and a register behind a stopped clock would
+    // keep its power-up value until the lane starts.
     clock_gate u_datapath_gate (
         .clk        (clk_sample),
-        .enable     (enable_sync | run_q | run_delay_q),
+        .enable     (enable_sync | run_q | run_delay_q | ~rst_n),
         .test_enable(scan_mode),
         .gclk       (clk_datapath)
     );
 
     clock_gate u_taps_gate (
         .clk        (clk_sample),
-        .enable     (graded | (enable_sync & ~run_q)),
+        .enable     (graded | lane_start | ~rst_n),
         .test_enable(scan_mode),
         .gclk       (clk_taps)
     );
 
     clock_gate u_grader_gate (
         .clk        (clk_sample),
-        .enable     (graded | grader_clear),
+        .enable     (graded | grader_clear | lane_start | ~rst_n),
         .test_enable(scan_mode),
         .gclk       (clk_grader)
     );
@@ -290,7 +301,7 @@ module lane_sample #(
     lane_grader u_grader (
         .clk            (clk_grader),
         .rst_n          (rst_n),
-        .clear          (grader_clear),
+        .clear          (grader_clear | ~run_q),
         .error          (error),
         .error_threshold(error_threshold),
         .energy         (energy),
@@ -301,7 +312,7 @@ module lane_sample #(
         .clk            (clk_sample),
         .rst_n          (rst_n),
         .run            (run_q),
-        .alive          (alive_sync),
+        .alive          (alive_q),
         .slot_enter     (slot_enter),
         .slot_valid     (slot_valid),
         .y_valid        (y_valid),

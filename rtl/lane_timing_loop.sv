@@ -54,6 +54,8 @@ module lane_timing_loop (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             gradient_q <= '0;
+        end else if (!run) begin
+            gradient_q <= '0;
         end else begin
             gradient_q <= error * slope;
         end
