@@ -5,7 +5,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-LANES = 8
+LANES = 6
 BIT_RATE_MHZ = 139.8
 BIT_PERIOD_NS = 1000.0 / BIT_RATE_MHZ
 SAMPLE_PERIOD_PS = 6944

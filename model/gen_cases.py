@@ -225,7 +225,7 @@ def case_starved():
     burst = session(rng, WRITE_START_NS, 16, POSTAMBLE_BITS)
     first = 2 * CODEWORD_BITS + 512
     last = first + 9216
-    burst.scale[6, first:last] = 0.0
+    burst.scale[3, first:last] = 0.0
     return scenario("starved", 21500, [burst], seed)
 
 
@@ -252,8 +252,8 @@ def case_write_pauses():
 
 
 def case_lost():
-    cycles = 42600
-    built = case_workload("lost", 19, cycles, 36, flags=0b0101)
+    cycles = 58500
+    built = case_workload("lost", 19, cycles, 48, flags=0b0101)
     fabric = built.fabric_cycles
     built.hold_window = (3000, fabric - 700)
     return built
@@ -286,8 +286,8 @@ def write_lines(path, lines):
             handle.write(line + "\n")
 
 
-def write_case(built, outcomes, model):
-    folder = os.path.join(CASES, built.name)
+def write_case(built, outcomes, model, root=CASES):
+    folder = os.path.join(root, built.name)
     os.makedirs(folder, exist_ok=True)
     records = [record for outcome in outcomes for record in outcome.records]
 
@@ -375,6 +375,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--out", default=CASES)
     arguments = parser.parse_args()
     if arguments.check:
         self_check()
@@ -384,7 +385,7 @@ def main():
         built = BUILDERS[name]()
         model = sm.Slice(built)
         outcomes = model.run()
-        write_case(built, outcomes, model)
+        write_case(built, outcomes, model, arguments.out)
         summary(built, outcomes)
 
 

@@ -1,6 +1,6 @@
 // Ambriza-RAW read-after-write verify slice
 module ambriza_raw #(
-    parameter int LANES = 8,
+    parameter int LANES = 6,
     parameter int N_SCAN = 24
 ) (
     input  logic               clk_sample,

@@ -5,7 +5,7 @@
 // from hwdata, because the write lands in that same cycle. Statistics read as 0 until the sample
 // side reports them frozen, which is what makes their crossing safe.
 module register_file #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic                clk,
     input  logic                rst_n,
@@ -223,8 +223,8 @@ module register_file #(
     always_ff @(posedge loop_clk or negedge rst_n) begin
         if (!rst_n) begin
             nco_step_q <= 13'd1966;
-            loop_gains_q <= 12'hA86;
-            tap_hold_q <= 5'b00100;
+            loop_gains_q <= 12'hA80;
+            tap_hold_q <= 5'b00110;
             for (int tap = 0; tap < 5; tap++) begin
                 tap_init_q[tap] <= '0;
             end

@@ -1,6 +1,6 @@
 // Written-bit input register, shared by every lane, and the idle timer
 module wb_distributor #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic               clk,
     input  logic               rst_n,

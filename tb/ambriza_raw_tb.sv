@@ -4,7 +4,7 @@ module ambriza_raw_tb;
     timeunit 1ns;
     timeprecision 1ps;
 
-    localparam int LANES = 8;
+    localparam int LANES = 6;
     localparam int SCAN_CHAINS = 24;
 
     // case sizes
@@ -503,7 +503,7 @@ module ambriza_raw_tb;
         for (int m = 0; m < sample_cycles; m++) begin
             wait_sample_fall(sample_first + m);
             smp_valid = samples_mem[m][48];
-            smp_data = samples_mem[m][47:0];
+            smp_data = samples_mem[m][6*LANES-1:0];
         end
         wait_sample_fall(sample_first + sample_cycles);
         smp_valid = 1'b0;
@@ -521,8 +521,8 @@ module ambriza_raw_tb;
         end
         for (int n = 0; n < fabric_cycles; n++) begin
             wait_fabric_fall(fabric_first + n);
-            wb_data = writes_mem[n][15:0];
-            wb_start = writes_mem[n][23:16];
+            wb_data = writes_mem[n][2*LANES-1:0];
+            wb_start = writes_mem[n][16 +: LANES];
             wb_valid = writes_mem[n][24];
             wb_scheduled = writes_mem[n][24];
 
@@ -1045,7 +1045,8 @@ module ambriza_raw_tb;
         logic [31:0] lost_count;
         int first_expected [LANES];
         int expected_count [LANES];
-        int got_lane [LANES][$];
+        int lane_got [$];
+        int record_lane;
         int missing_total;
         int lost_flags;
         logic ignore_lost;
@@ -1066,14 +1067,14 @@ module ambriza_raw_tb;
             expected_count[lane] = 0;
         end
         for (int i = expected_records - 1; i >= 0; i--) begin
-            first_expected[records_mem[i][31:29]] = i;
-            expected_count[records_mem[i][31:29]]++;
+            record_lane = int'(records_mem[i][31:29]);
+            first_expected[record_lane] = i;
+            expected_count[record_lane]++;
         end
         for (int i = 0; i < got_count; i++) begin
-            if (got_data[i][31:29] >= LANES)
-                fail($sformatf("record 0x%08h names lane %0d", got_data[i], got_data[i][31:29]));
-            else
-                got_lane[got_data[i][31:29]].push_back(i);
+            record_lane = int'(got_data[i][31:29]);
+            if (record_lane >= LANES)
+                fail($sformatf("record 0x%08h names lane %0d", got_data[i], record_lane));
         end
 
         missing_total = 0;
@@ -1081,32 +1082,36 @@ module ambriza_raw_tb;
             e = 0;
             position = -1;
             lane_failed = 1'b0;
-            for (int k = 0; k < got_lane[lane].size(); k++) begin
+            lane_got.delete();
+            for (int i = 0; i < got_count; i++)
+                if (int'(got_data[i][31:29]) == lane)
+                    lane_got.push_back(i);
+            for (int k = 0; k < lane_got.size(); k++) begin
                 if (ignore_lost) begin
                     // a received record must be the next expected one or a later one
                     while (e < expected_count[lane]
-                           && !record_matches(got_data[got_lane[lane][k]], records_mem[first_expected[lane] + e], 1'b1)) begin
+                           && !record_matches(got_data[lane_got[k]], records_mem[first_expected[lane] + e], 1'b1)) begin
                         window_low.push_back(position);
-                        window_high.push_back(got_lane[lane][k]);
+                        window_high.push_back(lane_got[k]);
                         missing_total++;
                         e++;
                     end
                 end
                 if (e >= expected_count[lane]) begin
                     fail($sformatf("lane %0d: unexpected record 0x%08h, record %0d of the lane, at %0.1f ns",
-                                   lane, got_data[got_lane[lane][k]], k, rise_time_ns(got_rise[got_lane[lane][k]])));
+                                   lane, got_data[lane_got[k]], k, rise_time_ns(got_rise[lane_got[k]])));
                     lane_failed = 1'b1;
                     break;
                 end
-                if (!record_matches(got_data[got_lane[lane][k]], records_mem[first_expected[lane] + e], ignore_lost)) begin
+                if (!record_matches(got_data[lane_got[k]], records_mem[first_expected[lane] + e], ignore_lost)) begin
                     fail($sformatf("lane %0d record %0d: got 0x%08h, expected 0x%08h under mask 0x%08h, at %0.1f ns",
-                                   lane, e, got_data[got_lane[lane][k]], records_mem[first_expected[lane] + e][31:0],
+                                   lane, e, got_data[lane_got[k]], records_mem[first_expected[lane] + e][31:0],
                                    records_mem[first_expected[lane] + e][63:32],
-                                   rise_time_ns(got_rise[got_lane[lane][k]])));
+                                   rise_time_ns(got_rise[lane_got[k]])));
                     lane_failed = 1'b1;
                     break;
                 end
-                position = got_lane[lane][k];
+                position = lane_got[k];
                 e++;
             end
             if (e < expected_count[lane]) begin
@@ -1117,7 +1122,7 @@ module ambriza_raw_tb;
                         missing_total++;
                     end
                 end else if (!lane_failed) begin
-                    fail($sformatf("lane %0d: %0d of %0d records arrived", lane, got_lane[lane].size(), expected_count[lane]));
+                    fail($sformatf("lane %0d: %0d of %0d records arrived", lane, lane_got.size(), expected_count[lane]));
                 end
             end
         end
@@ -1214,7 +1219,7 @@ module ambriza_raw_tb;
 
     function automatic void build_register_table();
         writable = '{
-            '{12'h004, 32'h0000_00FF, 32'h0000_0000},
+            '{12'h004, 32'((1 << LANES) - 1), 32'h0000_0000},
             '{12'h008, 32'h0000_1FFF, 32'h0000_0000},
             '{12'h00C, 32'h0000_01FF, 32'h0000_0000},
             '{12'h010, 32'h0000_1FFF, 32'h0000_0000},
@@ -1225,8 +1230,8 @@ module ambriza_raw_tb;
             '{12'h024, 32'h0000_03FF, 32'h0000_03FF},
             '{12'h028, 32'h0000_00FF, 32'h0000_00FF},
             '{12'h02C, 32'h0000_1FFF, 32'h0000_07AE},
-            '{12'h030, 32'h0000_0FFF, 32'h0000_0A86},
-            '{12'h034, 32'h0000_001F, 32'h0000_0004},
+            '{12'h030, 32'h0000_0FFF, 32'h0000_0A80},
+            '{12'h034, 32'h0000_001F, 32'h0000_0006},
             '{12'h038, 32'h0000_03FF, 32'h0000_0000},
             '{12'h03C, 32'h0000_03FF, 32'h0000_0000},
             '{12'h040, 32'h0000_03FF, 32'h0000_0000},
@@ -1515,7 +1520,7 @@ module ambriza_raw_tb;
 
         // settings away from their reset values
         xfer_clear();
-        void'(add_write(ADDR_LANE_ENABLE, 32'h0000_0081));
+        void'(add_write(ADDR_LANE_ENABLE, 32'h0000_0021));
         void'(add_write(ADDR_HEAD_GAP, 32'h0000_0123));
         void'(add_write(ADDR_IDLE_LIMIT, 32'h0000_0007));
         void'(add_write(ADDR_SYNC_PATTERN, 32'h00AB_CDEF));
