@@ -166,6 +166,7 @@ module lane #(
         .gap_upper      (gap_upper),
         .gap_lower      (gap_lower),
         .expire_age     (expire_age),
+        .scan_mode      (scan_mode),
         .sample_alive   (sample_alive),
         .lane_enable    (lane_enable),
         .match_req      (match_req),
