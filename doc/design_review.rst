@@ -59,7 +59,8 @@ TopMetal1 pins.
      - high
      - Each domain's reset state crosses to the other through a synchronizer.
        Lanes drop grading while the fabric side is in reset, and both pointer
-       ends restart from zero.
+       ends restart from zero. AHB transfers while the reset synchronizer
+       still holds the logic are ignored with OKAY.
      - fabric_reset, sample_reset, ahb
    * - R5
      - A word is written only when 16 transfers are packed, so the last bits
@@ -83,16 +84,17 @@ TopMetal1 pins.
      - The west slice held the log, the control logic and lane pair 0, at 76%
        local density against 43% elsewhere.
      - high
-     - The band is shared by area. The log and control take about 350 um at
-       the west end, and each lane pair about 660 um east of it.
-     - first placement
+     - The band is shared by area. The log and control take its west end,
+       and each lane pair's logic lies east of them.
+     - first placement, whose per-region density is not yet reported
    * - R8
      - At 7 lanes and 0.64 mm^2 of cells the core is 2,861 um wide, but a row
        of four buffers with 20 um channels needs 2,871 um.
      - high
-     - A fit test per lane count (a core at least 2,911 um wide), else three
-       buffers a row and the rest in the band at the east end.
-     - floorplan check
+     - The floorplan script spaces the buffer columns evenly and stops when a
+       channel would be narrower than 20 um. At six lanes each row holds
+       three buffers.
+     - floorplan script, on every floorplan
    * - R9
      - A clock trunk balanced only below its taps brings the written-bit
        registers 0.4 to 0.8 ns after the AHB registers, outside the 500 ps
@@ -100,21 +102,21 @@ TopMetal1 pins.
      - medium
      - Each clock runs from its west pin to the middle of the strip and fans
        out in a balanced fishbone.
-     - sign-off clocks check
+     - sign-off clocks check, not yet run
    * - R10
      - A scanned reset synchronizer drives a domain's reset, so a 0 shifting
        through its last stage clears the domain and wipes the pattern.
      - medium
      - The reset synchronizers pass the reset port straight through when
        ``scan_mode`` is 1.
-     - scan shift simulation
+     - scan shift simulation, not yet built or run
    * - R11
      - In ``func`` each chain's last flop drives ``scan_out`` with no output
        delay, an unconstrained endpoint that fails CI at placement.
      - medium
      - ``scan_out`` is gated by ``scan_mode``, so it is constant in ``func``.
-     - first placement (CI's unconstrained-endpoint check and the early
-       sign-off run)
+     - CI's unconstrained-endpoint check, passed at six lanes, and the early
+       sign-off run, passed at eight lanes and not yet run at six
    * - R12
      - A 64-bit log entry read as two words can tear. A write between the two
        reads pairs one record with another timestamp, about 11 times in a
@@ -128,8 +130,10 @@ TopMetal1 pins.
        512-flop output queue as well as the chain and distributor.
      - medium
      - The log doubles as the output queue, with the loss rule and lost flag.
-       The budget was redone at 30,600 cells and 7,350 flops.
-     - lost, log_reads, first placement (cell and flop counts)
+       The redone budget of 30,600 cells did not hold at the first synthesis,
+       so the lane count was cut to six (see the specification, section
+       "Lane count").
+     - lost, log_reads, first synthesis (run at eight lanes)
    * - S1
      - An age counted in written bits stops during a write pause while the
        tape moves on. After a pause of 1,024 bit times the next codeword looks
@@ -144,8 +148,9 @@ TopMetal1 pins.
        length is known only from the next start. The last codeword of a
        session has neither, so it never yields a record.
      - high
-     - The idle flush ends the newest codeword, and the newest start expires
-       on its own age beyond ``HEAD_GAP + GAP_TOLERANCE + CODEWORD_TIME``.
+     - The idle flush ends the newest codeword even with no partial word, and
+       the newest start expires on its own age beyond
+       ``HEAD_GAP + GAP_TOLERANCE + CODEWORD_TIME``.
      - write_pauses, partial_word
    * - S3
      - Retiring a start when the next start's age passes G closes a codeword
@@ -161,8 +166,8 @@ TopMetal1 pins.
        grading entry never retires and holds back every later record of that
        lane until its queue overflows.
      - high
-     - While the sample side is in reset, grading entries close as not
-       verified and requests and results are ignored.
+     - While the sample side is in reset, or the lane is disabled, grading
+       entries close as not verified and late results are dropped.
      - sample_reset
    * - S5
      - At G = 7,680 bits with 1,024-bit codewords, nine starts are live at
@@ -177,14 +182,15 @@ TopMetal1 pins.
        shifts the target's phase as the timing loop shifts the sampling phase.
        The two loops then drift together while the residual stays small.
      - medium
-     - ``TAP_HOLD`` chooses the held taps, and the cases hold g1 and g2. Its
-       reset value still holds only g2, so firmware must write it.
-     - workload (in part)
+     - ``TAP_HOLD`` chooses the held taps, and its reset value holds g1 and
+       g2.
+     - the rule and the reset value only, no run shows the drift
 
-None of the covering runs has been run yet. The bench runs wait for the RTL,
-which is still being written, and the first placement and the floorplan
-check wait for its first synthesis. The scan shift simulation is not yet
-built, and the sign-off clocks check comes with the first full sign-off
-pass. For S6 the workload run can show only that grading stays exact with
-g1 and g2 held over its 16,000 cycles. The drift is slow, and no run shows it
-with only the centre tap held.
+All eleven bench runs have been run on the RTL at six lanes, and all pass.
+The floorplan script makes its row test on every floorplan. The scan shift
+simulation is not yet built, and the sign-off clocks check comes with the
+first full sign-off pass, so R9 and R10 have no covering run yet. The
+six-lane placement has no per-region density report yet (R7), and the early
+sign-off run has not yet been repeated on it (R11). For S6 the workload run shows only that grading
+stays exact with g1 and g2 held. The drift is slow, and no run shows it with
+only the centre tap held.

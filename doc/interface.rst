@@ -4,8 +4,8 @@ Ambriza-RAW interface
 
 This document gives what is seen at the ports and registers of
 ``ambriza_raw``, and the outcome wherever two requests meet on one address or
-resource. The design behind it is in *Ambriza-RAW specification*. Figures are
-for ``LANES`` = 8.
+resource. The design behind it is in *Ambriza-RAW specification*. The block
+has six lanes (``LANES`` = 6), numbered 0 to 5.
 
 Ports
 =====
@@ -26,12 +26,12 @@ Name               Dir    Width  Clock       Budget      Description
 ``rst_sample_n``   in     1      async                   sample-domain reset, active low
 ``rst_fabric_n``   in     1      async                   fabric-domain reset, active low
 ``smp_valid``      in     1      sample      in 2.8 ns   samples on ``smp_data`` are valid
-``smp_data``       in     48     sample      in 2.8 ns   lane i at bits 6i+5 to 6i, two's complement
+``smp_data``       in     36     sample      in 2.8 ns   lane i at bits 6i+5 to 6i, two's complement
 ``wb_valid``       in     1      fabric      in 4.5 ns   a written-bit transfer is offered
 ``wb_ready``       out    1      fabric      out 4.5 ns  the block can take a transfer, registered
-``wb_data``        in     16     fabric      in 4.5 ns   lane i at bits 2i+1 and 2i, bit 2i written
+``wb_data``        in     12     fabric      in 4.5 ns   lane i at bits 2i+1 and 2i, bit 2i written
                                                          first
-``wb_start``       in     8      fabric      in 4.5 ns   lane i, bit 2i of this transfer is codeword
+``wb_start``       in     6      fabric      in 4.5 ns   lane i, bit 2i of this transfer is codeword
                                                          bit 0
 ``gr_valid``       out    1      fabric      out 5.5 ns  a grade record is offered, registered
 ``gr_ready``       in     1      fabric      in 5.5 ns   the rewrite controller takes the record
@@ -64,9 +64,10 @@ Samples
 
 The samples have no handshake and no backpressure. A lane takes the sample
 on ``smp_data`` at every rising edge of ``clk_sample`` where ``smp_valid`` is
-high and the lane is enabled. Samples that arrive while a lane is disabled,
-while its enable is still crossing, or while the sample domain is in reset
-are dropped.
+high and the lane runs. A lane starts one sample cycle after its enable has
+passed its two-flop synchronizer and takes samples from the edge after that.
+Samples that arrive while a lane is disabled, while its enable is still
+crossing, or while the sample domain is in reset are dropped.
 
 Written bits
 ============
@@ -79,6 +80,11 @@ others, and a lane that is disabled, unlocked or in a sample reset still
 takes its bits. A lane queues a start only while its ``LANE_ENABLE`` bit is
 set, so codewords that start while it is clear have no record.
 
+Once ``wb_valid`` has been low for ``IDLE_LIMIT`` cycles, every lane's newest
+codeword ends at the lane's present bit address, whether or not a buffer word
+is partly filled. The last codeword of a session therefore yields its record
+without a start after it.
+
 The formatter must keep to these rules.
 
 * A codeword begins at a transfer that has the lane's ``wb_start`` bit set,
@@ -88,8 +94,9 @@ The formatter must keep to these rules.
 * Each transfer is handed over at a fixed delay after its first bit goes to
   the write head, within a cycle.
 * ``wb_valid`` is never low for ``IDLE_LIMIT`` cycles or more inside a
-  codeword. A longer pause flushes the partial word, and the codeword is then
-  cut and not verified.
+  codeword. Such a pause ends the codeword at the idle flush, and when the
+  lane's next transfer has no start flag the codeword is cut (see "Requests
+  that meet").
 * ``HEAD_GAP`` is longer than the longest codeword plus ``IDLE_LIMIT``.
 
 Grade records
@@ -110,7 +117,7 @@ reset. The order between lanes is free.
 ======  ===============  =====================================================
 Bits    Field            Meaning
 ======  ===============  =====================================================
-31:29   lane             lane number
+31:29   lane             lane number, 0 to 5
 28:23   sequence         per-lane record count, modulo 64
 22      not verified     the codeword was not graded in full under a match
 21      lost             records were lost just before this one (``gr_data``
@@ -118,16 +125,23 @@ Bits    Field            Meaning
 20      dropout          reserved for the final drop, 0
 19:12   error count      residuals above ``ERROR_THRESHOLD``, saturating at
                          255
-11:0    energy           sum of squared residuals in ADC LSB^2, saturating
-                         at 4,095
+11:0    energy           sum of squared residuals over the graded slots, in
+                         units of 16 LSB^2, saturating at 4,095
 ======  ===============  =====================================================
 
 A codeword is not verified when no sync mark matched it by age, when it was
+cut by the idle flush, when its end was lost with a dropped start, when it was
 graded only in part (early stop at ``ERROR_LIMIT``, an overrun, bits that came
-too late, a cut by the idle flush), or when its lane was disabled or its
-sample side reset before grading ended. A record that was not graded at all
-has count and energy 0. One that was graded in part carries what was
-counted.
+too late), or when its lane was disabled or its sample side reset before
+grading ended. A record that was not graded at all has count and energy 0.
+One that was graded in part carries what was counted.
+
+The residual ``e`` is an integer in quarter ADC steps. The energy field is
+the sum of ``e`` squared over the graded slots divided by 256 and rounded
+down, and the count compares ``|e|`` with ``ERROR_THRESHOLD`` in the same
+quarter steps. A codeword of 1,024 bits grades slots 64 to 1,020, and in the
+model's cases, with about one ADC step of noise, a clean codeword reads about
+40 in the energy field.
 
 Log and lost records
 --------------------
@@ -180,16 +194,19 @@ Registers
 =========
 
 Settings take their reset values on a fabric reset. The sample side of a lane
-captures its settings only while the lane is disabled, so a change to those
-settings while a lane runs takes effect at the lane's next enable. Register
-reads show the new value at once. The settings marked "fabric" act on every
-lane within a few cycles of the write. Bits outside a register's field read 0.
+captures its settings only while the lane is disabled and loads ``TAP_INIT``
+as it starts, so a change to those settings while a lane runs takes effect at
+the lane's next enable. Register reads show the new value at once. The
+settings marked "fabric" act on every lane within a few cycles of the write.
+Bits outside a register's field read 0. The per-lane registers exist for
+lanes 0 to 5, and the words where lanes 6 and 7 would stand read 0 like any
+unmapped address.
 
 ============  ==================  ======  ===========  ==========  =================================================
 Offset        Name                Access  Bits         Reset       Description
 ============  ==================  ======  ===========  ==========  =================================================
 0x000         ID                  RO      31:0         0x52415701  block identifier
-0x004         LANE_ENABLE         RW      7:0          0           bit i enables lane i, and its start queue
+0x004         LANE_ENABLE         RW      5:0          0           bit i enables lane i, and its start queue
 0x008         HEAD_GAP            RW      12:0         0           fabric, head gap in fabric cycles plus the
                                                                    detection and crossing latency
 0x00C         GAP_TOLERANCE       RW      8:0          0           fabric, accepted distance of a start's age from
@@ -207,9 +224,9 @@ Offset        Name                Access  Bits         Reset       Description
                                                                    counts as an error
 0x028         ERROR_LIMIT         RW      7:0          255         errors in a codeword beyond which grading stops
 0x02C         NCO_STEP            RW      12:0         1966        nominal NCO step in 2^-16 sample
-0x030         LOOP_GAINS          RW      11:0         0x0A86      ``kp_shift`` 3:0, ``ki_shift`` 7:4,
+0x030         LOOP_GAINS          RW      11:0         0x0A80      ``kp_shift`` 3:0, ``ki_shift`` 7:4,
                                                                    ``lms_shift`` 11:8
-0x034         TAP_HOLD            RW      4:0          0x04        bit j holds LMS tap j at its start value
+0x034         TAP_HOLD            RW      4:0          0x06        bit j holds LMS tap j at its start value
 0x038         TAP_INIT0           RW      9:0          0           start value of tap 0 in LSB/4, signed
 0x03C         TAP_INIT1           RW      9:0          0           start value of tap 1
 0x040         TAP_INIT2           RW      9:0          0           start value of tap 2
@@ -218,7 +235,7 @@ Offset        Name                Access  Bits         Reset       Description
 0x060         WRITE_COUNT         RO      31:0         0           log writes since the fabric reset
 0x064         LOST_COUNT          RO      31:0         0           records lost since the fabric reset
 0x068         TIMESTAMP           RO      31:0         0           fabric cycles since the fabric reset
-0x06C         STATUS              RO      9:0          0           7:0 lane locked, 8 sample side in reset, 9 a
+0x06C         STATUS              RO      9:0          0           5:0 lane locked, 8 sample side in reset, 9 a
                                                                    start queue has overflowed
 0x070         STATS_CONTROL       RW      0            0           1 opens the statistics window, 0 closes it
 0x074         STATS_STATUS        RO      0            0           the window has closed and every count is frozen
@@ -324,16 +341,38 @@ Log write over an unsent entry
   write always takes place.
 
 Setting changed while a lane runs
-  The lane keeps the values it captured until it is disabled and enabled
-  again. The fabric settings (``HEAD_GAP``, ``GAP_TOLERANCE``,
-  ``CODEWORD_TIME``, ``IDLE_LIMIT``) act on every lane within a few cycles,
-  and a change while starts are queued can make those codewords not
-  verified.
+  The lane keeps the values it captured, and the taps their running values,
+  until it is disabled and enabled again. The fabric settings (``HEAD_GAP``,
+  ``GAP_TOLERANCE``, ``CODEWORD_TIME``, ``IDLE_LIMIT``) act on every lane
+  within a few cycles, and a change while starts are queued can make those
+  codewords not verified.
+
+Setting written next to a lane's enable
+  A lane takes its settings and ``TAP_INIT`` for the last time at most four
+  sample cycles after its ``LANE_ENABLE`` bit is written. A setting written
+  before the enable bit is taken. One written 3 or more fabric cycles after it
+  waits for the next enable. One written 1 or 2 cycles after it may be taken
+  in part, so firmware must not write there.
 
 Lane disabled during grading
-  The codeword being graded yields a not-verified record. Starts already
-  queued yield not-verified records as they expire, and no new start is
-  queued until the lane is enabled again.
+  The lane drops its match request and its codeword and sends no result. The
+  fabric side closes the grading entry at once, and it yields a not-verified
+  record with count and energy 0. Starts already queued yield not-verified
+  records as they expire, and no new start is queued until the lane is
+  enabled again.
+
+Codeword cut by the idle flush
+  When the lane's first transfer after an idle flush has no start flag, the
+  codeword that the flush ended is cut. If the cut is seen before the
+  codeword's sync mark is matched, the match misses and the codeword yields a
+  not-verified record with count and energy 0. If the pause outlasts the
+  match, the codeword may be graded, and its record is marked not verified
+  only if it has not retired when the cut is seen.
+
+Start with the start queue full
+  The start is dropped and the lane's overflow bit sets (``LANE_STATUS``
+  bit 9 and ``STATUS`` bit 9, sticky until a fabric reset). The dropped
+  codeword has no record, and the codeword before it is not verified.
 
 Write and read of one register
   A read whose address phase falls in the data phase of a write to the same

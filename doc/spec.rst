@@ -5,15 +5,14 @@ Ambriza-RAW specification
 Ambriza-RAW is the read-after-write verify slice of a linear tape drive
 controller. The read head trails the write head, so every codeword comes back
 from the tape a few thousand bit times after it was written. For each of its
-eight lanes the block interpolates the ADC samples to the bit instants,
-predicts each sample from the bits that were written, and grades every
-codeword by the residual between the two. Grade records go to the drive's
-rewrite controller and into a log that firmware reads over AHB-Lite.
+six lanes the block interpolates the ADC samples to the bit instants, predicts
+each sample from the bits that were written, and grades every codeword by the
+residual between the two. Grade records go to the drive's rewrite controller
+and into a log that firmware reads over AHB-Lite.
 
 The block is one flat level, ``ambriza_raw``, in IHP SG13G2. It runs at
 144 MHz on the sample clock and 100 MHz on the fabric clock, and it sits as a
 4:1 strip between the write formatter (north) and the head front end (south).
-The controller carries four such slices for its head's 32 write channels.
 
 This document derives from *Ambriza-RAW: statement of work* and *Ambriza-RAW
 architecture*, with the fixes of *Design review of the architecture*. What is
@@ -24,10 +23,22 @@ the architecture" says so.
 Lane count
 ==========
 
-The parameter ``LANES`` is 8. It may be set to 6 or 7 after the first
-synthesis, whichever count of placed cells comes nearest 30,000. Buses,
-macros, scan chains and throughput follow it. Every figure here is for
-8 lanes.
+The parameter ``LANES`` is 6. The plan set it at 8 and allowed 6 or 7 after
+the first synthesis, taking the count whose placed cells come nearest 30,000.
+The first synthesis at eight lanes gave 124,332 cells, about 7,000 of them
+buffers, with 12,226 flops and 1.60 mm^2 of logic. The plan expected 30,600
+cells and 7,350 flops. Every permitted count therefore lies far above 30,000,
+and the rule takes the smallest one. The design is still well above its
+planned size at six lanes. We did not cut any function to get there, and a
+lane is the same at every count.
+
+Buses, buffer macros, scan chains and throughput follow the lane count.
+Throughput is one sample per lane per sample-clock cycle, 0.864 GS/s for the
+slice. A slice now verifies six write channels, so the head's 32 channels need
+six slices instead of four. The six-lane cell and flop counts come from its
+own synthesis and placement. The specification's limits set the cell count
+at 60,000, twice the planned size, and its size check allows a synthesized
+netlist of 1.5 times that (90,000 cells, buffers and ties aside).
 
 Function
 ========
@@ -52,9 +63,6 @@ residuals over the codeword. Every codeword start that the write formatter
 sends to an enabled lane yields exactly one grade record, in order, whether
 or not it could be graded.
 
-Throughput is one sample per lane per sample-clock cycle, 1.152 GS/s for the
-slice.
-
 Lane pipeline
 =============
 
@@ -66,9 +74,10 @@ close the timing loop back to stage 1.
 Stage   Work                                   Loop
 ======  =====================================  ================
 0       sample window ``w0..w3``               timing
-1       products ``w_k * c_k``                 timing
+1       scaled sum of the four products        timing
 2       interpolated ``y``, expected samples   timing, LMS
-3       residual ``e``, slope ``d``, slicer    timing, LMS
+3       residual ``e``, slope ``d``, slicer,   timing, LMS
+        grade decision
 4       LMS tap update, timing gradient,       timing, LMS
         grader
 5       loop filter, NCO step                  timing
@@ -92,8 +101,7 @@ Value                       Bits   Signed    Unit
 ==========================  =====  ========  ===========================
 ``w0..w3``                  6      yes       LSB
 ``c0..c3``                  8      yes       1/64
-``p0..p3``                  14     yes       LSB/64
-``y``                       10     yes       LSB/4
+``s``, ``y``                10     yes       LSB/4
 ``tap0..tap4``              16     yes       LSB/256
 ``tint_j``                  10     yes       LSB/4 (``tap_j[15:6]``)
 ``yh``, ``yhn``, ``yhp``    13     yes       LSB/4
@@ -104,7 +112,7 @@ Value                       Bits   Signed    Unit
 ``step``                    13     no        2^-16 sample
 ``acc``                     16     no        2^-16 sample
 ``mu``                      5      no        1/32 sample
-energy accumulator          20     no        LSB^2/256
+energy accumulator          20     no        LSB^2/16
 error count                 8      no        residuals
 ==========================  =====  ========  ===========================
 
@@ -119,8 +127,8 @@ Every register updates on the rising edge of ``clk_sample`` and takes the
 values from before the edge, and the names below ending in ``_q`` are
 registers.
 
-A sample is taken when ``smp_valid`` is high and the lane is enabled
-(``take``). Stages 6 and 7 advance only when stage 0 holds a taken sample
+A sample is taken when ``smp_valid`` is high and the lane runs (``take``).
+Stages 6 and 7 advance only when stage 0 holds a taken sample
 (``adv = s0_v_q``).
 
 Stage 0
@@ -128,16 +136,17 @@ Stage 0
   ``w3 <= w2``, ``w2 <= w1``, ``w1 <= w0``, ``w0 <= x``.
 
 Stage 1
-  ``p_k <= w_k * c_k`` for k = 0 to 3. The slot is valid
+  ``s_q <= (w0*c0 + w1*c1 + w2*c2 + w3*c3) >>> 4``. The slot is valid
   (``p_v_q <= adv & ~cskip_q``) unless the NCO drops it
-  (``k_skip_q <= adv & cskip_q``).
+  (``k_skip_q <= adv & cskip_q``). With 6-bit samples and the coefficients
+  below, ``|s|`` never exceeds 160, so no saturation is needed and none is
+  built.
 
 Stage 2
-  ``y_q <= sat10((p0 + p1 + p2 + p3) >>> 4)`` and ``y_v_q <= p_v_q``, and a
-  dropped slot's flag moves along beside ``y_q``. For the slot whose
-  products are in ``p``, standing for codeword bit ``i``, the expected
-  samples are computed with the taps as they are in that cycle,
-  ``yh_q <= sum_j tint_j * a(bit[i+2-j])`` and
+  ``y_q <= s_q`` and ``y_v_q <= p_v_q``, and a dropped slot's flag moves
+  along beside ``y_q``. For the slot whose sum is in ``s_q``, standing for
+  codeword bit ``i``, the expected samples are computed with the taps as they
+  are in that cycle, ``yh_q <= sum_j tint_j * a(bit[i+2-j])`` and
   ``yhn_q <= sum_j tint_j * a(bit[i+3-j])`` for j = 0 to 4. When ``y_v_q`` is
   high, ``yhp_q <= yh_q``, so that ``yhp`` holds the expected sample of the
   previous valid slot. The five bits used for ``yh_q`` travel with the slot
@@ -152,7 +161,7 @@ Stage 4
   ``tap_j <= sat16(tap_j + rshift((a(bit[i+2-j]) * e_q) << 6, lms_shift))``,
   with the bits that travelled with the slot of ``e_q``. The timing gradient
   is ``tg_q <= e_q * d_q`` when ``g3_q`` is high and 0 otherwise, with
-  ``tg_v_q <= g3_q``. The grader adds ``(e_q * e_q) >> 4`` to its energy
+  ``tg_v_q <= g3_q``. The grader adds ``e_q * e_q`` to its energy
   accumulator, saturating at 2^20 - 1, and adds one to its error count,
   saturating at 255, when ``|e_q|`` exceeds ``ERROR_THRESHOLD``.
 
@@ -171,24 +180,41 @@ Stages 6 and 7
   ``pend_q <= s[16]``.
 
 The gradient keeps the sign written above, since with the opposite sign the
-reference model never locks. The LMS update and the integrator round
-half up because a plain floor leaves a standing bias, with which the
-integrator runs away and the taps drift. The proportional term keeps the
-floor.
+reference model never locks. The LMS update and the integrator round half up
+because a plain floor leaves a standing bias, with which the integrator runs
+away and the taps drift. The proportional term keeps the floor. The energy
+has no shift before it is summed, so that a clean codeword reads about 40 in
+the record's energy field rather than 2 to 4.
 
-The cases write ``LOOP_GAINS`` = 0x0A80 (``kp_shift`` 0, ``ki_shift`` 8,
-``lms_shift`` 10) and hold taps g1 and g2. With the reset value's
+``LOOP_GAINS`` resets to 0x0A80 (``kp_shift`` 0, ``ki_shift`` 8,
+``lms_shift`` 10), and ``TAP_HOLD`` resets to hold taps g1 and g2. With a
 ``kp_shift`` of 6 the loop locks slowly and its integrator hunts.
-
-While a lane is disabled its state holds at the start values. The window,
-``acc``, ``pend``, ``mu`` and ``skip`` are 0, ``c_q`` is ``TABLE[0]``,
-``integ`` is 0, ``step`` is ``nco_step``, every tap is its ``TAP_INIT``
-value shifted left by 6, the grader is cleared and the aligner is unlocked.
 
 The NCO step is the phase advance per sample in units of 2^-16 sample. The
 reset value of ``NCO_STEP``, 1966, is 0.030 of a sample, so the accumulator
 carries once in about 33 advances and one slot in about 34 is dropped. That
 matches an ADC 3% faster than the bit rate.
+
+Start and stop
+--------------
+
+The lane's settings registers take the register file's values at every
+sample edge while the lane's synchronized enable is low, and hold them while
+it is high. The lane starts one cycle after the synchronized enable rises. At
+that edge every datapath register takes its start value, ``step`` loads the
+captured ``NCO_STEP``, and every tap loads its ``TAP_INIT`` value shifted
+left by 6, read straight from the register file rather than from a captured
+copy. Samples are taken from the next edge on.
+
+When the synchronized enable falls, the lane stops. Its datapath clock runs
+for two more edges, the second of which clears every datapath register to its
+start value, and then stays off until the next start. The start values are 0
+for the window, ``s``, ``y``, the expected samples, ``e``, ``d``, ``acc``,
+``pend``, ``mu``, ``skip`` and ``integ``, ``TABLE[0]`` for ``c_q``, -1 for
+every ``a`` in the bit window, a cleared grader and an unlocked, idle
+aligner. A stopped lane
+drops its match request and its codeword without a result. The taps keep
+their values until the next start loads them again.
 
 Interpolation coefficients
 --------------------------
@@ -237,9 +263,10 @@ set ``SYNC_PATTERN`` to 0xF33C30.
 
 A detection raises a match request to the fabric side at the next edge when
 the aligner is idle, that is, when it holds no hit, has no request
-outstanding and the previous handshake has fully closed. Detections at any
-other time are ignored. The fabric side answers with ``hit``, a 4-bit tag,
-the codeword's start bit address and its length in bits.
+outstanding and the previous handshake has fully closed. A result formed at
+the same edge does not make the aligner idle for that detection. Detections
+at any other time are ignored. The fabric side answers with ``hit``, a 4-bit
+tag, the codeword's start bit address and its length in bits.
 
 Matching by age
 ---------------
@@ -274,35 +301,39 @@ end leaves room for ``yhn`` of the last slot, which needs bit ``i + 3``. The
 start leaves time for the answer and the first buffer reads.
 
 The bit window holds ``a(bit)`` for bits ``i - 2`` to ``i + 3`` of the slot
-``i`` whose products are in ``p``. It shifts when a valid slot enters ``p``,
-taking in bit ``index + 3`` of the entering slot. That bit comes from the
-lane buffer at bit address ``(start + index + 3) mod 8192`` when a hit is
-held, the answer came in time and ``61 <= index + 3 <= len - 1``. Otherwise
-it is 0 (``a`` = -1), and nothing computed from it is graded. The first bit
-read is therefore ``start + 61``, which ``yhp`` of slot 64 needs through
-tap g4.
+``i`` whose sum is in ``s_q``. It starts with every ``a`` at -1 and shifts
+when a valid slot enters stage 1, taking in bit ``index + 3`` of the entering
+slot. That bit comes from the lane buffer at bit address
+``(start + index + 3) mod 8192`` when a hit is held, the answer came in time
+and ``61 <= index + 3 <= len - 1``. Otherwise it is 0 (``a`` = -1), and
+nothing computed from it is graded. The first bit fetched is therefore
+``start + 61``, which ``yhp`` of slot 64 needs through tap g4.
 
-A hit is in time when slot 58, the one that takes in bit 61, enters ``p`` at
-least 6 cycles after the edge at which the answer was taken. The cases
-answer by about slot 40, so any latency up to about 15 cycles gives the same
-records. A late hit grades nothing, and its result comes at the usual time
-with count 0, energy 0 and ``complete`` = 0.
+A hit is in time when the bit feeder holds the first word and the word behind
+it as slot 58, the one that takes in bit 61, enters stage 1. With the words
+already written, the feeder needs 8 cycles for its two reads, so a hit is in
+time when slot 58 enters stage 1 at least 8 cycles after the edge at which the
+answer was taken. The cases answer by about slot 40, so the records do not
+depend on a few cycles of latency. A late hit grades nothing, and its result
+comes at the usual time with count 0, energy 0 and ``complete`` = 0.
 
 A slot is graded (``g3_q``) when it is valid, a hit is held and was in time,
 grading has not stopped, and its index lies in the region. Grading stops
 early in any cycle in which the error count exceeds ``ERROR_LIMIT``. The slot
 already in ``g3_q`` is still counted and nothing after it. An early stop
-gives ``complete`` = 0 and drops lock. Late bits or an overrun during
-grading also end the codeword with ``complete`` = 0.
+gives ``complete`` = 0 and drops lock. Grading also stops with
+``complete`` = 0 when the feeder runs dry (a bit is needed before its word is
+read) or reports an overrun.
 
-The region ends when slot ``len - 4`` is in ``y_q``. The result is formed in
-the first cycle after the region has ended or grading has stopped in which
-``g3_q`` is 0, from the count and energy bits 19 to 8 of the accumulator (a
-12-bit figure in LSB^2). ``complete`` is 1 when the hit was in time, grading
+The region ends when slot ``len - 4`` is in ``y_q``. The result is formed at
+the first edge after the region has ended or grading has stopped at which no
+slot is in stage 4 as graded (``g3_q`` is 0) and none is being graded, so the
+last graded slot is always counted. It takes the count and bits 19 to 8 of
+the energy accumulator. ``complete`` is 1 when the hit was in time, grading
 did not stop early and there was no overrun. Count and energy clear at that
 edge, the result request rises, and the aligner is idle again. Every hit is
 answered by exactly one result unless the sample side is reset or the lane
-is disabled.
+stops first.
 
 Lock status
 -----------
@@ -316,9 +347,10 @@ reset or disable.
 Statistics
 ----------
 
-Each lane counts at the edge at which a slot leaves ``y_q``. Every valid or
-dropped slot counts as taken, a dropped one as skipped, a graded one as
-graded, and the rest as ungraded, so the four always add up. A shared counter
+Each lane counts at the edge at which a slot leaves ``y_q``, so the grade
+decision of stage 3 is known. Every valid or dropped slot counts as taken, a
+dropped one as skipped, a graded one as graded, and the rest as ungraded, so
+the four always add up. A stopped lane counts nothing. A shared counter
 counts the cycles with ``smp_valid`` high at the same pipeline depth. The
 counts are 20 bits wide, clear when the synchronized run bit rises, and
 freeze when it falls. The frozen flag crosses back to the fabric side and
@@ -343,31 +375,43 @@ Idle flush
 ----------
 
 When ``wb_valid`` has been low for ``IDLE_LIMIT`` fabric cycles, every lane
-sets the end of its newest codeword at its present bit address. A lane with a
-partly filled word writes it with ``A_BM`` masking the unwritten bits and
-moves to the next word, and the masked bits are the codeword's padding. If
-the next transfer for that lane carries no start flag, the flush has cut the
-codeword, which is then not verified. The formatter must not pause longer
-than ``IDLE_LIMIT`` inside a codeword.
+ends its newest codeword at its present bit address, the flush point. It does
+so also when no word is partly filled, so that a session ending on a word
+boundary still closes its last codeword. A lane with a partly filled word
+writes it with ``A_BM`` masking the unwritten bits and moves to the next
+word, and the masked bits are the codeword's padding.
+
+If the next transfer for that lane carries no start flag, the flush has cut
+the codeword. A cut codeword is never graded. Its match misses, and it
+expires as a not-verified record with count and energy 0. The cut is seen
+only at that next transfer, so this holds when writing resumes before the
+codeword's sync mark is matched. After a longer pause the codeword may
+already be graded, and it is then marked not verified only if its record has
+not yet retired. The formatter must not pause for ``IDLE_LIMIT`` cycles or
+more inside a codeword.
 
 Start queue
 -----------
 
-Each lane keeps a queue of 10 entries. An entry holds the start's bit
-address (13 bits), its time stamp (15 bits), the padding that closed it
-(5 bits), the cut flag, its state and, once graded, its result. The states
-are free, queued, grading and done. A start that arrives while the queue is
-full is dropped and sets the lane's sticky overflow bit. Its codeword then
-has no record. The queue takes starts only while the lane's ``LANE_ENABLE``
-bit is set, which the fabric side reads directly. A lane enabled in
-mid-stream therefore numbers its codewords from the first start after the
-enable, and a disabled lane makes no records.
+Each lane keeps a ring of 10 entries. An entry holds the start's bit address
+(13 bits), its time stamp (15 bits), the padding that a flush left after its
+codeword, a cut flag and its state (queued, grading or done). The lane holds
+the count and energy of one graded entry until that entry retires, and a
+later result waits in its handshake meanwhile. The queue takes starts only
+while the lane's ``LANE_ENABLE`` bit is set, which the fabric side reads
+directly. A lane enabled in mid-stream therefore numbers its codewords from
+the first start after the enable, and a disabled lane makes no records.
 
-The length of entry ``k`` is ``addr(k+1) - pad(k) - addr(k)`` modulo 8,192,
-or, for the newest entry closed by a flush, the flush point minus its
-address. Bits between two starts belong to the earlier codeword. A match on
-an entry whose end is not yet known misses, so ``HEAD_GAP`` must be longer
-than the longest codeword plus ``IDLE_LIMIT``.
+A start that arrives while all 10 entries are in use is dropped and sets the
+lane's sticky overflow bit. That codeword has no record, and the codeword
+before it, whose end is lost with the start, is not verified.
+
+The length of an entry is the next start's address minus the padding minus
+its own address, modulo 8,192. For an entry closed by an idle flush it is
+always the flush point minus its address, also when the codeword was cut and
+the next start comes later. Bits between two starts belong to the earlier
+codeword. A match on an entry whose end is not yet known misses, so
+``HEAD_GAP`` must be longer than the longest codeword plus ``IDLE_LIMIT``.
 
 Expiry
   A queued entry is done and not verified when the next entry's age exceeds
@@ -386,11 +430,13 @@ Retirement
   lane's 6-bit sequence number, which restarts at 0 after a fabric reset and
   counts every record.
 
-While the sample side is in reset or the lane's ``LANE_ENABLE`` bit is 0,
-grading entries become done and not verified, and requests and results are
-ignored. A disabled lane's sample side forgets its hit and never answers it,
-so without this rule its grading entry would hold back the queue for good.
-An 8-bit saturating counter per lane counts results with an overrun.
+While the sample side is in reset, requests and results are ignored. While
+the sample side is in reset or the lane's ``LANE_ENABLE`` bit is 0, its
+grading entries become done and not verified, and a result that comes later
+for such an entry is acknowledged and dropped. A stopped lane forgets its hit
+and never answers it, so without this rule its grading entry would hold back
+the queue for good. An 8-bit saturating counter per lane counts results with
+an overrun.
 
 Read side
 ---------
@@ -402,19 +448,19 @@ grading is an overrun. A distance of 0 means the word is not written yet, and
 the read waits.
 
 The macro's ``B_CLK`` to ``B_DOUT`` delay is 5.15 to 5.57 ns at the slow
-corner, which leaves too little of a 6.944 ns cycle. The read port issues at
-most one read every two cycles, and the read data register loads on exactly
-the second cycle after each read, with the address held in between. That path
-carries a 2-cycle multicycle exception (setup 2, hold 1), backed by an
-assertion in the bit feeder. One word per two cycles is 16 bits per cycle,
-far above the 0.97 bits per cycle that a lane consumes.
+corner, which leaves too little of a 6.944 ns cycle. The read data register
+therefore loads on exactly the second cycle after each read, and reads are at
+least three cycles apart, so the address holds from the read to the load.
+That path carries a 2-cycle multicycle exception (setup 2, hold 1), backed by
+assertions in the bit feeder. One word per three cycles is more than 10 bits
+per cycle, far above the 0.97 bits per cycle that a lane consumes.
 
 Records
 =======
 
 A record is one 32-bit word. It carries the lane, a 6-bit sequence number per
 lane, the not-verified and lost flags, a flag reserved for the final drop,
-the saturating error count and the energy in LSB^2. The same word goes to
+the saturating error count and the energy. The same word goes to
 ``gr_data`` and into the log's low word, except that the lost flag is only
 ever set on ``gr_data``. The bit layout is in *Ambriza-RAW interface*,
 section "Grade records".
@@ -422,7 +468,7 @@ section "Grade records".
 Collection chain, log and grade port
 ====================================
 
-Records travel west along a collection chain of one stage per lane, lane 7 at
+Records travel west along a collection chain of one stage per lane, lane 5 at
 the east end and lane 0 at the west end. Each stage holds one record and
 takes it from its east neighbour first, else from its own lane, with a
 valid and ready handshake. Records of one lane stay in order. Between lanes
@@ -447,7 +493,7 @@ Memories
 =============  ===================================  =====  =======================
 Instance       Macro                                Count  Clocks
 =============  ===================================  =====  =======================
-lane buffer    ``RM_IHPSG13_2P_256x32_c2_bm_bist``  8      A ``clk_fabric`` write,
+lane buffer    ``RM_IHPSG13_2P_256x32_c2_bm_bist``  6      A ``clk_fabric`` write,
                702.83 x 136.97 um                          B ``clk_sample`` read
 grade log      ``RM_IHPSG13_1P_256x64_c2_bm_bist``  1      ``clk_fabric``
                784.48 x 118.78 um
@@ -476,8 +522,10 @@ Signal                        From    To      Scheme
 ``sample_alive``              sample  fabric  synchronizer
 ``fabric_alive``              fabric  sample  synchronizer
 lane enable                   fabric  sample  synchronizer
-lane settings bus             fabric  sample  qualified by the synchronized
-                                              enable, captured only while low
+lane settings                 fabric  sample  captured only while the
+                                              synchronized enable is low
+``TAP_INIT`` values           fabric  sample  loaded once, at the edge at which
+                                              the lane starts
 ``wr_word_gray`` (8 bits)     fabric  sample  synchronizer, Gray code
 buffer words (macro)          fabric  sample  qualified by the synchronized
                                               write pointer
@@ -493,6 +541,12 @@ result complete, overrun      sample  fabric  qualified by ``result_req``
 ``stats_frozen``              sample  fabric  synchronizer
 statistics counters           sample  fabric  qualified by ``stats_frozen``
 ============================  ======  ======  ==================================
+
+The settings and ``TAP_INIT`` are static by rule while they are taken.
+Firmware writes them before it sets the lane's enable bit. The last sample
+edge that takes them is at most the fourth after the enable bit is written,
+so a write three fabric cycles or more after the enable never reaches the
+lane before its next start.
 
 The 4-phase handshakes run as follows. The requester raises its request with
 its data held. The responder acts once on the synchronized rising request and
@@ -526,10 +580,12 @@ Fabric reset alone
   The start queues, buffer write pointers, sequence numbers, log pointers,
   timestamp, fabric counters and registers clear, so every lane is disabled.
   ``wb_ready`` stays low during the reset and for 4 cycles after the
-  internal reset ends (*Ambriza-RAW interface*, section "Resets"). The
-  sample side sees ``fabric_alive`` fall, drops any request and its grading,
-  and sends no result. Firmware then programs the settings again. The log
-  macro keeps its contents, which are stale until written again.
+  internal reset ends, and AHB transfers in the two cycles while the reset
+  synchronizer still holds the logic are ignored (*Ambriza-RAW interface*,
+  section "Resets"). The sample side sees ``fabric_alive`` fall, drops any
+  request and its grading, and sends no result. Firmware then programs the
+  settings again. The log macro keeps its contents, which are stale until
+  written again.
 
 Both buffer pointers restart from zero once both sides are out of reset.
 
@@ -552,18 +608,27 @@ Clock gating
 ============
 
 Every clock gate is an explicit instance of a wrapper around
-``sg13g2_slgcp_1``, with its test enable driven by ``scan_mode``.
+``sg13g2_slgcp_1``, with its test enable driven by ``scan_mode``. Each lane
+has four gates and the register file four, 28 in all.
 
 ======================  ================================================
 Gated group             Enabled while
 ======================  ================================================
-lane sample datapath    the lane's synchronized enable is high, or its
-                        falling edge is being processed
-lane LMS taps           a tap update, or the start values load while
-                        disabled
-lane grader             grading or clearing
-register file bank      a write to that bank
+lane sample datapath    the lane's synchronized enable is high, and for
+                        two cycles after it falls
+lane LMS taps           a graded slot, or the edge at which the lane
+                        starts
+lane grader             a graded slot, the clear after a result, or the
+                        edge at which the lane starts
+lane settings capture   the lane's synchronized enable is low
+register file bank      a write to that bank (control, alignment,
+                        detection, loop)
 ======================  ================================================
+
+The lane gates are also open while the sample domain is in reset, and the
+register file's gates until the first edge after the fabric reset. A
+simulation that starts with a reset already low sees no falling edge, and a
+register behind a closed gate would otherwise keep its power-up value.
 
 Scan
 ====
@@ -574,43 +639,55 @@ fewer. A chain never mixes clock domains and never ends on a synchronizer's
 first stage. Chains are split between the domains in proportion to their
 flops and are stitched after placement.
 
-The 24 chains hold at most 9,600 flops. The plan's 7,350 flops give about
-306 a chain, but the start queues and the captured settings push the count up
-(see "Die"). If the first synthesis passes about 8,600 flops, the number of
-scan ports must grow to keep chains at 360.
+The 24 chains hold at most 9,600 flops. The eight-lane synthesis had more
+flops than that, so 24 ports would not have been enough there. At six lanes
+each domain's flops must fit its share of the 24 chains at 400 a chain, or
+the number of scan ports grows.
 
 Floorplan
 =========
 
-The core is a 4:1 strip, about 3,010 by 752 um with the plan's figures.
-The lane buffers stand in two rows along the long edges, with their pin edges
-facing the central band. The macro's pins lie on its bottom edge, so lanes 0,
-2, 4 and 6 use the north row in orientation R0 and lanes 1, 3, 5 and 7 the
-south row in orientation MX. Channels of at least 20 um separate the buffers
-and the row ends.
+The core is a 4:1 strip. The six lane buffers stand in two rows of three
+along the long edges, with their pin edges facing the central band. The
+macro's pins lie on its bottom edge, so lanes 0, 2 and 4 use the north row in
+orientation R0 and lanes 1, 3 and 5 the south row in orientation MX. Lane
+pair p (lanes 2p and 2p + 1) stands in column p, one buffer above the other.
 
-A row of four needs a core at least 2,911 um wide (four macros and five
-channels). Where a lane count or a smaller placed area leaves a narrower
-core, each row holds three buffers and the rest lie in the band at the east
-end. The floorplan script makes this test and fails when a macro row leaves
-the core.
+The floorplan script finds the buffers by the lane number in their instance
+names and spaces the three columns evenly, with one channel width between
+buffers and at both row ends. It stops with an error when that channel would
+be narrower than 20 um. A row of three needs a core at least
+3 x 702.83 + 4 x 20 = 2,188.5 um wide, far less than the core that the cells
+call for.
 
-The band between the rows is about 478 um high (752 um less two rows of
-136.97 um) and is shared by area, not by buffer pitch. The grade log lies
-along the band at its west end, at least 40 um from the west edge, with the
-AHB slave, register file and log controller around it. That takes the area
-of about 350 um of band, and each lane pair takes about 660 um east of it.
-Pair 0's logic therefore sits up to about 350 um east of its buffers, which
-the 2-cycle read and the 10 ns write side absorb.
+The grade log lies along the band at its west end, about 50 um from the core's
+west edge (at least 40 um), centred in the band's height in orientation R0,
+with the AHB slave, register file and log controller around it. The band
+between the rows is the core height less two buffer heights, and it is shared
+by area, not by buffer pitch. Each lane pair's logic lies east of the log and
+control, so pair 0's logic sits east of its buffers, which the 2-cycle read
+and the 10 ns write side absorb.
+
+The script places hard keep-outs where cells would only block the wires that
+run through. A channel narrower than 60 um takes no cells at all. A wider
+channel keeps a 10 um strip clear along each buffer side and takes cells in
+its middle. A strip two rows high along every buffer's pin edge, and one all
+round the log, leaves room for pin access.
 
 =========  ====================================================
 Edge       Pins
 =========  ====================================================
-north      written bits, in the north row's central channel
-           (between lanes 2 and 4)
-south      samples, each lane pair's pins at the channel beside
-           its pair
-west       AHB-Lite, grade records, clocks, resets, scan
+north      ``wb_valid``, ``wb_ready`` and every lane's
+           ``wb_start`` and ``wb_data`` bits, on Metal2, spread
+           over the north row's channel between the buffers of
+           lanes 0 and 2
+south      samples on Metal2, each lane pair's 12 pins in the
+           south row's channel east of its pair (pair 2 at the
+           row's east end), with ``smp_valid`` first in pair 0's
+           channel
+west       on Metal3 within the band's height, from north to
+           south: AHB-Lite, clocks and resets, grade records,
+           scan, with one free slot between groups
 east       none
 =========  ====================================================
 
@@ -627,9 +704,9 @@ Clocking
 Both clocks enter on the west edge. Each runs from its pin to the middle of
 the strip as a trunk, and fans out from there in a balanced fishbone, so that
 registers at both ends of the strip see the same latency. Port registers lie
-at the west end (AHB, grade records), in the middle of the north edge
-(written bits) and along the whole south edge (samples). Every port register
-must lie within 500 ps of its clock's mean arrival.
+at the west end (AHB, grade records), near the north edge's written-bit pins
+and along the south edge (samples). Every port register must lie within
+500 ps of its clock's mean arrival.
 
 Sizes and margins
 =================
@@ -639,25 +716,14 @@ Die
 
 The die is sized from the placed standard cells after scan insertion and
 placement repair, without tap, fill, decap and antenna cells. That area is
-50% of the core minus the macro footprints. With the plan's estimate of
-0.70 mm^2 of cells (30,600 cells at 64 um^2 a scan flop and 9.8 um^2 for the
-rest) and 0.863 mm^2 of macros (eight buffers at 0.0963 and the log at
-0.0932), the core is 0.70 / 0.5 + 0.863 = 2.263 mm^2. A 4:1 core of that
-area is about 3,010 by 752 um. These figures are estimates until the first
-placement gives the placed area, and the outline is fixed at base RTL freeze.
-Sign-off's utilization counts the macros and will read about 69%, so our own
-floorplan check measures utilization by the rule above.
-
-A row of four buffers needs 4 x 702.83 + 5 x 20 = 2,911 um of core width,
-which a 4:1 core reaches at 2.118 mm^2. That takes at least 0.63 mm^2 of
-cells at 8 lanes and 0.68 mm^2 at 7. At 3,010 um the spare 199 um give
-channels of about 40 um.
-
-The start queue is larger than the plan's budget. Ten entries of 36 bits are
-360 flops a lane before any held result, against 210 flops for the whole
-write and read side in the plan's table. At 64 um^2 a flop this may add up to
-0.2 mm^2 of cells at 8 lanes and widen the core to about 3,250 um. The first
-synthesis decides, and the lane count rule applies.
+50% of the core minus the macro footprints, so the core area is twice the
+cell area plus the macros. Six buffers at 0.0963 mm^2 and the log at
+0.0932 mm^2 make 0.671 mm^2 of macros. The plan's 0.70 mm^2 of cells at eight
+lanes no longer applies, since the eight-lane synthesis gave more than twice
+that in logic alone, and the six-lane core is sized from its first
+placement. The
+outline is fixed at base RTL freeze. Sign-off's utilization counts the
+macros, so our own floorplan check measures utilization by the rule above.
 
 Buffer and head gap
 -------------------
@@ -697,8 +763,10 @@ The timing loop must close from a sample to the next interpolator phase in at
 most 8 cycles, and it uses all 8. The LMS loop may take 4 and uses 2, and the
 two spare cycles are kept for the dropout hold-off of the final drop. The
 stage arithmetic must fit 6.944 ns less 0.21 ns of uncertainty, 6.73 ns, at
-the slow corner with 5% OCV. The widest stage is stage 4, whose 11 by 8 bit
-product ``e * d`` and tap update both end in registers.
+the slow corner with 5% OCV. The widest stages are stage 1, which sums four
+6 by 8 bit products in one carry-save tree and registers only the bits that
+survive the scaling, and stage 4, whose 11 by 8 bit product ``e * d`` and tap
+update both end in registers.
 
 Port timing
 -----------
@@ -731,8 +799,12 @@ runs the grid with the workload's activity.
 Differences from the architecture
 =================================
 
-These are deliberate, and each follows a review finding or a later decision.
+These are deliberate, and each follows a review finding, the first
+synthesis or a later decision.
 
+* ``LANES`` is 6, not 8, because the first synthesis came out far above the
+  planned size (see "Lane count"). Each row holds three buffers, and no
+  buffer lies in the band.
 * The age of a queued start is measured in fabric-clock time from a 15-bit
   time stamp, not in written bits. A write pause stops the bit count but not
   the tape, so a bit-count age would be wrong for every codeword after a
@@ -741,19 +813,24 @@ These are deliberate, and each follows a review finding or a later decision.
   1,024-bit codewords, 9 entries can be live at once.
 * A queued start expires when the next start's age passes
   ``HEAD_GAP + GAP_TOLERANCE``, not ``G``. The newest start expires on its
-  own age plus ``CODEWORD_TIME``, so that the last codeword of a session
-  yields its record.
+  own age plus ``CODEWORD_TIME``, and the idle flush ends the newest codeword,
+  so that the last codeword of a session yields its record.
 * Every detected sync mark is matched by age. Lock is a status only.
 * The buffer is not trimmed word by word. The writer never stops and
   overwrites the oldest word, and the reader checks its own distance to the
   writer and reports an overrun. ``wb_ready`` falls only during and just
   after a fabric reset.
+* Buffer reads are at least three cycles apart, not two, so that the address
+  holds from each read to its load.
 * Settings reach the lanes as a static bus from the register file, captured
   in the sample domain while the lane's synchronized enable is low, instead of
-  a pipelined write chain. A setting changed while a lane runs takes effect
-  at its next enable.
-* The LMS holds any subset of the five taps, chosen by ``TAP_HOLD``. Holding
-  only the centre tap lets the timing loop and the LMS drift together.
+  a pipelined write chain. ``TAP_INIT`` is not captured but loaded into the
+  taps at the edge at which the lane starts. A setting changed while a lane
+  runs takes effect at its next enable. The capture has a fourth clock gate
+  per lane.
+* The LMS holds any subset of the five taps, chosen by ``TAP_HOLD``, whose
+  reset value holds g1 and g2. Holding only the centre tap lets the timing
+  loop and the LMS drift together.
 * Per-lane statistics counters and a valid-cycle counter exist for the
   throughput figure.
 
@@ -763,40 +840,43 @@ Verification plan
 The reference model in ``model/`` is bit- and cycle-exact for the lane's
 sample side and transaction-level for the rest. It writes the bench's cases
 to ``tests/cases/``, with the samples, written bits, register writes, resets
-and the expected records of each lane. Where a record depends on crossing
-timing that the model does not reproduce, its mask leaves those fields free.
+and the expected records of each lane. The model rejects a case whose records
+would depend on crossing timing that it does not reproduce, and the cases
+hold ``smp_valid`` low around every lane start that rests on a crossing.
 
-The self-checking testbench instantiates the whole block once. It replays
-each case cycle by cycle, compares every lane's records in order under the
-mask, checks that no record has an unknown bit, and checks that no port
-accepts a transfer during its domain's reset.
+The self-checking testbench instantiates the whole block once. Both reset
+ports start high, fall at 1 ns, so that every simulator sees an edge, and
+rise at 200 ns. The bench replays each case cycle by cycle, compares every
+lane's records in order under the case's mask, checks that no record has an
+unknown bit, and checks that no port accepts a transfer during its domain's
+reset.
 
 ================  ===============================================  =========
 Run               What it shows                                    Review
 ================  ===============================================  =========
-workload          All lanes graded on a continuous stream,         R6, S6
+workload          All six lanes graded on a continuous stream,     R6, S6
                   records exact. Prints
                   ``FIGURE samples_per_lane_cycle``, which must
                   be at least 0.999, and checks that graded,
                   dropped and ungraded slots add up to the
                   samples taken. Gives the activity for power.
-sample_reset      ``rst_sample_n`` alone for about 20 us in        R1, R2,
+sample_reset      ``rst_sample_n`` alone for 20 us in              R1, R2,
                   mid-traffic. ``wb_ready`` stays high, later      R4, S4
                   records are exact, and a transfer comes in the
                   first cycle after the reset.
-fabric_reset      ``rst_fabric_n`` alone for about 2 us in         R1, R4
-                  mid-traffic. Sequence numbers restart at 0,
-                  ``wb_ready`` returns on its cycle, and an AHB
-                  access and a transfer come in the first cycle
-                  after the reset.
+fabric_reset      ``rst_fabric_n`` alone for 2 us in mid-traffic.  R1, R4
+                  Sequence numbers restart at 0, ``wb_ready``
+                  returns on its cycle, AHB address phases at
+                  edges 1 and 2 are ignored and the one at edge 3
+                  is taken.
 enable_midstream  Lane 2 enabled in mid-stream records the right   R1, R3
                   codewords.
-dropout           A dropout over two sync marks gives not-         R1, R3
-                  verified records, none missing, and the lane
-                  locks again to the right codeword.
-starved           Lane 6 reads noise for longer than its buffer    R2
-                  holds. ``wb_ready`` stays high and the other
-                  lanes are exact.
+dropout           A dropout over two sync marks on lane 4 gives    R1, R3
+                  not-verified records, none missing, and the
+                  lane locks again to the right codeword.
+starved           Lane 3 reads no signal for longer than its       R2
+                  buffer holds. ``wb_ready`` stays high and the
+                  other lanes are exact.
 partial_word      A burst ends on a partial word and writing       R5, S2
                   pauses. The last codeword's record arrives and
                   is exact.
@@ -804,18 +884,23 @@ write_pauses      Head gap of 7,680 bits with 1,024-bit            S1, S2,
                   codewords, a pause of 1,024 bit times while      S3, S5
                   lane 1 misses a sync mark, a real gap 40 bits
                   above ``HEAD_GAP`` on lane 5, and the write
-                  ending after the last codeword.
-lost              ``gr_ready`` held low until the log overwrites   R13
-                  unsent records. ``LOST_COUNT`` equals the
-                  missing records, and the lost bit marks the
-                  first record after the lost ones.
+                  ending on a word boundary after the last
+                  codeword.
+lost              288 records with ``gr_ready`` held low until     R13
+                  the log overwrites unsent ones. ``LOST_COUNT``
+                  equals the missing records, and the lost bit
+                  marks the first record after the lost ones.
 log_reads         Log entries read while records arrive match      R12
                   ``gr_data``, with ordered timestamps and
                   ``WRITE_COUNT``.
 ahb               Reset values, reads and writes of every          R4
-                  register, wait states, errors, sizes, and an
-                  access in the first cycle after reset.
+                  register, wait states, errors, sizes, each
+                  reset alone, and accesses in the first cycles
+                  after a fabric reset.
 ================  ===============================================  =========
+
+All eleven runs pass on the RTL at six lanes. The workload's figure is
+1.0000 (57,594 samples taken by six lanes over 9,599 valid cycles).
 
 The bit feeder carries two assertions. The read data register loads only on
 the second cycle after a read, with the buffer address unchanged from the
