@@ -31,14 +31,20 @@ module lane_writer (
     assign partial_flush = idle_flush && (transfer_q != 4'd0);
     assign written_next = write_word_q + 8'd1;
 
-    // packing
+    // Packing. Each pair decodes its own enable. Yosys turns a variable part-select on the
+    // left into a select at a negative offset, which Verilator drops when it simulates the
+    // netlist, so every word would keep only its first pair.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             transfer_q <= '0;
             pack_q <= '0;
         end else if (transfer_valid) begin
             transfer_q <= transfer_q + 4'd1;
-            pack_q[2*transfer_q +: 2] <= transfer_bits;
+            for (int pair = 0; pair < 16; pair++) begin
+                if (transfer_q == 4'(pair)) begin
+                    pack_q[2*pair +: 2] <= transfer_bits;
+                end
+            end
         end else if (partial_flush) begin
             transfer_q <= '0;
         end
