@@ -75,6 +75,7 @@
       "+test=write_pauses",
       "+test=lost",
       "+test=log_reads",
+      "+test=buffer_limits",
       "+test=ahb"
     ]
   },

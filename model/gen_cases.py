@@ -116,6 +116,32 @@ def after(burst, pause_bits):
     return burst.start_ns + (burst.length + pause_bits) * BIT_PERIOD_NS
 
 
+def codewords_of(rng, lengths):
+    bits = rng.integers(0, 2, size=(LANES, sum(lengths)), dtype=np.uint8)
+    starts = []
+    position = 0
+    for length in lengths:
+        bits[:, position:position + len(channel.SYNC_MARK)] = channel.SYNC_MARK
+        starts.append(position)
+        position += length
+    return bits, starts
+
+
+def bursts_with_pauses(start_ns, bits, starts, scale, pauses):
+    # pauses: (bit position, pause in bit times), at even positions in increasing order
+    bursts = []
+    begin = 0
+    time_ns = start_ns
+    for position, pause_bits in list(pauses) + [(bits.shape[1], 0)]:
+        piece = channel.Burst(time_ns, bits[:, begin:position].copy(),
+                              [start - begin for start in starts if begin <= start < position],
+                              scale[:, begin:position].copy())
+        bursts.append(piece)
+        time_ns = after(piece, pause_bits)
+        begin = position
+    return bursts
+
+
 def fabric_cycles_for(sample_cycles):
     return int(math.ceil(sample_cycles * channel.SAMPLE_PERIOD_PS / channel.FABRIC_PERIOD_PS))
 
@@ -219,14 +245,34 @@ def case_dropout():
     return scenario("dropout", 16000, [burst], seed)
 
 
+# The formatter may pause for less than IDLE_LIMIT inside a codeword. Codeword 13 is two
+# bits longer, so its last two bits share a buffer word with the first 30 bits of codeword
+# 14. Those 15 transfers come one every 231 cycles, so that word is written about
+# 300 cycles after the read head needs it and every lane's feeder runs dry there.
+# Codeword 14 has no readable sync mark and expires. Lane 2 reads no signal in the
+# last codeword, which expires on its own age as the newest start.
+SLOW_PAUSE_CYCLES = 230
+
+
 def case_starved():
     seed = 16
     rng = np.random.default_rng(seed)
-    burst = session(rng, WRITE_START_NS, 16, POSTAMBLE_BITS)
+    lengths = [CODEWORD_BITS] * 16
+    lengths[13] += 2
+    lengths[15] += POSTAMBLE_BITS
+    bits, starts = codewords_of(rng, lengths)
+    scale = np.ones(bits.shape)
     first = 2 * CODEWORD_BITS + 512
     last = first + 9216
-    burst.scale[3, first:last] = 0.0
-    return scenario("starved", 21500, [burst], seed)
+    scale[3, first:last] = 0.0
+    scale[2, starts[15]:] = 0.0
+    pause_bits = SLOW_PAUSE_CYCLES * 10.0 / BIT_PERIOD_NS
+    pauses = [(starts[14] + 2 * k, pause_bits) for k in range(1, 15)]
+    bursts = bursts_with_pauses(WRITE_START_NS, bits, starts, scale, pauses)
+    registers = base_registers()
+    registers[sm.IDLE_LIMIT] = 255
+    registers[sm.LANE_ENABLE] = (1 << LANES) - 1
+    return scenario("starved", 26600, bursts, seed, registers=registers)
 
 
 def case_partial_word():
@@ -263,6 +309,104 @@ def case_log_reads():
     return case_workload("log_reads", 20, 16000, 10, flags=0b1001)
 
 
+# buffer_limits: a head gap near the buffer's end, with 2,048-bit codewords so that the
+# start queue stays short. While the writer runs, lane 3 trails it by about 252 words,
+# past the read limit of 247, so every codeword it matches ends in an overrun. The last
+# codewords are read after writing has stopped and are graded as usual. The other lanes
+# trail by about 240 words. One register serves every lane, so HEAD_GAP sits between
+# the two gaps.
+LIMITS_CODEWORD_BITS = 2048
+LIMITS_GAP_BITS = 7700
+LIMITS_OVERRUN_GAP_BITS = 8080
+LIMITS_TOLERANCE = 160
+LIMITS_IDLE_LIMIT = 16
+LIMITS_CUT_PAUSE_BITS = 30
+LIMITS_STATS_SAMPLES = 76000
+
+
+def limits_scenario(pause_outside, pause_inside, sync_window, with_stats=True):
+    seed = 21
+    rng = np.random.default_rng(seed)
+    clocks = channel.Clocks(T0_NS)
+    lengths = [LIMITS_CODEWORD_BITS] * 13
+    bits, starts = codewords_of(rng, lengths)
+    scale = np.ones(bits.shape)
+
+    # lane 2 stops early in codeword 2, and lane 0 misses the sync mark of codeword 6
+    scale[2, starts[2] + 600:starts[2] + 800] = 0.0
+    scale[0, starts[6]:starts[6] + 40] = 0.05
+
+    # Blank tape before codewords 4 and 5 moves their sync marks just outside and just
+    # inside lane 4's lock window. Codeword 9, the tenth start and so the last slot of
+    # the queue, is cut by an idle flush and resumes without a start flag.
+    pauses = [(starts[4], pause_outside), (starts[5], pause_inside),
+              (starts[9] + 1000, LIMITS_CUT_PAUSE_BITS)]
+    bursts = bursts_with_pauses(WRITE_START_NS, bits, starts, scale, pauses)
+
+    middle = (LIMITS_GAP_BITS + LIMITS_OVERRUN_GAP_BITS) / 2
+    registers = base_registers(middle)
+    registers[sm.GAP_TOLERANCE] = LIMITS_TOLERANCE
+    registers[sm.CODEWORD_TIME] = int(round(LIMITS_CODEWORD_BITS * BIT_PERIOD_NS / 10.0))
+    registers[sm.IDLE_LIMIT] = LIMITS_IDLE_LIMIT
+    registers[sm.SYNC_WINDOW] = sync_window
+    registers[sm.LANE_ENABLE] = (1 << LANES) - 1
+    gaps = [LIMITS_GAP_BITS + phase for phase in LANE_PHASES]
+    gaps[3] = LIMITS_OVERRUN_GAP_BITS + LANE_PHASES[3]
+
+    # After the last record every lane restarts with the largest NCO step, one dropped
+    # slot in nine, and reads silence. A window of 76,000 samples then counts more
+    # than 8,192 dropped slots. Its edges and the restart fall where smp_valid is low.
+    last_bit_ns = bursts[-1].start_ns + bursts[-1].length * BIT_PERIOD_NS
+    restart = clocks.fabric_at_or_after(last_bit_ns + middle * BIT_PERIOD_NS) + 1500
+    if not with_stats:
+        cycles = clocks.sample_at_or_after(clocks.fabric_ns(restart))
+        return scenario("buffer_limits", cycles, bursts, seed, gaps=gaps, registers=registers)
+    writes = [(restart, sm.LANE_ENABLE, 0),
+              (restart + 4, sm.NCO_STEP, 8191),
+              (restart + 20, sm.LANE_ENABLE, (1 << LANES) - 1)]
+    quiet = clocks.sample_at_or_after(clocks.fabric_ns(restart)) - 40
+    start = clocks.sample_at_or_after(clocks.fabric_ns(restart + 20)) + 80
+    stop = start + 60 + LIMITS_STATS_SAMPLES + 60
+    cycles = stop + 300
+    valid = valid_low(cycles, [(quiet, start + 60), (stop - 60, stop + 60)])
+    return scenario("buffer_limits", cycles, bursts, seed, gaps=gaps, registers=registers,
+                    writes=writes, sample_valid=valid, quiet_from=quiet, flags=0b0011,
+                    stats_window=(start, stop), exact_stats=True)
+
+
+def detection_index(built, lane, earlier, later):
+    # slot index of codeword `later`'s detection, counted from codeword `earlier`'s
+    model = sm.Slice(built)
+    outcome = model.run(lanes=[lane])[0]
+    tags = {chosen: tag for _, tag, chosen in outcome.detections if chosen is not None}
+    if earlier not in tags or later not in tags:
+        raise sm.FragileCase(f"lane {lane} did not match codewords {earlier} and {later}")
+    return tags[later] - tags[earlier] + lane_model.SYNC_BITS - 1
+
+
+def case_buffer_limits():
+    # Lane 4 is the lane under test. The first pause gives an even window W with codeword
+    # 4's sync mark one slot outside it, so a window of W + 1 would keep lock. The second
+    # pause puts codeword 5's mark on the window's last slot.
+    lane = 4
+    window = 64
+    for outside in (11.0, 12.0, 10.0, 13.0):
+        built = limits_scenario(outside, 11.0, window, with_stats=False)
+        index = detection_index(built, lane, 3, 4)
+        if (index - LIMITS_CODEWORD_BITS) % 2 == 0:
+            window = index - LIMITS_CODEWORD_BITS
+            break
+    else:
+        raise sm.FragileCase("no pause puts lane 4's sync mark at an even window")
+    for inside in (outside - 1.0, outside - 2.0, outside, outside - 0.5, outside + 0.5):
+        built = limits_scenario(outside, inside, window, with_stats=False)
+        if detection_index(built, lane, 4, 5) == LIMITS_CODEWORD_BITS - 1 + window:
+            break
+    else:
+        raise sm.FragileCase("no pause puts lane 4's sync mark on the window's last slot")
+    return limits_scenario(outside, inside, window)
+
+
 BUILDERS = {
     "workload": case_workload,
     "sample_reset": case_sample_reset,
@@ -274,7 +418,107 @@ BUILDERS = {
     "write_pauses": case_write_pauses,
     "lost": case_lost,
     "log_reads": case_log_reads,
+    "buffer_limits": case_buffer_limits,
 }
+
+
+# timing of records and register reads
+
+# A record leaves the grade port at the earliest a few cycles after its entry is done.
+# The latest allows for the collection chain, the log and the grade port, and after a
+# hold of gr_ready for draining a full log.
+ARRIVAL_EARLY = 6
+ARRIVAL_FLIGHT = 150
+ARRIVAL_AFTER_HOLD = 1500
+
+STATUS_STEP = 250
+STATUS_SETTLE = 30
+STATUS_KEEP_OFF = 40
+END_OF_RUN = 0xFFFFF
+
+ADDRESS_STATUS = 0x06C
+ADDRESS_VALID_CYCLES = 0x078
+ADDRESS_LANE_STATUS = 0x080
+ADDRESS_LANE_TAKEN = 0x100
+
+
+def arrival_windows(built, records):
+    hold_start, hold_end = built.hold_window
+    windows = []
+    for _, _, entry in records:
+        done = int(min(entry.done_at, entry.early_done))
+        retired = int(entry.retired_at)
+        latest = retired + ARRIVAL_FLIGHT
+        if hold_end and retired + ARRIVAL_FLIGHT >= hold_start and retired < hold_end + ARRIVAL_AFTER_HOLD:
+            latest = max(retired, hold_end) + ARRIVAL_AFTER_HOLD
+        windows.append((max(0, done - ARRIVAL_EARLY), latest))
+    return windows
+
+
+def status_reads(built, outcomes):
+    # STATUS where every bit that is checked holds still for STATUS_SETTLE cycles either side
+    clocks = built.clocks
+    busy = [cycle for cycle, _, _ in built.writes]
+    if built.stats_window[1]:
+        busy += [clocks.fabric_at_or_after(clocks.sample_ns(m)) for m in built.stats_window]
+    blocked = []
+    if built.fabric_reset:
+        start, length = built.fabric_reset
+        blocked.append((start - 2 * STATUS_KEEP_OFF, start + length + 2 * STATUS_KEEP_OFF))
+    reset_ns = None
+    if built.sample_reset:
+        start, length = built.sample_reset
+        half = channel.SAMPLE_PERIOD_PS / 2000.0
+        reset_ns = (clocks.sample_ns(start) - half, clocks.sample_ns(start + length) - half + 60.0)
+
+    reads = []
+    for cycle in range(STATUS_STEP, built.fabric_cycles - STATUS_KEEP_OFF, STATUS_STEP):
+        if any(abs(cycle - other) <= STATUS_KEEP_OFF for other in busy):
+            continue
+        if any(low <= cycle <= high for low, high in blocked):
+            continue
+        low_ns = clocks.fabric_ns(cycle - STATUS_SETTLE)
+        high_ns = clocks.fabric_ns(cycle + STATUS_SETTLE)
+        first = clocks.sample_at_or_after(low_ns)
+        last = min(clocks.sample_at_or_after(high_ns), built.sample_cycles - 1)
+        mask = 1 << 9
+        value = 0
+        for outcome in outcomes:
+            window = outcome.locked[max(first, 0):last + 1]
+            if len(window) and window.min() == window.max():
+                mask |= 1 << outcome.lane
+                value |= int(window[0]) << outcome.lane
+        if reset_ns is None or high_ns < reset_ns[0] or low_ns > reset_ns[1]:
+            mask |= 1 << 8
+        elif low_ns > reset_ns[0] + 40.0 and high_ns < reset_ns[1] - 60.0:
+            mask |= 1 << 8
+            value |= 1 << 8
+        reads.append((cycle, ADDRESS_STATUS, mask, value))
+    return reads
+
+
+def end_reads(built, outcomes):
+    reads = []
+    locked = 0
+    for outcome in outcomes:
+        final = int(outcome.locked[-1])
+        locked |= final << outcome.lane
+        reads.append((END_OF_RUN, ADDRESS_LANE_STATUS + 4 * outcome.lane, 0x3FF,
+                      outcome.overruns | (final << 8)))
+    reads.append((END_OF_RUN, ADDRESS_STATUS, 0x33F, locked))
+    if built.exact_stats:
+        start, stop = built.stats_window
+        valid = built.sample_valid
+        for edge in (start, stop):
+            if valid[edge - 40:edge + 40].any():
+                raise sm.FragileCase(f"{built.name}: smp_valid is high at a statistics window edge")
+        reads.append((END_OF_RUN, ADDRESS_VALID_CYCLES, 0xFFFFF, int(valid[start:stop].sum())))
+        for outcome in outcomes:
+            taken, skipped, graded, ungraded = outcome.stats
+            base = ADDRESS_LANE_TAKEN + 16 * outcome.lane
+            for offset, count in ((0, taken), (4, graded), (8, skipped), (12, ungraded)):
+                reads.append((END_OF_RUN, base + offset, 0xFFFFF, count))
+    return reads
 
 
 # files
@@ -293,10 +537,11 @@ def write_case(built, outcomes, model, root=CASES):
 
     sample_reset = built.sample_reset or (0, 0)
     fabric_reset = built.fabric_reset or (0, 0)
+    reads = status_reads(built, outcomes) + end_reads(built, outcomes)
     meta = [built.sample_cycles, built.fabric_cycles, len(SETTINGS_ORDER) + 1 + len(built.writes),
             len(records), built.flags, built.stats_window[0], built.stats_window[1],
             int(T0_NS), sample_reset[0], sample_reset[1], fabric_reset[0], fabric_reset[1],
-            built.hold_window[0], built.hold_window[1]]
+            built.hold_window[0], built.hold_window[1], len(reads)]
     write_lines(os.path.join(folder, "meta.hex"), [f"{word:08x}" for word in meta])
 
     initial = register_writes(built.registers, 0, built.registers[sm.LANE_ENABLE])
@@ -326,6 +571,13 @@ def write_case(built, outcomes, model, root=CASES):
 
     write_lines(os.path.join(folder, "records.hex"),
                 [f"{mask:08x}{value:08x}" for value, mask, _ in records])
+
+    write_lines(os.path.join(folder, "arrivals.hex"),
+                [f"{earliest:08x}{latest:08x}" for earliest, latest in arrival_windows(built, records)])
+
+    write_lines(os.path.join(folder, "reads.hex"),
+                [f"{(cycle << 12) | address:08x}{mask:08x}{value:08x}"
+                 for cycle, address, mask, value in reads])
 
 
 def summary(built, outcomes):

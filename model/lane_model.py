@@ -105,9 +105,10 @@ CODEWORD = 2
 # takes its next value from the values before that edge.
 class Lane:
 
-    def __init__(self, settings, buffer_bit=None):
+    def __init__(self, settings, buffer_bit=None, feeder=None):
         self.settings = settings
         self.buffer_bit = buffer_bit
+        self.feeder = feeder
         self.cycle = -1
         self.taken = 0
         self.skipped = 0
@@ -185,6 +186,11 @@ class Lane:
         self.request_busy_until = -1
         self.busy_ignored = False
 
+        # bit feeder faults of the codeword held
+        self.fault_at = None
+        self.overrun = False
+        self.starved = False
+
         # outputs of the last step
         self.request = False
         self.result = None
@@ -199,6 +205,11 @@ class Lane:
                 or index > answer.length - 1):
             return -1
         address = (answer.start + index) % BUFFER_BITS
+        if self.feeder is not None and not self.feeder.available(address, self.cycle):
+            # the feeder runs dry: grading stops from the next edge
+            self.starved = True
+            if self.fault_at is None:
+                self.fault_at = self.cycle + 1
         return 1 if self.buffer_bit(address) else -1
 
     def take_answer(self, answer):
@@ -214,6 +225,13 @@ class Lane:
         self.late = self.index(self.next_tag) > FETCH_FIRST - 3
         self.stopped = False
         self.region_done = False
+        self.fault_at = None
+        self.overrun = False
+        self.starved = False
+        if self.feeder is not None and self.feeder.overrun(answer.start, self.cycle):
+            # the first word is already 248 or more words behind the writer
+            self.overrun = True
+            self.fault_at = self.cycle + 1
 
     def step(self, valid, sample, enable, answer=None):
         self.cycle += 1
@@ -295,6 +313,8 @@ class Lane:
         if self.state == CODEWORD:
             if self.fetch_ok and self.count > settings.error_limit:
                 self.stopped = True
+            if self.fault_at is not None and self.cycle >= self.fault_at:
+                self.stopped = True
             if self.y_valid:
                 slot = self.index(self.y_tag)
                 last = self.answer.length - GRADE_END_MARGIN
@@ -363,7 +383,7 @@ class Lane:
         if self.state == CODEWORD and (self.region_done or self.stopped) and not self.g3 and not graded:
             complete = self.fetch_ok and not self.stopped
             self.result = Result(self.answer.tag, self.count, self.energy >> 8,
-                                 complete, False, self.energy)
+                                 complete, self.overrun, self.energy)
             self.state = IDLE
             self.locked = complete
             if complete:

@@ -33,7 +33,7 @@ RESET_VALUES = {
 
 QUEUE_ENTRIES = 10
 SEQUENCE_BITS = 6
-READ_LIMIT_BITS = 247 * 32
+READ_LIMIT_WORDS = 247
 
 # Nominal crossing latencies. The RTL may differ by a cycle or two, so every
 # outcome that depends on them is checked over a margin and the case is
@@ -58,6 +58,54 @@ class FragileCase(Exception):
 def sign_extend(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# The write pointer as a lane's bit feeder sees it, for the overrun and starvation rules.
+# It crosses a two-flop synchronizer and one more register, so the value used at a sample
+# edge is one of a few fabric edges old. A decision that differs between those ages makes
+# the case fragile.
+class Feeder:
+
+    LAGS = range(1, 6)
+    LOAD_CYCLES = 10
+
+    def __init__(self, scenario_name, lane, pointer, fabric_of_sample):
+        self.name = scenario_name
+        self.lane = lane
+        self.pointer = pointer
+        self.fabric_of_sample = fabric_of_sample
+
+    def seen(self, cycle):
+        values = set()
+        for lag in self.LAGS:
+            m = min(max(cycle - lag, 0), len(self.fabric_of_sample) - 1)
+            fabric = self.fabric_of_sample[m]
+            values.add(int(self.pointer[min(max(fabric, 0), len(self.pointer) - 1)]))
+        return values
+
+    def distances(self, word, cycle):
+        return {(value - word) % 256 for value in self.seen(cycle)}
+
+    def overrun(self, start, cycle):
+        first = ((start + lane_model.FETCH_FIRST) % lane_model.BUFFER_BITS) // 32
+        distances = self.distances(first, cycle + 1) | self.distances(first, cycle + 2)
+        if all(249 <= d <= 254 for d in distances):
+            return True
+        if all(2 <= d <= READ_LIMIT_WORDS - 2 for d in distances):
+            return False
+        raise FragileCase(f"{self.name}: lane {self.lane} first word at distance {sorted(distances)} "
+                          f"from the writer at sample cycle {cycle}")
+
+    def available(self, address, cycle):
+        word = address // 32
+        now = self.distances(word, cycle)
+        early = self.distances(word, cycle - self.LOAD_CYCLES)
+        if all(1 <= d <= READ_LIMIT_WORDS for d in early):
+            return True
+        if all(d == 0 for d in now):
+            return False
+        raise FragileCase(f"{self.name}: lane {self.lane} word {word} is written just as it is needed "
+                          f"at sample cycle {cycle}")
 
 
 def lane_settings(registers):
@@ -103,6 +151,9 @@ class Entry:
     energy: int = 0
     energy_full: int = 0
     not_verified: bool = True
+    overrun: bool = False
+    starved: bool = False
+    early_done: float = NEVER
 
 
 @dataclass
@@ -124,6 +175,8 @@ class Scenario:
     flags: int = 1
     stats_window: tuple = (0, 0)
     hold_window: tuple = (0, 0)
+    quiet_from: int = None                                # samples are 0 from this sample cycle on
+    exact_stats: bool = False                             # window edges lie where smp_valid is low
 
 
 @dataclass
@@ -135,6 +188,9 @@ class LaneOutcome:
     model: object
     stats: list
     queue_peak: int
+    locked: np.ndarray = None
+    overruns: int = 0
+    detections: list = None
 
 
 class Slice:
@@ -160,12 +216,10 @@ class Slice:
 
     # whole run
 
-    def run(self):
+    def run(self, lanes=None):
         scenario = self.scenario
         if scenario.sample_valid is None:
             scenario.sample_valid = np.ones(scenario.sample_cycles, dtype=np.uint8)
-        if max(scenario.lane_gaps_bits) + 64 > READ_LIMIT_BITS:
-            raise FragileCase(f"{scenario.name}: head gap beyond the buffer's read limit")
         valid, starts, data, _ = scenario.tape.transfers(scenario.fabric_cycles)
         self.transfer_valid = valid
         self.transfer_starts = starts
@@ -183,10 +237,15 @@ class Slice:
         for lane in range(channel.LANES):
             gap_ns = scenario.lane_gaps_bits[lane] * channel.BIT_PERIOD_NS
             lane_rng = np.random.default_rng(int(seeds[lane]))
-            self.samples.append(scenario.tape.samples(
+            samples = scenario.tape.samples(
                 lane, scenario.sample_cycles, gap_ns, scenario.lane_gains[lane],
-                scenario.noise_lsb, lane_rng))
-        self.outcomes = [self.run_lane(lane) for lane in range(channel.LANES)]
+                scenario.noise_lsb, lane_rng)
+            if scenario.quiet_from is not None:
+                samples[scenario.quiet_from:] = 0
+            self.samples.append(samples)
+        if lanes is None:
+            lanes = range(channel.LANES)
+        self.outcomes = [self.run_lane(lane) for lane in lanes]
         return self.outcomes
 
     # registers and enables
@@ -198,6 +257,37 @@ class Slice:
         self.fabric_reset_span = None
         if reset:
             self.fabric_reset_span = (reset[0], reset[0] + reset[1] + SYNC_STAGES)
+
+    def registers_at(self, cycle):
+        # register file contents after the writes that have taken effect by this fabric cycle
+        registers = dict(self.registers)
+        span = self.fabric_reset_span
+        events = self.register_events
+        if span and cycle >= span[0]:
+            registers = dict(RESET_VALUES)
+            events = [event for event in events if event[0] >= span[0]]
+        for when, address, data in events:
+            if when <= cycle:
+                registers[address] = data
+        return registers
+
+    def settings_at_start(self, lane, sample_cycle):
+        # A lane started by its enable bit takes the settings written before that bit, and
+        # one restarted after a sample reset takes those of the moment.
+        fabric = int(self.fabric_of_sample[sample_cycle])
+        rise = fabric
+        while rise > fabric - 4 * MARGIN_FABRIC and self.lane_enabled_fabric(lane, rise - 1):
+            rise -= 1
+        if rise > fabric - 4 * MARGIN_FABRIC:
+            settings = lane_settings(self.registers_at(rise))
+            checks = (rise + 3, fabric + MARGIN_FABRIC)
+        else:
+            settings = lane_settings(self.registers_at(fabric))
+            checks = (fabric - MARGIN_FABRIC - SYNC_STAGES, fabric + MARGIN_FABRIC)
+        for cycle in checks:
+            if lane_settings(self.registers_at(cycle)) != settings:
+                raise FragileCase(f"{self.scenario.name}: lane {lane} settings change as it starts")
+        return settings
 
     def lane_enabled_fabric(self, lane, cycle):
         table = self.enable_table
@@ -260,6 +350,9 @@ class Slice:
         history = {}
         address = 0
         era = 0
+        # words written so far, counted from the pointer's update one edge after the write
+        pointer = np.zeros(scenario.fabric_cycles + 4, dtype=np.int64)
+        words = 0
         idle = 0
         open_codeword = False
         cut_check = None
@@ -271,6 +364,8 @@ class Slice:
                         entry.era_end = cycle
                 era += 1
                 address = 0
+                words = 0
+                pointer[cycle:] = 0
                 idle = 0
                 open_codeword = False
                 cut_check = None
@@ -287,6 +382,9 @@ class Slice:
                         newest.pad = pad
                         cut_check = newest
                     address = (address + pad) % lane_model.BUFFER_BITS
+                    if pad:
+                        words += 1
+                        pointer[write_cycle + 1:] = words
                     open_codeword = False
                 continue
             idle = 0
@@ -317,6 +415,9 @@ class Slice:
                 history.setdefault((address + offset) % lane_model.BUFFER_BITS, []).append(
                     (write_cycle, (pair >> offset) & 1))
             address = (address + 2) % lane_model.BUFFER_BITS
+            if address % 32 == 0:
+                words += 1
+                pointer[write_cycle + 1:] = words
 
         for entry in entries:
             own = entry.stamp + self.head_gap + self.tolerance + self.codeword_time + 1
@@ -324,7 +425,7 @@ class Slice:
                 entry.expiry = entry.next_stamp + self.head_gap + self.tolerance + 1
             else:
                 entry.expiry = own
-        return entries, history
+        return entries, history, pointer
 
     # fabric decisions
 
@@ -351,7 +452,7 @@ class Slice:
 
     def run_lane(self, lane):
         scenario = self.scenario
-        entries, history = self.build_queue(lane)
+        entries, history, pointer = self.build_queue(lane)
         current = [0]
 
         def buffer_bit(address):
@@ -362,10 +463,13 @@ class Slice:
                 value = bit
             return value
 
-        model = lane_model.Lane(lane_settings(self.registers), buffer_bit)
+        feeder = Feeder(scenario.name, lane, pointer, self.fabric_of_sample)
+        model = lane_model.Lane(lane_settings(self.registers), buffer_bit, feeder)
         samples = self.samples[lane]
         valid = scenario.sample_valid
         enables = self.enables[lane]
+        locked = np.zeros(scenario.sample_cycles, dtype=np.uint8)
+        detections = []
         reset_seen = None
         if scenario.sample_reset:
             start, length = scenario.sample_reset
@@ -390,8 +494,13 @@ class Slice:
             if not enables[m]:
                 pending = None
                 tags.clear()
+            elif m == 0 or not enables[m - 1]:
+                # the lane starts with the settings it captured while disabled
+                model.settings = self.settings_at_start(lane, m)
+                model.clear()
             current[0] = self.fabric_of_sample[m]
             model.step(int(valid[m]), int(samples[m]), int(enables[m]), answer)
+            locked[m] = model.locked
 
             if model.busy_ignored:
                 raise FragileCase(f"{scenario.name}: lane {lane} detection while a handshake closes")
@@ -404,6 +513,12 @@ class Slice:
                     if self.decide(entries, cycle + shift) != (chosen, older, known):
                         raise FragileCase(f"{scenario.name}: lane {lane} match at fabric cycle "
                                           f"{cycle} depends on the crossing latency")
+                detections.append((m, model.base_tag, chosen if chosen is not None and known else None))
+                # A start already past the window can never be chosen, and a waiting request may
+                # close it at once rather than when the next start's age passes the window.
+                for entry in entries:
+                    if self.queued(entry, cycle) and cycle - entry.stamp > self.head_gap + self.tolerance:
+                        entry.early_done = min(entry.early_done, cycle)
                 if chosen is not None and known:
                     for index in older:
                         entries[index].state = DONE
@@ -436,6 +551,8 @@ class Slice:
                 entry.energy = result.energy
                 entry.energy_full = result.energy_full
                 entry.not_verified = (not result.complete) or entry.cut or result.overrun
+                entry.overrun = result.overrun
+                entry.starved = model.starved
                 events.append(("result", m, cycle, entries.index(entry), result))
 
             if reset_seen and self.fabric_of_sample[m] == reset_seen[0] and \
@@ -457,7 +574,13 @@ class Slice:
                 entry.done_at = entry.expiry
             if entry.state == GRADING and entry.era_end is NEVER:
                 raise FragileCase(f"{scenario.name}: lane {lane} codeword still grading at the end")
-        return self.collect(lane, entries, events, model, stats)
+        outcome = self.collect(lane, entries, events, model, stats)
+        # LANE_STATUS counts overruns since the last fabric reset, saturating
+        last_era = max((entry.era for entry in entries), default=0)
+        outcome.locked = locked
+        outcome.overruns = min(255, sum(1 for entry in entries if entry.overrun and entry.era == last_era))
+        outcome.detections = detections
+        return outcome
 
     def collect(self, lane, entries, events, model, stats):
         scenario = self.scenario
@@ -486,7 +609,11 @@ class Slice:
             sequence[entry.era] = number + 1
             entry.sequence = number
             value = record_word(lane, number, entry.not_verified, entry.count, entry.energy)
-            records.append((value, 0xFFFFFFFF, entry))
+            mask = 0xFFFFFFFF
+            if entry.starved:
+                # which slot the feeder runs dry at is not fixed, so neither is what was counted
+                mask = 0xFFF00000
+            records.append((value, mask, entry))
 
         points = []
         for entry in entries:

@@ -1,4 +1,4 @@
-// AHB-Lite slave: registers with no wait state, log low words with two, errors in two cycles
+// AHB-Lite slave: register reads with one wait state, log low words with two, errors in two cycles
 module ahb_slave (
     input  logic        clk,
     input  logic        rst_n,
@@ -34,6 +34,8 @@ module ahb_slave (
     logic [8:0]  write_address_q;
     logic [1:0]  log_wait_q;
     logic        error_q;
+    logic        register_wait_q;
+    logic [8:0]  read_address_q;
 
     logic        active;
     logic        in_log;
@@ -51,7 +53,6 @@ module ahb_slave (
     // The log macro is read in the address phase itself, which is what keeps the low word at two wait states.
     assign log_read = active && !hwrite && in_log && !haddr[2];
     assign log_read_entry = haddr[10:3];
-    assign read_address = haddr[10:2];
 
     // register write in the data phase
     always_ff @(posedge clk or negedge rst_n) begin
@@ -70,17 +71,28 @@ module ahb_slave (
     assign write_address = write_address_q;
     assign write_data = hwdata;
 
-    // Read data. The register read comes from the address phase and has the
-    // least time left, so it enters at the last mux in front of hrdata.
+    // Read data. The address arrives 5 ns into the address phase, too late for
+    // the register read mux, so a register read registers its address and takes
+    // one wait state; the log's capture word needs only a 2:1 mux and takes none.
     assign register_read = active && !hwrite && !in_log;
     assign capture_read = active && !hwrite && in_log && haddr[2];
     assign other_data = (log_wait_q == LOG_SECOND) ? log_read_low : (capture_read ? log_capture_high : hrdata_q);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            read_address_q <= '0;
+        end else if (register_read) begin
+            read_address_q <= haddr[10:2];
+        end
+    end
+
+    assign read_address = read_address_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             hrdata_q <= '0;
         end else begin
-            hrdata_q <= register_read ? read_data : other_data;
+            hrdata_q <= register_wait_q ? read_data : other_data;
         end
     end
 
@@ -91,6 +103,10 @@ module ahb_slave (
             hresp_q <= 1'b0;
             log_wait_q <= LOG_IDLE;
             error_q <= 1'b0;
+            register_wait_q <= 1'b0;
+        end else if (register_wait_q) begin
+            register_wait_q <= 1'b0;
+            hreadyout_q <= 1'b1;
         end else if (log_wait_q == LOG_FIRST) begin
             log_wait_q <= LOG_SECOND;
         end else if (log_wait_q == LOG_SECOND) begin
@@ -110,6 +126,10 @@ module ahb_slave (
             if (log_read) begin
                 hreadyout_q <= 1'b0;
                 log_wait_q <= LOG_FIRST;
+            end
+            if (register_read) begin
+                hreadyout_q <= 1'b0;
+                register_wait_q <= 1'b1;
             end
         end
     end

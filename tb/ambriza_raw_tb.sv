@@ -13,6 +13,7 @@ module ambriza_raw_tb;
     localparam int MAX_REGS = 4096;
     localparam int MAX_RECORDS = 1 << 14;
     localparam int MAX_LOG_READS = 1 << 14;
+    localparam int MAX_CHECKED_READS = 4096;
     localparam int MAX_TRANSFERS = 64;
     localparam int MAX_FAILURES = 40;
 
@@ -50,6 +51,16 @@ module ambriza_raw_tb;
     localparam int META_FABRIC_RESET_LENGTH = 11;
     localparam int META_HOLD_START = 12;
     localparam int META_HOLD_END = 13;
+    localparam int META_CHECKED_READS = 14;
+
+    // reads.hex cycle that stands for the end of the run, after every record has arrived
+    localparam logic [19:0] END_OF_RUN = 20'hFFFFF;
+
+    // a timed read may start this many cycles after its cycle, since other accesses come first
+    localparam int READ_LATE_CYCLES = 24;
+
+    // records are waited for until this many cycles after the latest deadline
+    localparam int DRAIN_MARGIN = 64;
 
     localparam int FLAG_WB_READY = 0;
     localparam int FLAG_STATS = 1;
@@ -140,6 +151,7 @@ module ambriza_raw_tb;
     longint fabric_period_ps = 10000;
     longint watchdog_ns = 0;
     int     failures = 0;
+    logic   sample_clock_stopped = 1'b0;
 
     // case files
     logic [31:0] meta [0:15];
@@ -147,11 +159,15 @@ module ambriza_raw_tb;
     logic [51:0] samples_mem [0:MAX_SAMPLES-1];
     logic [27:0] writes_mem [0:MAX_WRITES-1];
     logic [63:0] records_mem [0:MAX_RECORDS-1];
+    logic [63:0] arrivals_mem [0:MAX_RECORDS-1];
+    logic [95:0] reads_mem [0:MAX_CHECKED_READS-1];
 
     int          sample_cycles = 0;
     int          fabric_cycles = 0;
     int          reg_writes = 0;
     int          expected_records = 0;
+    int          checked_reads = 0;
+    longint      last_deadline = 0;
     logic [31:0] flags = '0;
 
     // edge counters and the first edge of traffic
@@ -219,6 +235,8 @@ module ambriza_raw_tb;
         low_ps = sample_period_ps - high_ps;
         forever begin
             #(low_ps / 1000.0);
+            if (sample_clock_stopped)
+                wait (!sample_clock_stopped);
             clk_sample = 1'b1;
             #(high_ps / 1000.0);
             sample_falls++;
@@ -276,6 +294,8 @@ module ambriza_raw_tb;
             return 1;
         if (!write && addr[11] && !addr[2])
             return 2;
+        if (!write && !addr[11])
+            return 1;
         return 0;
     endfunction
 
@@ -456,8 +476,9 @@ module ambriza_raw_tb;
         reg_writes = meta[META_REG_WRITES];
         expected_records = meta[META_RECORDS];
         flags = meta[META_FLAGS];
+        checked_reads = meta[META_CHECKED_READS] === '1 ? 0 : meta[META_CHECKED_READS];
         if (sample_cycles > MAX_SAMPLES || fabric_cycles > MAX_WRITES || reg_writes > MAX_REGS
-            || expected_records > MAX_RECORDS) begin
+            || expected_records > MAX_RECORDS || checked_reads > MAX_CHECKED_READS) begin
             fail($sformatf("case %s is larger than the bench holds", test_name));
             finish_run();
         end
@@ -469,16 +490,24 @@ module ambriza_raw_tb;
             writes_mem[i] = {1'b1, 27'd0};
         for (int i = 0; i < reg_writes; i++)
             regs_mem[i] = '1;
-        for (int i = 0; i < expected_records; i++)
+        for (int i = 0; i < expected_records; i++) begin
             records_mem[i] = '1;
+            arrivals_mem[i] = '1;
+        end
+        for (int i = 0; i < checked_reads; i++)
+            reads_mem[i] = '1;
         if (sample_cycles > 0)
             $readmemh({folder, "samples.hex"}, samples_mem, 0, sample_cycles - 1);
         if (fabric_cycles > 0)
             $readmemh({folder, "writes.hex"}, writes_mem, 0, fabric_cycles - 1);
         if (reg_writes > 0)
             $readmemh({folder, "regs.hex"}, regs_mem, 0, reg_writes - 1);
-        if (expected_records > 0)
+        if (expected_records > 0) begin
             $readmemh({folder, "records.hex"}, records_mem, 0, expected_records - 1);
+            $readmemh({folder, "arrivals.hex"}, arrivals_mem, 0, expected_records - 1);
+        end
+        if (checked_reads > 0)
+            $readmemh({folder, "reads.hex"}, reads_mem, 0, checked_reads - 1);
         if (sample_cycles > 0 && samples_mem[sample_cycles - 1][51])
             fail("samples.hex is shorter than meta.hex says");
         if (fabric_cycles > 0 && writes_mem[fabric_cycles - 1][27])
@@ -487,6 +516,19 @@ module ambriza_raw_tb;
             fail("regs.hex is shorter than meta.hex says");
         if (expected_records > 0 && records_mem[expected_records - 1] === '1)
             fail("records.hex is shorter than meta.hex says");
+        if (expected_records > 0 && arrivals_mem[expected_records - 1] === '1)
+            fail("arrivals.hex is shorter than meta.hex says");
+        if (checked_reads > 0 && reads_mem[checked_reads - 1] === '1)
+            fail("reads.hex is shorter than meta.hex says");
+        last_deadline = 0;
+        for (int i = 0; i < expected_records; i++) begin
+            if (longint'(arrivals_mem[i][31:0]) > last_deadline)
+                last_deadline = longint'(arrivals_mem[i][31:0]);
+        end
+        for (int i = 1; i < checked_reads; i++) begin
+            if (reads_mem[i][95:76] < reads_mem[i - 1][95:76])
+                fail("reads.hex is not in cycle order");
+        end
         for (int i = 1; i < expected_records; i++) begin
             if (records_mem[i][31:29] < records_mem[i - 1][31:29])
                 fail("records.hex is not in lane order");
@@ -748,6 +790,69 @@ module ambriza_raw_tb;
         ahb_run();
     endtask
 
+    // Register reads that the case checks, at a fabric cycle or at the end of the run
+
+    int read_next = 0;
+
+    function automatic longint read_cycle(input int index);
+        return longint'({44'd0, reads_mem[index][95:76]});
+    endfunction
+
+    function automatic longint next_checked_read();
+        if (read_next < checked_reads && reads_mem[read_next][95:76] != END_OF_RUN)
+            return read_cycle(read_next);
+        return longint'(1) << 40;
+    endfunction
+
+    task automatic compare_reads(input int first, input int count, input string when);
+        logic [11:0] addr;
+        logic [31:0] mask;
+        logic [31:0] value;
+        logic [31:0] data;
+        for (int i = 0; i < count; i++) begin
+            addr = reads_mem[first + i][75:64];
+            mask = reads_mem[first + i][63:32];
+            value = reads_mem[first + i][31:0];
+            data = xfer_rdata[i];
+            if (((data ^ value) & mask) !== '0)
+                fail($sformatf("%s: read 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h", when, addr, data,
+                               value, mask));
+        end
+    endtask
+
+    task automatic checked_reads_due(input longint cycle);
+        int first;
+        xfer_clear();
+        first = read_next;
+        while (read_next < checked_reads && reads_mem[read_next][95:76] != END_OF_RUN
+               && read_cycle(read_next) <= cycle && xfer_count < MAX_TRANSFERS) begin
+            if (cycle - read_cycle(read_next) > READ_LATE_CYCLES)
+                fail($sformatf("read due at fabric cycle %0d was issued at %0d", read_cycle(read_next), cycle));
+            void'(add_read(reads_mem[read_next][75:64]));
+            read_next++;
+        end
+        ahb_run();
+        compare_reads(first, read_next - first, $sformatf("fabric cycle %0d", cycle));
+    endtask
+
+    task automatic checked_reads_at_end();
+        int first;
+        while (read_next < checked_reads && reads_mem[read_next][95:76] != END_OF_RUN) begin
+            fail($sformatf("read due at fabric cycle %0d lies beyond the traffic", read_cycle(read_next)));
+            read_next++;
+        end
+        while (read_next < checked_reads) begin
+            xfer_clear();
+            first = read_next;
+            while (read_next < checked_reads && xfer_count < MAX_TRANSFERS) begin
+                void'(add_read(reads_mem[read_next][75:64]));
+                read_next++;
+            end
+            ahb_run();
+            compare_reads(first, read_next - first, "end of the run");
+        end
+    endtask
+
     // the fabric cycle whose rising edge is the first at or after a sample cycle's edge
     function automatic longint fabric_cycle_of_sample(input longint cycle);
         longint edge_ps;
@@ -852,6 +957,8 @@ module ambriza_raw_tb;
                 fabric_reset_accesses(reset_start, reset_end);
             end else if (reg_next < reg_writes && reg_cycle(reg_next) <= cycle) begin
                 write_registers_due(cycle);
+            end else if (read_next < checked_reads && read_cycle(read_next) <= cycle) begin
+                checked_reads_due(cycle);
             end else if (stats_state == 0 && stats_open_cycle >= 0 && cycle >= stats_open_cycle) begin
                 ahb_write(ADDR_STATS_CONTROL, 32'd1);
                 stats_state = 1;
@@ -862,6 +969,7 @@ module ambriza_raw_tb;
                 ahb_write(ADDR_STATS_CONTROL, 32'd0);
                 stats_state = 3;
             end else if (flags[FLAG_LOG_READS] && next_register_write() > cycle + 24
+                         && next_checked_read() > cycle + 24
                          && (reset_start < 0 || cycle < reset_start - 40 || cycle > reset_end)
                          && (stats_open_cycle < 0 || cycle < stats_open_cycle - 24 || cycle > stats_open_cycle)
                          && (stats_close_cycle < 0 || cycle < stats_close_cycle - 24 || cycle > stats_close_cycle)) begin
@@ -879,6 +987,7 @@ module ambriza_raw_tb;
         if (flags[FLAG_STATS])
             check_statistics();
         check_records();
+        checked_reads_at_end();
         if (flags[FLAG_LOG_READS])
             check_log_reads();
     endtask
@@ -908,15 +1017,16 @@ module ambriza_raw_tb;
         int slots [$];
         xfer_clear();
         slots.push_back(add_write(ADDR_HEAD_GAP, 32'h0000_00AA));
-        slots.push_back(add_read(ADDR_ID));
+        slots.push_back(xfer_add(ADDR_ID, 1'b0, '0, 3'd2, HTRANS_NONSEQ, 1'b0));
         slots.push_back(add_read(ADDR_ID));
         slots.push_back(add_read(ADDR_HEAD_GAP));
         slots.push_back(add_write(ADDR_HEAD_GAP, 32'h0000_00BB));
         slots.push_back(add_read(ADDR_HEAD_GAP));
         slots.push_back(add_write(ADDR_HEAD_GAP, 32'h0000_0000));
         ahb_run();
-        if (xfer_rdata[slots[1]] !== '0)
-            fail($sformatf("ID read at edge 2 after the fabric reset gave 0x%08h, expected 0", xfer_rdata[slots[1]]));
+        if (xfer_rdata[slots[1]] !== '0 || xfer_waits[slots[1]] != 0 || xfer_error[slots[1]] !== 1'b0)
+            fail($sformatf("ID read at edge 2 after the fabric reset gave 0x%08h after %0d wait states, expected 0 at once",
+                           xfer_rdata[slots[1]], xfer_waits[slots[1]]));
         if (xfer_rdata[slots[2]] !== ID_VALUE)
             fail($sformatf("ID read at edge 3 after the fabric reset gave 0x%08h", xfer_rdata[slots[2]]));
         if (xfer_rdata[slots[3]] !== '0)
@@ -928,15 +1038,16 @@ module ambriza_raw_tb;
     task automatic first_cycles_write_taken();
         int slots [$];
         xfer_clear();
-        slots.push_back(add_read(ADDR_ID));
+        slots.push_back(xfer_add(ADDR_ID, 1'b0, '0, 3'd2, HTRANS_NONSEQ, 1'b0));
         slots.push_back(add_write(ADDR_HEAD_GAP, 32'h0000_00AA));
         slots.push_back(add_write(ADDR_IDLE_LIMIT, 32'h0000_0011));
         slots.push_back(add_read(ADDR_HEAD_GAP));
         slots.push_back(add_read(ADDR_IDLE_LIMIT));
         slots.push_back(add_write(ADDR_IDLE_LIMIT, 32'h0000_0020));
         ahb_run();
-        if (xfer_rdata[slots[0]] !== '0)
-            fail($sformatf("ID read at edge 1 after the fabric reset gave 0x%08h, expected 0", xfer_rdata[slots[0]]));
+        if (xfer_rdata[slots[0]] !== '0 || xfer_waits[slots[0]] != 0 || xfer_error[slots[0]] !== 1'b0)
+            fail($sformatf("ID read at edge 1 after the fabric reset gave 0x%08h after %0d wait states, expected 0 at once",
+                           xfer_rdata[slots[0]], xfer_waits[slots[0]]));
         if (xfer_rdata[slots[3]] !== '0)
             fail($sformatf("HEAD_GAP written at edge 2 after the fabric reset reads 0x%08h", xfer_rdata[slots[3]]));
         if (xfer_rdata[slots[4]] !== 32'h0000_0011)
@@ -947,7 +1058,8 @@ module ambriza_raw_tb;
         logic [31:0] lost;
         int quiet;
         lost = '0;
-        while (longint'(got_count) + longint'(lost) < expected_records) begin
+        while (longint'(got_count) + longint'(lost) < expected_records
+               && fabric_cycle_now() <= last_deadline + DRAIN_MARGIN) begin
             if (flags[FLAG_LOG_READS])
                 log_read_step();
             else
@@ -1032,6 +1144,20 @@ module ambriza_raw_tb;
 
     // record checks
 
+    // Each record leaves the grade port within the window that the case derives from the expiry
+    // and retirement rules, counted in fabric cycles from T0.
+    task automatic check_arrival(input int lane, input int number, input int index, input longint rise);
+        longint cycle;
+        longint earliest;
+        longint latest;
+        cycle = rise - 1 - fabric_first;
+        earliest = longint'(arrivals_mem[index][63:32]);
+        latest = longint'(arrivals_mem[index][31:0]);
+        if (cycle < earliest || cycle > latest)
+            fail($sformatf("lane %0d record %0d arrived at fabric cycle %0d, outside %0d to %0d", lane, number, cycle,
+                           earliest, latest));
+    endtask
+
     function automatic logic record_matches(input logic [31:0] got, input logic [63:0] expected, input logic ignore_lost);
         logic [31:0] mask;
         mask = expected[63:32];
@@ -1111,6 +1237,7 @@ module ambriza_raw_tb;
                     lane_failed = 1'b1;
                     break;
                 end
+                check_arrival(lane, e, first_expected[lane] + e, got_rise[lane_got[k]]);
                 position = lane_got[k];
                 e++;
             end
@@ -1515,6 +1642,36 @@ module ambriza_raw_tb;
         wb_valid = 1'b0;
     endtask
 
+    // The reset port acts without a clock edge, so STATUS must show the sample side in reset
+    // while clk_sample is stopped, and clear again once the clock runs and the port is released.
+    task automatic check_sample_reset_stopped_clock();
+        logic [31:0] status;
+        int polls;
+        wait_sample_fall(sample_falls + 1);
+        sample_clock_stopped = 1'b1;
+        wait_fabric_cycles(4);
+        expect_read(ADDR_STATUS, 32'h0000_0000, "STATUS with clk_sample stopped");
+        rst_sample_n = 1'b0;
+        polls = 0;
+        status = '0;
+        while (status[8] !== 1'b1 && polls < 8) begin
+            ahb_read(ADDR_STATUS, status);
+            polls++;
+        end
+        if (status !== 32'h0000_0100)
+            fail($sformatf("STATUS reads 0x%08h in a sample reset with clk_sample stopped", status));
+        sample_clock_stopped = 1'b0;
+        wait_sample_fall(sample_falls + 4);
+        rst_sample_n = 1'b1;
+        polls = 0;
+        while (status[8] !== 1'b0 && polls < 20) begin
+            ahb_read(ADDR_STATUS, status);
+            polls++;
+        end
+        if (status !== 32'h0000_0000)
+            fail($sformatf("STATUS reads 0x%08h after the sample reset with a stopped clock", status));
+    endtask
+
     task automatic check_fabric_reset_alone(input logic write_first);
         int slot;
 
@@ -1579,6 +1736,7 @@ module ambriza_raw_tb;
         check_sizes();
         check_statistics_idle();
         check_sample_reset_alone();
+        check_sample_reset_stopped_clock();
         check_fabric_reset_alone(1'b1);
         check_timestamp();
         check_fabric_reset_alone(1'b0);
