@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ambriza_raw.toml
 
-.PHONY: help cases check-cases bench mutants coverage ci signoff clean
+.PHONY: help cases check-cases bench function ci clean
 
 help:
 	@echo "make ci          checks run on every landing (bench, mutants, flow to global placement, early sign-off, floorplan rules)"
@@ -17,19 +17,22 @@ help:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# The committed cases must be what the model writes today.
 check-cases:
-	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -q tests/cases build/cases --exclude=bad_*
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases > build/cases.log
+	diff -r -q build/cases tests/cases --exclude=bad_floorplan
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+# bench, coverage and mutants on the RTL, as CI runs them
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 include flow/flow.mk
 
-ci: check-cases mutants ci-place early check-floorplan
+ci: check-cases function ci-place early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf build/*

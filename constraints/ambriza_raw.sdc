@@ -1,7 +1,7 @@
 # Ambriza-RAW timing constraints for modes func and shift
 
 # The mode comes from SIGNOFF_MODE (Tcl or environment). The flow uses "flow", which is
-# func with scan_en free, so that the flow also repairs hold on the scan enable tree.
+# func with the scan inputs and scan_en timed, so that it also repairs hold into the chains.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
@@ -13,21 +13,22 @@ if {$mode ni {func shift flow}} {
     error "ambriza_raw.sdc: unknown mode '$mode', expected func, shift or flow"
 }
 
-# Scan chains 0 to 13 shift on clk_sample and 14 to 23 on clk_fabric, in proportion to
-# the flops of each domain. The stitching script reads the split from these two lines.
+# Scan chains 0 to 12 shift on clk_sample and 13 to 23 on clk_fabric, in proportion to
+# the flops of each domain (4,488 and 3,950 at six lanes). The stitching script reads the
+# split from these two lines.
 set scan_chains 24
-set sample_chains 14
+set sample_chains 13
 
 # Clocks
 if {$mode eq "shift"} {
-    set sample_period 40.0
-    set fabric_period 40.0
+    create_clock -name clk_sample -period 40.0 [get_ports clk_sample]
+    # The tester drives both clock ports from one source in shift mode, so clk_fabric is a
+    # copy of clk_sample there and the paths between them are ordinary synchronous paths.
+    create_generated_clock -name clk_fabric -source [get_ports clk_sample] -divide_by 1 [get_ports clk_fabric]
 } else {
-    set sample_period 6.944
-    set fabric_period 10.0
+    create_clock -name clk_sample -period 6.944 [get_ports clk_sample]
+    create_clock -name clk_fabric -period 10.0 [get_ports clk_fabric]
 }
-create_clock -name clk_sample -period $sample_period [get_ports clk_sample]
-create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
 set_clock_uncertainty -setup 0.21 [get_clocks clk_sample]
 set_clock_uncertainty -setup 0.30 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_sample clk_fabric}]
@@ -49,6 +50,8 @@ if {$mode eq "shift"} {
 if {$mode eq "func"} {
     # Functional mode: every scan flop takes its D input.
     set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: the scan inputs are held, so the first flop of each chain sees a constant.
+    set_case_analysis 0 [get_ports {scan_in[*]}]
 }
 
 # Drivers and loads
@@ -90,50 +93,54 @@ set_output_delay {*}$fabric_clock -max 5.0 $ahb_outputs
 set_output_delay {*}$fabric_clock -min 0.0 $ahb_outputs
 
 # Scan ports
-# Each chain stays in one clock domain, so its ports take that clock.
-# The shift budget is 10 ns each way. In func and flow the scan inputs still
-# reach the first flop of each chain, so they keep a 0 ns budget and their hold check.
+# Each chain stays in one clock domain, so its ports take that clock. The shift budget is
+# 10 ns each way. The flow keeps the scan inputs and scan_en timed with no budget, because
+# their paths into the chains need hold repair.
 if {$mode eq "shift"} {
     set scan_budget 10.0
 } else {
     set scan_budget 0.0
 }
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    if {$chain < $sample_chains} {
-        set chain_clock $sample_clock
-    } else {
-        set chain_clock $fabric_clock
-    }
-    set_input_delay {*}$chain_clock -max $scan_budget [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$chain_clock -min 0.0 [get_ports "scan_in\[$chain\]"]
-    if {$mode eq "shift"} {
-        set_output_delay {*}$chain_clock -max $scan_budget [get_ports "scan_out\[$chain\]"]
-        set_output_delay {*}$chain_clock -min 0.0 [get_ports "scan_out\[$chain\]"]
-    }
-}
 if {$mode ne "func"} {
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        if {$chain < $sample_chains} {
+            set chain_clock $sample_clock
+        } else {
+            set chain_clock $fabric_clock
+        }
+        set_input_delay {*}$chain_clock -max $scan_budget [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$chain_clock -min 0.0 [get_ports "scan_in\[$chain\]"]
+        if {$mode eq "shift"} {
+            set_output_delay {*}$chain_clock -max $scan_budget [get_ports "scan_out\[$chain\]"]
+            set_output_delay {*}$chain_clock -min 0.0 [get_ports "scan_out\[$chain\]"]
+        }
+    }
     set_input_delay {*}$sample_clock -max $scan_budget [get_ports scan_en]
     set_input_delay {*}$sample_clock -min 0.0 [get_ports scan_en]
+}
+if {$mode eq "flow"} {
     set_input_delay {*}$fabric_clock -max $scan_budget -add_delay [get_ports scan_en]
     set_input_delay {*}$fabric_clock -min 0.0 -add_delay [get_ports scan_en]
-    # scan_en reaches flops of both clocks and carries a delay for each. The copy timed
-    # against one clock is false at the flops of the other, where the other copy times it.
+    # Flow only: scan_en carries a delay for each functional clock. The copy timed against
+    # one clock is false at the flops of the other, where the other copy times it.
     set_false_path -from [get_clocks clk_sample] -through [get_ports scan_en] -to [get_clocks clk_fabric]
-    # The same for the fabric copy at the sample flops.
+    # Flow only: the same for the fabric copy at the sample flops.
     set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_sample]
 }
 
 # Crossings between the two clocks
-# The clocks are asynchronous. Every crossing goes through a synchronizer or a Gray-coded
-# pointer, so it is bounded to less than one sample period and has no hold relation.
-# Sample to fabric: bounded below the 6.944 ns sample period.
-set_max_delay 6.9 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
-# Sample to fabric: no hold relation between asynchronous clocks.
-set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
-# Fabric to sample: the same bound, which also keeps the Gray write pointer bits within one sample period.
-set_max_delay 6.9 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
-# Fabric to sample: no hold relation between asynchronous clocks.
-set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
+# The functional clocks are asynchronous. Every crossing goes through a synchronizer or a
+# Gray-coded pointer, so it is bounded to less than one sample period and has no hold relation.
+if {$mode ne "shift"} {
+    # Sample to fabric: bounded below the 6.944 ns sample period.
+    set_max_delay 6.9 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
+    # Sample to fabric: no hold relation between asynchronous clocks.
+    set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
+    # Fabric to sample: the same bound, which also keeps the Gray write pointer bits within one sample period.
+    set_max_delay 6.9 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
+    # Fabric to sample: no hold relation between asynchronous clocks.
+    set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
+}
 
 # Asynchronous resets
 # Each reset port counts from its own clock so that check_setup sees it constrained.

@@ -39,11 +39,17 @@ export SIGNOFF_MODE = flow
 export ABC_CLOCK_PERIOD_IN_PS = 6944
 
 # Synthesis
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/, \
-    $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+# The file list is read once, because the flow expands its variables for every command.
+ifeq ($(origin VERILOG_FILES), undefined)
+    VERILOG_FILES := $(addprefix $(PROJECT_DIR)/, \
+        $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+endif
+export VERILOG_FILES
+# slang takes the cells and macros as black boxes only when ADDITIONAL_LIBS is set.
 export SYNTH_HDL_FRONTEND = slang
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export SYNTH_HIERARCHICAL = 1
+# The area script maps for delay here.
 export ABC_AREA = 1
 
 # Floorplan
@@ -60,7 +66,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

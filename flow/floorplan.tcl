@@ -76,7 +76,6 @@ if {[llength $logs] != 1} {
 }
 set log [lindex $logs 0]
 set log_height [expr {[[$log getMaster] getHeight] / double($dbu)}]
-set log_width [expr {[[$log getMaster] getWidth] / double($dbu)}]
 set log_x [expr {$core_lx + $log_west_gap}]
 set log_y [expr {$core_ly + round((($band_ly + $band_uy - $log_height) / 2 - $core_ly) / $row_height) * $row_height}]
 place_macro -macro_name [$log getName] -location [list $log_x $log_y] -orientation R0 -exact

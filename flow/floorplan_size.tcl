@@ -1,9 +1,8 @@
 # Die and core from the utilization rule
 
 # Placed standard-cell area after scan insertion and placement repair, without tap,
-# fill, decap and antenna cells. The first synthesis gave 1.53 mm2 of logic and 12,226
-# flops, which with scan and repair comes to about 1.79 mm2, until a placement measures it.
-set cell_area 1790000.0
+# fill, decap and antenna cells, as the first placement measured it.
+set cell_area 1225000.0
 
 set utilization 0.50
 set die_aspect 4.0

@@ -17,7 +17,7 @@ SYNTH_INPUTS := design.json $(RTL_FILES) constraints/ambriza_raw.sdc flow/config
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tcl \
     flow/pdn.tcl flow/scan.tcl flow/tracks.tcl flow/fastroute.tcl
 GLOBAL_PLACE_INPUTS := flow/config.mk flow/global_place.tcl constraints/ambriza_raw.sdc
-PLACE_INPUTS := flow/config.mk flow/connect.tcl
+PLACE_INPUTS := flow/config.mk flow/detail_place.tcl
 
 content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call content_hash,$(SYNTH_INPUTS),synth)
@@ -33,7 +33,7 @@ PLACE_STAMP := $(FLOW_STAMPS)/place.$(PLACE_HASH)
 GLOBAL_PLACE_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACE_ODB := $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: synth floorplan global-place place ci-place early check-floorplan check-floorplan-bad placed-png
+.PHONY: synth floorplan global-place place ci-place early check-floorplan check-floorplan-bad placed-png report-place
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -96,3 +96,9 @@ placed-png: $(PLACE_STAMP)
 	openroad -no_init -exit <(printf 'read_db %s\nwrite_def %s\n' $(PLACE_ODB) $(FLOW_WORK)/placed.def)
 	klayout -zz -rd def_file=$(FLOW_WORK)/placed.def -rd out_file=$(FLOW_WORK)/placed.png -rd width=2000 \
 	    -r flow/layout_image.py
+
+# Slack per clock and congestion of the placed design
+report-place: $(PLACE_STAMP)
+	REPORT_DB=$(PLACE_ODB) REPORT_DIR=$(FLOW_WORK)/place_reports SDC=$(CURDIR)/constraints/ambriza_raw.sdc \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+	cat $(FLOW_WORK)/place_reports/slack.txt

@@ -10,14 +10,14 @@ estimate_parasitics -placement
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
-# Slack per clock, setup at slow and hold at fast
+# Worst slack per path group: setup at slow and hold at fast
 set summary [open $report_dir/slack.txt w]
-foreach clock {clk_sample clk_fabric} {
+foreach group {clk_sample clk_fabric asynchronous {path delay}} {
     foreach {side corner} {max slow min fast} {
         set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 \
-            -to [get_clocks $clock]] 0]
+            -path_group [list $group]] 0]
         set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
-        puts $summary [format "%-10s %-5s %-4s %s" $clock [expr {$side eq "max" ? "setup" : "hold"}] $corner $slack]
+        puts $summary [format "%-13s %-5s %-4s %s" $group [expr {$side eq "max" ? "setup" : "hold"}] $corner $slack]
     }
 }
 close $summary
@@ -28,5 +28,4 @@ report_tns -digits 3 > $report_dir/tns.txt
 
 # Global routing on this session's copy, for the congestion map
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose \
-    > $report_dir/global_route.txt
+global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
