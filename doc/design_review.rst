@@ -186,11 +186,11 @@ TopMetal1 pins.
        g2.
      - the rule and the reset value only, no run shows the drift
 
-All eleven bench runs have been run on the RTL at six lanes, and all pass.
+All twelve bench runs have been run on the RTL at six lanes, and all pass.
 The floorplan script makes its row test on every floorplan. The scan shift
 simulation is not yet built, and the sign-off clocks check comes with the
 first full sign-off pass, so R9 and R10 have no covering run yet. The
 six-lane placement has no per-region density report yet (R7), and the early
-sign-off run has not yet been repeated on it (R11). For S6 the workload run shows only that grading
+sign-off run passes on it in CI (R11). For S6 the workload run shows only that grading
 stays exact with g1 and g2 held. The drift is slow, and no run shows it with
 only the centre tap held.

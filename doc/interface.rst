@@ -170,7 +170,7 @@ log the upper 2 KB.
 =========================  ===========  ==========================================
 Access                     Wait states  Response
 =========================  ===========  ==========================================
-register read              0            OKAY, the whole word
+register read              1            OKAY, the whole word
 register write, word       0            OKAY, written at the end of the data phase
 log low-word read          2            OKAY, the record of entry n, and the whole
                                         entry is captured
@@ -178,6 +178,11 @@ log high-word read         0            OKAY, the timestamp from the capture
 write with ``hsize`` /= 2  1            ERROR, nothing is written
 any write to the log       1            ERROR, nothing is written
 =========================  ===========  ==========================================
+
+A register read registers its address at the end of the address phase and
+takes one wait state, because the address arrives 5.0 ns into the cycle and
+the read mux spans every register and the lanes' status and statistics words.
+A read right after a write to the same register returns the new value.
 
 The ERROR response takes two cycles. ``hresp`` is high in both,
 ``hreadyout`` is low in the first and high in the second. A read of any size

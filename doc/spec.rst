@@ -417,7 +417,11 @@ Expiry
   A queued entry is done and not verified when the next entry's age exceeds
   ``HEAD_GAP + GAP_TOLERANCE``. The newest entry expires when its own age
   exceeds ``HEAD_GAP + GAP_TOLERANCE + CODEWORD_TIME``, so the last codeword
-  of a session also yields its record.
+  of a session also yields its record. While a match request waits, the
+  oldest queued entry is also done and not verified as soon as its own age
+  exceeds ``HEAD_GAP + GAP_TOLERANCE``, because no later request can choose
+  it. Records and their order are the same either way; only the record comes
+  earlier.
 
 Result
   The grading entry with the result's tag becomes done with the count and
@@ -897,9 +901,23 @@ ahb               Reset values, reads and writes of every          R4
                   register, wait states, errors, sizes, each
                   reset alone, and accesses in the first cycles
                   after a fabric reset.
+buffer_limits     A head gap near the buffer's limit, so that one  R2, S5
+                  lane overruns while writing goes on; sync marks
+                  one slot inside and one slot outside a lane's
+                  lock window; an early stop on the error limit;
+                  a missed sync mark; a start queue that wraps
+                  with a cut codeword; statistics over a long
+                  silent stretch at the largest NCO step.
 ================  ===============================================  =========
 
-All eleven runs pass on the RTL at six lanes. The workload's figure is
+Every run also checks each record against an earliest and a latest arrival
+that the case gives from the expiry rule, reads STATUS through the run (the
+lock bits where they are steady, the sample-reset bit during a sample reset),
+and reads LANE_STATUS and STATUS at the end. The ``starved`` run also lets
+every lane's bit feeder run dry on a slowly filled word, and ends with a
+codeword that expires on its own age.
+
+All twelve runs pass on the RTL at six lanes. The workload's figure is
 1.0000 (57,594 samples taken by six lanes over 9,599 valid cycles).
 
 The bit feeder carries two assertions. The read data register loads only on
