@@ -603,7 +603,11 @@ Modes
   ``scan_mode`` = 1 by case analysis, ``scan_en`` free and timed, both clocks
   at 25 MHz (40 ns). The reset synchronizers pass their ports straight
   through, so a shifted 0 never fires a reset, and the clock gates are held
-  open.
+  open. The tester drives both clock ports from one source in this mode, so
+  the constraints make ``clk_fabric`` a copy of ``clk_sample`` and time the
+  paths between the domains as synchronous. With two free-running shift
+  clocks, ``scan_en``'s 10 ns budget could not meet the 6.9 ns bound on the
+  crossings.
 
 The functional port budgets hold in both modes. Each ``scan_out`` is gated by
 ``scan_mode`` and is constant in ``func``.
