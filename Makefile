@@ -11,7 +11,7 @@ help:
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make bench       sign-off's bench check on the RTL"
 	@echo "make place       synthesis, floorplan, grid and placement"
-	@echo "make signoff     full rebuild to GDS and sign-off (hours)"
+	@echo "make sim         scan shift and four-state reset simulations on the placed netlist, and their bad inputs"
 
 # reference model and bench cases
 cases:
@@ -21,7 +21,7 @@ cases:
 check-cases:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases > build/cases.log
-	diff -r -q build/cases tests/cases --exclude=bad_floorplan
+	diff -r -q build/cases tests/cases --exclude='bad_*'
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -31,6 +31,7 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 include flow/flow.mk
+include sim/sim.mk
 
 ci: check-cases function ci-place early check-floorplan check-floorplan-bad
 

@@ -30,6 +30,8 @@ tree, routing, GDS and the full sign-off run have not been done yet.
 | Routing overflow | 0 at global route of the placed database | Run 3 |
 | Bench, coverage 90% lines and branches | 12 runs pass; 97.5% lines, 97.5% branches | sign-off function checks in CI |
 | Mutants 85% of 30, 70% of 20 in control | 90% and 100% | sign-off function checks in CI |
+| Scan shift through every chain, 0011 and random patterns, resets held and pulsed | 24 chains, 2,160 cycles at 40 ns, no mismatch | `make sim` on the Run 3 placement |
+| No control output unknown after reset (four-state, Icarus) | none unknown; 226 reads and 42 records checked | `make sim` on the Run 3 placement |
 | Static IR drop 3% per rail | not run | |
 | DRC and LVS clean | not run | |
 
@@ -43,9 +45,10 @@ gave 124,332 cells, so the plan's lane-count rule took six lanes, and the design
   bench (`tb/`), constraints for `func` and `shift` (`constraints/`), flow through placement
   (`flow/`), specification, interface and review (`doc/`).
 - RTL freeze has not been declared, so the outline is not fixed yet.
-- Not built yet: the clock tree script, routing, ECO stage, hand-off views, the scan shift
-  simulation and the four-state reset simulation. The items still open are listed in
-  `signoff/pending`.
+- The scan shift simulation and the four-state reset simulation run on the placed netlist
+  (`make sim`, about 4 minutes, outside CI), each with a bad input that must fail.
+- Not built yet: routing, the ECO stage and the hand-off views. The items still open are
+  listed in `signoff/pending`.
 
 ## Tools
 
