@@ -1,4 +1,4 @@
-# Implementation flow through placement, included by the top Makefile
+# Implementation flow through global routing, included by the top Makefile
 
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_THREADS ?= 8
@@ -18,29 +18,41 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl fl
     flow/pdn.tcl flow/scan.tcl flow/tracks.tcl flow/fastroute.tcl
 GLOBAL_PLACE_INPUTS := flow/config.mk flow/global_place.tcl constraints/ambriza_raw.sdc
 PLACE_INPUTS := flow/config.mk flow/detail_place.tcl
+CTS_INPUTS := flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl constraints/ambriza_raw.sdc
+GLOBAL_ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl
 
 content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call content_hash,$(SYNTH_INPUTS),synth)
 FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 GLOBAL_PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_INPUTS),$(FLOORPLAN_HASH))
 PLACE_HASH := $(call content_hash,$(PLACE_INPUTS),$(GLOBAL_PLACE_HASH))
+CTS_HASH := $(call content_hash,$(CTS_INPUTS),$(PLACE_HASH))
+GLOBAL_ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
 
 SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
 GLOBAL_PLACE_STAMP := $(FLOW_STAMPS)/global_place.$(GLOBAL_PLACE_HASH)
 PLACE_STAMP := $(FLOW_STAMPS)/place.$(PLACE_HASH)
+CTS_STAMP := $(FLOW_STAMPS)/cts.$(CTS_HASH)
+GLOBAL_ROUTE_STAMP := $(FLOW_STAMPS)/global_route.$(GLOBAL_ROUTE_HASH)
 
 GLOBAL_PLACE_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACE_ODB := $(FLOW_RESULTS)/3_place.odb
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+GLOBAL_ROUTE_ODB := $(FLOW_RESULTS)/5_1_grt.odb
 
-.PHONY: synth floorplan global-place place ci-place early check-floorplan check-floorplan-bad placed-png report-place
+.PHONY: synth floorplan global-place place cts global-route ci-place early check-floorplan check-floorplan-bad placed-png report-place \
+    clock-report clock-report-bad route-report
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 global-place: $(GLOBAL_PLACE_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+global-route: $(GLOBAL_ROUTE_STAMP)
 
 # A stage that runs drops its own old stamp and every later one.
+LATER_STAMPS = $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/global_route.*
 $(SYNTH_STAMP):
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	rm -f $(FLOW_STAMPS)/*
@@ -48,18 +60,28 @@ $(SYNTH_STAMP):
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
-	rm -f $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/global_place.* $(FLOW_STAMPS)/place.*
+	rm -f $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/global_place.* $(FLOW_STAMPS)/place.* $(LATER_STAMPS)
 	$(ORFS) do-floorplan
 	touch $@
 
 $(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
-	rm -f $(FLOW_STAMPS)/global_place.* $(FLOW_STAMPS)/place.*
+	rm -f $(FLOW_STAMPS)/global_place.* $(FLOW_STAMPS)/place.* $(LATER_STAMPS)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 $(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
-	rm -f $(FLOW_STAMPS)/place.*
+	rm -f $(FLOW_STAMPS)/place.* $(LATER_STAMPS)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(LATER_STAMPS)
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+$(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
+	rm -f $(FLOW_STAMPS)/global_route.*
+	$(ORFS) do-5_1_grt
 	touch $@
 
 # CI: through global placement, then the constraints in every mode, macros and supplies
@@ -102,3 +124,21 @@ report-place: $(PLACE_STAMP)
 	REPORT_DB=$(PLACE_ODB) REPORT_DIR=$(FLOW_WORK)/place_reports SDC=$(CURDIR)/constraints/ambriza_raw.sdc \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
 	cat $(FLOW_WORK)/place_reports/slack.txt
+
+# Clock arrivals per clock and corner, and the spread of the port registers around the mean
+CLOCK_REPORT = REPORT_DB=$(1) REPORT_DIR=$(FLOW_WORK)/$(2) REPORT_PARASITICS=$(3) PORT_WINDOW_NS=$(4) \
+    SDC=$(CURDIR)/constraints/ambriza_raw.sdc \
+    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=$(2)
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/ambriza_raw/base
+
+clock-report: $(CTS_STAMP)
+	$(call CLOCK_REPORT,$(CTS_ODB),clock_report,placement,0.5)
+
+# The same report must fail when the window is too narrow for any tree.
+clock-report-bad: $(CTS_STAMP)
+	! $(call CLOCK_REPORT,$(CTS_ODB),clock_report_bad,placement,0.001)
+	grep -q "^FAIL port window" $(FLOW_LOGS)/clock_report_bad.log
+	@echo "clock report: a 1 ps window failed as expected"
+
+route-report: $(GLOBAL_ROUTE_STAMP)
+	$(call CLOCK_REPORT,$(GLOBAL_ROUTE_ODB),route_report,global_routing,0.5)

@@ -1,0 +1,156 @@
+# Clock arrivals per clock and corner, port register spread and worst slack
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(REPORT_DB)
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {$::env(REPORT_PARASITICS) eq "global_routing"} {
+    if {![grt::have_routes]} {
+        utl::error FLW 950 "$::env(REPORT_DB) holds no global routes"
+    }
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+set window [expr {$::env(PORT_WINDOW_NS) * 1e-9}]
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set summary [open $report_dir/clocks.txt w]
+set failures 0
+
+proc say {line} {
+    puts $line
+    puts $::summary $line
+}
+
+proc is_macro {pin} {
+    return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+}
+
+# Clock arrival of the rising edge at a pin, {corner seconds}, midway between early and late as sign-off takes it
+proc rise_arrivals {pin clock} {
+    set times {}
+    foreach side {min max} {
+        set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner name] && $name eq $clock} {
+                dict lappend times $corner [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    return [dict map {corner values} $times {
+        expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
+    }]
+}
+
+proc ns {seconds} {
+    return [format %.3f [expr {$seconds * 1e9}]]
+}
+
+# Registers by clock, with their arrival at every corner
+set corners $::env(CORNERS)
+sta::find_timing
+foreach clock {clk_sample clk_fabric} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set kind [expr {[is_macro $pin] ? "macros" : "registers"}]
+        dict set arrivals $clock $kind [get_full_name $pin] [rise_arrivals $pin $clock]
+    }
+}
+
+# Port registers from timing paths
+# A register is a port register when a timed path runs from an input port to it, or from it to an output port.
+set port_registers {}
+set from_inputs [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1]
+foreach path $from_inputs {
+    set clock [get_property $path endpoint_clock]
+    if {$clock ne "NULL"} {
+        dict set port_registers [get_name $clock] [file dirname [get_full_name [get_property $path endpoint]]] input
+    }
+}
+set to_outputs [find_timing_paths -to [all_outputs] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 64 -unique_paths_to_endpoint]
+foreach path $to_outputs {
+    set clock [get_property $path startpoint_clock]
+    if {$clock ne "NULL"} {
+        dict set port_registers [get_name $clock] [file dirname [get_full_name [get_property $path startpoint]]] output
+    }
+}
+
+# Insertion delay, skew and port spread
+say [format "%-10s %-5s %9s %8s %8s %8s %8s %6s %9s %9s %8s" clock corner registers \
+    min mean max skew ports "port min" "port max" "sram max"]
+foreach clock {clk_sample clk_fabric} {
+    foreach corner $corners {
+        set times {}
+        set by_instance {}
+        dict for {pin corner_times} [dict get $arrivals $clock registers] {
+            if {[dict exists $corner_times $corner]} {
+                lappend times [dict get $corner_times $corner]
+                dict set by_instance [file dirname $pin] [dict get $corner_times $corner]
+            }
+        }
+        if {![llength $times]} {
+            say "FAIL no arrivals: $clock has no propagated arrival at $corner"
+            incr failures
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set earliest [tcl::mathfunc::min {*}$times]
+        set latest [tcl::mathfunc::max {*}$times]
+
+        set offsets {}
+        set outside {}
+        foreach instance [dict keys [dict get $port_registers $clock]] {
+            if {![dict exists $by_instance $instance]} {
+                continue
+            }
+            set offset [expr {[dict get $by_instance $instance] - $mean}]
+            lappend offsets $offset
+            if {abs($offset) > $window} {
+                lappend outside [list $offset $instance]
+            }
+        }
+        set macro_times {}
+        dict for {pin corner_times} [dict get $arrivals $clock macros] {
+            if {[dict exists $corner_times $corner]} {
+                lappend macro_times [dict get $corner_times $corner]
+            }
+        }
+        say [format "%-10s %-5s %9d %8s %8s %8s %8s %6d %9s %9s %8s" $clock $corner [llength $times] \
+            [ns $earliest] [ns $mean] [ns $latest] [ns [expr {$latest - $earliest}]] [llength $offsets] \
+            [expr {[llength $offsets] ? [ns [tcl::mathfunc::min {*}$offsets]] : "none"}] \
+            [expr {[llength $offsets] ? [ns [tcl::mathfunc::max {*}$offsets]] : "none"}] \
+            [expr {[llength $macro_times] ? [ns [tcl::mathfunc::max {*}$macro_times]] : "none"}]]
+        if {[llength $outside]} {
+            set worst [lindex [lsort -real -decreasing -index 0 [lmap entry $outside {
+                list [expr {abs([lindex $entry 0])}] [lindex $entry 1] [lindex $entry 0]
+            }]] 0]
+            say "FAIL port window: $clock $corner: [llength $outside] port registers more than\
+                $::env(PORT_WINDOW_NS) ns from the mean, worst [ns [lindex $worst 2]] ns at [lindex $worst 1]"
+            incr failures
+        }
+    }
+}
+
+# Worst slack in the functional mode
+say ""
+say [format "%-8s %-5s %8s" check corner slack]
+foreach {check side} {setup max hold min} {
+    foreach corner $corners {
+        set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] 0]
+        set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+        say [format "%-8s %-5s %8s" $check $corner $slack]
+    }
+}
+close $summary
+
+if {$failures} {
+    exit 1
+}
