@@ -36,3 +36,11 @@ Runs
      - 0
      - not run
      - 1.181
+   * - Run 4: first clock tree and global route
+     - global route
+     - -1.512 (worst of both clocks, slow)
+     - not recorded
+     - -0.398 slow / -0.236 fast
+     - 0
+     - not run
+     - not recorded

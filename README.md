@@ -10,8 +10,9 @@ AHB-Lite. The sample clock is 144 MHz and the fabric clock 100 MHz, asynchronous
 
 ![Placed layout: six lane buffers in two rows facing the band, the grade log at the west end](doc/images/placed.png)
 
-The design is **not signed off**. It has been taken through detailed placement; the clock
-tree, routing, GDS and the full sign-off run have not been done yet.
+The design is **not signed off**. It has been taken through detailed placement, and a first
+clock tree and global route have been run; detailed routing, GDS and the full sign-off run
+have not been done yet.
 
 ## Targets and results
 
@@ -27,7 +28,9 @@ tree, routing, GDS and the full sign-off run have not been done yet.
 | 4:1 outline | 3,568.32 x 892.08 um die, 4.0000 | Run 3 |
 | Pins by edge, east edge empty | north 20, south 37, west 182, east 0 | Run 3 |
 | Scan chains of at most 400 flops, one domain each | 24 chains, longest 360 | Run 3 |
-| Routing overflow | 0 at global route of the placed database | Run 3 |
+| Routing overflow | 0 at global route | Run 4: first clock tree and global route |
+| Port registers within 500 ps of their clock's mean arrival | within 0.23 ns, both clocks, slow and fast | Run 4 |
+| Setup and hold after the tree and global route | setup -1.512 ns, hold -0.398 ns (slow) and -0.236 ns (fast): a miss | Run 4 |
 | Bench, coverage 90% lines and branches | 12 runs pass; 97.5% lines, 97.5% branches | sign-off function checks in CI |
 | Mutants 85% of 30, 70% of 20 in control | 90% and 100% | sign-off function checks in CI |
 | Scan shift through every chain, 0011 and random patterns, resets held and pulsed | 24 chains, 2,160 cycles at 40 ns, no mismatch | `make sim` on the Run 3 placement |
@@ -47,7 +50,9 @@ gave 124,332 cells, so the plan's lane-count rule took six lanes, and the design
 - RTL freeze has not been declared, so the outline is not fixed yet.
 - The scan shift simulation and the four-state reset simulation run on the placed netlist
   (`make sim`, about 4 minutes, outside CI), each with a bad input that must fail.
-- Not built yet: routing, the ECO stage and the hand-off views. The items still open are
+- The clock tree is a trunk of buffers from each west pin to the middle of the strip with
+  the tool's tree below it, not yet the balanced fishbone of the specification.
+- Not built yet: detailed routing, the ECO stage and the hand-off views. The items still open are
   listed in `signoff/pending`.
 
 ## Tools
@@ -68,4 +73,5 @@ on the placed database, and holds the placement and the flow's settings to the f
 scan targets (`make check-floorplan`), which is also shown to fail on a known bad floorplan
 (`make check-floorplan-bad`). CI calls it through `.ci/run`.
 
-Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `make placed-png`.
+Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `make placed-png`,
+`make cts`, `make global-route`, `make clock-report`, `make route-report`, `make sim`.
