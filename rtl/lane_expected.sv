@@ -38,6 +38,7 @@ module lane_expected (
     logic               residual_low;
     logic               slope_high;
     logic               slope_low;
+    logic signed [10:0] error_next;
     logic signed [11:0] negated_error;
     logic signed [17:0] raise_wide;
     logic signed [17:0] lower_wide;
@@ -45,6 +46,10 @@ module lane_expected (
     logic signed [17:0] lower_step;
     logic [18:0]        raise_select;
     logic [18:0]        lower_select;
+    logic signed [17:0] raise_step_q;
+    logic signed [17:0] lower_step_q;
+    logic               raise_round_q;
+    logic               lower_round_q;
     logic signed [17:0] tap_step [5];
     logic               tap_round [5];
     logic signed [19:0] tap_carry_sum [5];
@@ -99,24 +104,53 @@ module lane_expected (
     assign slope_high = ~difference_scaled[11] & (difference_scaled[10:7] != 4'b0000);
     assign slope_low = difference_scaled[11] & (difference_scaled[10:7] != 4'b1111);
 
+    always_comb begin
+        if (residual_high) begin
+            error_next = 11'sd1023;
+        end else if (residual_low) begin
+            error_next = -11'sd1024;
+        end else begin
+            error_next = residual[10:0];
+        end
+    end
+
+    // LMS steps (stage 3)
+    // Every tap moves by +e or -e scaled by 64 / 2^lms_shift and rounded half up. Both steps
+    // are shifted here from the next error and registered beside it, because the negation and
+    // the shift ahead of the tap adders missed the sample clock at global route. The rounding bit
+    // is the bit below the cut.
+    assign negated_error = -error_next;
+    assign raise_wide = {error_next[10], error_next, 6'd0};
+    assign lower_wide = {negated_error, 6'd0};
+    assign raise_step = raise_wide >>> lms_shift;
+    assign lower_step = lower_wide >>> lms_shift;
+    assign raise_select = {raise_wide, 1'b0} >> lms_shift;
+    assign lower_select = {lower_wide, 1'b0} >> lms_shift;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             error <= '0;
             slope <= '0;
             error_bits_q <= '0;
+            raise_step_q <= '0;
+            lower_step_q <= '0;
+            raise_round_q <= 1'b0;
+            lower_round_q <= 1'b0;
         end else if (!run) begin
             error <= '0;
             slope <= '0;
             error_bits_q <= '0;
+            raise_step_q <= '0;
+            lower_step_q <= '0;
+            raise_round_q <= 1'b0;
+            lower_round_q <= 1'b0;
         end else begin
             error_bits_q <= y_bits_q;
-            if (residual_high) begin
-                error <= 11'sd1023;
-            end else if (residual_low) begin
-                error <= -11'sd1024;
-            end else begin
-                error <= residual[10:0];
-            end
+            error <= error_next;
+            raise_step_q <= raise_step;
+            lower_step_q <= lower_step;
+            raise_round_q <= raise_select[0];
+            lower_round_q <= lower_select[0];
             if (slope_high) begin
                 slope <= 8'sd127;
             end else if (slope_low) begin
@@ -128,25 +162,16 @@ module lane_expected (
     end
 
     // LMS update (stage 4)
-    // Every tap moves by +e or -e scaled by 64 / 2^lms_shift and rounded half up, so the two
-    // shifted steps are formed once. The rounding bit is the bit below the cut. It enters the
-    // tap adder as a carry through an extra low bit, which keeps the adder at two operands.
-    assign negated_error = -error;
-    assign raise_wide = {error[10], error, 6'd0};
-    assign lower_wide = {negated_error, 6'd0};
-    assign raise_step = raise_wide >>> lms_shift;
-    assign lower_step = lower_wide >>> lms_shift;
-    assign raise_select = {raise_wide, 1'b0} >> lms_shift;
-    assign lower_select = {lower_wide, 1'b0} >> lms_shift;
-
+    // The rounding bit enters the tap adder as a carry through an extra low bit, which keeps
+    // the adder at two operands.
     always_comb begin
         for (int j = 0; j < 5; j++) begin
             if (error_bits_q[4-j]) begin
-                tap_step[j] = raise_step;
-                tap_round[j] = raise_select[0];
+                tap_step[j] = raise_step_q;
+                tap_round[j] = raise_round_q;
             end else begin
-                tap_step[j] = lower_step;
-                tap_round[j] = lower_select[0];
+                tap_step[j] = lower_step_q;
+                tap_round[j] = lower_round_q;
             end
             tap_carry_sum[j] = {{3{tap_q[j][15]}}, tap_q[j], 1'b1} + {tap_step[j][17], tap_step[j], tap_round[j]};
             tap_sum[j] = tap_carry_sum[j][19:1];

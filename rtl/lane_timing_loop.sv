@@ -19,7 +19,10 @@ module lane_timing_loop (
     localparam logic signed [19:0] INTEGRAL_MAX = 20'sd524287;
     localparam logic signed [19:0] INTEGRAL_MIN = -20'sd524288;
 
-    logic signed [18:0] gradient_q;
+    logic signed [18:0] gradient;
+    logic signed [18:0] integral_term_q;
+    logic               integral_round_q;
+    logic signed [18:0] proportional_term_q;
     logic               gradient_valid_q;
     logic signed [19:0] integral_q;
     logic [12:0]        step_q;
@@ -30,7 +33,6 @@ module lane_timing_loop (
     logic [19:0]        round_select;
     logic signed [1:0]  integral_round;
     logic signed [21:0] integral_carry_sum;
-    logic signed [18:0] proportional_term;
     logic signed [13:0] nominal_step;
     logic signed [20:0] integral_sum;
     logic signed [21:0] step_sum;
@@ -51,31 +53,41 @@ module lane_timing_loop (
         end
     end
 
+    // The gradient is shifted by the loop gains before it is registered, because the shifts
+    // ahead of the loop filter's adders missed the sample clock at global route. The integral
+    // term rounds half up and the proportional term floors. The bit below the cut is the
+    // rounding carry.
+    assign gradient = error * slope;
+    assign integral_term = gradient >>> ki_shift;
+    assign round_select = {gradient, 1'b0} >> ki_shift;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            gradient_q <= '0;
+            integral_term_q <= '0;
+            integral_round_q <= 1'b0;
+            proportional_term_q <= '0;
         end else if (!run) begin
-            gradient_q <= '0;
+            integral_term_q <= '0;
+            integral_round_q <= 1'b0;
+            proportional_term_q <= '0;
         end else begin
-            gradient_q <= error * slope;
+            integral_term_q <= integral_term;
+            integral_round_q <= round_select[0];
+            proportional_term_q <= gradient >>> kp_shift;
         end
     end
 
     // loop filter (stage 5)
-    // The integral term rounds half up and the proportional term floors. The bit below the
-    // cut is the rounding carry. The integrator adds it through an extra low bit, and the
-    // step sum takes it as an operand.
-    assign integral_term = gradient_q >>> ki_shift;
-    assign round_select = {gradient_q, 1'b0} >> ki_shift;
-    assign integral_round = {1'b0, round_select[0]};
-    assign proportional_term = gradient_q >>> kp_shift;
+    // The integrator adds the rounding carry through an extra low bit, and the step sum takes
+    // it as an operand.
+    assign integral_round = {1'b0, integral_round_q};
     assign nominal_step = {1'b0, nco_step};
-    assign integral_carry_sum = {integral_q[19], integral_q, 1'b1} + {{2{integral_term[18]}}, integral_term, round_select[0]};
+    assign integral_carry_sum = {integral_q[19], integral_q, 1'b1} + {{2{integral_term_q[18]}}, integral_term_q, integral_round_q};
     assign integral_sum = integral_carry_sum[21:1];
 
     // The step is summed from the unsaturated integral in parallel. A saturated integral
     // is far outside 0..8191 whatever the proportional term, so it only pins the step.
-    assign step_sum = nominal_step + integral_q + integral_term + integral_round + proportional_term;
+    assign step_sum = nominal_step + integral_q + integral_term_q + integral_round + proportional_term_q;
     assign integral_high = ~integral_sum[20] & integral_sum[19];
     assign integral_low = integral_sum[20] & ~integral_sum[19];
     assign step_negative = step_sum[21];
