@@ -8,7 +8,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-if {$::env(REPORT_PARASITICS) eq "global_routing"} {
+if {$::env(REPORT_PARASITICS) eq "spef"} {
+    read_spef $::env(REPORT_SPEF)
+} elseif {$::env(REPORT_PARASITICS) eq "global_routing"} {
     if {![grt::have_routes]} {
         utl::error FLW 950 "$::env(REPORT_DB) holds no global routes"
     }
@@ -118,7 +120,8 @@ foreach clock {clk_sample clk_fabric} {
             }
         }
         set macro_times {}
-        dict for {pin corner_times} [dict get $arrivals $clock macros] {
+        set macro_arrivals [expr {[dict exists $arrivals $clock macros] ? [dict get $arrivals $clock macros] : {}}]
+        dict for {pin corner_times} $macro_arrivals {
             if {[dict exists $corner_times $corner]} {
                 lappend macro_times [dict get $corner_times $corner]
             }

@@ -68,21 +68,10 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
-# Clock tree
-# Each clock gets its own trunk to the middle of the strip, and the tree builder works below it.
-# IHP's fanout limit of 8 binds clock nets too, so the clusters hold at most 8 sinks.
-export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-# Port budgets move with the tree, so timing is repaired only after the constraints are read again.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export TREE_SDC_FILE = $(SDC_FILE)
-
-# Routing
+# Routing layers (pins and placement read them too)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# Timing is repaired after the tree. Repair under global-route parasitics is slow at this size,
-# so it stays off until the tree's repair leaves margin for it.
-export SKIP_INCREMENTAL_REPAIR = 1
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Clock tree, routing and finishing settings are in their own file, so that a change
+# there reruns only the stages from the clock tree on.
+include $(FLOW_DIR)/late.mk

@@ -1,8 +1,8 @@
 # Die and core from the utilization rule
 
 # Placed standard-cell area after scan insertion and placement repair, without tap,
-# fill, decap and antenna cells, as the first placement measured it.
-set cell_area 1225000.0
+# fill, decap and antenna cells, as the placement of run 3 measured it (1,180,583 um2).
+set cell_area 1180583.0
 
 set utilization 0.50
 set die_aspect 4.0

@@ -18,8 +18,11 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl fl
     flow/pdn.tcl flow/scan.tcl flow/tracks.tcl flow/fastroute.tcl
 GLOBAL_PLACE_INPUTS := flow/config.mk flow/global_place.tcl constraints/ambriza_raw.sdc
 PLACE_INPUTS := flow/config.mk flow/detail_place.tcl
-CTS_INPUTS := flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl constraints/ambriza_raw.sdc
-GLOBAL_ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl
+CTS_INPUTS := flow/config.mk flow/late.mk flow/clock_tree.tcl flow/balance_clock.tcl flow/post_cts.tcl constraints/ambriza_raw.sdc
+GLOBAL_ROUTE_INPUTS := flow/config.mk flow/late.mk flow/fastroute.tcl
+ROUTE_INPUTS := flow/config.mk flow/late.mk
+ECO_INPUTS := flow/config.mk flow/late.mk flow/extract.tcl flow/eco.tcl constraints/ambriza_raw.sdc
+FINISH_INPUTS := flow/config.mk flow/late.mk
 
 content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call content_hash,$(SYNTH_INPUTS),synth)
@@ -28,6 +31,9 @@ GLOBAL_PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_INPUTS),$(FLOORPLAN_HASH
 PLACE_HASH := $(call content_hash,$(PLACE_INPUTS),$(GLOBAL_PLACE_HASH))
 CTS_HASH := $(call content_hash,$(CTS_INPUTS),$(PLACE_HASH))
 GLOBAL_ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
+ROUTE_HASH := $(call content_hash,$(ROUTE_INPUTS),$(GLOBAL_ROUTE_HASH))
+ECO_HASH := $(call content_hash,$(ECO_INPUTS),$(ROUTE_HASH))
+FINISH_HASH := $(call content_hash,$(FINISH_INPUTS),$(ECO_HASH))
 
 SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -35,14 +41,20 @@ GLOBAL_PLACE_STAMP := $(FLOW_STAMPS)/global_place.$(GLOBAL_PLACE_HASH)
 PLACE_STAMP := $(FLOW_STAMPS)/place.$(PLACE_HASH)
 CTS_STAMP := $(FLOW_STAMPS)/cts.$(CTS_HASH)
 GLOBAL_ROUTE_STAMP := $(FLOW_STAMPS)/global_route.$(GLOBAL_ROUTE_HASH)
+ROUTE_STAMP := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+ECO_STAMP := $(FLOW_STAMPS)/eco.$(ECO_HASH)
+FINISH_STAMP := $(FLOW_STAMPS)/finish.$(FINISH_HASH)
 
 GLOBAL_PLACE_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACE_ODB := $(FLOW_RESULTS)/3_place.odb
 CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
 GLOBAL_ROUTE_ODB := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTE_ODB := $(FLOW_RESULTS)/5_2_route.odb
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan global-place place cts global-route ci-place early check-floorplan check-floorplan-bad placed-png report-place \
-    clock-report clock-report-bad route-report
+.PHONY: synth floorplan global-place place cts global-route route eco finish ci-place early check-floorplan check-floorplan-bad placed-png report-place \
+    clock-report clock-report-bad clock-report-final route-report
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -50,9 +62,12 @@ global-place: $(GLOBAL_PLACE_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 global-route: $(GLOBAL_ROUTE_STAMP)
+route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
+finish: $(FINISH_STAMP)
 
 # A stage that runs drops its own old stamp and every later one.
-LATER_STAMPS = $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/global_route.*
+LATER_STAMPS = $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/finish.*
 $(SYNTH_STAMP):
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	rm -f $(FLOW_STAMPS)/*
@@ -80,8 +95,30 @@ $(CTS_STAMP): | $(PLACE_STAMP)
 	touch $@
 
 $(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
-	rm -f $(FLOW_STAMPS)/global_route.*
+	rm -f $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/finish.*
 	$(ORFS) do-5_1_grt
+	touch $@
+
+# Detailed routing with antenna repair
+$(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
+	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/finish.*
+	$(ORFS) do-5_2_route
+	cp $(ROUTE_ODB) $(FLOW_RESULTS)/5_2_route_drt.odb
+	touch $@
+
+# Timing ECO on the routed database, with parasitics extracted in a session of their own
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/finish.*
+	EXTRACT_DB=5_2_route_drt.odb EXTRACT_SPEF=5_2_route_drt.spef \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	touch $@
+
+# Filler cells, metal fill, final reports and the GDS
+$(FINISH_STAMP): | $(ECO_STAMP)
+	rm -f $(FLOW_STAMPS)/finish.*
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
 	touch $@
 
 # CI: through global placement, then the constraints in every mode, macros and supplies
@@ -139,6 +176,10 @@ clock-report-bad: $(CTS_STAMP)
 	! $(call CLOCK_REPORT,$(CTS_ODB),clock_report_bad,placement,0.001)
 	grep -q "^FAIL port window" $(FLOW_LOGS)/clock_report_bad.log
 	@echo "clock report: a 1 ps window failed as expected"
+
+# On the routed design, with the parasitics that the final report extracted
+clock-report-final: $(FINISH_STAMP)
+	REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef $(call CLOCK_REPORT,$(FINAL_ODB),clock_report_final,spef,0.5)
 
 route-report: $(GLOBAL_ROUTE_STAMP)
 	$(call CLOCK_REPORT,$(GLOBAL_ROUTE_ODB),route_report,global_routing,0.5)

@@ -1,0 +1,19 @@
+# Ambriza-RAW settings for the clock tree, routing and finishing (included by config.mk)
+
+# Clock tree
+# Each clock gets its own trunk to the middle of the strip, and the tree builder works below it.
+# IHP's fanout limit of 8 binds clock nets too, so the clusters hold at most 8 sinks.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+# Port budgets move with the tree, so timing is repaired only after the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export TREE_SDC_FILE = $(SDC_FILE)
+export FLOW_DIR_PROJECT = $(FLOW_DIR)
+
+# Routing
+# Timing is repaired after the tree. Repair under global-route parasitics is slow at this size,
+# so it stays off until the tree's repair leaves margin for it.
+export SKIP_INCREMENTAL_REPAIR = 1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
