@@ -4,13 +4,14 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ambriza_raw.toml
 
-.PHONY: help cases check-cases bench function ci clean
+.PHONY: help cases check-cases bench function signoff ci clean
 
 help:
 	@echo "make ci          checks run on every landing (bench, mutants, flow to global placement, early sign-off, floorplan rules)"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make bench       sign-off's bench check on the RTL"
 	@echo "make place       synthesis, floorplan, grid and placement"
+	@echo "make signoff     the level to GDS, own checks on the routed design and the full sign-off run"
 	@echo "make sim         scan shift and four-state reset simulations on the placed netlist, and their bad inputs"
 
 # reference model and bench cases
@@ -32,6 +33,10 @@ function:
 
 include flow/flow.mk
 include sim/sim.mk
+
+# The level from its sources to GDS, the project's own checks on it, and the sign-off run in full
+signoff: finish
+	flow/signoff_all.sh
 
 ci: check-cases function ci-place early check-floorplan check-floorplan-bad
 

@@ -1,6 +1,8 @@
 # Sign-off of the level ambriza_raw
-include = "signoff/ambriza_raw.limits.toml"
+include = ["signoff/ambriza_raw.limits.toml", "signoff/ambriza_raw.checks.toml"]
 design = "design.json"
+# The level is about 90,000 cells, so every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ambriza_raw/base/1_2_yosys.v"

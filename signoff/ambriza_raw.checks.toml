@@ -1,0 +1,155 @@
+# Structure, crossing and scan entries of the level ambriza_raw
+
+# AHB-Lite inputs that the slave ignores
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock"]
+reason = "The slave answers every transfer alone and ignores burst type, protection and locking, as the section AHB-Lite of the Ambriza-RAW interface states."
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "Only htrans[1] tells a transfer from IDLE and BUSY. SEQ is handled like NONSEQ, so bit 0 is never needed."
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]"]
+reason = "Every register and log word is 32 bits wide and selected by haddr[11:2]. A read of any size returns the whole word, whatever haddr[1:0] holds."
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "The widest writable field is SYNC_PATTERN[23:0]. Bits 31:24 of every register are read-only zero, so their write data has nowhere to go."
+
+# Resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_sample_n"]
+to = ["u_sample_reset.stage1_q", "u_sample_reset.stage2_q"]
+reason = "Sample reset port, asserted asynchronously and released through the two-flop reset synchronizer of the sample domain."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset.stage1_q", "u_fabric_reset.stage2_q"]
+reason = "Fabric reset port, asserted asynchronously and released through the two-flop reset synchronizer of the fabric domain."
+
+# Reset bypass in shift mode
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_sample_n", "rst_fabric_n"]
+reason = "With scan_mode high the reset synchronizers pass their ports straight to the reset pins, so that a 0 shifted through a synchronizer never clears a domain. Both ports must stay high while a chain shifts, and the scan shift simulation covers that."
+
+# Out-of-reset flags
+[[crossing]]
+scheme = "synchroniser"
+from = ["sample_alive_q"]
+to = ["u_sample_alive_sync.stage1_q"]
+reason = "sample_alive, set after the sample reset, tells the fabric side that the lanes can answer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fabric_alive_q"]
+to = ["g_lane[*].u_lane.u_sample.u_alive_sync.stage1_q"]
+reason = "fabric_alive, set after the fabric reset, tells each lane that its start queue is running."
+
+# Lane control
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.lane_enable"]
+to = ["g_lane[*].u_lane.u_sample.u_enable_sync.stage1_q"]
+reason = "Lane enable bit, a level that stays put for many cycles."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.stats_run"]
+to = ["g_lane[*].u_lane.u_sample.u_stats_run_sync.stage1_q", "u_cycle_counter.u_run_sync.stage1_q"]
+reason = "Statistics run bit, a level that opens and closes the counting window."
+
+# Match and result handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.u_sample.u_aligner.match_req", "g_lane[*].u_lane.u_sample.u_aligner.result_req"]
+to = ["g_lane[*].u_lane.u_queue.u_request_sync.stage1_q"]
+reason = "4-phase requests of the match and result handshakes. Each level is held until the acknowledge comes back."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.u_queue.match_ack"]
+to = ["g_lane[*].u_lane.u_sample.u_match_ack_sync.stage1_q"]
+reason = "4-phase acknowledge of the match handshake, held until the request falls."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.u_queue.result_ack"]
+to = ["g_lane[*].u_lane.u_sample.u_result_ack_sync.stage1_q"]
+reason = "4-phase acknowledge of the result handshake, held until the request falls."
+
+# Lane status
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.u_sample.u_aligner.locked", "g_lane[*].u_lane.u_sample.u_stats.frozen"]
+to = ["g_lane[*].u_lane.u_status_sync.stage1_q"]
+reason = "Lock and statistics-frozen levels of each lane, read as status."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cycle_counter.stats_frozen"]
+to = ["u_counter_frozen_sync.stage1_q"]
+reason = "Frozen level of the valid-cycle counter."
+
+# Buffer write pointer
+# Synthesis merges Gray bit 7 with bit 7 of the binary word address, which is the same
+# value, so that register keeps the name ram_address.
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.u_writer.write_word_gray", "g_lane[*].u_lane.u_writer.ram_address"]
+to = ["g_lane[*].u_lane.u_sample.u_write_pointer_sync.stage1_q"]
+reason = "Gray-coded word pointer of the buffer write port, which moves by one word at most every 16 fabric cycles."
+
+# Match answer
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane.u_queue.match_hit", "g_lane[*].u_lane.u_queue.match_tag", "g_lane[*].u_lane.u_queue.match_start", "g_lane[*].u_lane.u_queue.match_len"]
+reason = "The start queue loads hit, tag, start and length as it raises match_ack and holds them until the request falls. The aligner uses them only while its own request and the output of u_match_ack_sync are both high."
+
+# Result
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane.u_sample.u_aligner.result_tag", "g_lane[*].u_lane.u_sample.u_aligner.result_count", "g_lane[*].u_lane.u_sample.u_aligner.result_energy", "g_lane[*].u_lane.u_sample.u_aligner.result_complete", "g_lane[*].u_lane.u_sample.u_aligner.result_overrun"]
+reason = "The aligner loads the result as it raises result_req and holds it until the acknowledge. The start queue takes it, through the clock gate u_held_gate and the entry state enables, only while the result_req bit of u_request_sync is high."
+
+# Lane settings
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.sync_pattern", "u_registers.sync_mismatch", "u_registers.sync_window", "u_registers.error_threshold", "u_registers.error_limit", "u_registers.nco_step", "u_registers.loop_gains_q", "u_registers.tap_hold"]
+to = ["g_lane[*].u_lane.u_sample.u_settings.*"]
+reason = "The clock gate u_settings_gate runs only while the output of u_enable_sync is low. Firmware writes the settings before it sets the lane enable, so they are static while they are taken."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.tap_init"]
+reason = "The taps load TAP_INIT once, at the edge at which the output of u_enable_sync rises and the lane starts. Firmware writes it before it sets the lane enable, so it is static then."
+
+# Statistics reads
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane.u_sample.u_stats.taken", "g_lane[*].u_lane.u_sample.u_stats.graded", "g_lane[*].u_lane.u_sample.u_stats.skipped", "g_lane[*].u_lane.u_sample.u_stats.ungraded"]
+to = ["u_ahb.hrdata"]
+reason = "The counters stop when the window closes. The register file returns them only while the frozen bit of u_status_sync is set, and 0 otherwise."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cycle_counter.valid_cycles"]
+to = ["u_ahb.hrdata"]
+reason = "The counter stops when the window closes. The register file returns it only while u_counter_frozen_sync is set, and 0 otherwise."
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps every flop for its scan twin after floorplan and stitches the chains after global placement, which re-points each scan_out from its scan_in to a chain tail."
