@@ -709,12 +709,20 @@ chip grid and carries nothing of ours.
 Clocking
 ========
 
-Both clocks enter on the west edge. Each runs from its pin to the middle of
-the strip as a trunk, and fans out from there in a balanced fishbone, so that
-registers at both ends of the strip see the same latency. Port registers lie
-at the west end (AHB, grade records), near the north edge's written-bit pins
-and along the south edge (samples). Every port register must lie within
-500 ps of its clock's mean arrival.
+Both clocks enter on the west edge. Each runs from its pin along a clear row to the middle of
+the strip as a trunk, and fans out from there in a balanced fishbone: a spine of equal branches
+(a binary tree along the strip, one sg13g2_buf_16 every 250 um at most) ends in eight ribs at
+the middles of the eight equal slices of the core. Each rib clocks the registers and clock
+gates of its slice through a clustered tree of at most 8 sinks a buffer, which is IHP's fanout
+limit. The registers behind a clock gate sit one gate and a few buffers deeper than the free
+registers of the same rib, so delay cells at the roots of the early groups bring every group to
+one latency. Registers at both ends of the strip therefore see the same latency, and every port
+register must lie within 500 ps of its clock's mean arrival.
+
+Each SRAM clock pin hangs on its slice's rib through one buffer and is brought 0.8 ns ahead of
+the registers of its clock. The SRAM data inputs need about 0.9 ns of hold at the slow corner,
+and the lead covers most of it. The lead cannot be larger, because the log's address comes
+straight from the AHB address phase and loses setup by the same amount.
 
 Sizes and margins
 =================
@@ -774,7 +782,11 @@ stage arithmetic must fit 6.944 ns less 0.21 ns of uncertainty, 6.73 ns, at
 the slow corner with 5% OCV. The widest stages are stage 1, which sums four
 6 by 8 bit products in one carry-save tree and registers only the bits that
 survive the scaling, and stage 4, whose 11 by 8 bit product ``e * d`` and tap
-update both end in registers.
+update both end in registers. The variable shifts by ``lms_shift``, ``ki_shift``
+and ``kp_shift`` are made a stage early and registered, the LMS steps from the
+next error in stage 3 and the loop filter's terms from the product in stage 4,
+so that the tap adders and the loop filter start from registers. This changes
+no cycle of the loops.
 
 Port timing
 -----------
