@@ -43,10 +43,14 @@ set_timing_derate -late 1.05 -net_delay
 if {$mode eq "shift"} {
     # Shift mode: clock gates forced open, reset synchronizers bypassed and scan_out driven.
     set_case_analysis 1 [get_ports scan_mode]
-} else {
+} elseif {$mode eq "func"} {
     # Functional mode: scan_out is held low and the reset synchronizers are in use.
     set_case_analysis 0 [get_ports scan_mode]
 }
+# The flow leaves scan_mode free, so that its net is buffered and the reset ports' bypass
+# into the reset trees is timed and repaired along with the synchronizers' outputs. With
+# scan_mode held at 0, run 5 left its net unbuffered (14.6 ns of slew on 106 clock gates)
+# and missed recovery by 2.9 ns in shift mode on the bypass.
 if {$mode eq "func"} {
     # Functional mode: every scan flop takes its D input.
     set_case_analysis 0 [get_ports scan_en]
@@ -119,13 +123,16 @@ if {$mode ne "func"} {
     set_input_delay {*}$sample_clock -min 0.0 [get_ports scan_en]
 }
 if {$mode eq "flow"} {
-    set_input_delay {*}$fabric_clock -max $scan_budget -add_delay [get_ports scan_en]
-    set_input_delay {*}$fabric_clock -min 0.0 -add_delay [get_ports scan_en]
-    # Flow only: scan_en carries a delay for each functional clock. The copy timed against
-    # one clock is false at the flops of the other, where the other copy times it.
-    set_false_path -from [get_clocks clk_sample] -through [get_ports scan_en] -to [get_clocks clk_fabric]
+    set test_enables [get_ports {scan_en scan_mode}]
+    set_input_delay {*}$sample_clock -max $scan_budget [get_ports scan_mode]
+    set_input_delay {*}$sample_clock -min 0.0 [get_ports scan_mode]
+    set_input_delay {*}$fabric_clock -max $scan_budget -add_delay $test_enables
+    set_input_delay {*}$fabric_clock -min 0.0 -add_delay $test_enables
+    # Flow only: scan_en and scan_mode carry a delay for each functional clock. The copy timed
+    # against one clock is false at the flops of the other, where the other copy times it.
+    set_false_path -from [get_clocks clk_sample] -through $test_enables -to [get_clocks clk_fabric]
     # Flow only: the same for the fabric copy at the sample flops.
-    set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_sample]
+    set_false_path -from [get_clocks clk_fabric] -through $test_enables -to [get_clocks clk_sample]
 }
 
 # Crossings between the two clocks
@@ -143,9 +150,12 @@ if {$mode ne "shift"} {
 }
 
 # Asynchronous resets
-# Each reset port counts from its own clock so that check_setup sees it constrained.
-set_input_delay {*}$sample_clock 0.0 [get_ports rst_sample_n]
-set_input_delay {*}$fabric_clock 0.0 [get_ports rst_fabric_n]
+# Each reset port counts from its own clock so that check_setup sees it constrained. The
+# delay counts from the clock's edge at the pin, not from the registers' mean arrival: the
+# bound below ignores clock latency, and a reference pin would add the tree's 5.3 ns to it
+# (run 7 at the tree: 8,828 recovery endpoints missed by up to 1.97 ns on a 3.3 ns reset tree).
+set_input_delay -clock clk_sample 0.0 [get_ports rst_sample_n]
+set_input_delay -clock clk_fabric 0.0 [get_ports rst_fabric_n]
 set reset_inputs [get_ports {rst_sample_n rst_fabric_n}]
 # Reset assertion is asynchronous, so the ports are bounded like a crossing.
 set_max_delay 6.9 -ignore_clock_latency -from $reset_inputs

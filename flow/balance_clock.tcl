@@ -183,4 +183,65 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     }
     detailed_placement
 }
+
+# The two clocks brought to one mean arrival
+# In shift mode both clock ports come from one source, so the paths between the domains have
+# a hold relation there, and any gap between the two trees' mean arrivals adds to it. Run 5's
+# trees were 0.85 ns apart (clk_sample 5.28 ns, clk_fabric 4.43 ns), which took shift-mode
+# hold to -0.83 ns on those paths. The earlier clock gets a delay chain at the root of its
+# trunk, which moves all of its registers and SRAMs together. Port budgets count from each
+# clock's mean arrival, so the functional modes see no change.
+estimate_parasitics -placement
+sta::find_timing
+set sums {}
+foreach group $groups {
+    lassign $group root pins lead
+    if {$lead != 0.0} {
+        continue
+    }
+    foreach pin $pins {
+        set arrival [::ambriza_arrival $pin]
+        if {$arrival eq ""} {
+            continue
+        }
+        set clock [get_name [lindex [get_property [get_pins $pin] clocks] 0]]
+        dict update sums $clock entry {
+            if {![info exists entry]} {
+                set entry {0.0 0}
+            }
+            lassign $entry total count
+            set entry [list [expr {$total + $arrival}] [expr {$count + 1}]]
+        }
+    }
+}
+if {[dict size $sums] != 2} {
+    utl::error FLW 963 "clock means found for [dict keys $sums], expected clk_sample and clk_fabric"
+}
+set clock_means [dict map {clock entry} $sums { expr {[lindex $entry 0] / [lindex $entry 1]} }]
+set early [expr {[dict get $clock_means clk_sample] < [dict get $clock_means clk_fabric] ? "clk_sample" : "clk_fabric"}]
+set late [expr {$early eq "clk_sample" ? "clk_fabric" : "clk_sample"}]
+set gap [expr {[dict get $clock_means $late] - [dict get $clock_means $early]}]
+utl::info FLW 964 [format "clock means: clk_sample %.3f ns, clk_fabric %.3f ns" \
+    [expr {[dict get $clock_means clk_sample] * 1e9}] [expr {[dict get $clock_means clk_fabric] * 1e9}]]
+if {$gap > $balance_tolerance} {
+    set cells [lrepeat [expr {int($gap / 0.5e-9)}] sg13g2_dlygate4sd3_1]
+    set rest [expr {$gap - 0.5e-9 * [llength $cells]}]
+    lappend cells {*}[lrepeat [expr {max(1, int(round($rest / 0.12e-9)))}] sg13g2_buf_4]
+    set root_inst [$block findInst "${early}_trunk_0"]
+    if {$root_inst eq "NULL"} {
+        utl::error FLW 965 "no trunk root ${early}_trunk_0"
+    }
+    set box [$root_inst getBBox]
+    foreach cell $cells {
+        set name "clock_match_$inserted"
+        insert_buffer -buffer_cell $cell -load_pins [get_pins "${early}_trunk_0/A"] -buffer_name $name -net_name "${name}_net" \
+            -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
+                            [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+        incr inserted
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    sta::find_timing
+    utl::info FLW 966 [format "%s delayed by %d cells at its trunk's root for a gap of %.3f ns" $early [llength $cells] [expr {$gap * 1e9}]]
+}
 utl::info FLW 962 "$inserted balancing cells in clock paths"

@@ -31,13 +31,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Slew, capacitance and fanout first, since repair at global route is off. scan_mode is
-# held by case analysis in every mode, so the earlier repairs left its net to 106 clock
-# gates unbuffered (14.6 ns of slew in run 5). It is freed here so that its net is repaired.
+# Slew, capacitance and fanout first, since repair at global route is off.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_mode]
 repair_design -verbose
-set_case_analysis 0 [get_ports scan_mode]
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5 -verbose
 repair_timing -setup -setup_margin 0.0 -skip_buffering -max_passes 200 -verbose
 detailed_placement

@@ -18,7 +18,8 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl fl
     flow/pdn.tcl flow/scan.tcl flow/tracks.tcl flow/fastroute.tcl
 GLOBAL_PLACE_INPUTS := flow/config.mk flow/global_place.tcl constraints/ambriza_raw.sdc
 PLACE_INPUTS := flow/config.mk flow/detail_place.tcl
-CTS_INPUTS := flow/config.mk flow/late.mk flow/clock_tree.tcl flow/balance_clock.tcl flow/post_cts.tcl constraints/ambriza_raw.sdc
+CTS_INPUTS := flow/config.mk flow/late.mk flow/clock_tree.tcl flow/clock_repeaters.tcl flow/balance_clock.tcl \
+    flow/post_cts.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
 GLOBAL_ROUTE_INPUTS := flow/config.mk flow/late.mk flow/fastroute.tcl
 ROUTE_INPUTS := flow/config.mk flow/late.mk
 ECO_INPUTS := flow/config.mk flow/late.mk flow/extract.tcl flow/eco.tcl constraints/ambriza_raw.sdc
@@ -92,6 +93,7 @@ $(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
 $(CTS_STAMP): | $(PLACE_STAMP)
 	rm -f $(LATER_STAMPS)
 	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	touch $@
 
 $(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)

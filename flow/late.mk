@@ -10,6 +10,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
+# Hold margin of the shift-mode repair after the tree (flow/shift_hold.tcl): the flow's own, so
+# that it buffers only the paths that the functional repair does not see (run 7: 0.15 took 2,939)
+export SHIFT_HOLD_MARGIN = 0.05
 export FLOW_DIR_PROJECT = $(FLOW_DIR)
 
 # Routing

@@ -53,6 +53,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Clock sinks far from their leaf buffer get repeaters
+source $::env(FLOW_DIR_PROJECT)/clock_repeaters.tcl
+detailed_placement
+
 # Register groups below the ribs brought to one latency
 source $::env(FLOW_DIR_PROJECT)/balance_clock.tcl
 
