@@ -6,7 +6,11 @@
 # patches from the database in memory, so the parasitics come from extract.tcl, run before.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+# The routed database with no constraints, then the project's constraints alone: read over the
+# flow's written copy, the two sets of reference-pin delays crashed OpenSTA in run 7's analysis.
+set empty [open $::env(RESULTS_DIR)/eco_empty.sdc w]
+close $empty
+load_design 5_2_route_drt.odb eco_empty.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -20,10 +20,10 @@ GLOBAL_PLACE_INPUTS := flow/config.mk flow/global_place.tcl constraints/ambriza_
 PLACE_INPUTS := flow/config.mk flow/detail_place.tcl
 CTS_INPUTS := flow/config.mk flow/late.mk flow/clock_tree.tcl flow/clock_repeaters.tcl flow/balance_clock.tcl \
     flow/post_cts.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
-GLOBAL_ROUTE_INPUTS := flow/config.mk flow/late.mk flow/fastroute.tcl
-ROUTE_INPUTS := flow/config.mk flow/late.mk
-ECO_INPUTS := flow/config.mk flow/late.mk flow/extract.tcl flow/eco.tcl constraints/ambriza_raw.sdc
-FINISH_INPUTS := flow/config.mk flow/late.mk
+GLOBAL_ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/fastroute.tcl
+ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk
+ECO_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/extract.tcl flow/eco.tcl constraints/ambriza_raw.sdc
+FINISH_INPUTS := flow/config.mk flow/late.mk flow/route.mk
 
 content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call content_hash,$(SYNTH_INPUTS),synth)
@@ -54,7 +54,7 @@ ROUTE_ODB := $(FLOW_RESULTS)/5_2_route.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan global-place place cts global-route route eco finish ci-place early check-floorplan check-floorplan-bad placed-png report-place \
+.PHONY: synth floorplan global-place place cts global-route route eco finish ci-place early check-floorplan check-floorplan-bad placed-png routed-png report-place \
     clock-report clock-report-bad clock-report-final route-report
 
 synth: $(SYNTH_STAMP)
@@ -157,6 +157,10 @@ placed-png: $(PLACE_STAMP)
 	openroad -no_init -exit <(printf 'read_db %s\nwrite_def %s\n' $(PLACE_ODB) $(FLOW_WORK)/placed.def)
 	klayout -zz -rd def_file=$(FLOW_WORK)/placed.def -rd out_file=$(FLOW_WORK)/placed.png -rd width=2000 \
 	    -r flow/layout_image.py
+
+# Picture of the routed layout, from the GDS
+routed-png: $(FINISH_STAMP)
+	klayout -zz -rd gds_file=$(FINAL_GDS) -rd out_file=$(FLOW_WORK)/routed.png -rd width=2400 -r flow/routed_image.py
 
 # Slack per clock and congestion of the placed design
 report-place: $(PLACE_STAMP)

@@ -1,4 +1,5 @@
-# Ambriza-RAW settings for the clock tree, routing and finishing (included by config.mk)
+# Ambriza-RAW settings for the clock tree (included by config.mk), and through route.mk for
+# routing and finishing
 
 # Clock tree
 # Each clock gets its own trunk to the middle of the strip, and the tree builder works below it.
@@ -15,8 +16,5 @@ export TREE_SDC_FILE = $(SDC_FILE)
 export SHIFT_HOLD_MARGIN = 0.05
 export FLOW_DIR_PROJECT = $(FLOW_DIR)
 
-# Routing
-# Timing is repaired after the tree. Repair under global-route parasitics is slow at this size,
-# so it stays off until the tree's repair leaves margin for it.
-export SKIP_INCREMENTAL_REPAIR = 1
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Routing and finishing
+include $(FLOW_DIR)/route.mk
