@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ambriza_raw.toml
 
-.PHONY: help cases check-cases bench function signoff ci clean
+.PHONY: help cases check-cases bench function signoff excerpts ci clean
 
 help:
 	@echo "make ci          checks run on every landing (bench, mutants, flow to global placement, early sign-off, floorplan rules)"
@@ -13,6 +13,7 @@ help:
 	@echo "make place       synthesis, floorplan, grid and placement"
 	@echo "make signoff     the level to GDS, own checks on the routed design and the full sign-off run"
 	@echo "make sim         scan shift and four-state reset simulations on the placed netlist, and their bad inputs"
+	@echo "make excerpts    short excerpts of the last sign-off run into doc/reports"
 
 # reference model and bench cases
 cases:
@@ -37,6 +38,11 @@ include sim/sim.mk
 # The level from its sources to GDS, the project's own checks on it, and the sign-off run in full
 signoff: finish
 	flow/signoff_all.sh
+
+# Short excerpts of the last full sign-off run (worst paths, antenna, IR drop, DRC) for doc/reports
+EXCERPT_RUN ?= the last full run
+excerpts:
+	$(PYTHON) flow/excerpts.py build/signoff/ambriza_raw "$(EXCERPT_RUN)" doc/reports
 
 ci: check-cases function ci-place early check-floorplan check-floorplan-bad
 

@@ -102,14 +102,18 @@ TopMetal1 pins.
      - medium
      - Each clock runs from its west pin to the middle of the strip and fans
        out in a balanced fishbone.
-     - sign-off clocks check, not yet run
+     - the clock report of ``make signoff`` on run 9's routed design (port
+       registers within -0.175 and +0.232 ns of the mean) and sign-off's clocks
+       check, whose 14 other items pass; its two clock-pin slew items fail
+       (``signoff/pending``)
    * - R10
      - A scanned reset synchronizer drives a domain's reset, so a 0 shifting
        through its last stage clears the domain and wipes the pattern.
      - medium
      - The reset synchronizers pass the reset port straight through when
        ``scan_mode`` is 1.
-     - scan shift simulation, not yet built or run
+     - scan shift simulation on run 9's final netlist (``make signoff``):
+       24 chains, 2,225 cycles, resets held and pulsed, no mismatch
    * - R11
      - In ``func`` each chain's last flop drives ``scan_out`` with no output
        delay, an unconstrained endpoint that fails CI at placement.
@@ -186,10 +190,10 @@ TopMetal1 pins.
        g2.
      - the rule and the reset value only, no run shows the drift
 
-All twelve bench runs have been run on the RTL at six lanes, and all pass.
-The floorplan script makes its row test on every floorplan. The scan shift
-simulation is not yet built, and the sign-off clocks check comes with the
-first full sign-off pass, so R9 and R10 have no covering run yet. The
+Every bench run passes on the RTL at six lanes (sign-off's bench check, run 9).
+The floorplan script makes its row test on every floorplan. R9 and R10 are
+covered by run 9's ``make signoff``: the clock report and the scan shift
+simulation on the routed design. The
 six-lane placement has no per-region density report yet (R7), and the early
 sign-off run passes on it in CI (R11). For S6 the workload run shows only that grading
 stays exact with g1 and g2 held. The drift is slow, and no run shows it with

@@ -724,6 +724,20 @@ the registers of its clock. The SRAM data inputs need about 0.9 ns of hold at th
 and the lead covers most of it. The lead cannot be larger, because the log's address comes
 straight from the AHB address phase and loses setup by the same amount.
 
+A register that the placer put far from the rest of its group would hang on a long leaf wire.
+Where a leaf net has more than 0.13 ns of slew at the slow corner after the tree, its buffer
+moves to the largest group of its sinks and the other groups get their own buffer, with a
+repeater every 300 um on the way, so that every register clock pin stays under the 150 ps
+clock slew limit at the typical corner.
+
+In ``shift`` mode both clock ports come from one source, so the paths between the domains
+(synchronizer first stages, Gray pointers, handshakes) have a hold relation there and none in
+``func``. The two trees are therefore brought to the same mean arrival by a delay chain at the
+root of the earlier trunk, and a hold repair in ``shift`` mode alone follows the functional
+one. The reset ports are timed through the reset synchronizers' shift bypass as well: the flow
+leaves ``scan_mode`` free, so that the bypass and the ``scan_mode`` net are buffered and timed
+like the synchronizers' own outputs.
+
 Sizes and margins
 =================
 
@@ -740,6 +754,12 @@ that in logic alone, and the six-lane core is sized from its first
 placement. The
 outline is fixed at base RTL freeze. Sign-off's utilization counts the
 macros, so our own floorplan check measures utilization by the rule above.
+
+The base RTL froze with the LMS step and timing-loop changes of run 6. Its
+outline, from run 3's placed cell area of 1,180,583 um^2, is a die of
+3,523.20 x 880.74 um (3.1030 mm^2, aspect 4.0003) around a core of
+3,504.00 x 865.62 um. Run 9 placed 1,190,359 um^2 of cells in it, 50.39% by
+the rule (at most 51%).
 
 Buffer and head gap
 -------------------

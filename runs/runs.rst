@@ -44,3 +44,43 @@ Runs
      - 0
      - not run
      - not recorded
+   * - Run 5: first full pass to GDS
+     - GDS, sign-off (netlist checks stopped on names)
+     - -2.227 (worst of both clocks, flow extraction)
+     - not recorded
+     - -0.453
+     - 0
+     - not reported
+     - not recorded
+   * - Run 6: the freeze candidate RTL, stopped at routing
+     - clock tree (results lost)
+     - -0.03 after the tree
+     - not recorded
+     - +0.05 after the tree
+     - not reached
+     - not run
+     - not recorded
+   * - Run 7: reset and shift-mode timing, stopped at the ECO
+     - detailed route
+     - -2.79 before the ECO (worst of both clocks, flow extraction)
+     - -62.4
+     - -0.12
+     - 0
+     - not run
+     - not recorded
+   * - Run 8: clock repeaters, first routed sign-off
+     - GDS, sign-off trial (DRC not finished)
+     - -1.769 (sign-off)
+     - not recorded
+     - -0.018 in shift (sign-off)
+     - 0
+     - not finished
+     - not recorded
+   * - Run 9: repair at global route, the first run through make signoff
+     - GDS, make signoff
+     - -1.121 (sign-off, func)
+     - -28.21 (sign-off, func, 46 endpoints)
+     - -0.007 in shift (sign-off)
+     - 0
+     - see doc/reports/drc.txt
+     - 1.190 (placed)

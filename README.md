@@ -8,58 +8,92 @@ bits by the age of its start, and grades it by the residual. Grade records go to
 controller over a valid/ready port and into a 256-entry log that firmware reads over
 AHB-Lite. The sample clock is 144 MHz and the fabric clock 100 MHz, asynchronous to it.
 
-![Placed layout: six lane buffers in two rows facing the band, the grade log at the west end](doc/images/placed.png)
+![Routed layout of run 9: six lane buffers in two rows facing the band, the grade log at the west end](doc/images/routed.png)
 
-The design is **not signed off**. It has been taken through detailed placement, and a first
-clock tree and global route have been run; detailed routing, GDS and the full sign-off run
-have not been done yet.
+The design is **not signed off**. It has been taken from RTL to GDS (run 9), and `make signoff`
+has run end to end on it: every sign-off check ran, and the misses that remain are in
+`signoff/pending` with their figures (setup in `func` by -1.12 ns on 46 endpoints, one hold
+endpoint in `shift` by 7 ps, electrical limits, and clock-pin slew on 25 registers).
+
+## RTL freeze
+
+The base RTL is frozen at commit `1c917e0` ("RTL: register LMS step decisions and split the
+timing-loop gradient"), the last RTL change, which run 5's global-route paths called for.
+Later RTL changes need a reason from a report, a review or a failing test. The outline follows
+from the utilization rule at 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4.0003), core
+3,504.00 x 865.62 um.
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Sample clock 6.944 ns, slow corner, 5% OCV, 210 ps uncertainty | worst setup slack -0.065 ns, ideal clocks | Run 3: placement after the AHB and repair fixes |
-| Fabric clock 10 ns, 300 ps uncertainty | worst setup slack +0.465 ns, ideal clocks | Run 3 |
-| Hold at the fast corner, 50 ps uncertainty | -0.090 / -0.252 ns before the clock tree (not repaired yet) | Run 3 |
+| Sample clock 6.944 ns, slow corner, 5% OCV, 210 ps uncertainty; fabric clock 10 ns, 300 ps | setup -1.121 ns in `func`, 46 of 18,154 endpoints: a miss | Run 9: repair at global route (sign-off) |
+| Hold at the fast corner, 50 ps uncertainty, both modes | `func` met; `shift` -0.007 ns on 1 endpoint: a miss | Run 9 (sign-off) |
+| Shift mode at 25 MHz, recovery through the reset bypass | setup, recovery and removal met in `shift` | Run 9 (sign-off) |
+| Port registers within 500 ps of their clock's mean arrival | -0.175 to +0.232 ns (clk_sample), -0.105 to +0.140 ns (clk_fabric), slow corner | Run 9, `make signoff` clock report |
+| Clock-pin slew at most 150 ps (typical corner) | 25 of 8,778 pins over, worst 309 ps: a miss | Run 9 (sign-off) |
+| Slew, capacitance and fanout within Liberty's limits | 38 slews (worst 4.64 ns), 22 capacitances (worst 364 fF) over at the slow corner: a miss | Run 9 (sign-off) |
 | Throughput, at least 0.999 samples per lane per cycle | 1.0000 | bench run `workload` (sign-off bench check) |
-| About 30,000 placed cells, lanes 6 to 8 | 81,362 placed cells (8,448 flops) at 6 lanes: a miss | Run 1: first synthesis at eight lanes; Run 3 |
-| Synthesized cells at most 1.5 x 60,000 (sign-off size bar) | 74,931 including 3,679 buffers; not yet judged by sign-off | Run 3 |
-| Utilization 50% by the plan's rule | 48.35% (1.181 mm2 of cells) | Run 3 |
-| 4:1 outline | 3,568.32 x 892.08 um die, 4.0000 | Run 3 |
-| Pins by edge, east edge empty | north 20, south 37, west 182, east 0 | Run 3 |
-| Scan chains of at most 400 flops, one domain each | 24 chains, longest 360 | Run 3 |
-| Routing overflow | 0 at global route | Run 4: first clock tree and global route |
-| Port registers within 500 ps of their clock's mean arrival | within 0.23 ns, both clocks, slow and fast | Run 4 |
-| Setup and hold after the tree and global route | setup -1.512 ns, hold -0.398 ns (slow) and -0.236 ns (fast): a miss | Run 4 |
-| Bench, coverage 90% lines and branches | 12 runs pass; 97.5% lines, 97.5% branches | sign-off function checks in CI |
-| Mutants 85% of 30, 70% of 20 in control | 90% and 100% | sign-off function checks in CI |
-| Scan shift through every chain, 0011 and random patterns, resets held and pulsed | 24 chains, 2,160 cycles at 40 ns, no mismatch | `make sim` on the Run 3 placement |
-| No control output unknown after reset (four-state, Icarus) | none unknown; 226 reads and 42 records checked | `make sim` on the Run 3 placement |
-| Static IR drop 3% per rail | not run | |
-| DRC and LVS clean | not run | |
+| About 30,000 placed cells, lanes 6 to 8 | about 85,000 cells at 6 lanes: a miss | Run 7 and run 9 global route |
+| Synthesized cells at most 1.5 x the plan (sign-off size bar) | passes | Run 9 (sign-off) |
+| Utilization 50% by the plan's rule | 50.39% (1,190,359 um2 of cells in 2,362,352 um2) | Run 9, `make signoff` floorplan check |
+| 4:1 outline | 3,523.20 x 880.74 um, 4.0003 | Run 9 |
+| Pins by edge, east edge empty | north 20, south 37, west 182, east 0 | Run 9 |
+| Scan chains of at most 400 flops, one domain each | 24 chains of 360 to 371 flops (8,778 scan flops) | Run 9 |
+| Scan shift through every chain, 0011 and random patterns | 24 chains, 2,225 cycles at 40 ns, no mismatch, on the final netlist | Run 9, `make signoff` |
+| No control output unknown after reset (four-state, Icarus) | none; 226 reads and 42 records checked, on the final netlist | Run 9, `make signoff` |
+| Routing overflow | 0 at global route (30.87% of the resources) | Run 9 |
+| Antenna, routing rules, LVS | pass | Run 9 (sign-off) |
+| DRC | see `doc/reports/drc.txt` | Run 9 (sign-off) |
+| Static IR drop 3% per rail | 0.16% VDD, 0.14% VSS, with the supply pins as ideal sources | Run 8 (sign-off trial); run 9 in `doc/reports/ir.txt` |
+| Bench, coverage 90% of lines and branches | pass | sign-off function checks, in CI |
+| Mutants 85% of 30, 70% of 20 in control | pass, 4 survivors (below) | Run 9 (sign-off), and in CI |
 
-The run records are in `runs/`, with their table in *Runs*. At eight lanes the first synthesis
-gave 124,332 cells, so the plan's lane-count rule took six lanes, and the design is still about
-2.7 times its planned size. No function was cut to reach a size.
+Figures come from `make signoff` on run 9 unless another run is named. The run records are in
+`runs/`, with their table in *Runs*. Short excerpts of the sign-off reports (worst setup and
+hold paths in each mode, antenna, IR drop and DRC summaries) are in `doc/reports/`, written by
+`make excerpts` from the sign-off run.
 
 ## Status of the deliverables
 
 - RTL (`rtl/`), reference model and case generator (`model/`), bench cases (`tests/cases/`),
-  bench (`tb/`), constraints for `func` and `shift` (`constraints/`), flow through placement
-  (`flow/`), specification, interface and review (`doc/`).
-- RTL freeze has not been declared, so the outline is not fixed yet.
-- The scan shift simulation and the four-state reset simulation run on the placed netlist
-  (`make sim`, about 4 minutes, outside CI), each with a bad input that must fail.
-- The clock tree is a trunk of buffers from each west pin to the middle of the strip with
-  the tool's tree below it, not yet the balanced fishbone of the specification.
-- Not built yet: detailed routing, the ECO stage and the hand-off views. The items still open are
-  listed in `signoff/pending`.
+  bench (`tb/`), constraints for `func` and `shift` (`constraints/`), flow from synthesis to GDS
+  with its own floorplan, grid, scan, clock tree, repair and ECO scripts (`flow/`), scan and
+  four-state simulations (`sim/`), specification, interface and review (`doc/`).
+- Clock trees: each clock runs from its west pin to the middle of the strip and fans out in a
+  balanced fishbone with SRAM clock pins on the ribs (`flow/clock_tree.tcl`,
+  `flow/post_cts.tcl`, `flow/balance_clock.tcl`, `flow/clock_repeaters.tcl`); the constraints
+  are read again once the tree is built, and timing is repaired after it, in `func` and in a
+  `shift`-only hold pass (`flow/shift_hold.tcl`).
+- Routing: global route with repair, detailed route with antenna repair, a timing ECO on the
+  routed database with extracted parasitics (`flow/eco.tcl`), fill and GDS.
+- The items still open are in `signoff/pending`.
+
+## Known weaknesses
+
+- Lane 1's `record_valid` and the lane 0 grader clock gate's enable run across the log SRAM:
+  placement put their drivers and loads on both sides of it, the estimates before routing did
+  not show the detour, and these wires make the setup and slew misses above.
+- The flow's extraction is nominal, while sign-off times the slow corner with 1.12 times the
+  capacitance: the flow read -0.58 ns where sign-off reads -1.12 ns (run 9).
+- The clock repeater bar is judged on placement estimates, and leaf nets that cross the log
+  SRAM passed it; their pins reach 309 ps after routing.
+- Four mutants survive the bench: `write_count_q` bit 23 in the log controller, the bit
+  feeder's `wanted` stuck at 1, scan-out gate 12 inverted, and `step_sum` bit 16 of the timing
+  loop stuck at 0. Each needs a better test.
+- A statistics read within about five fabric cycles of setting `STATS_CONTROL.run` can capture
+  counters as they change. A sample reset during a result handshake can deliver a record with
+  tag 0 and count 0 marked not complete; the bench does not cover it. The open-loop NCO misses
+  its first sync, and false sync is about 0.5% of codewords.
+- The IR drop figure feeds the grid from every supply pin shape as an ideal source, so it
+  shows little.
 
 ## Tools
 
 The project needs the installed tools of this machine: the sign-off command `signoff` (the
 project's sign-off), OpenROAD-flow-scripts at `$FLOW_HOME`, the IHP SG13G2 PDK at `$PDK_ROOT`,
-OpenROAD, Yosys with its built-in `read_slang`, Verilator, KLayout, and Python 3 with numpy.
+OpenROAD, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout, and
+Python 3 with numpy.
 
 ## Test command
 
@@ -73,5 +107,19 @@ on the placed database, and holds the placement and the flow's settings to the f
 scan targets (`make check-floorplan`), which is also shown to fail on a known bad floorplan
 (`make check-floorplan-bad`). CI calls it through `.ci/run`.
 
+## Sign-off
+
+    make signoff
+
+rebuilds the level from its sources to GDS (synthesis, floorplan, placement, clock tree, global
+and detailed route, ECO, fill; each stage reruns when the content of its inputs changes), runs
+the project's own checks on the result (floorplan and utilization on the placed database, the
+clock report on the routed one, the scan shift and four-state simulations on the final
+netlist, and a known bad input for each, which must fail), and then `signoff run
+signoff/ambriza_raw.toml` in full, in `func` and `shift` at every corner. It takes about two
+and a half hours on 8 threads, most of it detailed routing and the DRC deck. A failing own
+check whose key stands in `signoff/pending` is open; any other failure fails the target.
+
 Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `make placed-png`,
-`make cts`, `make global-route`, `make clock-report`, `make route-report`, `make sim`.
+`make routed-png`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish`,
+`make clock-report`, `make route-report`, `make sim`, `make excerpts`.
