@@ -114,10 +114,9 @@ if {$mode ne "func"} {
         }
         set_input_delay {*}$chain_clock -max $scan_budget [get_ports "scan_in\[$chain\]"]
         set_input_delay {*}$chain_clock -min 0.0 [get_ports "scan_in\[$chain\]"]
-        if {$mode eq "shift"} {
-            set_output_delay {*}$chain_clock -max $scan_budget [get_ports "scan_out\[$chain\]"]
-            set_output_delay {*}$chain_clock -min 0.0 [get_ports "scan_out\[$chain\]"]
-        }
+        # The flow leaves scan_mode free, so scan_out is driven there too and needs a delay.
+        set_output_delay {*}$chain_clock -max $scan_budget [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$chain_clock -min 0.0 [get_ports "scan_out\[$chain\]"]
     }
     set_input_delay {*}$sample_clock -max $scan_budget [get_ports scan_en]
     set_input_delay {*}$sample_clock -min 0.0 [get_ports scan_en]
