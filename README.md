@@ -34,7 +34,7 @@ from the utilization rule at 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4
 | Clock-pin slew at most 150 ps (typical corner) | 25 of 8,778 pins over, worst 309 ps: a miss | Run 9 (sign-off) |
 | Slew, capacitance and fanout within Liberty's limits | 38 slews (worst 4.64 ns), 22 capacitances (worst 364 fF) over at the slow corner: a miss | Run 9 (sign-off) |
 | Throughput, at least 0.999 samples per lane per cycle | 1.0000 | bench run `workload` (sign-off bench check) |
-| About 30,000 placed cells, lanes 6 to 8 | about 85,000 cells at 6 lanes: a miss | Run 7 and run 9 global route |
+| About 30,000 placed cells, lanes 6 to 8 | 86,011 cells at 6 lanes, without fill and antenna cells: a miss | Run 9 |
 | Synthesized cells at most 1.5 x the plan (sign-off size bar) | passes | Run 9 (sign-off) |
 | Utilization 50% by the plan's rule | 50.39% (1,190,359 um2 of cells in 2,362,352 um2) | Run 9, `make signoff` floorplan check |
 | 4:1 outline | 3,523.20 x 880.74 um, 4.0003 | Run 9 |
@@ -49,7 +49,11 @@ from the utilization rule at 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4
 | Bench, coverage 90% of lines and branches | pass | sign-off function checks, in CI |
 | Mutants 85% of 30, 70% of 20 in control | pass, 4 survivors (below) | Run 9 (sign-off), and in CI |
 
-Figures come from `make signoff` on run 9 unless another run is named. The run records are in
+Figures come from `make signoff` on run 9 unless another run is named. Run 9 was built from
+the files of commit `143edde` (its clock tree stage is run 8's, taken over unchanged since
+its inputs are the same); the commits after it change documents and reports, and give `scan_out` an
+output delay in the flow's own constraint mode (the sign-off modes `func` and `shift` are
+unchanged), so the next `make signoff` rebuilds the level from synthesis. The run records are in
 `runs/`, with their table in *Runs*. Short excerpts of the sign-off reports (worst setup and
 hold paths in each mode, antenna, IR drop and DRC summaries) are in `doc/reports/`, written by
 `make excerpts` from the sign-off run.
@@ -116,8 +120,8 @@ and detailed route, ECO, fill; each stage reruns when the content of its inputs 
 the project's own checks on the result (floorplan and utilization on the placed database, the
 clock report on the routed one, the scan shift and four-state simulations on the final
 netlist, and a known bad input for each, which must fail), and then `signoff run
-signoff/ambriza_raw.toml` in full, in `func` and `shift` at every corner. It takes about two
-and a half hours on 8 threads, most of it detailed routing and the DRC deck. A failing own
+signoff/ambriza_raw.toml` in full, in `func` and `shift` at every corner. It takes about three
+hours on 8 threads, most of it the clock tree, detailed routing and the DRC deck. A failing own
 check whose key stands in `signoff/pending` is open; any other failure fails the target.
 
 Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `make placed-png`,
