@@ -44,7 +44,25 @@ each one's bad input failed as it must.
 Sign-off
 --------
 
-See the README's targets table and signoff/pending for the verdict and the misses. The setup
+``signoff run signoff/ambriza_raw.toml -j 8 --record`` took 86 minutes, most of it the DRC
+deck. Passed: lock, design, size, bench, structure, antenna, parasitics, corners, equiv,
+placement, crossings, grid, coverage, exceptions, constrained, sdc, power, routing, gatesim,
+macros, ir, mutants, lvs, rtl, drc, goals. Failed, and now in signoff/pending:
+
+.. code-block:: text
+
+   slack       setup func slow_1p08V_125C -1.1214 ns, 46 of 18154 endpoints, 28.21 ns in all
+               hold shift fast_1p32V_m40C -0.00747 ns, 1 of 26954 endpoints (scan_in[0] to a synchronizer's SCD)
+   electrical  slew over 2.507 ns on 38 pins at the slow corner, worst 4.638 ns
+               capacitance over 300 fF on 22 pins, worst 364 fF
+               fast corner: one SRAM input at 0.3948 ns (0.38), one SRAM output at 64.99 fF (64)
+   clocks      25 of 8778 clock pins over 150 ps at the typical corner, worst 309.17 ps
+
+The verdict was SIGNOFF FAIL, since the pending rows were written while the run went on; the
+three checks run again alone with them read OPEN. Mutant survivors: the log's
+``write_count_q`` bit 23, the bit feeder's ``wanted`` stuck at 1, scan-out gate 12 inverted,
+and the timing loop's ``step_sum`` bit 16 stuck at 0. The IR drop was 0.16% on VDD and 0.14% on
+VSS, fed from every supply pin shape as an ideal source; power 101.1 mW. The setup
 misses are two wires across the log SRAM: lane 1's ``record_valid`` from ``u_queue`` into
 ``u_collection`` (-1.121 ns, 4.64 ns of slew at the slow corner) and lane 0's grader clock gate
 enable (-0.976 ns). Sign-off reads 0.54 ns more setup miss than the flow's final report, since

@@ -82,5 +82,5 @@ Runs
      - -28.21 (sign-off, func, 46 endpoints)
      - -0.007 in shift (sign-off)
      - 0
-     - see doc/reports/drc.txt
+     - pass
      - 1.190 (placed)

@@ -11,9 +11,12 @@ AHB-Lite. The sample clock is 144 MHz and the fabric clock 100 MHz, asynchronous
 ![Routed layout of run 9: six lane buffers in two rows facing the band, the grade log at the west end](doc/images/routed.png)
 
 The design is **not signed off**. It has been taken from RTL to GDS (run 9), and `make signoff`
-has run end to end on it: every sign-off check ran, and the misses that remain are in
-`signoff/pending` with their figures (setup in `func` by -1.12 ns on 46 endpoints, one hold
-endpoint in `shift` by 7 ps, electrical limits, and clock-pin slew on 25 registers).
+has run end to end on it: the project's own checks passed, and sign-off passed 26 checks,
+DRC and LVS among them, and failed three: slack (setup in `func` by -1.12 ns on 46 endpoints,
+one hold endpoint in `shift` by 7 ps), electrical (slew and capacitance limits) and clocks
+(clock-pin slew on 25 registers). Its verdict was SIGNOFF FAIL, because these rows were written
+into `signoff/pending` while it ran; a run of those three checks with them
+(`signoff run ... --only slack,electrical,clocks`) reads OPEN for each.
 
 ## RTL freeze
 
@@ -44,8 +47,8 @@ from the utilization rule at 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4
 | No control output unknown after reset (four-state, Icarus) | none; 226 reads and 42 records checked, on the final netlist | Run 9, `make signoff` |
 | Routing overflow | 0 at global route (30.87% of the resources) | Run 9 |
 | Antenna, routing rules, LVS | pass | Run 9 (sign-off) |
-| DRC | see `doc/reports/drc.txt` | Run 9 (sign-off) |
-| Static IR drop 3% per rail | 0.16% VDD, 0.14% VSS, with the supply pins as ideal sources | Run 8 (sign-off trial); run 9 in `doc/reports/ir.txt` |
+| DRC (the kit's deck) | pass, no marker (`doc/reports/drc.txt`) | Run 9 (sign-off) |
+| Static IR drop 3% per rail | 0.16% VDD, 0.14% VSS, with the 47 supply pin shapes of each rail as ideal sources | Run 9 (sign-off) |
 | Bench, coverage 90% of lines and branches | pass | sign-off function checks, in CI |
 | Mutants 85% of 30, 70% of 20 in control | pass, 4 survivors (below) | Run 9 (sign-off), and in CI |
 
@@ -56,7 +59,8 @@ output delay in the flow's own constraint mode (the sign-off modes `func` and `s
 unchanged), so the next `make signoff` rebuilds the level from synthesis. The run records are in
 `runs/`, with their table in *Runs*. Short excerpts of the sign-off reports (worst setup and
 hold paths in each mode, antenna, IR drop and DRC summaries) are in `doc/reports/`, written by
-`make excerpts` from the sign-off run.
+`make excerpts` from the sign-off run. `runs/signoff.csv` holds run 9's main figures, as
+`signoff run --record` wrote them.
 
 ## Status of the deliverables
 
