@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ambriza_raw.toml
 
-.PHONY: help cases check-cases bench function signoff excerpts ci clean
+.PHONY: help cases check-cases bench function signoff excerpts size-table ci clean
 
 help:
 	@echo "make ci          checks run on every landing (bench, mutants, flow to global placement, early sign-off, floorplan rules)"
@@ -14,6 +14,7 @@ help:
 	@echo "make signoff     the level to GDS, own checks on the routed design and the full sign-off run"
 	@echo "make sim         scan shift and four-state reset simulations on the placed netlist, and their bad inputs"
 	@echo "make excerpts    short excerpts of the last sign-off run into doc/reports"
+	@echo "make size-table  cells and flops per unit of the synthesized netlist, against the estimate"
 
 # reference model and bench cases
 cases:
@@ -43,6 +44,11 @@ signoff: finish
 EXCERPT_RUN ?= the last full run
 excerpts:
 	$(PYTHON) flow/excerpts.py build/signoff/ambriza_raw "$(EXCERPT_RUN)" doc/reports
+
+# Cells and flops per unit, for the size table of the specification
+SIZE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+size-table:
+	$(PYTHON) flow/size_table.py $(SIZE_NETLIST)
 
 ci: check-cases function ci-place early check-floorplan check-floorplan-bad
 

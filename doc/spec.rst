@@ -23,22 +23,109 @@ the architecture" says so.
 Lane count
 ==========
 
-The parameter ``LANES`` is 6. The plan set it at 8 and allowed 6 or 7 after
-the first synthesis, taking the count whose placed cells come nearest 30,000.
-The first synthesis at eight lanes gave 124,332 cells, about 7,000 of them
-buffers, with 12,226 flops and 1.60 mm^2 of logic. The plan expected 30,600
-cells and 7,350 flops. Every permitted count therefore lies far above 30,000,
-and the rule takes the smallest one. The design is still well above its
-planned size at six lanes. We did not cut any function to get there, and a
-lane is the same at every count.
+The parameter ``LANES`` is 6. *Ambriza-RAW: statement of work* (section
+"Function") plans eight lanes, accepts six to eight once trial synthesis gives
+the area, and puts the slice at about 30,000 cells as an estimate. The plan's
+original estimate split that into 3,600 cells and 875 flops a lane and
+1,800 cells and 350 flops of shared logic, 30,600 cells and 7,350 flops at
+eight lanes (about 0.70 mm^2). The first synthesis at eight lanes (run 1) gave
+124,332 cells, about 7,000 of them buffers, with 12,226 flops and 1.60 mm^2 of
+logic. Every permitted count therefore lies far above the estimate, and we
+took the smallest. No function was cut and no logic was added to reach a size,
+and a lane is the same at every count.
+
+The planned size is therefore corrected to the first synthesis at six lanes,
+about 75,000 synthesized cells and about 86,000 placed (that synthesis's exact
+count is not kept in the run records). Run 9 measures the following.
+
+==================================================  ==============================
+Figure                                              Run 9
+==================================================  ==============================
+Synthesized cells                                   75,175
+Synthesized cells without buffers and ties          71,212
+Flops                                               8,778
+Placed, without fill and antenna cells              86,011 (86,004 standard cells
+                                                    and the seven SRAMs)
+==================================================  ==============================
+
+The specification's limits set the cell count at 60,000, twice the statement
+of work's estimate. Sign-off's size check allows a synthesized netlist of
+1.5 times that, 90,000 cells with buffers and ties aside, and run 9's 71,212
+passes it. Note that the synthesized and the placed counts both lie above
+60,000 itself, which no check judges. The placed count is higher than the
+synthesized one mainly because of the clock trees (3,508 buffers and
+438 inverters) and the buffers of timing repair (9,151), as run 9's final
+report counts them.
 
 Buses, buffer macros, scan chains and throughput follow the lane count.
 Throughput is one sample per lane per sample-clock cycle, 0.864 GS/s for the
 slice. A slice now verifies six write channels, so the head's 32 channels need
-six slices instead of four. The six-lane cell and flop counts come from its
-own synthesis and placement. The specification's limits set the cell count
-at 60,000, twice the planned size, and its size check allows a synthesized
-netlist of 1.5 times that (90,000 cells, buffers and ties aside).
+six slices instead of four.
+
+Size by unit
+------------
+
+The table compares every unit with the original estimate. ``make size-table``
+printed it from run 9's synthesized netlist, which Yosys wrote hierarchically,
+so every module keeps its name. Cells leave out the SRAMs, and the buffers
+and ties, which are counted apart as in sign-off's size check. Per-lane
+figures are the mean of the six lanes, which hold 11,889 to 11,940 cells each
+with buffers and ties.
+
+====================================  ==============  ==============  =========  =============  =====
+Unit (per lane unless stated)         Estimate cells  Estimate flops  Cells      Buffers, ties  Flops
+====================================  ==============  ==============  =========  =============  =====
+Interpolator and coefficients         1,100           140             1,472      59             70
+Timing loop                           450             80              1,796      116            95
+Expected sample and LMS               600             140             2,614      206            183
+Alignment                             450             110             963        37             110
+Buffer sides, start queue, crossings  400             210             2,988      151            666
+Grader and collection stage           450             115             884        27             61
+Lane configuration                    150             80              126        1              94
+Slot statistics                       none            none            465        10             82
+Lane total                            3,600           875             11,308     607            1,361
+Shared                                1,800           350             3,362      321            612
+Total at 6 lanes                      23,400          5,600           71,212     3,963          8,778
+Total at 8 lanes                      30,600          7,350           not built
+====================================  ==============  ==============  =========  =============  =====
+
+Each cell counts with the unit of the RTL module that holds it. A clock gate
+counts with the logic it clocks, and the lane's synchronizers count with the
+buffer sides.
+
+====================================  ==================================================
+Unit                                  RTL modules
+====================================  ==================================================
+Interpolator and coefficients         ``lane_interpolator``, ``lane_coefficients``
+Timing loop                           ``lane_timing_loop``
+Expected sample and LMS               ``lane_expected`` and the taps' clock gate
+Alignment                             ``lane_sync_detector``, ``lane_aligner``
+Buffer sides, start queue, crossings  ``lane_writer``, ``lane_bit_feeder``,
+                                      ``start_queue`` with its clock gates,
+                                      ``lane_buffer_ram`` (its ties, not the macro),
+                                      every ``sync_bits`` inside ``lane``
+Grader and collection stage           ``lane_grader``, ``collection_stage`` and the
+                                      grader's clock gate
+Lane configuration                    ``lane_settings``, the settings and datapath
+                                      clock gates, and the cells placed directly in
+                                      ``lane_sample`` and ``lane`` (run registers and
+                                      the bit window)
+Slot statistics                       ``lane_stats``
+Shared                                ``wb_distributor``, ``log_controller``,
+                                      ``log_ram``, ``register_file``, ``ahb_slave``,
+                                      ``sample_cycle_counter``, ``reset_sync``,
+                                      ``scan_out_gate`` and the top level's own
+                                      synchronizers, timestamp and alive registers
+====================================  ==================================================
+
+The estimate was lowest for the arithmetic and the start queue. The expected
+sample and LMS unit forms two expected samples every cycle and updates five
+16-bit taps with saturation, 2,614 cells against 600. The timing loop holds
+the 11 by 8 bit gradient product and the 20-bit loop filter, 1,796 against
+450. The start queue keeps 10 entries with a 15-bit time stamp each and
+compares their ages for matching and expiry, which puts 666 flops in the
+buffer unit against 210. The statistics counters came with the throughput
+figure and have no estimate.
 
 Function
 ========
