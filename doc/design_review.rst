@@ -2,9 +2,9 @@
 Ambriza-RAW design review
 =========================
 
-Before design work started, the plan (*Ambriza-RAW architecture*) was
-reviewed by reviewers who had no part in it and saw only the statement of
-work and the plan. They worked concrete cases through it and reported only
+Before design work started, the first plan of the design was reviewed by
+reviewers who had no part in it and saw only the statement of work and that
+plan. They worked concrete cases through it and reported only
 faults they could show. Rows R1 to R13 are their findings. The changes that
 followed, chiefly matching by time instead of written bits and the start
 queue's rules, were reviewed the same way, and rows S1 to S6 are the cases of

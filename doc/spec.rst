@@ -14,11 +14,11 @@ The block is one flat level, ``ambriza_raw``, in IHP SG13G2. It runs at
 144 MHz on the sample clock and 100 MHz on the fabric clock, and it sits as a
 4:1 strip between the write formatter (north) and the head front end (south).
 
-This document derives from *Ambriza-RAW: statement of work* and *Ambriza-RAW
-architecture*, with the fixes of *Design review of the architecture*. What is
+This document derives from *Ambriza-RAW: statement of work*. The review
+findings that shaped it are kept in *Ambriza-RAW design review*, and what is
 seen at the ports and registers is specified in *Ambriza-RAW interface*.
-Where the design departs from the architecture, the section "Differences from
-the architecture" says so.
+Where the design has changed since its first plan, the section "Changes from
+the first plan" says so.
 
 Lane count
 ==========
@@ -923,8 +923,8 @@ TopMetal1 pins, and the chip grid's own drop down to those pins is budgeted
 at the chip level, since the two add. The figure is a budget until sign-off
 runs the grid with the workload's activity.
 
-Differences from the architecture
-=================================
+Changes from the first plan
+===========================
 
 These are deliberate, and each follows a review finding, the first
 synthesis or a later decision.
