@@ -194,7 +194,67 @@ Every bench run passes on the RTL at six lanes (sign-off's bench check, run 9).
 The floorplan script makes its row test on every floorplan. R9 and R10 are
 covered by run 9's ``make signoff``: the clock report and the scan shift
 simulation on the routed design. The
-six-lane placement has no per-region density report yet (R7), and the early
-sign-off run passes on it in CI (R11). For S6 the workload run shows only that grading
+floorplan check reports the cell density of twelve slices of the strip on
+every placement (R7), and the early sign-off run passes on it in CI (R11). For S6 the workload run shows only that grading
 stays exact with g1 and g2 held. The drift is slow, and no run shows it with
 only the centre tap held.
+
+Floorplan of the base revision
+==============================
+
+The floorplan was changed after the first full pass: the grade log moved from
+the middle of the band at the west end into the west end of the north row, and
+the lane columns moved east of it. The statement of work and the new plan were
+reviewed again in the same way, with cases on wire length against the data
+flow, pin access, clocks, grid and area per region. The review found sound the
+fit test and channel widths, the outline and utilization, the pin spans on
+every edge, the sample, settings, written-bit and collection wires at the slow
+corner, the log's address and read paths, the buffer read with its 2-cycle
+window, the track demand in the band, the trunk length and the SRAM clock pins
+by slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The region west of column 0 has 31% of the free area and only the
+       control logic (about 6% of the cells). At the placer's even density
+       the lane side would be at 70% if every pair stood beside its column,
+       so the lanes spill west and the plan's "each pair beside its column"
+       does not hold.
+     - medium
+     - The specification now derives the free area per region and states
+       the spill. The floorplan check reports the density of twelve slices
+       and each lane's offset from its buffer. No limit is set on the offset,
+       since only the buffer ports cross it, with the 10 ns write side and
+       the 2-cycle read.
+     - first placement of the new floorplan (run 10): lane offsets -126 to
+       -655 um, densest slice 58.5%
+   * - F2
+     - The plan pointed to a power grid section that did not exist, and said
+       that only Metal5 is free over the macros, while the macros carry their
+       supply stripes on Metal4 and block only Metal1 to Metal3.
+     - medium
+     - The specification has a Power grid section with layers, widths,
+       pitches and the chip's feed points. The sentence on Metal5 over the
+       macros is gone, since no signal crosses a macro in this floorplan.
+     - the Power grid section and sign-off's IR check with those feed points
+   * - F3
+     - The plan quoted a band of 591.7 um and a log flush with the north
+       edge. The script snaps the north row to the row grid, which gives
+       588.79 um, and the log's top is 2.18 um below the core's edge.
+     - low
+     - The specification quotes the script's figures.
+     - floorplan script and check on the placed database
+   * - F4
+     - The plan runs each clock trunk along a clear row, but nothing in the
+       floorplan keeps that row free.
+     - low
+     - The Clocking section decides it (see there).
+     - clock report on the placed tree

@@ -748,26 +748,47 @@ macro's pins lie on its bottom edge, so lanes 0, 2 and 4 use the north row in
 orientation R0 and lanes 1, 3 and 5 the south row in orientation MX. Lane
 pair p (lanes 2p and 2p + 1) stands in column p, one buffer above the other.
 
-The floorplan script finds the buffers by the lane number in their instance
-names and spaces the three columns evenly, with one channel width between
-buffers and at both row ends. It stops with an error when that channel would
-be narrower than 20 um. A row of three needs a core at least
-3 x 702.83 + 4 x 20 = 2,188.5 um wide, far less than the core that the cells
-call for.
+The grade log stands at the west end of the north row, flush with the core's
+west edge and as close to its north edge as the row grid allows (2.18 um), in
+orientation R0, so its pins on the bottom edge also
+face the band. The lane columns stand east of it. The band between the rows
+then runs unbroken from the west pins to the east end, and no wire between the
+west pins, the control logic and the lanes has to go round a macro. The
+collection chain ends at the log's pins, and the AHB slave, register file and
+log controller lie in the band under the log and in the south row's west end,
+which holds no buffer.
 
-The grade log lies along the band at its west end, about 50 um from the core's
-west edge (at least 40 um), centred in the band's height in orientation R0,
-with the AHB slave, register file and log controller around it. The band
-between the rows is the core height less two buffer heights, and it is shared
-by area, not by buffer pitch. Each lane pair's logic lies east of the log and
-control, so pair 0's logic sits east of its buffers, which the 2-cycle read
-and the 10 ns write side absorb.
+The floorplan script places the log first. It then finds the buffers by the
+lane number in their instance names and spaces the three columns evenly
+between the log and the core's east edge, with one channel width between the
+log and column 0, between columns and at the east end. It stops with an error
+when that channel would be narrower than 20 um. The log and a row of three
+need a core at least 784.48 + 3 x 702.83 + 4 x 20 = 2,972.97 um wide. The core
+of 3,504.00 um leaves channels of 152.76 um, and the south row's west end is
+an open area of about 930 by 137 um.
+
+The band between the rows is 588.79 um high (y 144.53 to 733.32 um, the core
+height less two buffer heights and the north row's snap to the row grid), and
+19 um more under the log. It is shared by area, not by buffer pitch. The
+region west of column 0 holds about 31% of the free area (708,000 of
+2,306,000 um^2 outside macros and keep-outs) but only the control logic,
+about 6% of the cells. The placer fills the band evenly and pulls the lanes
+west along the collection chain, so each lane pair's logic lies west of its
+column: in the first placement of this floorplan the cell centroids of lanes
+0 and 1 stood about 465 um, of lanes 2 and 3 about 150 um and of lanes 4 and
+5 about 640 um west of their buffers' centres. Only the buffer ports cross
+that offset, on the 10 ns write side and the 2-cycle read.
+
+The floorplan check reports the cell density of twelve equal slices of the
+strip and fails any slice above 65%, five points over the placer's target
+density. The first placement of this floorplan read 58.5% at most, in the
+slice west of the log's east end, and 29.8% at the east end.
 
 The script places hard keep-outs where cells would only block the wires that
 run through. A channel narrower than 60 um takes no cells at all. A wider
-channel keeps a 10 um strip clear along each buffer side and takes cells in
-its middle. A strip two rows high along every buffer's pin edge, and one all
-round the log, leaves room for pin access.
+channel keeps a 10 um strip clear along each macro side and takes cells in
+its middle. A strip two rows high along every macro's pin edge leaves room
+for pin access.
 
 =========  ====================================================
 Edge       Pins
@@ -786,12 +807,15 @@ west       on Metal3 within the band's height, from north to
 east       none
 =========  ====================================================
 
-Signals use Metal1 to Metal5. Over the macros only Metal5 is free, so wiring
-that runs the length of the strip (collection chain, settings bus, scan) uses
-Metal5 there. The grid has Metal1 rails, Metal5 straps across each macro's
-Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1
-stripes, which are also the block's supply pins. TopMetal2 belongs to the
-chip grid and carries nothing of ours.
+The order within each group is kept in the pin order file
+(``flow/pin_order.txt``), which the pin script reads. The script stops when a
+port is missing from the file or named twice, and the final drop uses the same
+file, so both revisions have the same pins in the same places.
+
+Signals use Metal1 to Metal5. The macros block Metal1 to Metal3 and carry
+their supply stripes on Metal4, and no signal needs to cross a macro, since
+the wiring that runs the length of the strip (collection chain, settings bus,
+scan) stays in the band. The power grid has its own section below.
 
 Clocking
 ========

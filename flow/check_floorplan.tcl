@@ -119,39 +119,56 @@ foreach entry [lsort -integer -index 0 $buffers] {
 if {[llength $buffers] < 6 || [llength $buffers] > 8} {
     lappend faults "[llength $buffers] lane buffers, expected 6 to 8"
 }
+set macro_rows $rows
 if {[llength $logs] != 1} {
     lappend faults "[llength $logs] grade logs, expected one"
 } else {
-    set box [[lindex $logs 0] getBBox]
-    set west_gap [expr {[microns [$box xMin]] - [microns [$die xMin]]}]
-    if {$west_gap < 40.0 || [microns [$box yMin]] < $band_ly || [microns [$box yMax]] > $band_uy ||
-        [microns [$box xMin]] > ($core_lx + $core_ux) / 2} {
-        lappend faults [format "grade log at (%.2f, %.2f) is not in the band's west end at least 40 um from the west edge" \
-            [microns [$box xMin]] [microns [$box yMin]]]
+    set log [lindex $logs 0]
+    set box [$log getBBox]
+    set west_buffers [lsort -real [lmap span [dict get $rows north] {lindex $span 0}]]
+    if {[$log getOrient] ne "R0" || [microns [$box yMax]] < $core_uy - $row_height ||
+        [microns [$box xMin]] > $core_lx + $row_height ||
+        ([llength $west_buffers] && [microns [$box xMax]] > [lindex $west_buffers 0])} {
+        lappend faults [format "grade log is %s at (%.2f, %.2f), not R0 at the west end of the north row" \
+            [$log getOrient] [microns [$box xMin]] [microns [$box yMin]]]
     }
+    dict lappend macro_rows north [list [microns [$box xMin]] [microns [$box xMax]]]
 }
 verdict [expr {[llength $faults] == 0}] orientation \
-    [expr {[llength $faults] ? [join $faults "; "] : "[llength $buffers] lane buffers face the band, log at the west end"}]
+    [expr {[llength $faults] ? [join $faults "; "] : "[llength $buffers] lane buffers and the log face the band, log at the north row's west end"}]
 
-# Channels between buffers and at the row ends
+# Channels between macros and at the row ends
+# A macro may stand flush with the core's edge. Every other gap must be at least 20 um.
+# The pin rules below count channels between lane buffers only, as the pin script does.
 set faults {}
 set channels {}
+set macro_channels {}
 set narrowest 1e9
 foreach row {north south} {
-    set edges [list $core_lx]
-    foreach span [lsort -real -index 0 [dict get $rows $row]] {
-        lappend edges {*}$span
-    }
-    lappend edges $core_ux
-    set index 0
-    foreach {x1 x2} $edges {
-        set width [expr {$x2 - $x1}]
-        set narrowest [expr {min($narrowest, $width)}]
-        if {$width < 20.0} {
-            lappend faults [format "%s channel %d is %.2f um" $row $index $width]
+    foreach {kind spans} [list buffers [dict get $rows $row] macros [dict get $macro_rows $row]] {
+        set edges [list $core_lx]
+        foreach span [lsort -real -index 0 $spans] {
+            lappend edges {*}$span
         }
-        dict set channels $row $index [list $x1 $x2]
-        incr index
+        lappend edges $core_ux
+        set index 0
+        foreach {x1 x2} $edges {
+            if {$kind eq "buffers"} {
+                dict set channels $row $index [list $x1 $x2]
+                incr index
+                continue
+            }
+            set width [expr {$x2 - $x1}]
+            if {$width < 0.01 && ($x1 <= $core_lx + 0.01 || $x2 >= $core_ux - 0.01)} {
+                continue
+            }
+            set narrowest [expr {min($narrowest, $width)}]
+            if {$width < 20.0} {
+                lappend faults [format "%s channel %d is %.2f um" $row $index $width]
+            }
+            dict set macro_channels $row $index [list $x1 $x2]
+            incr index
+        }
     }
 }
 verdict [expr {[llength $faults] == 0}] channels \
@@ -172,7 +189,7 @@ foreach row {north south} {
         set y1 $core_ly
         set y2 $band_ly
     }
-    dict for {index span} [dict get $channels $row] {
+    dict for {index span} [dict get $macro_channels $row] {
         lassign $span x1 x2
         if {$x2 - $x1 < $narrow_channel} {
             lappend keep_outs [list "$row channel $index" $x1 $y1 $x2 $y2]
@@ -185,9 +202,13 @@ foreach row {north south} {
             lappend keep_outs [list "$row channel $index east side" [expr {$x2 - $side_keepout}] $y1 $x2 $y2]
         }
     }
-    foreach span [dict get $rows $row] {
+    foreach span [dict get $macro_rows $row] {
         if {$row eq "north"} {
-            lappend keep_outs [list "pin edge at x [lindex $span 0]" [lindex $span 0] [expr {$band_uy - 2 * $row_height}] [lindex $span 1] $band_uy]
+            set pin_y $band_uy
+            if {[info exists log] && abs([lindex $span 0] - [microns [[$log getBBox] xMin]]) < 0.01} {
+                set pin_y [microns [[$log getBBox] yMin]]
+            }
+            lappend keep_outs [list "pin edge at x [lindex $span 0]" [lindex $span 0] [expr {$pin_y - 2 * $row_height}] [lindex $span 1] $pin_y]
         } else {
             lappend keep_outs [list "pin edge at x [lindex $span 0]" [lindex $span 0] $band_ly [lindex $span 1] [expr {$band_ly + 2 * $row_height}]]
         }
@@ -249,6 +270,107 @@ if {!$legal} {
 }
 verdict [expr {[llength $faults] == 0}] keep_outs \
     [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "[llength $keep_outs] keep-outs blocked[expr {$legal ? { and empty} : {}}]"}]
+
+# Cell density per slice of the strip
+# Standard-cell area over the free row area of each slice, free meaning outside macros and
+# hard blockages. The placer spreads cells to PLACE_DENSITY, so a slice well above it has more
+# logic than its area can take.
+set slices 12
+set density_limit 65.0
+set macro_boxes {}
+foreach inst [concat [lmap entry $buffers {lindex $entry 1}] $logs] {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set slice_width [expr {($core_ux - $core_lx) / $slices}]
+set slice_free [lrepeat $slices 0.0]
+set slice_cells [lrepeat $slices 0.0]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rx1 [microns [$box xMin]]
+    set rx2 [microns [$box xMax]]
+    set ry1 [microns [$box yMin]]
+    set ry2 [microns [$box yMax]]
+    set blocked {}
+    foreach other [concat $macro_boxes $blockages] {
+        lassign $other bx1 by1 bx2 by2
+        if {$by1 < $ry2 - 0.01 && $by2 > $ry1 + 0.01 && $bx1 < $rx2 && $bx2 > $rx1} {
+            lappend blocked [list [expr {max($bx1, $rx1)}] [expr {min($bx2, $rx2)}]]
+        }
+    }
+    set free {}
+    set x $rx1
+    foreach span [lsort -real -index 0 $blocked] {
+        lassign $span bx1 bx2
+        if {$bx1 > $x} {
+            lappend free [list $x $bx1]
+        }
+        set x [expr {max($x, $bx2)}]
+    }
+    if {$x < $rx2} {
+        lappend free [list $x $rx2]
+    }
+    foreach span $free {
+        lassign $span fx1 fx2
+        for {set slice 0} {$slice < $slices} {incr slice} {
+            set sx1 [expr {$core_lx + $slice * $slice_width}]
+            set length [expr {min($fx2, $sx1 + $slice_width) - max($fx1, $sx1)}]
+            if {$length > 0} {
+                lset slice_free $slice [expr {[lindex $slice_free $slice] + $length * ($ry2 - $ry1)}]
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set slice [expr {int(([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $core_lx) / $slice_width)}]
+    set slice [expr {min(max($slice, 0), $slices - 1)}]
+    lset slice_cells $slice [expr {[lindex $slice_cells $slice] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set densest 0.0
+set faults {}
+for {set slice 0} {$slice < $slices} {incr slice} {
+    set sx1 [expr {$core_lx + $slice * $slice_width}]
+    set free [lindex $slice_free $slice]
+    set density [expr {$free > 0 ? 100.0 * [lindex $slice_cells $slice] / $free : 0.0}]
+    puts [format "NOTE density: slice %2d, x %7.1f to %7.1f um, %8.0f um2 of cells in %8.0f um2, %5.1f%%" \
+        $slice $sx1 [expr {$sx1 + $slice_width}] [lindex $slice_cells $slice] $free $density]
+    set densest [expr {max($densest, $density)}]
+    if {$density > $density_limit} {
+        lappend faults [format "slice %d at x %.0f um holds %.1f%%" $slice $sx1 $density]
+    }
+}
+verdict [expr {[llength $faults] == 0}] density \
+    [expr {[llength $faults] ? [join $faults "; "] : [format "densest of %d slices %.1f%%, limit %.0f%%" $slices $densest $density_limit]}]
+
+# Lane logic against its buffer
+# A report only: the ports between a lane's logic and its buffer have the 10 ns write side
+# and the 2-cycle read, so the offset costs wire, not a cycle.
+set lane_x {}
+set lane_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || ![regexp {^g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict incr lane_cells $lane
+    dict set lane_x $lane [expr {([dict exists $lane_x $lane] ? [dict get $lane_x $lane] : 0.0) + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+}
+foreach entry [lsort -integer -index 0 $buffers] {
+    lassign $entry lane inst
+    if {$lane < 0 || ![dict exists $lane_cells $lane]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set centroid [expr {[dict get $lane_x $lane] / [dict get $lane_cells $lane]}]
+    puts [format "NOTE lane %d: %d cells, centroid x %.0f um, buffer centre x %.0f um, offset %+.0f um" \
+        $lane [dict get $lane_cells $lane] $centroid $centre [expr {$centroid - $centre}]]
+}
 
 # Pin sides
 # Written bits in the north row's central channel, samples on the south edge in the channel

@@ -14,7 +14,7 @@ OPENROAD_RUN := openroad -no_init -exit -threads 4
 # never on file dates. Each stamp name carries the hash of its inputs and of the stage before.
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_INPUTS := design.json $(RTL_FILES) constraints/ambriza_raw.sdc flow/config.mk
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt \
     flow/pdn.tcl flow/scan.tcl flow/tracks.tcl flow/fastroute.tcl
 GLOBAL_PLACE_INPUTS := flow/config.mk flow/global_place.tcl constraints/ambriza_raw.sdc
 PLACE_INPUTS := flow/config.mk flow/detail_place.tcl

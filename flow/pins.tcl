@@ -1,4 +1,4 @@
-# Pin order by edge
+# Pins by edge, in the order of pin_order.txt
 # Written bits stand on the north edge in the north row's central channel, each lane
 # pair's samples on the south edge in the channel east of its pair, everything else
 # on the west edge within the band. The east edge has no pins.
@@ -60,61 +60,53 @@ proc spread_pins {names layer side low high pitch fixed} {
     }
 }
 
-# North edge: written bits
-set written {wb_valid wb_ready}
-for {set lane 0} {$lane < $lanes} {incr lane} {
-    lappend written "wb_start\[$lane\]" "wb_data\[[expr {2 * $lane}]\]" "wb_data\[[expr {2 * $lane + 1}]\]"
+# Pin order
+set order_file [file join [file dirname [info script]] pin_order.txt]
+set groups {}
+set channel [open $order_file]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    set names [lassign $line side group]
+    dict set groups $side.$group [lmap name $names {expr {$name eq "-" ? "" : $name}}]
 }
+close $channel
+set listed {}
+dict for {key names} $groups {
+    foreach name $names {
+        if {$name eq ""} {
+            continue
+        }
+        if {[$block findBTerm $name] eq "NULL"} {
+            utl::error FLW 911 "pin order names $name, which the design does not have"
+        }
+        if {[dict exists $listed $name]} {
+            utl::error FLW 912 "pin order names $name twice"
+        }
+        dict set listed $name 1
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+        utl::error FLW 913 "pin [$bterm getName] is missing from the pin order"
+    }
+}
+
+# North edge: written bits in the north row's central channel
 set central [expr {([llength $north_channels] / 2 - 1) / 2}]
 set low [expr {[lindex $north_channels [expr {2 * $central}]] + $pin_clearance}]
 set high [expr {[lindex $north_channels [expr {2 * $central + 1}]] - $pin_clearance}]
-spread_pins $written Metal2 north $low $high $vertical_pitch $die_uy
+spread_pins [dict get $groups north.written_bits] Metal2 north $low $high $vertical_pitch $die_uy
 
 # South edge: samples, lane pair p in the channel east of column p
-# smp_valid goes to every lane, so it stands first in the central channel.
 set south_count [expr {[llength $south_channels] / 2}]
 for {set pair 0} {2 * $pair < $lanes} {incr pair} {
-    set samples {}
-    if {$pair == $central - 1} {
-        lappend samples smp_valid
-    }
-    foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-        if {$lane >= $lanes} {
-            continue
-        }
-        for {set bit 0} {$bit < 6} {incr bit} {
-            lappend samples "smp_data\[[expr {6 * $lane + $bit}]\]"
-        }
-    }
     set channel [expr {min($pair + 1, $south_count - 1)}]
     set low [expr {[lindex $south_channels [expr {2 * $channel}]] + $pin_clearance}]
     set high [expr {[lindex $south_channels [expr {2 * $channel + 1}]] - $pin_clearance}]
-    spread_pins $samples Metal2 south $low $high $vertical_pitch 0.0
+    spread_pins [dict get $groups south.samples_pair$pair] Metal2 south $low $high $vertical_pitch 0.0
 }
 
-# West edge, north to south: AHB-Lite, clocks and resets, grade records, scan
-# An empty name leaves one free slot between groups.
-set west {}
-lappend west hsel "htrans\[1\]" "htrans\[0\]" hwrite
-for {set bit 2} {$bit >= 0} {incr bit -1} { lappend west "hsize\[$bit\]" }
-for {set bit 2} {$bit >= 0} {incr bit -1} { lappend west "hburst\[$bit\]" }
-for {set bit 3} {$bit >= 0} {incr bit -1} { lappend west "hprot\[$bit\]" }
-lappend west hmastlock hready
-for {set bit 11} {$bit >= 0} {incr bit -1} { lappend west "haddr\[$bit\]" }
-for {set bit 31} {$bit >= 0} {incr bit -1} { lappend west "hwdata\[$bit\]" }
-lappend west hreadyout hresp
-for {set bit 31} {$bit >= 0} {incr bit -1} { lappend west "hrdata\[$bit\]" }
-lappend west "" clk_fabric rst_fabric_n clk_sample rst_sample_n ""
-lappend west gr_valid gr_ready
-for {set bit 31} {$bit >= 0} {incr bit -1} { lappend west "gr_data\[$bit\]" }
-lappend west "" scan_mode scan_en
-set chains {}
-foreach port [$block getBTerms] {
-    if {[regexp {^scan_in\[([0-9]+)\]$} [$port getName] -> chain]} {
-        lappend chains $chain
-    }
-}
-foreach chain [lsort -integer $chains] { lappend west "scan_in\[$chain\]" }
-foreach chain [lsort -integer $chains] { lappend west "scan_out\[$chain\]" }
-set west [lreverse $west]
-spread_pins $west Metal3 west [expr {$band_ly + $pin_clearance}] [expr {$band_uy - $pin_clearance}] $horizontal_pitch 0.0
+# West edge: everything else, south to north within the band
+spread_pins [dict get $groups west.all] Metal3 west [expr {$band_ly + $pin_clearance}] [expr {$band_uy - $pin_clearance}] $horizontal_pitch 0.0

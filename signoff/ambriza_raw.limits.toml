@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is 30,000 placed cells; this is the ceiling
+# size ceiling: twice the statement of work's estimate of 30,000 cells; sign-off's size bar
+# is 1.5 times this on synthesized cells
 cells = 60000
 
 [limits]
@@ -87,7 +88,7 @@ name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 10.0
 
-# sustained workload: graded samples per lane per sample-clock cycle
+# sustained workload: samples taken per lane per sample-clock cycle (FIGURE samples_per_lane_cycle)
 [[goal]]
 figure = "bench_samples_per_lane_cycle"
 min = 0.999
@@ -98,3 +99,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 3.99
 max = 4.01
+
+# outline fixed at base RTL freeze: die 3,523.20 x 880.74 um, from 50% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3102000
+max = 3104000

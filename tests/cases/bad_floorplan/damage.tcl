@@ -1,4 +1,5 @@
-# Known bad floorplan: lane 1 buffer turned to R0 and wb_valid moved to the east edge
+# Known bad floorplan: lane 1 buffer turned to R0, wb_valid moved to the east edge and lane 0
+# piled into the east end of the band
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -18,5 +19,14 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 place_pin -pin_name wb_valid -layer Metal3 -pin_size {0.80 0.20} -force_to_die_boundary \
     -location [list [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / 2.0 / $dbu}]]
+
+set core [$block getCoreArea]
+set x [expr {[$core xMax] - 100 * $dbu}]
+set y [expr {[$core yMin] + 300 * $dbu}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [regexp {^g_lane\\?\[0\\?\]} [$inst getName]]} {
+        $inst setLocation $x $y
+    }
+}
 
 write_db $::env(BAD_DB)
