@@ -443,6 +443,14 @@ counts are 20 bits wide, clear when the synchronized run bit rises, and
 freeze when it falls. The frozen flag crosses back to the fabric side and
 qualifies the reads there.
 
+When a window opens, the frozen flag of the last window is still high on the
+fabric side for the round trip through both synchronizers, about five fabric
+cycles, while the counts clear and start again. The register file therefore
+believes a lane's flag, and the valid-cycle counter's, only once it has seen
+that flag low after the write that opened the window. Firmware must keep a
+window open for at least 4 fabric cycles, or the flags may never be seen low
+and the counts then read 0 until the next window.
+
 Fabric side of a lane
 =====================
 
@@ -630,7 +638,8 @@ result complete, overrun      sample  fabric  qualified by ``result_req``
 ``locked``                    sample  fabric  synchronizer, status
 ``stats_run``                 fabric  sample  synchronizer
 ``stats_frozen``              sample  fabric  synchronizer
-statistics counters           sample  fabric  qualified by ``stats_frozen``
+statistics counters           sample  fabric  qualified by ``stats_frozen``,
+                                              once seen low in the window
 ============================  ======  ======  ==================================
 
 The settings and ``TAP_INIT`` are static by rule while they are taken.
@@ -1011,6 +1020,12 @@ workload          All six lanes graded on a continuous stream,     R6, S6
                   be at least 0.999, and checks that graded,
                   dropped and ungraded slots add up to the
                   samples taken. Gives the activity for power.
+                  Before the measured window, eight short
+                  windows each open while the last one reads
+                  frozen, with reads of a count,
+                  ``STATS_VALID_CYCLES`` and ``STATS_STATUS``
+                  at cycle 1 to 8 after the opening write. All
+                  must read 0.
 sample_reset      ``rst_sample_n`` alone for 20 us in              R1, R2,
                   mid-traffic. ``wb_ready`` stays high, later      R4, S4
                   records are exact, and a transfer comes in the

@@ -170,7 +170,7 @@ def valid_low(cycles, spans):
 
 # cases
 
-def case_workload(name="workload", seed=11, sample_cycles=16000, codewords=10, flags=0b0011):
+def case_workload(name="workload", seed=11, sample_cycles=16000, codewords=10, flags=0b10011):
     rng = np.random.default_rng(seed)
     bursts = [session(rng, WRITE_START_NS, codewords, POSTAMBLE_BITS)]
     stats = (5400, sample_cycles - 1000) if flags & 0b10 else (0, 0)

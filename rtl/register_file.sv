@@ -3,7 +3,8 @@
 // Settings sit in four banks, each on its own gated clock that only runs while firmware writes
 // that bank. A read in the cycle after a write to the same register returns the new value, taken
 // from hwdata, because the write lands in that same cycle. Statistics read as 0 until the sample
-// side reports them frozen, which is what makes their crossing safe.
+// side reports them frozen for the window that was opened last, which is what makes their
+// crossing safe.
 module register_file #(
     parameter int LANES = 6
 ) (
@@ -259,6 +260,26 @@ module register_file #(
         end
     end
 
+    // A frozen flag counts only once it has been seen low after STATS_CONTROL.run was written
+    // with 1. The flag of the last window stays high for the round trip through both
+    // synchronizers while the sample side clears and restarts the counts.
+    logic [LANES:0]   window_seen_q;
+    logic [LANES-1:0] lane_counts_frozen;
+    logic             cycles_frozen;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_seen_q <= '1;
+        end else if (write_enable && (write_address == STATS_CONTROL_WORD) && write_data[0]) begin
+            window_seen_q <= '0;
+        end else begin
+            window_seen_q <= window_seen_q | ~{counter_frozen, lane_frozen};
+        end
+    end
+
+    assign lane_counts_frozen = lane_frozen & window_seen_q[LANES-1:0];
+    assign cycles_frozen = counter_frozen & window_seen_q[LANES];
+
     // read mux
     logic [31:0]      register_value;
     logic [31:0]      writable_mask;
@@ -286,7 +307,7 @@ module register_file #(
                 2'd2: stats_value = lane_skipped[20*stats_lane +: 20];
                 default: stats_value = lane_ungraded[20*stats_lane +: 20];
             endcase
-            if (!lane_frozen[stats_lane]) begin
+            if (!lane_counts_frozen[stats_lane]) begin
                 stats_value = '0;
             end
         end
@@ -377,8 +398,8 @@ module register_file #(
                 register_value[0] = stats_run_q;
                 writable_mask[0] = 1'b1;
             end
-            STATS_STATUS_WORD: register_value[0] = (&lane_frozen) && counter_frozen;
-            STATS_VALID_CYCLES_WORD: register_value[19:0] = counter_frozen ? valid_cycles : 20'd0;
+            STATS_STATUS_WORD: register_value[0] = (&lane_counts_frozen) && cycles_frozen;
+            STATS_VALID_CYCLES_WORD: register_value[19:0] = cycles_frozen ? valid_cycles : 20'd0;
             default: begin
                 if ((read_address[8:3] == 6'b000100) && (32'(status_lane) < LANES)) begin
                     register_value[7:0] = lane_overruns[8*status_lane +: 8];

@@ -66,6 +66,7 @@ module ambriza_raw_tb;
     localparam int FLAG_STATS = 1;
     localparam int FLAG_HOLD = 2;
     localparam int FLAG_LOG_READS = 3;
+    localparam int FLAG_STATS_REOPEN = 4;
 
     // Edge 1 is the first rising edge with the reset port high. wb_ready is low through edge 6.
     localparam int WB_RESTART_CYCLES = 6;
@@ -450,6 +451,16 @@ module ambriza_raw_tb;
         slot = add_read(addr);
         ahb_run();
         data = xfer_rdata[slot];
+    endtask
+
+    task automatic poll_stats_frozen(input int limit, output logic [31:0] value);
+        int polls;
+        polls = 0;
+        value = '0;
+        while (value[0] !== 1'b1 && polls < limit) begin
+            ahb_read(ADDR_STATS_STATUS, value);
+            polls++;
+        end
     endtask
 
     task automatic expect_read(input logic [11:0] addr, input logic [31:0] expected, input string what);
@@ -919,6 +930,34 @@ module ambriza_raw_tb;
     longint stats_open_cycle = -1;
     longint stats_close_cycle = -1;
     int     stats_state = 0;
+    int     stats_reopen = 0;
+
+    // One short statistics window, with reads whose address phase comes `delay` cycles after the
+    // opening write. Each window opens while the last one still reads frozen, which is when the
+    // counts clear and start under a frozen flag that has not yet crossed back.
+    task automatic stats_reopen_round(input int delay, input logic check);
+        int slots [3];
+        logic [31:0] value;
+        xfer_clear();
+        void'(add_write(ADDR_STATS_CONTROL, 32'd1));
+        for (int i = 1; i < delay; i++)
+            void'(xfer_add(ADDR_ID, 1'b0, '0, 3'd2, HTRANS_IDLE, 1'b1));
+        slots[0] = add_read(ADDR_LANE_TAKEN + 12'(16 * (delay % LANES)));
+        slots[1] = add_read(ADDR_STATS_VALID_CYCLES);
+        slots[2] = add_read(ADDR_STATS_STATUS);
+        void'(add_write(ADDR_STATS_CONTROL, 32'd0));
+        ahb_run();
+        if (check) begin
+            foreach (slots[i]) begin
+                if (xfer_rdata[slots[i]] !== '0)
+                    fail($sformatf("read 0x%03h at cycle %0d after the statistics window opened gave 0x%08h, expected 0",
+                                   xfer_addr[slots[i]], delay + 2 * i, xfer_rdata[slots[i]]));
+            end
+        end
+        poll_stats_frozen(40, value);
+        if (value !== 32'd1)
+            fail($sformatf("STATS_STATUS reads 0x%08h after a short statistics window closed", value));
+    endtask
 
     task automatic run_case();
         longint cycle;
@@ -959,6 +998,10 @@ module ambriza_raw_tb;
                 write_registers_due(cycle);
             end else if (read_next < checked_reads && read_cycle(read_next) <= cycle) begin
                 checked_reads_due(cycle);
+            end else if (flags[FLAG_STATS_REOPEN] && stats_reopen <= 8 && cycle >= 1000 && cycle < stats_open_cycle - 200
+                         && next_register_write() > cycle + 60 && next_checked_read() > cycle + 60) begin
+                stats_reopen_round(stats_reopen == 0 ? 8 : stats_reopen, stats_reopen > 0);
+                stats_reopen++;
             end else if (stats_state == 0 && stats_open_cycle >= 0 && cycle >= stats_open_cycle) begin
                 ahb_write(ADDR_STATS_CONTROL, 32'd1);
                 stats_state = 1;
@@ -982,6 +1025,8 @@ module ambriza_raw_tb;
             fail($sformatf("%0d register writes lie beyond the last fabric cycle", reg_writes - reg_next));
         if (flags[FLAG_STATS] && stats_state < 3)
             fail("the statistics window did not close within the traffic");
+        if (flags[FLAG_STATS_REOPEN] && stats_reopen <= 8)
+            fail($sformatf("only %0d of 9 short statistics windows ran before the main one", stats_reopen));
 
         drain_records();
         if (flags[FLAG_STATS])
@@ -1092,15 +1137,9 @@ module ambriza_raw_tb;
         logic [31:0] counts [LANES][4];
         longint taken_sum;
         int lanes;
-        int polls;
         real figure;
 
-        polls = 0;
-        value = '0;
-        while (value[0] !== 1'b1 && polls < 200) begin
-            ahb_read(ADDR_STATS_STATUS, value);
-            polls++;
-        end
+        poll_stats_frozen(200, value);
         if (value[0] !== 1'b1) begin
             fail("STATS_STATUS never showed the statistics frozen");
             return;
@@ -1591,17 +1630,11 @@ module ambriza_raw_tb;
 
     task automatic check_statistics_idle();
         logic [31:0] value;
-        int polls;
         ahb_write(ADDR_STATS_CONTROL, 32'd1);
         wait_fabric_cycles(20);
         expect_read(ADDR_STATS_STATUS, 32'd0, "statistics while running");
         ahb_write(ADDR_STATS_CONTROL, 32'd0);
-        polls = 0;
-        value = '0;
-        while (value[0] !== 1'b1 && polls < 50) begin
-            ahb_read(ADDR_STATS_STATUS, value);
-            polls++;
-        end
+        poll_stats_frozen(50, value);
         if (value !== 32'd1)
             fail($sformatf("STATS_STATUS reads 0x%08h after the window closed", value));
         expect_read(ADDR_STATS_VALID_CYCLES, 32'd0, "valid cycles with no samples");

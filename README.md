@@ -95,10 +95,9 @@ estimate.
 - Four mutants survive the bench: `write_count_q` bit 23 in the log controller, the bit
   feeder's `wanted` stuck at 1, scan-out gate 12 inverted, and `step_sum` bit 16 of the timing
   loop stuck at 0. Each needs a better test.
-- A statistics read within about five fabric cycles of setting `STATS_CONTROL.run` can capture
-  counters as they change. A sample reset during a result handshake can deliver a record with
-  tag 0 and count 0 marked not complete; the bench does not cover it. The open-loop NCO misses
-  its first sync, and false sync is about 0.5% of codewords.
+- A sample reset during a result handshake can deliver a record with tag 0 and count 0 marked
+  not complete; the bench does not cover it. The open-loop NCO misses its first sync, and false
+  sync is about 0.5% of codewords.
 - The IR drop figure feeds the grid from every supply pin shape as an ideal source, so it
   shows little.
 
