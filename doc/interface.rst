@@ -390,3 +390,105 @@ Transfer during a reset
   No port takes a transfer while the logic behind it is in reset. The
   written-bit port refuses it with ``wb_ready`` low, the AHB slave ignores
   it with OKAY, the grade port offers nothing, and samples are dropped.
+
+Final drop
+==========
+
+The final drop, signed off as ``ambriza_raw_dropout``, has the same ports,
+pin positions and timing budgets as the base. Everything above holds for it,
+with the registers, record bit and outcomes of this section added. The
+qualifier's rules (blocks, thresholds, the hold on the LMS taps) are in
+*Ambriza-RAW specification*, section "Final drop: dropout qualifier". With
+every ``DROPOUT_ENABLE`` bit clear the drop behaves as the base at every
+port, except that ``DROPOUT_ENABLE`` and ``DROPOUT_LEVELS`` read their
+values and not 0.
+
+Registers
+---------
+
+============  ==============  ======  ===========  ==========  =================================================
+Offset        Name            Access  Bits         Reset       Description
+============  ==============  ======  ===========  ==========  =================================================
+0x04C         DROPOUT_ENABLE  RW      5:0          0           bit i turns on lane i's dropout qualifier
+0x050         DROPOUT_LEVELS  RW      11:0         0x2C8       ``ENTER`` 3:0 and ``LEAVE`` 7:4 in sixteenths of
+                                                               the expected envelope, ``BLIND`` 11:8 in ADC
+                                                               steps per slot
+0x080 + 4i    LANE_STATUS(i)  RO      10:0         0           as in the base, and bit 10 set while the lane's
+                                                               qualifier is in a dropout
+============  ==============  ======  ===========  ==========  =================================================
+
+``DROPOUT_ENABLE`` and ``DROPOUT_LEVELS`` are lane settings. A lane takes
+them with its other settings while it is disabled, so a change reaches a
+running lane only at its next enable. The rules for a setting written next
+to a lane's enable (see "Requests that meet") apply to them as well.
+
+A field value of 0 has a plain meaning. With ``ENTER`` 0 a measured block
+never enters a dropout, with ``LEAVE`` 0 every measured block leaves it, and
+with ``BLIND`` 0 blank tape and the stretches around sync marks never start
+one. ``LEAVE`` should be above ``ENTER``. Otherwise a block between the two
+levels changes the state at every block, and the records follow from the
+rules as written.
+
+``LANE_STATUS`` bit 10 is the lane's dropout state through a two-flop
+synchronizer, so it follows a few fabric cycles late. It reads 1 on blank
+tape too, and 0 while the qualifier is off or the lane is stopped.
+
+Dropout bit
+-----------
+
+Bit 20 of a record, reserved in the base, is the dropout bit. It goes to
+``gr_data`` and to the log alike. It does not change the other fields: bit 22
+follows its own rules, the count and energy include the slots graded inside a
+dropout, and bit 21 is set as before. A record can carry bit 20 with bit 22
+clear.
+
+=======================================  =====================================================
+Record of a codeword that was            Bit 20 is set when
+=======================================  =====================================================
+matched and graded (a result came)       the qualifier decided a dropout block from the edge at
+                                         which the codeword's match request was raised up to
+                                         the edge at which its result was formed
+never matched (no detection, a miss,     the lane was in a dropout, as seen through the
+expired, cut, or older than a chosen     synchronizer of ``LANE_STATUS`` bit 10, in a cycle in
+start)                                   which the start was the lane's oldest queued start and
+                                         at least ``HEAD_GAP - GAP_TOLERANCE`` fabric cycles
+                                         old
+matched but stopped before its result    never
+(lane disabled, sample reset)
+on a lane whose qualifier is off         never
+=======================================  =====================================================
+
+The lane decides dropout blocks from the samples, the written bits and
+``DROPOUT_LEVELS`` alone, so bit 20 of a matched codeword follows exactly
+from the sample stream. For a codeword that was never matched, a change of
+the dropout state within a few fabric cycles of the start becoming due, or of
+its discard, can fall on either side.
+
+Resets
+------
+
+Fabric reset
+  ``DROPOUT_ENABLE`` and ``DROPOUT_LEVELS`` take their reset values, so every
+  lane's qualifier is off once the lane is enabled again, until firmware
+  writes ``DROPOUT_ENABLE``.
+
+Sample reset
+  ``LANE_STATUS`` bit 10 reads 0 a few fabric cycles after the reset asserts.
+  Codewords that were being graded yield records with bit 20 clear. Starts
+  that expire during the reset keep bit 20 if it was set before it. After the
+  release each enabled lane takes its dropout settings again with its other
+  settings.
+
+Requests that meet
+------------------
+
+Dropout setting changed while a lane runs
+  The lane keeps the qualifier enable and levels that it took at its start. A
+  dropout in progress is still held and flagged after its enable bit is
+  cleared, and a lane whose bit is set during a dropout sees none, until the
+  lane is disabled and enabled again.
+
+Lane disabled during a dropout
+  As for any lane disabled during grading, the codeword being graded yields a
+  not-verified record with count and energy 0, and its bit 20 is clear.
+  Starts already marked keep the mark.

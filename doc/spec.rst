@@ -994,6 +994,385 @@ synthesis or a later decision.
 * Per-lane statistics counters and a valid-cycle counter exist for the
   throughput figure.
 
+Final drop: dropout qualifier
+=============================
+
+The final RTL drop adds a dropout qualifier to every lane. A dropout is a
+stretch of tape on which the read signal fades, usually because of a media
+defect. The qualifier compares the envelope of the interpolated samples with
+the envelope that the LMS target predicts from the written bits. While the
+signal is missing it holds the LMS taps, and it sets the dropout bit (bit 20,
+reserved in the base) in the records of the codewords that the dropout
+touched. The drop closes in the base's outline, pin positions and macro
+placement, and it is signed off as ``ambriza_raw_dropout`` with the same
+limits. The registers and the record bit are given in *Ambriza-RAW
+interface*, section "Final drop".
+
+Each lane's qualifier has its own enable, which is off after reset. With it
+off the qualifier's registers stay at 0, the taps update exactly as in the
+base and bit 20 of every record is 0, so the lane's records and timing are
+those of the base. At the ports only reads of the two new registers tell
+the two revisions apart.
+
+Envelope measure
+----------------
+
+The qualifier looks at the slots that move from stage 2 into stage 3 (the
+edge at which ``e_q`` takes them) and groups the valid ones into blocks of
+16. Dropped slots do not count. For each block it sums the magnitude of the
+interpolated sample and of the expected sample.
+
+==================  =====  ========  ======  =====================================
+Register            Bits   Signed    Unit    Value at the end of a block
+==================  =====  ========  ======  =====================================
+``sum_y_q``         12     no        LSB/4   A, the sum of ``|y_q|`` over 16 slots
+``sum_yh_q``        16     no        LSB/4   B, the sum of ``|yh_q|`` over 16 slots
+``block_count_q``   4      no        slots   valid slots in the block, modulo 16
+==================  =====  ========  ======  =====================================
+
+``|y_q|`` is at most 160 (see "Arithmetic of each stage") and ``|yh_q|`` at
+most 5 x 512 = 2,560, so neither sum can overflow. B is only a prediction
+where the slot's five bits came from the buffer, which is the case for graded
+slots. A block whose 16 slots were all graded is a measured block, and any
+other block is a blind block, whose B is not used.
+
+Blocks follow each other without gaps, with one exception. A graded slot
+whose previous valid slot was not graded starts a new block, and the slots
+counted before it are dropped without a decision. The measured blocks of a
+codeword therefore cover slots 64 to 79, 80 to 95 and so on, and the last
+slots of the grading region share a blind block with the slots after them. A
+codeword of 1,024 bits has 59 measured blocks. The 67 slots around each sync
+mark (slots ``len - 3`` to ``len - 1`` and slots 0 to 63 of the next
+codeword) are never measured, and we call them the blind stretch.
+
+In RTL terms, at every edge at which a valid slot enters stage 3, with ``g``
+its grade decision (the value that ``g3_q`` takes) and
+``first = g & ~last_graded_q``:
+
+* ``restart = block_end_q | first``
+* ``sum_y_q <= (restart ? 0 : sum_y_q) + |y_q|``
+* ``sum_yh_q <= (restart ? 0 : sum_yh_q) + |yh_q|``
+* ``block_graded_q <= (restart ? 1 : block_graded_q) & g``
+* ``block_end_q <= ~first & (block_count_q == 15)``
+* ``block_count_q <= first ? 1 : block_count_q + 1`` (modulo 16)
+* ``last_graded_q <= g``
+
+At an edge without a valid slot ``block_end_q <= 0`` and the rest hold. The
+magnitudes enter the adders in ones' complement with the sign as the carry
+in, as the expected sample does with its taps.
+
+Decision and thresholds
+-----------------------
+
+The state ``dropout_q`` is decided at the edge after a block's last slot
+entered stage 3, which is that slot's stage 4. Three settings, captured per
+lane, drive it: ``ENTER`` and ``LEAVE`` in sixteenths, and ``BLIND`` in whole
+ADC steps per slot.
+
+Measured block
+  With ``L = LEAVE`` when ``dropout_q`` is set and ``L = ENTER`` when it is
+  clear, the block is low when ``16 A < L B``, and ``dropout_q`` takes that
+  result. The lane therefore enters a dropout when the interpolated envelope
+  falls below ENTER/16 of the expected one and leaves it when a block reaches
+  LEAVE/16. ``blind_low_q`` clears.
+
+Blind block
+  The block is low when ``A < 64 BLIND``, that is, when its mean ``|y|``
+  lies below BLIND ADC steps. When it is low and ``blind_low_q`` is set (the
+  previous decided block was a low blind block), ``dropout_q`` is set. A
+  blind block never clears it. ``blind_low_q`` takes the block's result.
+
+A dropout block is a measured block that is low, or a low blind block that
+follows a low blind block. The reset values are ENTER 8 and LEAVE 12, so the
+signal must fall by 6 dB over a whole block to enter and come back to within
+2.5 dB to leave, and BLIND 2.
+
+We set these from the reference model's cases, with the target of taps 7, 21,
+28, 21 and 7 (mean ``|yh|`` of 35 LSB/4 on random data) and 1 LSB of noise. In
+the ``workload`` case 3,546 measured blocks read 16 A / B between 13.9 and
+21.9, so LEAVE lies 1.9 sixteenths below the lowest. In the ``dropout`` case,
+where lane 4 keeps 8% of its signal, the first two measured blocks inside the
+dropout read 2.6 and 1.0. Blind blocks read a mean ``|y|`` of about 3 LSB/4 on
+blank tape and 2 to 6 LSB/4 inside the dropout, against at least 15.6 LSB/4
+(median 37.6) for the 270 blind blocks between codewords in the ``workload``
+case. BLIND 2 (8 LSB/4) lies between them, and a blind block must be low twice
+in a row so that one block of quiet data cannot set the state.
+
+A block of data close to 1010 has a small B and a ``|y|`` that is mostly
+noise. It does not enter, but inside a dropout it can read above LEAVE and
+clear the state for one block. We accepted that rather than spend flops on a
+floor for B (see "Size, scan and timing").
+
+A deep dropout covers a whole measured block by 30 slots after it begins, so
+it is decided by then (15 slots in the ``dropout`` case below). The early
+stop needs ``ERROR_LIMIT + 1`` errors, so with ``ERROR_LIMIT`` at 30 or more
+the decision comes no later than the result, and the codeword in which the
+dropout begins gets the bit. With a lower limit the early stop can release
+that codeword first, and only the codewords after it are flagged.
+
+Hold-off of the LMS update
+--------------------------
+
+A graded slot updates the taps at its stage 4 only when ``dropout_q`` is
+clear. The term enters as one more input of the taps' clock gate, whose
+enable becomes ``(graded & ~dropout_q) | lane start``. Nothing is added
+between ``e_q`` and the tap adders. The state changes only at the stage 4
+of a block's last slot, so the hold starts and ends exactly at the first slot
+of the next block.
+
+==================  =================================================  ======  =====
+Loop                Registers in the loop                              Cycles  Limit
+==================  =================================================  ======  =====
+LMS                 ``e_q`` (stage 3), taps (stage 4), ``yh_q``        2       4
+                    (stage 2)
+Hold-off term       taps, ``yh_q`` (stage 2), ``sum_yh_q`` (stage 3),  4       none
+                    ``dropout_q`` (stage 4)
+==================  =================================================  ======  =====
+
+The LMS loop thus still closes in 2 of its 4 cycles. The two spare cycles of
+"Loop budgets" are not needed, because the term is decided from earlier
+slots and only gates the update. The hold-off term is registered in stage 4,
+and from a tap change to the first update that the resulting state can hold
+it takes 4 edges.
+
+Until the first dropout block is decided, about 30 graded slots in a deep
+dropout can still update the taps. With ``lms_shift`` 10 each update moves an
+adapted tap by ``a e / 1024`` in ``tint`` units, and inside a deep dropout
+``e`` is about ``-0.92 yh``, so on random data each update takes about 0.09%
+off every adapted tap, and those 30 updates about 2.7%. Without the hold, a
+deep dropout of 300 graded slots at ``ERROR_LIMIT`` 255 would take off about
+a quarter.
+
+The timing loop, the grader, matching, lock and the statistics are
+unchanged. Graded slots inside a dropout still feed the timing gradient, and
+they still count and add energy.
+
+Dropout bit in the records
+--------------------------
+
+*Ambriza-RAW interface*, section "Final drop", gives which records carry
+bit 20. Two mechanisms set it. On the sample side, ``dropout_seen_q`` sets at
+every edge that decides a dropout block, and clears at the edge at which a
+match request is raised unless that same edge decides a dropout block. The
+result takes ``dropout_seen_q``, or the decision of its own edge, into a
+dropout bit that travels with its count and energy. On the fabric side, each
+start queue entry holds a mark for the codewords that are never matched.
+
+The dropout level is ``dropout_q`` through a two-flop synchronizer into the
+fabric domain. The queue sets the mark of its oldest queued start in the
+cycles in which it evaluates matching and expiry, using the same registered
+age flags, while the sample side is alive. A new start begins unmarked, a hit
+clears the mark, the result's dropout bit replaces it, and a discard or
+expiry keeps it. An unmatched codeword is due from about ``GAP_TOLERANCE``
+before its bit 23 passes the head until the next codeword's sync mark has
+passed or is matched, so the mark covers its whole length, and a dropout near
+a boundary can mark both neighbours.
+
+The dropout bit does not change the other fields. Bit 22 still follows its
+own rules, the count and energy include the slots graded inside the dropout,
+and bit 21 is set only on ``gr_data`` as before. The log holds bit 20 as it
+is sent. A record can carry bit 20 with bit 22 clear, for example when a
+short dropout lay in slots 24 to 63 of a codeword that then graded in full.
+
+Starts, stops, resets and settings
+----------------------------------
+
+The qualifier's registers use the lane's datapath clock and clear with the
+other datapath registers, and its settings are captured with the lane's
+settings. The drop adds no clock gate.
+
+==================================  ===============================================================
+Event                               Outcome
+==================================  ===============================================================
+lane start                          every qualifier register starts at 0, and the first block
+                                    begins with the first valid slot. The lane captures its
+                                    ``DROPOUT_ENABLE`` bit and ``DROPOUT_LEVELS`` with its other
+                                    settings.
+lane stop (``LANE_ENABLE`` bit      the qualifier clears with the datapath. The codeword being
+cleared)                            graded is dropped as in the base, and its record is not
+                                    verified with bit 20 clear. Marks already set on queued
+                                    starts stay.
+sample reset alone                  the qualifier clears and the level falls at the fabric side
+                                    within three fabric cycles. Grading entries become not
+                                    verified with bit 20 clear, and starts that expire during
+                                    the reset keep any mark set before it. After the release the
+                                    lane captures its dropout settings again.
+fabric reset alone                  the registers clear, so every lane stops and its qualifier
+                                    is off until firmware writes ``DROPOUT_ENABLE`` again. The
+                                    queues, their marks and the level synchronizer clear.
+``DROPOUT_ENABLE`` or               nothing changes on a running lane until its next start. A
+``DROPOUT_LEVELS`` written while    dropout in progress keeps being held and flagged when the
+the lane runs                       enable bit is cleared, and a lane whose bit is set during a
+                                    dropout sees none. To apply a change at once, firmware
+                                    disables and enables the lane, which drops the codeword
+                                    being graded.
+==================================  ===============================================================
+
+Dropouts across sync marks and codeword boundaries
+--------------------------------------------------
+
+The ``dropout`` case shows the usual sequence. Lane 4 keeps 8% of its signal
+from bit 800 of codeword 3 to bit 200 of codeword 5, with 1,024-bit
+codewords, ``ERROR_LIMIT`` 32 and the reset levels. Edges are sample cycles
+from the case's start.
+
+=========  =====================================================  ======================
+Codeword   What the lane does                                     Record
+=========  =====================================================  ======================
+3          Matched. The block of slots 800 to 815 reads           not verified, dropout,
+           16 A / B = 2.6 and sets the state at edge 8,231, so    count 34
+           slots from 816 on are graded without a tap update.
+           Grading stops on the error limit, and the result at
+           edge 8,255 carries the bit.
+4          Its sync mark lies in the dropout and is not           not verified, dropout,
+           detected. While the level is high it is the oldest     count and energy 0
+           queued start and due, so it is marked. It is
+           discarded once codeword 5's age passes
+           ``HEAD_GAP + GAP_TOLERANCE``.
+5          The same. The signal returns at its bit 200, but no    not verified, dropout,
+           block is measured, so the state stays set.             count and energy 0
+6          Its sync mark is detected and matched, and the hit     as in the base, no
+           clears the mark. The blind blocks up to slot 63 read   dropout
+           normal. The measured block of slots 64 to 79 reads
+           normal and clears the state at edge 10,638, after its
+           16 graded slots were held.
+=========  =====================================================  ======================
+
+Lock behaves as in the base. The lane unlocks at codeword 3's early stop,
+stays unlocked through the missed sync marks and locks again at codeword 6's
+complete result. The qualifier changes neither matching nor lock.
+
+When a dropout begins in a blind stretch, only the blind rule can see it. A
+deep one sets the state after two low blind blocks, at most 47 slots after it
+begins. The codeword before it has usually sent its result by then, so it
+keeps bit 20 clear even if its last bits faded, and the codewords whose sync
+marks the dropout swallowed are flagged by their marks. A shallow dropout
+(mean ``|y|`` above BLIND), or a deep one shorter than about 47 slots that
+lies wholly in a blind stretch, is not seen at all. Its codewords are not
+verified when their sync marks were lost, but they carry no dropout bit.
+
+Blank tape reads as a dropout under the blind rule, since only noise is left.
+At the start of a session and after every pause the state is set, and the
+first measured block of the next matched codeword clears it, after holding
+that codeword's first 16 graded slots. A codeword whose sync mark is missed
+right after blank tape is flagged, as lane 1's first codeword after the
+pause in the ``write_pauses`` case would be (its sync mark also lies in a
+short fade). BLIND 0 turns the blind rule off, and then blank tape and blind
+stretches never set the state.
+
+Size, scan and timing
+---------------------
+
+Scan sets the budget. Run 9's synthesized netlist holds 4,821 sample-domain
+flops in 13 chains and 3,957 fabric-domain flops in 11. At 400 flops a chain
+the sample chains can take 379 more flops, 63 a lane, and the fabric chains
+443 more. Moving a chain to the sample domain does not help, because
+10 fabric chains hold only 4,000 flops against the drop's 4,047. The 24 scan
+ports are pins, which the drop keeps. This is why the qualifier has no floor
+on B and no running reference level for the blind rule, and why it keeps to
+the flops in the table.
+
+================================================  ====================  =====
+Flops of the drop                                 Domain                Count
+================================================  ====================  =====
+captured settings (enable, ENTER, LEAVE, BLIND)   sample, per lane      13
+block sums, count and flags                       sample, per lane      35
+``dropout_q``, ``blind_low_q``,                   sample, per lane      4
+``dropout_seen_q``, result bit
+start queue marks and level synchronizer          fabric, per lane      12
+``DROPOUT_ENABLE`` and ``DROPOUT_LEVELS``         fabric, shared        18
+================================================  ====================  =====
+
+That is 312 sample flops (13 chains of about 395) and 90 fabric flops
+(11 chains of about 368).
+
+The cell estimate comes from a trial synthesis of the planned logic, made
+outside the repository with Yosys, the slow-corner Liberty and ABC at
+6,944 ps, and not kept. It gave 622 cells (8,262 um^2) for a lane's sample side and
+159 cells (2,005 um^2) for its start queue marks. The same trial of the base's
+own modules gives 1.21 to 1.48 times fewer cells than run 9's synthesis of
+them (for example 385 against 465 for ``lane_stats`` and 1,073 against 1,472
+for the interpolator), so we scale the logic by 1.3.
+
+=========================================  ===========  ==============
+Figure                                     Estimate     Base, run 9
+=========================================  ===========  ==============
+cells added, without buffers and ties      6,200        71,212
+share of the base                          8.7%
+synthesized cells against the size bar     77,400       90,000 (bar)
+cell area added                            83,000 um^2  1,190,359 um^2
+utilization by the floorplan rule          53.9%        50.39%
+=========================================  ===========  ==============
+
+The area counts the new flops as scan flops. Timing repair will add buffers
+on top, as it did in the base.
+
+All new sample-side paths start and end in registers of one lane, and the
+budget is 6.73 ns per stage at the slow corner. The trial, without wires or
+clock tree, gives these logic delays.
+
+====================================================  =====  =========
+Path                                                  Stage  Trial
+====================================================  =====  =========
+``y_q`` to ``sum_y_q``                                3      4.14 ns
+``yh_q`` to ``sum_yh_q``                              3      4.74 ns
+``dropout_q`` and the sums to ``dropout_q``           4      5.19 ns
+the sums to the result's dropout bit                  4      5.27 ns
+``dropout_q`` to the taps' clock gate enable          4      0.38 ns
+for comparison, stage 1 of the interpolator           1      5.93 ns
+for comparison, the LMS steps                         3      6.28 ns
+for comparison, the LMS tap update                    4      5.85 ns
+====================================================  =====  =========
+
+The decision path is a 4-bit threshold multiplexer, four masked copies of B
+summed with ``-16 A`` and a sign test. Stage 1, which the same trial puts
+0.7 ns higher, missed by 0.058 ns in run 9's sign-off, and the LMS stages
+are not among the worst paths that it reports. If placement shows the
+decision too slow, the threshold for the next block is registered with
+``dropout_q``. That takes the 0.56 ns multiplexer out of the path for
+4 flops a lane and leaves the sample chains at about 397.
+The fabric-side marks use the 10 ns clock and add one synchronized input to
+logic that the queue already has.
+
+Crossings
+---------
+
+=====================================  ======  ======  =====================================
+Signal                                 From    To      Scheme
+=====================================  ======  ======  =====================================
+``DROPOUT_ENABLE`` bit,                fabric  sample  captured only while the synchronized
+``DROPOUT_LEVELS``                                     enable is low, as the lane settings
+result dropout bit                     sample  fabric  qualified by ``result_req``
+dropout level (``dropout_q``)          sample  fabric  synchronizer, status and queue marks
+=====================================  ======  ======  =====================================
+
+The level is used in logic as well as read, so a mark can come a fabric cycle
+earlier or later than the level's change. The reference model treats marks
+within that margin as it treats other crossings.
+
+Reference model and tests
+-------------------------
+
+The model gains the qualifier in ``lane_model.py`` as registers of the lane's
+``step``, with the block sums at stage 3, the decision at stage 4 and the
+hold on the tap update. Its results carry the dropout bit. In
+``system_model.py`` each start queue entry gains its mark, set from the
+lane's state through the crossing with the usual margin and rejected as
+fragile when a mark depends on it, and the record word gains bit 20. The
+register map and the lane settings gain the two registers. The model change
+comes after this plan and before the RTL.
+
+Every base case keeps the qualifier off and must come out of the model
+unchanged, which checks that the drop leaves the base's behaviour alone. New
+cases turn it on: the ``dropout`` tape with the qualifier on, a dropout that
+begins in a blind stretch, a shallow dropout over several codewords, blank
+tape before an unmatched codeword, each reset alone during a dropout, the
+dropout settings written while a lane runs, and ``ERROR_LIMIT`` below 30.
+The hold shows in the records of the codewords after a dropout only through
+the taps, so a case counts only when the model gives a different record with
+the hold removed. The bench also reads ``LANE_STATUS`` bit 10 where the
+state is steady.
+
 Verification plan
 =================
 
