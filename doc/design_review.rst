@@ -258,3 +258,77 @@ by slice.
      - low
      - The Clocking section decides it (see there).
      - clock report on the placed tree
+
+Final drop
+==========
+
+The plan of the final drop (*Ambriza-RAW specification*, section "Final drop:
+dropout qualifier", and *Ambriza-RAW interface*, section "Final drop") was
+reviewed before its RTL by a reviewer who had no part in it and saw only the
+statement of work and that plan. The reviewer worked cases through a model of
+the plan and reported the faults D1 to D4. The fixes are now part of the plan.
+Each is covered by a case of the drop's bench whose records change in the
+drop's reference model when that fix is taken out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A block is not restarted when a dropped slot follows its last slot.
+       ``block_end_q`` is cleared at an edge with no valid slot, so at the
+       next valid slot ``restart`` is 0 and the new block adds onto the old
+       one. In the workload 31 of 970 blocks are 32 slots long, and A can
+       reach 5,120, which wraps the 12-bit ``sum_y_q``. A fade from slot 816
+       of codeword 2 is seen 16 slots late.
+     - medium
+     - ``restart = (block_count_q == 0) | first``, and ``block_end_q`` is
+       kept only as the strobe of the decision.
+     - qualifier_codeword, lane 0 (that fade on the workload's data)
+   * - D2
+     - The hold has no end, and every session starts in it. Blank tape sets
+       the state by the blind rule, only a measured block at or above LEAVE
+       clears it, and the held taps that form B cannot follow a lower signal.
+       A channel 5.2 dB below the taps, or ``TAP_INIT`` for g1 and g2 more
+       than 1.8 times the channel, never leaves the state. The taps then stay
+       at ``TAP_INIT`` through a whole session and every codeword gets bit 20.
+     - high
+     - A state that the blind rule set clears with the first blind block
+       that is not low (see D3). The hold ends at the third match request
+       raised while the state lasts, and the flagging goes on. Requests are
+       counted rather than measured blocks, because a deep dropout at
+       ``ERROR_LIMIT`` 255 makes many blocks within one codeword and would
+       lose its hold.
+     - qualifier_workload (no graded slot held at the start of the session),
+       qualifier_codeword, lane 5 (the hold ends at the third request)
+   * - D3
+     - Bit 20 is set on unmatched codewords that no dropout touched: a sync
+       mark missed at full signal while the state set by earlier blank tape is
+       still on, since the first measured block comes after the codeword's
+       discard, and the newest codeword before a pause or the end of a
+       session, marked by the blank tape after it before it expires.
+     - medium
+     - ``blind_set_q`` records that the blind rule set the state, and a blind
+       block that is not low then clears both. Marks are set only while the
+       start's age lies above ``HEAD_GAP + GAP_TOLERANCE`` and at or below
+       ``HEAD_GAP - GAP_TOLERANCE + length x 23/32``. With the window opening
+       at ``HEAD_GAP - GAP_TOLERANCE``, or closing at
+       ``HEAD_GAP + GAP_TOLERANCE + length x 23/32``, the model still marked
+       both codewords, because a start becomes due while the head still reads
+       the blank tape before it, and blank tape sets the state about 30 fabric
+       cycles after a codeword's end.
+     - qualifier_codeword, lanes 2 and 4
+   * - D4
+     - The tail of the grading region is never measured (80 to 82 slots for a
+       1,024-bit codeword, not 67), so a dropout that starts after about slot
+       998 is decided after the result and the codeword goes out clean.
+     - medium
+     - The region's last graded slot ends a measured block. A tail shorter
+       than 8 slots joins the block before it, so a block holds at most 23
+       slots and the sums still fit 12 and 16 bits.
+     - qualifier_dropout, lanes 0 and 1

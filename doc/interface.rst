@@ -451,8 +451,11 @@ matched and graded (a result came)       the qualifier decided a dropout block f
 never matched (no detection, a miss,     the lane was in a dropout, as seen through the
 expired, cut, or older than a chosen     synchronizer of ``LANE_STATUS`` bit 10, in a cycle in
 start)                                   which the start was the lane's oldest queued start and
-                                         at least ``HEAD_GAP - GAP_TOLERANCE`` fabric cycles
-                                         old
+                                         its age in fabric cycles lay above
+                                         ``HEAD_GAP + GAP_TOLERANCE`` and at or below
+                                         ``HEAD_GAP - GAP_TOLERANCE + (23 L) / 32``, with L the
+                                         codeword's length in bits and the quotient rounded
+                                         down
 matched but stopped before its result    never
 (lane disabled, sample reset)
 on a lane whose qualifier is off         never
@@ -461,8 +464,11 @@ on a lane whose qualifier is off         never
 The lane decides dropout blocks from the samples, the written bits and
 ``DROPOUT_LEVELS`` alone, so bit 20 of a matched codeword follows exactly
 from the sample stream. For a codeword that was never matched, a change of
-the dropout state within a few fabric cycles of the start becoming due, or of
-its discard, can fall on either side.
+the dropout state within a few fabric cycles of either end of that age window,
+or of the start's discard, can fall on either side. The window covers the part
+of the codeword after its sync mark for any tape offset within
+``GAP_TOLERANCE``, so blank tape before or after a codeword does not set its
+bit. It is empty when ``GAP_TOLERANCE`` exceeds 23 L / 64.
 
 Resets
 ------

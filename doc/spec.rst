@@ -1008,58 +1008,76 @@ placement, and it is signed off as ``ambriza_raw_dropout`` with the same
 limits. The registers and the record bit are given in *Ambriza-RAW
 interface*, section "Final drop".
 
+The drop is an ECO on the frozen base. The base's RTL, model, cases and
+scripts stay as they are, so that make still rebuilds the base. Every change
+that the drop makes to the RTL, the reference model, the bench and
+``design.json`` is one patch in ``eco/``, which ``make dropout-source``
+applies to a copy of the base's sources in ``build/dropout/src``. The patched
+model then writes the drop's cases into that copy, and the drop is
+simulated, synthesized and laid out from it.
+
 Each lane's qualifier has its own enable, which is off after reset. With it
 off the qualifier's registers stay at 0, the taps update exactly as in the
 base and bit 20 of every record is 0, so the lane's records and timing are
-those of the base. At the ports only reads of the two new registers tell
-the two revisions apart.
+those of the base. At the ports only reads of the two new registers tell the
+two revisions apart.
 
 Envelope measure
 ----------------
 
 The qualifier looks at the slots that move from stage 2 into stage 3 (the
-edge at which ``e_q`` takes them) and groups the valid ones into blocks of
-16. Dropped slots do not count. For each block it sums the magnitude of the
+edge at which ``e_q`` takes them) and groups the valid ones into blocks.
+Dropped slots do not count. For each block it sums the magnitude of the
 interpolated sample and of the expected sample.
 
 ==================  =====  ========  ======  =====================================
 Register            Bits   Signed    Unit    Value at the end of a block
 ==================  =====  ========  ======  =====================================
-``sum_y_q``         12     no        LSB/4   A, the sum of ``|y_q|`` over 16 slots
-``sum_yh_q``        16     no        LSB/4   B, the sum of ``|yh_q|`` over 16 slots
-``block_count_q``   4      no        slots   valid slots in the block, modulo 16
+``sum_y_q``         12     no        LSB/4   A, the sum of ``|y_q|`` over the block
+``sum_yh_q``        16     no        LSB/4   B, the sum of ``|yh_q|`` over the block
+``block_count_q``   4      no        slots   0 once the block has ended
 ==================  =====  ========  ======  =====================================
 
 ``|y_q|`` is at most 160 (see "Arithmetic of each stage") and ``|yh_q|`` at
-most 5 x 512 = 2,560, so neither sum can overflow. B is only a prediction
+most 5 x 512 = 2,560. A block holds at most 23 slots, so A stays below 3,680
+and B below 58,880, and neither sum can overflow. B is only a prediction
 where the slot's five bits came from the buffer, which is the case for graded
-slots. A block whose 16 slots were all graded is a measured block, and any
-other block is a blind block, whose B is not used.
+slots. A block whose slots were all graded is a measured block, and any other
+block is a blind block, whose B is not used.
 
-Blocks follow each other without gaps, with one exception. A graded slot
-whose previous valid slot was not graded starts a new block, and the slots
-counted before it are dropped without a decision. The measured blocks of a
-codeword therefore cover slots 64 to 79, 80 to 95 and so on, and the last
-slots of the grading region share a blind block with the slots after them. A
-codeword of 1,024 bits has 59 measured blocks. The 67 slots around each sync
-mark (slots ``len - 3`` to ``len - 1`` and slots 0 to 63 of the next
-codeword) are never measured, and we call them the blind stretch.
+Blocks follow each other without gaps and hold 16 slots, with two exceptions.
+A graded slot whose previous valid slot was not graded starts a new block,
+and the slots counted before it are dropped without a decision. The last
+graded slot of the grading region (slot ``len - 4``) ends its block, and when
+fewer than 8 graded slots would be left after a block of 16, they join it. The
+measured blocks of a codeword therefore cover slots 64 to 79, 80 to 95 and so
+on up to slot ``len - 4``, and the last of them holds 8 to 23 slots. A
+codeword of 1,024 bits has 59 blocks of 16 slots and one of 13 (slots 1,008
+to 1,020). The 67 slots from ``len - 3`` to slot 63 of the next codeword are
+never measured, and we call them the blind stretch. Its blocks start at slot
+``len - 3``, so every blind block that is decided holds 16 slots.
 
 In RTL terms, at every edge at which a valid slot enters stage 3, with ``g``
-its grade decision (the value that ``g3_q`` takes) and
-``first = g & ~last_graded_q``:
+its grade decision (the value that ``g3_q`` takes), ``first = g &
+~last_graded_q``, ``last`` set when the slot is slot ``len - 4`` and ``join``
+set when it lies 1 to 7 slots before slot ``len - 4``:
 
-* ``restart = block_end_q | first``
+* ``restart = (block_count_q == 0) | first``
 * ``sum_y_q <= (restart ? 0 : sum_y_q) + |y_q|``
 * ``sum_yh_q <= (restart ? 0 : sum_yh_q) + |yh_q|``
 * ``block_graded_q <= (restart ? 1 : block_graded_q) & g``
-* ``block_end_q <= ~first & (block_count_q == 15)``
-* ``block_count_q <= first ? 1 : block_count_q + 1`` (modulo 16)
+* ``end = (g & last) | (~first & (block_count_q == 15) & ~(g & join))``
+* ``block_end_q <= end``
+* ``block_count_q <= end ? 0 : first ? 1 : min(block_count_q + 1, 15)``
 * ``last_graded_q <= g``
 
-At an edge without a valid slot ``block_end_q <= 0`` and the rest hold. The
-magnitudes enter the adders in ones' complement with the sign as the carry
-in, as the expected sample does with its taps.
+At an edge without a valid slot ``block_end_q <= 0`` and the rest hold. So
+``block_end_q`` is only the strobe of the decision, and the next block starts
+on ``block_count_q``, which keeps its 0 across dropped slots. The aligner
+makes ``last`` and ``join`` from the slot index one stage early and passes
+them down with the slot, as it does for the grading region. The magnitudes
+enter the adders in ones' complement with the sign as the carry in, as the
+expected sample does with its taps.
 
 Decision and thresholds
 -----------------------
@@ -1074,13 +1092,16 @@ Measured block
   clear, the block is low when ``16 A < L B``, and ``dropout_q`` takes that
   result. The lane therefore enters a dropout when the interpolated envelope
   falls below ENTER/16 of the expected one and leaves it when a block reaches
-  LEAVE/16. ``blind_low_q`` clears.
+  LEAVE/16. ``blind_low_q`` and ``blind_set_q`` clear.
 
 Blind block
   The block is low when ``A < 64 BLIND``, that is, when its mean ``|y|``
   lies below BLIND ADC steps. When it is low and ``blind_low_q`` is set (the
-  previous decided block was a low blind block), ``dropout_q`` is set. A
-  blind block never clears it. ``blind_low_q`` takes the block's result.
+  previous decided block was a low blind block), ``dropout_q`` and
+  ``blind_set_q`` are set. When it is not low and ``blind_set_q`` is set,
+  both clear, so a state that the blind rule set ends with the first blind
+  block that has signal again. Otherwise ``dropout_q`` holds. ``blind_low_q``
+  takes the block's result.
 
 A dropout block is a measured block that is low, or a low blind block that
 follows a low blind block. The reset values are ENTER 8 and LEAVE 12, so the
@@ -1088,37 +1109,52 @@ signal must fall by 6 dB over a whole block to enter and come back to within
 2.5 dB to leave, and BLIND 2.
 
 We set these from the reference model's cases, with the target of taps 7, 21,
-28, 21 and 7 (mean ``|yh|`` of 35 LSB/4 on random data) and 1 LSB of noise. In
-the ``workload`` case 3,546 measured blocks read 16 A / B between 13.9 and
-21.9, so LEAVE lies 1.9 sixteenths below the lowest. In the ``dropout`` case,
-where lane 4 keeps 8% of its signal, the first two measured blocks inside the
-dropout read 2.6 and 1.0. Blind blocks read a mean ``|y|`` of about 3 LSB/4 on
-blank tape and 2 to 6 LSB/4 inside the dropout, against at least 15.6 LSB/4
-(median 37.6) for the 270 blind blocks between codewords in the ``workload``
-case. BLIND 2 (8 LSB/4) lies between them, and a blind block must be low twice
-in a row so that one block of quiet data cannot set the state.
+28, 21 and 7 and 1 LSB of noise. ``model/gen_cases.py --qualifier`` in the
+drop's copy prints the figures. In the ``qualifier_workload`` case 3,600
+measured blocks read 16 A / B between 13.9 and 21.9, so LEAVE lies 1.9
+sixteenths below the lowest. In the ``qualifier_dropout`` case, where lane 4
+keeps 8% of its signal, the first two measured blocks inside the dropout read
+2.6 and 1.0. Blind blocks read a mean ``|y|`` of 0.27 to 1.31 ADC steps on
+blank tape and 0.50 to 1.58 inside that dropout, against 4.16 to 16.95
+(median 9.41) for the 234 blind blocks between codewords in the
+``qualifier_workload`` case. BLIND 2 lies between them, and a blind block must
+be low twice in a row so that one block of quiet data cannot set the state.
 
 A block of data close to 1010 has a small B and a ``|y|`` that is mostly
 noise. It does not enter, but inside a dropout it can read above LEAVE and
 clear the state for one block. We accepted that rather than spend flops on a
 floor for B (see "Size, scan and timing").
 
-A deep dropout covers a whole measured block by 30 slots after it begins, so
-it is decided by then (15 slots in the ``dropout`` case below). The early
-stop needs ``ERROR_LIMIT + 1`` errors, so with ``ERROR_LIMIT`` at 30 or more
-the decision comes no later than the result, and the codeword in which the
-dropout begins gets the bit. With a lower limit the early stop can release
-that codeword first, and only the codewords after it are flagged.
+A deep dropout covers a whole block of 16 slots by 30 slots after it begins,
+so it is decided by then (15 slots in the ``qualifier_dropout`` case below),
+and the region's last block is decided at the stage 4 of slot ``len - 4``,
+before the result. A dropout that begins in the last 16 slots of the region
+is seen when it brings that last block below ENTER. The early stop needs
+``ERROR_LIMIT + 1`` errors, so with ``ERROR_LIMIT`` at 30 or more the decision
+comes no later than the result, and the codeword in which the dropout begins
+gets the bit. With a lower limit the early stop can release that codeword
+first, and only the codewords after it are flagged.
 
 Hold-off of the LMS update
 --------------------------
 
-A graded slot updates the taps at its stage 4 only when ``dropout_q`` is
-clear. The term enters as one more input of the taps' clock gate, whose
-enable becomes ``(graded & ~dropout_q) | lane start``. Nothing is added
-between ``e_q`` and the tap adders. The state changes only at the stage 4
-of a block's last slot, so the hold starts and ends exactly at the first slot
-of the next block.
+A graded slot updates the taps at its stage 4 only when the hold is off. The
+hold is ``dropout_q`` while ``hold_requests_q`` is below 3. That 2-bit
+counter counts the match requests raised while ``dropout_q`` is set, stops
+at 3 and clears while ``dropout_q`` is clear. A lane that stays in the state
+through three sync marks that it detects therefore adapts again and keeps
+setting bit 20. This ends a hold that the held taps would otherwise keep up
+for good, for example when the channel lies more than 6 dB below the taps
+that ``TAP_INIT`` loads. A deep dropout hides the sync marks and raises no
+requests, so it stays held to its end. A shallow dropout that is detected at
+three sync marks is adapted to, and the state ends once B has come down far
+enough.
+
+The term enters as one more input of the taps' clock gate, whose enable
+becomes ``(graded & ~hold) | lane start``. Nothing is added between ``e_q``
+and the tap adders. The state changes only at the stage 4 of a block's last
+slot, so the hold starts and ends at the first slot of a block, or ends at
+the edge that raises the third request, when no slot is graded.
 
 ==================  =================================================  ======  =====
 Loop                Registers in the loop                              Cycles  Limit
@@ -1159,20 +1195,34 @@ dropout bit that travels with its count and energy. On the fabric side, each
 start queue entry holds a mark for the codewords that are never matched.
 
 The dropout level is ``dropout_q`` through a two-flop synchronizer into the
-fabric domain. The queue sets the mark of its oldest queued start in the
-cycles in which it evaluates matching and expiry, using the same registered
-age flags, while the sample side is alive. A new start begins unmarked, a hit
-clears the mark, the result's dropout bit replaces it, and a discard or
-expiry keeps it. An unmatched codeword is due from about ``GAP_TOLERANCE``
-before its bit 23 passes the head until the next codeword's sync mark has
-passed or is matched, so the mark covers its whole length, and a dropout near
-a boundary can mark both neighbours.
+fabric domain. In the cycles in which the queue evaluates matching and expiry,
+and while the sample side is alive, it sets the mark of its oldest queued
+start when the level is high and the start's age lies in its mark window. The
+window opens once the age passes ``HEAD_GAP + GAP_TOLERANCE``, when the start
+can no longer be matched, and closes once the age passes
+``HEAD_GAP - GAP_TOLERANCE + length x 23/32``. The length is the codeword's in
+bits, and 23/32 (made by shifts) is close to the 0.715 fabric cycles that a
+bit takes at 139.8 Mb/s. For any tape offset within ``GAP_TOLERANCE`` the
+window lies in the part of the codeword after its sync mark. Both ends use
+registered age flags, as matching does. A new start begins unmarked, the
+result's dropout bit replaces the mark, and a discard or expiry keeps it. A
+marked start can no longer be matched, so a hit never meets a mark.
+
+The window keeps blank tape from marking codewords that no dropout touched.
+Blank tape before a session or a pause sets the state by the blind rule, and
+the first blind block with signal clears it, well before the window of the
+first codeword opens, so that codeword is not marked when its sync mark is
+missed at full signal. The window of a session's last codeword closes about
+``GAP_TOLERANCE`` less 26 fabric cycles before its end passes the head (20
+cycles in the cases), so the blank tape after it does not mark it either. Note that the window is empty when
+``GAP_TOLERANCE`` exceeds the length times 23/64, which is 368 fabric cycles
+for codewords of 1,024 bits.
 
 The dropout bit does not change the other fields. Bit 22 still follows its
 own rules, the count and energy include the slots graded inside the dropout,
 and bit 21 is set only on ``gr_data`` as before. The log holds bit 20 as it
-is sent. A record can carry bit 20 with bit 22 clear, for example when a
-short dropout lay in slots 24 to 63 of a codeword that then graded in full.
+is sent. A record can carry bit 20 with bit 22 clear, for example when
+``ERROR_LIMIT`` is 255 and a codeword is graded in full through a dropout.
 
 Starts, stops, resets and settings
 ----------------------------------
@@ -1211,10 +1261,10 @@ the lane runs                       enable bit is cleared, and a lane whose bit 
 Dropouts across sync marks and codeword boundaries
 --------------------------------------------------
 
-The ``dropout`` case shows the usual sequence. Lane 4 keeps 8% of its signal
-from bit 800 of codeword 3 to bit 200 of codeword 5, with 1,024-bit
-codewords, ``ERROR_LIMIT`` 32 and the reset levels. Edges are sample cycles
-from the case's start.
+The ``qualifier_dropout`` case shows the usual sequence. Lane 4 keeps 8% of
+its signal from bit 800 of codeword 3 to bit 200 of codeword 5, with
+1,024-bit codewords, ``ERROR_LIMIT`` 32 and the reset levels. Edges are
+sample cycles from the case's start, as the reference model counts them.
 
 =========  =====================================================  ======================
 Codeword   What the lane does                                     Record
@@ -1225,17 +1275,17 @@ Codeword   What the lane does                                     Record
            Grading stops on the error limit, and the result at
            edge 8,255 carries the bit.
 4          Its sync mark lies in the dropout and is not           not verified, dropout,
-           detected. While the level is high it is the oldest     count and energy 0
-           queued start and due, so it is marked. It is
-           discarded once codeword 5's age passes
-           ``HEAD_GAP + GAP_TOLERANCE``.
-5          The same. The signal returns at its bit 200, but no    not verified, dropout,
-           block is measured, so the state stays set.             count and energy 0
-6          Its sync mark is detected and matched, and the hit     as in the base, no
-           clears the mark. The blind blocks up to slot 63 read   dropout
-           normal. The measured block of slots 64 to 79 reads
-           normal and clears the state at edge 10,638, after its
-           16 graded slots were held.
+           detected. Its mark window opens while the level is     count and energy 0
+           high, so it is marked. It is discarded once codeword
+           5's age passes ``HEAD_GAP + GAP_TOLERANCE``.
+5          The same. The signal returns at its bit 200, and the   not verified, dropout,
+           next blind block reads a mean ``|y|`` of 3.3 ADC       count and energy 0
+           steps. The blind rule had set the state, so that
+           block clears it at edge 9,715, while codeword 5's
+           window is still open.
+6          Its sync mark is detected and matched with the state   verified, no dropout
+           clear, and it is graded as in the base, with the taps
+           that the hold kept.
 =========  =====================================================  ======================
 
 Lock behaves as in the base. The lane unlocks at codeword 3's early stop,
@@ -1244,21 +1294,22 @@ complete result. The qualifier changes neither matching nor lock.
 
 When a dropout begins in a blind stretch, only the blind rule can see it. A
 deep one sets the state after two low blind blocks, at most 47 slots after it
-begins. The codeword before it has usually sent its result by then, so it
-keeps bit 20 clear even if its last bits faded, and the codewords whose sync
-marks the dropout swallowed are flagged by their marks. A shallow dropout
-(mean ``|y|`` above BLIND), or a deep one shorter than about 47 slots that
-lies wholly in a blind stretch, is not seen at all. Its codewords are not
-verified when their sync marks were lost, but they carry no dropout bit.
+begins. The codeword before it has sent its result by then, so it keeps bit 20
+clear even if its last bits faded, and the codewords whose sync marks the
+dropout swallowed are flagged when it lasts into their mark windows. Lane 1 of
+the ``qualifier_dropout`` case fades from bit 1,000 of codeword 6 to bit 160
+of codeword 7. Its last block sets the state before codeword 6's result, and
+codeword 7 is marked. A shallow dropout (mean ``|y|`` above BLIND), or a deep
+one that ends before the window of the codeword whose sync mark it swallowed,
+is not seen at all. Its codewords are not verified when their sync marks were
+lost, but they carry no dropout bit.
 
 Blank tape reads as a dropout under the blind rule, since only noise is left.
 At the start of a session and after every pause the state is set, and the
-first measured block of the next matched codeword clears it, after holding
-that codeword's first 16 graded slots. A codeword whose sync mark is missed
-right after blank tape is flagged, as lane 1's first codeword after the
-pause in the ``write_pauses`` case would be (its sync mark also lies in a
-short fade). BLIND 0 turns the blind rule off, and then blank tape and blind
-stretches never set the state.
+first blind block with signal clears it. In the ``qualifier_workload`` case
+every lane leaves the state at edge 4,238, about 14 edges before it raises
+the match request for codeword 0, so no graded slot is held. BLIND 0 turns the blind rule off,
+and then blank tape and blind stretches never set the state.
 
 Size, scan and timing
 ---------------------
@@ -1267,7 +1318,7 @@ Scan sets the budget. Run 9's synthesized netlist holds 4,821 sample-domain
 flops in 13 chains and 3,957 fabric-domain flops in 11. At 400 flops a chain
 the sample chains can take 379 more flops, 63 a lane, and the fabric chains
 443 more. Moving a chain to the sample domain does not help, because
-10 fabric chains hold only 4,000 flops against the drop's 4,047. The 24 scan
+10 fabric chains hold only 4,000 flops against the drop's 4,053. The 24 scan
 ports are pins, which the drop keeps. This is why the qualifier has no floor
 on B and no running reference level for the blind rule, and why it keeps to
 the flops in the table.
@@ -1277,14 +1328,17 @@ Flops of the drop                                 Domain                Count
 ================================================  ====================  =====
 captured settings (enable, ENTER, LEAVE, BLIND)   sample, per lane      13
 block sums, count and flags                       sample, per lane      35
-``dropout_q``, ``blind_low_q``,                   sample, per lane      4
-``dropout_seen_q``, result bit
-start queue marks and level synchronizer          fabric, per lane      12
+``dropout_q``, ``blind_low_q``, ``blind_set_q``,  sample, per lane      7
+``dropout_seen_q``, result bit,
+``hold_requests_q``
+aligner flag for the region's last block          sample, per lane      1
+start queue marks, level synchronizer and the     fabric, per lane      13
+age flag of the mark window
 ``DROPOUT_ENABLE`` and ``DROPOUT_LEVELS``         fabric, shared        18
 ================================================  ====================  =====
 
-That is 312 sample flops (13 chains of about 395) and 90 fabric flops
-(11 chains of about 368).
+That is 336 sample flops (13 chains of about 397) and 96 fabric flops
+(11 chains of about 369).
 
 The cell estimate comes from a trial synthesis of the planned logic, made
 outside the repository with Yosys, the slow-corner Liberty and ABC at
@@ -1330,7 +1384,7 @@ summed with ``-16 A`` and a sign test. Stage 1, which the same trial puts
 are not among the worst paths that it reports. If placement shows the
 decision too slow, the threshold for the next block is registered with
 ``dropout_q``. That takes the 0.56 ns multiplexer out of the path for
-4 flops a lane and leaves the sample chains at about 397.
+4 flops a lane and leaves the sample chains at about 399.
 The fabric-side marks use the 10 ns clock and add one synchronized input to
 logic that the queue already has.
 
@@ -1353,25 +1407,53 @@ within that margin as it treats other crossings.
 Reference model and tests
 -------------------------
 
-The model gains the qualifier in ``lane_model.py`` as registers of the lane's
-``step``, with the block sums at stage 3, the decision at stage 4 and the
-hold on the tap update. Its results carry the dropout bit. In
-``system_model.py`` each start queue entry gains its mark, set from the
-lane's state through the crossing with the usual margin and rejected as
-fragile when a mark depends on it, and the record word gains bit 20. The
-register map and the lane settings gain the two registers. The model change
-comes after this plan and before the RTL.
+The drop's model gains the qualifier in ``lane_model.py`` as registers of the
+lane's ``step``, with the block sums at stage 3, the decision at stage 4 and
+the hold on the tap update. Its results carry the dropout bit. In
+``system_model.py`` the start queue entries that are never matched get their
+marks from the lane's level through the crossing, and a case is rejected as
+fragile when a mark would change within the crossing margin. The record word
+gains bit 20, and the register map and the lane settings gain the two
+registers.
 
-Every base case keeps the qualifier off and must come out of the model
-unchanged, which checks that the drop leaves the base's behaviour alone. New
-cases turn it on: the ``dropout`` tape with the qualifier on, a dropout that
-begins in a blind stretch, a shallow dropout over several codewords, blank
-tape before an unmatched codeword, each reset alone during a dropout, the
-dropout settings written while a lane runs, and ``ERROR_LIMIT`` below 30.
-The hold shows in the records of the codewords after a dropout only through
-the taps, so a case counts only when the model gives a different record with
-the hold removed. The bench also reads ``LANE_STATUS`` bit 10 where the
-state is steady.
+Every base case keeps the qualifier off, and ``make dropout-source`` checks
+that the drop's model writes each of them exactly as the base's model does.
+The drop's bench runs the cases below, in place of the base's ``workload``,
+``dropout``, ``sample_reset``, ``fabric_reset`` and ``log_reads`` runs, whose
+work the new cases take over with the qualifier on. The other runs are the
+base's, with the qualifier off. Every qualifier case also reads
+``LANE_STATUS`` bit 10 where the state is steady.
+
+======================  ================================================================
+Run                     What it shows
+======================  ================================================================
+qualifier_workload      the workload with every qualifier on: the same records as the
+                        base's ``workload`` case, none with bit 20, and
+                        ``FIGURE samples_per_lane_cycle``. The log is read while records
+                        arrive, as in the base's ``log_reads`` run.
+qualifier_dropout       lane 4 across two sync marks, lane 1 from the end of a grading
+                        region across the next sync mark, lane 0 over the last slots of
+                        a region only, and lane 4's enable bit cleared during its dropout
+qualifier_codeword      dropouts inside codewords with ``ERROR_LIMIT`` 255 (deep on
+                        lanes 0 and 1, 30% on lane 3), a dropped slot right after a
+                        block's end (lane 0), the last codeword's sync mark lost before
+                        blank tape (lane 2), a first sync mark missed at full signal
+                        after blank tape (lane 4), and half the signal from codeword 5
+                        on, which keeps lane 5 in the state until the hold ends
+qualifier_sample_reset  the ``sample_reset`` case with lane 2 in a dropout from before
+                        the reset until after it, and a transfer in the first cycle after
+                        the reset
+qualifier_fabric_reset  the ``fabric_reset`` case with lane 3 in a dropout when the reset
+                        comes, and AHB address phases at edges 1 to 3 after it
+======================  ================================================================
+
+The hold shows in the records only through the taps, so a case counts for it
+only when the model gives a different record with the hold removed.
+``--qualifier`` also reports that: 8 records of lanes 0 and 4 in
+``qualifier_dropout`` and 22 records of lanes 0, 1, 3 and 5 in
+``qualifier_codeword`` differ. Each of the fixes in *Ambriza-RAW design
+review*, section "Final drop", changes some record of these cases in the
+model, as that section lists.
 
 Verification plan
 =================
