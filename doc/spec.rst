@@ -1520,10 +1520,16 @@ lost              288 records with ``gr_ready`` held low until     R13
 log_reads         Log entries read while records arrive match      R12
                   ``gr_data``, with ordered timestamps and
                   ``WRITE_COUNT``.
-ahb               Reset values, reads and writes of every          R4
+ahb               Reset values, reads and writes of every          R4, R11
                   register, wait states, errors, sizes, each
                   reset alone, and accesses in the first cycles
-                  after a fabric reset.
+                  after a fabric reset. Ends in ``shift`` mode
+                  with both clocks on one source and random
+                  ``scan_in``, where each ``scan_out`` must
+                  repeat its ``scan_in`` after a fixed count of
+                  at most 400 edges (0 in the RTL and the
+                  synthesized netlist, the chain length less 1
+                  in the final one).
 buffer_limits     A head gap near the buffer's limit, so that one  R2, S5
                   lane overruns while writing goes on; sync marks
                   one slot inside and one slot outside a lane's
@@ -1542,6 +1548,41 @@ codeword that expires on its own age.
 
 All twelve runs pass on the RTL at six lanes. The workload's figure is
 1.0000 (57,594 samples taken by six lanes over 9,599 valid cycles).
+
+Three more runs of the same testbench are listed as an extra bench in the
+sign-off configuration, so that only the coverage and mutant checks take
+them. They aim at logic that the twelve runs leave untested, and none adds
+anything at gate level, where the last would take hours.
+
+================  ===================================================
+Run               What it shows
+================  ===================================================
+late_overrun      Readers trail the writer by about 240 words. As
+                  they fetch the last word of codeword 2, the
+                  formatter sends a transfer every second cycle with
+                  ``IDLE_LIMIT`` at 1, so the write pointer moves a
+                  word every two cycles and the next word falls 248
+                  or more words behind. A feeder must stop at its
+                  codeword's last word, so codeword 2 is complete
+                  and codeword 3 overruns.
+step_clamp        ``TAP_INIT`` far from the channel with every tap
+                  held drives ``e`` and ``d`` to full scale, so the
+                  loop filter's sum leaves the 13 bits of ``step``
+                  by up to eight times its range and the step clamps
+                  at 0 and 8191. Records and STATUS are exact.
+write_count       2^24 fabric cycles with a start on every lane in
+                  every third cycle and the sample side held in
+                  reset, so a record reaches the log every second
+                  cycle. ``WRITE_COUNT`` and ``LOST_COUNT`` pass
+                  2^23, and ``WRITE_COUNT`` equals the records sent
+                  plus ``LOST_COUNT``.
+================  ===================================================
+
+With them the mutant check catches 30 of 30 mutants and 20 of 20 in
+control logic, and the twelve runs alone 27 of 30. The runs reach 99.1% of
+the lines and 99.2% of the branches, the twelve alone 97.6% and 97.5%.
+These figures come from the sign-off function checks (``make function``)
+run on the RTL with these three runs added.
 
 The bit feeder carries two assertions. The read data register loads only on
 the second cycle after a read, with the buffer address unchanged from the

@@ -407,6 +407,99 @@ def case_buffer_limits():
     return limits_scenario(outside, inside, window)
 
 
+# late_overrun: the readers trail the writer by about 240 words, and the formatter ends its
+# session while they read codeword LATE_CODEWORD. It then sends a transfer every second cycle
+# with IDLE_LIMIT at 1, so each transfer is flushed as a word of its own and the write pointer
+# moves eight times as fast as usual. The burst comes once every reader has fetched that
+# codeword's last word, and moves the pointer so far that the word after it lies 248 or more
+# words behind the writer before the reader could fetch it. The codeword is still complete, and
+# the next one overruns at its first word. The burst's first transfer cuts the session's last
+# codeword.
+LATE_GAP_BITS = 7700
+LATE_CODEWORD = 2
+LATE_TAIL_BITS = 250
+LATE_PAIRS = 20
+LATE_FAR_LIMIT = 246
+LATE_PAST_LIMIT = 249
+
+
+def late_scenario(burst_at=None):
+    seed = 22
+    rng = np.random.default_rng(seed)
+    lengths = [CODEWORD_BITS] * (LATE_CODEWORD + 8) + [LATE_TAIL_BITS]
+    bits, starts = codewords_of(rng, lengths)
+    bursts = [channel.Burst(WRITE_START_NS, bits, starts)]
+    registers = base_registers(LATE_GAP_BITS)
+    registers[sm.LANE_ENABLE] = (1 << LANES) - 1
+    gaps = [LATE_GAP_BITS + phase for phase in LANE_PHASES]
+    writes = []
+    extra = []
+    if burst_at is not None:
+        writes = [(burst_at - 3, sm.IDLE_LIMIT, 1)]
+        extra = [(burst_at + 2 * pair, 0, 0) for pair in range(LATE_PAIRS)]
+    built = scenario("late_overrun", 22000, bursts, seed, gaps=gaps, registers=registers,
+                     writes=writes, extra_transfers=extra)
+    return built, lengths
+
+
+def case_late_overrun():
+    built, lengths = late_scenario()
+    model = sm.Slice(built)
+    model.trace_fetches = True
+    outcomes = model.run()
+    start = sum(lengths[:LATE_CODEWORD])
+    last = (start + lengths[LATE_CODEWORD] - 1) // 32
+
+    # sample cycles at which each lane takes the last bit of the two words before the last
+    # one, so that the feeder fetches the last word and would next fetch the one after it
+    fetched = {}
+    for outcome in outcomes:
+        taken = {first + index: cycle for cycle, first, index in outcome.model.fetch_trace
+                 if first == start}
+        fetched[outcome.lane] = (taken[32 * (last - 1) - 1], taken[32 * last - 1])
+
+    last_transfer = int(np.nonzero(model.transfer_valid)[0][-1])
+    best = None
+    for burst_at in range(last_transfer + 40, last_transfer + 300, 2):
+        trial, _ = late_scenario(burst_at)
+        check = sm.Slice(trial)
+        check.prepare()
+        margin = LATE_FAR_LIMIT
+        # every lane's writer takes the same transfers, so one pointer serves them all
+        _, _, pointer = check.build_queue(0)
+        for lane, (fetch_last, fetch_next) in fetched.items():
+            feeder = sm.Feeder(trial.name, lane, pointer, check.fabric_of_sample)
+            before = set().union(*(feeder.distances(last, m) for m in range(fetch_last - 1, fetch_last + 5)))
+            after = set().union(*(feeder.distances(last + 1, m) for m in range(fetch_next, fetch_next + 3)))
+            margin = min(margin, LATE_FAR_LIMIT - max(before), min(after) - LATE_PAST_LIMIT)
+        if best is None or margin > best[0]:
+            best = (margin, burst_at)
+    if best[0] < 0:
+        raise sm.FragileCase("late_overrun: no burst moves the writer between the two fetches")
+    return late_scenario(best[1])[0]
+
+
+# step_clamp: TAP_INIT far from the channel, with every tap held, drives the residual and the
+# slope to full scale. The loop filter's sum then leaves the NCO step's 13 bits at both ends, by
+# up to eight times its range, and the step clamps at 0 or 8191. ERROR_THRESHOLD and ERROR_LIMIT
+# keep their reset values, so grading never stops early.
+CLAMP_TAPS = (50, 200, 500, 200, 50)
+
+
+def case_step_clamp():
+    seed = 31
+    rng = np.random.default_rng(seed)
+    bursts = [session(rng, WRITE_START_NS, 8, POSTAMBLE_BITS)]
+    registers = base_registers()
+    registers[sm.LANE_ENABLE] = (1 << LANES) - 1
+    registers[sm.ERROR_THRESHOLD] = sm.RESET_VALUES[sm.ERROR_THRESHOLD]
+    registers[sm.ERROR_LIMIT] = sm.RESET_VALUES[sm.ERROR_LIMIT]
+    registers[sm.TAP_HOLD] = 0b11111
+    for address, value in zip(sm.TAP_INIT, CLAMP_TAPS):
+        registers[address] = value
+    return scenario("step_clamp", 14000, bursts, seed, registers=registers)
+
+
 BUILDERS = {
     "workload": case_workload,
     "sample_reset": case_sample_reset,
@@ -419,6 +512,8 @@ BUILDERS = {
     "lost": case_lost,
     "log_reads": case_log_reads,
     "buffer_limits": case_buffer_limits,
+    "late_overrun": case_late_overrun,
+    "step_clamp": case_step_clamp,
 }
 
 

@@ -109,6 +109,7 @@ class Lane:
         self.settings = settings
         self.buffer_bit = buffer_bit
         self.feeder = feeder
+        self.fetch_trace = None
         self.cycle = -1
         self.taken = 0
         self.skipped = 0
@@ -205,6 +206,8 @@ class Lane:
                 or index > answer.length - 1):
             return -1
         address = (answer.start + index) % BUFFER_BITS
+        if self.fetch_trace is not None:
+            self.fetch_trace.append((self.cycle, answer.start, index))
         if self.feeder is not None and not self.feeder.available(address, self.cycle):
             # the feeder runs dry: grading stops from the next edge
             self.starved = True
@@ -386,7 +389,10 @@ class Lane:
                                  complete, self.overrun, self.energy)
             self.state = IDLE
             self.locked = complete
-            if complete:
+            # A sync mark detected at this same edge belongs to the next codeword. It already
+            # keeps the lock, because its request moves the slot index back to bit 23 and the
+            # window can no longer run out.
+            if complete and not detect_next:
                 self.window_open = True
                 self.window_end_tag = (self.base_tag + self.answer.length - 1
                                        + settings.sync_window - (SYNC_BITS - 1))

@@ -100,7 +100,10 @@ class Feeder:
         word = address // 32
         now = self.distances(word, cycle)
         early = self.distances(word, cycle - self.LOAD_CYCLES)
-        if all(1 <= d <= READ_LIMIT_WORDS for d in early):
+        # A word at the read limit or past it when it is needed was written long ago and fetched
+        # while it was nearer. Whether that fetch came too late is the overrun rule's question,
+        # which the model asks of a codeword's first word only.
+        if all(d != 0 for d in early):
             return True
         if all(d == 0 for d in now):
             return False
@@ -177,6 +180,7 @@ class Scenario:
     hold_window: tuple = (0, 0)
     quiet_from: int = None                                # samples are 0 from this sample cycle on
     exact_stats: bool = False                             # window edges lie where smp_valid is low
+    extra_transfers: list = field(default_factory=list)   # (fabric cycle, data, starts) beside the tape's
 
 
 @dataclass
@@ -202,6 +206,7 @@ class Slice:
         self.head_gap = self.registers[HEAD_GAP]
         self.tolerance = self.registers[GAP_TOLERANCE]
         self.codeword_time = self.registers[CODEWORD_TIME]
+        self.trace_fetches = False
 
     # crossings
 
@@ -216,11 +221,18 @@ class Slice:
 
     # whole run
 
-    def run(self, lanes=None):
+    def prepare(self):
+        # the transfers, registers and enables, without the read head's samples
         scenario = self.scenario
         if scenario.sample_valid is None:
             scenario.sample_valid = np.ones(scenario.sample_cycles, dtype=np.uint8)
         valid, starts, data, _ = scenario.tape.transfers(scenario.fabric_cycles)
+        for cycle, bits, flags in scenario.extra_transfers:
+            if valid[cycle]:
+                raise ValueError(f"{scenario.name}: extra transfer at fabric cycle {cycle} meets the tape's")
+            valid[cycle] = 1
+            data[cycle] = bits
+            starts[cycle] = flags
         self.transfer_valid = valid
         self.transfer_starts = starts
         self.transfer_data = data
@@ -231,6 +243,9 @@ class Slice:
         self.check_transfers_against_resets()
         self.build_enables()
 
+    def run(self, lanes=None):
+        scenario = self.scenario
+        self.prepare()
         rng = np.random.default_rng(scenario.seed)
         seeds = rng.integers(1 << 62, size=channel.LANES)
         self.samples = []
@@ -344,6 +359,9 @@ class Slice:
 
     def build_queue(self, lane):
         scenario = self.scenario
+        # IDLE_LIMIT acts on the distributor's idle timer as soon as it is written
+        limit_changes = [(when, data & 0xFF) for when, address, data in self.register_events
+                         if address == IDLE_LIMIT]
         idle_limit = self.registers[IDLE_LIMIT]
         span = self.fabric_reset_span
         entries = []
@@ -370,6 +388,8 @@ class Slice:
                 open_codeword = False
                 cut_check = None
                 newest = None
+            while limit_changes and limit_changes[0][0] <= cycle:
+                idle_limit = limit_changes.pop(0)[1]
             write_cycle = cycle + 1
             if not self.transfer_valid[cycle]:
                 idle += 1
@@ -465,6 +485,8 @@ class Slice:
 
         feeder = Feeder(scenario.name, lane, pointer, self.fabric_of_sample)
         model = lane_model.Lane(lane_settings(self.registers), buffer_bit, feeder)
+        if self.trace_fetches:
+            model.fetch_trace = []
         samples = self.samples[lane]
         valid = scenario.sample_valid
         enables = self.enables[lane]

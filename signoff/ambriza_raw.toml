@@ -24,3 +24,10 @@ vars = { SIGNOFF_MODE = "func" }
 name = "shift"
 sdc = ["constraints/ambriza_raw.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
+
+# Runs that only the coverage and mutant checks take: two directed cases of the model and a run
+# of 2^24 fabric cycles that takes the log counters past bit 23, far too long for gate level.
+[[extra_bench]]
+top = "ambriza_raw_tb"
+files = ["tb/ambriza_raw_tb.sv"]
+plusargs = ["+test=late_overrun", "+test=step_clamp", "+test=write_count"]

@@ -153,6 +153,7 @@ module ambriza_raw_tb;
     longint watchdog_ns = 0;
     int     failures = 0;
     logic   sample_clock_stopped = 1'b0;
+    logic   clocks_joined = 1'b0;
 
     // case files
     logic [31:0] meta [0:15];
@@ -250,9 +251,13 @@ module ambriza_raw_tb;
             #(fabric_period_ps / 2000.0);
             fabric_rises++;
             clk_fabric = 1'b1;
+            if (clocks_joined)
+                clk_sample = 1'b1;
             #(fabric_period_ps / 2000.0);
             fabric_falls++;
             clk_fabric = 1'b0;
+            if (clocks_joined)
+                clk_sample = 1'b0;
         end
     endtask
 
@@ -727,6 +732,11 @@ module ambriza_raw_tb;
             fabric_cycles = 0;
             t0_ps = 400_000;
             watchdog_ns = 200_000;
+        end else if (test_name == "write_count") begin
+            sample_cycles = 0;
+            fabric_cycles = 0;
+            t0_ps = 400_000;
+            watchdog_ns = COUNT_CYCLES_LIMIT * fabric_period_ps / 1000 + 400_000;
         end else begin
             load_case();
             t0_ps = longint'(meta[META_T0_NS]) * 1000;
@@ -757,6 +767,8 @@ module ambriza_raw_tb;
 
         if (test_name == "ahb") begin
             run_ahb_test();
+        end else if (test_name == "write_count") begin
+            run_write_count_test();
         end else begin
             fork
                 drive_samples();
@@ -1758,6 +1770,136 @@ module ambriza_raw_tb;
             fail("a high-word read did not return the capture of the last low-word read");
     endtask
 
+    // Shift mode with both clock ports on the fabric clock, as a tester drives them. Every scan_out
+    // must follow its scan_in after a fixed number of edges, at most one chain length. The RTL and
+    // the synthesized netlist pass scan_in straight through the output gate, and the final netlist
+    // through its stitched chain. Shifting scrambles every flop, so the port checks stop here and
+    // nothing follows in the run.
+    localparam int SCAN_MAX_DELAY = 400;
+    localparam int SCAN_COMPARED = 200;
+
+    task automatic check_scan_shift();
+        logic [SCAN_CHAINS-1:0] pattern [SCAN_MAX_DELAY + SCAN_COMPARED];
+        logic [SCAN_CHAINS-1:0] seen [SCAN_MAX_DELAY + SCAN_COMPARED];
+        int delay [SCAN_CHAINS];
+        int lowest;
+        int highest;
+        logic matched;
+
+        checks_armed = 1'b0;
+        sample_clock_stopped = 1'b1;
+        wait_fabric_cycles(2);
+        clocks_joined = 1'b1;
+        scan_mode = 1'b1;
+        scan_en = 1'b1;
+        for (int n = 0; n < SCAN_MAX_DELAY + SCAN_COMPARED; n++) begin
+            pattern[n] = SCAN_CHAINS'({$urandom, $urandom});
+            scan_in = pattern[n];
+            wait_fabric_cycles(1);
+            seen[n] = scan_out;
+        end
+
+        lowest = SCAN_MAX_DELAY;
+        highest = 0;
+        for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+            delay[chain] = -1;
+            for (int d = 0; d <= SCAN_MAX_DELAY && delay[chain] < 0; d++) begin
+                matched = 1'b1;
+                for (int n = SCAN_MAX_DELAY; n < SCAN_MAX_DELAY + SCAN_COMPARED && matched; n++) begin
+                    if (seen[n][chain] !== pattern[n - d][chain])
+                        matched = 1'b0;
+                end
+                if (matched)
+                    delay[chain] = d;
+            end
+            if (delay[chain] < 0) begin
+                fail($sformatf("scan_out[%0d] does not follow scan_in[%0d] within %0d shift cycles", chain, chain,
+                               SCAN_MAX_DELAY));
+            end else begin
+                lowest = delay[chain] < lowest ? delay[chain] : lowest;
+                highest = delay[chain] > highest ? delay[chain] : highest;
+            end
+        end
+        $display("scan: %0d chains, scan_out follows scan_in after %0d to %0d shift cycles", SCAN_CHAINS, lowest,
+                 highest);
+    endtask
+
+    // Log counters past bit 23, in a run of its own that takes 2^24 fabric cycles. HEAD_GAP and
+    // GAP_TOLERANCE keep their reset value 0 and the sample side is held in reset, so every lane
+    // closes each start as not verified in the second cycle after it. With a start every third
+    // cycle the collection chain writes a record to the log every second cycle. gr_ready stays
+    // low, so almost every record is overwritten and counted as lost.
+    localparam longint COUNT_TARGET = longint'(1) << 23;
+    localparam longint COUNT_CYCLES_LIMIT = (longint'(1) << 24) + (longint'(1) << 22);
+    localparam int COUNT_POLL_CYCLES = 1 << 16;
+
+    logic count_traffic = 1'b0;
+
+    task automatic drive_start_every_third_cycle();
+        longint n;
+        n = 0;
+        wb_start = '1;
+        while (count_traffic) begin
+            wb_valid = n % 3 == 0;
+            wb_scheduled = wb_valid;
+            wait_fabric_cycles(1);
+            n++;
+        end
+        wb_valid = 1'b0;
+        wb_scheduled = 1'b0;
+        wb_start = '0;
+    endtask
+
+    task automatic run_write_count_test();
+        logic [31:0] written;
+        logic [31:0] lost;
+        longint cycles;
+        int quiet;
+        int received;
+
+        wait_fabric_cycles(8);
+        ahb_write(ADDR_LANE_ENABLE, 32'((1 << LANES) - 1));
+        gr_ready = 1'b0;
+        rst_sample_n = 1'b0;
+        sample_clock_stopped = 1'b1;
+        count_traffic = 1'b1;
+        fork
+            drive_start_every_third_cycle();
+        join_none
+
+        cycles = 0;
+        written = '0;
+        while (longint'(written) < COUNT_TARGET + 1024 && cycles < COUNT_CYCLES_LIMIT) begin
+            wait_fabric_cycles(COUNT_POLL_CYCLES);
+            cycles += COUNT_POLL_CYCLES;
+            ahb_read(ADDR_WRITE_COUNT, written);
+        end
+        count_traffic = 1'b0;
+        wait_fabric_cycles(64);
+        $display("write_count: WRITE_COUNT %0d after about %0d fabric cycles", written, cycles);
+        if (longint'(written) < COUNT_TARGET)
+            fail($sformatf("WRITE_COUNT reads %0d after %0d fabric cycles, expected at least %0d", written, cycles,
+                           COUNT_TARGET));
+
+        // every record written is sent or lost once the port drains the log
+        gr_ready = 1'b1;
+        received = got_count;
+        quiet = 0;
+        while (quiet < 400) begin
+            wait_fabric_cycles(16);
+            quiet = (got_count == received) ? quiet + 16 : 0;
+            received = got_count;
+        end
+        ahb_read(ADDR_WRITE_COUNT, written);
+        ahb_read(ADDR_LOST_COUNT, lost);
+        if (longint'(lost) < COUNT_TARGET)
+            fail($sformatf("LOST_COUNT reads %0d, expected at least %0d", lost, COUNT_TARGET));
+        if (written != got_since_reset + lost)
+            fail($sformatf("WRITE_COUNT is %0d, but %0d records were sent and %0d lost", written, got_since_reset,
+                           lost));
+        $display("write_count: WRITE_COUNT %0d, LOST_COUNT %0d, %0d records sent", written, lost, got_since_reset);
+    endtask
+
     task automatic run_ahb_test();
         build_register_table();
         wait_fabric_cycles(8);
@@ -1774,6 +1916,7 @@ module ambriza_raw_tb;
         check_timestamp();
         check_fabric_reset_alone(1'b0);
         check_log_capture();
+        check_scan_shift();
     endtask
 
 endmodule

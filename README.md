@@ -49,8 +49,8 @@ from the utilization rule at 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4
 | Antenna, routing rules, LVS | pass | Run 9 (sign-off) |
 | DRC (the kit's deck) | pass, no marker (`doc/reports/drc.txt`) | Run 9 (sign-off) |
 | Static IR drop 3% per rail | 0.16% VDD, 0.14% VSS, with the 47 supply pin shapes of each rail as ideal sources | Run 9 (sign-off) |
-| Bench, coverage 90% of lines and branches | pass | sign-off function checks, in CI |
-| Mutants 85% of 30, 70% of 20 in control | pass, 4 survivors (below) | Run 9 (sign-off), and in CI |
+| Bench, coverage 90% of lines and branches | pass: 99.1% of lines, 99.2% of branches (97.6% and 97.5% by the twelve bench runs alone) | sign-off function checks, in CI |
+| Mutants 85% of 30, 70% of 20 in control | pass: 30 of 30 and 20 of 20 (27 of 30 by the twelve bench runs alone) | sign-off function checks, in CI |
 
 Figures come from `make signoff` on run 9 unless another run is named. Run 9 was built from
 the files of commit `143edde` (its clock tree stage is run 8's, taken over unchanged since
@@ -92,9 +92,10 @@ estimate.
   capacitance: the flow read -0.58 ns where sign-off reads -1.12 ns (run 9).
 - The clock repeater bar is judged on placement estimates, and leaf nets that cross the log
   SRAM passed it; their pins reach 309 ps after routing.
-- Four mutants survive the bench: `write_count_q` bit 23 in the log controller, the bit
-  feeder's `wanted` stuck at 1, scan-out gate 12 inverted, and `step_sum` bit 16 of the timing
-  loop stuck at 0. Each needs a better test.
+- Three of the mutants that the bench used to leave alive (`write_count_q` bit 23, the bit
+  feeder's `wanted` stuck at 1, `step_sum` bit 16 stuck at 0) are caught only by runs of an
+  extra bench, which a release does not count and gate-level simulation does not run. The run
+  for `write_count_q` alone takes about 100 s of the mutant check.
 - A sample reset during a result handshake can deliver a record with tag 0 and count 0 marked
   not complete; the bench does not cover it. The open-loop NCO misses its first sync, and false
   sync is about 0.5% of codewords.
