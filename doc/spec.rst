@@ -826,6 +826,115 @@ their supply stripes on Metal4, and no signal needs to cross a macro, since
 the wiring that runs the length of the strip (collection chain, settings bus,
 scan) stays in the band. The power grid has its own section below.
 
+Power grid
+==========
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid is built from
+the cells' Metal1 rails, Metal5 straps over the SRAMs and TopMetal1 stripes,
+and the TopMetal1 stripes are also the block's supply pins. TopMetal2 belongs
+to the chip grid, which feeds the block from above.
+
+==========  ===========  ========  ================  ===============================
+Layer       Direction    Width     Pitch per net     Extent
+==========  ===========  ========  ================  ===============================
+Metal1      horizontal   0.44 um   7.56 um           every row boundary, nets
+                                                     alternating
+Metal5      horizontal   2.0 um    30 um             over each SRAM, across its
+                                                     Metal4 supply pins
+TopMetal1   vertical     2.2 um    75.6 um           full core height, VSS centred
+                                                     at x = 23.2 + 75.6k um and VDD
+                                                     at x = 61.0 + 75.6k um
+==========  ===========  ========  ================  ===============================
+
+That gives 47 VSS and 46 VDD stripes, 37.8 um apart. Each rail meets every
+stripe of its net through a via stack (Via1 to Via4 with five cuts each and
+TopVia1 with two), so each rail reaches TopMetal1 every 75.6 um. The SRAM straps land
+on the macro's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes on Metal4 and meet
+the TopMetal1 stripes above. Where rails reach no stripe of their own net, the
+grid generator adds a short TopMetal1 stripe over them. Run 9 had one of these,
+for VDD west of the log (x = 33.4 um). The present floorplan has none.
+
+Feed points
+-----------
+
+The chip grid must cross the block with horizontal TopMetal2 straps, at least
+10 um wide, centred at these heights in block coordinates.
+
+=====  =================================  ===========
+Net    Strap centres, y (um)              Feed points
+=====  =================================  ===========
+VDD    55, 275, 495, 715                  184
+VSS    165, 385, 605, 825                 188
+=====  =================================  ===========
+
+The straps alternate every 110 um, so each net repeats every 220 um. The chip
+places TopVia2 at every crossing of a strap with a TopMetal1 stripe of the
+same net, and these crossings are the sources of sign-off's IR check. A
+10 um strap holds five TopVia2 cuts on a 2.2 um stripe, about 0.44 ohm. Wider
+straps or more of them are fine, but the ones listed must be there.
+
+The block's share of the IR budget is 3% per rail, counted from the
+TopMetal1 under each TopVia2 to the supply pin of any cell or macro. The
+drop in the chip's pads, TopMetal2 and TopVia2 is the chip's share and adds to
+ours. At the average feed current (84 mA over 184 crossings, 0.46 mA each)
+TopVia2 alone costs about 0.2 mV.
+
+Measured drop
+-------------
+
+These figures come from the grid study on run 9's routed database. Each row
+is ``signoff run --only ir`` at run 9's workload power (101.1 mW), and the
+routing figures are a global route of run 9's clock-tree database with the
+grid rebuilt, with the flow's layer settings.
+
+==================================  =======  =======  ==========  ========  ========
+Grid and sources                    VDD      VSS      Metal5      Metal5    Overflow
+                                                      resource    usage
+==================================  =======  =======  ==========  ========  ========
+Run 9's grid, every pin shape as    1.90 mV  1.67 mV  656,477     22.07%    0
+a whole source                      0.16%    0.14%
+Run 9's grid, the feed points       1.97 mV  1.83 mV
+above and the VDD stripe at         0.16%    0.15%
+x = 33.4 um
+Run 9's grid, the feed points       3.48 mV  1.83 mV
+above only                          0.29%    0.15%
+Run 9's grid, straps 440 um apart   3.68 mV  2.28 mV
+per net (VDD at 110 and 550 um,     0.31%    0.19%
+VSS at 330 and 770 um)
+Metal5 straps over the logic too,   1.98 mV  1.83 mV  613,786     23.74%    0
+feed points as in the second row    0.16%    0.15%
+==================================  =======  =======  ==========  ========  ========
+
+In every case the worst drop is a small part of the 3%. With every stripe
+fed, it peaks where clock root and balance buffers stand together (north of
+the log in run 9, at about x = 684, y = 511 um). There the rail and the via
+stacks to the two nearest stripes carry the current. By sign-off's
+resistances a stack is about 18 ohm, while 220 um of stripe between two feed
+points is about 2 ohm, so feeding the stripes at four points instead of along
+their whole length adds only 0.07 mV on VDD and 0.16 mV on VSS. On VDD the
+third and fourth rows peak west of run 9's log instead, because its short VDD
+stripe got no feed of its own there. The present floorplan has no such stripe.
+
+Metal5 in the logic area
+------------------------
+
+In SG13G2 Metal5 runs horizontally, like the Metal1 rails, so a Metal5 strap
+over the logic can feed only the rail directly beneath it. The last row of the
+table tried this, with 2.0 um straps, VDD at y = 11.34 + 60.48k um and VSS at
+y = 37.80 + 60.48k um (each on a rail of its own net, one strap per 30 um on
+average), and a single-cut stack every 7.68 um along each covered rail. The
+worst drop did not move, because the worst cells sit on rails that no strap
+covers, and the average drop fell by only 7% (0.52 to 0.49 mV on VDD). The
+straps took 6.5% of the Metal5 resource and, with the stack pads, 3.5% of
+Metal2's. Note that the grid generator joins a strap to the rail under it
+with one via array along their whole overlap unless the cuts are split, and
+such an array would wall off Metal2 to Metal4 across that rail.
+
+We therefore keep Metal5 for the SRAM straps and for signals. The trial grid
+was global-routed only. It was not routed in detail or checked against the
+DRC deck, and no figure here comes from the present floorplan, whose drop the
+next full sign-off measures with the same feed points.
+
 Clocking
 ========
 
@@ -948,13 +1057,10 @@ IR drop
 -------
 
 The static drop is held to 3% per rail, which is 36 mV on VDD and on VSS at
-the typical 1.2 V corner where sign-off measures it. We expect some tens of
-milliwatts, most of it in the sample-domain clock pins (about 21 fJ a cycle
-for a scan flop's clock pin in the typical Liberty), so a few tens of
-milliamps flow through the grid. The 3% is measured from the block's
-TopMetal1 pins, and the chip grid's own drop down to those pins is budgeted
-at the chip level, since the two add. The figure is a budget until sign-off
-runs the grid with the workload's activity.
+the typical 1.2 V corner where sign-off measures it. Run 9's workload draws
+101.1 mW there, 53.7 mW of it in the clock network, so about 84 mA flows
+through each rail. "Power grid" gives the feed points that the 3% is counted
+from and the drop that was measured.
 
 Changes from the first plan
 ===========================

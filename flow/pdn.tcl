@@ -12,7 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Metal1 rails and TopMetal1 stripes, which are also the block's supply pins.
-# TopMetal2 belongs to the chip grid and stays empty.
+# TopMetal2 belongs to the chip grid and stays empty. Metal5 runs parallel to the rails, so
+# a strap there would feed only the rail beneath it, and the logic area gets none.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6

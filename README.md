@@ -48,7 +48,7 @@ from the utilization rule at 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4
 | Routing overflow | 0 at global route (30.87% of the resources) | Run 9 |
 | Antenna, routing rules, LVS | pass | Run 9 (sign-off) |
 | DRC (the kit's deck) | pass, no marker (`doc/reports/drc.txt`) | Run 9 (sign-off) |
-| Static IR drop 3% per rail | 0.16% VDD, 0.14% VSS, with the 47 supply pin shapes of each rail as ideal sources | Run 9 (sign-off) |
+| Static IR drop 3% per rail, from the chip's TopMetal2 feed points | 0.29% VDD (3.48 mV), 0.15% VSS (1.83 mV) | Grid study on run 9's database (`signoff run --only ir`) |
 | Bench, coverage 90% of lines and branches | pass: 99.1% of lines, 99.2% of branches (97.6% and 97.5% by the twelve bench runs alone) | sign-off function checks, in CI |
 | Mutants 85% of 30, 70% of 20 in control | pass: 30 of 30 and 20 of 20 (27 of 30 by the twelve bench runs alone) | sign-off function checks, in CI |
 
@@ -99,8 +99,8 @@ estimate.
 - A sample reset during a result handshake can deliver a record with tag 0 and count 0 marked
   not complete; the bench does not cover it. The open-loop NCO misses its first sync, and false
   sync is about 0.5% of codewords.
-- The IR drop figure feeds the grid from every supply pin shape as an ideal source, so it
-  shows little.
+- The IR drop with the chip's feed points has been measured on run 9's database only, not on
+  the present floorplan.
 
 ## Tools
 
