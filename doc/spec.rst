@@ -939,25 +939,103 @@ Clocking
 ========
 
 Both clocks enter on the west edge. Each runs from its pin along a clear row to the middle of
-the strip as a trunk, and fans out from there in a balanced fishbone: a spine of equal branches
-(a binary tree along the strip, one sg13g2_buf_16 every 250 um at most) ends in eight ribs at
-the middles of the eight equal slices of the core. Each rib clocks the registers and clock
-gates of its slice through a clustered tree of at most 8 sinks a buffer, which is IHP's fanout
-limit. The registers behind a clock gate sit one gate and a few buffers deeper than the free
-registers of the same rib, so delay cells at the roots of the early groups bring every group to
-one latency. Registers at both ends of the strip therefore see the same latency, and every port
-register must lie within 500 ps of its clock's mean arrival.
+the strip as a trunk, and from there through a balanced binary spine to eight ribs at the
+middles of the eight equal slices of the core. Trunk and spine are sg13g2_buf_16 stages at most
+900 um apart, and every branch of a spine level has the same length and the same number of
+repeaters. They route on Metal4 and Metal5 at twice the minimum width and spacing. Every other
+clock net that drives no register also routes on Metal4 and Metal5, where the resistance is a
+quarter of Metal2's.
 
-Each SRAM clock pin hangs on its slice's rib through one buffer and is brought 0.8 ns ahead of
-the registers of its clock. The SRAM data inputs need about 0.9 ns of hold at the slow corner,
-and the lead covers most of it. The lead cannot be larger, because the log's address comes
-straight from the AHB address phase and loses setup by the same amount.
+Below each rib, the free registers of the slice hang on one subtree and its clock gates on
+another, and every gate drives its registers through a subtree of its own. A gate is a weak
+cell, so its subtree starts with an sg13g2_buf_16 right beside it. A subtree splits its sinks
+into at most 8 groups at every stage, which is IHP's fanout limit, and puts a buffer at the
+middle of each group. The cuts fall into the widest gaps, so that registers on either side of
+a macro or a channel end up in different groups. Every free register of a clock therefore sits
+the same number of stages below its rib, and so does every gated one. We build the whole tree
+with our own script and leave the tree builder nothing to do.
 
-A register that the placer put far from the rest of its group would hang on a long leaf wire.
-Where a leaf net has more than 0.13 ns of slew at the slow corner after the tree, its buffer
-moves to the largest group of its sinks and the other groups get their own buffer, with a
-repeater every 300 um on the way, so that every register clock pin stays under the 150 ps
-clock slew limit at the typical corner.
+==============================  ======  ==============  ========================================
+Part of the path                Stages  Delay (ns)      Rule
+==============================  ======  ==============  ========================================
+Trunk, pin to the middle        3       0.5             one buffer at the pin, then 2 x 870 um
+Spine, middle to a rib          3       0.45            branches of 876, 438 and 219 um
+Rib to a clock gate             2       0.25            up to 64 gates a rib
+Clock gate                      1       0.2             sg13g2_slgcp_1 into one buffer
+Gate to its registers           3       0.5 to 0.7      up to 512 registers a gate
+Rib to a free register          3 or 4  0.45 to 0.6     up to 512 or 4,096 registers a rib
+==============================  ======  ==============  ========================================
+
+The delays are midway between early and late at the slow corner on global-route parasitics.
+They were measured on the clock stage built from the placement of the floorplan of commit
+``687ac42``, before the repairs. A gated register thus sees 12 stages and 2.0 to 2.3 ns from
+its pin. A free register arrives about 0.6 ns earlier, and a delay chain ahead of each rib's
+free subtree makes up the difference. The balancing measures
+the mean arrival of every group of registers (the registers of one gate, or the free registers
+of one rib) and delays the early groups until each lies within 0.08 ns of the latest. A last
+pass trims the early subgroups below each group's first stage. Each delay cell adds about
+0.6 ns and each sg13g2_buf_4 about 0.13 ns, so a group lands within half a buffer of its
+target.
+
+Insertion and skew budget
+-------------------------
+
+The farthest register lies about 3.3 mm of wire from its pin, 1.75 mm of trunk and 1.53 mm of
+spine, so six repeater stages are the least that reach every rib. The table above then gives
+2.0 to 2.3 ns for a gated register. The two trees are brought to one mean arrival for
+``shift`` mode (see below), which costs the earlier one up to 0.3 ns at its root. Sign-off
+times the slow corner with about 12% more wire capacitance than the flow's own extraction,
+which adds less than 0.1 ns along the trunk, spine and subtrees. That leaves about 0.3 ns of
+the budget below for detours in the detailed routes. Every clock is held to these budgets at
+the slow corner, with the arrival midway between early and late as sign-off takes it.
+
+==============================================  ==============  ==============
+Budget at the slow corner                       ``clk_sample``  ``clk_fabric``
+==============================================  ==============  ==============
+Insertion delay of the latest register          3.0 ns          3.0 ns
+Skew across all registers of the clock          0.30 ns         0.30 ns
+SRAM clock pin ahead of the register mean       0.80 +/- 0.10   0.80 +/- 0.10
+==============================================  ==============  ==============
+
+The skew budget is the balancing tolerance of 0.08 ns, half a buffer step (0.07 ns), and about
+0.15 ns of spread inside a group, from the different wire lengths of a subtree's stages. With
+5% OCV, two registers at opposite ends of the strip share only the trunk (0.5 ns), and their
+unshared 1.7 ns costs about 0.17 ns of a setup or hold check. Run 9's tree shared more of its
+length but had 3.5 ns unshared, which cost about 0.35 ns. ``make clock-report`` checks the
+budgets on the tree and ``make clock-report-final`` on the routed design, and both fail on any
+register or SRAM outside them. ``make clock-report-bad`` shows the report failing on a known
+bad tree, in which three delay cells sit ahead of one clock gate and one ahead of the log's
+clock buffer.
+
+For comparison, run 9's tree had 31 to 39 stages between pin and register: a buffer every
+250 um along trunk and spine, two more that the tree builder added at each branch point, a
+delay chain ahead of most groups (a delay cell and three buffers), and seven to nine levels of
+the tree builder's clustered tree below each rib or gate. It gave 4.44 to 5.20 ns of insertion
+delay on ``clk_sample`` and 4.67 to 5.56 ns on ``clk_fabric``, with skews of 0.76 and 0.89 ns,
+on the routed design.
+
+SRAM clock pins
+---------------
+
+Each SRAM clock pin hangs through one sg13g2_buf_8, just outside the macro, on the spine net
+that feeds its slice's rib, and the balancing delays it until it leads the register mean of its
+clock by 0.8 ns. The SRAM data inputs need about 0.9 ns of hold at the slow corner, and the
+lead covers most of it. The lead cannot be larger, because the log's address comes straight
+from the AHB address phase and loses setup by the same amount.
+
+Clock pin slew
+--------------
+
+Sign-off limits the slew at every register clock pin to 150 ps at the typical corner. We judge
+it on global-route parasitics at the slow corner, where a slew set by the driver is about 1.5
+times the typical one. A leaf net whose slowest register clock pin has more than 0.15 ns there
+gets its far sinks a buffer of their own, which hangs on the leaf buffer's input net, so that
+those registers keep their number of stages. Run 9 judged the same bar on placement estimates,
+which draw a leaf net straight across an SRAM, and 25 clock pins behind the log reached up to
+309 ps once routed.
+
+Shift mode
+----------
 
 In ``shift`` mode both clock ports come from one source, so the paths between the domains
 (synchronizer first stages, Gray pointers, handshakes) have a hold relation there and none in

@@ -1,18 +1,12 @@
-# Latency balancing below the fishbone
-#
-# The tree builder balances the subtrees of one root only. Below the fishbone every rib is a
-# root of its own, and each clock gate's registers hang one gate and several buffer levels
-# deeper than the rib's free registers. This script measures the mean clock arrival (slow
-# corner, late) of every group of registers: the registers below each clock gate, and the
-# free registers below each buffer on a rib. Each group that arrives early gets a chain of
-# delay cells at its root, until every group lies within the tolerance of the latest one.
-# The SRAM clock pins hang on the ribs through one buffer each and are brought to a fixed
-# lead ahead of the registers instead. Their inputs want about 0.9 ns of hold at the slow
-# corner, and the log's address comes straight from the AHB address phase, so the lead
-# splits the difference between hold on the SRAM inputs and setup from the bus.
-# Sourced from post_cts.tcl with the constraints read and the clocks propagated.
+# Latency balancing below the ribs
 
-set balance_tolerance 0.10e-9
+# A gated register has a clock gate and more stages on its way than a free one. Each group of
+# registers (those of one clock gate, or the free ones of one rib) that arrives early gets a
+# delay chain at its root until it lies within the tolerance of the latest group. The SRAM
+# clock pins are brought to a fixed lead instead: their inputs want about 0.9 ns of hold at the
+# slow corner, and the log's address comes straight from the AHB address phase, so the lead
+# splits the difference between hold on the SRAM inputs and setup from the bus.
+set balance_tolerance 0.08e-9
 set balance_rounds 3
 set sram_lead 0.8e-9
 set gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
@@ -63,25 +57,53 @@ proc ::ambriza_group_pins {root_iterm} {
     return $pins
 }
 
-# Late arrival of the rising clock edge at a pin, slow corner
+# Arrival of the rising clock edge at a pin at the slow corner, midway between early and late
+# as sign-off takes it
 proc ::ambriza_arrival {pin_name} {
     set pin [get_pins $pin_name]
-    set worst ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ slow } [$path tag]]} {
-            set arrival [$path arrival]
-            if {$worst eq "" || $arrival > $worst} {
-                set worst $arrival
+    set times {}
+    foreach side {min max} {
+        set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ slow } [$path tag]]} {
+                lappend times [$path arrival]
             }
         }
+        $paths finish
     }
-    $paths finish
-    return $worst
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# Delay cells for a gap: a delay cell for each 0.6 ns, then a buffer for each 0.13 ns, as
+# measured on global-route parasitics at the slow corner. A gap below half a buffer gets none.
+proc ::ambriza_delay_cells {gap} {
+    set cells [lrepeat [expr {int($gap / 0.6e-9)}] sg13g2_dlygate4sd3_1]
+    set rest [expr {$gap - 0.6e-9 * [llength $cells]}]
+    lappend cells {*}[lrepeat [expr {int(round($rest / 0.13e-9))}] sg13g2_buf_4]
+    return $cells
+}
+
+# A chain of the cells ahead of a pin, placed beside the pin's instance
+proc ::ambriza_add_delay {iterm cells prefix} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    foreach cell $cells {
+        set name "${prefix}_$::ambriza(delay_cells)"
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name $name -net_name "${name}_net" \
+            -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
+        incr ::ambriza(delay_cells)
+    }
 }
 
 set ::ambriza(gate_masters) $gate_masters
+set ::ambriza(delay_cells) 0
 set block [ord::get_db_block]
 
 # Group roots: every clock gate's clock input, and every buffer input on a rib
@@ -121,14 +143,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 960 "balancing [llength $groups] register groups below the ribs"
 
-set delay_masters {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
-set inserted 0
-for {set round 1} {$round <= $balance_rounds} {incr round} {
-    estimate_parasitics -placement
+# Mean late arrival of each group of registers, as {root mean clock lead}
+proc ::ambriza_group_means {groups} {
     sta::find_timing
-    # mean arrival per group, per clock
     set means {}
-    set latest {}
     foreach group $groups {
         lassign $group root pins lead
         set times {}
@@ -138,51 +156,86 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
                 lappend times $arrival
             }
         }
-        if {![llength $times]} {
-            continue
-        }
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        # the clock of the group, from its first register
-        set clock [get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]]
-        lappend means [list $root $mean $clock $lead]
-        if {$lead == 0.0 && (![dict exists $latest $clock] || $mean > [dict get $latest $clock])} {
-            dict set latest $clock $mean
+        if {[llength $times]} {
+            set clock [get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]]
+            lappend means [list $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $clock $lead]
         }
     }
-    set changed 0
-    set worst_gap 0.0
-    foreach entry $means {
-        lassign $entry root mean clock lead
-        set gap [expr {[dict get $latest $clock] - $lead - $mean}]
-        set worst_gap [expr {max($worst_gap, $gap)}]
-        if {$gap <= $balance_tolerance} {
-            continue
-        }
-        # Cells are added for 85% of the gap, since placement and the added load push the
-        # latest group later too: a delay cell for each 0.5 ns, then a buffer for each 0.12 ns.
-        set gap [expr {0.85 * $gap}]
-        set cells [lrepeat [expr {int($gap / 0.5e-9)}] sg13g2_dlygate4sd3_1]
-        set rest [expr {$gap - 0.5e-9 * [llength $cells]}]
-        lappend cells {*}[lrepeat [expr {max(1, int(round($rest / 0.12e-9)))}] sg13g2_buf_4]
-        set inst [$root getInst]
-        set load_pin "[$inst getName]/[[$root getMTerm] getName]"
-        set box [$inst getBBox]
-        foreach cell $cells {
-            set name "clock_balance_$inserted"
-            insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] -buffer_name $name -net_name "${name}_net" \
-                -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
-                                [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
-            incr inserted
-        }
-        incr changed
-    }
-    utl::info FLW 961 [format "balancing round %d: latest %s, widest gap %.3f ns, %d groups delayed" \
-        $round [dict map {clock value} $latest { format %.3f [expr {$value * 1e9}] }] [expr {$worst_gap * 1e9}] $changed]
-    if {!$changed} {
-        break
-    }
-    detailed_placement
+    return $means
 }
+
+# Rounds of delay chains for the groups that arrive early against the target of their clock:
+# the latest group's mean when targets is empty, or the given one. Returns the targets.
+proc ::ambriza_balance {groups rounds tolerance targets label} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set means [::ambriza_group_means $groups]
+        set latest $targets
+        if {![dict size $latest]} {
+            foreach entry $means {
+                lassign $entry root mean clock lead
+                if {$lead == 0.0 && (![dict exists $latest $clock] || $mean > [dict get $latest $clock])} {
+                    dict set latest $clock $mean
+                }
+            }
+        }
+        set changed 0
+        set worst_gap 0.0
+        global_route -start_incremental
+        foreach entry $means {
+            lassign $entry root mean clock lead
+            set gap [expr {[dict get $latest $clock] - $lead - $mean}]
+            set worst_gap [expr {max($worst_gap, $gap)}]
+            if {$gap <= $tolerance} {
+                continue
+            }
+            # Cells are added for 85% of the gap, since placement and the added load push the
+            # latest group later too.
+            set cells [::ambriza_delay_cells [expr {0.85 * $gap}]]
+            if {[llength $cells]} {
+                ::ambriza_add_delay $root $cells clock_balance
+                incr changed
+            }
+        }
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        utl::info FLW 961 [format "%s round %d: target %s, widest gap %.3f ns, %d groups delayed" $label \
+            $round [dict map {clock value} $latest { format %.3f [expr {$value * 1e9}] }] [expr {$worst_gap * 1e9}] $changed]
+        if {!$changed} {
+            break
+        }
+    }
+    return $latest
+}
+
+set targets [::ambriza_balance $groups $balance_rounds $balance_tolerance {} "group balancing"]
+
+# Subgroups: the registers below each buffer of a group's first stage. A gate drives its
+# first stage through the strong buffer beside it. Only early subgroups are trimmed, against
+# the targets of the group balancing.
+set subgroups {}
+foreach group $groups {
+    lassign $group root pins lead
+    if {$lead != 0.0} {
+        continue
+    }
+    set inst [$root getInst]
+    if {[[$inst getMaster] getName] in $gate_masters} {
+        set inst [[lindex [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }] 0] getInst]
+    }
+    foreach iterm [[::ambriza_single_output $inst] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+            set child_pins [::ambriza_group_pins $iterm]
+            if {[llength $child_pins]} {
+                lappend subgroups [list $iterm $child_pins 0.0]
+            }
+        }
+    }
+}
+utl::info FLW 967 "trimming [llength $subgroups] subgroups"
+::ambriza_balance $subgroups 2 $balance_tolerance $targets "subgroup trim"
 
 # The two clocks brought to one mean arrival
 # In shift mode both clock ports come from one source, so the paths between the domains have
@@ -191,7 +244,6 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 # hold to -0.83 ns on those paths. The earlier clock gets a delay chain at the root of its
 # trunk, which moves all of its registers and SRAMs together. Port budgets count from each
 # clock's mean arrival, so the functional modes see no change.
-estimate_parasitics -placement
 sta::find_timing
 set sums {}
 foreach group $groups {
@@ -223,25 +275,18 @@ set late [expr {$early eq "clk_sample" ? "clk_fabric" : "clk_sample"}]
 set gap [expr {[dict get $clock_means $late] - [dict get $clock_means $early]}]
 utl::info FLW 964 [format "clock means: clk_sample %.3f ns, clk_fabric %.3f ns" \
     [expr {[dict get $clock_means clk_sample] * 1e9}] [expr {[dict get $clock_means clk_fabric] * 1e9}]]
-if {$gap > $balance_tolerance} {
-    set cells [lrepeat [expr {int($gap / 0.5e-9)}] sg13g2_dlygate4sd3_1]
-    set rest [expr {$gap - 0.5e-9 * [llength $cells]}]
-    lappend cells {*}[lrepeat [expr {max(1, int(round($rest / 0.12e-9)))}] sg13g2_buf_4]
+set cells [::ambriza_delay_cells $gap]
+if {[llength $cells]} {
     set root_inst [$block findInst "${early}_trunk_0"]
     if {$root_inst eq "NULL"} {
         utl::error FLW 965 "no trunk root ${early}_trunk_0"
     }
-    set box [$root_inst getBBox]
-    foreach cell $cells {
-        set name "clock_match_$inserted"
-        insert_buffer -buffer_cell $cell -load_pins [get_pins "${early}_trunk_0/A"] -buffer_name $name -net_name "${name}_net" \
-            -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
-                            [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
-        incr inserted
-    }
+    global_route -start_incremental
+    ::ambriza_add_delay [$root_inst findITerm A] $cells clock_match
     detailed_placement
-    estimate_parasitics -placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
     sta::find_timing
     utl::info FLW 966 [format "%s delayed by %d cells at its trunk's root for a gap of %.3f ns" $early [llength $cells] [expr {$gap * 1e9}]]
 }
-utl::info FLW 962 "$inserted balancing cells in clock paths"
+utl::info FLW 962 "$::ambriza(delay_cells) balancing cells in clock paths"

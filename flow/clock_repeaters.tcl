@@ -1,18 +1,9 @@
-# Repeaters for clock sinks far from their leaf buffer
-#
-# The tree builder clusters a gated branch's registers as one group, even where the placer
-# has put a few of them far from the rest. Run 7's tree drove four registers of lane 4's
-# held-record bank from a leaf buffer 750 um away, with 0.21 ns of slew at the slow corner
-# (run 5: 190.7 ps at the typical corner at 13 clock pins, over the 150 ps limit). On every
-# net that reaches a register's clock pin with more than 0.13 ns of slew at the slow corner,
-# (slew in the constraints' unit, ns) the sinks are split into groups that lie within 100 um of each other: the leaf buffer
-# moves to the largest group, and each other group gets its own sg13g2_buf_8 at its
-# centroid, with a repeater every 300 um on the way. The few tens of picoseconds that this
-# adds to a group's latency are left to the group balancing that follows.
-# Sourced from post_cts.tcl with the constraints read, before the balancing.
+# Own buffers for clock sinks far from their leaf buffer
 
-set repeater_slew 0.13
-set repeater_step 300.0
+# A leaf buffer can still serve a few registers apart from the rest of its group, for example
+# across a channel. Sign-off allows 150 ps at the typical corner, and a leaf net over 0.15 ns
+# at the slow corner on global-route parasitics has its sinks split into groups within 100 um.
+set repeater_slew 0.15
 set group_span 100.0
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -44,8 +35,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-estimate_parasitics -placement
-set repeaters 0
+global_route -start_incremental
+set added 0
 set moved 0
 set treated 0
 foreach net [dict values $leaf_nets] {
@@ -70,7 +61,8 @@ foreach net [dict values $leaf_nets] {
         continue
     }
     incr treated
-    # groups of sinks within group_span of the group's first sink, in x order
+
+    # Groups of sinks within group_span of the group's first sink, in x order
     set groups {}
     set entries {}
     foreach sink $sinks {
@@ -93,7 +85,6 @@ foreach net [dict values $leaf_nets] {
         }
     }
     set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
-    # the leaf buffer goes to the largest group's centroid
     set centroids [lmap group $groups {
         set sum_x 0.0
         set sum_y 0.0
@@ -103,10 +94,15 @@ foreach net [dict values $leaf_nets] {
         }
         list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     }]
+
+    # The leaf buffer goes to the largest group, and every other group gets an sg13g2_buf_8 at
+    # its middle. That buffer hangs on the leaf buffer's input net while the net has fanout to
+    # spare, so that its registers keep their number of stages.
     lassign [lindex $centroids 0] hx hy
     set master [$driver_inst getMaster]
     $driver_inst setLocation [expr {int($hx * $dbu) - [$master getWidth] / 2}] [expr {int($hy * $dbu) - [$master getHeight] / 2}]
     incr moved
+    set feed [[$driver_inst findITerm A] getNet]
     for {set index 1} {$index < [llength $groups]} {incr index} {
         lassign [lindex $centroids $index] cx cy
         # one name at a time: get_pins given a list of these escaped names finds none of them
@@ -115,25 +111,22 @@ foreach net [dict values $leaf_nets] {
             set sink [lindex $entry 2]
             lappend pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
         }
-        set name "clock_reach_$repeaters"
+        set name "clock_reach_$added"
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name $name -net_name "${name}_net" \
             -location [list $cx $cy]
-        incr repeaters
-        # insert_buffer adds a number to the name, so the new cell is found as the sinks' driver
-        set load [::ambriza_driver [lindex $groups $index 0 2]]
-        set distance [expr {abs($cx - $hx) + abs($cy - $hy)}]
-        set hops [expr {int(ceil($distance / $repeater_step)) - 1}]
-        for {set hop 1} {$hop <= $hops} {incr hop} {
-            set fraction [expr {double($hop) / ($hops + 1)}]
-            set name "clock_reach_$repeaters"
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "[$load getName]/A"] \
-                -buffer_name $name -net_name "${name}_net" \
-                -location [list [expr {$cx + ($hx - $cx) * $fraction}] [expr {$cy + ($hy - $cy) * $fraction}]]
-            set load [::ambriza_driver [$load findITerm A]]
-            incr repeaters
+        incr added
+        # insert_buffer adds a number to the name, so the new cell is found as the sinks' driver.
+        set buffer [::ambriza_driver [lindex $groups $index 0 2]]
+        set feed_loads [llength [lmap iterm [$feed getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+        if {$feed_loads < 8} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $feed
         }
     }
     utl::info FLW 952 [format "%s: %.3f ns of slew, %d sinks in %d groups" [$net getName] \
         $worst [llength $sinks] [llength $groups]]
 }
-utl::info FLW 953 "$treated clock leaf nets over the slew bar: $moved leaf buffers moved, $repeaters repeaters added"
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+utl::info FLW 953 "$treated clock leaf nets over the slew bar: $moved leaf buffers moved, $added buffers added"

@@ -1,4 +1,4 @@
-# Clock arrivals per clock and corner, port register spread and worst slack
+# Clock arrivals per clock and corner against the tree's budgets, port register spread and worst slack
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -8,17 +8,27 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+
+# Parasitics: extracted, or from the global router (routed here when the database holds no routes)
 if {$::env(REPORT_PARASITICS) eq "spef"} {
     read_spef $::env(REPORT_SPEF)
 } elseif {$::env(REPORT_PARASITICS) eq "global_routing"} {
     if {![grt::have_routes]} {
-        utl::error FLW 950 "$::env(REPORT_DB) holds no global routes"
+        source $::env(FLOW_DIR_PROJECT)/fastroute.tcl
+        global_route -allow_congestion
     }
     estimate_parasitics -global_routing
 } else {
-    estimate_parasitics -placement
+    utl::error FLW 951 "unknown REPORT_PARASITICS '$::env(REPORT_PARASITICS)', expected spef or global_routing"
 }
-set window [expr {$::env(PORT_WINDOW_NS) * 1e-9}]
+
+# Budgets at the slow corner, in ns
+set budget_corner slow
+set insertion_budget [expr {$::env(CLOCK_INSERTION_NS) * 1e-9}]
+set skew_budget [expr {$::env(CLOCK_SKEW_NS) * 1e-9}]
+set sram_lead [expr {$::env(SRAM_LEAD_NS) * 1e-9}]
+set sram_tolerance [expr {$::env(SRAM_LEAD_TOLERANCE_NS) * 1e-9}]
+
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set summary [open $report_dir/clocks.txt w]
@@ -27,6 +37,11 @@ set failures 0
 proc say {line} {
     puts $line
     puts $::summary $line
+}
+
+proc fail {line} {
+    say "FAIL $line"
+    incr ::failures
 }
 
 proc is_macro {pin} {
@@ -57,6 +72,9 @@ proc ns {seconds} {
 
 # Registers by clock, with their arrival at every corner
 set corners $::env(CORNERS)
+if {$budget_corner ni $corners} {
+    fail "no corner $budget_corner: the budgets cannot be judged at $corners"
+}
 sta::find_timing
 foreach clock {clk_sample clk_fabric} {
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -85,9 +103,9 @@ foreach path $to_outputs {
     }
 }
 
-# Insertion delay, skew and port spread
-say [format "%-10s %-5s %9s %8s %8s %8s %8s %6s %9s %9s %8s" clock corner registers \
-    min mean max skew ports "port min" "port max" "sram max"]
+# Insertion delay, skew, SRAM lead and port spread
+say [format "%-10s %-5s %9s %8s %8s %8s %8s %9s %9s %6s %9s %9s" clock corner registers \
+    min mean max skew "lead min" "lead max" ports "port min" "port max"]
 foreach clock {clk_sample clk_fabric} {
     foreach corner $corners {
         set times {}
@@ -99,8 +117,7 @@ foreach clock {clk_sample clk_fabric} {
             }
         }
         if {![llength $times]} {
-            say "FAIL no arrivals: $clock has no propagated arrival at $corner"
-            incr failures
+            fail "no arrivals: $clock has no propagated arrival at $corner"
             continue
         }
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -108,36 +125,42 @@ foreach clock {clk_sample clk_fabric} {
         set latest [tcl::mathfunc::max {*}$times]
 
         set offsets {}
-        set outside {}
         foreach instance [dict keys [dict get $port_registers $clock]] {
-            if {![dict exists $by_instance $instance]} {
-                continue
-            }
-            set offset [expr {[dict get $by_instance $instance] - $mean}]
-            lappend offsets $offset
-            if {abs($offset) > $window} {
-                lappend outside [list $offset $instance]
+            if {[dict exists $by_instance $instance]} {
+                lappend offsets [expr {[dict get $by_instance $instance] - $mean}]
             }
         }
-        set macro_times {}
+        set leads {}
         set macro_arrivals [expr {[dict exists $arrivals $clock macros] ? [dict get $arrivals $clock macros] : {}}]
         dict for {pin corner_times} $macro_arrivals {
             if {[dict exists $corner_times $corner]} {
-                lappend macro_times [dict get $corner_times $corner]
+                lappend leads [list [expr {$mean - [dict get $corner_times $corner]}] $pin]
             }
         }
-        say [format "%-10s %-5s %9d %8s %8s %8s %8s %6d %9s %9s %8s" $clock $corner [llength $times] \
-            [ns $earliest] [ns $mean] [ns $latest] [ns [expr {$latest - $earliest}]] [llength $offsets] \
+        set lead_values [lmap entry $leads { lindex $entry 0 }]
+        say [format "%-10s %-5s %9d %8s %8s %8s %8s %9s %9s %6d %9s %9s" $clock $corner [llength $times] \
+            [ns $earliest] [ns $mean] [ns $latest] [ns [expr {$latest - $earliest}]] \
+            [expr {[llength $leads] ? [ns [tcl::mathfunc::min {*}$lead_values]] : "none"}] \
+            [expr {[llength $leads] ? [ns [tcl::mathfunc::max {*}$lead_values]] : "none"}] \
+            [llength $offsets] \
             [expr {[llength $offsets] ? [ns [tcl::mathfunc::min {*}$offsets]] : "none"}] \
-            [expr {[llength $offsets] ? [ns [tcl::mathfunc::max {*}$offsets]] : "none"}] \
-            [expr {[llength $macro_times] ? [ns [tcl::mathfunc::max {*}$macro_times]] : "none"}]]
-        if {[llength $outside]} {
-            set worst [lindex [lsort -real -decreasing -index 0 [lmap entry $outside {
-                list [expr {abs([lindex $entry 0])}] [lindex $entry 1] [lindex $entry 0]
-            }]] 0]
-            say "FAIL port window: $clock $corner: [llength $outside] port registers more than\
-                $::env(PORT_WINDOW_NS) ns from the mean, worst [ns [lindex $worst 2]] ns at [lindex $worst 1]"
-            incr failures
+            [expr {[llength $offsets] ? [ns [tcl::mathfunc::max {*}$offsets]] : "none"}]]
+
+        if {$corner ne $budget_corner} {
+            continue
+        }
+        if {$latest > $insertion_budget} {
+            fail "insertion: $clock $corner: latest register at [ns $latest] ns, budget [ns $insertion_budget] ns"
+        }
+        if {$latest - $earliest > $skew_budget} {
+            fail "skew: $clock $corner: registers spread over [ns [expr {$latest - $earliest}]] ns, budget [ns $skew_budget] ns"
+        }
+        foreach entry $leads {
+            lassign $entry lead pin
+            if {abs($lead - $sram_lead) > $sram_tolerance} {
+                fail "lead: $clock $corner: $pin [ns $lead] ns ahead of the register mean,\
+                    budget [ns $sram_lead] +/- [ns $sram_tolerance] ns"
+            }
         }
     }
 }

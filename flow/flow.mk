@@ -18,7 +18,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl fl
     flow/pdn.tcl flow/scan.tcl flow/tracks.tcl flow/fastroute.tcl
 GLOBAL_PLACE_INPUTS := flow/config.mk flow/global_place.tcl constraints/ambriza_raw.sdc
 PLACE_INPUTS := flow/config.mk flow/detail_place.tcl
-CTS_INPUTS := flow/config.mk flow/late.mk flow/clock_tree.tcl flow/clock_repeaters.tcl flow/balance_clock.tcl \
+CTS_INPUTS := flow/config.mk flow/late.mk flow/clock_tree.tcl flow/clock_repeaters.tcl flow/balance_clock.tcl flow/fastroute.tcl \
     flow/post_cts.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
 GLOBAL_ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/fastroute.tcl
 ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk
@@ -168,24 +168,31 @@ report-place: $(PLACE_STAMP)
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
 	cat $(FLOW_WORK)/place_reports/slack.txt
 
-# Clock arrivals per clock and corner, and the spread of the port registers around the mean
-CLOCK_REPORT = REPORT_DB=$(1) REPORT_DIR=$(FLOW_WORK)/$(2) REPORT_PARASITICS=$(3) PORT_WINDOW_NS=$(4) \
+# Clock arrivals per clock and corner against the tree's budgets at the slow corner
+# (specification, "Clocking"), with the spread of the port registers around the mean
+CLOCK_BUDGET = CLOCK_INSERTION_NS=3.0 CLOCK_SKEW_NS=0.30 SRAM_LEAD_NS=0.80 SRAM_LEAD_TOLERANCE_NS=0.10
+CLOCK_REPORT = REPORT_DB=$(1) REPORT_DIR=$(FLOW_WORK)/$(2) REPORT_PARASITICS=$(3) $(CLOCK_BUDGET) \
     SDC=$(CURDIR)/constraints/ambriza_raw.sdc \
     $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=$(2)
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/ambriza_raw/base
 
 clock-report: $(CTS_STAMP)
-	$(call CLOCK_REPORT,$(CTS_ODB),clock_report,placement,0.5)
+	$(call CLOCK_REPORT,$(CTS_ODB),clock_report,global_routing)
 
-# The same report must fail when the window is too narrow for any tree.
+# The same report must fail on a known bad tree, and for each of its faults.
+BAD_CLOCK_TREE := tests/cases/bad_clock_tree
 clock-report-bad: $(CTS_STAMP)
-	! $(call CLOCK_REPORT,$(CTS_ODB),clock_report_bad,placement,0.001)
-	grep -q "^FAIL port window" $(FLOW_LOGS)/clock_report_bad.log
-	@echo "clock report: a 1 ps window failed as expected"
+	CHECK_DB=$(CTS_ODB) BAD_DB=$(FLOW_WORK)/bad_clock_tree.odb \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(BAD_CLOCK_TREE)/damage.tcl RUN_LOG_NAME_STEM=bad_clock_tree
+	! $(call CLOCK_REPORT,$(FLOW_WORK)/bad_clock_tree.odb,clock_report_bad,global_routing)
+	@for rule in $$(cat $(BAD_CLOCK_TREE)/expected_failures); do \
+	    grep -q "^FAIL $$rule:" $(FLOW_LOGS)/clock_report_bad.log || { echo "bad clock tree: $$rule did not fail"; exit 1; }; \
+	done
+	@echo "bad clock tree: every expected budget failed"
 
 # On the routed design, with the parasitics that the final report extracted
 clock-report-final: $(FINISH_STAMP)
-	REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef $(call CLOCK_REPORT,$(FINAL_ODB),clock_report_final,spef,0.5)
+	REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef $(call CLOCK_REPORT,$(FINAL_ODB),clock_report_final,spef)
 
 route-report: $(GLOBAL_ROUTE_STAMP)
-	$(call CLOCK_REPORT,$(GLOBAL_ROUTE_ODB),route_report,global_routing,0.5)
+	$(call CLOCK_REPORT,$(GLOBAL_ROUTE_ODB),route_report,global_routing)

@@ -2,11 +2,10 @@
 # routing and finishing
 
 # Clock tree
-# Each clock gets its own trunk to the middle of the strip, and the tree builder works below it.
-# IHP's fanout limit of 8 binds clock nets too, so the clusters hold at most 8 sinks.
+# flow/clock_tree.tcl builds both trees before the tree builder runs. The builder is handed the
+# two port nets, each of which then drives only its trunk's first buffer, so it adds nothing.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -clk_nets {clk_sample clk_fabric}
 # Port budgets move with the tree, so timing is repaired only after the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -1,51 +1,6 @@
-# SRAM clock pins, port budgets on the built tree, then setup and hold repair at both corners
+# After the tree: constraints again, clock slew and balance on routed clock wires, repair
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-
-# SRAM clock pins
-# clock_tree.tcl took them off before the tree builder. Each hangs on the rib of its band
-# through one sg13g2_buf_8 just outside the macro, so that the SRAM is clocked a few buffer
-# stages ahead of the registers: its data inputs want about 0.9 ns of hold at the slow
-# corner, and its read data has a two-cycle path or a full fabric cycle.
-set ribs 8
-set band_width [expr {double([$core xMax] - [$core xMin]) / $ribs}]
-set hang_master [[ord::get_db] findMaster sg13g2_buf_8]
-set hung 0
-foreach entry $::ambriza(macro_clock_pins) {
-    lassign $entry inst_name pin_name clock
-    set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm $pin_name]
-    set pin_box [$iterm getBBox]
-    set macro_box [$inst getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    # just outside the macro's edge that holds the pin
-    set outside [expr {int(6 * $dbu)}]
-    if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
-        set y [expr {[$macro_box yMin] - $outside}]
-    } else {
-        set y [expr {[$macro_box yMax] + $outside}]
-    }
-    set index [expr {min($ribs - 1, max(0, int(($x - [$core xMin]) / $band_width)))}]
-    set rib [$block findNet "${clock}_rib_$index"]
-    if {$rib eq "NULL"} {
-        utl::error FLW 949 "no rib ${clock}_rib_$index for $inst_name/$pin_name"
-    }
-    set name "${clock}_sram_$hung"
-    set buffer [odb::dbInst_create $block $hang_master $name]
-    $buffer setLocation [expr {$x - [$hang_master getWidth] / 2}] [expr {$y - [$hang_master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $rib
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    $iterm connect $net
-    incr hung
-}
-utl::info FLW 950 "hung $hung SRAM clock pins on the ribs"
-detailed_placement
 
 # The constraints take the registers' mean clock arrival as the ports' reference once the
 # tree exists. The flow has dropped SDC_FILE by this stage, so the path comes under its own name.
@@ -53,9 +8,21 @@ set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Clock sinks far from their leaf buffer get repeaters
+# Clock wires from the global router
+# Leaf slews and the balancing are judged on routed wires. Placement estimates draw a leaf net
+# straight across an SRAM, and run 9's repeater bar passed 25 such nets that reached 309 ps
+# at their clock pins once routed around it.
+# The flow clears the routing layer settings at this stage, and fastroute.tcl reads them, so
+# they are taken back from the database.
+set tech [ord::get_db_tech]
+set ::env(MIN_ROUTING_LAYER) [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set ::env(MAX_ROUTING_LAYER) [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+source $::env(FLOW_DIR_PROJECT)/fastroute.tcl
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# Clock sinks far from their leaf buffer
 source $::env(FLOW_DIR_PROJECT)/clock_repeaters.tcl
-detailed_placement
 
 # Register groups below the ribs brought to one latency
 source $::env(FLOW_DIR_PROJECT)/balance_clock.tcl

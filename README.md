@@ -34,6 +34,7 @@ from the utilization rule at 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4
 | Hold at the fast corner, 50 ps uncertainty, both modes | `func` met; `shift` -0.007 ns on 1 endpoint: a miss | Run 9 (sign-off) |
 | Shift mode at 25 MHz, recovery through the reset bypass | setup, recovery and removal met in `shift` | Run 9 (sign-off) |
 | Port registers within 500 ps of their clock's mean arrival | -0.175 to +0.232 ns (clk_sample), -0.105 to +0.140 ns (clk_fabric), slow corner | Run 9, `make signoff` clock report |
+| Clock insertion at most 3.0 ns and skew at most 0.30 ns per clock, slow corner | run 9: 4.44 to 5.20 ns and 0.76 ns (clk_sample), 4.67 to 5.56 ns and 0.89 ns (clk_fabric), a miss; rebuilt tree: 2.10 to 2.31 ns and 0.21 ns, 2.07 to 2.26 ns and 0.19 ns (global-route parasitics) | Run 9, `make signoff` clock report; rebuilt tree at the clock stage on the floorplan of `687ac42` |
 | Clock-pin slew at most 150 ps (typical corner) | 25 of 8,778 pins over, worst 309 ps: a miss | Run 9 (sign-off) |
 | Slew, capacitance and fanout within Liberty's limits | 38 slews (worst 4.64 ns), 22 capacitances (worst 364 fF) over at the slow corner: a miss | Run 9 (sign-off) |
 | Throughput, at least 0.999 samples per lane per cycle | 1.0000 | bench run `workload` (sign-off bench check) |
@@ -74,11 +75,12 @@ estimate.
   bench (`tb/`), constraints for `func` and `shift` (`constraints/`), flow from synthesis to GDS
   with its own floorplan, grid, scan, clock tree, repair and ECO scripts (`flow/`), scan and
   four-state simulations (`sim/`), specification, interface and review (`doc/`).
-- Clock trees: each clock runs from its west pin to the middle of the strip and fans out in a
-  balanced fishbone with SRAM clock pins on the ribs (`flow/clock_tree.tcl`,
-  `flow/post_cts.tcl`, `flow/balance_clock.tcl`, `flow/clock_repeaters.tcl`); the constraints
-  are read again once the tree is built, and timing is repaired after it, in `func` and in a
-  `shift`-only hold pass (`flow/shift_hold.tcl`).
+- Clock trees: each clock runs from its west pin to the middle of the strip and through a
+  balanced spine to eight ribs, with subtrees of at most 8 sinks a stage below them, built to
+  the specification's insertion and skew budgets and balanced on global-route parasitics
+  (`flow/clock_tree.tcl`, `flow/post_cts.tcl`, `flow/balance_clock.tcl`,
+  `flow/clock_repeaters.tcl`); the constraints are read again once the tree is built, and
+  timing is repaired after it, in `func` and in a `shift`-only hold pass (`flow/shift_hold.tcl`).
 - Routing: global route with repair, detailed route with antenna repair, a timing ECO on the
   routed database with extracted parasitics (`flow/eco.tcl`), fill and GDS.
 - The items still open are in `signoff/pending`.
@@ -90,8 +92,9 @@ estimate.
   not show the detour, and these wires make the setup and slew misses above.
 - The flow's extraction is nominal, while sign-off times the slow corner with 1.12 times the
   capacitance: the flow read -0.58 ns where sign-off reads -1.12 ns (run 9).
-- The clock repeater bar is judged on placement estimates, and leaf nets that cross the log
-  SRAM passed it; their pins reach 309 ps after routing.
+- Run 9's clock repeater bar was judged on placement estimates, and leaf nets that cross the log
+  SRAM passed it; their pins reach 309 ps after routing. The rebuilt tree judges clock-pin slew
+  on global-route parasitics, but it has not yet been through detailed routing and sign-off.
 - Three of the mutants that the bench used to leave alive (`write_count_q` bit 23, the bit
   feeder's `wanted` stuck at 1, `step_sum` bit 16 stuck at 0) are caught only by runs of an
   extra bench, which a release does not count and gate-level simulation does not run. The run
