@@ -14,6 +14,7 @@ help:
 	@echo "make signoff     the level to GDS, own checks on the routed design and the full sign-off run"
 	@echo "make sim         scan shift and four-state reset simulations on the placed netlist, and their bad inputs"
 	@echo "make excerpts    short excerpts of the last sign-off run into doc/reports"
+	@echo "make views       hand-off views of the final database in build/views (make views-check compares their SDC and loads their Liberty)"
 	@echo "make size-table  cells and flops per unit of the synthesized netlist, against the estimate"
 
 # reference model and bench cases
@@ -35,6 +36,7 @@ function:
 
 include flow/flow.mk
 include sim/sim.mk
+include flow/views.mk
 
 # The level from its sources to GDS, the project's own checks on it, and the sign-off run in full
 signoff: finish

@@ -1,0 +1,290 @@
+=============================
+Ambriza-RAW integration notes
+=============================
+
+``ambriza_raw`` is a flat hard block in IHP SG13G2, a 4:1 strip that lies
+between the write formatter on its north side and the head front end on its
+south side. Its control, record and clock pins are on the west edge, and the
+east edge has none. It takes one supply pair on TopMetal1 and leaves
+TopMetal2 to the chip grid. What is seen at its ports and registers is in
+*Ambriza-RAW interface*, and the design behind it in *Ambriza-RAW
+specification*.
+
+The figures here are from run 9, the base revision's last full run, which
+did not pass sign-off (see "Known weaknesses"). The tables of the outline,
+pins, supply stripes, clock insertion, scan chains and slack are written by
+``make integration-tables`` from that run's final database, the chains traced
+in its netlist and its sign-off report, so the next run can replace them.
+
+Hand-off views
+==============
+
+``make views`` writes the views of a revision into
+``build/views/REVISION/`` (``base`` by default) from its final database. They
+are built, not committed. For the final drop the same rules take another
+results folder (``VIEWS_RESULTS``) and revision name (``VIEWS_REVISION``).
+
+=============================  ================================================
+File                           Contents
+=============================  ================================================
+``ambriza_raw.gds``            layout, a copy of the flow's final GDS
+``ambriza_raw.lef``            abstract: outline, pins, and obstructions over
+                               every occupied layer
+``ambriza_raw.v``              netlist without supply pins, and without cells
+                               that have no logic (fill, taps)
+``ambriza_raw_pg.v``           netlist with supply pins and every cell, for LVS
+``ambriza_raw_CORNER.spef``    parasitics at ``slow``, ``typ`` and ``fast``
+``ambriza_raw_CORNER.lib``     timing model at each corner, ``func`` mode
+``ambriza_raw_MODE.sdc``       stand-alone constraints for ``func`` and
+                               ``shift``
+=============================  ================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The SRAMs have no fast view at -40 C, so the fast
+corner takes their -55 C view. The parasitics come from one extraction with
+the kit's rules and cut resistances, as sign-off's do, with the capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast corner (the SPEF's
+``C_UNIT``).
+
+The project's constraints take the port budgets from a procedure of the
+sign-off installation, which the chip team does not have. The stand-alone
+SDC files hold the same constraints as evaluated on the final database, with
+every delay as a plain number. A port delay names its reference with
+``-reference_pin``: the clock pin of the register nearest the clock's mean
+arrival at all three corners. One file therefore serves every corner. A tool
+that does not take ``-reference_pin`` needs the mean arrival of the clock
+(see "Clocks") added to each delay, corner by corner.
+
+Each timing model is written in an OpenROAD session of its own with that
+corner's Liberty and parasitics, because a view written with several corners
+loaded can take another corner's clock-to-output delays. It models the
+``func`` mode. The port drivers are left out of its constraints, so that no
+arc includes the delay of a driving cell, and the clock insertion delays are
+in its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+``make views-check`` times each stand-alone SDC at each corner against the
+project's constraints, comparing worst slack, failing endpoints, total
+negative slack and the slack at all 239 ports, and reads each model back into
+OpenSTA and holds its pins to the abstract's. On run 9 every mode and corner
+agreed within 1.5 ps at the ports and 1.4 ps in worst slack. The differences
+come from the reference register, which the project's constraints pick for
+the one corner loaded, as sign-off runs them, and the stand-alone files for
+all three. ``make views-check-bad`` shows that the comparison fails when the
+sample budget is moved by 0.2 ns (37 ports, while the worst slack does not
+change) and that the model check fails on a renamed pin.
+
+Outline and pins
+================
+
+.. include:: integration/outline.rst
+
+The die is a 4:1 rectangle whose outline is fixed for both revisions, as are
+the pin positions and the macro placement. Signals are routed on Metal2 to
+Metal5, and over the SRAMs only Metal5 carries the block's wires. The
+abstract obstructs Metal1 to TopMetal1 from the west edge to the core's east
+edge, so the chip can cross the block on TopMetal2 only.
+
+Every pin is a 0.20 by 0.80 um rectangle on the die edge, on the layer given
+below. Positions are pin centres in um from the die's lower left corner, along
+x on the north and south edges and along y on the west edge. The abstract
+gives each pin's exact rectangle. Groups on the west edge are separated by
+one free pin slot.
+
+.. include:: integration/pins.rst
+
+Supply
+======
+
+The block has one supply, ``VDD`` at 1.2 V, with ``VSS``. Its grid has
+Metal1 rails along the cell rows, Metal5 straps across the SRAMs' Metal4
+supply pins, and TopMetal1 stripes across the whole height, which are also
+its supply pins. The SRAMs' ``VDD!`` and ``VDDARRAY!`` both join ``VDD``.
+
+.. include:: integration/supply.rst
+
+The chip grid must feed every TopMetal1 stripe from TopMetal2 over the block
+through TopVia2. Nothing of the block's lies on TopMetal2. Where the feeds
+stand and how wide the TopMetal2 straps must be is given in the
+specification's "Power grid" section.
+
+IR drop
+-------
+
+The block's share of the static IR-drop budget is the specification's limit
+of 3% per rail, 36 mV at 1.2 V, counted from its TopMetal1 pins. The chip
+grid's drop down to those pins adds to it and must be budgeted at chip level.
+Sign-off measured 0.16% on ``VDD`` and 0.14% on ``VSS`` at 101 mW with the
+workload's activity (run 9). That run fed the grid at every pin shape as an
+ideal source, so it says little about the drop between the chip's feed
+points.
+
+Clocks
+======
+
+Both clocks enter on the west edge. Each runs as a trunk from its pin to the
+middle of the strip and fans out in a balanced fishbone, so registers at both
+ends of the strip see the same latency. The table gives the insertion delay
+from the clock pin to the mean arrival at the block's registers, from
+sign-off.
+
+.. include:: integration/clocks.rst
+
+The chip's tree should deliver the clock to its own registers that talk to
+the block at the same latency, because the port budgets count from the mean.
+The block's registers spread around it. Sign-off's largest skew was
+0.918 ns, and the flow's clock report put the port registers within -0.175 to
++0.232 ns (``clk_sample``) and -0.105 to +0.140 ns (``clk_fabric``) of the
+mean at the slow corner (both run 9). The SRAM clock pins lead the registers
+by about 0.8 ns by design.
+
+In ``shift`` mode both clock ports must come from one source, since the paths
+between the two domains are timed as synchronous there. The two trunks are
+built to the same mean arrival for that reason. In ``func`` mode the clocks
+are asynchronous, and every crossing is inside the block.
+
+Port budgets and loads
+======================
+
+An input budget is the latest arrival after the clock's mean arrival at the
+block's registers, and an output budget is the time that the outside needs
+before the next such edge. Minimum delays are 0 ns. For example, if the chip
+clocks its sample registers at the block's mean arrival, a sample must travel
+from such a register to the ``smp_data`` pins in at most 2.8 ns, and it must
+not change before that mean arrival.
+
+=================  ==========  ======  =======  ====================
+Interface          Clock       Input   Output   Load on outputs
+=================  ==========  ======  =======  ====================
+samples            sample      2.8 ns
+written bits       fabric      4.5 ns  4.5 ns   10 fF
+grade records      fabric      5.5 ns  5.5 ns   20 fF
+AHB-Lite           fabric      5.0 ns  5.0 ns   10 fF
+scan (``shift``)   both        10 ns   10 ns    10 fF
+=================  ==========  ======  =======  ====================
+
+The constraints drive data inputs with ``sg13g2_buf_2`` and the clock ports
+with ``sg13g2_buf_4``. A stronger driver or a longer wire at the chip level
+must come out of the budget. Every output comes straight from a register, and
+every input meets its first register after little logic. The input
+capacitance of each pin is in the timing models. The resets and
+``scan_mode`` have no budget (see below).
+
+Resets
+======
+
+``rst_sample_n`` and ``rst_fabric_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer on its own clock,
+so the internal reset ends at the second rising edge after the port rises,
+and the clock must run for the release. The constraints bound each port to
+6.9 ns from its clock's edge at the pin, with no hold relation. The chip can
+assert either reset alone, and the other domain keeps working. The outcome
+at every port is in *Ambriza-RAW interface*, section "Resets".
+
+With ``scan_mode`` high the synchronizers pass the reset ports straight to
+the registers, so that a shifted 0 never fires a reset. Both ports must then
+stay high while the chains shift.
+
+Scan
+====
+
+Every flip-flop of the block is on one of 24 scan chains. A chain runs from
+``scan_in[k]`` to ``scan_out[k]``, holds the flops of one clock domain only,
+and never ends on a synchronizer's first stage. The SRAMs are not on the
+chains.
+
+.. include:: integration/chains.rst
+
+The shift procedure is as follows.
+
+1. Hold ``rst_sample_n`` and ``rst_fabric_n`` high and set ``scan_mode`` to 1
+   for the whole test. This opens every clock gate, bypasses the reset
+   synchronizers and enables ``scan_out``.
+2. Drive ``clk_sample`` and ``clk_fabric`` from one source at 25 MHz
+   (40 ns) or slower.
+3. Set ``scan_en`` to 1. At each rising edge every chain takes the bit on its
+   ``scan_in`` into its first flop and moves the others one place towards
+   ``scan_out``. The scan ports have the 10 ns budgets of "Port budgets and
+   loads": ``scan_in`` settles within 10 ns after the mean arrival, and
+   ``scan_out`` has settled 10 ns before the next one.
+4. A bit shifted in at the first edge reaches ``scan_out`` after as many
+   edges as the chain has flops, so loading or unloading every chain takes as
+   many cycles as the longest one.
+
+With ``scan_en`` low and ``scan_mode`` still 1, one edge captures the
+functional inputs of every flop. The ``shift`` constraints leave ``scan_en``
+free, so they time these paths at 40 ns as well. In functional operation
+``scan_mode`` and ``scan_en`` must be 0 and ``scan_in`` must be held at 0, as
+the ``func`` constraints assume. Each ``scan_out`` is then 0.
+
+No test patterns come with the block. Run 9's shift simulation pushed 0011
+and random patterns through every chain of the final netlist for 2,225
+cycles at 40 ns with no mismatch.
+
+SRAM test pins
+==============
+
+The six lane buffers are ``RM_IHPSG13_2P_256x32_c2_bm_bist``, whose port A
+writes on ``clk_fabric`` and port B reads on ``clk_sample``. The grade log is
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` on ``clk_fabric``. Their wrappers tie
+every BIST input inside the block, so the memories cannot be tested through
+the block's pins except by their functional use. Only the log can be read
+from outside, over AHB-Lite.
+
+==============================  ======================  ======================
+Pins                            Lane buffers            Grade log
+==============================  ======================  ======================
+``A_BIST_*``, ``B_BIST_*``      0                       0 (``A_BIST_*``)
+``A_DLY``, ``B_DLY``            1                       1 (``A_DLY``)
+``A_REN``, ``A_DOUT``           0 and open, since       functional
+                                port A only writes
+``B_WEN``, ``B_DIN``, ``B_BM``  0, since port B only    no port B
+                                reads
+``A_BM``                        functional              all ones, since every
+                                                        write is a whole entry
+==============================  ======================  ======================
+
+The BIST inputs are the clock, the enables, the address, the data and the
+mask of each port (``A_BIST_CLK`` to ``A_BIST_BM``). ``A_DLY`` and ``B_DLY``
+are tied to 1 as the macros' datasheet asks. Their models ignore these pins,
+and sign-off does not check them.
+
+Known weaknesses
+================
+
+Run 9 did not pass sign-off. Its slack, electrical and clocks checks failed,
+and they stand as open items. The worst slacks by mode and corner were these.
+
+.. include:: integration/slacks.rst
+
+* Setup in ``func`` at the slow corner misses by 1.121 ns on 46 endpoints.
+  Lane 1's ``record_valid`` and the lane 0 grader clock gate's enable run
+  across the log SRAM, because placement put their drivers and loads on both
+  sides of it and the estimates before routing did not show the detour. The
+  same wires break Liberty's slew and capacitance limits (38 slews, worst
+  4.64 ns, and 22 capacitances, worst 364 fF, at the slow corner).
+* The flow's own extraction is nominal, while sign-off times the slow corner
+  with 1.12 times the capacitance, so the flow read -0.58 ns where sign-off
+  read -1.121 ns.
+* Hold in ``shift`` at the fast corner misses by 7 ps on one endpoint, from
+  ``scan_in[0]`` to a synchronizer.
+* 25 of 8,778 register clock pins exceed the 150 ps clock slew limit at the
+  typical corner (worst 309 ps). Their leaf buffers sit on the far side of
+  the log SRAM. The flow judged its clock repeaters on placement estimates,
+  which missed them.
+* The IR-drop figure rests on ideal sources at every pin shape (see "IR
+  drop").
+* The abstract carries no antenna values, so a chip net that ends on a block
+  input can break the antenna rule in the GDS while the chip router's own
+  check passes. The chip should place an antenna diode beside each net that
+  drives one of the block's inputs.
+* The timing models cover ``func`` only. The ``shift`` mode is given by its
+  SDC, for block-level timing with the netlist and parasitics.
+* Four mutants survive the bench: ``write_count_q`` bit 23 in the log
+  controller, the bit feeder's ``wanted`` stuck at 1, scan-out gate 12
+  inverted, and ``step_sum`` bit 16 of the timing loop stuck at 0.
+* A statistics read within about five fabric cycles of setting
+  ``STATS_CONTROL.run`` can capture counters as they change. A sample reset
+  during a result handshake can deliver a record with tag 0 and count 0
+  marked not complete, and the bench does not cover it. The open-loop NCO
+  misses its first sync mark, and about 0.5% of codewords see a false sync
+  mark.

@@ -83,6 +83,12 @@ estimate.
   timing is repaired after it, in `func` and in a `shift`-only hold pass (`flow/shift_hold.tcl`).
 - Routing: global route with repair, detailed route with antenna repair, a timing ECO on the
   routed database with extracted parasitics (`flow/eco.tcl`), fill and GDS.
+- Hand-off views: `make views` writes the GDS, the LEF abstract, the netlist with and without
+  supply pins, SPEF and Liberty at the slow, typical and fast corners, and a stand-alone SDC for
+  `func` and `shift` into `build/views/base/` (`VIEWS_FINISH=` takes the final database as it
+  is). `make views-check` times each SDC against the project's constraints at every corner and
+  loads each Liberty (run 9: within 1.5 ps). *Ambriza-RAW integration notes* give the chip team
+  the pins, supply, clocks, budgets, resets, scan and SRAM ties.
 - The items still open are in `signoff/pending`.
 
 ## Known weaknesses
@@ -139,4 +145,5 @@ check whose key stands in `signoff/pending` is open; any other failure fails the
 
 Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `make placed-png`,
 `make routed-png`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish`,
-`make clock-report`, `make route-report`, `make sim`, `make excerpts`, `make size-table`.
+`make clock-report`, `make route-report`, `make sim`, `make excerpts`, `make size-table`,
+`make views`, `make views-check`, `make views-check-bad`, `make integration-tables`.
