@@ -942,9 +942,9 @@ Both clocks enter on the west edge. Each runs from its pin along a clear row to 
 the strip as a trunk, and from there through a balanced binary spine to eight ribs at the
 middles of the eight equal slices of the core. Trunk and spine are sg13g2_buf_16 stages at most
 900 um apart, and every branch of a spine level has the same length and the same number of
-repeaters. They route on Metal4 and Metal5 at twice the minimum width and spacing. Every other
-clock net that drives no register also routes on Metal4 and Metal5, where the resistance is a
-quarter of Metal2's.
+repeaters. They route on Metal4 and Metal5 at twice the minimum width and spacing. The other clock
+nets from buffer to buffer also route on Metal4 and Metal5, where the resistance is a quarter
+of Metal2's.
 
 Below each rib, the free registers of the slice hang on one subtree and its clock gates on
 another, and every gate drives its registers through a subtree of its own. A gate is a weak
