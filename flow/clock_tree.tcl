@@ -370,10 +370,11 @@ foreach entry $::ambriza(macro_clock_pins) {
 utl::info FLW 948 "hung $hung SRAM clock pins ahead of the ribs"
 
 # Routing of the tree
-# Every clock net that drives no register routes on Metal4 and Metal5, and the trunk and spine
-# at twice the width and spacing. Estimates before routing take Metal4's RC for clock nets
-# to match: with the flow's general clock RC, which is four times as resistive, a 900 um
-# repeater step reads 0.25 ns a stage where the routed wire gives about 0.15 ns.
+# The global router keeps clock nets that reach no register or SRAM (buffer to buffer) on
+# Metal4 and Metal5, and the trunk and spine get twice the width and spacing. Estimates before
+# routing take Metal4's RC for clock nets to match: with the flow's general clock RC, which is
+# four times as resistive, a 900 um repeater step reads 0.25 ns a stage where the routed wire
+# gives about 0.15 ns.
 set tech [ord::get_db_tech]
 $block setMinLayerForClock [[$tech findLayer Metal4] getRoutingLevel]
 $block setMaxLayerForClock [[$tech findLayer Metal5] getRoutingLevel]
