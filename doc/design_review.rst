@@ -172,7 +172,8 @@ TopMetal1 pins.
      - high
      - While the sample side is in reset, or the lane is disabled, grading
        entries close as not verified and late results are dropped.
-     - sample_reset
+     - sample_reset, whose five short resets also meet every phase of the
+       result handshake
    * - S5
      - At G = 7,680 bits with 1,024-bit codewords, nine starts are live at
        once, eight across the gap and the one being graded. An 8-entry queue

@@ -327,7 +327,10 @@ written bits            Unaffected. ``wb_ready`` stays high, and a transfer in t
                         first cycle after the reset is taken as any other.
 grade records           Unaffected. Starts that arrive during the reset, and the
                         codewords being graded when it asserted, yield not-verified
-                        records.
+                        records. A codeword whose result was crossing as the reset
+                        asserted yields either its graded record or a not-verified
+                        one with count and energy 0. Records keep their order and
+                        sequence numbers.
 AHB-Lite                Unaffected. ``STATUS`` bit 8 reads 1 during the reset, a
                         few fabric cycles late, and every lock bit reads 0. The
                         statistics counts clear.

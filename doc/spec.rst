@@ -676,6 +676,14 @@ Sample reset alone
   since their enables pass through a cleared synchronizer, and they lock again
   by age.
 
+  A result whose handshake is under way when the reset asserts is either taken
+  with its data or lost with the reset, and its entry then closes as not
+  verified like any grading entry. The reset clears the result's data while
+  its request may still be crossing, so the start queue can take a result
+  with tag 0, count 0 and ``complete`` 0. It drops that result unless entry 0
+  is grading, and that entry closes as not verified either way, so every
+  start keeps exactly one record in its place.
+
 Fabric reset alone
   The start queues, buffer write pointers, sequence numbers, log pointers,
   timestamp, fabric counters and registers clear, so every lane is disabled.
@@ -1674,7 +1682,14 @@ workload          All six lanes graded on a continuous stream,     R6, S6
 sample_reset      ``rst_sample_n`` alone for 20 us in              R1, R2,
                   mid-traffic. ``wb_ready`` stays high, later      R4, S4
                   records are exact, and a transfer comes in the
-                  first cycle after the reset.
+                  first cycle after the reset. Then five resets
+                  of 8 sample cycles meet result handshakes 1 to
+                  19 cycles after a lane forms its result, so
+                  every phase of the handshake is met (the lanes'
+                  head gaps lie 3 bits apart). Every start still
+                  yields one record in order. A record whose
+                  result crossed as a reset came is checked for
+                  its lane and sequence number only.
 fabric_reset      ``rst_fabric_n`` alone for 2 us in mid-traffic.  R1, R4
                   Sequence numbers restart at 0, ``wb_ready``
                   returns on its cycle, AHB address phases at

@@ -177,17 +177,61 @@ def case_workload(name="workload", seed=11, sample_cycles=16000, codewords=10, f
     return scenario(name, sample_cycles, bursts, seed, flags=flags, stats_window=stats)
 
 
+# After the long reset, five short ones fall on result handshakes, the first on codeword 11's
+# and each later one on the next codeword that every lane grades. Each lane's head gap is 3 bits longer than the one before, so its results come about three
+# sample cycles later and one reset meets each lane at another phase of the handshake. Together
+# they cover every sample cycle from 1 to HANDSHAKE_CYCLES after a result is formed.
+SHORT_RESETS = 5
+FIRST_SHORT_RESET_CODEWORD = 11
+SHORT_RESET_LENGTH = 8
+HANDSHAKE_CYCLES = 18
+LANE_STAGGER_BITS = (3, 6, 9, 0, 12, 15)
+
+
 def case_sample_reset():
     seed = 12
-    cycles = 16000
+    cycles = 37000
     rng = np.random.default_rng(seed)
-    bursts = [session(rng, WRITE_START_NS, 10, POSTAMBLE_BITS)]
-    start = 6720
+    bursts = [session(rng, WRITE_START_NS, 30, POSTAMBLE_BITS)]
+    gaps = [HEAD_GAP_BITS + stagger + phase for stagger, phase in zip(LANE_STAGGER_BITS, LANE_PHASES)]
+    start = 6700
     length = 2880
     release = start + length
-    valid = valid_low(cycles, [(release - 10, release + 30)])
-    return scenario("sample_reset", cycles, bursts, seed, sample_valid=valid,
-                    sample_reset=(start, length))
+    spans = [(release - 10, release + 30)]
+
+    def built_with(short):
+        low = spans + [(at + SHORT_RESET_LENGTH - 8, at + SHORT_RESET_LENGTH + 16) for at in short]
+        return scenario("sample_reset", cycles, bursts, seed, gaps=gaps, sample_valid=valid_low(cycles, low),
+                        sample_reset=(start, length),
+                        more_sample_resets=[(at, SHORT_RESET_LENGTH) for at in short])
+
+    # Each short reset in turn is placed one to four cycles after the last lane forms the result of
+    # its codeword, whichever meets the most phases not met yet, with the earlier resets in place.
+    short = []
+    phases = set()
+    wanted = set(range(1, HANDSHAKE_CYCLES + 1))
+    codeword = FIRST_SHORT_RESET_CODEWORD
+    while len(short) < SHORT_RESETS:
+        formed = {}
+        for outcome in sm.Slice(built_with(short)).run():
+            for event in outcome.events:
+                if event[0] == "result" and event[3] == codeword:
+                    formed[outcome.lane] = event[1]
+        if len(formed) < LANES:
+            codeword += 1
+            if codeword > FIRST_SHORT_RESET_CODEWORD + 6 * SHORT_RESETS:
+                raise sm.FragileCase("sample_reset: too few codewords graded in every lane")
+            continue
+        latest = max(formed.values())
+        options = [{latest + delay - cycle for cycle in formed.values()} for delay in range(1, 5)]
+        delay = max(range(4), key=lambda k: len((options[k] & wanted) - phases))
+        short.append(latest + 1 + delay)
+        phases |= options[delay]
+        codeword += 2
+    if not wanted <= phases:
+        raise sm.FragileCase(f"sample_reset: the short resets meet the handshakes only at {sorted(phases)}")
+    print(f"sample_reset: short resets at sample cycles {short}, {sorted(phases)} cycles after a result")
+    return built_with(short)
 
 
 def case_fabric_reset():
@@ -560,11 +604,10 @@ def status_reads(built, outcomes):
     if built.fabric_reset:
         start, length = built.fabric_reset
         blocked.append((start - 2 * STATUS_KEEP_OFF, start + length + 2 * STATUS_KEEP_OFF))
-    reset_ns = None
-    if built.sample_reset:
-        start, length = built.sample_reset
+    resets_ns = []
+    for start, length in ([built.sample_reset] if built.sample_reset else []) + built.more_sample_resets:
         half = channel.SAMPLE_PERIOD_PS / 2000.0
-        reset_ns = (clocks.sample_ns(start) - half, clocks.sample_ns(start + length) - half + 60.0)
+        resets_ns.append((clocks.sample_ns(start) - half, clocks.sample_ns(start + length) - half + 60.0))
 
     reads = []
     for cycle in range(STATUS_STEP, built.fabric_cycles - STATUS_KEEP_OFF, STATUS_STEP):
@@ -583,9 +626,9 @@ def status_reads(built, outcomes):
             if len(window) and window.min() == window.max():
                 mask |= 1 << outcome.lane
                 value |= int(window[0]) << outcome.lane
-        if reset_ns is None or high_ns < reset_ns[0] or low_ns > reset_ns[1]:
+        if all(high_ns < low or low_ns > high for low, high in resets_ns):
             mask |= 1 << 8
-        elif low_ns > reset_ns[0] + 40.0 and high_ns < reset_ns[1] - 60.0:
+        elif any(low_ns > low + 40.0 and high_ns < high - 60.0 for low, high in resets_ns):
             mask |= 1 << 8
             value |= 1 << 8
         reads.append((cycle, ADDRESS_STATUS, mask, value))
@@ -636,8 +679,11 @@ def write_case(built, outcomes, model, root=CASES):
     meta = [built.sample_cycles, built.fabric_cycles, len(SETTINGS_ORDER) + 1 + len(built.writes),
             len(records), built.flags, built.stats_window[0], built.stats_window[1],
             int(T0_NS), sample_reset[0], sample_reset[1], fabric_reset[0], fabric_reset[1],
-            built.hold_window[0], built.hold_window[1], len(reads)]
+            built.hold_window[0], built.hold_window[1], len(reads), len(built.more_sample_resets)]
     write_lines(os.path.join(folder, "meta.hex"), [f"{word:08x}" for word in meta])
+    if built.more_sample_resets:
+        write_lines(os.path.join(folder, "sample_resets.hex"),
+                    [f"{(start << 32) | length:016x}" for start, length in built.more_sample_resets])
 
     initial = register_writes(built.registers, 0, built.registers[sm.LANE_ENABLE])
     regs = [(0, address, data) for _, address, data in initial] + list(built.writes)

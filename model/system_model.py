@@ -50,6 +50,9 @@ DONE = 3
 
 NEVER = math.inf
 
+# lane, sequence number and the lost and reserved flags of a record
+ORDER_MASK = 0xFFB00000
+
 
 class FragileCase(Exception):
     pass
@@ -157,6 +160,7 @@ class Entry:
     overrun: bool = False
     starved: bool = False
     early_done: float = NEVER
+    order_only: bool = False
 
 
 @dataclass
@@ -174,6 +178,7 @@ class Scenario:
     writes: list = field(default_factory=list)           # (fabric cycle, address, data)
     sample_valid: np.ndarray = None
     sample_reset: tuple = None                            # (sample cycle, length)
+    more_sample_resets: list = field(default_factory=list)  # short (sample cycle, length) ones
     fabric_reset: tuple = None                            # (fabric cycle, length)
     flags: int = 1
     stats_window: tuple = (0, 0)
@@ -335,8 +340,7 @@ class Slice:
         sample_cycles = scenario.sample_cycles
         seen = np.concatenate([np.full(SYNC_STAGES, -1), self.fabric_of_sample[:-SYNC_STAGES]])
         enables = table[:, np.clip(seen, -1, cycles) + 1].copy()
-        if scenario.sample_reset:
-            start, length = scenario.sample_reset
+        for start, length in self.sample_resets():
             enables[:, start:start + length + 2 * SYNC_STAGES] = 0
         self.enables = enables
 
@@ -349,6 +353,12 @@ class Slice:
                 if valid[low:rise + MARGIN_SAMPLE].any():
                     raise FragileCase(f"{scenario.name}: lane {lane} starts at sample cycle "
                                       f"{rise} while smp_valid is high")
+
+    def sample_resets(self):
+        resets = list(self.scenario.more_sample_resets)
+        if self.scenario.sample_reset:
+            resets.insert(0, self.scenario.sample_reset)
+        return resets
 
     def check_transfers_against_resets(self):
         span = self.fabric_reset_span
@@ -492,11 +502,9 @@ class Slice:
         enables = self.enables[lane]
         locked = np.zeros(scenario.sample_cycles, dtype=np.uint8)
         detections = []
-        reset_seen = None
-        if scenario.sample_reset:
-            start, length = scenario.sample_reset
-            reset_seen = (self.sample_to_fabric(start) + 1,
-                          self.sample_to_fabric(start + length) + SYNC_STAGES)
+        # fabric cycles from which each sample reset is seen there, and until which
+        resets_seen = [(self.sample_to_fabric(start) + 1, self.sample_to_fabric(start + length) + SYNC_STAGES)
+                       for start, length in self.sample_resets()]
 
         pending = None
         tags = {}
@@ -528,8 +536,8 @@ class Slice:
                 raise FragileCase(f"{scenario.name}: lane {lane} detection while a handshake closes")
             if model.request:
                 cycle = self.sample_to_fabric(m) + 1
-                if reset_seen and reset_seen[0] - MARGIN_FABRIC <= cycle < reset_seen[1] + MARGIN_FABRIC:
-                    raise FragileCase(f"{scenario.name}: lane {lane} request near the sample reset")
+                if any(seen[0] - MARGIN_FABRIC <= cycle < seen[1] + MARGIN_FABRIC for seen in resets_seen):
+                    raise FragileCase(f"{scenario.name}: lane {lane} request near a sample reset")
                 chosen, older, known = self.decide(entries, cycle)
                 for shift in range(-MARGIN_FABRIC, MARGIN_FABRIC + 1):
                     if self.decide(entries, cycle + shift) != (chosen, older, known):
@@ -577,16 +585,25 @@ class Slice:
                 entry.starved = model.starved
                 events.append(("result", m, cycle, entries.index(entry), result))
 
-            if reset_seen and self.fabric_of_sample[m] == reset_seen[0] and \
-                    (m == 0 or self.fabric_of_sample[m - 1] != reset_seen[0]):
+            for seen in resets_seen:
+                if self.fabric_of_sample[m] != seen[0] or (m > 0 and self.fabric_of_sample[m - 1] == seen[0]):
+                    continue
+                # A result that crosses as the reset does may be taken with its data or be lost with
+                # the reset, and then its entry closes as not verified. Either way the record keeps
+                # its place, and only that is known.
                 for event in events:
-                    if abs(event[2] - reset_seen[0]) <= MARGIN_FABRIC:
-                        raise FragileCase(f"{scenario.name}: lane {lane} handshake near the sample reset")
+                    if abs(event[2] - seen[0]) > MARGIN_FABRIC:
+                        continue
+                    if event[0] != "result":
+                        raise FragileCase(f"{scenario.name}: lane {lane} match near a sample reset")
+                    entry = entries[event[3]]
+                    entry.order_only = True
+                    entry.done_at = min(entry.done_at, seen[0])
                 for index, entry in enumerate(entries):
                     if entry.state == GRADING:
                         entry.state = DONE
-                        entry.done_at = reset_seen[0]
-                        events.append(("reset_abort", m, reset_seen[0], index))
+                        entry.done_at = seen[0]
+                        events.append(("reset_abort", m, seen[0], index))
                 tags.clear()
 
         # starts that were never matched expire
@@ -635,6 +652,8 @@ class Slice:
             if entry.starved:
                 # which slot the feeder runs dry at is not fixed, so neither is what was counted
                 mask = 0xFFF00000
+            if entry.order_only:
+                mask = ORDER_MASK
             records.append((value, mask, entry))
 
         points = []

@@ -16,6 +16,7 @@ module ambriza_raw_tb;
     localparam int MAX_CHECKED_READS = 4096;
     localparam int MAX_TRANSFERS = 64;
     localparam int MAX_FAILURES = 40;
+    localparam int MAX_SAMPLE_RESETS = 16;
 
     // register map
     localparam logic [11:0] ADDR_ID = 12'h000;
@@ -52,6 +53,7 @@ module ambriza_raw_tb;
     localparam int META_HOLD_START = 12;
     localparam int META_HOLD_END = 13;
     localparam int META_CHECKED_READS = 14;
+    localparam int META_MORE_SAMPLE_RESETS = 15;
 
     // reads.hex cycle that stands for the end of the run, after every record has arrived
     localparam logic [19:0] END_OF_RUN = 20'hFFFFF;
@@ -163,12 +165,14 @@ module ambriza_raw_tb;
     logic [63:0] records_mem [0:MAX_RECORDS-1];
     logic [63:0] arrivals_mem [0:MAX_RECORDS-1];
     logic [95:0] reads_mem [0:MAX_CHECKED_READS-1];
+    logic [63:0] resets_mem [0:MAX_SAMPLE_RESETS-1];
 
     int          sample_cycles = 0;
     int          fabric_cycles = 0;
     int          reg_writes = 0;
     int          expected_records = 0;
     int          checked_reads = 0;
+    int          more_sample_resets = 0;
     longint      last_deadline = 0;
     logic [31:0] flags = '0;
 
@@ -493,8 +497,10 @@ module ambriza_raw_tb;
         expected_records = meta[META_RECORDS];
         flags = meta[META_FLAGS];
         checked_reads = meta[META_CHECKED_READS] === '1 ? 0 : meta[META_CHECKED_READS];
+        more_sample_resets = meta[META_MORE_SAMPLE_RESETS] === '1 ? 0 : meta[META_MORE_SAMPLE_RESETS];
         if (sample_cycles > MAX_SAMPLES || fabric_cycles > MAX_WRITES || reg_writes > MAX_REGS
-            || expected_records > MAX_RECORDS || checked_reads > MAX_CHECKED_READS) begin
+            || expected_records > MAX_RECORDS || checked_reads > MAX_CHECKED_READS
+            || more_sample_resets > MAX_SAMPLE_RESETS) begin
             fail($sformatf("case %s is larger than the bench holds", test_name));
             finish_run();
         end
@@ -512,6 +518,8 @@ module ambriza_raw_tb;
         end
         for (int i = 0; i < checked_reads; i++)
             reads_mem[i] = '1;
+        for (int i = 0; i < more_sample_resets; i++)
+            resets_mem[i] = '1;
         if (sample_cycles > 0)
             $readmemh({folder, "samples.hex"}, samples_mem, 0, sample_cycles - 1);
         if (fabric_cycles > 0)
@@ -524,6 +532,8 @@ module ambriza_raw_tb;
         end
         if (checked_reads > 0)
             $readmemh({folder, "reads.hex"}, reads_mem, 0, checked_reads - 1);
+        if (more_sample_resets > 0)
+            $readmemh({folder, "sample_resets.hex"}, resets_mem, 0, more_sample_resets - 1);
         if (sample_cycles > 0 && samples_mem[sample_cycles - 1][51])
             fail("samples.hex is shorter than meta.hex says");
         if (fabric_cycles > 0 && writes_mem[fabric_cycles - 1][27])
@@ -536,6 +546,8 @@ module ambriza_raw_tb;
             fail("arrivals.hex is shorter than meta.hex says");
         if (checked_reads > 0 && reads_mem[checked_reads - 1] === '1)
             fail("reads.hex is shorter than meta.hex says");
+        if (more_sample_resets > 0 && resets_mem[more_sample_resets - 1] === '1)
+            fail("sample_resets.hex is shorter than meta.hex says");
         last_deadline = 0;
         for (int i = 0; i < expected_records; i++) begin
             if (longint'(arrivals_mem[i][31:0]) > last_deadline)
@@ -598,15 +610,26 @@ module ambriza_raw_tb;
         wb_start = '0;
     endtask
 
+    // The case's first sample reset, then the short ones of sample_resets.hex in order
     task automatic drive_sample_reset();
         longint start;
-        start = sample_first + meta[META_SAMPLE_RESET];
-        wait_sample_fall(start);
-        rst_sample_n = 1'b0;
-        wait_sample_fall(start + meta[META_SAMPLE_RESET_LENGTH]);
-        rst_sample_n = 1'b1;
-        sample_release_ns = $realtime;
-        sample_release_fall = sample_falls;
+        longint length;
+        for (int i = -1; i < more_sample_resets; i++) begin
+            if (i < 0) begin
+                start = meta[META_SAMPLE_RESET];
+                length = meta[META_SAMPLE_RESET_LENGTH];
+            end else begin
+                start = longint'(resets_mem[i][63:32]);
+                length = longint'(resets_mem[i][31:0]);
+            end
+            wait_sample_fall(sample_first + start);
+            rst_sample_n = 1'b0;
+            wait_sample_fall(sample_first + start + length);
+            sample_release_rise_fabric = -1;
+            rst_sample_n = 1'b1;
+            sample_release_ns = $realtime;
+            sample_release_fall = sample_falls;
+        end
     endtask
 
     task automatic drive_fabric_reset();
@@ -1830,7 +1853,7 @@ module ambriza_raw_tb;
     // cycle the collection chain writes a record to the log every second cycle. gr_ready stays
     // low, so almost every record is overwritten and counted as lost.
     localparam longint COUNT_TARGET = longint'(1) << 23;
-    localparam longint COUNT_CYCLES_LIMIT = (longint'(1) << 24) + (longint'(1) << 22);
+    localparam longint COUNT_CYCLES_LIMIT = (longint'(1) << 24) + (longint'(1) << 20);
     localparam int COUNT_POLL_CYCLES = 1 << 16;
 
     logic count_traffic = 1'b0;
@@ -1852,6 +1875,7 @@ module ambriza_raw_tb;
 
     task automatic run_write_count_test();
         logic [31:0] written;
+        logic [31:0] previous;
         logic [31:0] lost;
         longint cycles;
         int quiet;
@@ -1869,11 +1893,15 @@ module ambriza_raw_tb;
 
         cycles = 0;
         written = '0;
-        while (longint'(written) < COUNT_TARGET + 1024 && cycles < COUNT_CYCLES_LIMIT) begin
+        previous = '0;
+        while (longint'(written) < COUNT_TARGET + 1024 && cycles < COUNT_CYCLES_LIMIT && written >= previous) begin
+            previous = written;
             wait_fabric_cycles(COUNT_POLL_CYCLES);
             cycles += COUNT_POLL_CYCLES;
             ahb_read(ADDR_WRITE_COUNT, written);
         end
+        if (written < previous)
+            fail($sformatf("WRITE_COUNT went back from %0d to %0d", previous, written));
         count_traffic = 1'b0;
         wait_fabric_cycles(64);
         $display("write_count: WRITE_COUNT %0d after about %0d fabric cycles", written, cycles);

@@ -105,8 +105,10 @@ estimate.
   feeder's `wanted` stuck at 1, `step_sum` bit 16 stuck at 0) are caught only by runs of an
   extra bench, which a release does not count and gate-level simulation does not run. The run
   for `write_count_q` alone takes about 100 s of the mutant check.
-- A sample reset during a result handshake can deliver a record with tag 0 and count 0 marked
-  not complete; the bench does not cover it. The open-loop NCO misses its first sync, and false
+- A sample reset clears a lane's result while its request may still be crossing, so the start
+  queue can take a result with tag 0 and count 0. It is dropped, or lands on a grading entry 0
+  that the reset closes as not verified anyway, so records keep their order (the `sample_reset`
+  run meets every phase of the handshake). The open-loop NCO misses its first sync, and false
   sync is about 0.5% of codewords.
 - The IR drop with the chip's feed points has been measured on run 9's database only, not on
   the present floorplan.
