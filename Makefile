@@ -20,6 +20,8 @@ help:
 # reference model and bench cases
 cases:
 	$(PYTHON) model/gen_cases.py
+tap-hold:
+	$(PYTHON) model/tap_hold.py
 
 # The committed cases must be what the model writes today.
 check-cases:

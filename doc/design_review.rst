@@ -119,8 +119,10 @@ TopMetal1 pins.
        delay, an unconstrained endpoint that fails CI at placement.
      - medium
      - ``scan_out`` is gated by ``scan_mode``, so it is constant in ``func``.
-     - CI's unconstrained-endpoint check, passed at six lanes, and the early
-       sign-off run, passed at eight lanes and not yet run at six
+     - CI's unconstrained-endpoint check, passed at six lanes, the early
+       sign-off run, passed at eight lanes and not yet run at six, and the
+       bench, which holds ``scan_out`` at 0 in ``func`` and checks that it
+       repeats ``scan_in`` in ``shift`` (ahb run)
    * - R12
      - A 64-bit log entry read as two words can tear. A write between the two
        reads pairs one record with another timestamp, about 11 times in a
@@ -189,16 +191,39 @@ TopMetal1 pins.
      - medium
      - ``TAP_HOLD`` chooses the held taps, and its reset value holds g1 and
        g2.
-     - the rule and the reset value only, no run shows the drift
+     - ``make tap-hold`` (model), which shows no drift with only g2 held and
+       a phase offset of about 0.4 bit with the reset value (below): open
 
 Every bench run passes on the RTL at six lanes (sign-off's bench check, run 9).
 The floorplan script makes its row test on every floorplan. R9 and R10 are
 covered by run 9's ``make signoff``: the clock report and the scan shift
 simulation on the routed design. The
 floorplan check reports the cell density of twelve slices of the strip on
-every placement (R7), and the early sign-off run passes on it in CI (R11). For S6 the workload run shows only that grading
-stays exact with g1 and g2 held. The drift is slow, and no run shows it with
-only the centre tap held.
+every placement (R7), and the early sign-off run passes on it in CI (R11).
+
+For S6, ``make tap-hold`` runs one lane of the model over 2,000 codewords of
+1,024 bits (2.1 million samples) with the target (0, 1, 2, 1, 0) in
+``TAP_INIT``, 1 LSB rms of noise and a phase offset of 0.3 bit, on a channel
+equal to the target and on the channel of the bench cases. The phase is the
+mean offset of a codeword's graded slots from the centres of their bits,
+taken over the last nine tenths of the run.
+
+==============================  ==============  ===================  ======================  ==========
+Channel                         Held taps       Phase (bit)          Taps at the end         Complete
+==============================  ==============  ===================  ======================  ==========
+(0, 1, 2, 1, 0)                 g2              -0.024 to +0.040     1, 30, 56, 28, 1        1,994
+(0, 1, 2, 1, 0)                 g1, g2 (reset)  -0.062 to -0.019     1, 28, 56, 30, 2        1,997
+(0.25, 0.75, 1, 0.75, 0.25)     g2              -0.067 to +0.115     8, 21, 28, 21, 8        1,994
+(0.25, 0.75, 1, 0.75, 0.25)     g1, g2 (reset)  -0.574 to -0.339     4, 14, 28, 25, 13       1,405
+==============================  ==============  ===================  ======================  ==========
+
+The run does not show the drift. With only g2 held, the LMS finds the channel
+and the phase stays within about 0.1 bit of the bit centres. The reset value
+holds g1 wherever ``TAP_INIT`` put it, and on the second channel that is 14
+LSB/4 against the channel's 21. The LMS then skews g3 and g4 to make up for
+it, the sampling phase settles about 0.4 bit off, and 595 codewords are not
+complete. The fix of S6 is therefore not backed by a run, and the reset value
+of ``TAP_HOLD`` stays under question.
 
 Floorplan of the base revision
 ==============================

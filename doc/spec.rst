@@ -1181,8 +1181,9 @@ synthesis or a later decision.
   runs takes effect at its next enable. The capture has a fourth clock gate
   per lane.
 * The LMS holds any subset of the five taps, chosen by ``TAP_HOLD``, whose
-  reset value holds g1 and g2. Holding only the centre tap lets the timing
-  loop and the LMS drift together.
+  reset value holds g1 and g2. Holding only the centre tap was expected to
+  let the timing loop and the LMS drift together, which the model run of
+  review case S6 does not show (*Ambriza-RAW design review*).
 * Per-lane statistics counters and a valid-cycle counter exist for the
   throughput figure.
 

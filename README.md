@@ -110,6 +110,10 @@ estimate.
   that the reset closes as not verified anyway, so records keep their order (the `sample_reset`
   run meets every phase of the handshake). The open-loop NCO misses its first sync, and false
   sync is about 0.5% of codewords.
+- The model run for review case S6 (`make tap-hold`) shows no drift with only g2 held. With
+  `TAP_HOLD` at its reset value and a `TAP_INIT` g1 unlike the channel's, the target skews, the
+  sampling phase settles about 0.4 bit off and 30% of codewords are not complete. The reset
+  value is unchanged.
 - The IR drop with the chip's feed points has been measured on run 9's database only, not on
   the present floorplan.
 
