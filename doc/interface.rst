@@ -271,8 +271,8 @@ the window. Once every lane and the valid-cycle counter have stopped,
 opens. The counts read 0 while ``STATS_STATUS`` is 0. A window must be open
 for at least 4 fabric cycles and for less than 2^20 sample cycles. After a
 shorter window ``STATS_STATUS`` and the counts may read 0 until the next
-window closes. For every lane, graded, skipped and ungraded add up to taken, and a
-disabled lane takes nothing. The throughput figure is the sum of ``TAKEN``
+window closes. For every lane, graded, skipped and ungraded add up to taken,
+and a disabled lane takes nothing. The throughput figure is the sum of ``TAKEN``
 over the enabled lanes divided by the number of enabled lanes times
 ``STATS_VALID_CYCLES``.
 
