@@ -84,3 +84,27 @@ Runs
      - 0
      - pass
      - 1.190 (placed)
+   * - Grid study on run 9's database (record r09a): chip feed points, Metal5 over the logic
+     - global route and sign-off's IR check on run 9's database
+     - not judged
+     - not judged
+     - not judged
+     - 0 (both grids)
+     - not run
+     - 1.190 (run 9)
+   * - Run 10: the grade log in the north row
+     - detailed route
+     - -0.789 at global route (worst of both clocks, flow estimate)
+     - -7.74
+     - +0.048 (fast, flow estimate)
+     - 0
+     - 0 after detailed routing
+     - 1.192 (placed)
+   * - Run 11: clock trees to their budgets (run 10's placement)
+     - global route
+     - -0.22 at global route (flow estimate)
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - 1.192 (run 10 placed)
