@@ -16,6 +16,7 @@ help:
 	@echo "make excerpts    short excerpts of the last sign-off run into doc/reports"
 	@echo "make views       hand-off views of the final database in build/views (make views-check compares their SDC and loads their Liberty)"
 	@echo "make size-table  cells and flops per unit of the synthesized netlist, against the estimate"
+	@echo "make dropout-function  the final drop's patched sources and cases, then its bench, coverage and mutants"
 
 # reference model and bench cases
 cases:
@@ -38,6 +39,7 @@ function:
 
 include flow/flow.mk
 include sim/sim.mk
+include flow/dropout.mk
 include flow/views.mk
 
 # The level from its sources to GDS, the project's own checks on it, and the sign-off run in full

@@ -1,0 +1,21 @@
+# Final drop: the base's sources patched into a copy, and the drop's function checks
+
+DROPOUT_SOURCE := $(CURDIR)/build/dropout/src
+DROPOUT_PATCH := $(CURDIR)/eco/dropout.patch
+DROPOUT_CONFIG := signoff/ambriza_raw_dropout.toml
+
+.PHONY: dropout-source dropout-function
+
+# The patch must apply to the base without fuzz. The patched model then writes every case
+# into the copy, and the base's cases, which keep the qualifier off, must come out as the
+# base's model writes them.
+dropout-source:
+	rm -rf $(DROPOUT_SOURCE)
+	mkdir -p $(DROPOUT_SOURCE)
+	cp -r rtl model tb design.json $(DROPOUT_SOURCE)/
+	patch -d $(DROPOUT_SOURCE) -p1 --no-backup-if-mismatch --fuzz=0 --batch --forward < $(DROPOUT_PATCH)
+	cd $(DROPOUT_SOURCE) && $(PYTHON) model/gen_cases.py > ../cases.log
+	diff -r -q tests/cases $(DROPOUT_SOURCE)/tests/cases --exclude='bad_*' --exclude='qualifier_*'
+
+dropout-function: dropout-source
+	$(SIGNOFF) run $(DROPOUT_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/dropout_function
