@@ -103,8 +103,9 @@ estimate.
   on global-route parasitics, but it has not yet been through detailed routing and sign-off.
 - Three of the mutants that the bench used to leave alive (`write_count_q` bit 23, the bit
   feeder's `wanted` stuck at 1, `step_sum` bit 16 stuck at 0) are caught only by runs of an
-  extra bench, which a release does not count and gate-level simulation does not run. The run
-  for `write_count_q` alone takes about 100 s of the mutant check.
+  extra bench, which a release does not count and gate-level simulation does not run. The
+  `write_count` run takes 100 to 190 s, and the mutant check runs it at least three times, so
+  the function checks (`make function`) now take about 18 minutes on 4 threads instead of 5.
 - A sample reset clears a lane's result while its request may still be crossing, so the start
   queue can take a result with tag 0 and count 0. It is dropped, or lands on a grading entry 0
   that the reset closes as not verified anyway, so records keep their order (the `sample_reset`
