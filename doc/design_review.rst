@@ -342,13 +342,14 @@ drop's reference model when that fix is taken out.
      - ``blind_set_q`` records that the blind rule set the state, and a blind
        block that is not low then clears both. Marks are set only while the
        start's age lies above ``HEAD_GAP + GAP_TOLERANCE`` and at or below
-       ``HEAD_GAP - GAP_TOLERANCE + length x 23/32``. With the window opening
-       at ``HEAD_GAP - GAP_TOLERANCE``, or closing at
-       ``HEAD_GAP + GAP_TOLERANCE + length x 23/32``, the model still marked
+       ``HEAD_GAP - GAP_TOLERANCE`` plus 23/32 of its length. With the window
+       opening at ``HEAD_GAP - GAP_TOLERANCE``, or closing at
+       ``HEAD_GAP + GAP_TOLERANCE`` plus 23/32 of the length, the model still marked
        both codewords, because a start becomes due while the head still reads
        the blank tape before it, and blank tape sets the state about 30 fabric
        cycles after a codeword's end.
-     - qualifier_codeword, lanes 2 and 4
+     - qualifier_codeword, lanes 2 and 4, and qualifier_window for the end of
+       the window
    * - D4
      - The tail of the grading region is never measured (80 to 82 slots for a
        1,024-bit codeword, not 67), so a dropout that starts after about slot
@@ -358,3 +359,10 @@ drop's reference model when that fix is taken out.
        than 8 slots joins the block before it, so a block holds at most 23
        slots and the sums still fit 12 and 16 bits.
      - qualifier_dropout, lanes 0 and 1
+
+Every run named in the table passes on the patched RTL under ``make
+dropout-function``, whose figures are in *Ambriza-RAW specification*, section
+"Reference model and tests" under "Final drop: dropout qualifier". Each fix was
+taken out of the model in turn, and the records of the lanes named above then
+change, so the bench would fail on RTL without it. The RTL without the fixes
+was not built.

@@ -456,9 +456,9 @@ expired, cut, or older than a chosen     synchronizer of ``LANE_STATUS`` bit 10,
 start)                                   which the start was the lane's oldest queued start and
                                          its age in fabric cycles lay above
                                          ``HEAD_GAP + GAP_TOLERANCE`` and at or below
-                                         ``HEAD_GAP - GAP_TOLERANCE + (23 L) / 32``, with L the
-                                         codeword's length in bits and the quotient rounded
-                                         down
+                                         ``HEAD_GAP - GAP_TOLERANCE + L - L/4 - L/32``, with L
+                                         the codeword's length in bits and each quotient
+                                         rounded down
 matched but stopped before its result    never
 (lane disabled, sample reset)
 on a lane whose qualifier is off         never
@@ -471,7 +471,7 @@ the dropout state within a few fabric cycles of either end of that age window,
 or of the start's discard, can fall on either side. The window covers the part
 of the codeword after its sync mark for any tape offset within
 ``GAP_TOLERANCE``, so blank tape before or after a codeword does not set its
-bit. It is empty when ``GAP_TOLERANCE`` exceeds 23 L / 64.
+bit. It is empty when twice ``GAP_TOLERANCE`` reaches ``L - L/4 - L/32``.
 
 Resets
 ------

@@ -1206,8 +1206,8 @@ scripts stay as they are, so that make still rebuilds the base. Every change
 that the drop makes to the RTL, the reference model, the bench and
 ``design.json`` is one patch in ``eco/``, which ``make dropout-source``
 applies to a copy of the base's sources in ``build/dropout/src``. The patched
-model then writes the drop's cases into that copy, and the drop is
-simulated, synthesized and laid out from it.
+model then writes the drop's cases into that copy, from which the drop is
+simulated and synthesized, and from which its flow will lay it out.
 
 Each lane's qualifier has its own enable, which is off after reset. With it
 off the qualifier's registers stay at 0, the taps update exactly as in the
@@ -1232,8 +1232,8 @@ Register            Bits   Signed    Unit    Value at the end of a block
 ==================  =====  ========  ======  =====================================
 
 ``|y_q|`` is at most 160 (see "Arithmetic of each stage") and ``|yh_q|`` at
-most 5 x 512 = 2,560. A block holds at most 23 slots, so A stays below 3,680
-and B below 58,880, and neither sum can overflow. B is only a prediction
+most 5 x 512 = 2,560. A block holds at most 23 slots, so A is at most 3,680
+and B at most 58,880, and neither sum can overflow. B is only a prediction
 where the slot's five bits came from the buffer, which is the case for graded
 slots. A block whose slots were all graded is a measured block, and any other
 block is a blind block, whose B is not used.
@@ -1252,8 +1252,8 @@ never measured, and we call them the blind stretch. Its blocks start at slot
 
 In RTL terms, at every edge at which a valid slot enters stage 3, with ``g``
 its grade decision (the value that ``g3_q`` takes), ``first = g &
-~last_graded_q``, ``last`` set when the slot is slot ``len - 4`` and ``join``
-set when it lies 1 to 7 slots before slot ``len - 4``:
+~last_graded_q``, ``last`` set when the slot's index is at least ``len - 4``
+and ``join`` set when it is at least ``len - 11``:
 
 * ``restart = (block_count_q == 0) | first``
 * ``sum_y_q <= (restart ? 0 : sum_y_q) + |y_q|``
@@ -1393,10 +1393,11 @@ and while the sample side is alive, it sets the mark of its oldest queued
 start when the level is high and the start's age lies in its mark window. The
 window opens once the age passes ``HEAD_GAP + GAP_TOLERANCE``, when the start
 can no longer be matched, and closes once the age passes
-``HEAD_GAP - GAP_TOLERANCE + length x 23/32``. The length is the codeword's in
-bits, and 23/32 (made by shifts) is close to the 0.715 fabric cycles that a
-bit takes at 139.8 Mb/s. For any tape offset within ``GAP_TOLERANCE`` the
-window lies in the part of the codeword after its sync mark. Both ends use
+``HEAD_GAP - GAP_TOLERANCE + L - L/4 - L/32``. L is the codeword's length in
+bits, the quotients are rounded down, and the weighted length, 23/32 of L made
+with two subtractors, is close to the 0.715 fabric cycles that a bit takes at
+139.8 Mb/s. For any tape offset within ``GAP_TOLERANCE`` the window lies in
+the part of the codeword after its sync mark. Both ends use
 registered age flags, as matching does. A new start begins unmarked, the
 result's dropout bit replaces the mark, and a discard or expiry keeps it. A
 marked start can no longer be matched, so a hit never meets a mark.
@@ -1407,9 +1408,10 @@ the first blind block with signal clears it, well before the window of the
 first codeword opens, so that codeword is not marked when its sync mark is
 missed at full signal. The window of a session's last codeword closes about
 ``GAP_TOLERANCE`` less 26 fabric cycles before its end passes the head (20
-cycles in the cases), so the blank tape after it does not mark it either. Note that the window is empty when
-``GAP_TOLERANCE`` exceeds the length times 23/64, which is 368 fabric cycles
-for codewords of 1,024 bits.
+cycles in the cases), so the blank tape after it does not mark it either.
+Note that the window is empty when twice ``GAP_TOLERANCE`` reaches the
+weighted length, so ``GAP_TOLERANCE`` must stay below 368 fabric cycles for
+codewords of 1,024 bits.
 
 The dropout bit does not change the other fields. Bit 22 still follows its
 own rules, the count and energy include the slots graded inside the dropout,
@@ -1508,13 +1510,13 @@ Size, scan and timing
 ---------------------
 
 Scan sets the budget. Run 9's synthesized netlist holds 4,821 sample-domain
-flops in 13 chains and 3,957 fabric-domain flops in 11. At 400 flops a chain
-the sample chains can take 379 more flops, 63 a lane, and the fabric chains
-443 more. Moving a chain to the sample domain does not help, because
-10 fabric chains hold only 4,000 flops against the drop's 4,053. The 24 scan
-ports are pins, which the drop keeps. This is why the qualifier has no floor
-on B and no running reference level for the blind rule, and why it keeps to
-the flops in the table.
+flops in 13 chains and 3,957 fabric-domain flops in 11, and the base has
+gained 7 fabric flops since (the statistics flags seen low). At 400 flops a
+chain the sample chains can take 379 more flops, 63 a lane. Moving a chain to
+the sample domain does not help, because 10 fabric chains hold only 4,000
+flops against the drop's 4,060. The 24 scan ports are pins, which the drop
+keeps. This is why the qualifier has no floor on B and no running reference
+level for the blind rule, and why it keeps to the flops in the table.
 
 ================================================  ====================  =====
 Flops of the drop                                 Domain                Count
@@ -1530,56 +1532,72 @@ age flag of the mark window
 ``DROPOUT_ENABLE`` and ``DROPOUT_LEVELS``         fabric, shared        18
 ================================================  ====================  =====
 
-That is 336 sample flops (13 chains of about 397) and 96 fabric flops
-(11 chains of about 369).
+That is 336 sample flops, so 5,157 in 13 chains of at most 397, and 96
+fabric flops, so 4,060 in 11 chains of at most 370. A synthesis of the drop's
+copy has exactly these flops.
 
-The cell estimate comes from a trial synthesis of the planned logic, made
-outside the repository with Yosys, the slow-corner Liberty and ABC at
-6,944 ps, and not kept. It gave 622 cells (8,262 um^2) for a lane's sample side and
-159 cells (2,005 um^2) for its start queue marks. The same trial of the base's
-own modules gives 1.21 to 1.48 times fewer cells than run 9's synthesis of
-them (for example 385 against 465 for ``lane_stats`` and 1,073 against 1,472
-for the interpolator), so we scale the logic by 1.3.
+We synthesized the drop's copy and the base's RTL (which has not changed
+since commit ``ebd3d07``) with the flow's own Yosys step and settings, outside
+the flow's build folder, and counted the netlists as ``make size-table``
+does. The plan's estimate came from a trial synthesis of the planned logic,
+made outside the repository with Yosys and ABC at 6,944 ps and not kept,
+scaled by 1.3 to the flow's synthesis.
 
-=========================================  ===========  ==============
-Figure                                     Estimate     Base, run 9
-=========================================  ===========  ==============
-cells added, without buffers and ties      6,200        71,212
-share of the base                          8.7%
-synthesized cells against the size bar     77,400       90,000 (bar)
-cell area added                            83,000 um^2  1,190,359 um^2
-utilization by the floorplan rule          53.9%        50.39%
-=========================================  ===========  ==============
+=========================================  ==============  ==============  ==============
+Figure                                     Plan            Base synthesis  Drop synthesis
+=========================================  ==============  ==============  ==============
+cells without buffers and ties             77,400          71,270          78,859
+cells added                                6,200 (8.7%)                    7,589 (10.6%)
+buffers and ties                                           3,904           4,241
+flops                                                      8,785           9,217
+synthesized cell area                                      1,033,581 um^2  1,124,878 um^2
+=========================================  ==============  ==============  ==============
 
-The area counts the new flops as scan flops. Timing repair will add buffers
-on top, as it did in the base.
+A lane adds 796 cells and 41 flops in ``lane_dropout``, 91 cells in the
+aligner (the region flag and the result bit), 13 flops of captured settings,
+about 370 cells and 11 flops in the start queue and 2 flops of level
+synchronizer, and the register file adds 120 cells and 18 flops. The plan's
+trial had 622 and 159 cells for a lane's sample side and marks before its
+scale. The review's fixes account for most of the difference: the region
+flags, ``blind_set_q`` and the request counter on the sample side, and the
+weighted length and comparison of the mark window in the queue. The 78,859
+cells stay below the size bar of 90,000. With the new flops counted as scan
+flops, and grown as run 9's placement grew over its synthesis (1.1%), the
+drop places about 1,290,000 um^2 of cells, about 54.6% by the floorplan rule
+against 50.39% for run 9 and the plan's 53.9%. That is an estimate, and timing
+repair will add buffers on top, as it did in the base.
 
 All new sample-side paths start and end in registers of one lane, and the
-budget is 6.73 ns per stage at the slow corner. The trial, without wires or
-clock tree, gives these logic delays.
+budget is 6.73 ns per stage at the slow corner. ``lane_dropout`` synthesized
+alone with the slow-corner Liberty and ABC at 6,944 ps, with its register
+names kept and its inputs arriving 0.35 ns after the clock as from registers,
+gives these logic delays without wires or clock tree. The plan's trial is
+beside them.
 
-====================================================  =====  =========
-Path                                                  Stage  Trial
-====================================================  =====  =========
-``y_q`` to ``sum_y_q``                                3      4.14 ns
-``yh_q`` to ``sum_yh_q``                              3      4.74 ns
-``dropout_q`` and the sums to ``dropout_q``           4      5.19 ns
-the sums to the result's dropout bit                  4      5.27 ns
-``dropout_q`` to the taps' clock gate enable          4      0.38 ns
+====================================================  =====  =========  ================
+Path                                                  Stage  Trial      ``lane_dropout``
+====================================================  =====  =========  ================
+``y_q`` to ``sum_y_q``                                3      4.14 ns    4.50 ns
+``yh_q`` to ``sum_yh_q``                              3      4.74 ns    4.80 ns
+``dropout_q`` and the sums to ``dropout_q``           4      5.19 ns    5.54 ns
+the sums to the result's dropout bit                  4      5.27 ns    5.50 ns
+``dropout_q`` to the taps' clock gate enable          4      0.38 ns    0.61 ns
 for comparison, stage 1 of the interpolator           1      5.93 ns
 for comparison, the LMS steps                         3      6.28 ns
 for comparison, the LMS tap update                    4      5.85 ns
-====================================================  =====  =========
+====================================================  =====  =========  ================
 
-The decision path is a 4-bit threshold multiplexer, four masked copies of B
-summed with ``-16 A`` and a sign test. Stage 1, which the same trial puts
-0.7 ns higher, missed by 0.058 ns in run 9's sign-off, and the LMS stages
-are not among the worst paths that it reports. If placement shows the
-decision too slow, the threshold for the next block is registered with
-``dropout_q``. That takes the 0.56 ns multiplexer out of the path for
-4 flops a lane and leaves the sample chains at about 399.
-The fabric-side marks use the 10 ns clock and add one synchronized input to
-logic that the queue already has.
+The result's dropout bit then passes the aligner's result multiplexer into its
+register. The decision path is the threshold multiplexer, four masked copies
+of B summed with ``-16 A`` and a sign test, and the multiplexer takes about
+0.5 ns of it. Stage 1, which the same trial puts 0.4 ns higher, missed by
+0.058 ns in run 9's sign-off, and the LMS stages are not among the worst
+paths that it reports. If placement shows the decision too slow, a register
+takes ``dropout_q ? LEAVE : ENTER`` one edge after each decision, which is
+early enough because decisions lie at least 8 edges apart. That takes the
+multiplexer out of the path for 4 flops a lane and leaves the sample chains at
+399 of 400. The fabric-side marks use the 10 ns clock. None of these paths has
+been timed with wires, since the drop's flow has not run.
 
 Crossings
 ---------
@@ -1633,12 +1651,22 @@ qualifier_codeword      dropouts inside codewords with ``ERROR_LIMIT`` 255 (deep
                         blank tape (lane 2), a first sync mark missed at full signal
                         after blank tape (lane 4), and half the signal from codeword 5
                         on, which keeps lane 5 in the state until the hold ends
-qualifier_sample_reset  the ``sample_reset`` case with lane 2 in a dropout from before
-                        the reset until after it, and a transfer in the first cycle after
-                        the reset
+qualifier_sample_reset  the ``sample_reset`` case (one long reset and five short ones on
+                        result handshakes) with lane 2 in a dropout from before the long
+                        reset until after it, and a transfer in the first cycle after
+                        each reset
 qualifier_fabric_reset  the ``fabric_reset`` case with lane 3 in a dropout when the reset
                         comes, and AHB address phases at edges 1 to 3 after it
 ======================  ================================================================
+
+Coverage and mutants also take four runs that no release counts: the base's
+``late_overrun``, ``step_clamp`` and ``write_count``, and
+``qualifier_window``. In that case codeword 4 is 1,036 bits long, so its
+weighted length is 745, and ``GAP_TOLERANCE`` is 370, so its mark window holds
+five ages (371 to 375 above ``HEAD_GAP``). Every lane loses its signal over
+the whole codeword, and its record carries bit 20 only while the window's end
+is exact to a few cycles. The other cases cannot show such an error, because
+the model places a mark only to within the crossing margin.
 
 The hold shows in the records only through the taps, so a case counts for it
 only when the model gives a different record with the hold removed.
@@ -1647,6 +1675,29 @@ only when the model gives a different record with the hold removed.
 ``qualifier_codeword`` differ. Each of the fixes in *Ambriza-RAW design
 review*, section "Final drop", changes some record of these cases in the
 model, as that section lists.
+
+``make dropout-function`` ran on the patch as committed, on the base as of
+commit ``ee81b97``. Every check passes, and the figures are these.
+
+==========================================  ===============================================
+Check                                       Result
+==========================================  ===============================================
+bench, twelve runs                          pass; ``FIGURE samples_per_lane_cycle 1.0000``
+                                            (57,594 samples taken by six lanes over 9,599
+                                            valid cycles in ``qualifier_workload``)
+coverage, with the four extra runs          99.2% of lines, 99.3% of branches (97.8% and
+                                            97.8% by the twelve runs alone)
+mutants, with the four extra runs           30 of 30 over all modules (26 by the twelve
+                                            runs alone), 20 of 20 in control logic, with
+                                            3 drawn mutants proved equivalent and replaced
+==========================================  ===============================================
+
+The draw puts 5 of its 50 mutants into the drop's own logic. The one that
+survived the first draw, bit 3 of the mark window's weighted length stuck at
+0, is what ``qualifier_window`` was written for, and it now fails that run.
+Gate-level simulation, equivalence, crossings, timing and layout of the drop
+have not been checked, since its flow has not run. The synthesis above served
+only to count its cells and flops.
 
 Verification plan
 =================

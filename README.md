@@ -89,6 +89,13 @@ estimate.
   is). `make views-check` times each SDC against the project's constraints at every corner and
   loads each Liberty (run 9: within 1.5 ps). *Ambriza-RAW integration notes* give the chip team
   the pins, supply, clocks, budgets, resets, scan and SRAM ties.
+- Final drop (dropout qualifier): an ECO on the frozen base. Its changes to the RTL, the model,
+  the bench and `design.json` are one patch, `eco/dropout.patch`, which `make dropout-source`
+  applies to a copy in `build/dropout/src`, where the patched model writes the drop's cases.
+  `make dropout-function` runs the bench, coverage and mutants on that copy, and
+  `signoff/ambriza_raw_dropout.toml` is its sign-off configuration, with a `[frozen]` table on
+  the base's final database. The drop's flow has not run, so the drop is not signed off
+  (*Ambriza-RAW specification*, section "Final drop: dropout qualifier").
 - The items still open are in `signoff/pending`.
 
 ## Known weaknesses
@@ -153,4 +160,5 @@ check whose key stands in `signoff/pending` is open; any other failure fails the
 Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `make placed-png`,
 `make routed-png`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish`,
 `make clock-report`, `make route-report`, `make sim`, `make excerpts`, `make size-table`,
-`make views`, `make views-check`, `make views-check-bad`, `make integration-tables`.
+`make views`, `make views-check`, `make views-check-bad`, `make integration-tables`,
+`make dropout-source`, `make dropout-function`.
