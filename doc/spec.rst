@@ -1694,7 +1694,13 @@ mutants, with the four extra runs           30 of 30 over all modules (26 by the
 
 The draw puts 5 of its 50 mutants into the drop's own logic. The one that
 survived the first draw, bit 3 of the mark window's weighted length stuck at
-0, is what ``qualifier_window`` was written for, and it now fails that run.
+0, is what ``qualifier_window`` was written for, and it now fails that run. A
+second draw (``--seed 2``) also passes, with 27 of 30 and 18 of 20. Four of
+its five survivors lie in the base's logic (the NCO's pending skip, the AHB
+capture read, bit 26 of ``LOST_COUNT`` and a start queue slot decode). The
+fifth, ``DROPOUT_LEVELS``'s write enable stuck at 1, can only act at the first
+edge after a fabric reset, when the register bank's clock runs without a
+write, and the write address is then 0, so no input reaches it.
 Gate-level simulation, equivalence, crossings, timing and layout of the drop
 have not been checked, since its flow has not run. The synthesis above served
 only to count its cells and flops.
