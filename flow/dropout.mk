@@ -4,7 +4,7 @@ DROPOUT_SOURCE := $(CURDIR)/build/dropout/src
 DROPOUT_PATCH := $(CURDIR)/eco/dropout.patch
 DROPOUT_CONFIG := signoff/ambriza_raw_dropout.toml
 
-.PHONY: dropout-source dropout-function
+.PHONY: dropout-source dropout-function dropout-flow
 
 # The patch must apply to the base without fuzz. The patched model then writes every case
 # into the copy, and the base's cases, which keep the qualifier off, must come out as the
@@ -19,3 +19,11 @@ dropout-source:
 
 dropout-function: dropout-source
 	$(SIGNOFF) run $(DROPOUT_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/dropout_function
+
+# The drop's layout: the base's flow and scripts on the patched copy, in a folder and variant of
+# its own, so that the floorplan, pins and macros come out as the base's
+DROPOUT_FLOW_STAGE ?= finish
+dropout-flow: dropout-source
+	$(MAKE) --no-print-directory $(DROPOUT_FLOW_STAGE) FLOW_WORK=$(CURDIR)/build/flow_dropout FLOW_VARIANT=dropout \
+	    DESIGN_JSON=$(DROPOUT_SOURCE)/design.json DESIGN_SOURCE=$(DROPOUT_SOURCE) \
+	    VERILOG_FILES="$$(cd $(DROPOUT_SOURCE) && python3 -c "import json; print(' '.join('$(DROPOUT_SOURCE)/' + f for f in json.load(open('design.json'))['files']))")"

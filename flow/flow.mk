@@ -3,17 +3,21 @@
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_THREADS ?= 8
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
-FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ambriza_raw/base
+FLOW_VARIANT ?= base
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ambriza_raw/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_WORK)/stamps
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) \
     WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 OPENROAD_RUN := openroad -no_init -exit -threads 4
 
 # Stage inputs
 # Checkouts are laid anew, so a stage reruns when the content of its inputs changes,
 # never on file dates. Each stamp name carries the hash of its inputs and of the stage before.
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_INPUTS := design.json $(RTL_FILES) constraints/ambriza_raw.sdc flow/config.mk
+# The final drop passes its patched copy's design.json and source folder.
+DESIGN_JSON ?= design.json
+DESIGN_SOURCE ?= .
+RTL_FILES := $(addprefix $(DESIGN_SOURCE)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"))
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) constraints/ambriza_raw.sdc flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt \
     flow/pdn.tcl flow/scan.tcl flow/tracks.tcl flow/fastroute.tcl
 GLOBAL_PLACE_INPUTS := flow/config.mk flow/global_place.tcl constraints/ambriza_raw.sdc
@@ -174,7 +178,7 @@ CLOCK_BUDGET = CLOCK_INSERTION_NS=3.0 CLOCK_SKEW_NS=0.30 SRAM_LEAD_NS=0.80 SRAM_
 CLOCK_REPORT = REPORT_DB=$(1) REPORT_DIR=$(FLOW_WORK)/$(2) REPORT_PARASITICS=$(3) $(CLOCK_BUDGET) \
     SDC=$(CURDIR)/constraints/ambriza_raw.sdc \
     $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=$(2)
-FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/ambriza_raw/base
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/ambriza_raw/$(FLOW_VARIANT)
 
 clock-report: $(CTS_STAMP)
 	$(call CLOCK_REPORT,$(CTS_ODB),clock_report,global_routing)
