@@ -21,9 +21,10 @@ dropout-function: dropout-source
 	$(SIGNOFF) run $(DROPOUT_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/dropout_function
 
 # The drop's layout: the base's flow and scripts on the patched copy, in a folder and variant of
-# its own, so that the floorplan, pins and macros come out as the base's
+# its own, so that the floorplan, pins and macros come out as the base's. The copy's design.json
+# names its files from the project's root, as sign-off reads it.
 DROPOUT_FLOW_STAGE ?= finish
 dropout-flow: dropout-source
 	$(MAKE) --no-print-directory $(DROPOUT_FLOW_STAGE) FLOW_WORK=$(CURDIR)/build/flow_dropout FLOW_VARIANT=dropout \
-	    DESIGN_JSON=$(DROPOUT_SOURCE)/design.json DESIGN_SOURCE=$(DROPOUT_SOURCE) \
-	    VERILOG_FILES="$$(cd $(DROPOUT_SOURCE) && python3 -c "import json; print(' '.join('$(DROPOUT_SOURCE)/' + f for f in json.load(open('design.json'))['files']))")"
+	    DESIGN_JSON=$(DROPOUT_SOURCE)/design.json \
+	    VERILOG_FILES="$$(python3 -c "import json; print(' '.join('$(CURDIR)/' + f for f in json.load(open('$(DROPOUT_SOURCE)/design.json'))['files']))")"
