@@ -108,3 +108,19 @@ Runs
      - 0
      - not run
      - 1.192 (run 10 placed)
+   * - Run 12: make signoff on the new floorplan and clock trees
+     - GDS, make signoff
+     - met in both modes (sign-off)
+     - 0 (sign-off, setup)
+     - -0.030 in shift (sign-off, 28 endpoints)
+     - 0
+     - 16 clock nets open after the ECO (routing, LVS)
+     - 1.262 (after global route)
+   * - Run 13: the final drop through global route
+     - global route
+     - -0.960 at global route (flow estimate)
+     - -13.85
+     - +0.062 (fast, flow estimate)
+     - 0
+     - not run
+     - 1.375 (after global route)
