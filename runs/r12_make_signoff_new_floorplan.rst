@@ -53,7 +53,9 @@ Sign-off
    routing      opens: 16 of 84168 signal nets open; Min_Area on Metal4 (6) and Metal5 (20), all on spine nets
    lvs          16 opens: clk_sample_spine_2_3_1_net is in 5 pieces, ...
    clocks       every clock pin within 150 ps; failed only on its stale pending row
-   ir           VDD and VSS at the 184 and 188 feed points of the chip's TopMetal2 straps: passed
+   ir           0.11% on VDD (1.32 mV) and 0.13% on VSS (1.53 mV) at the 184 and 188 feed points: passed
+   drc          26 markers, M4.d (6) and M5.d (20), on the clock nets' short pieces; no other marker in
+                the parts that had finished when this record was written (two parts were still running)
 
 The setup misses of run 9 are gone, at every corner and with sign-off's 1.12 times the
 capacitance. The clock-pin slew misses are gone too. The 16 open nets are double-width trunk
@@ -71,10 +73,22 @@ Hold in shift misses on the Gray pointers into the sample domain: those paths ha
 relation only in shift mode, and after the tree's 0.05 ns shift pass routing took 80 ps from
 them.
 
-Flow against sign-off: the flow's final report (nominal extraction) read setup +0.306 ns at the
-slow corner and hold +0.033 ns at the fast corner in its own mode; sign-off met setup in both
-modes and read hold -0.030 ns in shift at the fast corner, which the flow's final report does
-not time.
+Flow against sign-off: ``make views-check`` on run 12 timed the project's constraints with an
+extraction that matches sign-off's (slow and fast scaled by 1.12 and 0.88):
+
+.. code-block:: text
+
+   mode   corner   setup   hold
+   func   slow     0.246   0.113
+   func   typ      2.023   0.099
+   func   fast     2.711   0.050
+   shift  slow     2.042   0.113
+   shift  fast     5.076  -0.030
+
+The flow's final report (nominal extraction, flow mode) read setup +0.306 ns at the slow corner
+and hold +0.033 ns at the fast corner, 60 ps and 17 ps from those figures; the 50 ps goal is
+missed at the slow corner, as the old ECO still times nominal parasitics. The flow does not
+time shift mode after routing at all.
 
 Next
 ----

@@ -114,7 +114,7 @@ Runs
      - 0 (sign-off, setup)
      - -0.030 in shift (sign-off, 28 endpoints)
      - 0
-     - 16 clock nets open after the ECO (routing, LVS)
+     - 26 (M4.d, M5.d, on the clock nets left open by the ECO)
      - 1.262 (after global route)
    * - Run 13: the final drop through global route
      - global route

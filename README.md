@@ -8,60 +8,62 @@ bits by the age of its start, and grades it by the residual. Grade records go to
 controller over a valid/ready port and into a 256-entry log that firmware reads over
 AHB-Lite. The sample clock is 144 MHz and the fabric clock 100 MHz, asynchronous to it.
 
-![Routed layout of run 9: six lane buffers in two rows facing the band, the grade log at the west end](doc/images/routed.png)
+![Routed layout of run 12: the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
 
-The design is **not signed off**. It has been taken from RTL to GDS (run 9), and `make signoff`
-has run end to end on it: the project's own checks passed, and sign-off passed 26 checks,
-DRC and LVS among them, and failed three: slack (setup in `func` by -1.12 ns on 46 endpoints,
-one hold endpoint in `shift` by 7 ps), electrical (slew and capacitance limits) and clocks
-(clock-pin slew on 25 registers). Its verdict was SIGNOFF FAIL, because these rows were written
-into `signoff/pending` while it ran; a run of those three checks with them
-(`signoff run ... --only slack,electrical,clocks`) reads OPEN for each.
+The design is **not signed off**. Run 12 is a `make signoff` from an empty build folder at
+commit `c39354e`, with the grade log moved into the north row, clock trees built to their
+insertion and skew budgets and the chip's feed points for the IR check. Closed there: setup in
+both modes at every corner, clock-pin slew, IR drop, antenna, and every function check. Open:
+16 clock trunk and spine nets that the routed ECO left open (routing, parasitics, LVS and 26
+DRC markers fail on them), hold in `shift` at the fast corner by 30 ps on 28 endpoints, slew
+and load limits on a few SRAM pins and one flop, and the clk_sample skew and SRAM clock lead of
+the project's own clock report. The rows stand in `signoff/pending`. The final drop (dropout
+qualifier) is built as a patch on the base and passes its function checks; run 13 placed it in
+the same outline and took it through global route, where it misses setup by 0.96 ns.
 
 ## RTL freeze
 
-The base RTL is frozen at commit `1c917e0` ("RTL: register LMS step decisions and split the
-timing-loop gradient"), the last RTL change, which run 5's global-route paths called for.
-Later RTL changes need a reason from a report, a review or a failing test. The outline follows
-from the utilization rule at 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4.0003), core
+The base RTL was frozen at commit `1c917e0` ("RTL: register LMS step decisions and split the
+timing-loop gradient"). One change came after it, for a failing bench case: commit `1d85a2e`
+makes the register file believe a lane's frozen statistics flag only after it has seen the
+flag low after the write that opens a window (a read within about five fabric cycles of
+`STATS_CONTROL.run` could return changing counters). The outline is fixed from the
+utilization rule at 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4.0003), core
 3,504.00 x 865.62 um.
 
 ## Targets and results
 
-| Target (specification) | Measured | Run |
+| Target (specification) | Measured | Run (commit) |
 |---|---|---|
-| Sample clock 6.944 ns, slow corner, 5% OCV, 210 ps uncertainty; fabric clock 10 ns, 300 ps | setup -1.121 ns in `func`, 46 of 18,154 endpoints: a miss | Run 9: repair at global route (sign-off) |
-| Hold at the fast corner, 50 ps uncertainty, both modes | `func` met; `shift` -0.007 ns on 1 endpoint: a miss | Run 9 (sign-off) |
-| Shift mode at 25 MHz, recovery through the reset bypass | setup, recovery and removal met in `shift` | Run 9 (sign-off) |
-| Port registers within 500 ps of their clock's mean arrival | -0.175 to +0.232 ns (clk_sample), -0.105 to +0.140 ns (clk_fabric), slow corner | Run 9, `make signoff` clock report |
-| Clock insertion at most 3.0 ns and skew at most 0.30 ns per clock, slow corner | run 9: 4.44 to 5.20 ns and 0.76 ns (clk_sample), 4.67 to 5.56 ns and 0.89 ns (clk_fabric), a miss; rebuilt tree: 2.10 to 2.31 ns and 0.21 ns, 2.07 to 2.26 ns and 0.19 ns (global-route parasitics) | Run 9, `make signoff` clock report; rebuilt tree at the clock stage on the floorplan of `687ac42` |
-| Clock-pin slew at most 150 ps (typical corner) | 25 of 8,778 pins over, worst 309 ps: a miss | Run 9 (sign-off) |
-| Slew, capacitance and fanout within Liberty's limits | 38 slews (worst 4.64 ns), 22 capacitances (worst 364 fF) over at the slow corner: a miss | Run 9 (sign-off) |
-| Throughput, at least 0.999 samples per lane per cycle | 1.0000 | bench run `workload` (sign-off bench check) |
-| Size: estimated at about 30,000 cells, corrected to the first six-lane synthesis (about 75,000 synthesized, 86,000 placed) | 75,175 synthesized (71,212 without buffers and ties), 86,011 placed without fill and antenna cells | Run 9, `make size-table` |
-| Synthesized cells without buffers and ties at most 90,000, 1.5 times the limit of 60,000 (sign-off size bar) | 71,212: passes | Run 9 (sign-off) |
-| Utilization 50% by the plan's rule | 50.39% (1,190,359 um2 of cells in 2,362,352 um2) | Run 9, `make signoff` floorplan check |
-| 4:1 outline | 3,523.20 x 880.74 um, 4.0003 | Run 9 |
-| Pins by edge, east edge empty | north 20, south 37, west 182, east 0 | Run 9 |
-| Scan chains of at most 400 flops, one domain each | 24 chains of 360 to 371 flops (8,778 scan flops) | Run 9 |
-| Scan shift through every chain, 0011 and random patterns | 24 chains, 2,225 cycles at 40 ns, no mismatch, on the final netlist | Run 9, `make signoff` |
-| No control output unknown after reset (four-state, Icarus) | none; 226 reads and 42 records checked, on the final netlist | Run 9, `make signoff` |
-| Routing overflow | 0 at global route (30.87% of the resources) | Run 9 |
-| Antenna, routing rules, LVS | pass | Run 9 (sign-off) |
-| DRC (the kit's deck) | pass, no marker (`doc/reports/drc.txt`) | Run 9 (sign-off) |
-| Static IR drop 3% per rail, from the chip's TopMetal2 feed points | 0.29% VDD (3.48 mV), 0.15% VSS (1.83 mV) | Grid study on run 9's database (`signoff run --only ir`) |
-| Bench, coverage 90% of lines and branches | pass: 99.1% of lines, 99.2% of branches (97.6% and 97.5% by the twelve bench runs alone) | sign-off function checks, in CI |
-| Mutants 85% of 30, 70% of 20 in control | pass: 30 of 30 and 20 of 20 (27 of 30 by the twelve bench runs alone) | sign-off function checks, in CI |
+| Sample clock 6.944 ns, slow corner, 5% OCV, 210 ps uncertainty; fabric clock 10 ns, 300 ps | setup met in `func` and `shift` at every corner (run 9: -1.121 ns on 46 endpoints) | Run 12 (`c39354e`), sign-off |
+| Hold at the fast corner, 50 ps uncertainty, both modes | `func` met; `shift` -0.030 ns on 28 endpoints (Gray pointers into the sample domain): a miss | Run 12 (`c39354e`), sign-off |
+| Port registers within 500 ps of their clock's mean arrival | -0.074 to +0.096 ns (clk_sample), -0.026 to +0.060 ns (clk_fabric), slow corner | Run 12 (`c39354e`), clock report |
+| Clock insertion at most 3.0 ns and skew at most 0.30 ns per clock, slow corner | clk_sample 2.07 to 2.43 ns, skew 0.362 ns: a miss by 62 ps; clk_fabric 1.93 to 2.13 ns, skew 0.199 ns (run 9: 4.4 to 5.6 ns, 0.76 and 0.89 ns) | Run 12 (`c39354e`), clock report |
+| SRAM clock lead 0.8 +/- 0.1 ns | 0.797 to 0.914 ns: lanes 0, 1 and 4 up to 14 ps over | Run 12 (`c39354e`), clock report |
+| Clock-pin slew at most 150 ps (typical corner) | every clock pin within (run 9: 25 over, worst 309 ps) | Run 12 (`c39354e`), sign-off |
+| Slew, capacitance and fanout within Liberty's limits | slow corner: 4 SRAM inputs over their slew limit (worst 0.603 against 0.595 ns), 7 pins over their load limit (a flop at 322.6 fF against 300, SRAM outputs up to 86.5 fF against 64): a miss (run 9: 38 slews up to 4.64 ns, 22 loads up to 364 fF) | Run 12 (`c39354e`), sign-off |
+| Routing, LVS, extracted parasitics complete | 16 clock trunk and spine nets open after the routed ECO (whole before it): a miss | Run 12 (`c39354e`), sign-off |
+| DRC (the kit's deck), antenna | antenna passes; DRC 26 minimum-area markers (M4.d, M5.d) on the pieces of the open clock nets: a miss | Run 12 (`c39354e`), sign-off |
+| Static IR drop 3% per rail, from the chip's TopMetal2 feed points | 0.11% VDD (1.32 mV), 0.13% VSS (1.53 mV), at 184 and 188 feed points | Run 12 (`c39354e`), sign-off |
+| Throughput, at least 0.999 samples per lane per cycle | 1.0000 | bench run `workload`, run 12's sign-off bench check |
+| Size: estimated at about 30,000 cells, corrected to the first six-lane synthesis (about 75,000 synthesized, 86,000 placed) | 75,175 synthesized (71,212 without buffers and ties), 86,011 placed without fill and antenna cells | Run 9 (`143edde`), `make size-table` |
+| Synthesized cells without buffers and ties at most 90,000, 1.5 times the limit of 60,000 (sign-off size bar) | passes | Run 12 (`c39354e`), sign-off |
+| Utilization 50% by the specification's rule | 50.45% (1,191,819 um2 of cells in 2,362,352 um2) | Run 12 (`c39354e`), floorplan check |
+| 4:1 outline, die 3,102,000 to 3,104,000 um2 | 3,523.20 x 880.74 um, 4.0003, 3,103,003 um2 | Run 12 (`c39354e`) |
+| Pins by edge, east edge empty | north 20, south 37, west 182, east 0 | Run 12 (`c39354e`), floorplan check |
+| Cell density per slice of the strip at most 65% | densest of 12 slices 57.5%; lanes sit 140 to 651 um west of their buffers | Run 12 (`c39354e`), floorplan check |
+| Scan chains of at most 400 flops, one domain each | 24 chains, longest 371 flops | Run 12 (`c39354e`) |
+| Scan shift through every chain, and no control output unknown after reset | both pass on the final netlist | Run 12 (`c39354e`), `make signoff` |
+| Routing overflow | 0 at global route (28.36% of the resources) | Run 12 (`c39354e`) |
+| Bench, coverage 90% of lines and branches | pass: 99.1% of lines, 99.2% of branches (97.6% and 97.5% by the twelve bench runs alone) | Run 12 (`c39354e`), sign-off |
+| Mutants 85% of 30, 70% of 20 in control | pass: 30 of 30 and 20 of 20 (90% and 100% by the twelve bench runs alone) | Run 12 (`c39354e`), sign-off |
+| Final drop: bench, coverage, mutants on the patched RTL | pass: 12 of 12 runs, 99.2% lines, 99.3% branches, 30 of 30 and 20 of 20 mutants | `make dropout-function` at `4560760` |
+| Final drop: layout in the base's outline | same die, macro places, pins and chains (longest 397 flops); 54.86% utilization; setup -0.960 ns at global route: a miss; not routed | Run 13 (`9d4bab6`), global route |
 
-Figures come from `make signoff` on run 9 unless another run is named. Run 9 was built from
-the files of commit `143edde` (its clock tree stage is run 8's, taken over unchanged since
-its inputs are the same); the commits after it change documents and reports, and give `scan_out` an
-output delay in the flow's own constraint mode (the sign-off modes `func` and `shift` are
-unchanged), so the next `make signoff` rebuilds the level from synthesis. The run records are in
-`runs/`, with their table in *Runs*. Short excerpts of the sign-off reports (worst setup and
-hold paths in each mode, antenna, IR drop and DRC summaries) are in `doc/reports/`, written by
-`make excerpts` from the sign-off run. `runs/signoff.csv` holds run 9's main figures, as
-`signoff run --record` wrote them.
+The run records are in `runs/`, with their table in *Runs*, and *Ambriza-RAW closure summary*
+follows each class of violation from run 9 to run 12. Short excerpts of run 12's sign-off
+reports are in `doc/reports/`, written by `make excerpts`, and `runs/signoff.csv` holds the
+figures that `signoff run --record` wrote.
 
 The statement of work estimated the slice at about 30,000 cells. The first synthesis came far
 above that at every lane count it allows, so the design has six lanes and its planned size was
@@ -94,25 +96,35 @@ estimate.
   applies to a copy in `build/dropout/src`, where the patched model writes the drop's cases.
   `make dropout-function` runs the bench, coverage and mutants on that copy, and
   `signoff/ambriza_raw_dropout.toml` is its sign-off configuration, with a `[frozen]` table on
-  the base's final database. The drop's flow has not run, so the drop is not signed off
-  (*Ambriza-RAW specification*, section "Final drop: dropout qualifier").
+  the base's final database. `make dropout-flow` runs the base's flow and scripts on that copy
+  in `build/flow_dropout` (`DROPOUT_FLOW_STAGE` picks the last stage). Run 13 took it through
+  global route in the base's outline, pins and macro places (setup -0.96 ns there); it has not
+  been routed or signed off (*Ambriza-RAW specification*, section "Final drop: dropout
+  qualifier").
 - The items still open are in `signoff/pending`.
 
 ## Known weaknesses
 
-- Lane 1's `record_valid` and the lane 0 grader clock gate's enable run across the log SRAM:
-  placement put their drivers and loads on both sides of it, the estimates before routing did
-  not show the detour, and these wires make the setup and slew misses above.
-- The flow's extraction is nominal, while sign-off times the slow corner with 1.12 times the
-  capacitance: the flow read -0.58 ns where sign-off reads -1.12 ns (run 9).
-- Run 9's clock repeater bar was judged on placement estimates, and leaf nets that cross the log
-  SRAM passed it; their pins reach 309 ps after routing. The rebuilt tree judges clock-pin slew
-  on global-route parasitics, but it has not yet been through detailed routing and sign-off.
+- The routed ECO (`flow/eco.tcl`) takes every routed wire into a new detailed-routing pass, and
+  in run 12 that pass left 16 double-width trunk and spine nets of the clock trees open, with
+  Min_Area markers on their short Metal4 and Metal5 pieces. The nets were whole before the ECO,
+  and the ECO itself changed no cell on them. A second ECO on a copy of run 12's routed database,
+  with their buffers locked and their nets kept out of the repair and the rip-up, left the same
+  16 opens, so the router's pass over existing wires is the cause.
+- The ECO in run 12 still repaired on nominal parasitics without margins, and no shift-mode
+  hold repair runs after routing. The Gray pointer paths into the sample domain lost 80 ps of
+  hold from the tree's shift pass to the routed design.
+- The SRAM outputs drive their wires with no buffer at the pin (lane 1's `B_DOUT[30]` carries
+  86.5 fF against 64 fF at the slow corner).
+- The lanes' logic sits 140 to 651 um west of their buffers (floorplan review F1): the region
+  west of column 0 has 31% of the free area and only the control logic. Only the buffer ports
+  cross that offset, with the 10 ns write side and the 2-cycle read, and run 12 meets setup.
 - Three of the mutants that the bench used to leave alive (`write_count_q` bit 23, the bit
   feeder's `wanted` stuck at 1, `step_sum` bit 16 stuck at 0) are caught only by runs of an
   extra bench, which a release does not count and gate-level simulation does not run. The
   `write_count` run takes 100 to 190 s, and the mutant check runs it at least three times, so
-  the function checks (`make function`) now take about 18 minutes on 4 threads instead of 5.
+  the function checks (`make function`) now take about 18 minutes on 4 threads instead of 5,
+  and CI about 40 minutes.
 - A sample reset clears a lane's result while its request may still be crossing, so the start
   queue can take a result with tag 0 and count 0. It is dropped, or lands on a grading entry 0
   that the reset closes as not verified anyway, so records keep their order (the `sample_reset`
@@ -122,8 +134,10 @@ estimate.
   `TAP_HOLD` at its reset value and a `TAP_INIT` g1 unlike the channel's, the target skews, the
   sampling phase settles about 0.4 bit off and 30% of codewords are not complete. The reset
   value is unchanged.
-- The IR drop with the chip's feed points has been measured on run 9's database only, not on
-  the present floorplan.
+- The final drop's RTL and bench changes were written by the same hand, where the statement of
+  work asks for a bench from someone other than the RTL's author. Its decision path has 5.54 ns
+  of logic against 6.73 ns before any wire, and its sample-domain scan chains hold up to 397 of
+  400 flops.
 
 ## Tools
 
@@ -153,12 +167,13 @@ and detailed route, ECO, fill; each stage reruns when the content of its inputs 
 the project's own checks on the result (floorplan and utilization on the placed database, the
 clock report on the routed one, the scan shift and four-state simulations on the final
 netlist, and a known bad input for each, which must fail), and then `signoff run
-signoff/ambriza_raw.toml` in full, in `func` and `shift` at every corner. It takes about three
-hours on 8 threads, most of it the clock tree, detailed routing and the DRC deck. A failing own
+signoff/ambriza_raw.toml` in full, in `func` and `shift` at every corner. Run 12 took 1 hour
+20 minutes to GDS on 8 threads and about 2 hours more for the own checks and the sign-off run,
+most of it the DRC deck. A failing own
 check whose key stands in `signoff/pending` is open; any other failure fails the target.
 
 Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `make placed-png`,
 `make routed-png`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish`,
 `make clock-report`, `make route-report`, `make sim`, `make excerpts`, `make size-table`,
 `make views`, `make views-check`, `make views-check-bad`, `make integration-tables`,
-`make dropout-source`, `make dropout-function`.
+`make dropout-source`, `make dropout-function`, `make dropout-flow`.
