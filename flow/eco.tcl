@@ -1,16 +1,13 @@
-# Timing ECO on the routed database
-#
-# Hold and setup are repaired with parasitics extracted from the routed wires. Every cell that
-# the repair adds, resizes or moves has the wires of its nets removed, and the router connects
-# them again around the rest, which keeps its wires. extract_parasitics drops the router's
-# patches from the database in memory, so the parasitics come from extract.tcl, run before.
+# Timing ECO on the routed database, in the flow's mode
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR_PROJECT)/eco_route.tcl
+
 # The routed database with no constraints, then the project's constraints alone: read over the
 # flow's written copy, the two sets of reference-pin delays crashed OpenSTA in run 7's analysis.
 set empty [open $::env(RESULTS_DIR)/eco_empty.sdc w]
 close $empty
-load_design 5_2_route_drt.odb eco_empty.sdc
+load_design $::env(ECO_DB) eco_empty.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -18,66 +15,130 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Parasitics of the routed wires, for both corners
+# Parasitics of each corner, scaled as sign-off scales them
+# No estimate is made, so that a resized cell keeps its nets' extracted wires. A net that the
+# repair rebuilds is timed without wire until it is extracted again, which the margins below
+# and the shift-mode pass after routing allow for.
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
 }
 puts "before the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 
-# Cells as routed
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+set masters [cell_masters]
+set before [net_pins]
+
+# A net with its extracted wire capacitance in pF, at the slow corner for setup and the fast
+# one for hold
+proc extracted_wire {net} {
+    list $net [expr {[$net wire_capacitance [sta::find_scene slow] max] * 1e12}] \
+        [expr {[$net wire_capacitance [sta::find_scene fast] min] * 1e12}]
 }
 
-# Repair
-# Slew, capacitance and fanout first, since repair at global route is off.
-global_route -start_incremental
-repair_design -verbose
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5 -verbose
-repair_timing -setup -setup_margin 0.0 -skip_buffering -max_passes 200 -verbose
-detailed_placement
-check_placement -verbose
-
-# Wires of every net on a changed cell come off, so that the router makes them again.
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+# Buffers at the SRAM outputs
+set wires {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
         continue
     }
-    incr changed
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [get_nets [[$iterm getNet] getName]]
+            dict set wires [get_full_name $net] [extracted_wire $net]
         }
     }
 }
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+source $::env(FLOW_DIR_PROJECT)/macro_outputs.tcl
+
+# Drivers near their limits
+# repair_design judges a net by its placement estimate, which misses a wire that the router
+# took around a macro (run 9: a clock gate enable 216 um from its driver, on 224 fF of wire).
+# So every driver that the extracted parasitics show within 10% of its slew or capacitance
+# limit becomes a sg13g2_buf_4 if it is a buffer, or else gets one at its pin.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 -no_line_splits
+set checks [sta::redirect_string_end]
+set drivers {}
+foreach line [split $checks \n] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name limit value] || $value <= 0.9 * $limit} {
+        continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == output"] {
+        if {[llength [get_property $driver clocks]] == 0} {
+            dict set drivers [get_full_name $driver] $driver
+        }
     }
 }
-utl::info FLW 970 "ECO changed $changed cells, [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Detailed routing of the opened nets, with antenna repair
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -or_seed $::env(OR_SEED)]
-detailed_route {*}$route_args
-if {[repair_antennas]} {
-    detailed_route {*}$route_args
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set buffered 0
+dict for {name driver} $drivers {
+    set inst [get_cells -of_objects $driver]
+    set cell [get_property $inst ref_name]
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[[$db_inst getMaster] isBlock] || ![dict exists $masters [$db_inst getName]]} {
+        continue
+    }
+    if {[string match sg13g2_buf_* $cell]} {
+        if {$cell in {sg13g2_buf_1 sg13g2_buf_2}} {
+            replace_cell $inst sg13g2_buf_4
+        }
+    } else {
+        set net [get_nets -of_objects $driver]
+        dict set wires [get_full_name $net] [extracted_wire $net]
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name long_wire_buffer -net_name long_wire
+    }
+    incr buffered
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-    utl::error FLW 971 "the ECO left unrouted nets"
-}
-global_connect
+utl::info FLW 973 "$buffered drivers near their limits on extracted wires took a sg13g2_buf_4"
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# A wire that a new buffer now drives loses its parasitics, although the buffer sits where its
+# old driver was and the wire will be routed much as before. It keeps its extracted
+# capacitance as a load, so that the repair times it.
+foreach {net slow fast} [concat {*}[dict values $wires]] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1 &&
+        ![dict exists $masters [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]]} {
+        set_load -max $slow $net
+        set_load -min $fast $net
+    }
+}
+
+# The new and upsized buffers stay dont_touch through the repair, which would otherwise see no
+# use for them and take them out again. They are released after it, because global_connect
+# skips dont_touch cells.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+
+# Repair with margins
+# The changed nets are routed again after the repair, and their new wires differ from what it
+# assumed, so every limit keeps some room: 10% on slew and capacitance, 50 ps on setup, and
+# the flow's hold margin.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
+repair_timing -setup -setup_margin 0.05 -max_passes 200 -verbose
+puts "after the repair, before routing"
+report_worst_slack -max
+report_worst_slack -min
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+
+place_changed $masters
+guide_changed $before
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT)

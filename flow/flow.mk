@@ -26,7 +26,8 @@ CTS_INPUTS := flow/config.mk flow/late.mk flow/clock_tree.tcl flow/clock_repeate
     flow/post_cts.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
 GLOBAL_ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/fastroute.tcl
 ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk
-ECO_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/extract.tcl flow/eco.tcl constraints/ambriza_raw.sdc
+ECO_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/extract.tcl flow/eco.tcl flow/eco_route.tcl \
+    flow/eco_detail_route.tcl flow/macro_outputs.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
 FINISH_INPUTS := flow/config.mk flow/late.mk flow/route.mk
 
 content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
@@ -59,7 +60,7 @@ FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
 .PHONY: synth floorplan global-place place cts global-route route eco finish ci-place early check-floorplan check-floorplan-bad placed-png routed-png report-place \
-    clock-report clock-report-bad clock-report-final route-report
+    clock-report clock-report-bad clock-report-final route-report final-timing
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -112,13 +113,40 @@ $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 	cp $(ROUTE_ODB) $(FLOW_RESULTS)/5_2_route_drt.odb
 	touch $@
 
-# Timing ECO on the routed database, with parasitics extracted in a session of their own
+# One pass of the ECO on the routed database $(1).odb: extraction, the repair script $(2), and
+# detailed routing of the nets it changed into $(3), each in a session of its own. $(4) names
+# the logs and the database in between.
+define ECO_PASS
+	EXTRACT_DB=$(1).odb EXTRACT_SPEF=$(1) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=$(4)_extract
+	ECO_DB=$(1).odb ECO_SPEF=$(1) ECO_RESULT=$(4)_repair.odb \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(2) RUN_LOG_NAME_STEM=$(4)
+	ECO_ROUTE_DB=$(4)_repair.odb ECO_ROUTE_DRC=$(4)_drc.rpt ECO_ROUTE_RESULT=$(3) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail_route.tcl RUN_LOG_NAME_STEM=$(4)_route
+endef
+
+# Timing ECO: repair in the flow's mode, then hold in shift mode on the wires that follow
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/finish.*
-	EXTRACT_DB=5_2_route_drt.odb EXTRACT_SPEF=5_2_route_drt.spef \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(call ECO_PASS,5_2_route_drt,eco.tcl,5_2_eco.odb,5_2_eco)
+	$(call ECO_PASS,5_2_eco,shift_hold.tcl,5_2_route.odb,5_2_shift_hold)
 	touch $@
+
+# The flow's final slack, slew and capacitance in each sign-off mode and corner, one session
+# each, on the database after the ECO
+FINAL_TIMING := $(FLOW_WORK)/final_timing.txt
+final-timing: $(ECO_STAMP)
+	EXTRACT_DB=5_2_route.odb EXTRACT_SPEF=5_2_route \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=final_extract
+	rm -f $(FINAL_TIMING)
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        REPORT_DB=5_2_route.odb REPORT_SPEF=5_2_route REPORT_MODE=$$mode REPORT_FILE=$(FINAL_TIMING) \
+	            $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl \
+	            RUN_LOG_NAME_STEM=final_timing_$${mode}_$$corner > /dev/null || exit 1; \
+	    done; \
+	done
+	cat $(FINAL_TIMING)
 
 # Filler cells, metal fill, final reports and the GDS
 $(FINISH_STAMP): | $(ECO_STAMP)

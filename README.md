@@ -176,4 +176,4 @@ Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `m
 `make routed-png`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish`,
 `make clock-report`, `make route-report`, `make sim`, `make excerpts`, `make size-table`,
 `make views`, `make views-check`, `make views-check-bad`, `make integration-tables`,
-`make dropout-source`, `make dropout-function`, `make dropout-flow`.
+`make dropout-source`, `make dropout-function`, `make dropout-flow`, `make final-timing`.
