@@ -112,8 +112,13 @@ estimate.
   with their buffers locked and their nets kept out of the repair and the rip-up, left the same
   16 opens, so the router's pass over existing wires is the cause.
 - The ECO in run 12 still repaired on nominal parasitics without margins, and no shift-mode
-  hold repair runs after routing. The Gray pointer paths into the sample domain lost 80 ps of
-  hold from the tree's shift pass to the routed design.
+  hold repair ran after routing. The Gray pointer paths into the sample domain lost 80 ps of
+  hold from the tree's shift pass to the routed design. Commit `f10be12` replaces that ECO:
+  extraction with the LEF's via resistances and sign-off's 1.12 and 0.88 scaling per corner,
+  repair with margins, buffers at long SRAM outputs, and a shift-mode hold pass after routing.
+  It has been tried only on a copy of run 9's routed database (setup -1.121 to -0.460 ns, flow
+  and sign-off within 1 ps at each mode and corner), not on the present floorplan, and it still
+  runs a full detailed-routing pass, so the clock-net opens above are not yet addressed.
 - The SRAM outputs drive their wires with no buffer at the pin (lane 1's `B_DOUT[30]` carries
   86.5 fF against 64 fF at the slow corner).
 - The lanes' logic sits 140 to 651 um west of their buffers (floorplan review F1): the region
