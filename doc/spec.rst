@@ -1076,6 +1076,25 @@ outline, from run 3's placed cell area of 1,180,583 um^2, is a die of
 3,504.00 x 865.62 um. Run 9 placed 1,190,359 um^2 of cells in it, 50.39% by
 the rule (at most 51%).
 
+The final drop keeps this die, so its utilization is not a sizing target but
+a bound on what the drop's logic may take. Run 12 placed 1,191,819 um^2 of
+the base's cells, 50.45% by the rule. The drop adds about 8% of logic
+(*Ambriza-RAW: statement of work*, section "Final drop"), which gives a target
+of 54.5%. The margin stays at one point. It now covers only the spread between
+placement runs and the buffers of placement repair, because the die is not
+snapped again. The floorplan check therefore fails the drop above 55.5%, that
+is above 1,311,100 um^2 of cells, 10.0% more than run 12's base. Run 13
+placed 1,296,104 um^2 of the drop's cells, 54.86%. That is 8.75% more than
+run 12, close to the 8.8% by which the synthesized cell area grew (section
+"Final drop: dropout qualifier").
+
+For the drop the same check compares the name, master, location, orientation
+and placement status of every macro with those in the base's placed database,
+and fails on any difference and on a missing or added macro
+(``make dropout-check-floorplan``). It also fails when it is given no base
+database for the drop. For the base the comparison is left out and the check
+says so.
+
 Buffer and head gap
 -------------------
 
@@ -1552,6 +1571,28 @@ buffers and ties                                           3,904           4,241
 flops                                                      8,785           9,217
 synthesized cell area                                      1,033,581 um^2  1,124,878 um^2
 =========================================  ==============  ==============  ==============
+
+The flow's own syntheses give exactly these counts of cells, buffers and
+flops, run 12's for the base and run 13's for the drop.
+``make dropout-size-table`` prints the drop's size table (section "Size by
+unit") from run 13's netlist, with the qualifier in a row of its own. Per lane
+and in total, the units that changed compare as follows, in cells without
+buffers and ties. The interpolator, timing loop, grader and statistics are the
+same in both.
+
+====================================  ============  ============  ============  ============
+Unit (per lane unless stated)         Base cells    Base flops    Drop cells    Drop flops
+                                      (run 12)      (run 12)      (run 13)      (run 13)
+====================================  ============  ============  ============  ============
+Expected sample and LMS               2,614         183           2,591         183
+Alignment                             970           110           1,061         112
+Buffer sides, start queue, crossings  2,985         666           3,352         679
+Lane configuration                    126           94            139           107
+Dropout qualifier                                                 796           41
+Lane total                            11,312        1,361         12,556        1,430
+Shared                                3,400         619           3,520         637
+Total at 6 lanes                      71,270        8,785         78,859        9,217
+====================================  ============  ============  ============  ============
 
 A lane adds 796 cells and 41 flops in ``lane_dropout``, 91 cells in the
 aligner (the region flag and the result bit), 13 flops of captured settings,

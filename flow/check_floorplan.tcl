@@ -1,5 +1,15 @@
 # Floorplan and scan targets, checked on the placed database and the flow settings
 
+# Revision
+# The revision sets the utilization limit and whether the macros must match a base database.
+set revision [expr {[info exists ::env(FLOORPLAN_REVISION)] ? $::env(FLOORPLAN_REVISION) : "unset"}]
+set utilization_limits {base {50.0 1.0} dropout {54.5 1.0}}
+if {![dict exists $utilization_limits $revision]} {
+    puts "FAIL revision: FLOORPLAN_REVISION is $revision, expected base or dropout"
+    puts "check_floorplan: 0 passed, 1 failed"
+    exit 1
+}
+
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -44,10 +54,10 @@ set row_height 3.78
 
 # Utilization
 # Placed standard cells without tap, fill, decap and antenna cells, over the core less the
-# macro footprints. The die is sized for 50%, and the point of margin covers the snapping of
-# the die to rows and sites and the spread between placement runs.
-set utilization_target 50.0
-set utilization_margin 1.0
+# macro footprints. The base's die is sized for 50%, and the point of margin covers the snapping
+# of the die to rows and sites and the spread between placement runs. The drop keeps that die,
+# so its target is the base's measured 50.45% grown by the drop's 8% of added logic.
+lassign [dict get $utilization_limits $revision] utilization_target utilization_margin
 set cell_area 0.0
 set macro_area 0.0
 set unplaced 0
@@ -66,8 +76,8 @@ foreach inst [$block getInsts] {
 set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 verdict [expr {$unplaced == 0 && $utilization <= $utilization_target + $utilization_margin}] utilization \
-    [format "%.2f%% (%.0f um2 of cells in %.0f um2), limit %.1f%%, %d cells unplaced" \
-        $utilization $cell_area $free_area [expr {$utilization_target + $utilization_margin}] $unplaced]
+    [format "%.2f%% (%.0f um2 of cells in %.0f um2), %s limit %.1f%%, %d cells unplaced" \
+        $utilization $cell_area $free_area $revision [expr {$utilization_target + $utilization_margin}] $unplaced]
 
 # Die aspect
 set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -136,6 +146,52 @@ if {[llength $logs] != 1} {
 }
 verdict [expr {[llength $faults] == 0}] orientation \
     [expr {[llength $faults] ? [join $faults "; "] : "[llength $buffers] lane buffers and the log face the band, log at the north row's west end"}]
+
+# Macros against the base
+# The drop must keep every macro of the base at its place and orientation, so the check reads
+# the base's database beside this one and compares them instance by instance.
+proc macro_places {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set places {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            lassign [$inst getLocation] x y
+            dict set places [$inst getName] [format "%s at (%.3f, %.3f) %s %s" [$master getName] \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] [$inst getPlacementStatus]]
+        }
+    }
+    return $places
+}
+set base_db_file [expr {[info exists ::env(FLOORPLAN_BASE_DB)] ? $::env(FLOORPLAN_BASE_DB) : ""}]
+if {$base_db_file eq "" && $revision eq "base"} {
+    puts "NOTE macros: not compared, the base revision is checked without a base database"
+} elseif {$base_db_file eq ""} {
+    verdict 0 macros "no base database (FLOORPLAN_BASE_DB) to compare the $revision revision with"
+} elseif {![file isfile $base_db_file]} {
+    verdict 0 macros "base database $base_db_file does not exist"
+} else {
+    set base_db [odb::dbDatabase_create]
+    odb::read_db $base_db $base_db_file
+    set base_places [macro_places [[$base_db getChip] getBlock]]
+    odb::dbDatabase_destroy $base_db
+    set places [macro_places $block]
+    set faults {}
+    dict for {name place} $base_places {
+        if {![dict exists $places $name]} {
+            lappend faults "$name is missing"
+        } elseif {[dict get $places $name] ne $place} {
+            lappend faults "$name is [dict get $places $name], base $place"
+        }
+    }
+    dict for {name place} $places {
+        if {![dict exists $base_places $name]} {
+            lappend faults "$name ($place) is not in the base"
+        }
+    }
+    verdict [expr {[llength $faults] == 0}] macros \
+        [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "[dict size $places] macros as in $base_db_file"}]
+}
 
 # Channels between macros and at the row ends
 # A macro may stand flush with the core's edge. Every other gap must be at least 20 um.

@@ -4,7 +4,7 @@ DROPOUT_SOURCE := $(CURDIR)/build/dropout/src
 DROPOUT_PATCH := $(CURDIR)/eco/dropout.patch
 DROPOUT_CONFIG := signoff/ambriza_raw_dropout.toml
 
-.PHONY: dropout-source dropout-function dropout-flow
+.PHONY: dropout-source dropout-function dropout-flow dropout-check-floorplan dropout-size-table
 
 # The patch must apply to the base without fuzz. The patched model then writes every case
 # into the copy, and the base's cases, which keep the qualifier off, must come out as the
@@ -28,3 +28,21 @@ dropout-flow: dropout-source
 	$(MAKE) --no-print-directory $(DROPOUT_FLOW_STAGE) FLOW_WORK=$(CURDIR)/build/flow_dropout FLOW_VARIANT=dropout \
 	    DESIGN_JSON=$(DROPOUT_SOURCE)/design.json \
 	    VERILOG_FILES="$$(python3 -c "import json; print(' '.join('$(CURDIR)/' + f for f in json.load(open('$(DROPOUT_SOURCE)/design.json'))['files']))")"
+
+# Floorplan and scan targets on the drop's placed database, with its macros held to the base's
+# placed database. Both come from make place and make dropout-flow DROPOUT_FLOW_STAGE=place.
+DROPOUT_RESULTS := $(CURDIR)/build/flow_dropout/results/ihp-sg13g2/ambriza_raw/dropout
+DROPOUT_CHECK_DB ?= $(DROPOUT_RESULTS)/3_place.odb
+DROPOUT_BASE_DB ?= $(CURDIR)/build/flow/results/ihp-sg13g2/ambriza_raw/base/3_place.odb
+dropout-check-floorplan:
+	CHECK_DB=$(DROPOUT_CHECK_DB) FLOORPLAN_BASE_DB=$(DROPOUT_BASE_DB) FLOORPLAN_REVISION=dropout \
+	    FLOW_SETTINGS="$(FLOW_CONFIG)" $(OPENROAD_RUN) flow/check_floorplan.tcl
+
+# The base's own floorplan targets judge the base revision. The known bad floorplan is also
+# compared with the good database, so that its moved and turned buffers fail the macro rule.
+check-floorplan check-floorplan-bad: private export FLOORPLAN_REVISION = base
+check-floorplan-bad: private export FLOORPLAN_BASE_DB = $(GLOBAL_PLACE_ODB)
+
+DROPOUT_NETLIST ?= $(DROPOUT_RESULTS)/1_2_yosys.v
+dropout-size-table:
+	$(PYTHON) flow/size_table.py $(DROPOUT_NETLIST)

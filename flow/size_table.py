@@ -9,7 +9,8 @@ import os
 import re
 import sys
 
-# original estimate per lane in cells and flops (None for a unit added later)
+# Original estimate per lane in cells and flops. A unit added later has None, and its row is
+# left out of a netlist that lacks it (the base has no dropout qualifier).
 LANE_UNITS = [
     ('interpolator', 'Interpolator and coefficients', (1100, 140)),
     ('timing', 'Timing loop', (450, 80)),
@@ -19,6 +20,7 @@ LANE_UNITS = [
     ('grader', 'Grader and collection stage', (450, 115)),
     ('configuration', 'Lane configuration', (150, 80)),
     ('statistics', 'Slot statistics', None),
+    ('dropout', 'Dropout qualifier', None),
 ]
 SHARED_ESTIMATE = (1800, 350)
 ESTIMATED_LANES = 8
@@ -43,6 +45,7 @@ LANE_MODULES = {
     'lane_grader': 'grader',
     'collection_stage': 'grader',
     'lane_stats': 'statistics',
+    'lane_dropout': 'dropout',
 }
 
 # Clock gates count with the logic that they clock.
@@ -249,6 +252,8 @@ def main():
     lane_estimate = [0, 0]
     for unit, title, estimate in LANE_UNITS:
         measured = figures[('lane', unit)]
+        if not estimate and not measured:
+            continue
         lane_total.update(measured)
         if estimate:
             lane_estimate[0] += estimate[0]

@@ -1,5 +1,5 @@
-# Known bad floorplan: lane 1 buffer turned to R0, wb_valid moved to the east edge and lane 0
-# piled into the east end of the band
+# Known bad floorplan: lane 1 buffer turned to R0, lane 4 buffer moved 5 um east, wb_valid moved
+# to the east edge and lane 0 piled into the east end of the band
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -15,6 +15,14 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+
+# The row rules still accept the moved buffer, so only the comparison with the good database
+# can catch it.
+set buffer [$block findInst {g_lane\[4\].u_lane/u_buffer/u_macro}]
+lassign [$buffer getLocation] x y
+$buffer setPlacementStatus PLACED
+$buffer setLocation [expr {$x + 5 * $dbu}] $y
+$buffer setPlacementStatus FIRM
 
 set die [$block getDieArea]
 place_pin -pin_name wb_valid -layer Metal3 -pin_size {0.80 0.20} -force_to_die_boundary \
