@@ -4,14 +4,14 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ambriza_raw.toml
 
-.PHONY: help cases check-cases bench function signoff excerpts size-table ci clean
+.PHONY: help cases check-cases bench function flows signoff excerpts size-table ci clean
 
 help:
 	@echo "make ci          checks run on every landing (bench, mutants, flow to global placement, early sign-off, floorplan rules)"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make bench       sign-off's bench check on the RTL"
 	@echo "make place       synthesis, floorplan, grid and placement"
-	@echo "make signoff     the level to GDS, own checks on the routed design and the full sign-off run"
+	@echo "make signoff     both revisions to GDS, own checks on each routed design and the full sign-off run of each"
 	@echo "make sim         scan shift and four-state reset simulations on the placed netlist, and their bad inputs"
 	@echo "make excerpts    short excerpts of the last sign-off run into doc/reports"
 	@echo "make views       hand-off views of the final database in build/views (make views-check compares their SDC and loads their Liberty)"
@@ -42,8 +42,17 @@ include sim/sim.mk
 include flow/dropout.mk
 include flow/views.mk
 
-# The level from its sources to GDS, the project's own checks on it, and the sign-off run in full
-signoff: finish
+# Both revisions from their sources to GDS side by side, each at its pinned thread count, then
+# the project's own checks on each and the sign-off run of each in full
+flows:
+	mkdir -p build
+	$(MAKE) --no-print-directory finish > build/flow_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory dropout-flow > build/flow_dropout.log 2>&1 & drop=$$!; \
+	wait $$base; base_status=$$?; wait $$drop; drop_status=$$?; \
+	echo "base flow: exit $$base_status (build/flow_base.log), final drop flow: exit $$drop_status (build/flow_dropout.log)"; \
+	test $$base_status -eq 0 -a $$drop_status -eq 0
+
+signoff: flows
 	flow/signoff_all.sh
 
 # Short excerpts of the last full sign-off run (worst paths, antenna, IR drop, DRC) for doc/reports

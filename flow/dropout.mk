@@ -24,10 +24,12 @@ dropout-function: dropout-source
 # its own, so that the floorplan, pins and macros come out as the base's. The copy's design.json
 # names its files from the project's root, as sign-off reads it.
 DROPOUT_FLOW_STAGE ?= finish
+DROPOUT_FLOW_THREADS ?= 6
+DROPOUT_FLOW_ARGS = FLOW_WORK=$(CURDIR)/build/flow_dropout FLOW_VARIANT=dropout FLOW_THREADS=$(DROPOUT_FLOW_THREADS) \
+    DESIGN_JSON=$(DROPOUT_SOURCE)/design.json \
+    VERILOG_FILES="$$(python3 -c "import json; print(' '.join('$(CURDIR)/' + f for f in json.load(open('$(DROPOUT_SOURCE)/design.json'))['files']))")"
 dropout-flow: dropout-source
-	$(MAKE) --no-print-directory $(DROPOUT_FLOW_STAGE) FLOW_WORK=$(CURDIR)/build/flow_dropout FLOW_VARIANT=dropout \
-	    DESIGN_JSON=$(DROPOUT_SOURCE)/design.json \
-	    VERILOG_FILES="$$(python3 -c "import json; print(' '.join('$(CURDIR)/' + f for f in json.load(open('$(DROPOUT_SOURCE)/design.json'))['files']))")"
+	$(MAKE) --no-print-directory $(DROPOUT_FLOW_STAGE) $(DROPOUT_FLOW_ARGS)
 
 # Floorplan and scan targets on the drop's placed database, with its macros held to the base's
 # placed database. Both come from make place and make dropout-flow DROPOUT_FLOW_STAGE=place.
@@ -37,11 +39,6 @@ DROPOUT_BASE_DB ?= $(CURDIR)/build/flow/results/ihp-sg13g2/ambriza_raw/base/3_pl
 dropout-check-floorplan:
 	CHECK_DB=$(DROPOUT_CHECK_DB) FLOORPLAN_BASE_DB=$(DROPOUT_BASE_DB) FLOORPLAN_REVISION=dropout \
 	    FLOW_SETTINGS="$(FLOW_CONFIG)" $(OPENROAD_RUN) flow/check_floorplan.tcl
-
-# The base's own floorplan targets judge the base revision. The known bad floorplan is also
-# compared with the good database, so that its moved and turned buffers fail the macro rule.
-check-floorplan check-floorplan-bad: private export FLOORPLAN_REVISION = base
-check-floorplan-bad: private export FLOORPLAN_BASE_DB = $(GLOBAL_PLACE_ODB)
 
 DROPOUT_NETLIST ?= $(DROPOUT_RESULTS)/1_2_yosys.v
 dropout-size-table:

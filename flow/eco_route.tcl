@@ -51,20 +51,29 @@ proc place_changed {masters} {
 # nets alone and leaves the guides of the rest. Its incremental mode is not used: while it
 # runs, the resizer builds buffer trees from the router's guides (RSZ-0074) and crashes on
 # buffer removal.
+#
+# Nets with a non-default rule (the double-width clock trunks, spines and ribs) are routed
+# again whole in every pass, changed or not. Run 12's routed ECO kept their wires and left 16 of
+# them in pieces: the detailed router's incremental pass dropped parts of their wide segments
+# and reported no violation. Routed afresh from new guides, as in the first detailed route,
+# they come out whole; flow/check_routes.py fails the stage if one does not.
 proc guide_changed {before} {
     set opened 0
+    set wide 0
     dict for {name pins} [net_pins] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            incr wide
+        } elseif {[dict exists $before $name] && [dict get $before $name] eq $pins} {
             continue
         }
-        set net [[ord::get_db_block] findNet $name]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         grt::add_net_to_route $net
         incr opened
     }
-    utl::info FLW 972 "$opened nets changed and get new guides"
+    utl::info FLW 972 "$opened nets get new guides: $wide with a non-default rule, the rest changed"
     if {$opened > 0} {
         global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
     }

@@ -20,14 +20,14 @@ RTL_FILES := $(addprefix $(DESIGN_SOURCE)/,$(shell python3 -c "import json; prin
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) constraints/ambriza_raw.sdc flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt \
     flow/pdn.tcl flow/scan.tcl flow/tracks.tcl flow/fastroute.tcl
-GLOBAL_PLACE_INPUTS := flow/config.mk flow/global_place.tcl constraints/ambriza_raw.sdc
+GLOBAL_PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/macro_outputs.tcl constraints/ambriza_raw.sdc
 PLACE_INPUTS := flow/config.mk flow/detail_place.tcl
-CTS_INPUTS := flow/config.mk flow/late.mk flow/clock_tree.tcl flow/clock_repeaters.tcl flow/balance_clock.tcl flow/fastroute.tcl \
+CTS_INPUTS := flow/config.mk flow/late.mk flow/clock_tree.tcl flow/clock_repeaters.tcl flow/balance_clock.tcl flow/clock_groups.tcl flow/fastroute.tcl \
     flow/post_cts.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
 GLOBAL_ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/fastroute.tcl
-ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk
+ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/check_routes.py
 ECO_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/extract.tcl flow/eco.tcl flow/eco_route.tcl \
-    flow/eco_detail_route.tcl flow/macro_outputs.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
+    flow/eco_detail_route.tcl flow/check_routes.py flow/clock_trim.tcl flow/clock_groups.tcl flow/macro_outputs.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
 FINISH_INPUTS := flow/config.mk flow/late.mk flow/route.mk
 
 content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
@@ -59,7 +59,11 @@ ROUTE_ODB := $(FLOW_RESULTS)/5_2_route.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan global-place place cts global-route route eco finish ci-place early check-floorplan check-floorplan-bad placed-png routed-png report-place \
+# Connectivity of the clock nets on the final database, and the same check on a damaged copy
+CHECK_ROUTES_DB ?= $(FINAL_ODB)
+BAD_ROUTES := tests/cases/bad_routes
+
+.PHONY: check-routes check-routes-bad synth floorplan global-place place cts global-route route eco finish ci-place early check-floorplan check-floorplan-bad placed-png routed-png report-place \
     clock-report clock-report-bad clock-report-final route-report final-timing
 
 synth: $(SYNTH_STAMP)
@@ -110,6 +114,7 @@ $(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
 $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/finish.*
 	$(ORFS) do-5_2_route
+	$(CHECK_ROUTES) $(ROUTE_ODB) $(FLOW_LOGS)/5_2_check_routes.log
 	cp $(ROUTE_ODB) $(FLOW_RESULTS)/5_2_route_drt.odb
 	touch $@
 
@@ -123,12 +128,16 @@ define ECO_PASS
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(2) RUN_LOG_NAME_STEM=$(4)
 	ECO_ROUTE_DB=$(4)_repair.odb ECO_ROUTE_DRC=$(4)_drc.rpt ECO_ROUTE_RESULT=$(3) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail_route.tcl RUN_LOG_NAME_STEM=$(4)_route
+	$(CHECK_ROUTES) $(FLOW_RESULTS)/$(3) $(FLOW_LOGS)/$(4)_check_routes.log
 endef
+CHECK_ROUTES := openroad -python -exit $(CURDIR)/flow/check_routes.py
 
-# Timing ECO: repair in the flow's mode, then hold in shift mode on the wires that follow
+# ECO on the routed database: clock skew trim, repair in the flow's mode, then hold in shift
+# mode on the wires that follow
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/finish.*
-	$(call ECO_PASS,5_2_route_drt,eco.tcl,5_2_eco.odb,5_2_eco)
+	$(call ECO_PASS,5_2_route_drt,clock_trim.tcl,5_2_trim.odb,5_2_trim)
+	$(call ECO_PASS,5_2_trim,eco.tcl,5_2_eco.odb,5_2_eco)
 	$(call ECO_PASS,5_2_eco,shift_hold.tcl,5_2_route.odb,5_2_shift_hold)
 	touch $@
 
@@ -168,7 +177,7 @@ early: ci-place
 # Floorplan and scan targets on the placed database and the flow settings
 CHECK_FLOORPLAN_DB ?= $(GLOBAL_PLACE_ODB)
 check-floorplan: $(GLOBAL_PLACE_STAMP)
-	CHECK_DB=$(CHECK_FLOORPLAN_DB) FLOW_SETTINGS="$(FLOW_CONFIG)" \
+	CHECK_DB=$(CHECK_FLOORPLAN_DB) FLOORPLAN_REVISION=base FLOW_SETTINGS="$(FLOW_CONFIG)" \
 	    $(OPENROAD_RUN) flow/check_floorplan.tcl
 
 # The same check must fail on a known bad floorplan, and for each of its faults.
@@ -176,7 +185,8 @@ BAD_FLOORPLAN := tests/cases/bad_floorplan
 check-floorplan-bad: $(GLOBAL_PLACE_STAMP)
 	CHECK_DB=$(GLOBAL_PLACE_ODB) BAD_DB=$(FLOW_WORK)/bad_floorplan.odb \
 	    $(OPENROAD_RUN) $(BAD_FLOORPLAN)/damage.tcl
-	! CHECK_DB=$(FLOW_WORK)/bad_floorplan.odb FLOW_SETTINGS="$(FLOW_CONFIG) $(BAD_FLOORPLAN)/settings.mk" \
+	! CHECK_DB=$(FLOW_WORK)/bad_floorplan.odb FLOORPLAN_REVISION=base FLOORPLAN_BASE_DB=$(GLOBAL_PLACE_ODB) \
+	    FLOW_SETTINGS="$(FLOW_CONFIG) $(BAD_FLOORPLAN)/settings.mk" \
 	    $(OPENROAD_RUN) flow/check_floorplan.tcl > $(FLOW_WORK)/bad_floorplan.log 2>&1
 	@cat $(FLOW_WORK)/bad_floorplan.log
 	@for rule in $$(cat $(BAD_FLOORPLAN)/expected_failures); do \
@@ -228,3 +238,14 @@ clock-report-final: $(FINISH_STAMP)
 
 route-report: $(GLOBAL_ROUTE_STAMP)
 	$(call CLOCK_REPORT,$(GLOBAL_ROUTE_ODB),route_report,global_routing)
+
+check-routes: $(FINISH_STAMP)
+	$(CHECK_ROUTES) $(CHECK_ROUTES_DB) $(FLOW_WORK)/check_routes.log
+
+check-routes-bad: $(FINISH_STAMP)
+	openroad -python -exit $(BAD_ROUTES)/damage.py $(CHECK_ROUTES_DB) $(FLOW_WORK)/bad_routes.odb
+	! $(CHECK_ROUTES) $(FLOW_WORK)/bad_routes.odb $(FLOW_WORK)/bad_routes.log
+	@for net in $$(cat $(BAD_ROUTES)/expected_failures); do \
+	    grep -q "^FAIL open: $${net}[_:]" $(FLOW_WORK)/bad_routes.log || { echo "bad routes: $$net not reported open"; exit 1; }; \
+	done
+	@echo "bad routes: every damaged net reported open"

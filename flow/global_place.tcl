@@ -150,5 +150,8 @@ dict for {chain order} $chains {
 set lengths [lmap {chain order} $chains { llength $order }]
 utl::info FLW 933 "stitched [dict size $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 
+# Buffers at the SRAM outputs
+source $::env(FLOW_DIR_PROJECT)/macro_outputs.tcl
+
 # Supplies
 global_connect

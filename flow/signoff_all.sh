@@ -1,25 +1,32 @@
 #!/bin/bash
-# make signoff: the project's own checks on the routed design, then the sign-off run in full.
-# Each own check runs whatever the others did. A failing check whose key stands in
+# make signoff: the project's own checks on both routed revisions, then the sign-off run of each
+# in full. Each own check runs whatever the others did. A failing check whose key stands in
 # signoff/pending is open; any other failure, or a sign-off verdict of FAIL or ERROR, fails.
 set -u
 cd "$(dirname "$0")/.."
 MAKE=${MAKE:-make}
 OWN=build/own
-FINAL_ODB=build/flow/results/ihp-sg13g2/ambriza_raw/base/6_final.odb
-PLACE_ODB=build/flow/results/ihp-sg13g2/ambriza_raw/base/3_place.odb
+BASE=build/flow/results/ihp-sg13g2/ambriza_raw/base
+DROP=build/flow_dropout/results/ihp-sg13g2/ambriza_raw/dropout
 rm -rf $OWN && mkdir -p $OWN
 
 # key, then the make command line
 CHECKS=(
-  "floorplan|check-floorplan CHECK_FLOORPLAN_DB=$PLACE_ODB"
+  "floorplan|check-floorplan CHECK_FLOORPLAN_DB=$BASE/3_place.odb"
   "floorplan_bad|check-floorplan-bad"
+  "routes|check-routes"
+  "routes_bad|check-routes-bad"
   "clock_tree|clock-report-final"
   "clock_tree_bad|clock-report-bad"
-  "scan_shift|scan-shift SIM_DB=$FINAL_ODB SIM_PLACE="
-  "scan_shift_bad|scan-shift-bad SIM_DB=$FINAL_ODB SIM_PLACE="
-  "four_state|four-state SIM_DB=$FINAL_ODB SIM_PLACE="
-  "four_state_bad|four-state-bad SIM_DB=$FINAL_ODB SIM_PLACE="
+  "scan_shift|scan-shift SIM_DB=$BASE/6_final.odb SIM_PLACE="
+  "scan_shift_bad|scan-shift-bad SIM_DB=$BASE/6_final.odb SIM_PLACE="
+  "four_state|four-state SIM_DB=$BASE/6_final.odb SIM_PLACE="
+  "four_state_bad|four-state-bad SIM_DB=$BASE/6_final.odb SIM_PLACE="
+  "dropout_floorplan|dropout-check-floorplan"
+  "dropout_routes|dropout-flow DROPOUT_FLOW_STAGE=check-routes"
+  "dropout_clock_tree|dropout-flow DROPOUT_FLOW_STAGE=clock-report-final"
+  "dropout_scan_shift|scan-shift SIM_DB=$DROP/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout"
+  "dropout_four_state|four-state SIM_DB=$DROP/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout"
 )
 
 listed() {
@@ -27,7 +34,7 @@ listed() {
 }
 
 failures=0
-printf '%-16s %-6s %s\n' check result log > $OWN/summary.txt
+printf '%-20s %-6s %s\n' check result log > $OWN/summary.txt
 for entry in "${CHECKS[@]}"; do
   key=${entry%%|*}
   command=${entry#*|}
@@ -40,17 +47,26 @@ for entry in "${CHECKS[@]}"; do
     result=FAIL
     failures=$((failures + 1))
   fi
-  printf '%-16s %-6s %s (%d s)\n' "$key" "$result" "$OWN/$key.log" $(( $(date +%s) - start )) | tee -a $OWN/summary.txt
+  printf '%-20s %-6s %s (%d s)\n' "$key" "$result" "$OWN/$key.log" $(( $(date +%s) - start )) | tee -a $OWN/summary.txt
 done
 
-# The sign-off run in full: every group, both modes, every corner
-signoff run signoff/ambriza_raw.toml ${SIGNOFF_ARGS:-} > $OWN/signoff.log 2>&1
-status=$?
-verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $OWN/signoff.log | tail -1)
-printf '%-16s %-6s %s\n' signoff "${verdict:-none}" "$OWN/signoff.log (exit $status)" | tee -a $OWN/summary.txt
-if [ -z "$verdict" ] || [ $status -ne 0 ]; then
-  failures=$((failures + 1))
-fi
+# The sign-off runs in full, side by side: every group, both modes, every corner
+signoff run signoff/ambriza_raw.toml -j ${SIGNOFF_THREADS:-7} ${SIGNOFF_ARGS:-} > $OWN/signoff.log 2>&1 &
+base=$!
+signoff run signoff/ambriza_raw_dropout.toml -j ${SIGNOFF_THREADS:-7} ${SIGNOFF_ARGS:-} > $OWN/signoff_dropout.log 2>&1 &
+drop=$!
+wait $base
+base_status=$?
+wait $drop
+drop_status=$?
+for run in "signoff $base_status" "signoff_dropout $drop_status"; do
+  set -- $run
+  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $OWN/$1.log | tail -1)
+  printf '%-20s %-6s %s\n' $1 "${verdict:-none}" "$OWN/$1.log (exit $2)" | tee -a $OWN/summary.txt
+  if [ -z "$verdict" ] || [ $2 -ne 0 ]; then
+    failures=$((failures + 1))
+  fi
+done
 
 if [ $failures -ne 0 ]; then
   echo "make signoff: $failures failures outside signoff/pending (see $OWN/summary.txt)"

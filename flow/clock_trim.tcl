@@ -1,0 +1,179 @@
+# Clock skew trim on the routed database, at the slow corner on extracted parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR_PROJECT)/eco_route.tcl
+source $::env(FLOW_DIR_PROJECT)/clock_groups.tcl
+
+set empty [open $::env(RESULTS_DIR)/clock_trim_empty.sdc w]
+close $empty
+load_design $::env(ECO_DB) clock_trim_empty.sdc
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
+}
+
+# The tree is balanced on global-route parasitics, and routing moves the arrivals of whole
+# branches. Run 12's clk_sample spread over 0.362 ns once routed (budget 0.30 ns): a clock gate
+# whose 410 registers span 1.4 mm had its far branch 0.25 ns later than its near ones. Branches
+# cannot be made faster, so every early subgroup, or else each early branch below it, gets
+# buffers at its root until its earliest register lies within the window below the latest
+# register of its clock. The window keeps 0.08 ns of the budget for the reroute, which moved the
+# latest register of a trimmed copy of run 12 by 0.027 ns. SRAM clock pins then get buffers for
+# the lead that the move of the register mean leaves them.
+set window 0.22e-9
+set sram_lead 0.8e-9
+set sram_tolerance 0.06e-9
+
+# Buffers for a gap. Each cell is taken as 0.07 ns (buf_2) or 0.11 ns (buf_4) at the slow
+# corner into a first-stage buffer. Returns the cells and their delay.
+proc trim_cells {gap} {
+    set cells {}
+    set delay 0.0
+    while {$gap - $delay > 0.145e-9} {
+        lappend cells sg13g2_buf_4
+        set delay [expr {$delay + 0.11e-9}]
+    }
+    if {$gap - $delay > 0.09e-9} {
+        lappend cells sg13g2_buf_4
+        set delay [expr {$delay + 0.11e-9}]
+    } elseif {$gap - $delay > 0.025e-9} {
+        lappend cells sg13g2_buf_2
+        set delay [expr {$delay + 0.07e-9}]
+    }
+    list $cells $delay
+}
+
+proc pin_arrivals {pins} {
+    set times {}
+    foreach pin $pins {
+        set arrival [::ambriza_arrival $pin]
+        if {$arrival ne ""} {
+            lappend times $arrival
+        }
+    }
+    return $times
+}
+
+proc ns {seconds} {
+    format %.3f [expr {$seconds * 1e9}]
+}
+
+# Register range per clock
+proc clock_ranges {groups} {
+    sta::find_timing
+    set ranges {}
+    foreach group $groups {
+        lassign $group root pins lead
+        if {$lead != 0.0} {
+            continue
+        }
+        set times [pin_arrivals $pins]
+        if {![llength $times]} {
+            continue
+        }
+        set clock [get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set sum [tcl::mathop::+ {*}$times]
+        if {[dict exists $ranges $clock]} {
+            lassign [dict get $ranges $clock] old_low old_high old_sum old_count
+            set low [expr {min($low, $old_low)}]
+            set high [expr {max($high, $old_high)}]
+            set sum [expr {$sum + $old_sum}]
+            set count [expr {[llength $times] + $old_count}]
+        } else {
+            set count [llength $times]
+        }
+        dict set ranges $clock [list $low $high $sum $count]
+    }
+    dict for {clock range} $ranges {
+        lassign $range low high sum count
+        utl::info FLW 985 "$clock: registers from [ns $low] to [ns $high] ns (skew [ns [expr {$high - $low}]]), mean [ns [expr {$sum / $count}]]"
+    }
+    return $ranges
+}
+
+set masters [cell_masters]
+set before [net_pins]
+set groups [::ambriza_clock_groups $sram_lead]
+set subgroups [::ambriza_subgroups $groups]
+set ranges [clock_ranges $groups]
+
+# Early subgroups
+# The buffers go in only after every choice is made: a net whose loads change loses its
+# extracted wire, so the arrivals that follow an insertion are no longer the routed ones.
+# The register means after the trim are therefore counted from the cells' delays.
+# A subgroup whose spread leaves no room for a buffer at its root is trimmed below it, at
+# each buffer of its next stage.
+proc trim_below {root pins ranges window} {
+    upvar changes changes shifted shifted
+    set times [pin_arrivals $pins]
+    if {![llength $times]} {
+        return
+    }
+    set clock [get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]]
+    lassign [dict get $ranges $clock] low high
+    set floor [expr {$high - $window}]
+    set early [tcl::mathfunc::min {*}$times]
+    set late [tcl::mathfunc::max {*}$times]
+    if {$early >= $floor} {
+        return
+    }
+    lassign [trim_cells [expr {min($floor - $early, $high - $late)}]] cells delay
+    if {[llength $cells]} {
+        lappend changes $root $cells
+        lassign [dict get $shifted $clock] shifted_low shifted_high shifted_sum shifted_count
+        dict set shifted $clock [list $shifted_low $shifted_high \
+            [expr {$shifted_sum + $delay * [llength $times]}] $shifted_count]
+        return
+    }
+    set output [::ambriza_single_output [$root getInst]]
+    if {$output eq "" || [[[$root getInst] getMaster] getName] in $::ambriza(gate_masters)} {
+        return
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+            set child_pins [::ambriza_group_pins $iterm]
+            if {[llength $child_pins]} {
+                trim_below $iterm $child_pins $ranges $window
+            }
+        }
+    }
+}
+
+set changes {}
+set shifted $ranges
+foreach subgroup $subgroups {
+    lassign $subgroup root pins
+    trim_below $root $pins $ranges $window
+}
+utl::info FLW 986 "[expr {[llength $changes] / 2}] early subgroups and branches get buffers"
+
+# SRAM leads against the register means after the trim
+foreach group $groups {
+    lassign $group root pins lead
+    if {$lead == 0.0} {
+        continue
+    }
+    set arrival [::ambriza_arrival [lindex $pins 0]]
+    set clock [get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]]
+    lassign [dict get $shifted $clock] low high sum count
+    set gap [expr {$sum / $count - $lead - $arrival}]
+    if {$gap > $sram_tolerance} {
+        lassign [trim_cells $gap] cells delay
+        lappend changes $root $cells
+        utl::info FLW 987 "[lindex $pins 0]: lead [ns [expr {$gap + $lead}]] ns after the trim, [llength $cells] buffers"
+    }
+}
+
+foreach {root cells} $changes {
+    ::ambriza_add_delay $root $cells clock_trim
+}
+utl::info FLW 988 "$::ambriza(delay_cells) trim buffers in clock paths"
+
+place_changed $masters
+guide_changed $before
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT)
