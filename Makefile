@@ -14,7 +14,7 @@ help:
 	@echo "make signoff     both revisions to GDS, own checks on each routed design and the full sign-off run of each"
 	@echo "make sim         scan shift and four-state reset simulations on the placed netlist, and their bad inputs"
 	@echo "make excerpts    short excerpts of the last sign-off run into doc/reports"
-	@echo "make views       hand-off views of the final database in build/views (make views-check compares their SDC and loads their Liberty)"
+	@echo "make views       hand-off views of both revisions in build/views (make views-check compares their SDC and loads their Liberty)"
 	@echo "make size-table  cells and flops per unit of the synthesized netlist, against the estimate"
 	@echo "make dropout-function  the final drop's patched sources and cases, then its bench, coverage and mutants"
 

@@ -1015,6 +1015,17 @@ register or SRAM outside them. ``make clock-report-bad`` shows the report failin
 bad tree, in which three delay cells sit ahead of one clock gate and one ahead of the log's
 clock buffer.
 
+The balancing works on global-route parasitics, and routing moves whole branches. In run 12
+the routed ``clk_sample`` registers spread over 0.362 ns: lane 4's datapath gate serves 410
+registers over 1.4 mm, and its far branch arrived 0.25 ns after its near ones. The first pass
+of the routed ECO therefore trims the tree on the extracted wires at the slow corner. A branch
+cannot be made faster, so each subgroup, or each branch below it, whose earliest register lies
+more than 0.22 ns below the latest register of its clock gets one or two buffers at its root
+(sg13g2_buf_2 for about 0.07 ns, sg13g2_buf_4 for about 0.11 ns). The window leaves 0.08 ns of
+the skew budget for the routes that the trim changes. Each SRAM clock pin then gets buffers
+where the register mean, counted with the trim's delays, leaves it more than 0.06 ns over its
+lead. The repair and the shift-mode hold pass follow on the trimmed tree.
+
 For comparison, run 9's tree had 31 to 39 stages between pin and register: a buffer every
 250 um along trunk and spine, two more that the tree builder added at each branch point, a
 delay chain ahead of most groups (a delay cell and three buffers), and seven to nine levels of

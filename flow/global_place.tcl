@@ -1,4 +1,9 @@
-# Scan chains by location, then supplies of the cells that placement added
+# SRAM output buffers and scan chains by location, then supplies of the cells that placement added
+
+# The buffers go in ahead of the chain edits, on fresh placement parasitics. Inserted after
+# them, the first buffer stopped with EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
+source $::env(FLOW_DIR_PROJECT)/macro_outputs.tcl
 
 # The constraints time each chain's ports on its clock, so the split comes from them.
 set channel [open $::env(CONSTRAINTS_FILE)]
@@ -149,9 +154,6 @@ dict for {chain order} $chains {
 }
 set lengths [lmap {chain order} $chains { llength $order }]
 utl::info FLW 933 "stitched [dict size $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
-
-# Buffers at the SRAM outputs
-source $::env(FLOW_DIR_PROJECT)/macro_outputs.tcl
 
 # Supplies
 global_connect

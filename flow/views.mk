@@ -1,6 +1,7 @@
 # Hand-off views of a finished revision, included by the top Makefile
 
-# Another revision: make views VIEWS_REVISION=NAME VIEWS_RESULTS=FOLDER VIEWS_DESIGN=NAME VIEWS_FINISH=
+# make views and make views-check take both revisions. One revision alone:
+#   make revision-views VIEWS_REVISION=NAME VIEWS_RESULTS=FOLDER VIEWS_FINISH=
 # The base revision's database is rebuilt first when its inputs have changed. VIEWS_FINISH= takes it as it is.
 
 VIEWS_REVISION ?= base
@@ -32,9 +33,21 @@ VIEWS_FILES := $(VIEWS).gds $(VIEWS).lef $(VIEWS).v $(VIEWS)_pg.v \
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)_$(corner).spef $(VIEWS)_$(corner).lib) \
     $(foreach mode,$(VIEWS_MODES),$(VIEWS)_$(mode).sdc)
 
-.PHONY: views views-check views-check-bad integration-tables
+.PHONY: views views-check revision-views revision-views-check views-check-bad integration-tables
 
-views: $(VIEWS_FILES)
+# Both revisions, the final drop's database brought up to date by its own flow first
+DROPOUT_VIEWS = VIEWS_REVISION=dropout VIEWS_RESULTS=$(DROPOUT_RESULTS) VIEWS_FINISH=
+views:
+	$(MAKE) --no-print-directory revision-views
+	$(MAKE) --no-print-directory dropout-flow
+	$(MAKE) --no-print-directory revision-views $(DROPOUT_VIEWS)
+
+views-check:
+	$(MAKE) --no-print-directory revision-views-check
+	$(MAKE) --no-print-directory dropout-flow
+	$(MAKE) --no-print-directory revision-views-check $(DROPOUT_VIEWS)
+
+revision-views: $(VIEWS_FILES)
 	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_FILES))
 
 $(VIEWS_DB) $(VIEWS_RESULTS)/6_final.gds: | $(VIEWS_FINISH)
@@ -82,7 +95,7 @@ $(VIEWS_CHECK)/project_%.tsv: $(VIEWS_DB) $(VIEWS_SPEFS) constraints/ambriza_raw
 $(VIEWS_CHECK)/standalone_%.tsv: $(VIEWS_DB) $(VIEWS_SPEFS) $(foreach mode,$(VIEWS_MODES),$(VIEWS)_$(mode).sdc) flow/views_slack.tcl
 	$(call VIEWS_SLACK,$*,$(VIEWS)_$(word 1,$(subst _, ,$*)).sdc,standalone_$*)
 
-views-check: $(foreach pair,$(VIEWS_PAIRS),$(VIEWS_CHECK)/project_$(pair).tsv $(VIEWS_CHECK)/standalone_$(pair).tsv) \
+revision-views-check: $(foreach pair,$(VIEWS_PAIRS),$(VIEWS_CHECK)/project_$(pair).tsv $(VIEWS_CHECK)/standalone_$(pair).tsv) \
         $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)_$(corner).lib) $(VIEWS).lef
 	$(PYTHON) flow/views_compare.py $(VIEWS_CHECK) $(VIEWS_PAIRS) | tee $(VIEWS_CHECK)/compare.txt; \
 	    test $${PIPESTATUS[0]} -eq 0

@@ -116,6 +116,14 @@ Runs
      - 0
      - 26 (M4.d, M5.d, on the clock nets left open by the ECO)
      - 1.262 (after global route)
+   * - Run 12a: the new routed ECO on a copy of run 12
+     - routed ECO, finish, part of sign-off
+     - +0.234 (sign-off, func slow)
+     - 0
+     - +0.046 in shift (sign-off, fast)
+     - 0
+     - 0 (router's rules in sign-off; the deck not run)
+     - 1.262 (run 12)
    * - Run 13: the final drop through global route
      - global route
      - -0.960 at global route (flow estimate)
