@@ -1428,7 +1428,12 @@ bits, the quotients are rounded down, and the weighted length, 23/32 of L made
 with two subtractors, is close to the 0.715 fabric cycles that a bit takes at
 139.8 Mb/s. For any tape offset within ``GAP_TOLERANCE`` the window lies in
 the part of the codeword after its sync mark. Both ends use
-registered age flags, as matching does. A new start begins unmarked, the
+registered age flags, as matching does. The closing end compares the age with
+a weighted length that has a register of its own, because the length comes
+through the read multiplexer of the later starts and three subtractors, which
+missed the fabric cycle in run 13. That register still holds the previous
+length in the cycle after a push, pop or flush, so the window counts as closed
+in that cycle. A new start begins unmarked, the
 result's dropout bit replaces the mark, and a discard or expiry keeps it. A
 marked start can no longer be matched, so a hit never meets a mark.
 
@@ -1557,14 +1562,15 @@ block sums, count and flags                       sample, per lane      35
 ``dropout_seen_q``, result bit,
 ``hold_requests_q``
 aligner flag for the region's last block          sample, per lane      1
-start queue marks, level synchronizer and the     fabric, per lane      13
-age flag of the mark window
+start queue marks, level synchronizer, the age    fabric, per lane      27
+flag of the mark window, its weighted length
+and the flag that the length is settled
 ``DROPOUT_ENABLE`` and ``DROPOUT_LEVELS``         fabric, shared        18
 ================================================  ====================  =====
 
-That is 336 sample flops, so 5,157 in 13 chains of at most 397, and 96
-fabric flops, so 4,060 in 11 chains of at most 370. A synthesis of the drop's
-copy has exactly these flops.
+That is 336 sample flops, so 5,157 in 13 chains of at most 397, and 180
+fabric flops, so 4,144 in 11 chains of at most 377. A synthesis of the drop's
+copy has exactly these flops (9,301 in all, run 14).
 
 We synthesized the drop's copy and the base's RTL (which has not changed
 since commit ``ebd3d07``) with the flow's own Yosys step and settings, outside
@@ -1648,8 +1654,14 @@ paths that it reports. If placement shows the decision too slow, a register
 takes ``dropout_q ? LEAVE : ENTER`` one edge after each decision, which is
 early enough because decisions lie at least 8 edges apart. That takes the
 multiplexer out of the path for 4 flops a lane and leaves the sample chains at
-399 of 400. The fabric-side marks use the 10 ns clock. None of these paths has
-been timed with wires, since the drop's flow has not run.
+399 of 400. The fabric-side marks use the 10 ns clock.
+
+Run 13 timed these paths with wires at global route. The decision and the
+result's dropout bit met, but the sums missed by up to 0.62 ns. Their restart
+follows the aligner's grade decision, which arrives about 2.9 ns into the
+cycle, and it cleared the adders' input. The sums now form a new and a
+continued sum side by side and choose after the adders, so that the restart
+enters at the last gate (run 14).
 
 Crossings
 ---------

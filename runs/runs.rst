@@ -132,3 +132,11 @@ Runs
      - 0
      - not run
      - 1.375 (after global route)
+   * - Run 14: the final drop's setup misses fixed in its RTL, judged at placement
+     - detailed placement
+     - -0.100 at placement (func, placement parasitics, ideal clocks)
+     - -0.27
+     - not judged
+     - not run
+     - not run
+     - not recorded
