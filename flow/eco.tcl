@@ -112,9 +112,16 @@ foreach {net slow fast} [concat {*}[dict values $wires]] {
     }
 }
 
-# The new and upsized buffers stay dont_touch through the repair, which would otherwise see no
-# use for them and take them out again. They are released after it, because global_connect
-# skips dont_touch cells.
+# Repair with margins
+# The changed nets are routed again after the repair, and their new wires differ from what it
+# assumed, so every limit keeps some room: 10% on slew and capacitance, 50 ps on setup, and
+# the flow's hold margin.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# The new and upsized buffers stay dont_touch through the timing repair, which would otherwise
+# see no use for them and take them out again. They are released after it, because
+# global_connect skips dont_touch cells. repair_design runs before: it stopped with RSZ-3006
+# on a dont_touch load in run 15's final drop.
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -124,11 +131,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Repair with margins
-# The changed nets are routed again after the repair, and their new wires differ from what it
-# assumed, so every limit keeps some room: 10% on slew and capacitance, 50 ps on setup, and
-# the flow's hold margin.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
 repair_timing -setup -setup_margin 0.05 -max_passes 200 -verbose
 puts "after the repair, before routing"

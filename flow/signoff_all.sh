@@ -50,10 +50,12 @@ for entry in "${CHECKS[@]}"; do
   printf '%-20s %-6s %s (%d s)\n' "$key" "$result" "$OWN/$key.log" $(( $(date +%s) - start )) | tee -a $OWN/summary.txt
 done
 
-# The sign-off runs in full, side by side: every group, both modes, every corner
-signoff run signoff/ambriza_raw.toml -j ${SIGNOFF_THREADS:-7} ${SIGNOFF_ARGS:-} > $OWN/signoff.log 2>&1 &
+# The sign-off runs in full, side by side: every group, both modes, every corner. Each records
+# its figures in runs/signoff.csv, which is committed from a passing run.
+SIGNOFF_ARGS=${SIGNOFF_ARGS:---record}
+signoff run signoff/ambriza_raw.toml -j ${SIGNOFF_THREADS:-7} $SIGNOFF_ARGS > $OWN/signoff.log 2>&1 &
 base=$!
-signoff run signoff/ambriza_raw_dropout.toml -j ${SIGNOFF_THREADS:-7} ${SIGNOFF_ARGS:-} > $OWN/signoff_dropout.log 2>&1 &
+signoff run signoff/ambriza_raw_dropout.toml -j ${SIGNOFF_THREADS:-7} $SIGNOFF_ARGS > $OWN/signoff_dropout.log 2>&1 &
 drop=$!
 wait $base
 base_status=$?
