@@ -66,12 +66,13 @@ Base revision
      - Every ECO pass routes the 152 to 180 nets with a non-default rule again whole, and
        ``flow/check_routes.py`` fails the stage on an open clock net (fa9def6).
      - Run 12: 16 nets open, 26 Min_Area markers on their pieces. Run 12a (a copy of run 12)
-       and run 15: 0 nets open, 0 router violations, LVS clean. Closed, except that the DRC
-       deck has not been run on run 15.
+       and run 15: 0 nets open, 0 router violations, LVS clean, no DRC marker (main rules,
+       release run). Closed.
 
-At the end of run 15 every sign-off check but drc passes on the base, with its figures
-recorded, and every own check passes. Open: the DRC deck on run 15's database, and a
-``make signoff`` that runs to its end at one commit.
+Run 15's base database gave SIGNOFF PASS in ``signoff run --release`` (29 checks), after a
+recording run of every check but drc, and every own check passes on it. Open: the deck's extra
+rules, which a release of this size leaves out, and a ``make signoff`` that runs to its end at
+one commit.
 
 Final drop
 ==========

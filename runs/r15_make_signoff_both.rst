@@ -57,7 +57,20 @@ Base: sign-off
 ``signoff run signoff/ambriza_raw.toml --record -j 8`` with every check but drc (the kit's
 deck with its extra rules took 2.9 hours in run 12): 27 checks passed and none failed
 (``SIGNOFF PARTIAL``, since drc was left out). Its figures are in ``runs/signoff.csv``. A
-``--release`` run, whose deck leaves the extra rules out at this size, was started after it.
+release run cannot record (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``), so the record came first. Then
+``signoff run signoff/ambriza_raw.toml --release -j 9`` on the same database took 22 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1086 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ambriza_raw: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check reads N/A there because the run's clone stood outside the project's usual
+place. The final drop had no database, so it had no release run.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +105,9 @@ deck with its extra rules took 2.9 hours in run 12): 27 checks passed and none f
    * - SRAM clock lead (own report)
      - 0.797 to 0.914 ns
      - 0.703 to 0.813 ns (budget 0.8 +/- 0.1)
+   * - DRC (main rules)
+     - 26 markers on the open clock nets
+     - no marker (release run)
    * - IR drop from the feed points
      - 0.11% / 0.13%
      - 0.113% VDD, 0.114% VSS

@@ -141,10 +141,10 @@ Runs
      - not run
      - not recorded
    * - Run 15: make signoff at ac25761, both revisions side by side
-     - base: GDS, own checks, sign-off but drc; drop: stopped in its ECO
+     - base: GDS, own checks, SIGNOFF PASS (--release); drop: stopped in its ECO
      - base +0.202 (sign-off, func slow); drop -0.589 at global route
      - 0 (base, sign-off)
      - +0.047 (base, sign-off, fast)
      - 0
-     - not run (router's rules in sign-off: 0)
+     - 0 (main rules, release run)
      - 1.265 (base, sign-off)

@@ -11,15 +11,14 @@ final RTL drop adds a dropout qualifier to every lane and must close in the same
 
 ![Routed layout of run 15: the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
 
-The base revision is **not signed off yet**. Run 15 built it with `make signoff` from an
-empty build folder at commit `ac25761`, and its database passes every own check and every
-sign-off check that was run on it: 27 checks, all but drc, with `--record`. The kit's DRC deck
-has not been run on this database. A `--release` run, whose deck leaves out the extra rules
-at this size, was started on it, and its verdict is recorded in
-`runs/r15_make_signoff_both.rst` only if it finished. `make signoff` itself ended with an
-error, because the final drop's flow stopped in its routed ECO (fixed at `e63b13e`), so the
-drop has no routed database and no sign-off. The final drop's patch was changed after run 15
-(`b385fc0`) to take its setup misses out of the RTL.
+The base revision passes sign-off: `signoff run signoff/ambriza_raw.toml --release` on run
+15's database gave **SIGNOFF PASS** (29 checks, the kit's DRC deck without the extra rules that
+a release of this size leaves out). Run 15 built that database with `make signoff` from an
+empty build folder at commit `ac25761`, and every own check passes on it. `make signoff`
+itself ended with an error, because the final drop's flow stopped in its routed ECO (fixed at
+`e63b13e`), so the base's own checks and sign-off runs were started by hand with the commands
+that `make signoff` uses. The final drop has no routed database and no sign-off yet. Its
+patch was changed after run 15 (`b385fc0`) to take its setup misses out of the RTL.
 
 ## RTL freeze
 
@@ -33,8 +32,8 @@ utilization rule at 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4.0003), c
 
 ## Targets and results
 
-Base revision, run 15 (built from `ac25761`), sign-off run with every check but drc, own
-checks with the commands of `make signoff`:
+Base revision, run 15 (built from `ac25761`): `signoff run --release` (SIGNOFF PASS), the
+recording run before it, and the own checks with the commands of `make signoff`:
 
 | Target (specification) | Measured | Run (commit) |
 |---|---|---|
@@ -46,7 +45,7 @@ checks with the commands of `make signoff`:
 | Clock-pin slew at most 150 ps (typical corner) | 64.2 ps worst | Run 15 (`ac25761`), sign-off |
 | Slew, capacitance and fanout within Liberty's limits | none over; worst slew 0.550 ns against 0.595 (log `A_DIN[61]`), worst load 269.3 fF against 300, SRAM outputs at most 22.9 fF against 64 | Run 15 (`ac25761`), sign-off |
 | Routing, LVS, extracted parasitics complete | 0 of 84,375 nets open, 0 router violations, LVS clean, no partial parasitics (run 12: 16 clock nets open) | Run 15 (`ac25761`), sign-off |
-| DRC (the kit's deck), antenna | antenna passes; DRC not run on run 15 (run 12: only 26 markers on the open clock nets) | Run 15 (`ac25761`), sign-off |
+| DRC (the kit's deck), antenna | no marker (main rules; the extra rules are left out at a release of over 10,000 cells), antenna passes | Run 15 (`ac25761`), sign-off `--release` |
 | Static IR drop 3% per rail, from the chip's TopMetal2 feed points | 0.113% VDD (1.35 mV), 0.114% VSS (1.37 mV) | Run 15 (`ac25761`), sign-off |
 | Throughput, at least 0.999 samples per lane per cycle | 1.0000 | bench run `workload`, run 15's sign-off |
 | Size: estimated at about 30,000 cells, corrected to the first six-lane synthesis (about 75,000 synthesized, 86,000 placed) | 75,174 synthesized (71,270 without buffers and ties), 84,103 placed | Run 15 (`ac25761`), sign-off |
@@ -72,8 +71,8 @@ Final drop:
 
 The run records are in `runs/`, with their table in *Runs*, and *Ambriza-RAW closure summary*
 follows each class of violation from run 9 to run 15. Short excerpts of run 15's sign-off
-reports are in `doc/reports/` (the DRC excerpt is still run 9's), written by `make excerpts`,
-and `runs/signoff.csv` holds the figures that run 15's `signoff run --record` wrote.
+reports are in `doc/reports/`, written by `make excerpts` from the release run, and
+`runs/signoff.csv` holds the figures that run 15's `signoff run --record` wrote.
 
 The statement of work estimated the slice at about 30,000 cells. The first synthesis came far
 above that at every lane count it allows, so the design has six lanes and its planned size was
@@ -83,12 +82,14 @@ estimate.
 
 ## Release
 
-Release 1.0 is not declared. Its figures would come from run 15 (commit `ac25761`) for the
-base. Closed on the base: timing in both modes at every corner, electrical limits, clock
-trees to their budgets, routing, LVS, parasitics, IR drop, antenna and every function check.
-Open: the kit's DRC deck on run 15's database, a complete `make signoff` of both revisions at
-one commit, the final drop's layout and sign-off, `make views` on run 15 (the integration
-notes still give run 9's tables), and the `--release` verdicts of both revisions.
+Release 1.0 is not declared, because the final drop is not signed off. The base's release
+figures come from run 15 (commit `ac25761`): `signoff run --release` gave SIGNOFF PASS.
+Closed on the base: timing in both modes at every corner, electrical limits, clock trees to
+their budgets, routing, DRC (main rules), LVS, parasitics, IR drop, antenna and every
+function check. Open: the kit's extra DRC rules, which only a full run takes (the whole
+deck took 2.9 hours in run 12), a complete `make signoff` of both revisions at one commit, the final drop's layout,
+sign-off and release run, and `make views` on run 15 (the integration notes still give run
+9's tables).
 
 ## Status of the deliverables
 
@@ -127,8 +128,8 @@ notes still give run 9's tables), and the `--release` verdicts of both revisions
 
 ## Known weaknesses
 
-- The kit's DRC deck has not been run on run 15's database. In run 12 it took 2.9 hours with
-  its extra rules and found only the markers on the clock nets that the old ECO left open.
+- The kit's extra DRC rules have not been run on run 15's database: its release run leaves
+  them out at this size. In run 12 the whole deck took 2.9 hours.
 - `make signoff` has not yet run to its end at one commit: in run 15 the drop's ECO stopped
   (RSZ-3006, fixed at `e63b13e` but not yet run), so the base's own checks and sign-off were
   run by hand with the same commands.
@@ -189,7 +190,7 @@ simulations on the final netlist, and for the base a known bad input for each, w
 fail), and then `signoff run` on `signoff/ambriza_raw.toml` and
 `signoff/ambriza_raw_dropout.toml` in full, in `func` and `shift` at every corner, recording
 the figures in `runs/signoff.csv`. Run 15 took 1 hour 27 minutes to the base's GDS. Run 12's
-sign-off run took about 3 hours, 2.9 of them in the DRC deck's extra rules. A failing own
+sign-off run took about 3 hours, 2.9 of them in the DRC deck with its extra rules. A failing own
 check whose key stands in `signoff/pending` is open; any other failure fails the target.
 
 Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `make placed-png`,
