@@ -1723,14 +1723,26 @@ qualifier_fabric_reset  the ``fabric_reset`` case with lane 3 in a dropout when 
                         comes, and AHB address phases at edges 1 to 3 after it
 ======================  ================================================================
 
-Coverage and mutants also take four runs that no release counts: the base's
-``late_overrun``, ``step_clamp`` and ``write_count``, and
-``qualifier_window``. In that case codeword 4 is 1,036 bits long, so its
-weighted length is 745, and ``GAP_TOLERANCE`` is 370, so its mark window holds
-five ages (371 to 375 above ``HEAD_GAP``). Every lane loses its signal over
-the whole codeword, and its record carries bit 20 only while the window's end
-is exact to a few cycles. The other cases cannot show such an error, because
-the model places a mark only to within the crossing margin.
+Coverage and mutants also take five runs that no release counts: the base's
+``late_overrun``, ``step_clamp`` and ``write_count``, ``qualifier_window`` and
+``qualifier_threshold``. In ``qualifier_window`` codeword 4 is 1,036 bits
+long, so its weighted length is 745, and ``GAP_TOLERANCE`` is 370, so its
+mark window holds five ages (371 to 375 above ``HEAD_GAP``). Every lane loses
+its signal over the whole codeword, and its record carries bit 20 only while
+the window's end is exact to a few cycles. The other cases cannot show such an
+error, because the model places a mark only to within the crossing margin.
+
+``qualifier_threshold`` aims at the decision itself. At the reset levels and
+with ``ERROR_LIMIT`` 255, every lane fades over 48 bits of codeword 2, each at
+its own place. The generator finds for each lane, by bisection in the model,
+the smallest fraction of the signal at which that codeword's record still has
+no bit 20, and it fails unless the lowest measured block of the fade then
+reads exactly ``16 A = ENTER B`` and starts on a non-negative expected sample.
+A B that is 1 too large, as a fault in the restarted sum ``sum_yh_started``
+gives, then makes that block low and sets bit 20 in the codeword's record.
+In run 17 the lanes keep 47.6% to 49.8% of their signal, and their blocks on
+the threshold read A = 235 to 456 with B = 2 A. In the other cases no block
+that close made a record differ, so that fault survived them in run 14.
 
 The hold shows in the records only through the taps, so a case counts for it
 only when the model gives a different record with the hold removed.
@@ -1765,6 +1777,16 @@ capture read, bit 26 of ``LOST_COUNT`` and a start queue slot decode). The
 fifth, ``DROPOUT_LEVELS``'s write enable stuck at 1, can only act at the first
 edge after a fabric reset, when the register bank's clock runs without a
 write, and the write address is then 0, so no input reaches it.
+
+The patch of run 14 left one survivor in the first draw, ``expected[12]``
+stuck at 1 in lane 5's ``sum_yh_started``, and ``qualifier_threshold`` was
+written for it. Run 17 (function checks only, the checks of ``make
+dropout-function`` with two threads on run 14's patch with that case added)
+catches it with that run. Its figures are 16 of 16 bench items, 99.2% of
+lines and branches (97.8% and 97.7% by the twelve runs alone), and 30 of 30
+and 20 of 20 mutants (25 of 30 by the twelve runs alone), with 3 drawn
+mutants proved equivalent and replaced.
+
 Gate-level simulation, equivalence, crossings, timing and layout of the drop
 have not been checked, since its flow has not run. The synthesis above served
 only to count its cells and flops.

@@ -88,8 +88,10 @@ the aligner's lock window in lanes 4 and 5, and stage 1 of the interpolator).
 ``make dropout-function`` on the new patch passed: 16 of 16 bench items, coverage 99.2% of
 lines and 99.2% of branches, mutants 29 of 30 and 20 of 20. The survivor is drawn from the
 new expression of the restarted sum (``expected[12]`` stuck at 1 in ``sum_yh_started``),
-which adds 1 to B when a measured block starts on a positive expected sample. No case
-puts a block that close to its threshold, so it needs a directed case and stays listed.
+which adds 1 to B when a measured block starts on a non-negative expected sample. No case
+of this patch put a block that close to its threshold. The directed run
+``qualifier_threshold`` of run 17 puts one in every lane and fails on this mutant, so it is
+no longer a survivor (see run 17's record).
 
 The flow's own report at detailed placement, in its flow mode, went the other way: WNS
 -0.30 to -0.84 ns and TNS -6.30 to -30.4 ns. Its worst path runs from ``match_req``

@@ -148,3 +148,11 @@ Runs
      - 0
      - 0 (main rules, release run)
      - 1.265 (base, sign-off)
+   * - Run 17: a directed case on the dropout threshold, function checks only
+     - make dropout-function (bench, coverage, mutants): pass, mutants 30 of 30
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
