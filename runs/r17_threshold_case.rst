@@ -21,7 +21,7 @@ codewords (seed 31), the reset levels and ``ERROR_LIMIT`` 255, and each lane fad
 48 bits of codeword 2 from its own bit (140, 176, 312, 208, 224 and 240). The generator
 bisects each lane's remaining signal in 16 steps to the smallest fraction at which
 codeword 2's record still has no bit 20. It then runs the model once more with the block
-decisions kept and fails unless that codeword, still verified and without bit 20, holds a
+decisions kept and fails unless that codeword, with bits 22 and 20 of its record clear, holds a
 measured block that starts on a non-negative expected sample and meets
 ``L B <= 16 A < L (B + 1)``. With the fault, that block is low, so bit 20 is set in the
 record. The lane model now keeps each block's first expected sample and its state with the
