@@ -9,13 +9,19 @@ DROPOUT_CONFIG := signoff/ambriza_raw_dropout.toml
 # The patch must apply to the base without fuzz. The patched model then writes every case
 # into the copy, and the base's cases, which keep the qualifier off, must come out as the
 # base's model writes them.
-dropout-source:
-	rm -rf $(DROPOUT_SOURCE)
+# The copy is made again only when the content of its inputs changes. Run 16's sign-off of the
+# drop read its cases while a later make dropout-flow deleted and wrote them again.
+DROPOUT_INPUTS := $(DROPOUT_PATCH) design.json $(sort $(shell find rtl model tb tests/cases -type f -not -path '*/__pycache__/*'))
+DROPOUT_STAMP := $(CURDIR)/build/dropout/stamp.$(call content_hash,$(DROPOUT_INPUTS),dropout)
+dropout-source: $(DROPOUT_STAMP)
+$(DROPOUT_STAMP):
+	rm -rf $(DROPOUT_SOURCE) $(CURDIR)/build/dropout/stamp.*
 	mkdir -p $(DROPOUT_SOURCE)
 	cp -r rtl model tb design.json $(DROPOUT_SOURCE)/
 	patch -d $(DROPOUT_SOURCE) -p1 --no-backup-if-mismatch --fuzz=0 --batch --forward < $(DROPOUT_PATCH)
 	cd $(DROPOUT_SOURCE) && $(PYTHON) model/gen_cases.py > ../cases.log
 	diff -r -q tests/cases $(DROPOUT_SOURCE)/tests/cases --exclude='bad_*' --exclude='qualifier_*'
+	touch $@
 
 dropout-function: dropout-source
 	$(SIGNOFF) run $(DROPOUT_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/dropout_function

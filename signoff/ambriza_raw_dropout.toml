@@ -138,7 +138,7 @@ vars = { SIGNOFF_MODE = "shift" }
 # Crossings that the drop adds to the base's
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_lane.u_sample.u_dropout.dropout_q"]
+from = ["g_lane[*].u_lane.u_sample.u_dropout.dropout"]
 to = ["g_lane[*].u_lane.u_dropout_sync.stage1_q"]
 reason = "Dropout level of each lane, read as LANE_STATUS bit 10 and used by the start queue to mark codewords that are never matched. A mark may come a fabric cycle early or late, which the reference model allows for."
 
