@@ -3,7 +3,7 @@ Ambriza-RAW closure summary
 ==============================
 
 This summary follows each class of violation from the first full sign-off of the base revision
-(run 9) to run 15, with its cause, the fix and the figures before and after. The run
+(run 9) to run 16, with its cause, the fix and the figures before and after. The run
 records in ``runs/`` hold the tool lines behind each figure.
 
 Base revision
@@ -70,26 +70,68 @@ Base revision
        release run). Closed.
 
 Run 15's base database gave SIGNOFF PASS in ``signoff run --release`` (29 checks), after a
-recording run of every check but drc, and every own check passes on it. Open: the deck's extra
-rules, which a release of this size leaves out, and a ``make signoff`` that runs to its end at
-one commit.
+recording run of every check but drc. Run 16 (``make signoff`` from an empty build folder at
+5e30f98) built the base again with the same figures in every sign-off item, every own check
+passed on it, and ``signoff run --release`` gave SIGNOFF PASS again (29 checks). Open: the
+deck's extra rules, which a release of this size leaves out and only the full run takes.
 
 Final drop
 ==========
 
 The final drop (dropout qualifier) is an ECO on the frozen base: ``eco/dropout.patch`` changes
 the RTL, the reference model, the bench and the cases, and ``make dropout-source`` applies it
-to a copy. Its function checks passed on the first patch (``make dropout-function``: 12 of 12 bench runs, 99.2% of
-lines, 99.3% of branches, 30 of 30 and 20 of 20 mutants). A synthesis of the patched copy gave
-78,859 cells without buffers and ties (10.6% over the base's 71,270) and 9,217 flops, about
-54.6% utilization by the specification's rule. Run 13 took its layout through global route in
-the base's outline, pins and macro places (54.86% utilization, overflow 0). Setup then missed
-by 0.960 ns (TNS -13.85 ns, 89 endpoints), worst into the aligner's ``result_complete``
-through a chain of 29 repair buffers; hold was met. Run 15 built the drop with that patch next to the base: 0.589 ns short at global route on 48
-endpoints, worst in the block sums of ``lane_dropout``, whose restart choice followed the
-aligner's late grade decision ahead of the adders. Its routed ECO then stopped (RSZ-3006, a
-dont_touch load in ``repair_design``, fixed at e63b13e). Commit b385fc0 moves the choice after
-the adders and gives the mark window's weighted length a register of its own (run 14, at
-placement: -0.648 to -0.100 ns). Taken to global route at b385fc0, the drop missed by 0.148 ns
-on 7 endpoints (flow estimate). The drop has not been routed or signed off, so its other
-classes have no figures yet.
+to a copy. Run 16 took it to GDS beside the base, in the base's outline, pins and macro places
+(the frozen check passes), and all of its sign-off checks pass but slack. Its own checks pass
+but the clock report's skew budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Class
+     - Cause
+     - Fix
+     - Figures
+   * - Setup in the block sums and the aligner's result (``func``, slow)
+     - The block sums' restart choice followed the aligner's late grade decision ahead of the
+       adders, and the mark window's weighted length came through three subtractors.
+     - The sums choose after the adders, and the window length has a register of its own
+       (b385fc0).
+     - Run 13: -0.960 ns at global route (89 endpoints). Run 15: -0.589 ns (48). Run 16:
+       -0.148 ns after the repair at global route (7 endpoints, lane 5's aligner lock), and
+       none of the block sums' paths misses once routed. Closed.
+   * - Setup in lane 4's sync detector (``func``, slow)
+     - Lane 4's settings and sync detector were placed at the west end beside the register
+       file, 2.7 mm from the lane's aligner. The net between them takes 0.93 ns. The routed
+       ECO repaired the path with resizes and pin swaps on nets that it then timed without
+       wire (+0.024 ns), and no pass checks setup after the last reroute.
+     - Not fixed yet. Next: a repeater on long extracted nets in the ECO and a setup check
+       after its last reroute, then the lane's units kept near the lane in placement.
+     - Run 16: -0.226 ns on 2 endpoints, the flow's final slack equal to sign-off's. Open
+       (``signoff/pending``).
+   * - Clock skew (own clock report)
+     - The trim balances on the slow corner's scaled extraction (0.474 ns before it), the
+       report reads the final report's unscaled extraction, and groups move by different
+       amounts between the two.
+     - Not fixed yet. Next: the report on the same per-corner extraction as the trim and
+       sign-off, and a trim that goes below a subgroup whose own spread leaves no room.
+     - Run 16: clk_sample 0.312 ns (budget 0.30), clk_fabric 0.265 ns. Open
+       (``signoff/pending``).
+   * - Crossings (sign-off)
+     - The entry for the dropout level named the RTL's ``dropout_q``, which the netlist
+       calls ``dropout``.
+     - Entry renamed in ``signoff/ambriza_raw_dropout.toml``.
+     - Run 16: 24 of 26 items, then 26 of 26 in a crossings run. Closed.
+   * - Routed ECO stop (RSZ-3006)
+     - ``repair_design`` wanted a buffer ahead of a buffer held dont_touch.
+     - ``repair_design`` runs before the hold (e63b13e).
+     - Run 15: stopped. Run 16: the three passes ran through. Closed.
+   * - Surviving mutant
+     - No case put a measured block at its threshold.
+     - Directed run ``qualifier_threshold`` (run 17).
+     - Run 14: 29 of 30. Run 17: 30 of 30 and 20 of 20. Closed.
+
+The drop's stand-alone SDC differs from the project's constraints by up to 5.7 ps at the fast
+corner in ``make views-check`` (limit 5 ps), which follows from its wider clock tree. Its
+full sign-off run was stopped in run 16 (see its run record), and its release run fails on
+slack.

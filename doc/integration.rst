@@ -10,11 +10,14 @@ TopMetal2 to the chip grid. What is seen at its ports and registers is in
 *Ambriza-RAW interface*, and the design behind it in *Ambriza-RAW
 specification*.
 
-The figures here are from run 9, the base revision's last full run, which
-did not pass sign-off (see "Known weaknesses"). The tables of the outline,
-pins, supply stripes, clock insertion, scan chains and slack are written by
-``make integration-tables`` from that run's final database, the chains traced
-in its netlist and its sign-off report, so the next run can replace them.
+Two revisions share the outline, the pins and the macro places: the base
+and the final drop, which adds the dropout qualifier. The figures here are
+the base revision's from run 16 (``make signoff`` from an empty build folder
+at commit ``5e30f98``), whose database passed ``signoff run --release``. The
+tables of the outline, pins, supply stripes, clock insertion, scan chains and
+slack are written by ``make integration-tables`` from that database, the
+chains traced in its netlist and the release run's report. The final drop
+does not pass sign-off yet (see "Final drop").
 
 Hand-off views
 ==============
@@ -65,8 +68,9 @@ in its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 ``make views-check`` times each stand-alone SDC at each corner against the
 project's constraints, comparing worst slack, failing endpoints, total
 negative slack and the slack at all 239 ports, and reads each model back into
-OpenSTA and holds its pins to the abstract's. On run 9 every mode and corner
-agreed within 1.5 ps at the ports and 1.4 ps in worst slack. The differences
+OpenSTA and holds its pins to the abstract's. On run 16's base every mode
+and corner agreed within 1.9 ps at the ports and 1.8 ps in worst slack, and
+each model has 241 pins and 270 timing arc sets. The differences
 come from the reference register, which the project's constraints pick for
 the one corner loaded, as sign-off runs them, and the stand-alone files for
 all three. ``make views-check-bad`` shows that the comparison fails when the
@@ -113,10 +117,9 @@ IR drop
 The block's share of the static IR-drop budget is the specification's limit
 of 3% per rail, 36 mV at 1.2 V, counted from its TopMetal1 pins. The chip
 grid's drop down to those pins adds to it and must be budgeted at chip level.
-Sign-off measured 0.16% on ``VDD`` and 0.14% on ``VSS`` at 101 mW with the
-workload's activity (run 9). That run fed the grid at every pin shape as an
-ideal source, so it says little about the drop between the chip's feed
-points.
+Sign-off measured 0.113% on ``VDD`` and 0.114% on ``VSS`` (1.37 mV) at
+71.7 mW with the workload's activity (run 16), fed at the chip's TopMetal2
+feed points that the specification's "Power grid" section places.
 
 Clocks
 ======
@@ -131,11 +134,12 @@ sign-off.
 
 The chip's tree should deliver the clock to its own registers that talk to
 the block at the same latency, because the port budgets count from the mean.
-The block's registers spread around it. Sign-off's largest skew was
-0.918 ns, and the flow's clock report put the port registers within -0.175 to
-+0.232 ns (``clk_sample``) and -0.105 to +0.140 ns (``clk_fabric``) of the
-mean at the slow corner (both run 9). The SRAM clock pins lead the registers
-by about 0.8 ns by design.
+The block's registers spread around it. At the slow corner the flow's clock
+report put all registers of ``clk_sample`` within 0.239 ns (2.414 to
+2.652 ns) and those of ``clk_fabric`` within 0.181 ns, and the port registers
+within -0.105 to +0.047 ns (``clk_sample``) and -0.038 to +0.085 ns
+(``clk_fabric``) of the mean (run 16). Sign-off's port skew was 0.143 ns. The
+SRAM clock pins lead the registers by 0.703 to 0.813 ns, by design.
 
 In ``shift`` mode both clock ports must come from one source, since the paths
 between the two domains are timed as synchronous there. The two trunks are
@@ -216,9 +220,10 @@ free, so they time these paths at 40 ns as well. In functional operation
 ``scan_mode`` and ``scan_en`` must be 0 and ``scan_in`` must be held at 0, as
 the ``func`` constraints assume. Each ``scan_out`` is then 0.
 
-No test patterns come with the block. Run 9's shift simulation pushed 0011
+No test patterns come with the block. Run 16's shift simulation pushed 0011
 and random patterns through every chain of the final netlist for 2,225
-cycles at 40 ns with no mismatch.
+cycles at 40 ns with no mismatch, and through the final drop's chains for
+2,381 cycles.
 
 SRAM test pins
 ==============
@@ -248,43 +253,57 @@ mask of each port (``A_BIST_CLK`` to ``A_BIST_BM``). ``A_DLY`` and ``B_DLY``
 are tied to 1 as the macros' datasheet asks. Their models ignore these pins,
 and sign-off does not check them.
 
+Final drop
+==========
+
+The final drop keeps the base's outline, pins, pin order, supply and macro
+places, so the tables above hold for it too, except for the figures below
+(run 16, the drop's database built beside the base's). ``make views`` writes
+its views into ``build/views/dropout/`` by the same rules. Its registers
+number 9,301 against the base's 8,785 and its 24 scan chains hold 377 to 397
+flops each, so loading them takes 397 cycles.
+
+=================================  ===================  ===================
+Figure (run 16, slow corner)       Base                 Final drop
+=================================  ===================  ===================
+``clk_sample`` registers (ns)      2.414 to 2.652       2.414 to 2.726
+``clk_fabric`` registers (ns)      2.355 to 2.536       2.295 to 2.560
+SRAM clock lead (ns)               0.703 to 0.813       0.726 to 0.825
+Setup, ``func`` (ns)               +0.202               -0.226
+Hold, fast corner (ns)             +0.047               +0.045
+=================================  ===================  ===================
+
+The drop misses setup on two endpoints of lane 4 and its ``clk_sample`` skew
+budget by 12 ps, so its views are not yet fit for the chip's timing closure.
+The causes and the next attempt are in *Ambriza-RAW closure summary*.
+
 Known weaknesses
 ================
 
-Run 9 did not pass sign-off. Its slack, electrical and clocks checks failed,
-and they stand as open items. The worst slacks by mode and corner were these.
+The base revision passes sign-off (run 16, ``signoff run --release``). Its
+worst slacks by mode and corner are these.
 
 .. include:: integration/slacks.rst
 
-* Setup in ``func`` at the slow corner misses by 1.121 ns on 46 endpoints.
-  Lane 1's ``record_valid`` and the lane 0 grader clock gate's enable run
-  across the log SRAM, because placement put their drivers and loads on both
-  sides of it and the estimates before routing did not show the detour. The
-  same wires break Liberty's slew and capacitance limits (38 slews, worst
-  4.64 ns, and 22 capacitances, worst 364 fF, at the slow corner).
-* The flow's own extraction is nominal, while sign-off times the slow corner
-  with 1.12 times the capacitance, so the flow read -0.58 ns where sign-off
-  read -1.121 ns.
-* Hold in ``shift`` at the fast corner misses by 7 ps on one endpoint, from
-  ``scan_in[0]`` to a synchronizer.
-* 25 of 8,778 register clock pins exceed the 150 ps clock slew limit at the
-  typical corner (worst 309 ps). Their leaf buffers sit on the far side of
-  the log SRAM. The flow judged its clock repeaters on placement estimates,
-  which missed them.
-* The IR-drop figure rests on ideal sources at every pin shape (see "IR
-  drop").
+What is still weak, for both revisions unless named:
+
 * The abstract carries no antenna values, so a chip net that ends on a block
   input can break the antenna rule in the GDS while the chip router's own
   check passes. The chip should place an antenna diode beside each net that
   drives one of the block's inputs.
 * The timing models cover ``func`` only. The ``shift`` mode is given by its
   SDC, for block-level timing with the netlist and parasitics.
-* Four mutants survive the bench: ``write_count_q`` bit 23 in the log
-  controller, the bit feeder's ``wanted`` stuck at 1, scan-out gate 12
-  inverted, and ``step_sum`` bit 16 of the timing loop stuck at 0.
-* A statistics read within about five fabric cycles of setting
-  ``STATS_CONTROL.run`` can capture counters as they change. A sample reset
-  during a result handshake can deliver a record with tag 0 and count 0
-  marked not complete, and the bench does not cover it. The open-loop NCO
+* The final drop misses setup by 0.226 ns on two endpoints: lane 4's sync
+  detector stands at the west end of the strip, 2.7 mm from its aligner,
+  and the net between them makes 0.93 ns of delay. Its ``clk_sample`` skew
+  is 0.312 ns against the specification's 0.30 ns.
+* The kit's extra DRC rules, which a release of this size leaves out, are
+  run only in the full sign-off run (see the README for run 16's outcome).
+* The lanes' logic sits 140 to 651 um west of their buffers, so the buffer
+  ports cross that offset, with the 10 ns write side and the 2-cycle read.
+* A sample reset clears a lane's result while its request may still be
+  crossing, so the grade record side can take a result with tag 0 and
+  count 0. It is dropped, or lands on a grading entry 0 that the reset
+  closes as not verified, so records keep their order. The open-loop NCO
   misses its first sync mark, and about 0.5% of codewords see a false sync
   mark.

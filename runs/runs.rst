@@ -148,6 +148,14 @@ Runs
      - 0
      - 0 (main rules, release run)
      - 1.265 (base, sign-off)
+   * - Run 16: make signoff at 5e30f98, both revisions
+     - base: GDS, own checks, SIGNOFF PASS (--release); drop: GDS, FAIL (slack, clock skew)
+     - base +0.202 (sign-off, func slow); drop -0.226 (sign-off and flow)
+     - 0 (base); -0.449 (drop)
+     - +0.047 (base), +0.045 (drop), fast
+     - 0
+     - 0 (main rules, release runs of both)
+     - 1.265 (base, sign-off)
    * - Run 17: a directed case on the dropout threshold, function checks only
      - make dropout-function (bench, coverage, mutants): pass, mutants 30 of 30
      - not run
@@ -156,3 +164,11 @@ Runs
      - not run
      - not run
      - not run
+   * - Run 18: a repeater on the final drop's long sync detector net (experiment on run 16's drop)
+     - routed ECO on a copy, flow's final timing only
+     - -0.102 (flow, func slow)
+     - not recorded
+     - +0.050 (flow, fast)
+     - 0
+     - not run
+     - not recorded

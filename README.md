@@ -9,16 +9,15 @@ controller over a valid/ready port and into a 256-entry log that firmware reads 
 AHB-Lite. The sample clock is 144 MHz and the fabric clock 100 MHz, asynchronous to it. The
 final RTL drop adds a dropout qualifier to every lane and must close in the same outline.
 
-![Routed layout of run 15: the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
+![Routed layout of run 16's base: the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
 
-The base revision passes sign-off: `signoff run signoff/ambriza_raw.toml --release` on run
-15's database gave **SIGNOFF PASS** (29 checks, the kit's DRC deck without the extra rules that
-a release of this size leaves out). Run 15 built that database with `make signoff` from an
-empty build folder at commit `ac25761`, and every own check passes on it. `make signoff`
-itself ended with an error, because the final drop's flow stopped in its routed ECO (fixed at
-`e63b13e`), so the base's own checks and sign-off runs were started by hand with the commands
-that `make signoff` uses. The final drop has no routed database and no sign-off yet. Its
-patch was changed after run 15 (`b385fc0`) to take its setup misses out of the RTL.
+Run 16 is one `make signoff` from an empty build folder at commit `5e30f98`, which built both
+revisions to GDS side by side and ran every own check on each. The base revision passes
+sign-off: `signoff run signoff/ambriza_raw.toml --release` on run 16's database gave
+**SIGNOFF PASS** (29 checks), and every own check of the base passes. The final drop does not
+pass yet: it misses setup by 0.226 ns on two endpoints of lane 4 (a 2.7 mm net from the lane's
+sync detector, placed at the west end, to its aligner) and its clk_sample skew budget by
+12 ps (0.312 ns against 0.30). Release 1.0 is therefore not declared (see "Release").
 
 ## RTL freeze
 
@@ -32,47 +31,55 @@ utilization rule at 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4.0003), c
 
 ## Targets and results
 
-Base revision, run 15 (built from `ac25761`): `signoff run --release` (SIGNOFF PASS), the
-recording run before it, and the own checks with the commands of `make signoff`:
+Base revision, run 16 (`make signoff` at `5e30f98`): its own checks and `signoff run
+--release` (SIGNOFF PASS). Its figures equal run 15's in every sign-off item:
 
 | Target (specification) | Measured | Run (commit) |
 |---|---|---|
-| Sample clock 6.944 ns, slow corner, 5% OCV, 210 ps uncertainty; fabric clock 10 ns, 300 ps | setup +0.202 ns in `func` at the slow corner, met in both modes at every corner (run 9: -1.121 ns) | Run 15 (`ac25761`), sign-off |
-| Hold at the fast corner, 50 ps uncertainty, both modes | +0.047 ns in `func` and `shift` (run 12: -0.030 ns in `shift`) | Run 15 (`ac25761`), sign-off |
-| Port registers within 500 ps of their clock's mean arrival | at most 0.101 ns (clk_sample) and 0.086 ns (clk_fabric), slow corner | Run 15 (`ac25761`), sign-off |
-| Clock insertion at most 3.0 ns and skew at most 0.30 ns per clock, slow corner | clk_sample 2.41 to 2.65 ns, skew 0.239 ns; clk_fabric 2.36 to 2.54 ns, skew 0.181 ns (run 12: 0.362 ns on clk_sample) | Run 15 (`ac25761`), clock report |
-| SRAM clock lead 0.8 +/- 0.1 ns | 0.703 to 0.813 ns | Run 15 (`ac25761`), clock report |
-| Clock-pin slew at most 150 ps (typical corner) | 64.2 ps worst | Run 15 (`ac25761`), sign-off |
-| Slew, capacitance and fanout within Liberty's limits | none over; worst slew 0.550 ns against 0.595 (log `A_DIN[61]`), worst load 269.3 fF against 300, SRAM outputs at most 22.9 fF against 64 | Run 15 (`ac25761`), sign-off |
-| Routing, LVS, extracted parasitics complete | 0 of 84,375 nets open, 0 router violations, LVS clean, no partial parasitics (run 12: 16 clock nets open) | Run 15 (`ac25761`), sign-off |
-| DRC (the kit's deck), antenna | no marker (main rules; the extra rules are left out at a release of over 10,000 cells), antenna passes | Run 15 (`ac25761`), sign-off `--release` |
-| Static IR drop 3% per rail, from the chip's TopMetal2 feed points | 0.113% VDD (1.35 mV), 0.114% VSS (1.37 mV) | Run 15 (`ac25761`), sign-off |
-| Throughput, at least 0.999 samples per lane per cycle | 1.0000 | bench run `workload`, run 15's sign-off |
-| Size: estimated at about 30,000 cells, corrected to the first six-lane synthesis (about 75,000 synthesized, 86,000 placed) | 75,174 synthesized (71,270 without buffers and ties), 84,103 placed | Run 15 (`ac25761`), sign-off |
-| Synthesized cells without buffers and ties at most 90,000 (sign-off size bar) | passes | Run 15 (`ac25761`), sign-off |
-| Utilization 50% by the specification's rule | 50.51% (limit 51%) | Run 15 (`ac25761`), floorplan check |
-| 4:1 outline, die 3,102,000 to 3,104,000 um2 | 3,523.20 x 880.74 um, 4.0003, 3,103,023 um2 | Run 15 (`ac25761`), sign-off goals |
-| Pins by edge, east edge empty | north 20, south 37, west 182, east 0 | Run 15 (`ac25761`), floorplan check |
-| Cell density per slice of the strip at most 65% | densest of 12 slices 57.5% | Run 15 (`ac25761`), floorplan check |
-| Scan chains of at most 400 flops, one domain each | 24 chains, longest 371 flops; shift through every chain passes on the final netlist | Run 15 (`ac25761`), own checks |
-| No control output unknown after reset | passes on the final netlist | Run 15 (`ac25761`), own checks |
-| Bench, coverage 90% of lines and branches | pass: 99.1% of lines, 99.2% of branches | Run 15 (`ac25761`), sign-off |
-| Mutants 85% of 30, 70% of 20 in control | pass: 30 of 30 and 20 of 20 | Run 15 (`ac25761`), sign-off |
-| Power (workload, typical corner) | 71.67 mW | Run 15 (`ac25761`), sign-off |
+| Sample clock 6.944 ns, slow corner, 5% OCV, 210 ps uncertainty; fabric clock 10 ns, 300 ps | setup +0.202 ns in `func` at the slow corner, met in both modes at every corner (run 9: -1.121 ns) | Run 16 (`5e30f98`), sign-off |
+| Hold at the fast corner, 50 ps uncertainty, both modes | +0.047 ns in `func` and `shift` (run 12: -0.030 ns in `shift`) | Run 16 (`5e30f98`), sign-off |
+| Port registers within 500 ps of their clock's mean arrival | at most 0.101 ns (clk_sample) and 0.086 ns (clk_fabric), slow corner | Run 16 (`5e30f98`), sign-off |
+| Clock insertion at most 3.0 ns and skew at most 0.30 ns per clock, slow corner | clk_sample 2.41 to 2.65 ns, skew 0.239 ns; clk_fabric 2.36 to 2.54 ns, skew 0.181 ns (run 12: 0.362 ns on clk_sample) | Run 16 (`5e30f98`), clock report |
+| SRAM clock lead 0.8 +/- 0.1 ns | 0.703 to 0.813 ns | Run 16 (`5e30f98`), clock report |
+| Clock-pin slew at most 150 ps (typical corner) | 64.2 ps worst | Run 16 (`5e30f98`), sign-off |
+| Slew, capacitance and fanout within Liberty's limits | none over; worst slew 0.550 ns against 0.595 (log `A_DIN[61]`), worst load 269.3 fF against 300, SRAM outputs at most 22.9 fF against 64 | Run 16 (`5e30f98`), sign-off |
+| Routing, LVS, extracted parasitics complete | 0 of 84,375 nets open, 0 router violations, LVS clean, no partial parasitics (run 12: 16 clock nets open) | Run 16 (`5e30f98`), sign-off |
+| DRC (the kit's deck), antenna | no marker (main rules; the extra rules are left out at a release of over 10,000 cells), antenna passes | Run 16 (`5e30f98`), sign-off `--release` |
+| Static IR drop 3% per rail, from the chip's TopMetal2 feed points | 0.113% VDD (1.35 mV), 0.114% VSS (1.37 mV) | Run 16 (`5e30f98`), sign-off |
+| Throughput, at least 0.999 samples per lane per cycle | 1.0000 | bench run `workload`, run 16's sign-off |
+| Size: estimated at about 30,000 cells, corrected to the first six-lane synthesis (about 75,000 synthesized, 86,000 placed) | 75,174 synthesized (71,270 without buffers and ties), 84,103 placed | Run 16 (`5e30f98`), sign-off |
+| Synthesized cells without buffers and ties at most 90,000 (sign-off size bar) | passes | Run 16 (`5e30f98`), sign-off |
+| Utilization 50% by the specification's rule | 50.51% (limit 51%) | Run 16 (`5e30f98`), floorplan check |
+| 4:1 outline, die 3,102,000 to 3,104,000 um2 | 3,523.20 x 880.74 um, 4.0003, 3,103,023 um2 | Run 16 (`5e30f98`), sign-off goals |
+| Pins by edge, east edge empty | north 20, south 37, west 182, east 0 | Run 16 (`5e30f98`), floorplan check |
+| Cell density per slice of the strip at most 65% | densest of 12 slices 57.5% | Run 16 (`5e30f98`), floorplan check |
+| Scan chains of at most 400 flops, one domain each | 24 chains, longest 371 flops; shift through every chain passes on the final netlist | Run 16 (`5e30f98`), own checks |
+| No control output unknown after reset | passes on the final netlist | Run 16 (`5e30f98`), own checks |
+| Bench, coverage 90% of lines and branches | pass: 99.1% of lines, 99.2% of branches | Run 16 (`5e30f98`), sign-off |
+| Mutants 85% of 30, 70% of 20 in control | pass: 30 of 30 and 20 of 20 | Run 16 (`5e30f98`), sign-off |
+| Power (workload, typical corner) | 71.67 mW | Run 16 (`5e30f98`), sign-off |
 
-Final drop:
+Final drop, run 16 (`make signoff` at `5e30f98`; its release run from `3a05e59`, whose drop
+RTL is the same, with the crossings entry of the drop's configuration fixed):
 
 | Target (specification) | Measured | Run (commit) |
 |---|---|---|
-| Bench, coverage, mutants on the patched RTL | pass: 16 of 16 runs, 99.2% of lines and branches, 29 of 30 and 20 of 20 mutants (one survivor in the new restarted sum, listed) | `make dropout-function` at `b385fc0` |
-| Layout in the base's outline, pins and macro places | same die, pins and macros; utilization 54.86% (limit 55.5%) | Run 13 (`9d4bab6`), floorplan check |
-| Setup at the slow corner, LMS loop with the hold-off term | -0.589 ns at global route with the patch of `ac25761` (run 15), -0.148 ns at global route with the patch of `b385fc0` (flow estimate); not routed | Run 15 (`ac25761`) and a global-route run at `b385fc0` |
-| Sign-off | not run | |
+| Bench, coverage, mutants on the patched RTL | pass: 16 of 16 bench items, 99.2% of lines and branches, 30 of 30 and 20 of 20 mutants | Run 17 (function checks at `1c4427d`) |
+| Layout in the base's outline, pins and macro places | same die, pins and macros (frozen check passes); utilization within the drop's 55.5% | Run 16, floorplan check and sign-off |
+| Setup at the slow corner, LMS loop with the hold-off term | **-0.226 ns on 2 endpoints** (lane 4's sync detector into its aligner's lock window); the LMS loop meets | Run 16, sign-off and `make final-timing` (equal) |
+| Hold at the fast corner, both modes | +0.045 ns | Run 16, `make final-timing` |
+| Slew, capacitance, fanout; routing, LVS, parasitics, crossings, IR drop | pass | Run 16, sign-off |
+| Clock skew at most 0.30 ns per clock, slow corner | **clk_sample 0.312 ns**, clk_fabric 0.265 ns; SRAM lead 0.726 to 0.825 ns | Run 16, clock report |
+| Scan shift and four-state on the final netlist | pass (24 chains of 377 to 397 flops) | Run 16, own checks |
+| Stand-alone SDC against the project's constraints within 5 ps | **fails at the fast corner**: up to 5.7 ps at the ports, 5.1 ps in worst hold | Run 16, `make views-check` |
+| Mutants at a release (the drop's twelve own runs) | **25 of 30 (83.3%, limit 85%)**; the extra runs catch all 30 | Run 16, `signoff run --release` |
+| Sign-off | **FAIL** (slack, mutants, no recorded figures) | Run 16, `signoff run --release` |
 
 The run records are in `runs/`, with their table in *Runs*, and *Ambriza-RAW closure summary*
-follows each class of violation from run 9 to run 15. Short excerpts of run 15's sign-off
-reports are in `doc/reports/`, written by `make excerpts` from the release run, and
-`runs/signoff.csv` holds the figures that run 15's `signoff run --record` wrote.
+follows each class of violation from run 9 to run 16. Short excerpts of run 15's sign-off
+reports are in `doc/reports/`, written by `make excerpts` from the release run (run 16's base
+reports the same figures), and `runs/signoff.csv` holds the figures that run 15's `signoff
+run --record` wrote, which run 16's release run matched in every recorded item.
 
 The statement of work estimated the slice at about 30,000 cells. The first synthesis came far
 above that at every lane count it allows, so the design has six lanes and its planned size was
@@ -82,14 +89,21 @@ estimate.
 
 ## Release
 
-Release 1.0 is not declared, because the final drop is not signed off. The base's release
-figures come from run 15 (commit `ac25761`): `signoff run --release` gave SIGNOFF PASS.
-Closed on the base: timing in both modes at every corner, electrical limits, clock trees to
-their budgets, routing, DRC (main rules), LVS, parasitics, IR drop, antenna and every
-function check. Open: the kit's extra DRC rules, which only a full run takes (the whole
-deck took 2.9 hours in run 12), a complete `make signoff` of both revisions at one commit, the final drop's layout,
-sign-off and release run, and `make views` on run 15 (the integration notes still give run
-9's tables).
+Release 1.0 is not declared, because the final drop does not pass sign-off. The base is
+ready for release: run 16 built it with `make signoff` from an empty build folder at commit
+`5e30f98`, every own check passes on it, and `signoff run --release` gave SIGNOFF PASS. Closed
+on the base: timing in both modes at every corner, electrical limits, clock trees to their
+budgets, routing, DRC (the deck's main rules), LVS, parasitics, IR drop, antenna, crossings and
+every function check, and `make views` and `make views-check` on its database.
+
+Open:
+
+- The final drop's setup (-0.226 ns) and clk_sample skew (0.312 ns), and so its sign-off,
+  release run and views check. Both are listed in `signoff/pending`.
+- The kit's extra DRC rules on the base, which only a full run takes. Run 16's full run had
+  passed 27 checks (all but drc and record) and was still in the extra rules when these
+  figures were written (see its run record).
+- `make signoff` at one commit with both revisions passing.
 
 ## Status of the deliverables
 
@@ -112,8 +126,9 @@ sign-off and release run, and `make views` on run 15 (the integration notes stil
   netlist with and without supply pins, SPEF and Liberty at the slow, typical and fast corners,
   and a stand-alone SDC for `func` and `shift` into `build/views/REVISION/`. `make views-check`
   times each SDC against the project's constraints at every corner and loads each Liberty
-  (run 9: within 1.5 ps). *Ambriza-RAW integration notes* give the chip team the pins, supply,
-  clocks, budgets, resets, scan and SRAM ties, with tables from run 9.
+  (run 16's base: within 1.9 ps; the drop: up to 5.7 ps at the fast corner, which fails).
+  *Ambriza-RAW integration notes* give the chip team the pins, supply, clocks, budgets,
+  resets, scan and SRAM ties, with tables from run 16's base.
 - Final drop (dropout qualifier): an ECO on the frozen base. Its changes to the RTL, the model,
   the bench and `design.json` are one patch, `eco/dropout.patch`, which `make dropout-source`
   applies to a copy in `build/dropout/src`. `make dropout-function` runs the bench, coverage
@@ -124,25 +139,33 @@ sign-off and release run, and `make views` on run 15 (the integration notes stil
   base's macro places.
 - `make signoff` builds both revisions side by side (8 and 6 threads), runs the own checks on
   each and the sign-off run of each in full.
-- `signoff/pending` is empty: run 15 closed the base's last rows.
+- `signoff/pending` lists the final drop's two misses (setup in sign-off, clk_sample skew in
+  the own clock report). The base has no row.
 
 ## Known weaknesses
 
-- The kit's extra DRC rules have not been run on run 15's database: its release run leaves
-  them out at this size. In run 12 the whole deck took 2.9 hours.
-- `make signoff` has not yet run to its end at one commit: in run 15 the drop's ECO stopped
-  (RSZ-3006, fixed at `e63b13e` but not yet run), so the base's own checks and sign-off were
-  run by hand with the same commands.
-- The clock trim adds 108 buffers ahead of early branches after routing, and the trees are
-  balanced at the clock tree stage on global-route parasitics, which run 15's routing moved by
-  up to 0.44 ns of spread on clk_sample before the trim.
-- The flow's slack after the last ECO reroute was not extracted in run 15, so the flow and
-  sign-off are compared only before that reroute (+0.08 against +0.202 ns setup).
-- The final drop: run 15 built it with the patch of `ac25761`, which missed setup at global
-  route by 0.589 ns in the block sums. The patch of `b385fc0` moves the choice after the adders
-  (-0.148 ns at global route, 7 endpoints), leaves one mutant alive in the new restarted sum,
-  and has not been routed. Its RTL and bench changes were written by the same hand, where the
-  statement of work asks for a bench from someone other than the RTL's author.
+- The final drop misses setup by 0.226 ns (run 16): lane 4's settings and sync detector were
+  placed at the west end beside the register file, 2.7 mm from the lane's aligner, and the
+  net between them takes 0.93 ns. The routed ECO read the path as met after its repair
+  (+0.024 ns), because nets whose pins it changes are timed without wire until routed again,
+  and nothing checks setup after its last reroute. The same path of lanes 4 and 5 was the
+  base's worst at placement.
+- The own clock report judges the skew budget on the final report's extraction, not scaled,
+  while the trim and sign-off scale the slow corner's capacitance by 1.12. On the drop the two
+  disagree by up to 0.08 ns between groups (0.312 ns in the report).
+- The drop's stand-alone SDC differs from the project's constraints by up to 5.7 ps at the fast
+  corner, over the 5 ps that `make views-check` allows, since the reference register of one
+  file serves all three corners and the drop's tree spreads more.
+- `make dropout-flow` used to make the drop's copy again on every call. In run 16 that deleted
+  the case files under the drop's running sign-off, whose gate-level simulations then failed,
+  and the run was stopped. The copy is now made again only when its inputs change.
+- The clock trim adds 90 to 108 buffers ahead of early branches after routing, because the
+  trees are balanced at the clock tree stage on global-route parasitics, which routing moves
+  (0.44 to 0.47 ns of spread on clk_sample before the trim in runs 15 and 16).
+- The final drop's RTL and bench changes were written by the same hand, where the statement
+  of work asks for a bench from someone other than the RTL's author. Its directed case
+  `qualifier_threshold` (run 17) is an extra run, so a release counts 25 of 30 mutants from
+  the twelve own runs alone.
 - The lanes' logic sits 140 to 651 um west of their buffers (floorplan review F1): only the
   buffer ports cross that offset, with the 10 ns write side and the 2-cycle read.
 - Three of the mutants that the bench used to leave alive (`write_count_q` bit 23, the bit
@@ -189,7 +212,8 @@ clock-net connectivity and the clock report on the routed one, the scan shift an
 simulations on the final netlist, and for the base a known bad input for each, which must
 fail), and then `signoff run` on `signoff/ambriza_raw.toml` and
 `signoff/ambriza_raw_dropout.toml` in full, in `func` and `shift` at every corner, recording
-the figures in `runs/signoff.csv`. Run 15 took 1 hour 27 minutes to the base's GDS. Run 12's
+the figures in `runs/signoff.csv`. Run 16 took 1 hour 49 minutes to the base's GDS and
+2 hours 36 minutes to the drop's, side by side. Run 12's
 sign-off run took about 3 hours, 2.9 of them in the DRC deck with its extra rules. A failing own
 check whose key stands in `signoff/pending` is open; any other failure fails the target.
 
