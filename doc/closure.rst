@@ -110,12 +110,13 @@ but the clock report's skew budget.
      - Run 16: -0.226 ns on 2 endpoints, the flow's final slack equal to sign-off's. Open
        (``signoff/pending``).
    * - Clock skew (own clock report)
-     - The trim balances on the slow corner's scaled extraction (0.474 ns before it), the
-       report reads the final report's unscaled extraction, and groups move by different
-       amounts between the two.
-     - Not fixed yet. Next: the report on the same per-corner extraction as the trim and
-       sign-off, and a trim that goes below a subgroup whose own spread leaves no room.
-     - Run 16: clk_sample 0.312 ns (budget 0.30), clk_fabric 0.265 ns. Open
+     - The trim (0.474 ns of spread before it) lifts early groups to within 0.22 ns of the
+       latest register and keeps 0.08 ns for what follows, but the repair and shift-hold
+       passes after it moved untrimmed groups up to 0.104 ns earlier.
+     - Not fixed yet. Next: the trim again after the last ECO pass, and the report on the
+       same per-corner extraction as the trim and sign-off.
+     - Run 16: clk_sample 0.312 ns (budget 0.30; 0.348 ns on the scaled extraction),
+       clk_fabric 0.265 ns. Open
        (``signoff/pending``).
    * - Crossings (sign-off)
      - The entry for the dropout level named the RTL's ``dropout_q``, which the netlist

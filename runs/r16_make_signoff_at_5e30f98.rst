@@ -47,13 +47,23 @@ Clock reports on the routed designs (slow corner, the final report's extraction)
 The drop's trim saw ``clk_sample`` from 2.353 to 2.827 ns (0.474 ns) on the slow corner's
 scaled extraction and buffered 66 subgroups and branches and the six lane buffers' clock pins
 (90 buffers). It lifts the early groups to within 0.22 ns of the latest register as it reads
-them on that extraction, while the clock report reads the final report's extraction, which is
-not scaled. On the two, the groups move by different amounts: a subgroup of 63 registers that
-the trim left at 2.597 to 2.611 ns (inside its window) reads 2.414 ns in the report, 0.18 ns
-earlier, while the latest group (``clk_sample_gate_1_0``) reads only 0.10 ns earlier. The
-report and the trim therefore judge the budget on different parasitics. Which of the two the
-specification's slow corner means is settled in the next attempt, with the report reading the
-same per-corner extraction as the trim and sign-off; until then the miss stands.
+them on that extraction, and keeps 0.08 ns of the budget for the passes that follow. Timed on
+the same scaled extraction after the last pass (``5_2_route``, from ``make final-timing``),
+the groups that the trim left alone had moved earlier by up to 0.104 ns, while the latest
+register moved by +0.014 ns:
+
+.. code-block:: text
+
+   subgroup root            registers  before the trim    after the last pass   shift
+   clock_balance_26230346          63  2.597 to 2.611     2.493 to 2.507        -0.104
+   clk_sample_gate_3_0             26  2.658 to 2.682     2.562 to 2.584        -0.096
+   clk_sample_gate_7_1             52  2.635 to 2.649     2.548 to 2.563        -0.087
+
+The clock report on that extraction reads 0.348 ns for the drop's clk_sample (0.312 ns on the
+final report's extraction, which is not scaled), and 0.244 ns for the base's (0.239 ns), so
+the base meets the budget on both. Which pass moved those groups was not traced. The next
+attempt runs the trim again after the last pass, and the report on the per-corner extraction
+that the trim and sign-off use.
 
 The drop's setup miss
 ---------------------
@@ -81,6 +91,10 @@ match output runs from ``place21866`` (``sg13g2_buf_16``) on a net of 2.7 mm on 
 
    1  659.7646    0.0773    0.1655    7.6862 ^ .../u_sync_detector/place21866/X (sg13g2_buf_16)
    2   15.7887    0.2525    0.9259    8.6120 v .../u_sync_detector/_499_/Y (sg13g2_nand2_2)
+
+On the base, ``make final-timing`` after the last reroute read +0.202 ns setup and +0.047 ns
+hold in ``func`` and +1.652 and +0.047 ns in ``shift``, within 1 ps of sign-off at both
+corners in both modes.
 
 The ECO pass saw the same path at -0.225 ns and reported +0.024 ns after its repair, by nine
 upsized cells and 19 pin swaps. Nets whose pins the repair changes are timed without wire until

@@ -37,6 +37,7 @@ Base revision, run 16 (`make signoff` at `5e30f98`): its own checks and `signoff
 | Target (specification) | Measured | Run (commit) |
 |---|---|---|
 | Sample clock 6.944 ns, slow corner, 5% OCV, 210 ps uncertainty; fabric clock 10 ns, 300 ps | setup +0.202 ns in `func` at the slow corner, met in both modes at every corner (run 9: -1.121 ns) | Run 16 (`5e30f98`), sign-off |
+| Flow's final slack within 50 ps of sign-off's at each corner | within 1 ps: +0.202 / +0.047 ns (func slow setup / fast hold), +1.652 / +0.047 ns in shift | Run 16 (`5e30f98`), `make final-timing` and sign-off |
 | Hold at the fast corner, 50 ps uncertainty, both modes | +0.047 ns in `func` and `shift` (run 12: -0.030 ns in `shift`) | Run 16 (`5e30f98`), sign-off |
 | Port registers within 500 ps of their clock's mean arrival | at most 0.101 ns (clk_sample) and 0.086 ns (clk_fabric), slow corner | Run 16 (`5e30f98`), sign-off |
 | Clock insertion at most 3.0 ns and skew at most 0.30 ns per clock, slow corner | clk_sample 2.41 to 2.65 ns, skew 0.239 ns; clk_fabric 2.36 to 2.54 ns, skew 0.181 ns (run 12: 0.362 ns on clk_sample) | Run 16 (`5e30f98`), clock report |
@@ -150,9 +151,11 @@ Open:
   (+0.024 ns), because nets whose pins it changes are timed without wire until routed again,
   and nothing checks setup after its last reroute. The same path of lanes 4 and 5 was the
   base's worst at placement.
-- The own clock report judges the skew budget on the final report's extraction, not scaled,
-  while the trim and sign-off scale the slow corner's capacitance by 1.12. On the drop the two
-  disagree by up to 0.08 ns between groups (0.312 ns in the report).
+- The drop's clk_sample skew misses its budget because the routed ECO passes after the clock
+  trim moved untrimmed register groups up to 0.104 ns earlier, more than the 0.08 ns that the
+  trim's window keeps for them (0.312 ns in the own report; 0.348 ns on the slow corner's
+  scaled extraction, where the base reads 0.244 ns). The own report reads the final report's
+  extraction, which is not scaled as sign-off scales the slow corner.
 - The drop's stand-alone SDC differs from the project's constraints by up to 5.7 ps at the fast
   corner, over the 5 ps that `make views-check` allows, since the reference register of one
   file serves all three corners and the drop's tree spreads more.
