@@ -72,8 +72,9 @@ Base revision
 Run 15's base database gave SIGNOFF PASS in ``signoff run --release`` (29 checks), after a
 recording run of every check but drc. Run 16 (``make signoff`` from an empty build folder at
 5e30f98) built the base again with the same figures in every sign-off item, every own check
-passed on it, and ``signoff run --release`` gave SIGNOFF PASS again (29 checks). Open: the
-deck's extra rules, which a release of this size leaves out and only the full run takes.
+passed on it, and ``signoff run --release`` gave SIGNOFF PASS again (29 checks). The full
+run of ``make signoff``, with the deck's extra rules (2.8 hours of DRC), gave SIGNOFF PASS
+(28 checks) and recorded the same figures. The base has no open class.
 
 Final drop
 ==========

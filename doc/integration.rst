@@ -297,8 +297,6 @@ What is still weak, for both revisions unless named:
   detector stands at the west end of the strip, 2.7 mm from its aligner,
   and the net between them makes 0.93 ns of delay. Its ``clk_sample`` skew
   is 0.312 ns against the specification's 0.30 ns.
-* The kit's extra DRC rules, which a release of this size leaves out, are
-  run only in the full sign-off run (see the README for run 16's outcome).
 * The lanes' logic sits 140 to 651 um west of their buffers, so the buffer
   ports cross that offset, with the 10 ns write side and the 2-cycle read.
 * A sample reset clears a lane's result while its request may still be

@@ -113,9 +113,17 @@ as soon as the base's GDS was written:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS ambriza_raw: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-Base, the full ``--record`` run of ``make signoff``: every check but drc and record passed
-(27, the same set as the release run's), and its DRC with the deck's extra rules was still
-running at 22:00, 85 minutes in, when this record was written.
+Base, the full ``--record`` run of ``make signoff`` (every group, both modes, every corner,
+the deck with its extra rules):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10013 s
+   SIGNOFF PASS ambriza_raw: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its record of ``runs/signoff.csv`` came out byte for byte as the committed one. ``make
+signoff`` itself ended with 2 failures outside ``signoff/pending`` at 5e30f98: the drop's
+clock report and the drop's stopped sign-off run.
 
 Final drop, the full ``--record`` run of ``make signoff``: crossings, slack and gatesim failed
 before it was stopped in its DRC at 21:05. The crossings entry for the dropout level named the

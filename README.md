@@ -45,7 +45,7 @@ Base revision, run 16 (`make signoff` at `5e30f98`): its own checks and `signoff
 | Clock-pin slew at most 150 ps (typical corner) | 64.2 ps worst | Run 16 (`5e30f98`), sign-off |
 | Slew, capacitance and fanout within Liberty's limits | none over; worst slew 0.550 ns against 0.595 (log `A_DIN[61]`), worst load 269.3 fF against 300, SRAM outputs at most 22.9 fF against 64 | Run 16 (`5e30f98`), sign-off |
 | Routing, LVS, extracted parasitics complete | 0 of 84,375 nets open, 0 router violations, LVS clean, no partial parasitics (run 12: 16 clock nets open) | Run 16 (`5e30f98`), sign-off |
-| DRC (the kit's deck), antenna | no marker (main rules; the extra rules are left out at a release of over 10,000 cells), antenna passes | Run 16 (`5e30f98`), sign-off `--release` |
+| DRC (the kit's deck), antenna | no marker with the extra rules (full run) and the main rules (release run), antenna passes | Run 16 (`5e30f98`), sign-off full and `--release` |
 | Static IR drop 3% per rail, from the chip's TopMetal2 feed points | 0.113% VDD (1.35 mV), 0.114% VSS (1.37 mV) | Run 16 (`5e30f98`), sign-off |
 | Throughput, at least 0.999 samples per lane per cycle | 1.0000 | bench run `workload`, run 16's sign-off |
 | Size: estimated at about 30,000 cells, corrected to the first six-lane synthesis (about 75,000 synthesized, 86,000 placed) | 75,174 synthesized (71,270 without buffers and ties), 84,103 placed | Run 16 (`5e30f98`), sign-off |
@@ -94,16 +94,14 @@ Release 1.0 is not declared, because the final drop does not pass sign-off. The 
 ready for release: run 16 built it with `make signoff` from an empty build folder at commit
 `5e30f98`, every own check passes on it, and `signoff run --release` gave SIGNOFF PASS. Closed
 on the base: timing in both modes at every corner, electrical limits, clock trees to their
-budgets, routing, DRC (the deck's main rules), LVS, parasitics, IR drop, antenna, crossings and
-every function check, and `make views` and `make views-check` on its database.
+budgets, routing, DRC (the whole deck with its extra rules, in run 16's full run: SIGNOFF
+PASS, 28 checks), LVS, parasitics, IR drop, antenna, crossings and every function check, and
+`make views` and `make views-check` on its database.
 
 Open:
 
 - The final drop's setup (-0.226 ns) and clk_sample skew (0.312 ns), and so its sign-off,
   release run and views check. Both are listed in `signoff/pending`.
-- The kit's extra DRC rules on the base, which only a full run takes. Run 16's full run had
-  passed 27 checks (all but drc and record) and was still in the extra rules when these
-  figures were written (see its run record).
 - `make signoff` at one commit with both revisions passing.
 
 ## Status of the deliverables
