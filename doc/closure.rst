@@ -131,7 +131,9 @@ but the clock report's skew budget.
    * - Surviving mutant
      - No case put a measured block at its threshold.
      - Directed run ``qualifier_threshold`` (run 17).
-     - Run 14: 29 of 30. Run 17: 30 of 30 and 20 of 20. Closed.
+     - Run 14: 29 of 30. Run 17: 30 of 30 and 20 of 20. Closed. At a release only the
+       twelve own runs count: 25 of 30 in run 16, 26 of 30 in run 19 with the fade folded
+       into ``qualifier_codeword`` (no release run yet).
 
 The drop's stand-alone SDC differs from the project's constraints by up to 5.7 ps at the fast
 corner in ``make views-check`` (limit 5 ps), which follows from its wider clock tree. Its

@@ -1713,8 +1713,10 @@ qualifier_codeword      dropouts inside codewords with ``ERROR_LIMIT`` 255 (deep
                         lanes 0 and 1, 30% on lane 3), a dropped slot right after a
                         block's end (lane 0), the last codeword's sync mark lost before
                         blank tape (lane 2), a first sync mark missed at full signal
-                        after blank tape (lane 4), and half the signal from codeword 5
-                        on, which keeps lane 5 in the state until the hold ends
+                        after blank tape (lane 4), half the signal from codeword 5 on,
+                        which keeps lane 5 in the state until the hold ends, and in
+                        every lane a fade to its threshold as in
+                        ``qualifier_threshold``, in a codeword that is clean otherwise
 qualifier_sample_reset  the ``sample_reset`` case (one long reset and five short ones on
                         result handshakes) with lane 2 in a dropout from before the long
                         reset until after it, and a transfer in the first cycle after
@@ -1744,10 +1746,21 @@ In run 17 the lanes keep 47.6% to 49.8% of their signal, and their blocks on
 the threshold read A = 235 to 456 with B = 2 A. In the other cases no block
 that close made a record differ, so that fault survived them in run 14.
 
+Since a release counts only the twelve runs, ``qualifier_codeword`` carries
+the same fade in every lane, 48 bits long in codeword 2, or codeword 3 on
+lane 0, whose codeword 2 holds a deep dropout. The places (bit 528 of
+codeword 3 on lane 0, and bits 316, 220, 184, 444 and 344 of codeword 2 on
+lanes 1 to 5) were searched in the model for that case's seed. Its generator
+bisects each fade and fails in the same way when a lane has no block on its
+threshold. In run 19 the lanes keep 46.6% to 54.6% of their signal there, and
+their blocks read A = 232 to 321 with B = 2 A. The fades leave the flags of
+every record as they were. ``qualifier_threshold`` stays an extra run, with
+its own data.
+
 The hold shows in the records only through the taps, so a case counts for it
 only when the model gives a different record with the hold removed.
-``--qualifier`` also reports that: 8 records of lanes 0 and 4 in
-``qualifier_dropout`` and 22 records of lanes 0, 1, 3 and 5 in
+``--qualifier`` also reports that. In run 19, 8 records of lanes 0 and 4 in
+``qualifier_dropout`` and 21 records of lanes 0, 1, 3 and 5 in
 ``qualifier_codeword`` differ. Each of the fixes in *Ambriza-RAW design
 review*, section "Final drop", changes some record of these cases in the
 model, as that section lists.

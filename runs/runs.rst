@@ -172,3 +172,11 @@ Runs
      - 0
      - not run
      - not recorded
+   * - Run 19: the threshold fade in the drop's own bench, function checks only
+     - bench, coverage, mutants: pass, 26 of 30 by the twelve own runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -73,7 +73,7 @@ RTL is the same, with the crossings entry of the drop's configuration fixed):
 | Clock skew at most 0.30 ns per clock, slow corner | **clk_sample 0.312 ns**, clk_fabric 0.265 ns; SRAM lead 0.726 to 0.825 ns | Run 16, clock report |
 | Scan shift and four-state on the final netlist | pass (24 chains of 377 to 397 flops) | Run 16, own checks |
 | Stand-alone SDC against the project's constraints within 5 ps | **fails at the fast corner**: up to 5.7 ps at the ports, 5.1 ps in worst hold | Run 16, `make views-check` |
-| Mutants at a release (the drop's twelve own runs) | **25 of 30 (83.3%, limit 85%)**; the extra runs catch all 30 | Run 16, `signoff run --release` |
+| Mutants at a release (the drop's twelve own runs) | 25 of 30 (83.3%, limit 85%) in run 16; **26 of 30 (86.7%)** with the fade folded into `qualifier_codeword`, release run not yet made | Run 16, `signoff run --release`; run 19 (function checks) |
 | Sign-off | **FAIL** (slack, mutants, no recorded figures) | Run 16, `signoff run --release` |
 
 The run records are in `runs/`, with their table in *Runs*, and *Ambriza-RAW closure summary*
