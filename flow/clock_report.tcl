@@ -10,8 +10,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # Parasitics: extracted, or from the global router (routed here when the database holds no routes)
+# corner_spef reads the flow's extraction of each corner (REPORT_SPEF_slow.spef and so on),
+# scaled per corner as the ECO's clock trim and sign-off read it.
 if {$::env(REPORT_PARASITICS) eq "spef"} {
     read_spef $::env(REPORT_SPEF)
+} elseif {$::env(REPORT_PARASITICS) eq "corner_spef"} {
+    foreach corner $::env(CORNERS) {
+        set spef $::env(REPORT_SPEF)_$corner.spef
+        if {![file exists $spef]} {
+            utl::error FLW 952 "no extraction for corner $corner: $spef"
+        }
+        read_spef -corner $corner $spef
+    }
 } elseif {$::env(REPORT_PARASITICS) eq "global_routing"} {
     if {![grt::have_routes]} {
         source $::env(FLOW_DIR_PROJECT)/fastroute.tcl
@@ -19,7 +29,7 @@ if {$::env(REPORT_PARASITICS) eq "spef"} {
     }
     estimate_parasitics -global_routing
 } else {
-    utl::error FLW 951 "unknown REPORT_PARASITICS '$::env(REPORT_PARASITICS)', expected spef or global_routing"
+    utl::error FLW 951 "unknown REPORT_PARASITICS '$::env(REPORT_PARASITICS)', expected spef, corner_spef or global_routing"
 }
 
 # Budgets at the slow corner, in ns

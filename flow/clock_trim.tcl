@@ -22,7 +22,13 @@ foreach corner $::env(CORNERS) {
 # register of its clock. The window keeps 0.08 ns of the budget for the reroute, which moved the
 # latest register of a trimmed copy of run 12 by 0.027 ns. SRAM clock pins then get buffers for
 # the lead that the move of the register mean leaves them.
-set window 0.22e-9
+# A later trim (the final drop's, after its last repair) may keep a narrower window, from
+# CLOCK_TRIM_WINDOW_NS.
+if {[env_var_exists_and_non_empty CLOCK_TRIM_WINDOW_NS]} {
+    set window [expr {$::env(CLOCK_TRIM_WINDOW_NS) * 1e-9}]
+} else {
+    set window 0.22e-9
+}
 set sram_lead 0.8e-9
 set sram_tolerance 0.06e-9
 

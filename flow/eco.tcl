@@ -3,25 +3,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR_PROJECT)/eco_route.tcl
 
-# The routed database with no constraints, then the project's constraints alone: read over the
-# flow's written copy, the two sets of reference-pin delays crashed OpenSTA in run 7's analysis.
-set empty [open $::env(RESULTS_DIR)/eco_empty.sdc w]
-close $empty
-load_design $::env(ECO_DB) eco_empty.sdc
-set ::clock_tree_built 1
-read_sdc $::env(TREE_SDC_FILE)
-set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-    set_dont_use $::env(DONT_USE_CELLS)
-}
-
-# Parasitics of each corner, scaled as sign-off scales them
+# The routed database in the flow's mode, with the extracted parasitics of each corner
 # No estimate is made, so that a resized cell keeps its nets' extracted wires. A net that the
 # repair rebuilds is timed without wire until it is extracted again, which the margins below
 # and the shift-mode pass after routing allow for.
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
-}
+load_routed eco ""
 puts "before the ECO"
 report_worst_slack -max
 report_worst_slack -min

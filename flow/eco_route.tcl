@@ -1,5 +1,28 @@
 # Placement and routing of what a repair on the routed database changed
 
+# The routed database ECO_DB with no constraints, then the project's constraints alone, in the
+# sign-off mode given (or the flow's mode for none), and the extracted parasitics of each
+# corner, scaled as sign-off scales them, with no estimate. Read over the flow's written copy,
+# the two sets of reference-pin delays crashed OpenSTA in run 7's analysis. $stem names the
+# empty constraints file.
+proc load_routed {stem mode} {
+    set empty [open $::env(RESULTS_DIR)/${stem}_empty.sdc w]
+    close $empty
+    load_design $::env(ECO_DB) ${stem}_empty.sdc
+    if {$mode ne ""} {
+        set ::SIGNOFF_MODE $mode
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(TREE_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+        set_dont_use $::env(DONT_USE_CELLS)
+    }
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
+    }
+}
+
 # Each signal net's pins, with their cells' masters, locations and orientations
 proc net_pins {} {
     set pins {}
@@ -57,10 +80,24 @@ proc place_changed {masters} {
 # them in pieces: the detailed router's incremental pass dropped parts of their wide segments
 # and reported no violation. Routed afresh from new guides, as in the first detailed route,
 # they come out whole; flow/check_routes.py fails the stage if one does not.
+#
+# A pass that changed no net leaves every wire as it is, the clock nets' too, so that its
+# reroute moves no clock arrival (the final drop's late passes may find nothing to repair).
 proc guide_changed {before} {
+    set after [net_pins]
+    set changed 0
+    dict for {name pins} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            incr changed
+        }
+    }
+    if {$changed == 0} {
+        utl::info FLW 974 "no net changed: every wire kept"
+        return
+    }
     set opened 0
     set wide 0
-    dict for {name pins} [net_pins] {
+    dict for {name pins} $after {
         set net [[ord::get_db_block] findNet $name]
         if {[$net getNonDefaultRule] ne "NULL"} {
             incr wide

@@ -30,6 +30,12 @@ ECO_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/extract.tcl flow/ec
     flow/eco_detail_route.tcl flow/check_routes.py flow/clock_trim.tcl flow/clock_groups.tcl flow/macro_outputs.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
 FINISH_INPUTS := flow/config.mk flow/late.mk flow/route.mk
 
+# The final drop's late passes (ECO_LATE = 1) add their scripts and settings to its ECO inputs.
+ifneq ($(ECO_LATE),)
+ECO_INPUTS += flow/late_setup.tcl flow/late_hold.tcl
+ECO_LATE_KEY := late $(ECO_LATE) span $(LATE_SETUP_SPAN) window $(CLOCK_TRIM_WINDOW_NS)
+endif
+
 content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call content_hash,$(SYNTH_INPUTS),synth)
 FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
@@ -38,7 +44,7 @@ PLACE_HASH := $(call content_hash,$(PLACE_INPUTS),$(GLOBAL_PLACE_HASH))
 CTS_HASH := $(call content_hash,$(CTS_INPUTS),$(PLACE_HASH))
 GLOBAL_ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
 ROUTE_HASH := $(call content_hash,$(ROUTE_INPUTS),$(GLOBAL_ROUTE_HASH))
-ECO_HASH := $(call content_hash,$(ECO_INPUTS),$(ROUTE_HASH))
+ECO_HASH := $(call content_hash,$(ECO_INPUTS),$(ROUTE_HASH)$(ECO_LATE_KEY))
 FINISH_HASH := $(call content_hash,$(FINISH_INPUTS),$(ECO_HASH))
 
 SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
@@ -120,11 +126,11 @@ $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 
 # One pass of the ECO on the routed database $(1).odb: extraction, the repair script $(2), and
 # detailed routing of the nets it changed into $(3), each in a session of its own. $(4) names
-# the logs and the database in between.
+# the logs and the database in between; $(5), if given, sets variables for the repair script.
 define ECO_PASS
 	EXTRACT_DB=$(1).odb EXTRACT_SPEF=$(1) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=$(4)_extract
-	ECO_DB=$(1).odb ECO_SPEF=$(1) ECO_RESULT=$(4)_repair.odb \
+	$(5) ECO_DB=$(1).odb ECO_SPEF=$(1) ECO_RESULT=$(4)_repair.odb \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(2) RUN_LOG_NAME_STEM=$(4)
 	ECO_ROUTE_DB=$(4)_repair.odb ECO_ROUTE_DRC=$(4)_drc.rpt ECO_ROUTE_RESULT=$(3) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail_route.tcl RUN_LOG_NAME_STEM=$(4)_route
@@ -133,13 +139,32 @@ endef
 CHECK_ROUTES := openroad -python -exit $(CURDIR)/flow/check_routes.py
 
 # ECO on the routed database: clock skew trim, repair in the flow's mode, then hold in shift
-# mode on the wires that follow
+# mode on the wires that follow.
+#
+# Every pass routes the clock nets with a non-default rule again (flow/eco_route.tcl), which
+# moves the arrivals below them: in run 16's final drop, groups that the trim had left alone
+# came out up to 0.104 ns earlier after the two passes that follow it, and clk_sample missed its
+# skew budget. The first repair also times the nets that it changes without wire, and run 16's
+# drop came out 0.226 ns short after its reroute on a 2.7 mm net. With ECO_LATE = 1 (the final
+# drop) a setup pass on the new extraction follows the shift-mode pass, with repeaters on long
+# nets of failing paths (flow/late_setup.tcl, LATE_SETUP_SPAN); the trim then runs again, in the
+# window CLOCK_TRIM_WINDOW_NS, and only hold repairs follow it, one pass for each mode, which add
+# buffers on data pins and resize nothing.
+ECO_LAST := $(if $(ECO_LATE),5_2_shift_hold.odb,5_2_route.odb)
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/finish.*
 	$(call ECO_PASS,5_2_route_drt,clock_trim.tcl,5_2_trim.odb,5_2_trim)
 	$(call ECO_PASS,5_2_trim,eco.tcl,5_2_eco.odb,5_2_eco)
-	$(call ECO_PASS,5_2_eco,shift_hold.tcl,5_2_route.odb,5_2_shift_hold)
+	$(call ECO_PASS,5_2_eco,shift_hold.tcl,$(ECO_LAST),5_2_shift_hold)
+	$(if $(ECO_LATE),$(call ECO_LATE_PASSES))
 	touch $@
+
+define ECO_LATE_PASSES
+	$(call ECO_PASS,5_2_shift_hold,late_setup.tcl,5_2_late_setup.odb,5_2_late_setup,LATE_SETUP_SPAN=$(LATE_SETUP_SPAN))
+	$(call ECO_PASS,5_2_late_setup,clock_trim.tcl,5_2_retrim.odb,5_2_retrim,CLOCK_TRIM_WINDOW_NS=$(CLOCK_TRIM_WINDOW_NS))
+	$(call ECO_PASS,5_2_retrim,late_hold.tcl,5_2_late_func.odb,5_2_late_func,LATE_HOLD_MODE=func)
+	$(call ECO_PASS,5_2_late_func,late_hold.tcl,5_2_route.odb,5_2_late_shift,LATE_HOLD_MODE=shift)
+endef
 
 # The flow's final slack, slew and capacitance in each sign-off mode and corner, one session
 # each, on the database after the ECO
@@ -232,9 +257,13 @@ clock-report-bad: $(CTS_STAMP)
 	done
 	@echo "bad clock tree: every expected budget failed"
 
-# On the routed design, with the parasitics that the final report extracted
+# On the routed design, with the flow's extraction of each corner, scaled as the clock trim and
+# sign-off scale it (run 16's drop read 0.312 ns of clk_sample skew on the final report's
+# unscaled extraction, and 0.348 ns on this one)
 clock-report-final: $(FINISH_STAMP)
-	REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef $(call CLOCK_REPORT,$(FINAL_ODB),clock_report_final,spef)
+	EXTRACT_DB=6_final.odb EXTRACT_SPEF=6_final_corner \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=clock_report_final_extract
+	REPORT_SPEF=$(FLOW_RESULTS)/6_final_corner $(call CLOCK_REPORT,$(FINAL_ODB),clock_report_final,corner_spef)
 
 route-report: $(GLOBAL_ROUTE_STAMP)
 	$(call CLOCK_REPORT,$(GLOBAL_ROUTE_ODB),route_report,global_routing)

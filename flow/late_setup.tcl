@@ -1,0 +1,128 @@
+# Setup repair on the routed database after the ECO's repairs (the final drop's late passes)
+#
+# The ECO's first repair times every net that it changes without wire until the next
+# extraction. In run 16's final drop it read +0.024 ns after nine upsized cells and 19 pin
+# swaps on lane 4's path from its settings through the sync detector to the aligner, whose
+# match net runs 2.7 mm (0.584 pF, 961 ohm, 0.93 ns at the slow corner); once routed again the
+# path was back at -0.226 ns, and nothing after that pass looked at setup.
+#
+# This pass starts from the extraction of the database after those repairs. On every path that
+# misses the margin it splits each net whose driver lies more than LATE_SETUP_SPAN um from the
+# path's load with repeaters (sg13g2_buf_8) spaced evenly on the line between them, each new
+# net carrying its share of the extracted wire capacitance as a load. Then it repairs setup
+# with the same margin, with the registers held, so that no clock pin changes. The retrim and
+# the hold passes that follow start from a new extraction, and make final-timing reports the
+# slack after the last reroute.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR_PROJECT)/eco_route.tcl
+
+# The functional mode, as sign-off times it: the flow's mode leaves the scan enable free, and a
+# trial on run 20's base found its worst paths there (scan enable to the flops, -0.93 ns), which
+# sign-off does not time at this period.
+load_routed late_setup func
+
+set margin 0.05
+set span [expr {$::env(LATE_SETUP_SPAN) * 1.0}]
+set repeater sg13g2_buf_8
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+puts "before the late setup pass"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set masters [cell_masters]
+set before [net_pins]
+
+proc pin_xy {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+        utl::error FLW 992 "no location for [get_full_name $pin]"
+    }
+    list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+
+# Long nets on the failing paths: {driver pin, load pin}, each net once
+set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 1000 \
+    -endpoint_path_count 1 -sort_by_slack]
+utl::info FLW 993 "[llength $paths] endpoints below the setup margin of $margin ns"
+set splits {}
+foreach path $paths {
+    set points [get_property $path points]
+    for {set i 0} {$i + 1 < [llength $points]} {incr i} {
+        set from [get_property [lindex $points $i] pin]
+        set to [get_property [lindex $points [expr {$i + 1}]] pin]
+        if {[get_property $from direction] ne "output" || [get_property $to direction] ne "input"} {
+            continue
+        }
+        set net [get_nets -of_objects $from]
+        set name [get_full_name $net]
+        if {[dict exists $splits $name]} {
+            continue
+        }
+        lassign [pin_xy $from] x1 y1
+        lassign [pin_xy $to] x2 y2
+        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {$length <= $span} {
+            continue
+        }
+        dict set splits $name [list $from $to $length [expr {[$net wire_capacitance [sta::find_scene slow] max] * 1e12}] \
+            [expr {[$net wire_capacitance [sta::find_scene fast] min] * 1e12}] [get_property $path slack]]
+    }
+}
+
+# Repeaters, from the load back to the driver, so that each new net drives the next one
+set added {}
+dict for {name split} $splits {
+    lassign $split from to length slow fast slack
+    set count [expr {int(ceil($length / $span)) - 1}]
+    lassign [pin_xy $from] x1 y1
+    lassign [pin_xy $to] x2 y2
+    set load $to
+    set nets {}
+    for {set k $count} {$k >= 1} {incr k -1} {
+        set f [expr {double($k) / ($count + 1)}]
+        set x [expr {$x1 + $f * ($x2 - $x1)}]
+        set y [expr {$y1 + $f * ($y2 - $y1)}]
+        insert_buffer -buffer_cell $repeater -load_pins [list $load] -location [list $x $y] \
+            -buffer_name late_repeater -net_name late_repeater_net
+        set new_net [get_nets -of_objects $load]
+        set driver [get_pins -of_objects $new_net -filter "direction == output"]
+        set inst [get_cells -of_objects $driver]
+        lappend added $inst
+        lappend nets $new_net
+        set load [get_pins [get_full_name $inst]/A]
+    }
+    # Each segment carries its share of the extracted wire as a load.
+    foreach net $nets {
+        set_load -max [expr {$slow / ($count + 1)}] $net
+        set_load -min [expr {$fast / ($count + 1)}] $net
+    }
+    utl::info FLW 994 [format "%s: %.0f um from driver to load, %.3f pF of wire at slow, path slack %.3f ns: %d repeaters" \
+        $name $length $slow $slack $count]
+}
+utl::info FLW 995 "[llength $added] repeaters on [dict size $splits] nets"
+
+# Setup repair with the registers held and the repeaters kept
+set held {}
+foreach inst [concat [all_registers] $added] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {![$db_inst isDoNotTouch]} {
+        $db_inst setDoNotTouch 1
+        lappend held $db_inst
+    }
+}
+repair_timing -setup -setup_margin $margin -max_passes 200 -verbose
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+puts "after the late setup pass, before routing"
+report_worst_slack -max
+report_worst_slack -min
+
+place_changed $masters
+guide_changed $before
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT)
