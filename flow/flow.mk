@@ -32,8 +32,8 @@ FINISH_INPUTS := flow/config.mk flow/late.mk flow/route.mk
 
 # The final drop's late passes (ECO_LATE = 1) add their scripts and settings to its ECO inputs.
 ifneq ($(ECO_LATE),)
-ECO_INPUTS += flow/late_setup.tcl flow/late_hold.tcl flow/late_skew.tcl
-ECO_LATE_KEY := late $(ECO_LATE) span $(LATE_SETUP_SPAN) window $(CLOCK_TRIM_WINDOW_NS)
+ECO_INPUTS += flow/late_setup.tcl flow/late_hold.tcl $(if $(ECO_LATE_SKEW),flow/late_skew.tcl)
+ECO_LATE_KEY := late $(ECO_LATE) span $(LATE_SETUP_SPAN) window $(CLOCK_TRIM_WINDOW_NS)$(if $(ECO_LATE_SKEW), skew $(ECO_LATE_SKEW))
 endif
 
 content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
@@ -150,9 +150,11 @@ CHECK_ROUTES := openroad -python -exit $(CURDIR)/flow/check_routes.py
 # nets of failing paths (flow/late_setup.tcl, LATE_SETUP_SPAN); the trim then runs again, in the
 # window CLOCK_TRIM_WINDOW_NS, and only hold repairs follow it, one pass for each mode, which add
 # buffers on data pins and resize nothing. Run 20's drop still missed setup by 0.205 ns on two
-# registers whose launched paths had over 5 ns to spare: the last passes give such registers a
-# later clock (flow/late_skew.tcl), where the paths into them keep the hold margin in the
-# functional mode, and repair hold in shift mode once more, for the scan paths into them.
+# registers whose launched paths had over 5 ns to spare. With ECO_LATE_SKEW = 1 two more passes
+# give such registers a later clock (flow/late_skew.tcl), where the paths into them keep the hold
+# margin in the functional mode, and repair hold in shift mode once more, for the scan paths into
+# them. No revision sets it yet: in run 21 the pass met setup but its three buffers delayed the
+# two registers by 0.54 ns, not the 0.33 ns it counts, past the clock insertion and skew budgets.
 ECO_LAST := $(if $(ECO_LATE),5_2_shift_hold.odb,5_2_route.odb)
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/finish.*
@@ -166,7 +168,11 @@ define ECO_LATE_PASSES
 	$(call ECO_PASS,5_2_shift_hold,late_setup.tcl,5_2_late_setup.odb,5_2_late_setup,LATE_SETUP_SPAN=$(LATE_SETUP_SPAN))
 	$(call ECO_PASS,5_2_late_setup,clock_trim.tcl,5_2_retrim.odb,5_2_retrim,CLOCK_TRIM_WINDOW_NS=$(CLOCK_TRIM_WINDOW_NS))
 	$(call ECO_PASS,5_2_retrim,late_hold.tcl,5_2_late_func.odb,5_2_late_func,LATE_HOLD_MODE=func)
-	$(call ECO_PASS,5_2_late_func,late_hold.tcl,5_2_late_shift.odb,5_2_late_shift,LATE_HOLD_MODE=shift)
+	$(call ECO_PASS,5_2_late_func,late_hold.tcl,$(if $(ECO_LATE_SKEW),5_2_late_shift.odb,5_2_route.odb),5_2_late_shift,LATE_HOLD_MODE=shift)
+	$(if $(ECO_LATE_SKEW),$(call ECO_LATE_SKEW_PASSES))
+endef
+
+define ECO_LATE_SKEW_PASSES
 	$(call ECO_PASS,5_2_late_shift,late_skew.tcl,5_2_skew.odb,5_2_skew)
 	$(call ECO_PASS,5_2_skew,late_hold.tcl,5_2_route.odb,5_2_skew_shift,LATE_HOLD_MODE=shift)
 endef
