@@ -3,7 +3,7 @@ Ambriza-RAW closure summary
 ==============================
 
 This summary follows each class of violation from the first full sign-off of the base revision
-(run 9) to run 16, with its cause, the fix and the figures before and after. The run
+(run 9) to run 20, with its cause, the fix and the figures before and after. The run
 records in ``runs/`` hold the tool lines behind each figure.
 
 Base revision
@@ -74,7 +74,9 @@ recording run of every check but drc. Run 16 (``make signoff`` from an empty bui
 5e30f98) built the base again with the same figures in every sign-off item, every own check
 passed on it, and ``signoff run --release`` gave SIGNOFF PASS again (29 checks). The full
 run of ``make signoff``, with the deck's extra rules (2.8 hours of DRC), gave SIGNOFF PASS
-(28 checks) and recorded the same figures. The base has no open class.
+(28 checks) and recorded the same figures. Run 20 built the base again from an empty folder on
+another machine (commit 2d1ed62, its ECO again at 70669bb with the same database), and its
+release run gave SIGNOFF PASS (29 checks) with the same figures. The base has no open class.
 
 Final drop
 ==========
@@ -82,8 +84,9 @@ Final drop
 The final drop (dropout qualifier) is an ECO on the frozen base: ``eco/dropout.patch`` changes
 the RTL, the reference model, the bench and the cases, and ``make dropout-source`` applies it
 to a copy. Run 16 took it to GDS beside the base, in the base's outline, pins and macro places
-(the frozen check passes), and all of its sign-off checks pass but slack. Its own checks pass
-but the clock report's skew budget.
+(the frozen check passes). Run 20 built it again with late ECO passes: every own check passes
+on it, and its release run passes every check but slack and record (no recorded row, since it
+does not pass).
 
 .. list-table::
    :header-rows: 1
@@ -102,23 +105,37 @@ but the clock report's skew budget.
        -0.148 ns after the repair at global route (7 endpoints, lane 5's aligner lock), and
        none of the block sums' paths misses once routed. Closed.
    * - Setup in lane 4's sync detector (``func``, slow)
-     - Lane 4's settings and sync detector were placed at the west end beside the register
-       file, 2.7 mm from the lane's aligner. The net between them takes 0.93 ns. The routed
-       ECO repaired the path with resizes and pin swaps on nets that it then timed without
-       wire (+0.024 ns), and no pass checks setup after the last reroute.
-     - Not fixed yet. Next: a repeater on long extracted nets in the ECO and a setup check
-       after its last reroute, then the lane's units kept near the lane in placement.
-     - Run 16: -0.226 ns on 2 endpoints, the flow's final slack equal to sign-off's. Open
-       (``signoff/pending``).
+     - The placer puts every lane's sync detector at the west end by the register file, since
+       it hangs on the broadcast settings buses (run 20: x = 345 to 490 um in the drop), and
+       lane 4's aligner stands at x = 3,224 um. The path runs from lane 4's settings, on the
+       latest branch of clk_sample (2.945 ns), through 4.6 ns of register and detector logic and
+       the 2.7 mm match net (1.09 ns, mostly capacitance) to the aligner on an early branch
+       (2.706 ns). Run 16's routed ECO read the path as met on nets it timed without wire.
+     - Run 18: a ``buf_16`` halfway on the net (on a copy). Run 20: placement trials (the
+       detectors moved to their aligners after global placement, or fenced before it) made
+       placement worse or stopped the placer, and were dropped; a late setup pass on a new
+       extraction put four repeaters on the net (0.99 ns) and repaired with the registers
+       held; the trim after it took the skew against the path from 0.345 to 0.239 ns. Runs 21
+       and 22 (on copies): useful skew on the two registers met setup (+0.006 and +0.010 ns)
+       but moved them past the clock budgets (3.238 and 3.137 ns against 3.0); it runs only
+       with ``ECO_LATE_SKEW`` set.
+     - Run 16: -0.226 ns on 2 endpoints. Run 18: -0.102 ns (flow, a copy). Run 20: -0.205 ns
+       on 2 endpoints, the flow's final slack equal to sign-off's. Runs 21 and 22: +0.006 and
+       +0.010 ns with the clock report failing. Open (``signoff/pending``). Next, one of: a
+       stated useful-skew offset for listed registers in the clock budgets; a register on the
+       match net in the drop's RTL; the settings' paths timed as static while a lane runs,
+       with a bench assertion.
    * - Clock skew (own clock report)
-     - The trim (0.474 ns of spread before it) lifts early groups to within 0.22 ns of the
-       latest register and keeps 0.08 ns for what follows, but the repair and shift-hold
-       passes after it moved untrimmed groups up to 0.104 ns earlier.
-     - Not fixed yet. Next: the trim again after the last ECO pass, and the report on the
-       same per-corner extraction as the trim and sign-off.
-     - Run 16: clk_sample 0.312 ns (budget 0.30; 0.348 ns on the scaled extraction),
-       clk_fabric 0.265 ns. Open
-       (``signoff/pending``).
+     - Every ECO pass routes the clock nets with a non-default rule again, and the passes
+       after the trim moved untrimmed groups up to 0.104 ns earlier (run 16). One such reroute
+       alone moved the base's clk_sample skew from 0.228 to 0.262 ns (run 20).
+     - The drop's ECO trims the tree again after its setup pass, both trims in a 0.18 ns
+       window, and only hold passes follow; a pass that changes no net keeps every wire; the
+       clock report reads the per-corner scaled extraction as the trim and sign-off do
+       (70669bb).
+     - Run 16: clk_sample 0.312 ns (0.348 ns on the scaled extraction), clk_fabric 0.265 ns.
+       Run 20: 0.329 and 0.297 ns before the second trim, 0.232 and 0.183 ns after it, 0.216
+       and 0.207 ns on the final database; SRAM lead 0.792 to 0.841 ns. Closed.
    * - Crossings (sign-off)
      - The entry for the dropout level named the RTL's ``dropout_q``, which the netlist
        calls ``dropout``.
@@ -133,9 +150,9 @@ but the clock report's skew budget.
      - Directed run ``qualifier_threshold`` (run 17).
      - Run 14: 29 of 30. Run 17: 30 of 30 and 20 of 20. Closed. At a release only the
        twelve own runs count: 25 of 30 in run 16, 26 of 30 in run 19 with the fade folded
-       into ``qualifier_codeword`` (no release run yet).
+       into ``qualifier_codeword``, and run 20's release run passes it (26 of 30).
 
-The drop's stand-alone SDC differs from the project's constraints by up to 5.7 ps at the fast
-corner in ``make views-check`` (limit 5 ps), which follows from its wider clock tree. Its
-full sign-off run was stopped in run 16 (see its run record), and its release run fails on
-slack.
+The drop's stand-alone SDC differed from the project's constraints by up to 5.7 ps at the fast
+corner in run 16's ``make views-check`` (limit 5 ps), which follows from its wider clock tree;
+``make views`` was not run on run 20's databases. Its full sign-off run was stopped in run 16
+(see its run record), and run 20's release run fails on slack and record.

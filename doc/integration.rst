@@ -13,7 +13,9 @@ specification*.
 Two revisions share the outline, the pins and the macro places: the base
 and the final drop, which adds the dropout qualifier. The figures here are
 the base revision's from run 16 (``make signoff`` from an empty build folder
-at commit ``5e30f98``), whose database passed ``signoff run --release``. The
+at commit ``5e30f98``), whose database passed ``signoff run --release``. Run
+20 built the base again from an empty build folder on another machine and
+its release run gave the same figures. The
 tables of the outline, pins, supply stripes, clock insertion, scan chains and
 slack are written by ``make integration-tables`` from that database, the
 chains traced in its netlist and the release run's report. The final drop
@@ -258,24 +260,27 @@ Final drop
 
 The final drop keeps the base's outline, pins, pin order, supply and macro
 places, so the tables above hold for it too, except for the figures below
-(run 16, the drop's database built beside the base's). ``make views`` writes
-its views into ``build/views/dropout/`` by the same rules. Its registers
-number 9,301 against the base's 8,785 and its 24 scan chains hold 377 to 397
-flops each, so loading them takes 397 cycles.
+(run 20: the base from ``2d1ed62``, its routed database unchanged at
+``70669bb``, and the drop at ``70669bb``; clock arrivals on the flow's
+extraction of the final database, scaled per corner as sign-off scales it).
+``make views`` writes its views into ``build/views/dropout/`` by the same
+rules. Its registers number 9,301 against the base's 8,785 and its 24 scan
+chains hold 377 to 397 flops each, so loading them takes 397 cycles.
 
 =================================  ===================  ===================
-Figure (run 16, slow corner)       Base                 Final drop
+Figure (run 20, slow corner)       Base                 Final drop
 =================================  ===================  ===================
-``clk_sample`` registers (ns)      2.414 to 2.652       2.414 to 2.726
-``clk_fabric`` registers (ns)      2.355 to 2.536       2.295 to 2.560
-SRAM clock lead (ns)               0.703 to 0.813       0.726 to 0.825
-Setup, ``func`` (ns)               +0.202               -0.226
-Hold, fast corner (ns)             +0.047               +0.045
+``clk_sample`` registers (ns)      2.496 to 2.740       2.697 to 2.913
+``clk_fabric`` registers (ns)      2.423 to 2.610       2.508 to 2.716
+SRAM clock lead (ns)               0.730 to 0.840       0.792 to 0.841
+Setup, ``func`` (ns)               +0.202               -0.205
+Hold, fast corner (ns)             +0.047               +0.042
 =================================  ===================  ===================
 
-The drop misses setup on two endpoints of lane 4 and its ``clk_sample`` skew
-budget by 12 ps, so its views are not yet fit for the chip's timing closure.
-The causes and the next attempt are in *Ambriza-RAW closure summary*.
+The drop's clock trees meet their budgets (run 20), but it misses setup on
+two endpoints of lane 4 by 0.205 ns, so its views are not yet fit for the
+chip's timing closure. The cause and the attempts are in *Ambriza-RAW
+closure summary*.
 
 Known weaknesses
 ================
@@ -293,10 +298,11 @@ What is still weak, for both revisions unless named:
   drives one of the block's inputs.
 * The timing models cover ``func`` only. The ``shift`` mode is given by its
   SDC, for block-level timing with the netlist and parasitics.
-* The final drop misses setup by 0.226 ns on two endpoints: lane 4's sync
-  detector stands at the west end of the strip, 2.7 mm from its aligner,
-  and the net between them makes 0.93 ns of delay. Its ``clk_sample`` skew
-  is 0.312 ns against the specification's 0.30 ns.
+* The final drop misses setup by 0.205 ns on two endpoints (run 20): the
+  path runs from lane 4's settings, on the latest branch of ``clk_sample``,
+  through its sync detector, which the placer puts at the west end of the
+  strip, and a 2.7 mm net to its aligner, on an early branch. The placer
+  puts every lane's sync detector at the west end, in both revisions.
 * The lanes' logic sits 140 to 651 um west of their buffers, so the buffer
   ports cross that offset, with the 10 ns write side and the 2-cycle read.
 * A sample reset clears a lane's result while its request may still be

@@ -796,6 +796,22 @@ column: in the first placement of this floorplan the cell centroids of lanes
 5 about 640 um west of their buffers' centres. Only the buffer ports cross
 that offset, on the 10 ns write side and the 2-cycle read.
 
+The sync detectors do not follow their lanes. Each lane captures the fabric's
+settings from one broadcast bus, and the detector takes 29 of the captured
+bits and only a few nets of its lane, so the placer gathers all six detectors
+at the west end by the register file: in run 20 at x = 345 to 490 um in the
+final drop and 520 to 720 um in the base, while the aligners that take their
+match outputs stand at x = 445 to 3,224 um. Lane 4's match net is
+2.3 mm long in the base and 2.7 mm in the drop (0.93 ns at the slow corner).
+Run 20 tried to keep the detectors at their aligners: moved after global
+placement they left the placer's buffers behind and the placement's setup
+slack fell from +0.006 to between -0.096 and -0.159 ns, and fences before
+global placement made the placer diverge (its region target density came out
+negative, GPL-0305). The placement stays as the placer leaves it, and the
+final drop's routed ECO puts repeaters on such nets (see "Clocking"). The
+match net is mostly capacitance, so in run 20 four repeaters took it only
+from 1.09 to 0.99 ns.
+
 The floorplan check reports the cell density of twelve equal slices of the
 strip and fails any slice above 65%, five points over the placer's target
 density. The first placement of this floorplan read 58.5% at most, in the
@@ -1025,6 +1041,19 @@ more than 0.22 ns below the latest register of its clock gets one or two buffers
 the skew budget for the routes that the trim changes. Each SRAM clock pin then gets buffers
 where the register mean, counted with the trim's delays, leaves it more than 0.06 ns over its
 lead. The repair and the shift-mode hold pass follow on the trimmed tree.
+
+Every ECO pass routes the clock nets with a non-default rule again, whole, and each such
+reroute moves the arrivals below them: on run 20's base one reroute of those nets alone took
+``clk_sample`` from 0.228 to 0.262 ns of skew. The final drop's tree is wider, and in run 16
+the two passes after its trim moved untrimmed groups up to 0.104 ns earlier (0.348 ns of
+skew). The drop's ECO therefore adds late passes after the shift-mode hold pass: a setup pass
+on a new extraction, which puts repeaters on the nets of failing paths whose load lies more
+than 600 um from the driver and repairs setup with the registers held; the trim again; and a
+hold pass in each mode, which adds buffers on data pins and resizes nothing. Both of the
+drop's trims keep a window of 0.18 ns, so that 0.12 ns of the budget is left for the passes
+that follow them. A pass that changes no net keeps every wire. ``make clock-report-final`` reads the
+flow's extraction of the final database for each corner, scaled as the trim and sign-off
+scale it.
 
 For comparison, run 9's tree had 31 to 39 stages between pin and register: a buffer every
 250 um along trunk and spine, two more that the tree builder added at each branch point, a

@@ -18,7 +18,7 @@ if {$::env(REPORT_PARASITICS) eq "spef"} {
     foreach corner $::env(CORNERS) {
         set spef $::env(REPORT_SPEF)_$corner.spef
         if {![file exists $spef]} {
-            utl::error FLW 952 "no extraction for corner $corner: $spef"
+            utl::error FLW 953 "no extraction for corner $corner: $spef"
         }
         read_spef -corner $corner $spef
     }

@@ -32,12 +32,14 @@ dropout-function: dropout-source
 DROPOUT_FLOW_STAGE ?= finish
 DROPOUT_FLOW_THREADS ?= 6
 # The drop's ECO adds a setup pass on a new extraction, with repeaters on nets of failing paths
-# whose load lies over 600 um from the driver, and trims the clock again after it, in a window of
-# 0.18 ns, before hold passes alone (see the ECO in flow/flow.mk): run 16's drop missed setup by
-# 0.226 ns on a 2.7 mm net after the first repair's reroute, and its clk_sample skew budget after
-# the passes that followed the only trim. Each of the two passes after the trim routes the clock
-# nets with a non-default rule again; on run 20's base one such reroute alone moved clk_sample's
-# skew from 0.228 to 0.262 ns, so the window keeps 0.12 ns of the 0.30 ns budget for them.
+# whose load lies over 600 um from the driver, and trims the clock again after it, before hold
+# passes alone (see the ECO in flow/flow.mk). Run 16's drop missed setup by 0.226 ns on a
+# 2.7 mm net after the first repair's reroute, and its clk_sample skew budget after the passes
+# that followed the only trim. Each pass after a trim routes the clock nets with a non-default
+# rule again; on run 20's base one such reroute alone moved clk_sample's skew from 0.228 to
+# 0.262 ns. So both of the drop's trims (make passes its settings to every pass) keep a window
+# of 0.18 ns, and 0.12 ns of the 0.30 ns budget is left for the passes after them; the base's
+# one trim keeps 0.22 ns.
 DROPOUT_FLOW_ARGS = FLOW_WORK=$(CURDIR)/build/flow_dropout FLOW_VARIANT=dropout FLOW_THREADS=$(DROPOUT_FLOW_THREADS) \
     ECO_LATE=1 LATE_SETUP_SPAN=600 CLOCK_TRIM_WINDOW_NS=0.18 \
     DESIGN_JSON=$(DROPOUT_SOURCE)/design.json \

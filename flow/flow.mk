@@ -153,8 +153,8 @@ CHECK_ROUTES := openroad -python -exit $(CURDIR)/flow/check_routes.py
 # registers whose launched paths had over 5 ns to spare. With ECO_LATE_SKEW = 1 two more passes
 # give such registers a later clock (flow/late_skew.tcl), where the paths into them keep the hold
 # margin in the functional mode, and repair hold in shift mode once more, for the scan paths into
-# them. No revision sets it yet: in run 21 the pass met setup but its three buffers delayed the
-# two registers by 0.54 ns, not the 0.33 ns it counts, past the clock insertion and skew budgets.
+# them. No revision sets it: in runs 21 and 22 it met setup, but every delay that did so moved
+# the two registers past the clock insertion (3.0 ns) and skew (0.30 ns) budgets.
 ECO_LAST := $(if $(ECO_LATE),5_2_shift_hold.odb,5_2_route.odb)
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/finish.*

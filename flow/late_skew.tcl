@@ -4,10 +4,19 @@
 # window_open_q), at the end of a path from the lane's settings through its sync detector and a
 # 2.7 mm net; the paths that those registers launch had over 5 ns to spare and the paths into
 # them 0.25 ns of hold at the fast corner. Each register whose setup slack is below the margin
-# at the slow corner gets its clock later by a chain of sg13g2_buf_4 at its clock pin (about
-# 0.11 ns each at the slow corner), when the paths it launches keep the margin after that delay
-# and the paths into it keep the flow's hold margin at the fast corner, counting the fast corner's
-# delay as half the slow corner's. The hold passes that follow time it again.
+# at the slow corner gets one delay cell at its clock pin, the smallest whose delay covers the
+# shortfall, when the paths it launches keep the margin after that delay and the paths into it
+# keep the flow's hold margin at the fast corner, counting the fast corner's delay as half the
+# slow corner's. A shortfall over the largest delay below is left alone, since the register
+# would then leave the clock's insertion and skew budgets (3.0 and 0.30 ns). The shift-mode
+# hold pass that follows repairs the scan paths into the delayed registers.
+#
+# The delays are the late arrival a single cell adds at one register's clock pin at the slow
+# corner, measured on run 20's drop (lane 4's locked) before the new net is routed. Run 21
+# counted 0.11 ns for a chain of sg13g2_buf_4 and got 0.18 ns a buffer, 0.54 ns for three. In
+# run 22 one sg13g2_dlygate4sd2_1 met setup in both modes but moved the registers 0.43 ns in
+# the clock report, past the insertion and skew budgets, so no revision runs this pass yet
+# (ECO_LATE_SKEW in flow/flow.mk).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR_PROJECT)/eco_route.tcl
@@ -15,7 +24,7 @@ load_routed late_skew func
 
 set margin 0.05
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-set step 0.11
+set delay_cells {sg13g2_buf_2 0.11 sg13g2_dlygate4sd1_1 0.21 sg13g2_dlygate4sd2_1 0.29}
 # A buffer's delay at the fast corner, as a share of the slow corner's (the clock trees' insertion
 # delay in run 16: 1.14 against 2.60 ns, 0.44)
 set fast_share 0.5
@@ -42,8 +51,19 @@ foreach {name slack} $ends {
         utl::warn FLW 996 "[get_full_name $endpoint]: not a register's data pin, left alone"
         continue
     }
-    set count [expr {int(ceil(($margin - $slack) / $step))}]
-    set delay [expr {$count * $step}]
+    set need [expr {$margin - $slack}]
+    set cell ""
+    foreach {candidate delay} $delay_cells {
+        if {$delay >= $need} {
+            set cell $candidate
+            break
+        }
+    }
+    if {$cell eq ""} {
+        utl::warn FLW 990 [format "%s: setup %.3f ns wants %.2f ns more clock delay, more than the clock budgets leave" \
+            [get_full_name $inst] $slack $need]
+        continue
+    }
     set launched [get_property $output slack_max]
     set held [get_property $endpoint slack_min]
     if {$launched eq "" || $held eq "" || $launched - $delay < $margin || $held - $fast_share * $delay < $hold_margin} {
@@ -52,16 +72,12 @@ foreach {name slack} $ends {
         continue
     }
     lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
-    set load $clock_pin
-    for {set k 0} {$k < $count} {incr k} {
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $load] \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name useful_skew -net_name useful_skew_net
-        set load [get_pins [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]]]/A]
-    }
+    insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name useful_skew -net_name useful_skew_net
     incr delayed
-    utl::info FLW 998 [format "%s: setup %.3f ns, %d buffers at its clock pin (about %.2f ns); launched paths %.3f ns, hold into it %.3f ns" \
-        [get_full_name $inst] $slack $count $delay $launched $held]
+    utl::info FLW 998 [format "%s: setup %.3f ns, %s at its clock pin (about %.2f ns); launched paths %.3f ns, hold into it %.3f ns" \
+        [get_full_name $inst] $slack $cell $delay $launched $held]
 }
 utl::info FLW 999 "$delayed registers take a later clock"
 

@@ -180,3 +180,27 @@ Runs
      - not run
      - not run
      - not run
+   * - Run 20: both revisions rebuilt on a new machine; the drop's late ECO passes (2d1ed62 to 2843f41)
+     - base: GDS, SIGNOFF PASS (--release); drop: GDS, own checks all pass, FAIL (slack, record)
+     - base +0.202 (sign-off, func slow); drop -0.205 (sign-off and flow)
+     - 0 (base); -0.384 (drop)
+     - +0.047 (base), +0.042 (drop), fast
+     - 0
+     - 0 (main rules, release runs of both)
+     - 1.265 (base), 1.379 (drop), sign-off
+   * - Run 21: useful skew on run 20's drop (experiment, not in the flow's default)
+     - routed ECO passes on a copy, flow's final timing and clock report only
+     - +0.006 (flow, func slow)
+     - not recorded
+     - +0.042 (flow, fast, both modes)
+     - 0
+     - not run
+     - not recorded
+   * - Run 22: useful skew with one delay cell on run 20's drop (experiment)
+     - routed ECO passes on a copy, flow's final timing and clock report only
+     - +0.010 (flow, func slow); clock report FAIL (insertion 3.137 ns, skew 0.443 ns)
+     - not recorded
+     - +0.050 (flow, fast, both modes)
+     - 0
+     - not run
+     - not recorded

@@ -14,10 +14,13 @@ final RTL drop adds a dropout qualifier to every lane and must close in the same
 Run 16 is one `make signoff` from an empty build folder at commit `5e30f98`, which built both
 revisions to GDS side by side and ran every own check on each. The base revision passes
 sign-off: `signoff run signoff/ambriza_raw.toml --release` on run 16's database gave
-**SIGNOFF PASS** (29 checks), and every own check of the base passes. The final drop does not
-pass yet: it misses setup by 0.226 ns on two endpoints of lane 4 (a 2.7 mm net from the lane's
-sync detector, placed at the west end, to its aligner) and its clk_sample skew budget by
-12 ps (0.312 ns against 0.30). Release 1.0 is therefore not declared (see "Release").
+**SIGNOFF PASS** (29 checks), and every own check of the base passes. Run 20 built both
+revisions again on another machine (the base from `2d1ed62`, the drop with its new late ECO
+passes at `70669bb`; both builds are what `2843f41` makes) and the base's release run gave the
+same figures. The final drop does not pass yet: its clock trees now meet their budgets and every
+own check passes, but it misses setup by 0.205 ns on two endpoints of lane 4 (a path from the
+lane's settings through its sync detector, which the placer puts at the west end, and a
+2.7 mm net to its aligner). Release 1.0 is therefore not declared (see "Release").
 
 ## RTL freeze
 
@@ -32,7 +35,10 @@ utilization rule at 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4.0003), c
 ## Targets and results
 
 Base revision, run 16 (`make signoff` at `5e30f98`): its own checks and `signoff run
---release` (SIGNOFF PASS). Its figures equal run 15's in every sign-off item:
+--release` (SIGNOFF PASS). Its figures equal run 15's in every sign-off item. Run 20 built
+the base again on another machine (`2d1ed62`, its ECO again at `70669bb`) to byte-identical
+routed and final databases, and its release run gave the same figures (SIGNOFF PASS, 29
+checks):
 
 | Target (specification) | Measured | Run (commit) |
 |---|---|---|
@@ -40,7 +46,7 @@ Base revision, run 16 (`make signoff` at `5e30f98`): its own checks and `signoff
 | Flow's final slack within 50 ps of sign-off's at each corner | within 1 ps: +0.202 / +0.047 ns (func slow setup / fast hold), +1.652 / +0.047 ns in shift | Run 16 (`5e30f98`), `make final-timing` and sign-off |
 | Hold at the fast corner, 50 ps uncertainty, both modes | +0.047 ns in `func` and `shift` (run 12: -0.030 ns in `shift`) | Run 16 (`5e30f98`), sign-off |
 | Port registers within 500 ps of their clock's mean arrival | at most 0.101 ns (clk_sample) and 0.086 ns (clk_fabric), slow corner | Run 16 (`5e30f98`), sign-off |
-| Clock insertion at most 3.0 ns and skew at most 0.30 ns per clock, slow corner | clk_sample 2.41 to 2.65 ns, skew 0.239 ns; clk_fabric 2.36 to 2.54 ns, skew 0.181 ns (run 12: 0.362 ns on clk_sample) | Run 16 (`5e30f98`), clock report |
+| Clock insertion at most 3.0 ns and skew at most 0.30 ns per clock, slow corner | clk_sample 2.41 to 2.65 ns, skew 0.239 ns; clk_fabric 2.36 to 2.54 ns, skew 0.181 ns (run 12: 0.362 ns on clk_sample); on the per-corner scaled extraction that the report now reads, clk_sample 2.496 to 2.740 ns (0.244 ns), clk_fabric 2.423 to 2.610 ns (0.187 ns) | Run 16 (`5e30f98`), clock report; run 20 (`70669bb`) |
 | SRAM clock lead 0.8 +/- 0.1 ns | 0.703 to 0.813 ns | Run 16 (`5e30f98`), clock report |
 | Clock-pin slew at most 150 ps (typical corner) | 64.2 ps worst | Run 16 (`5e30f98`), sign-off |
 | Slew, capacitance and fanout within Liberty's limits | none over; worst slew 0.550 ns against 0.595 (log `A_DIN[61]`), worst load 269.3 fF against 300, SRAM outputs at most 22.9 fF against 64 | Run 16 (`5e30f98`), sign-off |
@@ -60,33 +66,21 @@ Base revision, run 16 (`make signoff` at `5e30f98`): its own checks and `signoff
 | Mutants 85% of 30, 70% of 20 in control | pass: 30 of 30 and 20 of 20 | Run 16 (`5e30f98`), sign-off |
 | Power (workload, typical corner) | 71.67 mW | Run 16 (`5e30f98`), sign-off |
 
-Final drop, run 16 (`make signoff` at `5e30f98`; its release run from `3a05e59`, whose drop
-RTL is the same, with the crossings entry of the drop's configuration fixed):
+Final drop, run 20 (up to routing from `2d1ed62`, its ECO and finish at `70669bb`, which is
+what `2843f41` builds; own checks, `make final-timing` and `signoff run --release` on that
+database):
 
 | Target (specification) | Measured | Run (commit) |
 |---|---|---|
-| Bench, coverage, mutants on the patched RTL | pass: 16 of 16 bench items, 99.2% of lines and branches, 30 of 30 and 20 of 20 mutants | Run 17 (function checks at `1c4427d`) |
-| Layout in the base's outline, pins and macro places | same die, pins and macros (frozen check passes); utilization within the drop's 55.5% | Run 16, floorplan check and sign-off |
-| Setup at the slow corner, LMS loop with the hold-off term | **-0.226 ns on 2 endpoints** (lane 4's sync detector into its aligner's lock window); the LMS loop meets | Run 16, sign-off and `make final-timing` (equal) |
-| Hold at the fast corner, both modes | +0.045 ns | Run 16, `make final-timing` |
-| Slew, capacitance, fanout; routing, LVS, parasitics, crossings, IR drop | pass | Run 16, sign-off |
-| Clock skew at most 0.30 ns per clock, slow corner | **clk_sample 0.312 ns**, clk_fabric 0.265 ns; SRAM lead 0.726 to 0.825 ns | Run 16, clock report |
-| Scan shift and four-state on the final netlist | pass (24 chains of 377 to 397 flops) | Run 16, own checks |
-| Stand-alone SDC against the project's constraints within 5 ps | **fails at the fast corner**: up to 5.7 ps at the ports, 5.1 ps in worst hold | Run 16, `make views-check` |
-| Mutants at a release (the drop's twelve own runs) | 25 of 30 (83.3%, limit 85%) in run 16; **26 of 30 (86.7%)** with the fade folded into `qualifier_codeword`, release run not yet made | Run 16, `signoff run --release`; run 19 (function checks) |
-| Sign-off | **FAIL** (slack, mutants, no recorded figures) | Run 16, `signoff run --release` |
-
-The run records are in `runs/`, with their table in *Runs*, and *Ambriza-RAW closure summary*
-follows each class of violation from run 9 to run 16. Short excerpts of run 15's sign-off
-reports are in `doc/reports/`, written by `make excerpts` from the release run (run 16's base
-reports the same figures), and `runs/signoff.csv` holds the figures that run 15's `signoff
-run --record` wrote, which run 16's release run matched in every recorded item.
-
-The statement of work estimated the slice at about 30,000 cells. The first synthesis came far
-above that at every lane count it allows, so the design has six lanes and its planned size was
-corrected to the first six-lane synthesis. No function was cut and nothing was added to reach a
-size. *Ambriza-RAW specification*, section "Lane count", compares every unit with the original
-estimate.
+| Bench, coverage, mutants on the patched RTL | pass: 16 of 16 bench items, 99.2% of lines and branches, 30 of 30 and 20 of 20 mutants (run 17); at a release, 26 of 30 by the twelve own runs (limit 85%) | Run 17 (`1c4427d`), run 20's release run |
+| Layout in the base's outline, pins and macro places | same die, pins and macros (frozen check passes); utilization within the drop's 55.5% | Run 20, floorplan check and sign-off |
+| Setup at the slow corner, LMS loop with the hold-off term | **-0.205 ns on 2 endpoints** (lane 4's settings through its sync detector into its aligner's `locked` and `window_open_q`); the LMS loop meets (run 16: -0.226 ns) | Run 20, sign-off and `make final-timing` (equal) |
+| Hold at the fast corner, both modes | +0.042 ns | Run 20, sign-off and `make final-timing` |
+| Slew, capacitance, fanout; routing, LVS, DRC (main rules), parasitics, crossings, IR drop, gate-level simulation | pass | Run 20, sign-off `--release` |
+| Clock insertion at most 3.0 ns and skew at most 0.30 ns per clock, slow corner (per-corner scaled extraction) | clk_sample 2.697 to 2.913 ns, skew 0.216 ns; clk_fabric 2.508 to 2.716 ns, skew 0.207 ns; SRAM lead 0.792 to 0.841 ns (run 16: 0.312 ns on clk_sample) | Run 20, clock report |
+| Scan shift and four-state on the final netlist | pass (24 chains of 377 to 397 flops) | Run 20, own checks |
+| Stand-alone SDC against the project's constraints within 5 ps | **failed at the fast corner in run 16**: up to 5.7 ps at the ports; not run on run 20's database | Run 16, `make views-check` |
+| Power (workload, typical corner) | 77.62 mW | Run 20, sign-off |
 
 ## Release
 
@@ -96,13 +90,16 @@ ready for release: run 16 built it with `make signoff` from an empty build folde
 on the base: timing in both modes at every corner, electrical limits, clock trees to their
 budgets, routing, DRC (the whole deck with its extra rules, in run 16's full run: SIGNOFF
 PASS, 28 checks), LVS, parasitics, IR drop, antenna, crossings and every function check, and
-`make views` and `make views-check` on its database.
+`make views` and `make views-check` on its database. Run 20 rebuilt it on another machine to
+the same databases and the same release verdict. Closed on the final drop in run 20: its clock
+trees to their budgets and every own check; its release run passes every check but slack and
+record.
 
 Open:
 
-- The final drop's setup (-0.226 ns) and clk_sample skew (0.312 ns), and so its sign-off,
-  release run and views check. Both are listed in `signoff/pending`.
-- `make signoff` at one commit with both revisions passing.
+- The final drop's setup (-0.205 ns, run 20), and so its sign-off, its recorded figures and
+  release run; `signoff/pending` lists it. Its views check was last run on run 16's database.
+- `make signoff` at one commit with both revisions passing, from an empty build folder.
 
 ## Status of the deliverables
 
@@ -119,8 +116,13 @@ Open:
 - Routing: global route with repair, detailed route with antenna repair, and three ECO passes on
   the routed database, each on extraction scaled per corner as sign-off scales it: clock trim,
   repair with margins (`flow/eco.tcl`) and a shift-mode hold pass (`flow/shift_hold.tcl`).
-  Every pass routes the nets with a non-default rule again whole, and `flow/check_routes.py`
-  fails the stage on an open clock net (`make check-routes`, `make check-routes-bad`).
+  The final drop adds four late passes: setup with repeaters on long nets of failing paths
+  (`flow/late_setup.tcl`), the clock trim again, and a hold pass in each mode
+  (`flow/late_hold.tcl`). Every pass that changes a net routes the nets with a non-default rule
+  again whole, and `flow/check_routes.py` fails the stage on an open clock net
+  (`make check-routes`, `make check-routes-bad`). `flow/late_skew.tcl` (useful skew for the
+  last setup misses) runs only with `ECO_LATE_SKEW` set, which no revision sets (runs 21
+  and 22).
 - Hand-off views: `make views` writes, for each revision, the GDS, the LEF abstract, the
   netlist with and without supply pins, SPEF and Liberty at the slow, typical and fast corners,
   and a stand-alone SDC for `func` and `shift` into `build/views/REVISION/`. `make views-check`
@@ -138,25 +140,27 @@ Open:
   base's macro places.
 - `make signoff` builds both revisions side by side (8 and 6 threads), runs the own checks on
   each and the sign-off run of each in full.
-- `signoff/pending` lists the final drop's two misses (setup in sign-off, clk_sample skew in
-  the own clock report). The base has no row.
+- `signoff/pending` lists the final drop's setup miss. The base has no row.
 
 ## Known weaknesses
 
-- The final drop misses setup by 0.226 ns (run 16): lane 4's settings and sync detector were
-  placed at the west end beside the register file, 2.7 mm from the lane's aligner, and the
-  net between them takes 0.93 ns. The routed ECO read the path as met after its repair
-  (+0.024 ns), because nets whose pins it changes are timed without wire until routed again,
-  and nothing checks setup after its last reroute. The same path of lanes 4 and 5 was the
-  base's worst at placement.
-- The drop's clk_sample skew misses its budget because the routed ECO passes after the clock
-  trim moved untrimmed register groups up to 0.104 ns earlier, more than the 0.08 ns that the
-  trim's window keeps for them (0.312 ns in the own report; 0.348 ns on the slow corner's
-  scaled extraction, where the base reads 0.244 ns). The own report reads the final report's
-  extraction, which is not scaled as sign-off scales the slow corner.
-- The drop's stand-alone SDC differs from the project's constraints by up to 5.7 ps at the fast
-  corner, over the 5 ps that `make views-check` allows, since the reference register of one
-  file serves all three corners and the drop's tree spreads more.
+- The final drop misses setup by 0.205 ns (run 20). The path runs from lane 4's settings, on the
+  latest branch of clk_sample, through its sync detector and a 2.7 mm net to its aligner, on an
+  early branch. The placer puts every lane's sync detector at the west end by the register
+  file in both revisions (they hang on the broadcast settings buses), up to 2.9 mm from their
+  aligners. Run 20's trials to keep them at their aligners made placement worse or stopped the
+  placer (fences: negative region density, GPL-0305), and repeaters on the net gain only
+  0.1 ns, since the net is mostly capacitance. Useful skew on the two registers met setup in
+  runs 21 and 22 (copies, +0.006 and +0.010 ns) but every delay that did so moved them past
+  the clock insertion and skew budgets (3.137 ns at best, against 3.0), so it is off.
+- Each ECO pass that changes a net routes the clock nets with a non-default rule again, and each
+  such reroute moves arrivals by up to about 0.06 ns (run 20: one reroute took the base's
+  clk_sample skew from 0.228 to 0.262 ns). The drop's second trim keeps 0.12 ns of the budget
+  for the two hold passes after it (0.216 ns at the end of run 20).
+- The drop's stand-alone SDC differed from the project's constraints by up to 5.7 ps at the fast
+  corner on run 16's database, over the 5 ps that `make views-check` allows, since the
+  reference register of one file serves all three corners and the drop's tree spreads more.
+  It was not run on run 20's database.
 - `make dropout-flow` used to make the drop's copy again on every call. In run 16 that deleted
   the case files under the drop's running sign-off, whose gate-level simulations then failed,
   and the run was stopped. The copy is now made again only when its inputs change.
@@ -165,8 +169,9 @@ Open:
   (0.44 to 0.47 ns of spread on clk_sample before the trim in runs 15 and 16).
 - The final drop's RTL and bench changes were written by the same hand, where the statement
   of work asks for a bench from someone other than the RTL's author. Its directed case
-  `qualifier_threshold` (run 17) is an extra run, so a release counts 25 of 30 mutants from
-  the twelve own runs alone.
+  `qualifier_threshold` (run 17) is an extra run; with the fade folded into
+  `qualifier_codeword` (run 19) a release counts 26 of 30 mutants from the twelve own runs
+  alone (run 20's release run), against a bar of 85%.
 - The lanes' logic sits 140 to 651 um west of their buffers (floorplan review F1): only the
   buffer ports cross that offset, with the 10 ns write side and the 2-cycle read.
 - Three of the mutants that the bench used to leave alive (`write_count_q` bit 23, the bit
