@@ -1,5 +1,5 @@
 Run 20: both revisions rebuilt on a new machine, and the final drop's late ECO passes
-====================================================================================
+=====================================================================================
 
 The build folder was empty at the start of this run: the machine had been replaced. The base
 was built from a clean clone of ``2d1ed62`` (``make finish``, 8 threads), the final drop from
