@@ -810,7 +810,9 @@ global placement made the placer diverge (its region target density came out
 negative, GPL-0305). The placement stays as the placer leaves it, and the
 final drop's routed ECO puts repeaters on such nets (see "Clocking"). The
 match net is mostly capacitance, so in run 20 four repeaters took it only
-from 1.09 to 0.99 ns.
+from 1.09 to 0.99 ns. The final drop therefore counts most of the Hamming
+distance one cycle ahead (section "Size, scan and timing" of the final
+drop), so that only a 5-bit sum and the comparison lie before that net.
 
 The floorplan check reports the cell density of twelve equal slices of the
 strip and fails any slice above 65%, five points over the placer's target
@@ -1595,11 +1597,13 @@ start queue marks, level synchronizer, the age    fabric, per lane      27
 flag of the mark window, its weighted length
 and the flag that the length is settled
 ``DROPOUT_ENABLE`` and ``DROPOUT_LEVELS``         fabric, shared        18
+sync detector's distance counted ahead            sample, per lane      5
 ================================================  ====================  =====
 
-That is 336 sample flops, so 5,157 in 13 chains of at most 397, and 180
+That is 366 sample flops, so 5,187 in 13 chains of at most 399, and 180
 fabric flops, so 4,144 in 11 chains of at most 377. A synthesis of the drop's
-copy has exactly these flops (9,301 in all, run 14).
+copy had exactly the flops of the table without the last row (9,301 in all,
+run 14); the last row came with run 23 (see below).
 
 We synthesized the drop's copy and the base's RTL (which has not changed
 since commit ``ebd3d07``) with the flow's own Yosys step and settings, outside
@@ -1691,6 +1695,28 @@ follows the aligner's grade decision, which arrives about 2.9 ns into the
 cycle, and it cleared the adders' input. The sums now form a new and a
 continued sum side by side and choose after the adders, so that the restart
 enters at the last gate (run 14).
+
+The sync detector's match output ``detect_next`` is the last long path of
+the drop. In run 20 the placer put all six detectors at the west end (section
+"Floorplan"), and lane 4's path from its captured pattern through the 24-bit
+Hamming count (4.6 ns of logic), the 2.7 mm match net and the aligner's lock
+and window registers missed by 0.205 ns at the slow corner; from the slice
+register alone it missed by 0.095 ns. Three attempts in the layout (a repair
+after routing, repeaters on the net, placement trials) did not close it, so
+the drop counts ahead: when the slices shift, the 23 that are kept move up one
+place, so their distance to the pattern's upper 23 bits is counted one cycle
+earlier from the slices before the shift and held in ``kept_distance_q``
+(5 flops a lane), and in the cycle of the decision only the new slice is
+compared and added. ``kept_distance_q`` loads at every edge, which is right
+whenever a detection can be raised: ``slices_valid`` is high only in the cycle
+after a shift, and ``detect_next`` is low in every other cycle. The pattern
+and the mismatch limit are captured settings, which change only while ``run``
+is low, so the pattern is the same at the load and at the decision. The
+detector's assertion ``distance_ahead`` checks in every bench run that, while
+the lane runs and ``slices_valid`` is high, the distance equals the full count
+over the 24 slices; with the load taken from the wrong slices it failed in 11
+of the 16 runs (run 23). The detector's outputs are cycle for cycle those of
+the base's detector, so the model and the cases do not change.
 
 Crossings
 ---------
