@@ -31,7 +31,7 @@ VIEWS_CAP_fast := 0.88
 
 VIEWS_FILES := $(VIEWS).gds $(VIEWS).lef $(VIEWS).v $(VIEWS)_pg.v \
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)_$(corner).spef $(VIEWS)_$(corner).lib) \
-    $(foreach mode,$(VIEWS_MODES),$(VIEWS)_$(mode).sdc)
+    $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)_$(mode)_$(corner).sdc))
 
 .PHONY: views views-check revision-views revision-views-check views-check-bad integration-tables
 
@@ -69,16 +69,18 @@ $(VIEWS)_%.spef: $(VIEWS).spef
 	grep -q '^\*C_UNIT $(VIEWS_CAP_$*) PF$$' $@.part
 	mv $@.part $@
 
-# Stand-alone constraints of a mode, with every corner loaded so that the reference registers
-# suit them all
-$(VIEWS)_%.sdc: $(VIEWS_DB) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)_$(corner).spef) \
-        constraints/ambriza_raw.sdc flow/views_sdc.tcl
-	VIEWS_MODE=$* VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PROJECT_SDC=$(CURDIR)/constraints/ambriza_raw.sdc \
+# Stand-alone constraints of a mode at one corner, with only that corner loaded, as sign-off
+# times it: the reference register that at_mean_arrival picks for a clock is then the one that
+# sign-off picks at that corner. Run 16's single file for all three corners, with one register
+# picked with every corner loaded, timed the drop's ports up to 5.7 ps off at the fast corner.
+$(VIEWS)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEFS) constraints/ambriza_raw.sdc flow/views_sdc.tcl
+	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNERS="$(word 2,$(subst _, ,$*))" \
+	    VIEWS_PROJECT_SDC=$(CURDIR)/constraints/ambriza_raw.sdc \
 	    $(call VIEWS_SESSION,views_sdc.tcl,sdc_$*)
 	! grep -n '^source\|/opt/\|at_mean_arrival' $@
 
 # Timing model of a corner, functional mode, in a session of its own
-$(VIEWS)_%.lib: $(VIEWS_DB) $(VIEWS)_%.spef $(VIEWS)_func.sdc flow/views_liberty.tcl
+$(VIEWS)_%.lib: $(VIEWS_DB) $(VIEWS)_%.spef $(VIEWS)_func_%.sdc flow/views_liberty.tcl
 	VIEWS_CORNER=$* $(call VIEWS_SESSION,views_liberty.tcl,liberty_$*)
 
 # Checks
@@ -92,8 +94,8 @@ VIEWS_SLACK = @mkdir -p $(VIEWS_CHECK); VIEWS_MODE=$(word 1,$(subst _, ,$(1))) V
 $(VIEWS_CHECK)/project_%.tsv: $(VIEWS_DB) $(VIEWS_SPEFS) constraints/ambriza_raw.sdc flow/views_slack.tcl
 	$(call VIEWS_SLACK,$*,$(CURDIR)/constraints/ambriza_raw.sdc,project_$*)
 
-$(VIEWS_CHECK)/standalone_%.tsv: $(VIEWS_DB) $(VIEWS_SPEFS) $(foreach mode,$(VIEWS_MODES),$(VIEWS)_$(mode).sdc) flow/views_slack.tcl
-	$(call VIEWS_SLACK,$*,$(VIEWS)_$(word 1,$(subst _, ,$*)).sdc,standalone_$*)
+$(VIEWS_CHECK)/standalone_%.tsv: $(VIEWS_DB) $(VIEWS_SPEFS) $(VIEWS)_%.sdc flow/views_slack.tcl
+	$(call VIEWS_SLACK,$*,$(VIEWS)_$*.sdc,standalone_$*)
 
 revision-views-check: $(foreach pair,$(VIEWS_PAIRS),$(VIEWS_CHECK)/project_$(pair).tsv $(VIEWS_CHECK)/standalone_$(pair).tsv) \
         $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)_$(corner).lib) $(VIEWS).lef
@@ -107,8 +109,8 @@ revision-views-check: $(foreach pair,$(VIEWS_PAIRS),$(VIEWS_CHECK)/project_$(pai
 # Both checks must fail on a bad input: samples budgeted 0.2 ns late, and a model whose pins
 # differ from the abstract's.
 VIEWS_BAD := tests/cases/bad_views
-views-check-bad: $(VIEWS_CHECK)/project_func_slow.tsv $(VIEWS)_func.sdc $(VIEWS)_slow.lib $(VIEWS).lef
-	sed -f $(VIEWS_BAD)/sdc.sed $(VIEWS)_func.sdc > $(VIEWS_CHECK)/bad_func.sdc
+views-check-bad: $(VIEWS_CHECK)/project_func_slow.tsv $(VIEWS)_func_slow.sdc $(VIEWS)_slow.lib $(VIEWS).lef
+	sed -f $(VIEWS_BAD)/sdc.sed $(VIEWS)_func_slow.sdc > $(VIEWS_CHECK)/bad_func.sdc
 	$(call VIEWS_SLACK,func_slow,$(VIEWS_CHECK)/bad_func.sdc,bad_func_slow)
 	! $(PYTHON) flow/views_compare.py $(VIEWS_CHECK) func_slow --against bad > $(VIEWS_CHECK)/bad_compare.txt
 	@cat $(VIEWS_CHECK)/bad_compare.txt

@@ -12,7 +12,7 @@ read_spef $out/${design}_$corner.spef
 
 # Port drivers stay out of the model, because write_timing_model counts a port's driving
 # cell into every arc, the clock ports' too.
-set stand_alone [open $out/${design}_func.sdc]
+set stand_alone [open $out/${design}_func_$corner.sdc]
 set model_sdc $out/logs/model_$corner.sdc
 set model [open $model_sdc w]
 foreach line [split [read $stand_alone] \n] {

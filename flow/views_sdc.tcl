@@ -1,4 +1,5 @@
-# Stand-alone constraints of one mode, from the project's constraints on the final database
+# Stand-alone constraints of one mode at one corner, from the project's constraints on the
+# final database, with only that corner loaded
 
 set corners $::env(VIEWS_CORNERS)
 define_corners {*}$corners
@@ -21,15 +22,18 @@ set ::clock_tree_built 1
 source $::env(VIEWS_PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
-# Port delays count from the register that at_mean_arrival picked for each clock, as a
-# reference pin, so one file serves every corner.
-set sdc $out/${design}_$mode.sdc
+# Port delays count from the register that at_mean_arrival picked for each clock at this
+# corner, as a reference pin.
+if {[llength $corners] != 1} {
+    utl::error FLW 982 "stand-alone constraints take one corner, not: $corners"
+}
+set sdc $out/${design}_${mode}_$corners.sdc
 write_sdc -no_timestamp -digits 6 $sdc.part
 set part [open $sdc.part]
 set body [read $part]
 close $part
 set stand_alone [open $sdc w]
-puts $stand_alone "# $design constraints for mode $mode of revision $::env(VIEWS_REVISION), written by flow/views_sdc.tcl"
+puts $stand_alone "# $design constraints for mode $mode at corner $corners of revision $::env(VIEWS_REVISION), written by flow/views_sdc.tcl"
 puts $stand_alone "# from [file tail $::env(VIEWS_PROJECT_SDC)] on the final database. Port delays count from the reference pins named in them."
 puts -nonewline $stand_alone $body
 close $stand_alone
