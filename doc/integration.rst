@@ -29,20 +29,20 @@ Hand-off views
 are built, not committed. For the final drop the same rules take another
 results folder (``VIEWS_RESULTS``) and revision name (``VIEWS_REVISION``).
 
-=============================  ================================================
-File                           Contents
-=============================  ================================================
-``ambriza_raw.gds``            layout, a copy of the flow's final GDS
-``ambriza_raw.lef``            abstract: outline, pins, and obstructions over
-                               every occupied layer
-``ambriza_raw.v``              netlist without supply pins, and without cells
-                               that have no logic (fill, taps)
-``ambriza_raw_pg.v``           netlist with supply pins and every cell, for LVS
-``ambriza_raw_CORNER.spef``    parasitics at ``slow``, ``typ`` and ``fast``
-``ambriza_raw_CORNER.lib``     timing model at each corner, ``func`` mode
-``ambriza_raw_MODE.sdc``       stand-alone constraints for ``func`` and
-                               ``shift``
-=============================  ================================================
+===============================  ================================================
+File                             Contents
+===============================  ================================================
+``ambriza_raw.gds``              layout, a copy of the flow's final GDS
+``ambriza_raw.lef``              abstract: outline, pins, and obstructions over
+                                 every occupied layer
+``ambriza_raw.v``                netlist without supply pins, and without cells
+                                 that have no logic (fill, taps)
+``ambriza_raw_pg.v``             netlist with supply pins and every cell, for LVS
+``ambriza_raw_CORNER.spef``      parasitics at ``slow``, ``typ`` and ``fast``
+``ambriza_raw_CORNER.lib``       timing model at each corner, ``func`` mode
+``ambriza_raw_MODE_CORNER.sdc``  stand-alone constraints for ``func`` and
+                                 ``shift`` at ``slow``, ``typ`` and ``fast``
+===============================  ================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. The SRAMs have no fast view at -40 C, so the fast
@@ -56,8 +56,13 @@ sign-off installation, which the chip team does not have. The stand-alone
 SDC files hold the same constraints as evaluated on the final database, with
 every delay as a plain number. A port delay names its reference with
 ``-reference_pin``: the clock pin of the register nearest the clock's mean
-arrival at all three corners. One file therefore serves every corner. A tool
-that does not take ``-reference_pin`` needs the mean arrival of the clock
+arrival at that corner, as the project's constraints pick it with that corner
+alone loaded, which is how sign-off times them. There is therefore one file for
+each mode at each corner; the reference register can differ between corners.
+Until run 23 one file served every corner, with the register picked with all
+three loaded, and on run 16's final drop that timed the ports up to 5.7 ps off
+at the fast corner. A tool that does not take ``-reference_pin`` needs the
+mean arrival of the clock
 (see "Clocks") added to each delay, corner by corner.
 
 Each timing model is written in an OpenROAD session of its own with that
@@ -72,10 +77,10 @@ project's constraints, comparing worst slack, failing endpoints, total
 negative slack and the slack at all 239 ports, and reads each model back into
 OpenSTA and holds its pins to the abstract's. On run 16's base every mode
 and corner agreed within 1.9 ps at the ports and 1.8 ps in worst slack, and
-each model has 241 pins and 270 timing arc sets. The differences
-come from the reference register, which the project's constraints pick for
-the one corner loaded, as sign-off runs them, and the stand-alone files for
-all three. ``make views-check-bad`` shows that the comparison fails when the
+each model has 241 pins and 270 timing arc sets. Those differences came
+from the reference register of the one file for all three corners; with a
+file for each corner, run 20's final drop agreed to 0.0 ps in every mode and
+corner (worst slack and all 239 ports). ``make views-check-bad`` shows that the comparison fails when the
 sample budget is moved by 0.2 ns (37 ports, while the worst slack does not
 change) and that the model check fails on a renamed pin.
 

@@ -31,6 +31,18 @@ if {[env_var_exists_and_non_empty CLOCK_TRIM_WINDOW_NS]} {
 }
 set sram_lead 0.8e-9
 set sram_tolerance 0.06e-9
+# A trim after the last setup repair (the final drop's second trim) must not take a path that
+# the repair left met below the margin: in run 23 the second trim delayed lane 2's aligner
+# registers by 0.125 ns, and their paths to the grader's clock gate, whose clock comes 1.3 ns
+# earlier in the tree, went from +0.072 to -0.055 ns. With CLOCK_TRIM_SETUP_MARGIN_NS set, a
+# subgroup or branch is delayed by no more than the worst setup slack of the paths that its
+# registers launch, less that margin.
+if {[env_var_exists_and_non_empty CLOCK_TRIM_SETUP_MARGIN_NS]} {
+    set ::trim_setup_margin [expr {$::env(CLOCK_TRIM_SETUP_MARGIN_NS) * 1e-9}]
+} else {
+    set ::trim_setup_margin ""
+}
+set ::trim_held 0
 
 # Buffers for a gap. Each cell is taken as 0.07 ns (buf_2) or 0.11 ns (buf_4) at the slow
 # corner into a first-stage buffer. Returns the cells and their delay.
@@ -47,6 +59,31 @@ proc trim_cells {gap} {
     } elseif {$gap - $delay > 0.025e-9} {
         lappend cells sg13g2_buf_2
         set delay [expr {$delay + 0.07e-9}]
+    }
+    list $cells $delay
+}
+
+# Worst setup slack of the paths launched by the registers whose clock pins are given
+proc launch_slack {pins} {
+    set worst 1.0
+    foreach pin $pins {
+        set cell [get_cells -of_objects [get_pins $pin]]
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            set slack [get_property $output slack_max]
+            if {$slack ne "" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# Drops cells from the end of a trim until its delay fits under a limit
+proc fit_cells {cells delay limit} {
+    while {[llength $cells] && $delay > $limit} {
+        set cell [lindex $cells end]
+        set cells [lrange $cells 0 end-1]
+        set delay [expr {$delay - ($cell eq "sg13g2_buf_4" ? 0.11e-9 : 0.07e-9)}]
     }
     list $cells $delay
 }
@@ -128,6 +165,13 @@ proc trim_below {root pins ranges window} {
         return
     }
     lassign [trim_cells [expr {min($floor - $early, $high - $late)}]] cells delay
+    if {$::trim_setup_margin ne "" && [llength $cells]} {
+        set limit [expr {[launch_slack $pins] * 1e-9 - $::trim_setup_margin}]
+        if {$delay > $limit} {
+            lassign [fit_cells $cells $delay $limit] cells delay
+            incr ::trim_held
+        }
+    }
     if {[llength $cells]} {
         lappend changes $root $cells
         lassign [dict get $shifted $clock] shifted_low shifted_high shifted_sum shifted_count
@@ -156,6 +200,9 @@ foreach subgroup $subgroups {
     trim_below $root $pins $ranges $window
 }
 utl::info FLW 986 "[expr {[llength $changes] / 2}] early subgroups and branches get buffers"
+if {$::trim_setup_margin ne ""} {
+    utl::info FLW 989 "$::trim_held trims held back by the setup slack of their launched paths (margin [ns $::trim_setup_margin] ns)"
+}
 
 # SRAM leads against the register means after the trim
 foreach group $groups {

@@ -33,7 +33,11 @@ FINISH_INPUTS := flow/config.mk flow/late.mk flow/route.mk
 # The final drop's late passes (ECO_LATE = 1) add their scripts and settings to its ECO inputs.
 ifneq ($(ECO_LATE),)
 ECO_INPUTS += flow/late_setup.tcl flow/late_hold.tcl $(if $(ECO_LATE_SKEW),flow/late_skew.tcl)
-ECO_LATE_KEY := late $(ECO_LATE) span $(LATE_SETUP_SPAN) window $(CLOCK_TRIM_WINDOW_NS)$(if $(ECO_LATE_SKEW), skew $(ECO_LATE_SKEW))
+# The second trim comes after the last setup repair, so it delays no register group by more
+# than the setup slack of its launched paths less this margin (run 23: the second trim took
+# three grader clock-gate enables from +0.07 to -0.06 ns).
+CLOCK_TRIM_SETUP_MARGIN_NS ?= 0.05
+ECO_LATE_KEY := late $(ECO_LATE) span $(LATE_SETUP_SPAN) window $(CLOCK_TRIM_WINDOW_NS) trim setup margin $(CLOCK_TRIM_SETUP_MARGIN_NS)$(if $(ECO_LATE_SKEW), skew $(ECO_LATE_SKEW))
 endif
 
 content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
@@ -166,7 +170,7 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 
 define ECO_LATE_PASSES
 	$(call ECO_PASS,5_2_shift_hold,late_setup.tcl,5_2_late_setup.odb,5_2_late_setup,LATE_SETUP_SPAN=$(LATE_SETUP_SPAN))
-	$(call ECO_PASS,5_2_late_setup,clock_trim.tcl,5_2_retrim.odb,5_2_retrim,CLOCK_TRIM_WINDOW_NS=$(CLOCK_TRIM_WINDOW_NS))
+	$(call ECO_PASS,5_2_late_setup,clock_trim.tcl,5_2_retrim.odb,5_2_retrim,CLOCK_TRIM_WINDOW_NS=$(CLOCK_TRIM_WINDOW_NS) CLOCK_TRIM_SETUP_MARGIN_NS=$(CLOCK_TRIM_SETUP_MARGIN_NS))
 	$(call ECO_PASS,5_2_retrim,late_hold.tcl,5_2_late_func.odb,5_2_late_func,LATE_HOLD_MODE=func)
 	$(call ECO_PASS,5_2_late_func,late_hold.tcl,$(if $(ECO_LATE_SKEW),5_2_late_shift.odb,5_2_route.odb),5_2_late_shift,LATE_HOLD_MODE=shift)
 	$(if $(ECO_LATE_SKEW),$(call ECO_LATE_SKEW_PASSES))
