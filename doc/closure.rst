@@ -121,10 +121,32 @@ does not pass).
        with ``ECO_LATE_SKEW`` set.
      - Run 16: -0.226 ns on 2 endpoints. Run 18: -0.102 ns (flow, a copy). Run 20: -0.205 ns
        on 2 endpoints, the flow's final slack equal to sign-off's. Runs 21 and 22: +0.006 and
-       +0.010 ns with the clock report failing. Open (``signoff/pending``). Next, one of: a
-       stated useful-skew offset for listed registers in the clock budgets; a register on the
-       match net in the drop's RTL; the settings' paths timed as static while a lane runs,
-       with a bench assertion.
+       +0.010 ns with the clock report failing. Run 23 (fourth attempt, at the cause): the
+       drop's detector counts the distance of the kept slices one cycle ahead
+       (``kept_distance_q``, ``73505d9``); its paths meet with 0.17 ns to spare on run 24's
+       final database in the flow's timing (sign-off did not run on it). Closed for the
+       detector in the flow.
+   * - Setup into the grader's clock-gate enables (``func``, slow)
+     - The gates (``u_grader_gate``) are clocked about 1.3 ns earlier in the tree than the
+       aligner registers that launch their enables, and the enable's last gate in lane 2 is an
+       ``sg13g2_nand3_1`` driving 73 fF (1.0 ns slew). The drop's second trim delays early
+       register groups and did not look at what they launch: it took lane 2's aligner
+       registers from 2.990 to 3.115 ns (run 23).
+     - The second trim delays a group by no more than the worst setup slack of its launched
+       paths less 0.05 ns (``73e6c99``).
+     - Run 23: -0.06 ns (lanes 2, 1, 4: -0.055, -0.041, -0.024), from +0.05 before the trim.
+       Run 24: -0.056 ns on 1 endpoint (lane 1; lane 2 +0.08, lane 4 0.00); after the trim's
+       reroute -0.04 ns, so the passes after it moved lane 1 past the margin. Open
+       (``signoff/pending``). Next: repair setup on gating checks with a margin of the trim's
+       window before the second trim (or size the enable's driver there), or a hold-only
+       pass after the trim that also resizes on setup, then the clock budget below.
+   * - Clock insertion after the capped trim (own clock report)
+     - The capped trim held back 20 subgroups and branches (run 24), so the tree's spread
+       closed less from below, and the trim's SRAM-lead and subgroup buffers moved the latest
+       ``clk_sample`` register later.
+     - None yet.
+     - Run 20: 2.913 ns. Run 24: 3.051 ns against 3.0 (skew 0.271 ns, within 0.30). Open
+       (``signoff/pending``, ``dropout_clock_tree``).
    * - Clock skew (own clock report)
      - Every ECO pass routes the clock nets with a non-default rule again, and the passes
        after the trim moved untrimmed groups up to 0.104 ns earlier (run 16). One such reroute
@@ -153,6 +175,9 @@ does not pass).
        into ``qualifier_codeword``, and run 20's release run passes it (26 of 30).
 
 The drop's stand-alone SDC differed from the project's constraints by up to 5.7 ps at the fast
-corner in run 16's ``make views-check`` (limit 5 ps), which follows from its wider clock tree;
-``make views`` was not run on run 20's databases. Its full sign-off run was stopped in run 16
-(see its run record), and run 20's release run fails on slack and record.
+corner in run 16's ``make views-check`` (limit 5 ps): one file served all three corners with one
+reference register. The views now hold an SDC for each mode at each corner, and on run 20's
+final drop and run 23's base every mode and corner agreed to 0.0 ps (``879a454``). ``make
+views`` was not run on run 24's drop. Its full sign-off run was stopped in run 16
+(see its run record), and run 20's release run fails on slack and record. Run 24's sign-off step did not run
+(its check list reached ``signoff run`` split).

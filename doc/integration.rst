@@ -282,9 +282,10 @@ Setup, ``func`` (ns)               +0.202               -0.205
 Hold, fast corner (ns)             +0.047               +0.042
 =================================  ===================  ===================
 
-The drop's clock trees meet their budgets (run 20), but it misses setup on
-two endpoints of lane 4 by 0.205 ns, so its views are not yet fit for the
-chip's timing closure. The cause and the attempts are in *Ambriza-RAW
+The drop's clock trees met their budgets in run 20, but it missed setup on
+two endpoints of lane 4 by 0.205 ns; in run 24 it misses by 0.056 ns on one
+endpoint and its latest ``clk_sample`` register lies at 3.051 ns. Its views
+are therefore not yet fit for the chip's timing closure. The cause and the attempts are in *Ambriza-RAW
 closure summary*.
 
 Known weaknesses
@@ -303,11 +304,11 @@ What is still weak, for both revisions unless named:
   drives one of the block's inputs.
 * The timing models cover ``func`` only. The ``shift`` mode is given by its
   SDC, for block-level timing with the netlist and parasitics.
-* The final drop misses setup by 0.205 ns on two endpoints (run 20): the
-  path runs from lane 4's settings, on the latest branch of ``clk_sample``,
-  through its sync detector, which the placer puts at the west end of the
-  strip, and a 2.7 mm net to its aligner, on an early branch. The placer
-  puts every lane's sync detector at the west end, in both revisions.
+* The final drop misses setup by 0.205 ns on two endpoints in run 20 (lane
+  4's sync detector path, since closed in the RTL: the detector counts
+  ahead), and by 0.056 ns on one endpoint in run 24's flow (lane 1's grader
+  clock-gate enable), with ``clk_sample``'s latest register at 3.051 ns
+  against the 3.0 ns insertion budget. The table above is run 20's.
 * The lanes' logic sits 140 to 651 um west of their buffers, so the buffer
   ports cross that offset, with the 10 ns write side and the 2-cycle read.
 * A sample reset clears a lane's result while its request may still be

@@ -1053,7 +1053,13 @@ on a new extraction, which puts repeaters on the nets of failing paths whose loa
 than 600 um from the driver and repairs setup with the registers held; the trim again; and a
 hold pass in each mode, which adds buffers on data pins and resizes nothing. Both of the
 drop's trims keep a window of 0.18 ns, so that 0.12 ns of the budget is left for the passes
-that follow them. A pass that changes no net keeps every wire. ``make clock-report-final`` reads the
+that follow them. The second trim comes after the last setup repair, so it
+delays no group by more than the worst setup slack of the paths that the
+group's registers launch, less 0.05 ns: in run 23 the uncapped trim delayed
+aligner registers by 0.125 ns and took their paths to the grader's clock gate,
+which is clocked 1.3 ns earlier in the tree, from +0.07 to -0.06 ns. A group
+held back in whole is trimmed branch by branch below it under the same rule.
+A pass that changes no net keeps every wire. ``make clock-report-final`` reads the
 flow's extraction of the final database for each corner, scaled as the trim and sign-off
 scale it.
 
@@ -1597,13 +1603,14 @@ start queue marks, level synchronizer, the age    fabric, per lane      27
 flag of the mark window, its weighted length
 and the flag that the length is settled
 ``DROPOUT_ENABLE`` and ``DROPOUT_LEVELS``         fabric, shared        18
-sync detector's distance counted ahead            sample, per lane      5
+sync detector: distance counted ahead (5), less   sample, per lane      4
+the slice register's oldest bit (1)
 ================================================  ====================  =====
 
-That is 366 sample flops, so 5,187 in 13 chains of at most 399, and 180
+That is 360 sample flops, so 5,181 in 13 chains of at most 399, and 180
 fabric flops, so 4,144 in 11 chains of at most 377. A synthesis of the drop's
 copy had exactly the flops of the table without the last row (9,301 in all,
-run 14); the last row came with run 23 (see below).
+run 14), and with it 9,325 (run 23; see below for the last row).
 
 We synthesized the drop's copy and the base's RTL (which has not changed
 since commit ``ebd3d07``) with the flow's own Yosys step and settings, outside
@@ -1707,7 +1714,9 @@ the drop counts ahead: when the slices shift, the 23 that are kept move up one
 place, so their distance to the pattern's upper 23 bits is counted one cycle
 earlier from the slices before the shift and held in ``kept_distance_q``
 (5 flops a lane), and in the cycle of the decision only the new slice is
-compared and added. ``kept_distance_q`` loads at every edge, which is right
+compared and added. The oldest slice is then read by nothing, and synthesis
+drops its flop. Run 23's synthesis of the drop has 79,026 cells without
+buffers and ties (95 fewer than run 20's) and 9,325 flops. ``kept_distance_q`` loads at every edge, which is right
 whenever a detection can be raised: ``slices_valid`` is high only in the cycle
 after a shift, and ``detect_next`` is low in every other cycle. The pattern
 and the mismatch limit are captured settings, which change only while ``run``
@@ -1715,8 +1724,9 @@ is low, so the pattern is the same at the load and at the decision. The
 detector's assertion ``distance_ahead`` checks in every bench run that, while
 the lane runs and ``slices_valid`` is high, the distance equals the full count
 over the 24 slices; with the load taken from the wrong slices it failed in 11
-of the 16 runs (run 23). The detector's outputs are cycle for cycle those of
-the base's detector, so the model and the cases do not change.
+of the 12 bench runs (run 23; only the AHB run, which runs no lane,
+passed). The detector's outputs are cycle for cycle those of the base's
+detector, so the model and the cases do not change.
 
 Crossings
 ---------

@@ -204,3 +204,19 @@ Runs
      - 0
      - not run
      - not recorded
+   * - Run 23: make signoff from an empty folder at 879a454, the drop's detector counting ahead; stopped in its own checks
+     - base: GDS, SIGNOFF PASS (--release, 29 checks); drop: GDS, flow only
+     - base +0.202 (sign-off); drop -0.06 (flow: three grader clock-gate enables after the second trim; the detector's paths met)
+     - not recorded
+     - +0.047 (base, sign-off); drop not recorded
+     - 0
+     - 0 (base, main rules, release run)
+     - 1.265 (base, sign-off); drop not recorded
+   * - Run 24: make signoff at 73e6c99 from run 23's stages, the drop's second trim capped by setup slack
+     - both: GDS and own checks; drop's clock report FAIL (insertion 3.051 ns); sign-off step did not run (SIGNOFF_ARGS split)
+     - base equal to run 23 (same databases); drop -0.056 (flow, 1 endpoint: lane 1's grader clock-gate enable)
+     - not recorded
+     - drop +0.02 (flow, fast)
+     - 0
+     - not run
+     - not recorded

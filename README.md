@@ -14,13 +14,15 @@ final RTL drop adds a dropout qualifier to every lane and must close in the same
 Run 16 is one `make signoff` from an empty build folder at commit `5e30f98`, which built both
 revisions to GDS side by side and ran every own check on each. The base revision passes
 sign-off: `signoff run signoff/ambriza_raw.toml --release` on run 16's database gave
-**SIGNOFF PASS** (29 checks), and every own check of the base passes. Run 20 built both
-revisions again on another machine (the base from `2d1ed62`, the drop with its new late ECO
-passes at `70669bb`; both builds are what `2843f41` makes) and the base's release run gave the
-same figures. The final drop does not pass yet: its clock trees now meet their budgets and every
-own check passes, but it misses setup by 0.205 ns on two endpoints of lane 4 (a path from the
-lane's settings through its sync detector, which the placer puts at the west end, and a
-2.7 mm net to its aligner). Release 1.0 is therefore not declared (see "Release").
+**SIGNOFF PASS** (29 checks), and every own check of the base passes. Run 23, `make signoff`
+from an empty build folder at `879a454`, built the base again to byte-identical routed and
+final databases, and its release run gave SIGNOFF PASS with the same figures. The final drop
+does not pass yet. Its sync detector now counts the Hamming distance a cycle ahead
+(`73505d9`), which closed the detector path that had missed since run 16 (-0.205 ns in
+run 20; +0.17 ns in run 24), but in run 24 (`73e6c99`) it misses setup by 0.056 ns on one
+grader clock-gate enable after its second clock trim, and its latest `clk_sample` register
+lies 0.051 ns over the 3.0 ns insertion budget. Release 1.0 is therefore not declared (see
+"Release").
 
 ## RTL freeze
 
@@ -74,12 +76,12 @@ database):
 |---|---|---|
 | Bench, coverage, mutants on the patched RTL | pass: 16 of 16 bench items, 99.2% of lines and branches, 30 of 30 and 20 of 20 mutants (run 17); at a release, 26 of 30 by the twelve own runs (limit 85%) | Run 17 (`1c4427d`), run 20's release run |
 | Layout in the base's outline, pins and macro places | same die, pins and macros (frozen check passes); utilization within the drop's 55.5% | Run 20, floorplan check and sign-off |
-| Setup at the slow corner, LMS loop with the hold-off term | **-0.205 ns on 2 endpoints** (lane 4's settings through its sync detector into its aligner's `locked` and `window_open_q`); the LMS loop meets (run 16: -0.226 ns) | Run 20, sign-off and `make final-timing` (equal) |
+| Setup at the slow corner, LMS loop with the hold-off term | run 20: **-0.205 ns on 2 endpoints** (lane 4's sync detector path; sign-off and flow equal). Run 24 (`73e6c99`, flow only): **-0.056 ns on 1 endpoint** (lane 1's grader clock-gate enable); the detector's paths +0.17 ns; the LMS loop meets | Run 20, sign-off; run 24, flow's final timing |
 | Hold at the fast corner, both modes | +0.042 ns | Run 20, sign-off and `make final-timing` |
 | Slew, capacitance, fanout; routing, LVS, DRC (main rules), parasitics, crossings, IR drop, gate-level simulation | pass | Run 20, sign-off `--release` |
-| Clock insertion at most 3.0 ns and skew at most 0.30 ns per clock, slow corner (per-corner scaled extraction) | clk_sample 2.697 to 2.913 ns, skew 0.216 ns; clk_fabric 2.508 to 2.716 ns, skew 0.207 ns; SRAM lead 0.792 to 0.841 ns (run 16: 0.312 ns on clk_sample) | Run 20, clock report |
-| Scan shift and four-state on the final netlist | pass (24 chains of 377 to 397 flops) | Run 20, own checks |
-| Stand-alone SDC against the project's constraints within 5 ps | **failed at the fast corner in run 16**: up to 5.7 ps at the ports; not run on run 20's database | Run 16, `make views-check` |
+| Clock insertion at most 3.0 ns and skew at most 0.30 ns per clock, slow corner (per-corner scaled extraction) | run 20: clk_sample 2.697 to 2.913 ns, skew 0.216 ns; clk_fabric 2.508 to 2.716 ns, skew 0.207 ns; SRAM lead 0.792 to 0.841 ns. Run 24: **clk_sample 2.780 to 3.051 ns (insertion fails)**, skew 0.271 ns; clk_fabric 2.389 to 2.618 ns, 0.229 ns | Run 20 and run 24, clock report |
+| Scan shift and four-state on the final netlist | pass (run 24: 24 chains of 377 to 399 flops) | Run 20 and run 24, own checks |
+| Stand-alone SDC against the project's constraints within 5 ps | 0.0 ps in every mode and corner with an SDC for each corner (run 16's one file for all corners: 5.7 ps at the fast corner) | Run 20's database at `879a454`, `make revision-views-check` |
 | Power (workload, typical corner) | 77.62 mW | Run 20, sign-off |
 
 ## Release
@@ -90,16 +92,22 @@ ready for release: run 16 built it with `make signoff` from an empty build folde
 on the base: timing in both modes at every corner, electrical limits, clock trees to their
 budgets, routing, DRC (the whole deck with its extra rules, in run 16's full run: SIGNOFF
 PASS, 28 checks), LVS, parasitics, IR drop, antenna, crossings and every function check, and
-`make views` and `make views-check` on its database. Run 20 rebuilt it on another machine to
-the same databases and the same release verdict. Closed on the final drop in run 20: its clock
-trees to their budgets and every own check; its release run passes every check but slack and
-record.
+`make views` and `make views-check` on its database. Run 20 rebuilt it on another machine, and
+run 23 from an empty build folder at `879a454`, to the same databases and the same release
+verdict; run 23's views check, with an SDC for each mode at each corner, agreed to 0.0 ps.
+Closed on the final drop: every own check but the clock report (run 24), the detector path
+(run 24's flow timing), and in run 20 every sign-off check but slack and record.
 
 Open:
 
-- The final drop's setup (-0.205 ns, run 20), and so its sign-off, its recorded figures and
-  release run; `signoff/pending` lists it. Its views check was last run on run 16's database.
-- `make signoff` at one commit with both revisions passing, from an empty build folder.
+- The final drop's setup (-0.056 ns on lane 1's grader clock-gate enable, run 24's flow) and
+  its clock insertion (3.051 ns against 3.0, run 24's clock report), and so its sign-off, its
+  recorded figures and release run; `signoff/pending` lists both. Run 24's sign-off step did
+  not run (its check list reached `signoff run` split).
+- `make signoff` at one commit with both revisions passing, from an empty build folder
+  (run 23 was one from an empty folder at `879a454`; run 24 reran its ECO stages at
+  `73e6c99`).
+- `make views` on the drop's run 24 database.
 
 ## Status of the deliverables
 
@@ -125,9 +133,9 @@ Open:
   and 22).
 - Hand-off views: `make views` writes, for each revision, the GDS, the LEF abstract, the
   netlist with and without supply pins, SPEF and Liberty at the slow, typical and fast corners,
-  and a stand-alone SDC for `func` and `shift` into `build/views/REVISION/`. `make views-check`
-  times each SDC against the project's constraints at every corner and loads each Liberty
-  (run 16's base: within 1.9 ps; the drop: up to 5.7 ps at the fast corner, which fails).
+  and a stand-alone SDC for `func` and `shift` at each corner into `build/views/REVISION/`.
+  `make views-check` times each SDC against the project's constraints at its corner and loads
+  each Liberty (run 23's base and run 20's drop: 0.0 ps in every mode and corner).
   *Ambriza-RAW integration notes* give the chip team the pins, supply, clocks, budgets,
   resets, scan and SRAM ties, with tables from run 16's base.
 - Final drop (dropout qualifier): an ECO on the frozen base. Its changes to the RTL, the model,
@@ -140,27 +148,24 @@ Open:
   base's macro places.
 - `make signoff` builds both revisions side by side (8 and 6 threads), runs the own checks on
   each and the sign-off run of each in full.
-- `signoff/pending` lists the final drop's setup miss. The base has no row.
+- `signoff/pending` lists the final drop's setup miss and its clock insertion (own clock
+  report). The base has no row.
 
 ## Known weaknesses
 
-- The final drop misses setup by 0.205 ns (run 20). The path runs from lane 4's settings, on the
-  latest branch of clk_sample, through its sync detector and a 2.7 mm net to its aligner, on an
-  early branch. The placer puts every lane's sync detector at the west end by the register
-  file in both revisions (they hang on the broadcast settings buses), up to 2.9 mm from their
-  aligners. Run 20's trials to keep them at their aligners made placement worse or stopped the
-  placer (fences: negative region density, GPL-0305), and repeaters on the net gain only
-  0.1 ns, since the net is mostly capacitance. Useful skew on the two registers met setup in
-  runs 21 and 22 (copies, +0.006 and +0.010 ns) but every delay that did so moved them past
-  the clock insertion and skew budgets (3.137 ns at best, against 3.0), so it is off.
+- The final drop misses setup by 0.056 ns (run 24's flow) on lane 1's grader clock-gate
+  enable. The gates are clocked about 1.3 ns earlier in the tree than the aligner registers
+  that launch their enables, and the drop's second clock trim delays such registers; its cap
+  by launched setup slack (`73e6c99`) held lane 2 (-0.055 to +0.08 ns) but the reroutes and
+  hold passes after it moved lane 1 past the 0.05 ns margin. The latest `clk_sample` register
+  then lies at 3.051 ns, over the 3.0 ns insertion budget. The placer still puts every lane's
+  sync detector at the west end by the register file (they hang on the broadcast settings
+  buses), but since the detector counts ahead (`73505d9`) its 2.7 mm match net carries only a
+  5-bit sum's decision and meets (+0.17 ns).
 - Each ECO pass that changes a net routes the clock nets with a non-default rule again, and each
   such reroute moves arrivals by up to about 0.06 ns (run 20: one reroute took the base's
   clk_sample skew from 0.228 to 0.262 ns). The drop's second trim keeps 0.12 ns of the budget
   for the two hold passes after it (0.216 ns at the end of run 20).
-- The drop's stand-alone SDC differed from the project's constraints by up to 5.7 ps at the fast
-  corner on run 16's database, over the 5 ps that `make views-check` allows, since the
-  reference register of one file serves all three corners and the drop's tree spreads more.
-  It was not run on run 20's database.
 - `make dropout-flow` used to make the drop's copy again on every call. In run 16 that deleted
   the case files under the drop's running sign-off, whose gate-level simulations then failed,
   and the run was stopped. The copy is now made again only when its inputs change.
