@@ -43,22 +43,48 @@ if {[env_var_exists_and_non_empty CLOCK_TRIM_SETUP_MARGIN_NS]} {
     set ::trim_setup_margin ""
 }
 set ::trim_held 0
+# A ceiling on the registers' clock arrival (CLOCK_TRIM_CEILING_NS, the drop's): no group is
+# delayed past it, counted from its latest register, nor past the latest register of its clock.
+# The clocking section's insertion budget is 3.0 ns at the slow corner; run 24's drop ended at
+# 3.051 ns, on a group that its second trim had delayed.
+if {[env_var_exists_and_non_empty CLOCK_TRIM_CEILING_NS]} {
+    set ::trim_ceiling [expr {$::env(CLOCK_TRIM_CEILING_NS) * 1e-9}]
+} else {
+    set ::trim_ceiling ""
+}
+set ::trim_ceiled 0
 
 # Buffers for a gap. Each cell is taken as 0.07 ns (buf_2) or 0.11 ns (buf_4) at the slow
-# corner into a first-stage buffer. Returns the cells and their delay.
+# corner into a first-stage buffer, or as CLOCK_TRIM_CELL_NS gives (buf_4, then buf_2). Returns
+# the cells and their delay.
+# Run 24's drop measured what its two trims added at the registers once routed and extracted:
+# a buf_4 0.13 to 0.14 ns, a buf_2 that drives a group's root 0.10 to 0.16 ns, and a chain of
+# both 0.254 ns where 0.18 ns was taken. Every trimmed group so came out later than planned: the
+# first trim took lane 3's settings registers to 3.038 ns, past the latest register before it
+# (2.902 ns), and the second trim lane 5's detector to 3.05 ns. The drop therefore gives the
+# measured delays, 0.13 ns (buf_4) and 0.12 ns (buf_2); the thresholds keep their offsets from
+# the cell delays.
+if {[env_var_exists_and_non_empty CLOCK_TRIM_CELL_NS]} {
+    lassign $::env(CLOCK_TRIM_CELL_NS) buf4 buf2
+    set ::trim_buf4 [expr {$buf4 * 1e-9}]
+    set ::trim_buf2 [expr {$buf2 * 1e-9}]
+} else {
+    set ::trim_buf4 0.11e-9
+    set ::trim_buf2 0.07e-9
+}
 proc trim_cells {gap} {
     set cells {}
     set delay 0.0
-    while {$gap - $delay > 0.145e-9} {
+    while {$gap - $delay > $::trim_buf4 + 0.035e-9} {
         lappend cells sg13g2_buf_4
-        set delay [expr {$delay + 0.11e-9}]
+        set delay [expr {$delay + $::trim_buf4}]
     }
-    if {$gap - $delay > 0.09e-9} {
+    if {$gap - $delay > $::trim_buf4 - 0.02e-9} {
         lappend cells sg13g2_buf_4
-        set delay [expr {$delay + 0.11e-9}]
-    } elseif {$gap - $delay > 0.025e-9} {
+        set delay [expr {$delay + $::trim_buf4}]
+    } elseif {$gap - $delay > $::trim_buf2 - 0.045e-9} {
         lappend cells sg13g2_buf_2
-        set delay [expr {$delay + 0.07e-9}]
+        set delay [expr {$delay + $::trim_buf2}]
     }
     list $cells $delay
 }
@@ -83,7 +109,7 @@ proc fit_cells {cells delay limit} {
     while {[llength $cells] && $delay > $limit} {
         set cell [lindex $cells end]
         set cells [lrange $cells 0 end-1]
-        set delay [expr {$delay - ($cell eq "sg13g2_buf_4" ? 0.11e-9 : 0.07e-9)}]
+        set delay [expr {$delay - ($cell eq "sg13g2_buf_4" ? $::trim_buf4 : $::trim_buf2)}]
     }
     list $cells $delay
 }
@@ -165,6 +191,10 @@ proc trim_below {root pins ranges window} {
         return
     }
     lassign [trim_cells [expr {min($floor - $early, $high - $late)}]] cells delay
+    if {$::trim_ceiling ne "" && [llength $cells] && $late + $delay > $::trim_ceiling} {
+        lassign [fit_cells $cells $delay [expr {$::trim_ceiling - $late}]] cells delay
+        incr ::trim_ceiled
+    }
     if {$::trim_setup_margin ne "" && [llength $cells]} {
         set limit [expr {[launch_slack $pins] * 1e-9 - $::trim_setup_margin}]
         if {$delay > $limit} {
@@ -200,6 +230,9 @@ foreach subgroup $subgroups {
     trim_below $root $pins $ranges $window
 }
 utl::info FLW 986 "[expr {[llength $changes] / 2}] early subgroups and branches get buffers"
+if {$::trim_ceiling ne ""} {
+    utl::info FLW 983 "$::trim_ceiled trims held back by the ceiling of [ns $::trim_ceiling] ns"
+}
 if {$::trim_setup_margin ne ""} {
     utl::info FLW 989 "$::trim_held trims held back by the setup slack of their launched paths (margin [ns $::trim_setup_margin] ns)"
 }

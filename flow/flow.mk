@@ -37,7 +37,7 @@ ECO_INPUTS += flow/late_setup.tcl flow/late_hold.tcl $(if $(ECO_LATE_SKEW),flow/
 # than the setup slack of its launched paths less this margin (run 23: the second trim took
 # three grader clock-gate enables from +0.07 to -0.06 ns).
 CLOCK_TRIM_SETUP_MARGIN_NS ?= 0.05
-ECO_LATE_KEY := late $(ECO_LATE) span $(LATE_SETUP_SPAN) window $(CLOCK_TRIM_WINDOW_NS) trim setup margin $(CLOCK_TRIM_SETUP_MARGIN_NS)$(if $(ECO_LATE_SKEW), skew $(ECO_LATE_SKEW))
+ECO_LATE_KEY := late $(ECO_LATE) span $(LATE_SETUP_SPAN) window $(CLOCK_TRIM_WINDOW_NS) trim setup margin $(CLOCK_TRIM_SETUP_MARGIN_NS)$(if $(ECO_LATE_SKEW), skew $(ECO_LATE_SKEW))$(if $(CLOCK_TRIM_CELL_NS), cells $(CLOCK_TRIM_CELL_NS))$(if $(CLOCK_TRIM_CEILING_NS), ceiling $(CLOCK_TRIM_CEILING_NS))$(if $(LATE_GATE_MARGIN), gate margin $(LATE_GATE_MARGIN))
 endif
 
 content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
@@ -169,7 +169,7 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	touch $@
 
 define ECO_LATE_PASSES
-	$(call ECO_PASS,5_2_shift_hold,late_setup.tcl,5_2_late_setup.odb,5_2_late_setup,LATE_SETUP_SPAN=$(LATE_SETUP_SPAN))
+	$(call ECO_PASS,5_2_shift_hold,late_setup.tcl,5_2_late_setup.odb,5_2_late_setup,LATE_SETUP_SPAN=$(LATE_SETUP_SPAN) LATE_GATE_MARGIN=$(LATE_GATE_MARGIN))
 	$(call ECO_PASS,5_2_late_setup,clock_trim.tcl,5_2_retrim.odb,5_2_retrim,CLOCK_TRIM_WINDOW_NS=$(CLOCK_TRIM_WINDOW_NS) CLOCK_TRIM_SETUP_MARGIN_NS=$(CLOCK_TRIM_SETUP_MARGIN_NS))
 	$(call ECO_PASS,5_2_retrim,late_hold.tcl,5_2_late_func.odb,5_2_late_func,LATE_HOLD_MODE=func)
 	$(call ECO_PASS,5_2_late_func,late_hold.tcl,$(if $(ECO_LATE_SKEW),5_2_late_shift.odb,5_2_route.odb),5_2_late_shift,LATE_HOLD_MODE=shift)

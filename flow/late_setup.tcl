@@ -105,6 +105,54 @@ dict for {name split} $splits {
 }
 utl::info FLW 995 "[llength $added] repeaters on [dict size $splits] nets"
 
+# Clock-gate enables
+# repair_timing takes no clock gating check as an endpoint: in run 24's drop, lane 4's grader
+# clock gate stood at +0.003 ns through this pass's repair with its margin of 0.05 ns, and
+# lane 1's (+0.165 ns here) ended at -0.056 ns once the second trim had delayed the aligner
+# registers that launch its enable. The enable's last stage there was an sg13g2_nand3_1 driving
+# 56 fF of wire to the gate (0.75 ns, 0.78 ns of slew); the gate's clock comes 1.1 ns ahead of
+# the registers' in the tree. With LATE_GATE_MARGIN set (the drop's), each clock gate whose
+# enable path has less slack than that margin gets a buffer (sg13g2_buf_8) beside the driver of
+# its enable, which then drives only the buffer; the buffer's net carries the extracted wire
+# capacitance of the old net as a load.
+set gate_buffers {}
+if {[env_var_exists_and_non_empty LATE_GATE_MARGIN]} {
+    set gate_margin $::env(LATE_GATE_MARGIN)
+    set gate_paths [find_timing_paths -path_delay max -corner slow -slack_max $gate_margin \
+        -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+    foreach path $gate_paths {
+        set end [get_property $path endpoint]
+        set cell [get_cells -of_objects $end]
+        if {[get_property $cell ref_name] ni {sg13g2_slgcp_1 sg13g2_lgcp_1} ||
+            ![string match */GATE [get_full_name $end]]} {
+            continue
+        }
+        set net [get_nets -of_objects $end]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            utl::error FLW 975 "[get_full_name $end]: enable net [get_full_name $net] has [llength $driver] drivers"
+        }
+        if {[string match late_gate* [get_full_name [get_cells -of_objects $driver]]]} {
+            continue
+        }
+        set slow [expr {[$net wire_capacitance [sta::find_scene slow] max] * 1e12}]
+        set fast [expr {[$net wire_capacitance [sta::find_scene fast] min] * 1e12}]
+        lassign [pin_xy $driver] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $end] -location [list $x $y] \
+            -buffer_name late_gate -net_name late_gate_net
+        set new_net [get_nets -of_objects $end]
+        set_load -max $slow $new_net
+        set_load -min $fast $new_net
+        set inst [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
+        lappend gate_buffers $inst
+        utl::info FLW 976 [format "%s: enable path slack %.3f ns, driver %s (%s), %.3f pF of wire at slow: buffered" \
+            [get_full_name $end] [get_property $path slack] [get_full_name $driver] \
+            [get_property [get_cells -of_objects $driver] ref_name] $slow]
+    }
+    utl::info FLW 977 "[llength $gate_buffers] clock-gate enables below $gate_margin ns buffered"
+}
+set added [concat $added $gate_buffers]
+
 # Setup repair with the registers held and the repeaters kept
 set held {}
 foreach inst [concat [all_registers] $added] {

@@ -52,10 +52,17 @@ done
 
 # The sign-off runs in full, side by side: every group, both modes, every corner. Each records
 # its figures in runs/signoff.csv, which is committed from a passing run.
+# SIGNOFF_ONLY (a list with commas, no spaces) leaves checks out; the runs are then PARTIAL,
+# which this script counts as no failure. Run 24 passed its list inside SIGNOFF_ARGS and the
+# sign-off command stopped on its arguments (exit 2).
 SIGNOFF_ARGS=${SIGNOFF_ARGS:---record}
-signoff run signoff/ambriza_raw.toml -j ${SIGNOFF_THREADS:-7} $SIGNOFF_ARGS > $OWN/signoff.log 2>&1 &
+read -r -a args <<< "$SIGNOFF_ARGS"
+if [ -n "${SIGNOFF_ONLY:-}" ]; then
+  args+=(--only "$SIGNOFF_ONLY")
+fi
+signoff run signoff/ambriza_raw.toml -j ${SIGNOFF_THREADS:-7} "${args[@]}" > $OWN/signoff.log 2>&1 &
 base=$!
-signoff run signoff/ambriza_raw_dropout.toml -j ${SIGNOFF_THREADS:-7} $SIGNOFF_ARGS > $OWN/signoff_dropout.log 2>&1 &
+signoff run signoff/ambriza_raw_dropout.toml -j ${SIGNOFF_THREADS:-7} "${args[@]}" > $OWN/signoff_dropout.log 2>&1 &
 drop=$!
 wait $base
 base_status=$?
