@@ -1059,6 +1059,16 @@ group's registers launch, less 0.05 ns: in run 23 the uncapped trim delayed
 aligner registers by 0.125 ns and took their paths to the grader's clock gate,
 which is clocked 1.3 ns earlier in the tree, from +0.07 to -0.06 ns. A group
 held back in whole is trimmed branch by branch below it under the same rule.
+The drop's two trims count each buffer at the delay that run 24 measured on its routed and
+extracted database, 0.13 ns for an sg13g2_buf_4 and 0.12 ns for an sg13g2_buf_2 (0.11 and
+0.07 ns had been taken, and every trimmed group came out later than planned, the latest
+``clk_sample`` register at 3.051 ns), and they delay no group past 2.90 ns, the latest
+register before the first trim, counted from the group's latest register. The base's trim
+keeps its first estimates. The repair does not take the clock gating checks on the gates'
+enables as endpoints, and a gate is clocked about 1.1 ns ahead of the registers that launch
+its enable; so the drop's late setup pass puts an sg13g2_buf_8 beside the driver of each
+clock-gate enable whose path has less than 0.30 ns of slack, more than the second trim's
+window.
 A pass that changes no net keeps every wire. ``make clock-report-final`` reads the
 flow's extraction of the final database for each corner, scaled as the trim and sign-off
 scale it.
