@@ -74,7 +74,7 @@ CHECK_ROUTES_DB ?= $(FINAL_ODB)
 BAD_ROUTES := tests/cases/bad_routes
 
 .PHONY: check-routes check-routes-bad synth floorplan global-place place cts global-route route eco finish ci-place early check-floorplan check-floorplan-bad placed-png routed-png report-place \
-    clock-report clock-report-bad clock-report-final route-report final-timing
+    clock-report clock-report-bad clock-report-final route-report final-timing trim-arrivals
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -180,6 +180,13 @@ define ECO_LATE_SKEW_PASSES
 	$(call ECO_PASS,5_2_late_shift,late_skew.tcl,5_2_skew.odb,5_2_skew)
 	$(call ECO_PASS,5_2_skew,late_hold.tcl,5_2_route.odb,5_2_skew_shift,LATE_HOLD_MODE=shift)
 endef
+
+# Every register's clock arrival at the slow corner with its clock path, on an ECO database
+# (TRIM_DB, with its extraction), for flow/trim_shift.py; run 25's record measured the trims with it
+TRIM_DB ?= 5_2_trim
+trim-arrivals:
+	ARRIVALS_FILE=$(FLOW_WORK)/trim_arrivals_$(TRIM_DB).txt ECO_DB=$(TRIM_DB).odb ECO_SPEF=$(TRIM_DB) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trim_arrivals.tcl RUN_LOG_NAME_STEM=trim_arrivals_$(TRIM_DB)
 
 # The flow's final slack, slew and capacitance in each sign-off mode and corner, one session
 # each, on the database after the ECO
