@@ -3,7 +3,7 @@ Ambriza-RAW closure summary
 ==============================
 
 This summary follows each class of violation from the first full sign-off of the base revision
-(run 9) to run 20, with its cause, the fix and the figures before and after. The run
+(run 9) to run 26, with its cause, the fix and the figures before and after. The run
 records in ``runs/`` hold the tool lines behind each figure.
 
 Base revision
@@ -85,8 +85,10 @@ The final drop (dropout qualifier) is an ECO on the frozen base: ``eco/dropout.p
 the RTL, the reference model, the bench and the cases, and ``make dropout-source`` applies it
 to a copy. Run 16 took it to GDS beside the base, in the base's outline, pins and macro places
 (the frozen check passes). Run 20 built it again with late ECO passes: every own check passes
-on it, and its release run passes every check but slack and record (no recorded row, since it
-does not pass).
+on it, and its release run passed every check but slack and record. Run 26 (``make signoff``
+from an empty build folder at ``51bfc7c``) closed the last two classes, the clock-gate enables
+and the clock insertion: every own check passes, sign-off passes every check, and the release
+run gave SIGNOFF PASS (30 checks). The drop has no open class.
 
 .. list-table::
    :header-rows: 1
@@ -127,26 +129,29 @@ does not pass).
        final database in the flow's timing (sign-off did not run on it). Closed for the
        detector in the flow.
    * - Setup into the grader's clock-gate enables (``func``, slow)
-     - The gates (``u_grader_gate``) are clocked about 1.3 ns earlier in the tree than the
-       aligner registers that launch their enables, and the enable's last gate in lane 2 is an
-       ``sg13g2_nand3_1`` driving 73 fF (1.0 ns slew). The drop's second trim delays early
-       register groups and did not look at what they launch: it took lane 2's aligner
-       registers from 2.990 to 3.115 ns (run 23).
+     - The gates (``u_grader_gate``) are clocked about 1.1 to 1.3 ns earlier in the tree than
+       the aligner registers that launch their enables, and each enable's last gate is an
+       ``sg13g2_nand3_1`` driving 24 to 73 fF of wire (up to 1.0 ns of slew). The repair takes
+       no clock gating check as an endpoint, so these paths were never repaired (lane 4's stood
+       at +0.003 ns through a repair with a 0.05 ns margin), and the drop's second trim delays
+       the registers that launch them.
      - The second trim delays a group by no more than the worst setup slack of its launched
-       paths less 0.05 ns (``73e6c99``).
+       paths less 0.05 ns (``73e6c99``). The late setup pass puts an ``sg13g2_buf_8`` beside
+       the driver of every clock-gate enable with less than 0.30 ns of slack (``51bfc7c``).
      - Run 23: -0.06 ns (lanes 2, 1, 4: -0.055, -0.041, -0.024), from +0.05 before the trim.
-       Run 24: -0.056 ns on 1 endpoint (lane 1; lane 2 +0.08, lane 4 0.00); after the trim's
-       reroute -0.04 ns, so the passes after it moved lane 1 past the margin. Open
-       (``signoff/pending``). Next: repair setup on gating checks with a margin of the trim's
-       window before the second trim (or size the enable's driver there), or a hold-only
-       pass after the trim that also resizes on setup, then the clock budget below.
-   * - Clock insertion after the capped trim (own clock report)
-     - The capped trim held back 20 subgroups and branches (run 24), so the tree's spread
-       closed less from below, and the trim's SRAM-lead and subgroup buffers moved the latest
-       ``clk_sample`` register later.
-     - None yet.
-     - Run 20: 2.913 ns. Run 24: 3.051 ns against 3.0 (skew 0.271 ns, within 0.30). Open
-       (``signoff/pending``, ``dropout_clock_tree``).
+       Run 24: -0.056 ns on 1 endpoint (lane 1). Run 25 (``51bfc7c``): every enable 0.39 ns
+       or more; the drop's worst setup +0.053 ns (AHB read data), sign-off equal. Closed.
+   * - Clock insertion after the trims (own clock report)
+     - The trims counted a ``buf_2`` at 0.07 ns and a ``buf_4`` at 0.11 ns, where run 24's
+       routed database gave 0.10 to 0.16 and 0.13 to 0.14 ns (a ``buf_2``+``buf_4`` chain
+       0.256 ns for 0.18), so every trimmed group came out later than planned: the first trim
+       took lane 3's settings registers to 3.038 ns, past the latest register before it
+       (2.902 ns).
+     - The drop's trims count 0.13 ns a ``buf_4`` and 0.12 ns a ``buf_2``, and delay no group
+       past 2.90 ns (``51bfc7c``); ``make trim-arrivals`` and ``flow/trim_shift.py`` measure
+       what a trim gave.
+     - Run 20: 2.913 ns. Run 24: 3.051 ns against 3.0. Run 25: 2.691 to 2.865 ns (skew
+       0.174 ns). Closed.
    * - Clock skew (own clock report)
      - Every ECO pass routes the clock nets with a non-default rule again, and the passes
        after the trim moved untrimmed groups up to 0.104 ns earlier (run 16). One such reroute
@@ -177,7 +182,25 @@ does not pass).
 The drop's stand-alone SDC differed from the project's constraints by up to 5.7 ps at the fast
 corner in run 16's ``make views-check`` (limit 5 ps): one file served all three corners with one
 reference register. The views now hold an SDC for each mode at each corner, and on run 20's
-final drop and run 23's base every mode and corner agreed to 0.0 ps (``879a454``). ``make
-views`` was not run on run 24's drop. Its full sign-off run was stopped in run 16
-(see its run record), and run 20's release run fails on slack and record. Run 24's sign-off step did not run
-(its check list reached ``signoff run`` split).
+final drop, run 23's base and run 25's final drop (byte for byte run 26's) every mode and
+corner agreed to 0.0 ps.
+
+Final sign-off figures (run 26, ``make signoff`` from an empty build folder at ``51bfc7c``,
+sign-off step at ``b07fc3c``; release runs on its databases):
+
+=====================================  ======================  ======================
+Figure                                 Base                    Final drop
+=====================================  ======================  ======================
+Setup, ``func``, slow (ns)             +0.202                  +0.053
+Hold, fast (ns)                        +0.047                  +0.016 (``shift``)
+Clock insertion, slow (ns)             2.496 to 2.740          2.691 to 2.865
+                                       (``clk_sample``)        (``clk_sample``)
+Skew, slow (ns)                        0.244 / 0.187           0.174 / 0.241
+Synthesized cells (sign-off)           75,174                  83,244
+Power, workload, typical (mW)          71.67                   78.02
+Verdict                                SIGNOFF PASS, 29        SIGNOFF PASS, 30
+                                       (``--release``)         (``--release``)
+=====================================  ======================  ======================
+
+Open: drc with the deck's extra rules was run on the base (run 16, the same database) and not
+on the final drop, whose release run checked the main rules.

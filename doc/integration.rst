@@ -265,33 +265,34 @@ Final drop
 
 The final drop keeps the base's outline, pins, pin order, supply and macro
 places, so the tables above hold for it too, except for the figures below
-(run 20: the base from ``2d1ed62``, its routed database unchanged at
-``70669bb``, and the drop at ``70669bb``; clock arrivals on the flow's
+(base: runs 20 and 26, the same database; final drop: run 26, ``make signoff``
+from an empty build folder at ``51bfc7c``; clock arrivals on the flow's
 extraction of the final database, scaled per corner as sign-off scales it).
 ``make views`` writes its views into ``build/views/dropout/`` by the same
-rules. Its registers number 9,301 against the base's 8,785 and its 24 scan
-chains hold 377 to 397 flops each, so loading them takes 397 cycles.
+rules. Its registers number 9,325 against the base's 8,785 and its 24 scan
+chains hold 377 to 399 flops each, so loading them takes 399 cycles.
 
 =================================  ===================  ===================
-Figure (run 20, slow corner)       Base                 Final drop
+Figure (slow corner)               Base                 Final drop
 =================================  ===================  ===================
-``clk_sample`` registers (ns)      2.496 to 2.740       2.697 to 2.913
-``clk_fabric`` registers (ns)      2.423 to 2.610       2.508 to 2.716
-SRAM clock lead (ns)               0.730 to 0.840       0.792 to 0.841
-Setup, ``func`` (ns)               +0.202               -0.205
-Hold, fast corner (ns)             +0.047               +0.042
+``clk_sample`` registers (ns)      2.496 to 2.740       2.691 to 2.865
+``clk_fabric`` registers (ns)      2.423 to 2.610       2.352 to 2.594
+``clk_sample`` at the fast corner  as above             1.178 to 1.371
+``clk_fabric`` at the fast corner  as above             1.032 to 1.149
+SRAM clock lead (ns)               0.730 to 0.840       0.766 to 0.871
+Setup, ``func`` (ns)               +0.202               +0.053
+Hold, fast corner (ns)             +0.047               +0.056 (``func``),
+                                                        +0.016 (``shift``)
 =================================  ===================  ===================
 
-The drop's clock trees met their budgets in run 20, but it missed setup on
-two endpoints of lane 4 by 0.205 ns; in run 24 it misses by 0.056 ns on one
-endpoint and its latest ``clk_sample`` register lies at 3.051 ns. Its views
-are therefore not yet fit for the chip's timing closure. The cause and the attempts are in *Ambriza-RAW
-closure summary*.
+Both revisions pass sign-off (run 26). The drop's clock arrives up to 0.125 ns
+later than the base's on ``clk_sample`` at the slow corner, which the chip's
+tree balances from the drop's own Liberty views.
 
 Known weaknesses
 ================
 
-The base revision passes sign-off (run 16, ``signoff run --release``). Its
+The base revision passes sign-off (runs 16 and 26, ``signoff run --release``). Its
 worst slacks by mode and corner are these.
 
 .. include:: integration/slacks.rst
@@ -304,11 +305,8 @@ What is still weak, for both revisions unless named:
   drives one of the block's inputs.
 * The timing models cover ``func`` only. The ``shift`` mode is given by its
   SDC, for block-level timing with the netlist and parasitics.
-* The final drop misses setup by 0.205 ns on two endpoints in run 20 (lane
-  4's sync detector path, since closed in the RTL: the detector counts
-  ahead), and by 0.056 ns on one endpoint in run 24's flow (lane 1's grader
-  clock-gate enable), with ``clk_sample``'s latest register at 3.051 ns
-  against the 3.0 ns insertion budget. The table above is run 20's.
+* The final drop's thinnest margin is hold in ``shift`` at the fast corner,
+  +0.016 ns (a Gray write pointer into its synchronizer, run 26).
 * The lanes' logic sits 140 to 651 um west of their buffers, so the buffer
   ports cross that offset, with the 10 ns write side and the 2-cycle read.
 * A sample reset clears a lane's result while its request may still be

@@ -220,3 +220,19 @@ Runs
      - 0
      - not run
      - not recorded
+   * - Run 25: the drop's ECO again at 51bfc7c on run 23's stages (clock-gate enables buffered, trims at measured delays)
+     - drop: GDS, own clock report PASS, final timing; sign-off --record (all but drc) and --release on it: SIGNOFF PASS (30 checks)
+     - drop +0.053 (flow and sign-off equal; grader gate enables +0.39 and more)
+     - not recorded
+     - +0.056 func / +0.016 shift (fast, flow and sign-off equal)
+     - 0
+     - 0 (main rules, release run)
+     - 1.382 (sign-off)
+   * - Run 26: make signoff from an empty folder at 51bfc7c (sign-off step at b07fc3c)
+     - both: GDS, every own check PASS, sign-off of every check but drc with no failure; base --release SIGNOFF PASS (29 checks); drop databases byte for byte run 25's
+     - base +0.202 / drop +0.053 (sign-off)
+     - 0
+     - base +0.047, drop +0.016 (sign-off)
+     - 0
+     - base 0 (main rules, release run); drop in run 25's release run
+     - base 1.265, drop 1.382 (sign-off)

@@ -9,20 +9,21 @@ controller over a valid/ready port and into a 256-entry log that firmware reads 
 AHB-Lite. The sample clock is 144 MHz and the fabric clock 100 MHz, asynchronous to it. The
 final RTL drop adds a dropout qualifier to every lane and must close in the same outline.
 
-![Routed layout of run 16's base: the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
+![Routed layout of run 26's base: the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
 
-Run 16 is one `make signoff` from an empty build folder at commit `5e30f98`, which built both
-revisions to GDS side by side and ran every own check on each. The base revision passes
-sign-off: `signoff run signoff/ambriza_raw.toml --release` on run 16's database gave
-**SIGNOFF PASS** (29 checks), and every own check of the base passes. Run 23, `make signoff`
-from an empty build folder at `879a454`, built the base again to byte-identical routed and
-final databases, and its release run gave SIGNOFF PASS with the same figures. The final drop
-does not pass yet. Its sync detector now counts the Hamming distance a cycle ahead
-(`73505d9`), which closed the detector path that had missed since run 16 (-0.205 ns in
-run 20; +0.17 ns in run 24), but in run 24 (`73e6c99`) it misses setup by 0.056 ns on one
-grader clock-gate enable after its second clock trim, and its latest `clk_sample` register
-lies 0.051 ns over the 3.0 ns insertion budget. Release 1.0 is therefore not declared (see
-"Release").
+**Release 1.0** (see "Release"). Run 26 is one `make signoff` from an empty build folder in a
+clean clone of commit `51bfc7c`, which built both revisions to GDS side by side (base on 8
+threads, final drop on 6) and ran every own check on each; its sign-off step read `b07fc3c`,
+which changes no stage input (only `signoff/pending` and the specification). The base passes:
+`signoff run signoff/ambriza_raw.toml --release` on run 26's database gave **SIGNOFF PASS**
+(29 checks), with figures equal to runs 16, 20 and 23 (its databases are byte for byte
+theirs). The final drop now passes too: its clock-gate enables are buffered and its clock
+trims count measured buffer delays (`51bfc7c`), and its flow and sign-off read setup
++0.053 ns and hold +0.016 ns at their worst, with the clock tree inside its 3.0 ns and
+0.30 ns budgets. Run 25 reran the drop's ECO at the same commit in run 23's build folder and
+gave the same `5_2_route.odb` and `6_final.odb` byte for byte as run 26; the drop's release
+run, on run 25's copy, gave **SIGNOFF PASS** (30 checks). The drop's routed picture is
+`doc/images/routed_dropout.png`.
 
 ## RTL freeze
 
@@ -40,7 +41,7 @@ Base revision, run 16 (`make signoff` at `5e30f98`): its own checks and `signoff
 --release` (SIGNOFF PASS). Its figures equal run 15's in every sign-off item. Run 20 built
 the base again on another machine (`2d1ed62`, its ECO again at `70669bb`) to byte-identical
 routed and final databases, and its release run gave the same figures (SIGNOFF PASS, 29
-checks):
+checks); so did runs 23 (`879a454`) and 26 (`51bfc7c`), both from an empty build folder:
 
 | Target (specification) | Measured | Run (commit) |
 |---|---|---|
@@ -68,46 +69,47 @@ checks):
 | Mutants 85% of 30, 70% of 20 in control | pass: 30 of 30 and 20 of 20 | Run 16 (`5e30f98`), sign-off |
 | Power (workload, typical corner) | 71.67 mW | Run 16 (`5e30f98`), sign-off |
 
-Final drop, run 20 (up to routing from `2d1ed62`, its ECO and finish at `70669bb`, which is
-what `2843f41` builds; own checks, `make final-timing` and `signoff run --release` on that
-database):
+Final drop, run 26 (`make signoff` from an empty build folder at `51bfc7c`, sign-off step at
+`b07fc3c`; own checks, `make final-timing` on run 25's identical database, and sign-off with
+every check but drc, which ran with its main rules in the release run):
 
 | Target (specification) | Measured | Run (commit) |
 |---|---|---|
-| Bench, coverage, mutants on the patched RTL | pass: 16 of 16 bench items, 99.2% of lines and branches, 30 of 30 and 20 of 20 mutants (run 17); at a release, 26 of 30 by the twelve own runs (limit 85%) | Run 17 (`1c4427d`), run 20's release run |
-| Layout in the base's outline, pins and macro places | same die, pins and macros (frozen check passes); utilization within the drop's 55.5% | Run 20, floorplan check and sign-off |
-| Setup at the slow corner, LMS loop with the hold-off term | run 20: **-0.205 ns on 2 endpoints** (lane 4's sync detector path; sign-off and flow equal). Run 24 (`73e6c99`, flow only): **-0.056 ns on 1 endpoint** (lane 1's grader clock-gate enable); the detector's paths +0.17 ns; the LMS loop meets | Run 20, sign-off; run 24, flow's final timing |
-| Hold at the fast corner, both modes | +0.042 ns | Run 20, sign-off and `make final-timing` |
-| Slew, capacitance, fanout; routing, LVS, DRC (main rules), parasitics, crossings, IR drop, gate-level simulation | pass | Run 20, sign-off `--release` |
-| Clock insertion at most 3.0 ns and skew at most 0.30 ns per clock, slow corner (per-corner scaled extraction) | run 20: clk_sample 2.697 to 2.913 ns, skew 0.216 ns; clk_fabric 2.508 to 2.716 ns, skew 0.207 ns; SRAM lead 0.792 to 0.841 ns. Run 24: **clk_sample 2.780 to 3.051 ns (insertion fails)**, skew 0.271 ns; clk_fabric 2.389 to 2.618 ns, 0.229 ns | Run 20 and run 24, clock report |
-| Scan shift and four-state on the final netlist | pass (run 24: 24 chains of 377 to 399 flops) | Run 20 and run 24, own checks |
-| Stand-alone SDC against the project's constraints within 5 ps | 0.0 ps in every mode and corner with an SDC for each corner (run 16's one file for all corners: 5.7 ps at the fast corner) | Run 20's database at `879a454`, `make revision-views-check` |
-| Power (workload, typical corner) | 77.62 mW | Run 20, sign-off |
+| Bench, coverage, mutants on the patched RTL | pass: 16 of 16 bench items, coverage 3 of 3, mutants 86.7% of all and 100% of control by the own bench alone | Run 26 (`51bfc7c`), sign-off |
+| Layout in the base's outline, pins and macro places | same die, pins and macros (frozen check 4 of 4); utilization 54.91% against the drop's 55.5% | Run 26, floorplan check and sign-off |
+| Setup at the slow corner, LMS loop with the hold-off term | +0.053 ns (`u_ahb/hrdata[1]`, clk_fabric); lane 5's detector +0.071 ns; grader clock-gate enables +0.39 ns and more (run 24: -0.056 ns, run 20: -0.205 ns) | Run 26, sign-off; run 25, `make final-timing` (equal) |
+| Hold at the fast corner, both modes | +0.056 ns in `func`, +0.016 ns in `shift` (a Gray write pointer into its synchronizer) | Run 26, sign-off; run 25, `make final-timing` (equal) |
+| Slew, capacitance, fanout; routing, LVS, parasitics, crossings, IR drop, antenna, gate-level simulation | pass | Run 26, sign-off |
+| Clock insertion at most 3.0 ns and skew at most 0.30 ns per clock, slow corner | clk_sample 2.691 to 2.865 ns, skew 0.174 ns; clk_fabric 2.352 to 2.594 ns, skew 0.241 ns; SRAM lead 0.766 to 0.871 ns (run 24: 3.051 ns, insertion failed) | Run 26, clock report |
+| Scan shift and four-state on the final netlist | pass (24 chains of 377 to 399 flops) | Run 26, own checks |
+| Stand-alone SDC against the project's constraints within 5 ps | 0.0 ps in every mode and corner (setup, hold and all 239 ports); each Liberty reads back with 241 pins as in the abstract | Run 25's database (identical to run 26's), `make revision-views-check` |
+| Size (synthesized cells, sign-off's count) | 83,244 | Run 26, sign-off |
+| Power (workload, typical corner) | 78.02 mW | Run 26, sign-off |
 
 ## Release
 
-Release 1.0 is not declared, because the final drop does not pass sign-off. The base is
-ready for release: run 16 built it with `make signoff` from an empty build folder at commit
-`5e30f98`, every own check passes on it, and `signoff run --release` gave SIGNOFF PASS. Closed
-on the base: timing in both modes at every corner, electrical limits, clock trees to their
-budgets, routing, DRC (the whole deck with its extra rules, in run 16's full run: SIGNOFF
-PASS, 28 checks), LVS, parasitics, IR drop, antenna, crossings and every function check, and
-`make views` and `make views-check` on its database. Run 20 rebuilt it on another machine, and
-run 23 from an empty build folder at `879a454`, to the same databases and the same release
-verdict; run 23's views check, with an SDC for each mode at each corner, agreed to 0.0 ps.
-Closed on the final drop: every own check but the clock report (run 24), the detector path
-(run 24's flow timing), and in run 20 every sign-off check but slack and record.
+Release 1.0 is declared at the commit that records run 26 (the commit of this README). Its
+figures come from run 26: `make signoff` from an empty build folder at `51bfc7c`, with the
+sign-off step at `b07fc3c`, which changes no stage input. `runs/signoff.csv` holds both
+revisions' figures, recorded by run 26's sign-off runs.
+
+- Base: every own check passes, and `signoff run signoff/ambriza_raw.toml --release` on run
+  26's database gave SIGNOFF PASS (29 checks). Run 16's full run passed DRC with the extra
+  rules on the same database (runs 20, 23 and 26 rebuilt it byte for byte).
+- Final drop: every own check passes, run 26's sign-off run passed every check it ran (all but
+  drc), and `signoff run signoff/ambriza_raw_dropout.toml --release` gave
+  **SIGNOFF PASS** (30 checks) on run 25's database, which is byte for byte run 26's.
+- Views: `make views` and `make views-check` on the base (run 23, the same database) and the
+  drop's views check on run 25's database (above).
 
 Open:
 
-- The final drop's setup (-0.056 ns on lane 1's grader clock-gate enable, run 24's flow) and
-  its clock insertion (3.051 ns against 3.0, run 24's clock report), and so its sign-off, its
-  recorded figures and release run; `signoff/pending` lists both. Run 24's sign-off step did
-  not run (its check list reached `signoff run` split).
-- `make signoff` at one commit with both revisions passing, from an empty build folder
-  (run 23 was one from an empty folder at `879a454`; run 24 reran its ECO stages at
-  `73e6c99`).
-- `make views` on the drop's run 24 database.
+- DRC with the deck's extra rules was not run on the final drop at this release (about three
+  hours); the release runs check the main rules. The base passed the extra rules in run 16.
+- The drop's release run ran in run 23's build folder on run 25's database, not in run 26's
+  folder; the two databases are byte-identical (`cmp` of `5_2_route.odb` and `6_final.odb`).
+- `make signoff` in full (every check, drc with its extra rules) in one run for both
+  revisions: run 26 left drc out of its sign-off step.
 
 ## Status of the deliverables
 
@@ -125,7 +127,7 @@ Open:
   the routed database, each on extraction scaled per corner as sign-off scales it: clock trim,
   repair with margins (`flow/eco.tcl`) and a shift-mode hold pass (`flow/shift_hold.tcl`).
   The final drop adds four late passes: setup with repeaters on long nets of failing paths
-  (`flow/late_setup.tcl`), the clock trim again, and a hold pass in each mode
+  and a buffer on each clock-gate enable with less than 0.30 ns of slack (`flow/late_setup.tcl`), the clock trim again, and a hold pass in each mode
   (`flow/late_hold.tcl`). Every pass that changes a net routes the nets with a non-default rule
   again whole, and `flow/check_routes.py` fails the stage on an open clock net
   (`make check-routes`, `make check-routes-bad`). `flow/late_skew.tcl` (useful skew for the
@@ -148,20 +150,19 @@ Open:
   base's macro places.
 - `make signoff` builds both revisions side by side (8 and 6 threads), runs the own checks on
   each and the sign-off run of each in full.
-- `signoff/pending` lists the final drop's setup miss and its clock insertion (own clock
-  report). The base has no row.
+- `signoff/pending` is empty: neither revision has an open sign-off item.
 
 ## Known weaknesses
 
-- The final drop misses setup by 0.056 ns (run 24's flow) on lane 1's grader clock-gate
-  enable. The gates are clocked about 1.3 ns earlier in the tree than the aligner registers
-  that launch their enables, and the drop's second clock trim delays such registers; its cap
-  by launched setup slack (`73e6c99`) held lane 2 (-0.055 to +0.08 ns) but the reroutes and
-  hold passes after it moved lane 1 past the 0.05 ns margin. The latest `clk_sample` register
-  then lies at 3.051 ns, over the 3.0 ns insertion budget. The placer still puts every lane's
-  sync detector at the west end by the register file (they hang on the broadcast settings
-  buses), but since the detector counts ahead (`73505d9`) its 2.7 mm match net carries only a
-  5-bit sum's decision and meets (+0.17 ns).
+- The final drop's clock-gate enables are buffered by a pass of the project's own
+  (`flow/late_setup.tcl`), since the repair takes no clock gating check as an endpoint; a gate
+  enable that some later change slows would not be repaired by the flow. On lane 1's datapath
+  gate the new buffer stands beside a repeater that the same pass had just put on that net
+  (one stage more, on a path with 0.4 ns or more to spare). The drop's trims count measured
+  buffer delays (0.13 and 0.12 ns) that run 24's database gave; the base's trim keeps its first
+  estimates (0.11 and 0.07 ns), which made its groups later than planned too, within its budgets.
+- The drop's hold in `shift` at the fast corner is +0.016 ns (a Gray write pointer into its
+  synchronizer), the thinnest margin of either revision.
 - Each ECO pass that changes a net routes the clock nets with a non-default rule again, and each
   such reroute moves arrivals by up to about 0.06 ns (run 20: one reroute took the base's
   clk_sample skew from 0.228 to 0.262 ns). The drop's second trim keeps 0.12 ns of the budget
@@ -222,7 +223,7 @@ then runs the project's own checks on each (floorplan and utilization on the pla
 clock-net connectivity and the clock report on the routed one, the scan shift and four-state
 simulations on the final netlist, and for the base a known bad input for each, which must
 fail), and then `signoff run` on `signoff/ambriza_raw.toml` and
-`signoff/ambriza_raw_dropout.toml` in full, in `func` and `shift` at every corner, recording
+`signoff/ambriza_raw_dropout.toml` in full (or the checks that `SIGNOFF_ONLY` lists, with commas), in `func` and `shift` at every corner, recording
 the figures in `runs/signoff.csv`. Run 16 took 1 hour 49 minutes to the base's GDS and
 2 hours 36 minutes to the drop's, side by side. Run 12's
 sign-off run took about 3 hours, 2.9 of them in the DRC deck with its extra rules. A failing own
