@@ -1,5 +1,5 @@
 Runs 25 and 26: the drop's clock-gate enables buffered and its trims counted at measured delays
-==============================================================================================
+===============================================================================================
 
 Run 25 reran the final drop's ECO and finish at ``51bfc7c`` in run 23's build folder
 (``make dropout-flow``, 6 threads): make took every stage up to detailed routing from run 23,
@@ -202,6 +202,15 @@ but drc had written the drop's rows (the same figures as run 26's record):
    figures: bench_samples_per_lane_cycle=1 synth_cells=83244 ... cell_area_um2=1.382e+06
    wire_length_um=4.1173e+06 power_mw=78.016 period_ns=6.944 setup_slack_ns=0.053365
    hold_slack_ns=0.016062 ...
+   SIGNOFF PASS ambriza_raw_dropout: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``signoff run signoff/ambriza_raw_dropout.toml --release -j 8`` then ran on run 26's own drop,
+in run 26's clone, once its sign-off step had recorded the drop's rows:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 864 s
+   PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS ambriza_raw_dropout: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 What was not run: drc with the deck's extra rules on the drop (about three hours; the base

@@ -21,8 +21,8 @@ theirs). The final drop now passes too: its clock-gate enables are buffered and 
 trims count measured buffer delays (`51bfc7c`), and its flow and sign-off read setup
 +0.053 ns and hold +0.016 ns at their worst, with the clock tree inside its 3.0 ns and
 0.30 ns budgets. Run 25 reran the drop's ECO at the same commit in run 23's build folder and
-gave the same `5_2_route.odb` and `6_final.odb` byte for byte as run 26; the drop's release
-run, on run 25's copy, gave **SIGNOFF PASS** (30 checks). The drop's routed picture is
+gave the same `5_2_route.odb` and `6_final.odb` byte for byte as run 26. The drop's release
+run on run 26's database gave **SIGNOFF PASS** (30 checks). The drop's routed picture is
 `doc/images/routed_dropout.png`.
 
 ## RTL freeze
@@ -97,8 +97,8 @@ revisions' figures, recorded by run 26's sign-off runs.
   26's database gave SIGNOFF PASS (29 checks). Run 16's full run passed DRC with the extra
   rules on the same database (runs 20, 23 and 26 rebuilt it byte for byte).
 - Final drop: every own check passes, run 26's sign-off run passed every check it ran (all but
-  drc), and `signoff run signoff/ambriza_raw_dropout.toml --release` gave
-  **SIGNOFF PASS** (30 checks) on run 25's database, which is byte for byte run 26's.
+  drc), and `signoff run signoff/ambriza_raw_dropout.toml --release` on run 26's database
+  gave **SIGNOFF PASS** (30 checks), as it did on run 25's identical database.
 - Views: `make views` and `make views-check` on the base (run 23, the same database) and the
   drop's views check on run 25's database (above).
 
@@ -106,8 +106,6 @@ Open:
 
 - DRC with the deck's extra rules was not run on the final drop at this release (about three
   hours); the release runs check the main rules. The base passed the extra rules in run 16.
-- The drop's release run ran in run 23's build folder on run 25's database, not in run 26's
-  folder; the two databases are byte-identical (`cmp` of `5_2_route.odb` and `6_final.odb`).
 - `make signoff` in full (every check, drc with its extra rules) in one run for both
   revisions: run 26 left drc out of its sign-off step.
 
