@@ -13,7 +13,7 @@ help:
 	@echo "make place       synthesis, floorplan, grid and placement"
 	@echo "make signoff     both revisions to GDS, own checks on each routed design and the full sign-off run of each"
 	@echo "make sim         scan shift and four-state reset simulations on the placed netlist, and their bad inputs"
-	@echo "make excerpts    short excerpts of the last sign-off run into doc/reports"
+	@echo "make excerpts    short excerpts of the last sign-off runs into doc/reports (drop: doc/reports/dropout)"
 	@echo "make views       hand-off views of both revisions in build/views (make views-check compares their SDC and loads their Liberty)"
 	@echo "make size-table  cells and flops per unit of the synthesized netlist, against the estimate"
 	@echo "make dropout-function  the final drop's patched sources and cases, then its bench, coverage and mutants"
@@ -55,10 +55,11 @@ flows:
 signoff: flows
 	flow/signoff_all.sh
 
-# Short excerpts of the last full sign-off run (worst paths, antenna, IR drop, DRC) for doc/reports
+# Short excerpts of the last full sign-off runs (worst paths, antenna, IR drop, DRC) for doc/reports
 EXCERPT_RUN ?= the last full run
 excerpts:
 	$(PYTHON) flow/excerpts.py build/signoff/ambriza_raw "$(EXCERPT_RUN)" doc/reports
+	$(PYTHON) flow/excerpts.py build/signoff/ambriza_raw_dropout "$(EXCERPT_RUN)" doc/reports/dropout
 
 # Cells and flops per unit, for the size table of the specification
 SIZE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v

@@ -3,7 +3,7 @@ Ambriza-RAW closure summary
 ==============================
 
 This summary follows each class of violation from the first full sign-off of the base revision
-(run 9) to run 26, with its cause, the fix and the figures before and after. The run
+(run 9) to run 27, with its cause, the fix and the figures before and after. The run
 records in ``runs/`` hold the tool lines behind each figure.
 
 Base revision
@@ -76,7 +76,9 @@ passed on it, and ``signoff run --release`` gave SIGNOFF PASS again (29 checks).
 run of ``make signoff``, with the deck's extra rules (2.8 hours of DRC), gave SIGNOFF PASS
 (28 checks) and recorded the same figures. Run 20 built the base again from an empty folder on
 another machine (commit 2d1ed62, its ECO again at 70669bb with the same database), and its
-release run gave SIGNOFF PASS (29 checks) with the same figures. The base has no open class.
+release run gave SIGNOFF PASS (29 checks) with the same figures. Run 27 (``make signoff`` in
+full at ``8d5a49c``, on run 26's databases, which equal run 16's) passed DRC with the extra
+rules again and gave SIGNOFF PASS (28 checks). The base has no open class.
 
 Final drop
 ==========
@@ -88,7 +90,9 @@ to a copy. Run 16 took it to GDS beside the base, in the base's outline, pins an
 on it, and its release run passed every check but slack and record. Run 26 (``make signoff``
 from an empty build folder at ``51bfc7c``) closed the last two classes, the clock-gate enables
 and the clock insertion: every own check passes, sign-off passes every check, and the release
-run gave SIGNOFF PASS (30 checks). The drop has no open class.
+run gave SIGNOFF PASS (30 checks). Run 27 (``make signoff`` in full at ``8d5a49c`` on run
+26's databases) ran DRC with the deck's extra rules as well, with no marker, and gave SIGNOFF
+PASS (29 checks). The drop has no open class.
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +186,11 @@ run gave SIGNOFF PASS (30 checks). The drop has no open class.
 The drop's stand-alone SDC differed from the project's constraints by up to 5.7 ps at the fast
 corner in run 16's ``make views-check`` (limit 5 ps): one file served all three corners with one
 reference register. The views now hold an SDC for each mode at each corner, and on run 20's
-final drop, run 23's base and run 25's final drop (byte for byte run 26's) every mode and
-corner agreed to 0.0 ps.
+final drop, run 23's base and run 25's final drop, and on both revisions in run 27, every mode
+and corner agreed to 0.0 ps.
 
-Final sign-off figures (run 26, ``make signoff`` from an empty build folder at ``51bfc7c``,
-sign-off step at ``b07fc3c``; release runs on its databases):
+Final sign-off figures (run 27, ``make signoff`` in full at ``8d5a49c`` on the databases that
+run 26 built from an empty build folder at ``51bfc7c``; release runs at ``8d5a49c``):
 
 =====================================  ======================  ======================
 Figure                                 Base                    Final drop
@@ -198,9 +202,9 @@ Clock insertion, slow (ns)             2.496 to 2.740          2.691 to 2.865
 Skew, slow (ns)                        0.244 / 0.187           0.174 / 0.241
 Synthesized cells (sign-off)           75,174                  83,244
 Power, workload, typical (mW)          71.67                   78.02
-Verdict                                SIGNOFF PASS, 29        SIGNOFF PASS, 30
-                                       (``--release``)         (``--release``)
+Verdict, full run (drc extra rules)    SIGNOFF PASS, 28        SIGNOFF PASS, 29
+Verdict, ``--release``                 SIGNOFF PASS, 30        SIGNOFF PASS, 31
 =====================================  ======================  ======================
 
-Open: drc with the deck's extra rules was run on the base (run 16, the same database) and not
-on the final drop, whose release run checked the main rules.
+Open: nothing in either revision. Sign-off's DRC leaves layer density out, and the block
+carries no fill, which the chip's fill provides.

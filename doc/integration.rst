@@ -18,8 +18,10 @@ at commit ``5e30f98``), whose database passed ``signoff run --release``. Run
 its release run gave the same figures. The
 tables of the outline, pins, supply stripes, clock insertion, scan chains and
 slack are written by ``make integration-tables`` from that database, the
-chains traced in its netlist and the release run's report. The final drop
-does not pass sign-off yet (see "Final drop").
+chains traced in its netlist and the release run's report. Both revisions
+pass sign-off in full, DRC with the deck's extra rules included (run 27,
+``make signoff`` at ``8d5a49c``). The final drop's own figures are under
+"Final drop".
 
 Hand-off views
 ==============
@@ -79,8 +81,9 @@ OpenSTA and holds its pins to the abstract's. On run 16's base every mode
 and corner agreed within 1.9 ps at the ports and 1.8 ps in worst slack, and
 each model has 241 pins and 270 timing arc sets. Those differences came
 from the reference register of the one file for all three corners; with a
-file for each corner, run 20's final drop agreed to 0.0 ps in every mode and
-corner (worst slack and all 239 ports). ``make views-check-bad`` shows that the comparison fails when the
+file for each corner, run 20's final drop and both revisions in run 27
+agreed to 0.0 ps in every mode and corner (worst slack and all 239 ports).
+``make views-check-bad`` shows that the comparison fails when the
 sample budget is moved by 0.2 ns (37 ports, while the worst slack does not
 change) and that the model check fails on a renamed pin.
 
@@ -117,6 +120,10 @@ The chip grid must feed every TopMetal1 stripe from TopMetal2 over the block
 through TopVia2. Nothing of the block's lies on TopMetal2. Where the feeds
 stand and how wide the TopMetal2 straps must be is given in the
 specification's "Power grid" section.
+
+The block carries no fill. Sign-off's DRC ran the kit's deck without its
+density rules, so the chip's fill must bring every layer and Activ over the
+block up to the kit's density limits.
 
 IR drop
 -------
@@ -285,7 +292,7 @@ Hold, fast corner (ns)             +0.047               +0.056 (``func``),
                                                         +0.016 (``shift``)
 =================================  ===================  ===================
 
-Both revisions pass sign-off (run 26). The drop's clock arrives up to 0.125 ns
+Both revisions pass sign-off (runs 26 and 27). The drop's clock arrives up to 0.125 ns
 later than the base's on ``clk_sample`` at the slow corner, which the chip's
 tree balances from the drop's own Liberty views.
 

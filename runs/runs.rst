@@ -236,3 +236,11 @@ Runs
      - 0
      - base 0 (main rules, release run); drop in run 25's release run
      - base 1.265, drop 1.382 (sign-off)
+   * - Run 27: make signoff in full at 8d5a49c on run 26's stages
+     - both: every own check PASS; sign-off in full, drc with the extra rules, SIGNOFF PASS (base 28, drop 29 checks); make views views-check; release runs SIGNOFF PASS
+     - base +0.202 / drop +0.053 (sign-off)
+     - 0
+     - base +0.047, drop +0.016 (sign-off)
+     - 0
+     - 0 (main and extra rules, both)
+     - base 1.265, drop 1.382 (sign-off)

@@ -11,18 +11,17 @@ final RTL drop adds a dropout qualifier to every lane and must close in the same
 
 ![Routed layout of run 26's base: the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
 
-**Release 1.0** (see "Release"). Run 26 is one `make signoff` from an empty build folder in a
-clean clone of commit `51bfc7c`, which built both revisions to GDS side by side (base on 8
-threads, final drop on 6) and ran every own check on each; its sign-off step read `b07fc3c`,
-which changes no stage input (only `signoff/pending` and the specification). The base passes:
-`signoff run signoff/ambriza_raw.toml --release` on run 26's database gave **SIGNOFF PASS**
-(29 checks), with figures equal to runs 16, 20 and 23 (its databases are byte for byte
-theirs). The final drop now passes too: its clock-gate enables are buffered and its clock
-trims count measured buffer delays (`51bfc7c`), and its flow and sign-off read setup
-+0.053 ns and hold +0.016 ns at their worst, with the clock tree inside its 3.0 ns and
-0.30 ns budgets. Run 25 reran the drop's ECO at the same commit in run 23's build folder and
-gave the same `5_2_route.odb` and `6_final.odb` byte for byte as run 26. The drop's release
-run on run 26's database gave **SIGNOFF PASS** (30 checks). The drop's routed picture is
+**Release 1.0** (see "Release"). Both revisions pass sign-off in the one outline. Run 27 is
+`make signoff` at commit `8d5a49c` with every check: the own checks on each revision and
+`signoff run` on both configurations in full, DRC with the deck's extra rules included, gave
+**SIGNOFF PASS** for the base (28 checks passed) and the final drop (29). Its flow stages were
+those of run 26, which built both revisions to GDS side by side from an empty build folder in
+a clean clone of `51bfc7c` (base on 8 threads, final drop on 6); the commits after it change
+no stage input, so make found every stage current. The release runs at `8d5a49c`
+(`signoff run --release`, the lock compared) gave SIGNOFF PASS on both too. The final drop
+closes with its clock-gate enables buffered and its clock trims counting measured buffer
+delays (`51bfc7c`): setup +0.053 ns and hold +0.016 ns at their worst, with the clock tree
+inside its 3.0 ns and 0.30 ns budgets. The drop's routed picture is
 `doc/images/routed_dropout.png`.
 
 ## RTL freeze
@@ -54,7 +53,7 @@ checks); so did runs 23 (`879a454`) and 26 (`51bfc7c`), both from an empty build
 | Clock-pin slew at most 150 ps (typical corner) | 64.2 ps worst | Run 16 (`5e30f98`), sign-off |
 | Slew, capacitance and fanout within Liberty's limits | none over; worst slew 0.550 ns against 0.595 (log `A_DIN[61]`), worst load 269.3 fF against 300, SRAM outputs at most 22.9 fF against 64 | Run 16 (`5e30f98`), sign-off |
 | Routing, LVS, extracted parasitics complete | 0 of 84,375 nets open, 0 router violations, LVS clean, no partial parasitics (run 12: 16 clock nets open) | Run 16 (`5e30f98`), sign-off |
-| DRC (the kit's deck), antenna | no marker with the extra rules (full run) and the main rules (release run), antenna passes | Run 16 (`5e30f98`), sign-off full and `--release` |
+| DRC (the kit's deck), antenna | no marker with the extra rules (full run) and the main rules (release run), antenna passes | Run 16 (`5e30f98`) and run 27 (`8d5a49c`), sign-off in full; run 16, `--release` |
 | Static IR drop 3% per rail, from the chip's TopMetal2 feed points | 0.113% VDD (1.35 mV), 0.114% VSS (1.37 mV) | Run 16 (`5e30f98`), sign-off |
 | Throughput, at least 0.999 samples per lane per cycle | 1.0000 | bench run `workload`, run 16's sign-off |
 | Size: estimated at about 30,000 cells, corrected to the first six-lane synthesis (about 75,000 synthesized, 86,000 placed) | 75,174 synthesized (71,270 without buffers and ties), 84,103 placed | Run 16 (`5e30f98`), sign-off |
@@ -70,8 +69,8 @@ checks); so did runs 23 (`879a454`) and 26 (`51bfc7c`), both from an empty build
 | Power (workload, typical corner) | 71.67 mW | Run 16 (`5e30f98`), sign-off |
 
 Final drop, run 26 (`make signoff` from an empty build folder at `51bfc7c`, sign-off step at
-`b07fc3c`; own checks, `make final-timing` on run 25's identical database, and sign-off with
-every check but drc, which ran with its main rules in the release run):
+`b07fc3c`, every check but drc; `make final-timing` on run 25's identical database) and run 27
+(`make signoff` in full at `8d5a49c` on run 26's stages, which gave the same sign-off figures):
 
 | Target (specification) | Measured | Run (commit) |
 |---|---|---|
@@ -80,34 +79,34 @@ every check but drc, which ran with its main rules in the release run):
 | Setup at the slow corner, LMS loop with the hold-off term | +0.053 ns (`u_ahb/hrdata[1]`, clk_fabric); lane 5's detector +0.071 ns; grader clock-gate enables +0.39 ns and more (run 24: -0.056 ns, run 20: -0.205 ns) | Run 26, sign-off; run 25, `make final-timing` (equal) |
 | Hold at the fast corner, both modes | +0.056 ns in `func`, +0.016 ns in `shift` (a Gray write pointer into its synchronizer) | Run 26, sign-off; run 25, `make final-timing` (equal) |
 | Slew, capacitance, fanout; routing, LVS, parasitics, crossings, IR drop, antenna, gate-level simulation | pass | Run 26, sign-off |
+| DRC (the kit's deck), main and extra rules | no marker (862 rules) | Run 27 (`8d5a49c`), sign-off in full |
 | Clock insertion at most 3.0 ns and skew at most 0.30 ns per clock, slow corner | clk_sample 2.691 to 2.865 ns, skew 0.174 ns; clk_fabric 2.352 to 2.594 ns, skew 0.241 ns; SRAM lead 0.766 to 0.871 ns (run 24: 3.051 ns, insertion failed) | Run 26, clock report |
 | Scan shift and four-state on the final netlist | pass (24 chains of 377 to 399 flops) | Run 26, own checks |
-| Stand-alone SDC against the project's constraints within 5 ps | 0.0 ps in every mode and corner (setup, hold and all 239 ports); each Liberty reads back with 241 pins as in the abstract | Run 25's database (identical to run 26's), `make revision-views-check` |
+| Stand-alone SDC against the project's constraints within 5 ps | 0.0 ps in every mode and corner (setup, hold and all 239 ports); each Liberty reads back with 241 pins as in the abstract | Run 27 (`8d5a49c`), `make views-check` |
 | Size (synthesized cells, sign-off's count) | 83,244 | Run 26, sign-off |
 | Power (workload, typical corner) | 78.02 mW | Run 26, sign-off |
 
 ## Release
 
-Release 1.0 is declared at the commit that records run 26 (the commit of this README). Its
-figures come from run 26: `make signoff` from an empty build folder at `51bfc7c`, with the
-sign-off step at `b07fc3c`, which changes no stage input. `runs/signoff.csv` holds both
-revisions' figures, recorded by run 26's sign-off runs.
+Release 1.0 is declared at the commit that records run 27 (the commit of this README). Its
+figures come from run 27, `make signoff` at `8d5a49c` with every check, whose flow stages run
+26 built from an empty build folder at `51bfc7c` (the same stage inputs). `runs/signoff.csv`
+holds both revisions' figures, which run 27's sign-off runs recorded again unchanged.
 
-- Base: every own check passes, and `signoff run signoff/ambriza_raw.toml --release` on run
-  26's database gave SIGNOFF PASS (29 checks). Run 16's full run passed DRC with the extra
-  rules on the same database (runs 20, 23 and 26 rebuilt it byte for byte).
-- Final drop: every own check passes, run 26's sign-off run passed every check it ran (all but
-  drc), and `signoff run signoff/ambriza_raw_dropout.toml --release` on run 26's database
-  gave **SIGNOFF PASS** (30 checks), as it did on run 25's identical database.
-- Views: `make views` and `make views-check` on the base (run 23, the same database) and the
-  drop's views check on run 25's database (above).
+- Base: every own check passes, and `signoff run signoff/ambriza_raw.toml` in full gave
+  SIGNOFF PASS (28 checks passed), DRC with the extra rules included. The release run at
+  `8d5a49c` gave SIGNOFF PASS (30 checks, the lock among them).
+- Final drop: every own check passes, and `signoff run signoff/ambriza_raw_dropout.toml` in
+  full gave SIGNOFF PASS (29 checks passed), DRC with the extra rules included. The release
+  run at `8d5a49c` gave SIGNOFF PASS (31 checks, the lock among them).
+- Views: `make views views-check` at `8d5a49c` on run 27's databases wrote every view of both
+  revisions; each stand-alone SDC times within 0.0 ps of the project's constraints in every
+  mode and corner, and each Liberty loads with 241 pins as in the abstract.
+- Report excerpts of run 27's sign-off runs are in `doc/reports` (base) and
+  `doc/reports/dropout` (`make excerpts`).
 
-Open:
-
-- DRC with the deck's extra rules was not run on the final drop at this release (about three
-  hours); the release runs check the main rules. The base passed the extra rules in run 16.
-- `make signoff` in full (every check, drc with its extra rules) in one run for both
-  revisions: run 26 left drc out of its sign-off step.
+Nothing is open in `signoff/pending`. Not checked: sign-off's DRC notes that layer density was
+not checked, and the block carries no metal or active fill (see the integration notes).
 
 ## Status of the deliverables
 
@@ -135,7 +134,7 @@ Open:
   netlist with and without supply pins, SPEF and Liberty at the slow, typical and fast corners,
   and a stand-alone SDC for `func` and `shift` at each corner into `build/views/REVISION/`.
   `make views-check` times each SDC against the project's constraints at its corner and loads
-  each Liberty (run 23's base and run 20's drop: 0.0 ps in every mode and corner).
+  each Liberty (run 27, both revisions: 0.0 ps in every mode and corner).
   *Ambriza-RAW integration notes* give the chip team the pins, supply, clocks, budgets,
   resets, scan and SRAM ties, with tables from run 16's base.
 - Final drop (dropout qualifier): an ECO on the frozen base. Its changes to the RTL, the model,
@@ -159,6 +158,9 @@ Open:
   (one stage more, on a path with 0.4 ns or more to spare). The drop's trims count measured
   buffer delays (0.13 and 0.12 ns) that run 24's database gave; the base's trim keeps its first
   estimates (0.11 and 0.07 ns), which made its groups later than planned too, within its budgets.
+- Layer density is not checked by sign-off, and the block has no fill of its own, so the
+  chip's fill must bring Metal1 to TopMetal1 and Activ over the block to the kit's density
+  rules.
 - The drop's hold in `shift` at the fast corner is +0.016 ns (a Gray write pointer into its
   synchronizer), the thinnest margin of either revision.
 - Each ECO pass that changes a net routes the clock nets with a non-default rule again, and each
