@@ -64,6 +64,12 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {gr_valid gr_data[*]}]
 
+# Design slew limit
+# 1.0 ns against Liberty's 2.507 ns, so that a later fix in metal alone never inherits a slow
+# edge that only a larger cell would cure. At global route 52 of run 28's 84,090 base nets were
+# above it at the slow corner (99.9% under 0.943 ns).
+set_max_transition 1.0 [current_design]
+
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set sample_clock [at_mean_arrival clk_sample]

@@ -366,3 +366,137 @@ dropout-function``, whose figures are in *Ambriza-RAW specification*, section
 taken out of the model in turn, and the records of the lanes named above then
 change, so the bench would fail on RTL without it. The RTL without the fixes
 was not built.
+
+Spare cells and the metal-only change
+=====================================
+
+The plan of release 1.1 (spare cells and the margins for a change in metal)
+and of release 1.2 (``TAP_HOLD`` resetting to 0x04, made in metal on both
+revisions) was reviewed in the same way, by a reviewer who had no part in it
+and saw the statement of work, the specification and the plan. The cases
+were a fix in each slice of the strip and in each clock domain, a
+reset-value change, a flop added to a lane's pipeline, and the flow's steps
+after the islands are placed, worked on run 28's synthesized netlist and
+databases. The fixes are in *Ambriza-RAW specification*, sections "Spare
+cells" and "Metal-only change".
+
+The review found these sound: 72 islands and the tie groups of at most
+eight inputs, the reach of 150 um in the band, under the log and in the
+channels (132.5 um at most on run 28's placement), the scan stitching and the
+floorplan check leaving the spares out, a ``dont_touch`` spare buffer kept
+by the timing-driven placement's buffer removal, the slack of the
+``tap_hold[1]`` paths (4.45 ns to the lanes, 5.65 ns to ``hrdata[1]``), and
+the slew limit against the SRAM inputs' and the clock pins' own limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The planned edit of ``tap_hold[1]`` (an inverter at ``D``, a second
+       one after the old output inverter) leaves the hold term of the
+       next-state logic on the flip-flop's output, which now holds the bit
+       true. With the write not selected, ``D`` is then the inverse of the
+       stored bit, and the register toggles at every edge of its gated
+       clock: at the first edge after reset and at every write to the loop
+       bank.
+     - high
+     - One spare inverter at ``D``. The loads of the bit move to the
+       flip-flop's output, and the old output inverter drives only the hold
+       term.
+     - equivalence of the release 1.2 netlist with the changed RTL, and the
+       ``ahb`` run on that netlist (reset values and read-back)
+   * - E2
+     - ``tap_hold_reset`` stands only as an extra run, which a release and
+       the gate-level runs do not count, and its lane checks would not see
+       E1, since the eight toggles before the lanes start leave the bit at 0.
+     - medium
+     - The bench's register table gives the new reset value, so the ``ahb``
+       run, one of the twelve runs, reads it on the RTL and on every
+       netlist. ``tap_hold_reset`` stays an extra run for the effect on the
+       lanes, because the bench holds twelve runs at most.
+     - ``ahb`` and ``tap_hold_reset`` on release 1.1's RTL (fail) and on the
+       patched copy (pass)
+   * - E3
+     - Spare flip-flops with their clock tied low are 144 unclocked
+       registers, and the constraints check of the flow's CI step (and
+       sign-off's) fails on them. A trial of the plan to global placement
+       failed there: "There are 144 unclocked register/latch pins".
+     - high
+     - Each island's two flip-flops are clocked from ``clk_sample`` and
+       ``clk_fabric``, so the trees take them as sinks.
+     - ``make ci``, the constraints check in every mode
+   * - E4
+     - An ECO flip-flop moved to a new clock leaf, reset net or ``scan_en``
+       net adds a load where sign-off allows eight. In run 28, 411 of 1,394
+       clock leaves, 690 of 1,476 reset nets and 724 of 1,435 scan enable
+       nets already drive eight, and the plan left the reset on its tie.
+     - medium
+     - A spare flip-flop keeps the leaf that the tree gave it and takes an
+       enable through the spare multiplexer. Its reset and scan enable move
+       to a net of its domain with fewer than eight loads.
+     - sign-off's electrical check on each release 1.2 database
+   * - E5
+     - OpenDB refuses to connect or disconnect a pin of a ``dont_touch``
+       instance or net (ODB-0369, ODB-0370), so the change stage cannot
+       edit the spares or lift a tie.
+     - medium
+     - The stage clears ``dont_touch`` on the spares and tie nets that it
+       uses before it edits them.
+     - the change stage on each revision's release 1.1 database
+   * - E6
+     - The margin of 0.10 ns counts only the wire that a strong spare
+       drives. The 150 um leg to the spare is driven by the original cell,
+       and from an ``o21ai_1`` the detour costs 0.47 ns with a spare
+       ``inv_4`` and 0.69 ns with an ``inv_1``, and slews near the 1.0 ns
+       limit.
+     - medium
+     - The specification gives the detour's cost and places a fix only on a
+       path whose slack exceeds it, or moves a weak driver's load to a spare
+       ``buf_4`` or ``inv_4`` first. The 0.10 ns margin is for paths that the
+       reroute moves.
+     - sign-off timing of each release 1.2 database
+   * - E7
+     - A stage added inside a lane's loops breaks the loop budgets, and a
+       12-bit register needs six islands, the sixth 226 to 271 um away.
+     - medium
+     - The specification bounds a metal change to a few bits near the
+       change, and stages to places outside the loops.
+     - no run (a rule of the plan)
+   * - E8
+     - On the grid x = 97.2 + 175.2 k um the open area's corner by lane 1's
+       west keep-out, (936.9, 8.6) um, lies 154.4 um from the nearest island.
+     - low
+     - The open area's five islands are spaced evenly over its width, so
+       the corner is 115 um away.
+     - the floorplan check's spare rule on every placement
+   * - E9
+     - The mix has no delay cell, while 442 of the 8,785 scan inputs in
+       run 28 are reached through a cell for hold. A new scan link in metal
+       would have none.
+     - low
+     - One ``sg13g2_dlygate4sd3_1`` in each island.
+     - no run (no release 1.2 change adds a scan link)
+   * - E10
+     - A rerouted net with an antenna violation cannot take a diode, which
+       is a new cell and fails the frozen base layers.
+     - low
+     - The change stage repairs antennas with layer jumpers only, and each
+       island holds a spare ``sg13g2_antennanp``.
+     - sign-off's antenna check on each release 1.2 database
+   * - E11
+     - The middle row of islands at x = 447.6, 1,323.6, 2,199.6 and
+       3,075.6 um lands on the level-2 spine buffers of both clocks (y 430 to
+       449 um), which the legalizer would then push off by about 20 um, each
+       by a different distance.
+     - low
+     - The middle row stands 21 um above the band's centre, clear of the
+       trunks and the spine, and the clock script keeps its buffers 10 um
+       clear of every spare.
+     - the clock report and sign-off's clock checks on each release 1.1
+       database

@@ -1879,6 +1879,260 @@ Gate-level simulation, equivalence, crossings, timing and layout of the drop
 have not been checked, since its flow has not run. The synthesis above served
 only to count its cells and flops.
 
+Spare cells
+===========
+
+A late change to the function, made after the base layers are ordered, can
+only rewire what is already on the die. Release 1.1 of both revisions
+therefore carries islands of unused cells spread over the whole strip, and
+release 1.2 makes its fix with them in metal alone (section "Metal-only
+change"). The outline, pins, pin order, macro places and grid are those of
+release 1.0.
+
+Mix
+---
+
+The mix follows the logic that a fix would touch. The synthesized base is
+mostly two-input NAND and NOR gates, inverters, AOI21 and OAI21 carry and
+select logic, XOR and XNOR for the adders, and reset flip-flops (run 28:
+17,942 ``nand2``, 7,791 ``inv``, 6,375 ``nor2``, 5,189 ``o21ai``, 4,618
+``xnor2``, 4,454 ``a21oi``, 2,583 ``xor2`` and 8,785 flip-flops of 75,174
+cells). Each island holds the following.
+
+========================  =====  ==========  ===========================================
+Cell                      Count  Area, um^2  Typical use
+========================  =====  ==========  ===========================================
+``sg13g2_inv_1``          2      10.89       polarity, a reset value stored inverted
+``sg13g2_inv_4``          1      10.89       driving a long or heavy net
+``sg13g2_buf_4``          1      14.52       a repeater
+``sg13g2_dlygate4sd3_1``  1      16.33       hold delay, as on the scan links
+``sg13g2_nand2_1``        2      14.52       enables, decodes
+``sg13g2_nor2_1``         2      14.52       enables, decodes
+``sg13g2_a21oi_1``        1      9.07        a gated term, a carry
+``sg13g2_o21ai_1``        1      9.07        a gated term, a carry
+``sg13g2_mux2_1``         1      18.14       a select, a hold loop for an enable
+``sg13g2_xor2_1``         1      14.52       a sum bit, a compare
+``sg13g2_xnor2_1``        1      14.52       a sum bit, a compare
+``sg13g2_sdfrbpq_1``      2      127.01      one state bit in each clock domain
+``sg13g2_antennanp``      1      5.44        an antenna diode for a rerouted net
+``sg13g2_tielo``          5      36.29       ties every input but resets and clocks
+``sg13g2_tiehi``          1      7.26        holds the flip-flops' resets inactive
+island                    23     322.99
+========================  =====  ==========  ===========================================
+
+The spare flip-flops are the scan twin with an active-low reset that every
+register of the design uses. No clock gate is spare. A change to the gating
+of a register group is made in the logic of the gate's enable, and a new
+gated register is made with a spare multiplexer that holds its value, which
+equivalence proves as an enable. A new gated branch would need a balanced
+branch of the tree, which is not a metal change.
+
+Islands
+-------
+
+The islands are placed on a grid after the power grid and before the
+logic's global placement, as fixed cells, so the placer works around them.
+Their instances are named ``spare_<row>_<column>_<cell>_<index>`` (for
+example ``spare_b1_07_nand2_1`` or ``spare_s_09_flop_fabric``), and the tie
+nets ``spare_<row>_<column>_low_<index>`` and ``spare_<row>_<column>_high``,
+so that every spare can be found by the pattern ``spare_*``. Rows are
+``b0`` to ``b2`` in the band from south to north, ``s`` and ``n`` in the
+macro rows, and the column is the nearest of the band's columns. An island
+is three rows high and 28.8 um wide.
+
+The band between the macro rows (y 144.53 to 733.32 um) gets three rows of
+20 islands at x = 97.2 + 175.2 k um. The outer rows stand at the band's
+sixths (y = 242.66 and 635.19 um). The middle row stands 21 um above the
+band's centre (y = 459.93 um), because the clock trunks and the spine run
+between y = 424 and 441 um and the clock script keeps its buffers 10 um
+clear of every spare. The south row's open west end (x 9.6 to 937.04 um)
+gets five islands spaced evenly, 185.5 um apart, and each channel between
+macros, and at the east end of each row, one at its centre. That makes
+60 + 5 + 7 = 72 islands. Each island is placed at the legal site nearest its
+grid point that is clear of macros and keep-outs.
+
+With that grid every register, in the band, the open area or a channel, lies
+within 150 um of an island's centre. In the band the worst case lies between
+the lower two rows, half of their 217.3 um apart and half a column off,
+sqrt(87.6^2 + 108.6^2) = 139.5 um. Under the log it is 140.2 um, and in the
+open area 115 um. That covers each lane's logic, the collection chain, the
+register file, the AHB slave and the log's interface, wherever the placer
+puts them. The floorplan check measures the distance for every flip-flop on
+the placed database and fails above 150 um.
+
+The islands take 72 x 322.99 = 23,253 um^2 and 1,656 cells, 1.95% of the
+1,190,359 um^2 of cells that the base placed in run 9. Utilization by the
+rule of "Die" counts the design's cells without the spares, and the
+floorplan check holds that figure to the limit of each revision. It prints
+the spares' area beside it (22,861 um^2, since the rule leaves antenna cells
+out) and the utilization with the spares.
+
+Ties and pins
+-------------
+
+Every spare input but the flip-flops' clocks is tied through the island's
+tie cells, never straight to a rail, so that a metal change can lift one
+input from its tie wire. The flip-flops' ``RESET_B`` go to the ``tiehi``
+output, so a spare flip-flop holds 0 with its reset released, and every
+other input to a ``tielo`` output. Sign-off holds every net of this kit to
+eight loads, so the island has five ``tielo`` cells, one for each group: the
+inverters, buffer and NAND gates (8 inputs), the NOR and AOI gates (7), the
+OAI gate and the multiplexer (6), the XOR and XNOR gates, the delay cell and
+the diode (6), and the two flip-flops' ``D``, ``SCD`` and ``SCE`` (6).
+Outputs stay open. The spares and their tie nets are ``dont_touch``, so no
+repair resizes, buffers or removes them, and a metal change clears that mark
+on what it uses.
+
+The flip-flop ``flop_sample`` of each island is clocked from
+``clk_sample`` and ``flop_fabric`` from ``clk_fabric``. Both are connected
+to their clock port before placement, so each clock tree takes them as
+sinks and balances them like any register. A flip-flop with its clock tied
+off is an unclocked register, which the constraints check of the flow and
+of sign-off fails. The 144 spare sinks are 1.6% of the trees' registers.
+
+A spare flip-flop that a change puts to use keeps its clock leaf, so that
+no leaf of the tree, most of which already drive the eight loads that
+sign-off allows, gains a load. A register behind a clock gate is made with
+the spare multiplexer as a hold loop. Its ``RESET_B`` moves from the tie to
+the nearest net of its domain's reset tree that drives fewer than eight
+loads. The spare flip-flops are in no scan chain. One that is put to use
+joins the chain of its clock domain: the link from the nearest chained
+register's ``Q`` to its successor's ``SCD`` is cut and the new flip-flop
+put between them, through the island's delay cell where that link's hold
+needs it, and its ``SCE`` moves to a ``scan_en`` net with fewer than eight
+loads. The chain grows by one, within its 400, and the scan shift
+simulation then covers it.
+
+Reach of a change
+-----------------
+
+A change uses the spares within reach of the logic it fixes. The four
+islands nearest any register lie within about 260 um and hold four
+flip-flops of each domain, so a change of a few bits is a metal change and a
+register of a whole word is not. A stage added to a lane's pipeline must
+also lie outside the timing and LMS loops, which may not gain a cycle
+(section "Loop budgets"). A register on the samples ahead of stage 0 takes
+7 flip-flops in the sample domain (6 bits and the valid), one from each of
+the seven nearest islands.
+
+Margins for a metal-only change
+-------------------------------
+
+A metal change cannot resize a cell or add one, so the margins that a fix
+needs must be left by release 1.1. Setup slack must be at least 0.10 ns at
+the slow corner in ``func`` on both revisions at sign-off (release 1.0 left
++0.053 ns on the drop, from ``u_ahb/read_address[2]`` to
+``u_ahb/hrdata[1]``). Every repair of the flow from the clock tree on keeps
+0.10 ns, and the repairs on the routed database 0.15 ns for the reroute that
+follows them. That margin covers paths that a change does not touch but
+whose wires its reroute moves. A path that a change does touch carries the
+detour to its spares, which costs more.
+
+=====================================  ===========================================
+Detour of 150 um to a spare and back   Added delay at the slow corner
+=====================================  ===========================================
+leg from an ``o21ai_1`` (26 fF)        0.30 ns
+then a spare ``inv_4``                 0.47 ns in all
+then a spare ``inv_1``                 0.69 ns in all
+=====================================  ===========================================
+
+A fix therefore goes on a path whose slack exceeds its detour, or moves a
+weak driver's load onto a spare ``buf_4`` or ``inv_4`` first. The release
+1.2 change below has more than 4 ns to spare on every path it touches.
+
+Slews are held to a design limit well under Liberty's 2.507 ns, because a
+slow edge is what a fix in metal cannot cure. In release 1.0 an
+``sg13g2_o21ai_1`` in the drop drove 116 fF at 1.75 ns of slew on that worst
+path, and the base's datapath clock-gate enable of lane 0, an
+``sg13g2_nand3_1`` driving 139 fF, had 1.88 ns at the gate's ``GATE`` pin at
+the slow corner in ``shift``. The constraints set ``set_max_transition`` on
+the design at the limit that "Slew limit" derives, and the flow repairs to it
+with its usual 10% margin. The limit applies to every net, data nets and
+clock-gate enables among them. The clock pins stay under their own 0.15 ns
+bar and the SRAM inputs under their Liberty's 0.595 ns.
+
+Slew limit
+----------
+
+The limit is 1.0 ns at every corner, 40% of Liberty's. Run 28 rebuilt
+release 1.0 and measured the worst slew at the loads of every net of the
+base, in ``func`` at the slow corner on its global-route parasitics after
+the clock tree.
+
+==============  ============  ==============
+Slew above      Nets          Share
+==============  ============  ==============
+0.5 ns          1,153         1.4%
+0.8 ns          204           0.24%
+1.0 ns          52            0.06%
+1.2 ns          16            0.02%
+1.5 ns          0
+==============  ============  ==============
+
+Half of the 84,090 nets are under 0.139 ns and 99.9% under 0.943 ns. A limit
+of 1.0 ns therefore takes only the tail, and the repair buffers or resizes
+tens of drivers rather than thousands. The tail is what routing stretches
+further: the edges of 1.75 and 1.88 ns above were read on routed wires.
+
+Metal-only change
+=================
+
+Release 1.2 makes one functional fix in metal on release 1.1 of each
+revision.
+
+The fix
+-------
+
+``TAP_HOLD`` resets to 0x04, which holds only the centre tap g2. It used to
+reset to 0x06, holding g1 and g2. The model run of review case S6 shows that
+g1 held at a ``TAP_INIT`` unlike the channel skews the target, puts the
+sampling phase about 0.4 bit off and leaves 595 of 2,000 codewords not
+complete on the bench's channel, while holding only g2 finds the channel and
+keeps the phase within 0.1 bit (*Ambriza-RAW design review*, case S6).
+Firmware that writes ``TAP_HOLD`` sees no change.
+
+The fix is written as an RTL change first. Release 1.1's sources stay as
+they are, and the change is a patch on them in ``eco/``, applied to a copy as
+the final drop's patch is, after that patch for the drop. The patch changes
+the reset value in the register file, the reference model and the bench's
+register table, and adds the model case ``tap_hold_reset``, which runs the
+lanes on the bench's channel with every setting written but ``TAP_HOLD``.
+On release 1.1's RTL the bench's ``ahb`` run, which reads every register's
+reset value, and ``tap_hold_reset`` fail.
+
+In the netlist the register bit ``tap_hold[1]`` is a reset flip-flop that
+stores the bit inverted, since the design's registers reset to 0. Its
+output feeds an inverter, whose output is the bit for the lanes and the
+read-back, and also the scan chain and the hold term of its own next-state
+logic, which selects between the old value and the write data. The change
+stores the bit true. A spare inverter goes in front of the flip-flop's
+``D``, the loads of the bit move to the flip-flop's output, and the old
+inverter then drives only the hold term, which must still see the stored
+value inverted. Moving only the output would make the hold term see the
+bit true, and the register would toggle at every edge of its gated clock.
+No cell is added, moved or resized. The inverter comes from the island
+nearest the register file.
+
+Change file and stage
+---------------------
+
+The netlist edits are a change file for each revision in ``eco/``, one
+directive a line: which spare is used, which pins are disconnected and
+connected, and which nets are cut. A stage of the flow applies it to that
+revision's release-1.1 final database. It clears ``dont_touch`` on the spares
+and tie nets that it uses, checks that every pin it names exists and ends on
+the net it should, removes the wires of the touched nets only, routes them
+again, repairs antennas with layer jumpers only, since a diode would be a new
+cell, and writes the release-1.2 database and GDS.
+
+Each revision's change has its own sign-off configuration with that
+revision's limits, a ``[frozen]`` table whose start is its release-1.1 final
+database and which keeps the base layers, ports, pins, pin order and
+outline, and the netlist synthesized from the changed RTL as the reference
+for equivalence. After the change, timing may be repaired only in metal,
+with spare buffers and rerouting. A miss that would need the base layers
+stays listed with its figure and the fix in all layers that it needs.
+
 Verification plan
 =================
 

@@ -57,8 +57,10 @@ set row_height 3.78
 # macro footprints. The base's die is sized for 50%, and the point of margin covers the snapping
 # of the die to rows and sites and the spread between placement runs. The drop keeps that die,
 # so its target is the base's measured 50.45% grown by the drop's 8% of added logic.
+# The spare islands are counted apart: the limit holds the design's own cells.
 lassign [dict get $utilization_limits $revision] utilization_target utilization_margin
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -67,7 +69,11 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getType] eq "CORE"} {
-        set cell_area [expr {$cell_area + $area}]
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
         if {![$inst isPlaced]} {
             incr unplaced
         }
@@ -75,9 +81,11 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
+set utilization_spares [expr {100.0 * ($cell_area + $spare_area) / $free_area}]
 verdict [expr {$unplaced == 0 && $utilization <= $utilization_target + $utilization_margin}] utilization \
-    [format "%.2f%% (%.0f um2 of cells in %.0f um2), %s limit %.1f%%, %d cells unplaced" \
-        $utilization $cell_area $free_area $revision [expr {$utilization_target + $utilization_margin}] $unplaced]
+    [format "%.2f%% without spares (%.0f um2 of cells in %.0f um2), %s limit %.1f%% on that figure, %d cells unplaced; spares %.0f um2, %.2f%% with them" \
+        $utilization $cell_area $free_area $revision [expr {$utilization_target + $utilization_margin}] $unplaced \
+        $spare_area $utilization_spares]
 
 # Die aspect
 set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -546,6 +554,107 @@ if {$top_shapes} {
 verdict [expr {[llength $faults] == 0}] layers \
     [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "signals $min_layer to $max_layer, supply pins on TopMetal1, TopMetal2 empty"}]
 
+# Spare islands
+# Every island holds the same cells, fixed and dont_touch. An unused spare has each input on a
+# tie cell's net (resets on a tiehi, clocks on a clock net, the rest on a tielo), no tie net
+# carries more than eight pins, and every register lies within 150 um of an island's centre.
+set spare_reach 150.0
+set island_cells {}
+set island_boxes {}
+set faults {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[a-z0-9]+_[0-9]+)_} [$inst getName] -> island]} {
+        continue
+    }
+    dict incr island_cells $island
+    set box [$inst getBBox]
+    set corners [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    if {[dict exists $island_boxes $island]} {
+        lassign [dict get $island_boxes $island] lx ly ux uy
+        set corners [list [expr {min($lx, [lindex $corners 0])}] [expr {min($ly, [lindex $corners 1])}] \
+            [expr {max($ux, [lindex $corners 2])}] [expr {max($uy, [lindex $corners 3])}]]
+    }
+    dict set island_boxes $island $corners
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+        lappend faults "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    if {![$inst isDoNotTouch]} {
+        lappend faults "[$inst getName] is not dont_touch"
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {L_LO L_HI}} {
+            set used 1
+        }
+    }
+    if {$used} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set tie [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+        set net [$iterm getNet]
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [[[$other getInst] getMaster] getName]
+                }
+            }
+        }
+        if {$pin eq "CLK"} {
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0} {
+                lappend faults "[$inst getName]/CLK is on no clock net"
+            }
+        } elseif {$driver ne $tie} {
+            lappend faults "[$inst getName]/$pin is on [expr {$driver eq "" ? "no driver" : $driver}], not a $tie"
+        } elseif {[llength [$net getITerms]] > 9} {
+            lappend faults "tie net [$net getName] carries [expr {[llength [$net getITerms]] - 1}] pins"
+        }
+    }
+}
+set island_sizes [lsort -unique [dict values $island_cells]]
+if {[dict size $island_cells] == 0} {
+    lappend faults "no spare island"
+} elseif {[llength $island_sizes] != 1} {
+    lappend faults "islands hold [join $island_sizes {, }] cells, not one count"
+}
+set centres [lmap {island corners} $island_boxes {
+    lassign $corners lx ly ux uy
+    list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]
+}]
+set farthest 0.0
+set farthest_register ""
+set registers 0
+if {[llength $centres]} {
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        incr registers
+        set box [$inst getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set nearest 1e9
+        foreach centre $centres {
+            set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_register [$inst getName]
+        }
+    }
+}
+if {$farthest > $spare_reach} {
+    lappend faults [format "%s lies %.1f um from the nearest island, more than %.0f um" $farthest_register $farthest $spare_reach]
+}
+verdict [expr {[llength $faults] == 0}] spares \
+    [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : [format "%d islands of %s cells, %.0f um2; %d registers within %.1f um of an island (%s farthest)" \
+        [dict size $island_cells] $island_sizes $spare_area $registers $farthest $farthest_register]}]
+
 # Scan chains
 # Each chain runs from scan_in through the flops' SCD pins to its scan_out gate, holds at
 # most 400 flops, and stays in one clock domain.
@@ -602,8 +711,12 @@ foreach inst [$block getInsts] {
     if {$scan_input eq "NULL"} {
         continue
     }
-    lappend scan_flops $inst
     set source [driver_of $scan_input]
+    if {[string match spare_* [$inst getName]] && [lindex $source 0] eq "inst" &&
+        [[[lindex $source 1] getMaster] getName] eq "sg13g2_tielo"} {
+        continue
+    }
+    lappend scan_flops $inst
     switch [lindex $source 0] {
         port {
             dict set heads [lindex $source 1] $inst

@@ -26,7 +26,7 @@ proc ::ambriza_driver {iterm} {
 set leaf_nets {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match sg13g2_*lgcp* [$master getName]]} {
+    if {[$master isBlock] || [string match sg13g2_*lgcp* [$master getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock_pin [$inst findITerm CLK]

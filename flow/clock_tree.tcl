@@ -30,10 +30,12 @@ proc ::ambriza_clock_buffer {name master x y net} {
     return $out
 }
 
-# Macros and placement blockages that a buffer must stay clear of
+# Macros, placement blockages and spare cells that a buffer must stay clear of. The spares are
+# fixed, so a buffer placed on one would be pushed off it by the legalizer, by a different
+# distance on each branch.
 set obstacles {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
         lappend obstacles [$inst getBBox]
     }
 }

@@ -62,6 +62,9 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
 export HOLD_SLACK_MARGIN = 0.05
+# Setup keeps 0.10 ns in every repair from the clock tree on, the margin that a later change in
+# metal alone needs at sign-off (specification, "Margins for a metal-only change")
+export SETUP_SLACK_MARGIN = 0.10
 
 # Placement
 export PLACE_DENSITY = 0.60

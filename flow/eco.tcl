@@ -100,8 +100,8 @@ foreach {net slow fast} [concat {*}[dict values $wires]] {
 
 # Repair with margins
 # The changed nets are routed again after the repair, and their new wires differ from what it
-# assumed, so every limit keeps some room: 10% on slew and capacitance, 50 ps on setup, and
-# the flow's hold margin.
+# assumed, so every limit keeps some room: 10% on slew and capacitance, 150 ps on setup (the
+# 100 ps that sign-off must show, and 50 ps for the reroute), and the flow's hold margin.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # The new and upsized buffers stay dont_touch through the timing repair, which would otherwise
@@ -118,7 +118,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
-repair_timing -setup -setup_margin 0.05 -max_passes 200 -verbose
+repair_timing -setup -setup_margin 0.15 -max_passes 200 -verbose
 puts "after the repair, before routing"
 report_worst_slack -max
 report_worst_slack -min

@@ -20,6 +20,7 @@ RTL_FILES := $(addprefix $(DESIGN_SOURCE)/,$(shell python3 -c "import json; prin
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) constraints/ambriza_raw.sdc flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt \
     flow/pdn.tcl flow/scan.tcl flow/tracks.tcl flow/fastroute.tcl
+SPARE_INPUTS := flow/spare_cells.tcl
 GLOBAL_PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/macro_outputs.tcl constraints/ambriza_raw.sdc
 PLACE_INPUTS := flow/config.mk flow/detail_place.tcl
 CTS_INPUTS := flow/config.mk flow/late.mk flow/clock_tree.tcl flow/clock_repeaters.tcl flow/balance_clock.tcl flow/clock_groups.tcl flow/fastroute.tcl \
@@ -35,15 +36,17 @@ ifneq ($(ECO_LATE),)
 ECO_INPUTS += flow/late_setup.tcl flow/late_hold.tcl $(if $(ECO_LATE_SKEW),flow/late_skew.tcl)
 # The second trim comes after the last setup repair, so it delays no register group by more
 # than the setup slack of its launched paths less this margin (run 23: the second trim took
-# three grader clock-gate enables from +0.07 to -0.06 ns).
-CLOCK_TRIM_SETUP_MARGIN_NS ?= 0.05
+# three grader clock-gate enables from +0.07 to -0.06 ns). The margin is the repairs' 0.15 ns,
+# so that the trim leaves sign-off the 0.10 ns that a later change in metal needs.
+CLOCK_TRIM_SETUP_MARGIN_NS ?= 0.15
 ECO_LATE_KEY := late $(ECO_LATE) span $(LATE_SETUP_SPAN) window $(CLOCK_TRIM_WINDOW_NS) trim setup margin $(CLOCK_TRIM_SETUP_MARGIN_NS)$(if $(ECO_LATE_SKEW), skew $(ECO_LATE_SKEW))$(if $(CLOCK_TRIM_CELL_NS), cells $(CLOCK_TRIM_CELL_NS))$(if $(CLOCK_TRIM_CEILING_NS), ceiling $(CLOCK_TRIM_CEILING_NS))$(if $(LATE_GATE_MARGIN), gate margin $(LATE_GATE_MARGIN))
 endif
 
 content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call content_hash,$(SYNTH_INPUTS),synth)
 FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
-GLOBAL_PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_INPUTS),$(FLOORPLAN_HASH))
+SPARE_HASH := $(call content_hash,$(SPARE_INPUTS),$(FLOORPLAN_HASH))
+GLOBAL_PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_INPUTS),$(SPARE_HASH))
 PLACE_HASH := $(call content_hash,$(PLACE_INPUTS),$(GLOBAL_PLACE_HASH))
 CTS_HASH := $(call content_hash,$(CTS_INPUTS),$(PLACE_HASH))
 GLOBAL_ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
@@ -53,6 +56,7 @@ FINISH_HASH := $(call content_hash,$(FINISH_INPUTS),$(ECO_HASH))
 
 SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
+SPARE_STAMP := $(FLOW_STAMPS)/spare.$(SPARE_HASH)
 GLOBAL_PLACE_STAMP := $(FLOW_STAMPS)/global_place.$(GLOBAL_PLACE_HASH)
 PLACE_STAMP := $(FLOW_STAMPS)/place.$(PLACE_HASH)
 CTS_STAMP := $(FLOW_STAMPS)/cts.$(CTS_HASH)
@@ -73,11 +77,12 @@ FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 CHECK_ROUTES_DB ?= $(FINAL_ODB)
 BAD_ROUTES := tests/cases/bad_routes
 
-.PHONY: check-routes check-routes-bad synth floorplan global-place place cts global-route route eco finish ci-place early check-floorplan check-floorplan-bad placed-png routed-png report-place \
+.PHONY: check-routes check-routes-bad synth floorplan spare-cells global-place place cts global-route route eco finish ci-place early check-floorplan check-floorplan-bad placed-png routed-png report-place \
     clock-report clock-report-bad clock-report-final route-report final-timing trim-arrivals
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
+spare-cells: $(SPARE_STAMP)
 global-place: $(GLOBAL_PLACE_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
@@ -95,11 +100,18 @@ $(SYNTH_STAMP):
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
-	rm -f $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/global_place.* $(FLOW_STAMPS)/place.* $(LATER_STAMPS)
+	rm -f $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/spare.* $(FLOW_STAMPS)/global_place.* $(FLOW_STAMPS)/place.* $(LATER_STAMPS)
 	$(ORFS) do-floorplan
 	touch $@
 
-$(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
+# Spare-cell islands on the floorplan with its grid, into the database that placement reads
+$(SPARE_STAMP): | $(FLOORPLAN_STAMP)
+	rm -f $(FLOW_STAMPS)/spare.* $(FLOW_STAMPS)/global_place.* $(FLOW_STAMPS)/place.* $(LATER_STAMPS)
+	SPARE_DB_IN=$(FLOW_RESULTS)/2_4_floorplan_pdn.odb SPARE_DB_OUT=$(FLOW_RESULTS)/2_floorplan.odb \
+	    $(OPENROAD_RUN) flow/spare_cells.tcl 2>&1 | tee $(FLOW_LOGS)/2_5_spare_cells.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+$(GLOBAL_PLACE_STAMP): | $(SPARE_STAMP)
 	rm -f $(FLOW_STAMPS)/global_place.* $(FLOW_STAMPS)/place.* $(LATER_STAMPS)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@

@@ -62,9 +62,10 @@ proc clock_port {inst} {
 }
 
 # Flops by clock domain
+# Spare flops stay out of the chains until a metal change puts one to use.
 set domains {clk_sample {} clk_fabric {}}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
         continue
     }
     set domain [clock_port $inst]

@@ -22,7 +22,7 @@ source $::env(FLOW_DIR_PROJECT)/eco_route.tcl
 # sign-off does not time at this period.
 load_routed late_setup func
 
-set margin 0.05
+set margin 0.15
 set span [expr {$::env(LATE_SETUP_SPAN) * 1.0}]
 set repeater sg13g2_buf_8
 set block [ord::get_db_block]

@@ -5,6 +5,10 @@ design = "build/dropout/src/design.json"
 # The level is about 90,000 cells, so every tool gets three times its usual time.
 patience = 3
 
+# the design slew limit that the constraints set
+[timing]
+max_slew_ns = 1.0
+
 [files]
 synth = "build/flow_dropout/results/ihp-sg13g2/ambriza_raw/dropout/1_2_yosys.v"
 odb = "build/flow_dropout/results/ihp-sg13g2/ambriza_raw/dropout/6_final.odb"

@@ -150,7 +150,10 @@ def main():
 
     try:
         netlist = Netlist(args.netlist, args.models)
-        scan_flops = {name for name, (_, pins) in netlist.cells.items() if "SCD" in pins}
+        # a spare flop joins a chain only when a metal change puts it to use
+        spare_flops = {name for name, (_, pins) in netlist.cells.items()
+                       if "SCD" in pins and name.startswith("spare_")}
+        scan_flops = {name for name, (_, pins) in netlist.cells.items() if "SCD" in pins} - spare_flops
         lengths = []
         resets = []
         seen = set()
@@ -178,7 +181,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     (out / "scan_lengths.hex").write_text("".join(f"{length:03x}\n" for length in lengths))
     (out / "scan_resets.hex").write_text("".join(f"{value:x}\n" for row in resets for value in row))
-    print(f"{len(seen)} scan flops in {netlist.chains} chains of {min(lengths)} to {max(lengths)}")
+    print(f"{len(seen)} scan flops in {netlist.chains} chains of {min(lengths)} to {max(lengths)}, "
+          f"{len(spare_flops - seen)} spare flops on none")
     return 0
 
 

@@ -1,5 +1,6 @@
 # Known bad floorplan: lane 1 buffer turned to R0, lane 4 buffer moved 5 um east, wb_valid moved
-# to the east edge and lane 0 piled into the east end of the band
+# to the east edge, lane 0 piled into the east end of the band, and the spare islands of the
+# band's middle row gone, with one input of another spare lifted from its tie
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -36,5 +37,22 @@ foreach inst [$block getInsts] {
         $inst setLocation $x $y
     }
 }
+
+# Without the middle row an island lies about 196 um from a register between the outer rows.
+foreach inst [$block getInsts] {
+    if {[string match spare_b1_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 0
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+}
+set spare [$block findInst spare_b0_03_nand2_0]
+$spare setDoNotTouch 0
+[[$spare findITerm A] getNet] setDoNotTouch 0
+[$spare findITerm A] disconnect
 
 write_db $::env(BAD_DB)
