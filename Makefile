@@ -40,6 +40,8 @@ function:
 include flow/flow.mk
 include sim/sim.mk
 include flow/dropout.mk
+include flow/metal.mk
+include flow/metal_layout.mk
 include flow/views.mk
 
 # Both revisions from their sources to GDS side by side, each at its pinned thread count, then

@@ -274,7 +274,8 @@ has no shift before it is summed, so that a clean codeword reads about 40 in
 the record's energy field rather than 2 to 4.
 
 ``LOOP_GAINS`` resets to 0x0A80 (``kp_shift`` 0, ``ki_shift`` 8,
-``lms_shift`` 10), and ``TAP_HOLD`` resets to hold taps g1 and g2. With a
+``lms_shift`` 10), and ``TAP_HOLD`` resets to hold taps g1 and g2 (only g2
+from release 1.2, see "Metal-only change"). With a
 ``kp_shift`` of 6 the loop locks slowly and its integrator hunts.
 
 The NCO step is the phase advance per sample in units of 2^-16 sample. The
@@ -1258,7 +1259,7 @@ synthesis or a later decision.
   runs takes effect at its next enable. The capture has a fourth clock gate
   per lane.
 * The LMS holds any subset of the five taps, chosen by ``TAP_HOLD``, whose
-  reset value holds g1 and g2. Holding only the centre tap was expected to
+  reset value holds g1 and g2 up to release 1.1 and only g2 from release 1.2. Holding only the centre tap was expected to
   let the timing loop and the LMS drift together, which the model run of
   review case S6 does not show (*Ambriza-RAW design review*).
 * Per-lane statistics counters and a valid-cycle counter exist for the
