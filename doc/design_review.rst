@@ -406,9 +406,9 @@ the slew limit against the SRAM inputs' and the clock pins' own limits.
        clock: at the first edge after reset and at every write to the loop
        bank.
      - high
-     - One spare inverter at ``D``. The loads of the bit move to the
-       flip-flop's output, and the old output inverter drives only the hold
-       term.
+     - One spare inverter at ``D``. The flip-flop's output takes over the
+       net of the bit, and the old output inverter moves behind it to drive
+       the hold term and the scan link.
      - equivalence of the release 1.2 netlist with the changed RTL, and the
        ``ahb`` run on that netlist (reset values and read-back)
    * - E2

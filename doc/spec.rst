@@ -2057,23 +2057,27 @@ Slew limit
 
 The limit is 1.0 ns at every corner, 40% of Liberty's. Run 28 rebuilt
 release 1.0 and measured the worst slew at the loads of every net of the
-base, in ``func`` at the slow corner on its global-route parasitics after
-the clock tree.
+base at the slow corner, on its global-route parasitics after the clock tree
+and on the extracted final database.
 
-==============  ============  ==============
-Slew above      Nets          Share
-==============  ============  ==============
-0.5 ns          1,153         1.4%
-0.8 ns          204           0.24%
-1.0 ns          52            0.06%
-1.2 ns          16            0.02%
-1.5 ns          0
-==============  ============  ==============
+==============  =================  =================
+Slew above      Global route       Final
+==============  =================  =================
+0.5 ns          1,153              1,410
+0.8 ns          204                457
+1.0 ns          52                 213
+1.2 ns          16                 95
+1.5 ns          0                  25
+2.0 ns          0                  1
+==============  =================  =================
 
-Half of the 84,090 nets are under 0.139 ns and 99.9% under 0.943 ns. A limit
-of 1.0 ns therefore takes only the tail, and the repair buffers or resizes
-tens of drivers rather than thousands. The tail is what routing stretches
-further: the edges of 1.75 and 1.88 ns above were read on routed wires.
+Half of the 84,264 nets of the final database are under 0.122 ns and 99.9%
+under 1.25 ns. A limit of 1.0 ns therefore takes only the tail, 0.25% of the
+nets, and the repair buffers or resizes a few hundred drivers rather than
+thousands. The tail grows from global route to the final database, because
+routing stretches the long nets: the worst is a ``nor4_1`` in the register
+file at 2.05 ns, and lane 0's datapath gate enable reads 1.88 ns in both
+modes.
 
 Metal-only change
 =================
@@ -2107,12 +2111,13 @@ output feeds an inverter, whose output is the bit for the lanes and the
 read-back, and also the scan chain and the hold term of its own next-state
 logic, which selects between the old value and the write data. The change
 stores the bit true. A spare inverter goes in front of the flip-flop's
-``D``, the loads of the bit move to the flip-flop's output, and the old
-inverter then drives only the hold term, which must still see the stored
-value inverted. Moving only the output would make the hold term see the
-bit true, and the register would toggle at every edge of its gated clock.
-No cell is added, moved or resized. The inverter comes from the island
-nearest the register file.
+``D``. The flip-flop's output takes over the net of the bit, and the old
+inverter moves behind it, so that it drives the hold term and the scan link
+that the output used to drive. The hold term must still see the stored
+value inverted: with the bit true on it, the register would toggle at every
+edge of its gated clock. No cell is added, moved or resized, three pins of
+existing cells move, and the inverter comes from the island nearest the
+register file.
 
 Change file and stage
 ---------------------

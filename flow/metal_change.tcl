@@ -46,6 +46,7 @@ proc touch {net} {
 set phases {use 0 net 0 disconnect 1 connect 2 expect 3}
 set phase 0
 set touched {}
+set edited {}
 set expects {}
 set used {}
 set counts {use 0 net 0 disconnect 0 connect 0 expect 0}
@@ -77,6 +78,7 @@ foreach text [split [read $channel] "\n"] {
                 }
             }
             $inst setDoNotTouch 0
+            dict set edited $first $inst
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
                     touch [$iterm getNet]
@@ -96,6 +98,7 @@ foreach text [split [read $channel] "\n"] {
                 fail $number "$first is not connected"
             }
             [$iterm getInst] setDoNotTouch 0
+            dict set edited [[$iterm getInst] getName] [$iterm getInst]
             touch [$iterm getNet]
             $iterm disconnect
         }
@@ -106,6 +109,7 @@ foreach text [split [read $channel] "\n"] {
             }
             set net [find_net $number $second]
             [$iterm getInst] setDoNotTouch 0
+            dict set edited [[$iterm getInst] getName] [$iterm getInst]
             touch $net
             $iterm connect $net
         }
@@ -118,7 +122,7 @@ close $channel
 
 # Checks
 # Every expected connection holds, every touched net has one driver and a load, and no input
-# of a cell on a touched net is left open.
+# of an edited cell or of a cell on a touched net is left open.
 foreach {number spec name} $expects {
     set net [[find_iterm $number $spec] getNet]
     if {$net eq "NULL" || [$net getName] ne $name} {
@@ -126,6 +130,13 @@ foreach {number spec name} $expects {
     }
 }
 set faults {}
+dict for {name inst} $edited {
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] eq "NULL"} {
+            lappend faults "$name/[[$pin getMTerm] getName] is open"
+        }
+    }
+}
 dict for {name net} $touched {
     set drivers [llength [lmap port [$net getBTerms] { expr {[$port getIoType] eq "INPUT" ? $port : [continue]} }]]
     set loads [llength [lmap port [$net getBTerms] { expr {[$port getIoType] eq "OUTPUT" ? $port : [continue]} }]]

@@ -46,3 +46,22 @@ metal-synth: metal-source
 dropout-metal-synth: dropout-metal-source
 	$(MAKE) --no-print-directory synth FLOW_WORK=$(CURDIR)/build/flow_dropout_metal_synth FLOW_VARIANT=dropout \
 	    DESIGN_JSON=$(DROPOUT_METAL_SOURCE)/design.json VERILOG_FILES="$(call metal_verilog,$(DROPOUT_METAL_SOURCE))"
+
+# The change stage must refuse known bad change files, each with its own fault, on the base's
+# release 1.1 database.
+BAD_CHANGES := tests/cases/bad_changes
+.PHONY: metal-change-bad
+metal-change-bad: $(FINISH_STAMP)
+	mkdir -p $(METAL_WORK)_bad/results/ihp-sg13g2/ambriza_raw/$(FLOW_VARIANT) $(METAL_WORK)_bad/logs/ihp-sg13g2/ambriza_raw/$(FLOW_VARIANT) \
+	    $(METAL_WORK)_bad/reports/ihp-sg13g2/ambriza_raw/$(FLOW_VARIANT)
+	cp $(FINAL_ODB) $(METAL_WORK)_bad/results/ihp-sg13g2/ambriza_raw/$(FLOW_VARIANT)/6_0_release.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(METAL_WORK)_bad/results/ihp-sg13g2/ambriza_raw/$(FLOW_VARIANT)/6_0_release.sdc
+	@while read -r name message; do \
+	    if METAL_DB=6_0_release.odb METAL_SDC=6_0_release.sdc METAL_CHANGES=$(CURDIR)/$(BAD_CHANGES)/$$name.changes \
+	        METAL_RESULT=6_1_bad.odb $(METAL_ORFS) WORK_HOME=$(METAL_WORK)_bad run RUN_SCRIPT=$(CURDIR)/flow/metal_change.tcl \
+	        RUN_LOG_NAME_STEM=bad_$$name > $(METAL_WORK)_bad/$$name.log 2>&1; then \
+	        echo "bad change $$name: accepted"; exit 1; \
+	    fi; \
+	    grep -qF -- "$$message" $(METAL_WORK)_bad/$$name.log || { echo "bad change $$name: refused without '$$message'"; exit 1; }; \
+	    echo "bad change $$name: refused, $$message"; \
+	done < $(BAD_CHANGES)/expected_failures

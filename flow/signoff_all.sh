@@ -1,6 +1,6 @@
 #!/bin/bash
-# make signoff: the project's own checks on both routed revisions, then the sign-off run of each
-# in full. Each own check runs whatever the others did. A failing check whose key stands in
+# make signoff: the project's own checks on both routed revisions, release 1.1 and release 1.2
+# of each, then the sign-off run of each of the four in full. Each own check runs whatever the others did. A failing check whose key stands in
 # signoff/pending is open; any other failure, or a sign-off verdict of FAIL or ERROR, fails.
 set -u
 cd "$(dirname "$0")/.."
@@ -8,6 +8,8 @@ MAKE=${MAKE:-make}
 OWN=build/own
 BASE=build/flow/results/ihp-sg13g2/ambriza_raw/base
 DROP=build/flow_dropout/results/ihp-sg13g2/ambriza_raw/dropout
+BASE_METAL=build/flow_metal/results/ihp-sg13g2/ambriza_raw/base
+DROP_METAL=build/flow_dropout_metal/results/ihp-sg13g2/ambriza_raw/dropout
 rm -rf $OWN && mkdir -p $OWN
 
 # key, then the make command line
@@ -27,6 +29,13 @@ CHECKS=(
   "dropout_clock_tree|dropout-flow DROPOUT_FLOW_STAGE=clock-report-final"
   "dropout_scan_shift|scan-shift SIM_DB=$DROP/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout"
   "dropout_four_state|four-state SIM_DB=$DROP/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout"
+  "metal_change_bad|metal-change-bad"
+  "metal_routes|check-routes CHECK_ROUTES_DB=$BASE_METAL/6_final.odb"
+  "metal_scan_shift|scan-shift SIM_DB=$BASE_METAL/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_metal"
+  "metal_four_state|four-state SIM_DB=$BASE_METAL/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_metal"
+  "dropout_metal_routes|dropout-flow DROPOUT_FLOW_STAGE=check-routes CHECK_ROUTES_DB=$PWD/$DROP_METAL/6_final.odb"
+  "dropout_metal_scan_shift|scan-shift SIM_DB=$DROP_METAL/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout_metal"
+  "dropout_metal_four_state|four-state SIM_DB=$DROP_METAL/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout_metal"
 )
 
 listed() {
@@ -60,15 +69,26 @@ read -r -a args <<< "$SIGNOFF_ARGS"
 if [ -n "${SIGNOFF_ONLY:-}" ]; then
   args+=(--only "$SIGNOFF_ONLY")
 fi
-signoff run signoff/ambriza_raw.toml -j ${SIGNOFF_THREADS:-7} "${args[@]}" > $OWN/signoff.log 2>&1 &
-base=$!
-signoff run signoff/ambriza_raw_dropout.toml -j ${SIGNOFF_THREADS:-7} "${args[@]}" > $OWN/signoff_dropout.log 2>&1 &
-drop=$!
-wait $base
-base_status=$?
-wait $drop
-drop_status=$?
-for run in "signoff $base_status" "signoff_dropout $drop_status"; do
+# log name, then configuration
+RUNS=(
+  "signoff ambriza_raw"
+  "signoff_dropout ambriza_raw_dropout"
+  "signoff_metal ambriza_raw_metal"
+  "signoff_dropout_metal ambriza_raw_dropout_metal"
+)
+pids=()
+for run in "${RUNS[@]}"; do
+  set -- $run
+  signoff run signoff/$2.toml -j ${SIGNOFF_THREADS:-4} "${args[@]}" > $OWN/$1.log 2>&1 &
+  pids+=($!)
+done
+statuses=()
+for pid in "${pids[@]}"; do
+  wait $pid
+  statuses+=($?)
+done
+for index in "${!RUNS[@]}"; do
+  run="${RUNS[$index]%% *} ${statuses[$index]}"
   set -- $run
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $OWN/$1.log | tail -1)
   printf '%-20s %-6s %s\n' $1 "${verdict:-none}" "$OWN/$1.log (exit $2)" | tee -a $OWN/summary.txt
