@@ -1982,7 +1982,9 @@ OAI gate and the multiplexer (6), the XOR and XNOR gates, the delay cell and
 the diode (6), and the two flip-flops' ``D``, ``SCD`` and ``SCE`` (6).
 Outputs stay open. The spares and their tie nets are ``dont_touch``, so no
 repair resizes, buffers or removes them, and a metal change clears that mark
-on what it uses.
+on what it uses. The flip-flops lose the mark at the clock tree, whose
+scripts move and buffer register clock pins; with no timed path through
+them, no later repair changes them.
 
 The flip-flop ``flop_sample`` of each island is clocked from
 ``clk_sample`` and ``flop_fabric`` from ``clk_fabric``. Both are connected

@@ -555,7 +555,8 @@ verdict [expr {[llength $faults] == 0}] layers \
     [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "signals $min_layer to $max_layer, supply pins on TopMetal1, TopMetal2 empty"}]
 
 # Spare islands
-# Every island holds the same cells, fixed and dont_touch. An unused spare has each input on a
+# Every island holds the same cells, fixed and, but for the flops that the clock tree takes,
+# dont_touch. An unused spare has each input on a
 # tie cell's net (resets on a tiehi, clocks on a clock net, the rest on a tielo), no tie net
 # carries more than eight pins, and every register lies within 150 um of an island's centre.
 set spare_reach 150.0
@@ -578,7 +579,7 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
         lappend faults "[$inst getName] is [$inst getPlacementStatus], not fixed"
     }
-    if {![$inst isDoNotTouch]} {
+    if {![$inst isDoNotTouch] && [$inst findITerm CLK] eq "NULL"} {
         lappend faults "[$inst getName] is not dont_touch"
     }
     set used 0

@@ -30,6 +30,15 @@ proc ::ambriza_clock_buffer {name master x y net} {
     return $out
 }
 
+# The spare flops lose their dont_touch mark here, because this script, the leaf repeaters and
+# the clock trim move and buffer register clock pins, and OpenDB refuses that on a dont_touch
+# cell. With no timed path through them, no repair resizes them.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        $inst setDoNotTouch 0
+    }
+}
+
 # Macros, placement blockages and spare cells that a buffer must stay clear of. The spares are
 # fixed, so a buffer placed on one would be pushed off it by the legalizer, by a different
 # distance on each branch.
