@@ -296,6 +296,57 @@ Both revisions pass sign-off (runs 26 and 27). The drop's clock arrives up to 0.
 later than the base's on ``clk_sample`` at the slow corner, which the chip's
 tree balances from the drop's own Liberty views.
 
+Spare cells and metal-only changes
+==================================
+
+From release 1.1 both revisions carry 72 islands of spare cells over the
+whole strip (*Ambriza-RAW specification*, section "Spare cells"), so that a
+late change to the function can be made in metal alone. Each island holds
+two inverters ``inv_1``, an ``inv_4``, a ``buf_4``, a delay cell
+``dlygate4sd3_1``, two ``nand2_1``, two ``nor2_1``, an ``a21oi_1``, an
+``o21ai_1``, a ``mux2_1``, an ``xor2_1``, an ``xnor2_1``, two scan flops
+``sdfrbpq_1`` and an antenna diode, with five ``tielo`` and a ``tiehi``
+cell. Its cells are named ``spare_<row>_<column>_<cell>_<index>``, so that
+the spare map is a query for ``spare_*`` on the final database. Rows ``b0``
+to ``b2`` lie in the band, ``s`` and ``n`` in the macro rows, and columns
+count every 175.2 um from the west. Every register lies within 150 um of an
+island's centre. The spare inputs sit on tie nets
+(``spare_<row>_<column>_low_<index>`` and ``_high``), the outputs are open,
+and the flop ``flop_sample`` of each island is clocked by ``clk_sample``,
+``flop_fabric`` by ``clk_fabric``.
+
+A metal-only change is made in four steps.
+
+1. The function is changed as a patch on the frozen sources in ``eco/``,
+   with the model, the bench and a case that fails without it, and
+   ``make metal-source`` (or ``make dropout-metal-source``) and
+   ``make metal-function`` check it. ``make metal-synth`` synthesizes the
+   patched copy, which is the reference for equivalence.
+2. The netlist edits are written as a change file in ``eco/``, one
+   directive a line: ``use`` a spare, make a ``net``, ``disconnect`` and
+   ``connect`` pins, and ``expect`` connections that must hold afterwards.
+   ``eco/tap_hold_base.changes`` is an example. The nearest island's spares
+   are taken, and a spare flop keeps its clock leaf (an enable goes through
+   the spare multiplexer).
+3. ``make metal-layout`` (``make dropout-metal-layout`` for the drop) applies
+   the file to the revision's release 1.1 final database in
+   ``build/flow_metal`` (``build/flow_dropout_metal``). It refuses a file
+   that leaves a pin open, a net with no driver or a connection other than
+   expected, reroutes only the nets that the change touched, repairs
+   antennas by layer jumpers and writes the new database, DEF, netlist and
+   GDS.
+4. ``signoff run signoff/ambriza_raw_metal.toml`` (or
+   ``ambriza_raw_dropout_metal.toml``) then proves the metal netlist equal
+   to the changed RTL and checks with its ``[frozen]`` table that the base
+   layers, ports, pins, pin order and outline are unchanged.
+
+A change must also keep to the margins that release 1.1 leaves: setup of
+at least 0.10 ns at the slow corner in ``func``, and slews under the design
+limit of 1.0 ns. A path that a change touches carries the detour to its
+island, up to about 0.5 ns behind a weak driver, so a fix goes on a path
+with that much slack or drives the detour from a spare ``buf_4`` or
+``inv_4``.
+
 Known weaknesses
 ================
 
