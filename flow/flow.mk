@@ -27,7 +27,7 @@ CTS_INPUTS := flow/config.mk flow/late.mk flow/clock_tree.tcl flow/clock_repeate
     flow/post_cts.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
 GLOBAL_ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/fastroute.tcl
 ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/check_routes.py
-ECO_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/extract.tcl flow/eco.tcl flow/eco_route.tcl \
+ECO_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/last_repair.tcl \
     flow/eco_detail_route.tcl flow/check_routes.py flow/clock_trim.tcl flow/clock_groups.tcl flow/macro_outputs.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
 FINISH_INPUTS := flow/config.mk flow/late.mk flow/route.mk
 
@@ -171,26 +171,31 @@ CHECK_ROUTES := openroad -python -exit $(CURDIR)/flow/check_routes.py
 # margin in the functional mode, and repair hold in shift mode once more, for the scan paths into
 # them. No revision sets it: in runs 21 and 22 it met setup, but every delay that did so moved
 # the two registers past the clock insertion (3.0 ns) and skew (0.30 ns) budgets.
-ECO_LAST := $(if $(ECO_LATE),5_2_shift_hold.odb,5_2_route.odb)
+#
+# Every revision ends with a last pass on the extraction of all the others (flow/last_repair.tcl):
+# slew and capacitance, which no pass after the first repair had looked at, then hold in shift
+# mode (run 29's base: 1.49 ns of slew on a buffer that the repair added, and -0.007 ns of hold).
+ECO_BEFORE_LAST := $(if $(ECO_LATE),$(if $(ECO_LATE_SKEW),5_2_skew_shift,5_2_late_shift),5_2_shift_hold)
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/finish.*
 	$(call ECO_PASS,5_2_route_drt,clock_trim.tcl,5_2_trim.odb,5_2_trim)
 	$(call ECO_PASS,5_2_trim,eco.tcl,5_2_eco.odb,5_2_eco)
-	$(call ECO_PASS,5_2_eco,shift_hold.tcl,$(ECO_LAST),5_2_shift_hold)
+	$(call ECO_PASS,5_2_eco,shift_hold.tcl,5_2_shift_hold.odb,5_2_shift_hold)
 	$(if $(ECO_LATE),$(call ECO_LATE_PASSES))
+	$(call ECO_PASS,$(ECO_BEFORE_LAST),last_repair.tcl,5_2_route.odb,5_2_last_repair)
 	touch $@
 
 define ECO_LATE_PASSES
 	$(call ECO_PASS,5_2_shift_hold,late_setup.tcl,5_2_late_setup.odb,5_2_late_setup,LATE_SETUP_SPAN=$(LATE_SETUP_SPAN) LATE_GATE_MARGIN=$(LATE_GATE_MARGIN))
 	$(call ECO_PASS,5_2_late_setup,clock_trim.tcl,5_2_retrim.odb,5_2_retrim,CLOCK_TRIM_WINDOW_NS=$(CLOCK_TRIM_WINDOW_NS) CLOCK_TRIM_SETUP_MARGIN_NS=$(CLOCK_TRIM_SETUP_MARGIN_NS))
 	$(call ECO_PASS,5_2_retrim,late_hold.tcl,5_2_late_func.odb,5_2_late_func,LATE_HOLD_MODE=func)
-	$(call ECO_PASS,5_2_late_func,late_hold.tcl,$(if $(ECO_LATE_SKEW),5_2_late_shift.odb,5_2_route.odb),5_2_late_shift,LATE_HOLD_MODE=shift)
+	$(call ECO_PASS,5_2_late_func,late_hold.tcl,5_2_late_shift.odb,5_2_late_shift,LATE_HOLD_MODE=shift)
 	$(if $(ECO_LATE_SKEW),$(call ECO_LATE_SKEW_PASSES))
 endef
 
 define ECO_LATE_SKEW_PASSES
 	$(call ECO_PASS,5_2_late_shift,late_skew.tcl,5_2_skew.odb,5_2_skew)
-	$(call ECO_PASS,5_2_skew,late_hold.tcl,5_2_route.odb,5_2_skew_shift,LATE_HOLD_MODE=shift)
+	$(call ECO_PASS,5_2_skew,late_hold.tcl,5_2_skew_shift.odb,5_2_skew_shift,LATE_HOLD_MODE=shift)
 endef
 
 # Every register's clock arrival at the slow corner with its clock path, on an ECO database

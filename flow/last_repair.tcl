@@ -1,0 +1,34 @@
+# Last repair on the routed database: slew and capacitance on the final extraction, then hold
+# in shift mode
+#
+# A buffer that a repair adds is timed without wire until the next extraction, and no pass
+# after the ECO's repair looked at slew again. In run 29's base a buf_1 that the repair had put
+# on scan_mode's branch to five clock gates drove 1.49 ns over its routed wire, against the
+# design's 1.0 ns limit, and the shift-mode hold pass before it left a Gray pointer bit into
+# its synchronizer at -0.007 ns once routed again. This pass times the extraction of the
+# database after every other pass in shift mode, repairs slew and capacitance with the flow's
+# 10% margin, and then hold with the shift margin, by buffers on the data pins.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR_PROJECT)/eco_route.tcl
+
+load_routed last_repair shift
+
+set masters [cell_masters]
+set before [net_pins]
+puts "before the last repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+puts "after the last repair, before routing"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+place_changed $masters
+guide_changed $before
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT)
