@@ -33,13 +33,13 @@ set clock_nets [dict create \
 set cells {}
 set index 0
 foreach group $gate_groups {
-    dict set cells low_$index sg13g2_tielo
+    dict set cells tielo_$index sg13g2_tielo
     incr index
     foreach {name master} $group {
         dict set cells $name $master
     }
 }
-dict set cells high sg13g2_tiehi
+dict set cells tiehi_0 sg13g2_tiehi
 
 # Rows of the island
 # The cells are dealt, widest first, to the shortest of three rows.
@@ -270,14 +270,16 @@ foreach target $targets {
     }
 
     # Ties
+    # The nets are named apart from their tie cells, since a Verilog netlist cannot hold a cell
+    # and a net of one name (run 29: sign-off found no parasitics on 432 such nets).
     set high [odb::dbNet_create $block ${prefix}_high]
-    [[dict get $placed high] findITerm L_HI] connect $high
+    [[dict get $placed tiehi_0] findITerm L_HI] connect $high
     set tie_nets [list $high]
     set index 0
     foreach group $gate_groups {
         set low [odb::dbNet_create $block ${prefix}_low_$index]
         lappend tie_nets $low
-        [[dict get $placed low_$index] findITerm L_LO] connect $low
+        [[dict get $placed tielo_$index] findITerm L_LO] connect $low
         foreach {name master} $group {
             foreach iterm [[dict get $placed $name] getITerms] {
                 if {![$iterm isInputSignal]} {
