@@ -166,18 +166,30 @@ foreach inst $used {
 }
 
 # Wires
-# Only the touched nets lose their wires and get new guides; every other wire stays as routed.
+# The touched nets lose their wires and get new guides. So do the clock nets with a non-default
+# rule, which are routed again whole as in every ECO pass of the flow: left as they were, 19 of
+# them came out of the detailed router's incremental pass in pieces (run 29). Every other wire
+# stays as routed.
 set opened 0
-dict for {name net} $touched {
+set wide 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $touched $name]} {
+        incr opened
+    } elseif {[$net getNonDefaultRule] ne "NULL"} {
+        incr wide
+    } else {
+        continue
+    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     grt::add_net_to_route $net
-    incr opened
 }
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_metal.rpt
 utl::info FLW 982 "[dict get $counts use] spares used, [dict get $counts net] nets made,\
     [dict get $counts disconnect] pins disconnected, [dict get $counts connect] connected,\
-    [dict get $counts expect] connections checked; $opened nets rerouted: [join [lsort [dict keys $touched]] {, }]"
+    [dict get $counts expect] connections checked; $opened nets rerouted: [join [lsort [dict keys $touched]] {, }];\
+    $wide clock nets with a non-default rule routed again whole"
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(METAL_RESULT)
