@@ -208,3 +208,28 @@ Verdict, ``--release``                 SIGNOFF PASS, 30        SIGNOFF PASS, 31
 
 Open: nothing in either revision. Sign-off's DRC leaves layer density out, and the block
 carries no fill, which the chip's fill provides.
+
+Release 1.1: spare cells and margins
+====================================
+
+Release 1.1 adds the spare islands and holds setup to 0.10 ns and slews to 1.0 ns. Its first
+build (run 29) found these, each now fixed in the flow:
+
+=====================================  ====================================  ======================================
+Violation (run 29)                     Cause                                 Fix
+=====================================  ====================================  ======================================
+Clock tree stopped (ODB-0370)          spare flops ``dont_touch`` where the  the tree script lifts the mark
+                                       tree moves their clock pins
+Slew 1.494 ns on 10 pins, limit 1.0    a ``buf_1`` that the ECO's repair     a last pass repairs slew on the
+                                       built, timed without wire             extraction of every other pass
+Hold -0.007 ns, ``shift``, fast        a Gray pointer bit into its           the same last pass repairs hold in
+                                       synchronizer, after the last reroute  ``shift``
+No parasitics on 432 nets              spare tie nets named as their tie     tie cells named ``tielo_N`` and
+                                       cells                                 ``tiehi_0``
+Utilization 50.83% (base) and          the slew limit's buffers              none: within 51.0% and 55.5%
+55.37% (drop)
+=====================================  ====================================  ======================================
+
+Setup in ``func`` at the slow corner on run 29's base was +0.172 ns (flow's final timing), against
+the 0.10 ns that release 1.1 needs. Neither revision of release 1.1 or 1.2 has passed sign-off
+yet.

@@ -244,3 +244,27 @@ Runs
      - 0
      - 0 (main and extra rules, both)
      - base 1.265, drop 1.382 (sign-off)
+   * - Run 28: release 1.0 rebuilt from an empty folder at dd74a8c (base to GDS, the drop stopped in routing); slew distribution
+     - base: GDS
+     - not judged (measurement run)
+     - not recorded
+     - not judged
+     - 0
+     - not run
+     - base 1.193 (placed, floorplan check)
+   * - Run 29: release 1.1 from an empty folder at 38fbc3f (spares, 1.0 ns slew limit, 0.10 ns setup margin)
+     - base: GDS, release 1.2 change in metal on it; drop: ECO, stopped; sign-off of all but drc on the base: 3 checks fail
+     - base +0.172 (flow, func slow)
+     - 0 (setup)
+     - base -0.007 (shift, fast)
+     - 0
+     - not run
+     - base 1.201, drop 1.308 (placed, without spares)
+   * - Run 30: release 1.2's TAP_HOLD change on the RTL of both revisions
+     - RTL: fails on release 1.1's RTL, bench, coverage and mutants pass on both patched copies
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not judged

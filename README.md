@@ -11,18 +11,21 @@ final RTL drop adds a dropout qualifier to every lane and must close in the same
 
 ![Routed layout of run 26's base: the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
 
-**Release 1.0** (see "Release"). Both revisions pass sign-off in the one outline. Run 27 is
-`make signoff` at commit `8d5a49c` with every check: the own checks on each revision and
-`signoff run` on both configurations in full, DRC with the deck's extra rules included, gave
-**SIGNOFF PASS** for the base (28 checks passed) and the final drop (29). Its flow stages were
-those of run 26, which built both revisions to GDS side by side from an empty build folder in
-a clean clone of `51bfc7c` (base on 8 threads, final drop on 6); the commits after it change
-no stage input, so make found every stage current. The release runs at `8d5a49c`
-(`signoff run --release`, the lock compared) gave SIGNOFF PASS on both too. The final drop
-closes with its clock-gate enables buffered and its clock trims counting measured buffer
-delays (`51bfc7c`): setup +0.053 ns and hold +0.016 ns at their worst, with the clock tree
-inside its 3.0 ns and 0.30 ns budgets. The drop's routed picture is
-`doc/images/routed_dropout.png`.
+**Release 1.0** (see "Release") is signed off and is built from commit `dd74a8c`. Both
+revisions pass sign-off in the one outline: run 27 is `make signoff` at commit `8d5a49c` with
+every check, the own checks on each revision and `signoff run` on both configurations in full,
+DRC with the deck's extra rules included, and it gave **SIGNOFF PASS** for the base (28 checks
+passed) and the final drop (29). Its flow stages were those of run 26, which built both
+revisions from an empty build folder at `51bfc7c`, and run 28 built the base again from an
+empty folder at `dd74a8c`. The release runs at `8d5a49c` (`signoff run --release`, the lock
+compared) gave SIGNOFF PASS on both too. The final drop closes with setup +0.053 ns and hold
++0.016 ns at their worst. The drop's routed picture is `doc/images/routed_dropout.png`.
+
+**Release 1.1** adds 72 islands of spare cells to both revisions and leaves the margins that a
+change in metal alone needs (setup at least 0.10 ns, slews under 1.0 ns), and **release 1.2**
+makes `TAP_HOLD` reset to 0x04 in metal alone on each (*Ambriza-RAW specification*, sections
+"Spare cells" and "Metal-only change"). Neither is signed off yet: see "Releases 1.1 and 1.2"
+below for what has run and what is open.
 
 ## RTL freeze
 
@@ -88,7 +91,8 @@ Final drop, run 26 (`make signoff` from an empty build folder at `51bfc7c`, sign
 
 ## Release
 
-Release 1.0 is declared at the commit that records run 27 (the commit of this README). Its
+Release 1.0 is declared at commit `dd74a8c`, which records run 27; `make signoff` at that
+commit builds and signs it off again. Its
 figures come from run 27, `make signoff` at `8d5a49c` with every check, whose flow stages run
 26 built from an empty build folder at `51bfc7c` (the same stage inputs). `runs/signoff.csv`
 holds both revisions' figures, which run 27's sign-off runs recorded again unchanged.
@@ -107,6 +111,38 @@ holds both revisions' figures, which run 27's sign-off runs recorded again uncha
 
 Nothing is open in `signoff/pending`. Not checked: sign-off's DRC notes that layer density was
 not checked, and the block carries no metal or active fill (see the integration notes).
+
+## Releases 1.1 and 1.2
+
+Both are built by the same `make signoff`, which takes each revision to release 1.1 and then
+applies the change in metal to it, and runs the own checks and the four sign-off
+configurations (`ambriza_raw`, `ambriza_raw_dropout`, `ambriza_raw_metal`,
+`ambriza_raw_dropout_metal`). No such run has passed yet.
+
+| Database | Release |
+|---|---|
+| `build/flow/results/ihp-sg13g2/ambriza_raw/base/6_final.odb`, `.gds` | 1.1, base |
+| `build/flow_dropout/results/ihp-sg13g2/ambriza_raw/dropout/6_final.odb`, `.gds` | 1.1, final drop |
+| `build/flow_metal/results/ihp-sg13g2/ambriza_raw/base/6_final.odb`, `.gds` | 1.2, base |
+| `build/flow_dropout_metal/results/ihp-sg13g2/ambriza_raw/dropout/6_final.odb`, `.gds` | 1.2, final drop |
+
+What has run (runs 29 to 32):
+
+- The plan of both releases was reviewed (*Ambriza-RAW design review*, rows E1 to E11), and
+  each finding is fixed in the plan.
+- Release 1.2's RTL change fails the `ahb` and `tap_hold_reset` runs on release 1.1's RTL and
+  passes bench, coverage and mutants (30 of 30) on both revisions' patched copies (run 30).
+- Run 29 built release 1.1 of both revisions to placement (base 50.83% by the utilization
+  rule against 51.0%, drop 55.37% against 55.5%, every register within 140 um of an island)
+  and the base to GDS with setup +0.172 ns in `func` at the slow corner. Its sign-off run
+  found three faults, each now fixed in the flow: one net at 1.49 ns of slew, a shift-mode
+  hold miss of 0.007 ns, and the spare tie nets named as their tie cells, which broke the
+  netlist that sign-off reads. The change in metal was made on that base
+  (`make metal-layout`: 2 spares used, 6 nets and the 175 clock nets with a non-default rule
+  rerouted, no open net).
+
+Open: release 1.1 and 1.2 of both revisions have not passed sign-off, and the drop's change
+file is written for its placed database and has not been applied to its final one.
 
 ## Status of the deliverables
 
@@ -151,6 +187,20 @@ not checked, and the block carries no metal or active fill (see the integration 
 
 ## Known weaknesses
 
+- Release 1.1 leaves little of the utilization margin: 50.83% on the base against 51.0% and
+  55.37% on the drop against 55.5% (run 29), counted without the spares as the specification
+  says. The buffers of the 1.0 ns slew limit take most of it.
+- The spare flops are clocked from the trees (144 sinks), because a flop with its clock tied
+  off is an unclocked register that the constraints checks fail. They draw clock power for no
+  function.
+- The change in metal routes the 175 clock nets with a non-default rule again whole, since the
+  detailed router's incremental pass left 19 of them in pieces (run 29). That moves clock
+  arrivals by some tens of picoseconds and counts in the frozen check's rerouted nets; on run
+  29's base the shift-mode hold miss grew from 0.007 to 0.024 ns with it.
+- A change placed on a path whose slack is less than its detour to the island needs a strong
+  spare to drive the detour; the 0.10 ns margin covers only the paths that the reroute moves.
+- `tap_hold_reset` is an extra run, because the bench holds twelve runs at most, so a release
+  and the gate-level simulations count only the `ahb` run's read of the reset value.
 - The final drop's clock-gate enables are buffered by a pass of the project's own
   (`flow/late_setup.tcl`), since the repair takes no clock gating check as an endpoint; a gate
   enable that some later change slows would not be repaired by the flow. On lane 1's datapath
@@ -217,21 +267,27 @@ scan targets (`make check-floorplan`), which is also shown to fail on a known ba
     make signoff
 
 rebuilds both revisions from their sources to GDS side by side, the base on 8 threads and the
-final drop on 6 (synthesis, floorplan, placement, clock tree, global and detailed route, the
-three routed ECO passes, fill; each stage reruns when the content of its inputs changes). It
-then runs the project's own checks on each (floorplan and utilization on the placed database,
-clock-net connectivity and the clock report on the routed one, the scan shift and four-state
-simulations on the final netlist, and for the base a known bad input for each, which must
-fail), and then `signoff run` on `signoff/ambriza_raw.toml` and
-`signoff/ambriza_raw_dropout.toml` in full (or the checks that `SIGNOFF_ONLY` lists, with commas), in `func` and `shift` at every corner, recording
-the figures in `runs/signoff.csv`. Run 16 took 1 hour 49 minutes to the base's GDS and
-2 hours 36 minutes to the drop's, side by side. Run 12's
-sign-off run took about 3 hours, 2.9 of them in the DRC deck with its extra rules. A failing own
-check whose key stands in `signoff/pending` is open; any other failure fails the target.
+final drop on 6 (synthesis, floorplan, spare islands, placement, clock tree, global and
+detailed route, the routed ECO passes, fill; each stage reruns when the content of its inputs
+changes). That is release 1.1. On each it then makes release 1.2: the patched sources and their
+synthesized netlist (`make metal-synth`), and the change file applied to the release 1.1
+database (`make metal-layout`). It runs the project's own checks (floorplan, utilization and
+spare islands on the placed database, clock-net connectivity and the clock report on the routed
+one, the scan shift and four-state simulations on the final netlists of both releases, and a
+known bad input for each kind of check, the change stage's among them, which must fail), and
+then `signoff run` on the four configurations in full (or the checks that `SIGNOFF_ONLY` lists,
+with commas), in `func` and `shift` at every corner, recording the figures in
+`runs/signoff.csv`. Run 16 took 1 hour 49 minutes to the base's GDS and 2 hours 36 minutes to
+the drop's, side by side; the change in metal takes about 10 minutes a revision (run 29). Run
+12's sign-off run took about 3 hours, 2.9 of them in the DRC deck with its extra rules. A
+failing own check whose key stands in `signoff/pending` is open; any other failure fails the
+target.
 
 Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `make placed-png`,
 `make routed-png`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish`,
 `make clock-report`, `make route-report`, `make sim`, `make excerpts`, `make size-table`,
 `make views`, `make views-check`, `make views-check-bad`, `make integration-tables`,
 `make dropout-source`, `make dropout-function`, `make dropout-flow`, `make dropout-check-floorplan`,
-`make dropout-size-table`, `make check-routes`, `make check-routes-bad`, `make final-timing`.
+`make dropout-size-table`, `make check-routes`, `make check-routes-bad`, `make final-timing`,
+`make spare-cells`, `make metal-source`, `make metal-function`, `make metal-synth`,
+`make metal-layout`, `make metal-change-bad`, and the same for the drop (`make dropout-metal-...`).
