@@ -22,6 +22,45 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Drivers still over the slew limit
+# In run 31 repair_design reported that net and left its buf_1 at 1.49 ns, while a buf_4 in its
+# place brought every load under 1.0 ns on the same wires. So a buffer or inverter whose loads
+# still see more than the limit less 10% takes the next larger size of its kind.
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    return $worst
+}
+set slew_target 0.9
+set sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind size] || [$inst isDoNotTouch]} {
+        continue
+    }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    foreach larger {2 4 8 16} {
+        if {$larger <= $size} {
+            continue
+        }
+        if {[worst_load_slew $net] <= $slew_target} {
+            break
+        }
+        replace_cell [get_cells [$inst getName]] sg13g2_${kind}_$larger
+        incr sized
+    }
+}
+utl::info FLW 995 "$sized buffers and inverters sized up for slew"
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent 5 -verbose
 puts "after the last repair, before routing"
 report_worst_slack -max
