@@ -268,3 +268,11 @@ Runs
      - not judged
      - not run
      - not judged
+   * - Run 31: run 29's base with the last ECO pass (843adac)
+     - base: ECO and final timing
+     - +0.228 (flow, func slow)
+     - 0 (setup)
+     - +0.050 (shift, fast)
+     - 0
+     - not run
+     - not recorded
