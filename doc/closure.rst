@@ -231,5 +231,6 @@ Utilization 50.83% (base) and          the slew limit's buffers              non
 =====================================  ====================================  ======================================
 
 Setup in ``func`` at the slow corner on run 29's base was +0.172 ns (flow's final timing), against
-the 0.10 ns that release 1.1 needs. Neither revision of release 1.1 or 1.2 has passed sign-off
-yet.
+the 0.10 ns that release 1.1 needs. With the last pass (run 31) the hold miss became +0.050 ns
+and setup +0.228 ns, while ``repair_design`` left the slew net as it was, which the pass now
+sizes up. Neither revision of release 1.1 or 1.2 has passed sign-off yet.

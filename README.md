@@ -140,6 +140,12 @@ What has run (runs 29 to 32):
   netlist that sign-off reads. The change in metal was made on that base
   (`make metal-layout`: 2 spares used, 6 nets and the 175 clock nets with a non-default rule
   rerouted, no open net).
+- Run 31 ran the ECO again on run 29's base with the new last pass: the hold miss was repaired
+  (+0.050 ns in `shift` at the fast corner) and setup rose to +0.228 ns, but `repair_design`
+  left the slew net at 1.49 ns; the last pass now sizes up such drivers (tried on that
+  database: no pin over the limit before the reroute).
+- Run 32, release 1.1 of the base again with the renamed tie cells and the last pass, was still
+  in its ECO at this commit.
 
 Open: release 1.1 and 1.2 of both revisions have not passed sign-off, and the drop's change
 file is written for its placed database and has not been applied to its final one.
