@@ -35,6 +35,18 @@ $(METAL_LAYOUT_STAMP): | $(FINISH_STAMP)
 dropout-metal-layout:
 	$(MAKE) --no-print-directory dropout-flow DROPOUT_FLOW_STAGE=metal-layout
 
+# The change files are generated from each revision's release 1.1 final database, which names
+# the cells and nets around the register bit as that revision's flow made them, and are
+# committed (flow/tap_hold_changes.tcl). Run again whenever release 1.1 of a revision changes,
+# and commit the result; the change stage checks every connection that the file expects.
+.PHONY: metal-changes dropout-metal-changes
+metal-changes: $(FINISH_STAMP)
+	CHANGES_DB=$(FINAL_ODB) CHANGES_OUT=$(CURDIR)/$(METAL_CHANGES) CHANGES_REVISION=$(FLOW_VARIANT) \
+	    $(OPENROAD_RUN) flow/tap_hold_changes.tcl
+
+dropout-metal-changes:
+	$(MAKE) --no-print-directory dropout-flow DROPOUT_FLOW_STAGE=metal-changes
+
 # Reference netlists of release 1.2, synthesized from the patched copies as the revisions are,
 # for the equivalence check of the changed layouts
 metal_verilog = $$(python3 -c "import json; print(' '.join('$(CURDIR)/' + f for f in json.load(open('$(1)/design.json'))['files']))")
