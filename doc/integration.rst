@@ -325,16 +325,21 @@ A metal-only change is made in four steps.
 2. The netlist edits are written as a change file in ``eco/``, one
    directive a line: ``use`` a spare, make a ``net``, ``disconnect`` and
    ``connect`` pins, and ``expect`` connections that must hold afterwards.
-   ``eco/tap_hold_base.changes`` is an example. The nearest island's spares
-   are taken, and a spare flop keeps its clock leaf (an enable goes through
-   the spare multiplexer).
+   ``eco/tap_hold_base.changes`` is an example, written by
+   ``flow/tap_hold_changes.tcl`` (``make metal-changes``) from the
+   release 1.1 final database, since the names of the flow's buffers and
+   hold delays near a register are that database's own; a new change takes
+   a script of the same kind or a file written against that database. The
+   nearest island's spares are taken, and a spare flop keeps its clock leaf
+   (an enable goes through the spare multiplexer).
 3. ``make metal-layout`` (``make dropout-metal-layout`` for the drop) applies
    the file to the revision's release 1.1 final database in
    ``build/flow_metal`` (``build/flow_dropout_metal``). It refuses a file
    that leaves a pin open, a net with no driver or a connection other than
-   expected, reroutes only the nets that the change touched, repairs
-   antennas by layer jumpers and writes the new database, DEF, netlist and
-   GDS.
+   expected, reroutes the nets that the change touched and the clock nets
+   with a non-default rule (routed again whole, as in every ECO pass of the
+   flow), repairs antennas by layer jumpers and writes the new database,
+   DEF, netlist and GDS.
 4. ``signoff run signoff/ambriza_raw_metal.toml`` (or
    ``ambriza_raw_dropout_metal.toml``) then proves the metal netlist equal
    to the changed RTL and checks with its ``[frozen]`` table that the base

@@ -2126,11 +2126,21 @@ Change file and stage
 
 The netlist edits are a change file for each revision in ``eco/``, one
 directive a line: which spare is used, which pins are disconnected and
-connected, and which nets are cut. A stage of the flow applies it to that
+connected, and which nets are cut. The flow's repairs name the cells and
+nets around the register bit differently in each revision and build (a hold
+delay after the flop, buffers on the bit's net), so each file is generated
+from its revision's release-1.1 final database by a committed script, which
+finds the flop, the buffers and inverter between it and the net
+``tap_hold[1]``, the hold term and the nearest island with a free inverter
+and inv_4, and writes the edits with the connections that must stay. It is
+run again, and its file committed, whenever release 1.1 of a revision
+changes. A stage of the flow applies it to that
 revision's release-1.1 final database. It clears ``dont_touch`` on the spares
 and tie nets that it uses, checks that every pin it names exists and ends on
-the net it should, removes the wires of the touched nets only, routes them
-again, repairs antennas with layer jumpers only, since a diode would be a new
+the net it should, removes the wires of the touched nets and of the clock
+nets with a non-default rule (which the flow's incremental detailed route
+otherwise leaves in pieces, as in every ECO pass), and of no other net,
+routes them again, repairs antennas with layer jumpers only, since a diode would be a new
 cell, and writes the release-1.2 database and GDS.
 
 Each revision's change has its own sign-off configuration with that

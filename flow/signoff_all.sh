@@ -1,6 +1,6 @@
 #!/bin/bash
 # make signoff: the project's own checks on both routed revisions, release 1.1 and release 1.2
-# of each, then the sign-off run of each of the four in full. Each own check runs whatever the others did. A failing check whose key stands in
+# of each, beside the sign-off run of each of the four in full. Each own check runs whatever the others did. A failing check whose key stands in
 # signoff/pending is open; any other failure, or a sign-off verdict of FAIL or ERROR, fails.
 set -u
 cd "$(dirname "$0")/.."
@@ -38,6 +38,32 @@ CHECKS=(
   "dropout_metal_four_state|four-state SIM_DB=$DROP_METAL/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout_metal"
 )
 
+# The sign-off runs in full, side by side: every group, both modes, every corner. Each records
+# its figures in runs/signoff.csv, which is committed from a passing run.
+# SIGNOFF_ONLY (a list with commas, no spaces) leaves checks out; the runs are then PARTIAL,
+# which this script counts as no failure. Run 24 passed its list inside SIGNOFF_ARGS and the
+# sign-off command stopped on its arguments (exit 2).
+SIGNOFF_ARGS=${SIGNOFF_ARGS:---record}
+read -r -a args <<< "$SIGNOFF_ARGS"
+if [ -n "${SIGNOFF_ONLY:-}" ]; then
+  args+=(--only "$SIGNOFF_ONLY")
+fi
+# log name, then configuration
+RUNS=(
+  "signoff ambriza_raw"
+  "signoff_dropout ambriza_raw_dropout"
+  "signoff_metal ambriza_raw_metal"
+  "signoff_dropout_metal ambriza_raw_dropout_metal"
+)
+# They start first and run beside the own checks, which read the same databases and write
+# nothing that sign-off reads, so that the runs do not wait for the checks on six databases.
+pids=()
+for run in "${RUNS[@]}"; do
+  set -- $run
+  signoff run signoff/$2.toml -j ${SIGNOFF_THREADS:-4} "${args[@]}" > $OWN/$1.log 2>&1 &
+  pids+=($!)
+done
+
 listed() {
   grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
 }
@@ -59,29 +85,6 @@ for entry in "${CHECKS[@]}"; do
   printf '%-20s %-6s %s (%d s)\n' "$key" "$result" "$OWN/$key.log" $(( $(date +%s) - start )) | tee -a $OWN/summary.txt
 done
 
-# The sign-off runs in full, side by side: every group, both modes, every corner. Each records
-# its figures in runs/signoff.csv, which is committed from a passing run.
-# SIGNOFF_ONLY (a list with commas, no spaces) leaves checks out; the runs are then PARTIAL,
-# which this script counts as no failure. Run 24 passed its list inside SIGNOFF_ARGS and the
-# sign-off command stopped on its arguments (exit 2).
-SIGNOFF_ARGS=${SIGNOFF_ARGS:---record}
-read -r -a args <<< "$SIGNOFF_ARGS"
-if [ -n "${SIGNOFF_ONLY:-}" ]; then
-  args+=(--only "$SIGNOFF_ONLY")
-fi
-# log name, then configuration
-RUNS=(
-  "signoff ambriza_raw"
-  "signoff_dropout ambriza_raw_dropout"
-  "signoff_metal ambriza_raw_metal"
-  "signoff_dropout_metal ambriza_raw_dropout_metal"
-)
-pids=()
-for run in "${RUNS[@]}"; do
-  set -- $run
-  signoff run signoff/$2.toml -j ${SIGNOFF_THREADS:-4} "${args[@]}" > $OWN/$1.log 2>&1 &
-  pids+=($!)
-done
 statuses=()
 for pid in "${pids[@]}"; do
   wait $pid
