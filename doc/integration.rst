@@ -315,6 +315,14 @@ island's centre. The spare inputs sit on tie nets
 and the flop ``flop_sample`` of each island is clocked by ``clk_sample``,
 ``flop_fabric`` by ``clk_fabric``.
 
+.. figure:: images/spares.png
+   :width: 100%
+
+   Spare map of the base at release 1.2 (run 32): every spare cell in red, drawn 3 um larger
+   than it is, and the two that the ``TAP_HOLD`` change took in green (island ``b1_03``).
+   Written by ``make spare-map-png`` from the release 1.2 DEF. The drop's 1,656 spare cells
+   stand at the same places and orientations as the base's (run 33's placed databases).
+
 A metal-only change is made in four steps.
 
 1. The function is changed as a patch on the frozen sources in ``eco/``,

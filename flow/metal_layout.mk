@@ -77,3 +77,11 @@ metal-change-bad: $(FINISH_STAMP)
 	    grep -qF -- "$$message" $(METAL_WORK)_bad/$$name.log || { echo "bad change $$name: refused without '$$message'"; exit 1; }; \
 	    echo "bad change $$name: refused, $$message"; \
 	done < $(BAD_CHANGES)/expected_failures
+
+# Spare map of a revision's release 1.2: every spare cell in red, the spares that its change file
+# uses in green (doc/images/spares.png is the base's, from this target)
+.PHONY: spare-map-png
+spare-map-png: $(METAL_LAYOUT_STAMP)
+	SPARE_MAP_USED="$$(awk '$$1 == "use" {print $$2}' $(METAL_CHANGES))" \
+	    klayout -zz -rd def_file=$(METAL_RESULTS)/6_final.def -rd out_file=$(METAL_WORK)/spares.png -rd width=2400 \
+	    -r flow/spare_map.py
