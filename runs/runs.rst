@@ -276,3 +276,11 @@ Runs
      - 0
      - not run
      - not recorded
+   * - Run 32: release 1.1 of the base (renamed ties, last pass), its change in metal, sign-off of all but drc, lvs, coverage, mutants (bc65d77)
+     - base 1.1 and 1.2: GDS; 23 and 24 checks run, all PASS (frozen: 0 cells added or moved); scan shift, four-state and views check on 1.2 PASS
+     - +0.224 (sign-off, func slow, both)
+     - 0
+     - +0.050 (1.1), +0.047 (1.2)
+     - 0
+     - not run
+     - 1.306 (sign-off, both)

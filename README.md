@@ -126,29 +126,31 @@ configurations (`ambriza_raw`, `ambriza_raw_dropout`, `ambriza_raw_metal`,
 | `build/flow_metal/results/ihp-sg13g2/ambriza_raw/base/6_final.odb`, `.gds` | 1.2, base |
 | `build/flow_dropout_metal/results/ihp-sg13g2/ambriza_raw/dropout/6_final.odb`, `.gds` | 1.2, final drop |
 
-What has run (runs 29 to 32):
+What has run (runs 29 to 33):
 
 - The plan of both releases was reviewed (*Ambriza-RAW design review*, rows E1 to E11), and
   each finding is fixed in the plan.
 - Release 1.2's RTL change fails the `ahb` and `tap_hold_reset` runs on release 1.1's RTL and
   passes bench, coverage and mutants (30 of 30) on both revisions' patched copies (run 30).
 - Run 29 built release 1.1 of both revisions to placement (base 50.83% by the utilization
-  rule against 51.0%, drop 55.37% against 55.5%, every register within 140 um of an island)
-  and the base to GDS with setup +0.172 ns in `func` at the slow corner. Its sign-off run
-  found three faults, each now fixed in the flow: one net at 1.49 ns of slew, a shift-mode
-  hold miss of 0.007 ns, and the spare tie nets named as their tie cells, which broke the
-  netlist that sign-off reads. The change in metal was made on that base
-  (`make metal-layout`: 2 spares used, 6 nets and the 175 clock nets with a non-default rule
-  rerouted, no open net).
-- Run 31 ran the ECO again on run 29's base with the new last pass: the hold miss was repaired
-  (+0.050 ns in `shift` at the fast corner) and setup rose to +0.228 ns, but `repair_design`
-  left the slew net at 1.49 ns; the last pass now sizes up such drivers (tried on that
-  database: no pin over the limit before the reroute).
-- Run 32, release 1.1 of the base again with the renamed tie cells and the last pass, was still
-  in its ECO at this commit.
+  rule against 51.0%, drop 55.37% against 55.5%, every register within 140 um of an island).
+  Its sign-off run of the base found three faults, each since fixed in the flow: one net at
+  1.49 ns of slew, a shift-mode hold miss of 0.007 ns, and the spare tie nets named as their
+  tie cells (runs 29 and 31).
+- Run 32 (base, `bc65d77`): release 1.1 and its change in metal pass every sign-off check that
+  was run, 23 on release 1.1 and 24 on release 1.2, all but drc, lvs, coverage and mutants:
+  setup +0.224 ns in `func` at the slow corner (margin 0.10 ns), hold +0.050 ns and
+  +0.047 ns, no slew over 1.0 ns (worst data pin 0.527 ns), equivalence of the metal netlist
+  to the changed RTL proved, and the frozen check's figures 0 cells added, removed or moved
+  and 13 nets rerouted. The release 1.2 database also passes the scan-shift and four-state
+  simulations and `make views-check` (every stand-alone SDC within 0.0 ps, each Liberty with
+  241 pins).
+- Run 33: `make signoff` from an empty build folder at `bc65d77`, in progress at this commit
+  (see its record). Its base equals run 32's byte for byte (final database).
 
-Open: release 1.1 and 1.2 of both revisions have not passed sign-off, and the drop's change
-file is written for its placed database and has not been applied to its final one.
+Open: no `make signoff` has yet passed all four configurations, so neither release is signed
+off; the drop's release 1.1 and its change have not passed sign-off, and no `--release` run has
+passed on a release 1.1 or 1.2 database.
 
 ## Status of the deliverables
 
@@ -201,8 +203,10 @@ file is written for its placed database and has not been applied to its final on
   function.
 - The change in metal routes the 175 clock nets with a non-default rule again whole, since the
   detailed router's incremental pass left 19 of them in pieces (run 29). That moves clock
-  arrivals by some tens of picoseconds and counts in the frozen check's rerouted nets; on run
-  29's base the shift-mode hold miss grew from 0.007 to 0.024 ns with it.
+  arrivals and counts in the frozen check's rerouted nets: on run 29's base the shift-mode hold
+  miss grew from 0.007 to 0.024 ns with it, and on run 32's base hold fell from +0.050 to
+  +0.047 ns. The change's margin for hold is what the last ECO pass leaves, which is not a
+  stated margin.
 - A change placed on a path whose slack is less than its detour to the island needs a strong
   spare to drive the detour; the 0.10 ns margin covers only the paths that the reroute moves.
 - `tap_hold_reset` is an extra run, because the bench holds twelve runs at most, so a release
@@ -246,8 +250,8 @@ file is written for its placed database and has not been applied to its final on
   sync is about 0.5% of codewords.
 - The model run for review case S6 (`make tap-hold`) shows no drift with only g2 held. With
   `TAP_HOLD` at its reset value and a `TAP_INIT` g1 unlike the channel's, the target skews, the
-  sampling phase settles about 0.4 bit off and 30% of codewords are not complete. The reset
-  value is unchanged.
+  sampling phase settles about 0.4 bit off and 30% of codewords are not complete. Releases
+  1.0 and 1.1 keep that reset value; release 1.2 makes it 0x04 (g2 held alone) in metal.
 
 ## Tools
 
