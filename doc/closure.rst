@@ -233,4 +233,22 @@ Utilization 50.83% (base) and          the slew limit's buffers              non
 Setup in ``func`` at the slow corner on run 29's base was +0.172 ns (flow's final timing), against
 the 0.10 ns that release 1.1 needs. With the last pass (run 31) the hold miss became +0.050 ns
 and setup +0.228 ns, while ``repair_design`` left the slew net as it was, which the pass now
-sizes up. Neither revision of release 1.1 or 1.2 has passed sign-off yet.
+sizes up.
+
+Run 32 built the base's release 1.1 with all of these and then its change in metal. Sign-off
+of all but drc, lvs, coverage and mutants passed on both:
+
+=====================================  ================  ================
+Figure (sign-off, run 32)              Release 1.1       Release 1.2
+=====================================  ================  ================
+Setup, ``func``, slow corner           +0.224 ns         +0.224 ns
+Hold, fast corner                      +0.050 ns         +0.047 ns
+Worst data slew (limit 1.0 ns)         0.527 ns          0.527 ns
+Cells added, removed, moved            (release 1.1)     0, 0, 0
+Nets rerouted (frozen check)           (release 1.1)     13
+=====================================  ================  ================
+
+The last pass found one slew violation and three fanout violations on the extraction of all
+the other passes, sized up two drivers and added one hold buffer in ``shift``. The change in
+metal moved hold by 3 ps through the clock nets that it routes again. The drop's release 1.1
+and 1.2 are in run 33.
