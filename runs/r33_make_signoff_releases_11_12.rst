@@ -54,5 +54,58 @@ ran on the same database with the lock compared (``../shared`` linked beside the
 
    ambriza_raw (base, release 1.1)          SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults   (19 min, -j 8)
 
-(The other three release runs and ``make signoff``'s own checks and four sign-off runs are
-added below as they end.)
+The drop's release run (``ambriza_raw_dropout``, ``-j 6``) was stopped by the kernel's
+out-of-memory killer after 10 minutes (every check it had reached had passed): it ran beside
+``make signoff``'s four sign-off runs and own checks, and the sign-off processes hold 6 to 9 GB
+each on this design. The same kill took ``make signoff``'s run of
+``ambriza_raw_dropout_metal`` (its process ended with no verdict), which was started again
+alone at 18:25 with the same arguments (``--record -j 3``).
+
+``runs/signoff.csv`` at this commit holds the rows that these two record runs wrote for
+``ambriza_raw`` and ``ambriza_raw_dropout`` (release 1.1); the base's release run then passed
+its record check against them, the drop's has not run to its end.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   floorplan            PASS   50.83% without spares (limit 51.0%), 51.80% with them; every register within 137.7 um of an island
+   floorplan_bad        PASS
+   routes               PASS      routes_bad           PASS
+   clock_tree           PASS      clock_tree_bad       PASS
+   scan_shift           PASS      scan_shift_bad       PASS
+   four_state           PASS      four_state_bad       PASS
+   dropout_floorplan    PASS   55.37% without spares (limit 55.5%), 56.34% with them; every register within 140.0 um of an island
+   dropout_routes       PASS
+   dropout_clock_tree   FAIL   clk_sample slow: registers spread over 0.386 ns, budget 0.300 ns
+   dropout_scan_shift   PASS      dropout_four_state   PASS
+   metal_change_bad     PASS
+   metal_routes         PASS      metal_scan_shift     PASS      metal_four_state     PASS
+   dropout_metal_routes PASS
+
+The drop's clock report (slow corner): ``clk_sample`` registers from 2.491 to 2.876 ns (skew
+0.386 ns), ``clk_fabric`` 2.230 to 2.487 ns (0.257 ns); SRAM leads 0.769 to 0.851 ns; flow's
+setup +0.165 ns, hold +0.051 ns. Release 1.0's drop had 0.174 ns on ``clk_sample`` (run 27).
+
+Cause, read from the per-register arrivals of the final database at the slow corner: 70
+registers lie more than 0.30 ns before the latest, nearly all in lane 0 (26 of the aligner,
+16 of the write pointer synchronizer, 15 of the expected-bits stage, three spare flops), and
+19 lie after 2.80 ns, all in lane 5's settings. The second trim of the drop's ECO reported
+``clk_sample`` from 2.365 to 2.878 ns (0.513 ns) before it, and held back 19 of its trims
+because the paths launched by those registers had less setup slack than release 1.1's trim
+margin of 0.15 ns; release 1.0 had no such margin. The miss is in the drop's release 1.1 and
+so in its release 1.2, whose tree the change does not touch.
+
+A fix needs the base layers (clock buffers), so it belongs in release 1.1: trim the early
+lane 0 groups with the margin that the sign-off bar needs (0.10 ns) rather than 0.15 ns, or
+first repair setup on the paths that those registers launch, or move lane 5's settings
+registers, which hold quasi-static values, to an earlier branch. None has been run.
+
+Status at the stop of this session
+----------------------------------
+
+``make signoff`` cannot pass at this commit: ``dropout_clock_tree`` fails and is not listed in
+``signoff/pending``. The four sign-off runs were still in their drc step (the deck's extra
+rules, close to three hours a revision in run 27) when this record was written; every check
+that had ended had passed.

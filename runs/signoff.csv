@@ -1,33 +1,33 @@
 name,figure,value
 ambriza_raw,bench_samples_per_lane_cycle,1
-ambriza_raw,cell_area_um2,1.26524e+06
+ambriza_raw,cell_area_um2,1.30584e+06
 ambriza_raw,core_area_um2,3.03313e+06
 ambriza_raw,die_area_um2,3.10302e+06
 ambriza_raw,die_aspect,4.00027
-ambriza_raw,excepted_endpoints,22994
+ambriza_raw,excepted_endpoints,23002
 ambriza_raw,exceptions,12
-ambriza_raw,hold_slack_ns,0.047328
+ambriza_raw,hold_slack_ns,0.050333
 ambriza_raw,max_delays_ns,6.9
 ambriza_raw,multicycles,3
 ambriza_raw,period_ns,6.944
-ambriza_raw,power_mw,71.6679
-ambriza_raw,setup_slack_ns,0.202152
+ambriza_raw,power_mw,73.4407
+ambriza_raw,setup_slack_ns,0.224449
 ambriza_raw,synth_cells,75174
-ambriza_raw,timed_endpoints,62874
-ambriza_raw,wire_length_um,3.67398e+06
+ambriza_raw,timed_endpoints,62878
+ambriza_raw,wire_length_um,3.73553e+06
 ambriza_raw_dropout,bench_samples_per_lane_cycle,1
-ambriza_raw_dropout,cell_area_um2,1.38203e+06
+ambriza_raw_dropout,cell_area_um2,1.42185e+06
 ambriza_raw_dropout,core_area_um2,3.03313e+06
 ambriza_raw_dropout,die_area_um2,3.10302e+06
 ambriza_raw_dropout,die_aspect,4.00027
-ambriza_raw_dropout,excepted_endpoints,24798
+ambriza_raw_dropout,excepted_endpoints,24800
 ambriza_raw_dropout,exceptions,12
-ambriza_raw_dropout,hold_slack_ns,0.016062
+ambriza_raw_dropout,hold_slack_ns,0.045588
 ambriza_raw_dropout,max_delays_ns,6.9
 ambriza_raw_dropout,multicycles,3
 ambriza_raw_dropout,period_ns,6.944
-ambriza_raw_dropout,power_mw,78.0156
-ambriza_raw_dropout,setup_slack_ns,0.053365
+ambriza_raw_dropout,power_mw,79.9838
+ambriza_raw_dropout,setup_slack_ns,0.16506
 ambriza_raw_dropout,synth_cells,83244
-ambriza_raw_dropout,timed_endpoints,66656
-ambriza_raw_dropout,wire_length_um,4.11734e+06
+ambriza_raw_dropout,timed_endpoints,66657
+ambriza_raw_dropout,wire_length_um,4.16146e+06

@@ -24,8 +24,10 @@ compared) gave SIGNOFF PASS on both too. The final drop closes with setup +0.053
 **Release 1.1** adds 72 islands of spare cells to both revisions and leaves the margins that a
 change in metal alone needs (setup at least 0.10 ns, slews under 1.0 ns), and **release 1.2**
 makes `TAP_HOLD` reset to 0x04 in metal alone on each (*Ambriza-RAW specification*, sections
-"Spare cells" and "Metal-only change"). Neither is signed off yet: see "Releases 1.1 and 1.2"
-below for what has run and what is open.
+"Spare cells" and "Metal-only change"). Neither is signed off yet: both are built from an
+empty folder (run 33) and the base's release 1.1 passes `signoff run --release`, but the
+drop's release 1.1 misses its `clk_sample` skew budget (0.386 ns against 0.30 ns). See
+"Releases 1.1 and 1.2" below for what has run and what is open.
 
 ## RTL freeze
 
@@ -145,12 +147,37 @@ What has run (runs 29 to 33):
   and 13 nets rerouted. The release 1.2 database also passes the scan-shift and four-state
   simulations and `make views-check` (every stand-alone SDC within 0.0 ps, each Liberty with
   241 pins).
-- Run 33: `make signoff` from an empty build folder at `bc65d77`, in progress at this commit
-  (see its record). Its base equals run 32's byte for byte (final database).
+- Run 33: `make signoff` from an empty build folder (started at `bc65d77`, run again at
+  `32123ad` in the same folder once the drop's change file had been generated from its final
+  database; no earlier stage input differs). Its base equals run 32's byte for byte. Both
+  change stages applied their files with every expected connection holding. Figures so far:
 
-Open: no `make signoff` has yet passed all four configurations, so neither release is signed
-off; the drop's release 1.1 and its change have not passed sign-off, and no `--release` run has
-passed on a release 1.1 or 1.2 database.
+  | Figure | Base 1.1 | Drop 1.1 |
+  |---|---|---|
+  | Setup, `func`, slow corner (margin 0.10 ns) | +0.224 ns | +0.165 ns |
+  | Hold, fast corner | +0.050 ns | +0.046 ns |
+  | Utilization by the specification's rule (without spares) | 50.83% (limit 51.0%) | 55.37% (limit 55.5%) |
+  | Every register within 150 um of an island | 137.7 um at most | 140.0 um at most |
+  | `clk_sample` skew, slow corner (budget 0.30 ns) | within (own check PASS) | **0.386 ns, FAIL** |
+  | Power (workload, typical corner) | 73.44 mW | 79.98 mW |
+
+  Every own check passes but one: the drop's clock report (`dropout_clock_tree`) finds
+  `clk_sample`'s registers spread over 0.386 ns at the slow corner, against the
+  specification's 0.30 ns. The ECO's second trim held back 19 trims for release 1.1's setup
+  margin of 0.15 ns, leaving lane 0's aligner and synchronizers early and lane 5's settings
+  late (run 33's record). The fix needs clock buffers, so it is one of release 1.1, and the
+  drop's release 1.2 inherits the miss. So `make signoff` cannot pass at this commit.
+
+  `signoff run signoff/ambriza_raw.toml --release` on the base's release 1.1 at `32123ad` gave
+  **SIGNOFF PASS** (30 checks, the lock compared, DRC with the main rules). The drop's release
+  run was stopped by the machine's out-of-memory killer, which also stopped `make signoff`'s
+  sign-off run of `ambriza_raw_dropout_metal`: five sign-off processes of 6 to 9 GB each and
+  the own checks did not fit in 47 GB. That run was started again alone; see run 33's record
+  for how the runs ended.
+
+Open: the drop's `clk_sample` skew (above), so neither release is signed off for the drop; no
+`make signoff` has passed all four configurations with every own check; `--release` has passed
+only on the base's release 1.1.
 
 ## Status of the deliverables
 
@@ -195,6 +222,11 @@ passed on a release 1.1 or 1.2 database.
 
 ## Known weaknesses
 
+- The drop's release 1.1, and with it its release 1.2, misses the `clk_sample` skew budget:
+  0.386 ns against 0.30 ns at the slow corner (run 33), because the ECO's second trim keeps
+  0.15 ns of setup margin on the paths that the early registers launch.
+- Four sign-off runs side by side take 6 to 9 GB each; with a fifth beside them (a release
+  run) the machine's 47 GB ran out and the kernel stopped two of them (run 33).
 - Release 1.1 leaves little of the utilization margin: 50.83% on the base against 51.0% and
   55.37% on the drop against 55.5% (run 29), counted without the spares as the specification
   says. The buffers of the 1.0 ns slew limit take most of it.
