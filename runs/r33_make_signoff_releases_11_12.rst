@@ -88,19 +88,28 @@ The drop's clock report (slow corner): ``clk_sample`` registers from 2.491 to 2.
 0.386 ns), ``clk_fabric`` 2.230 to 2.487 ns (0.257 ns); SRAM leads 0.769 to 0.851 ns; flow's
 setup +0.165 ns, hold +0.051 ns. Release 1.0's drop had 0.174 ns on ``clk_sample`` (run 27).
 
-Cause, read from the per-register arrivals of the final database at the slow corner: 70
-registers lie more than 0.30 ns before the latest, nearly all in lane 0 (26 of the aligner,
-16 of the write pointer synchronizer, 15 of the expected-bits stage, three spare flops), and
-19 lie after 2.80 ns, all in lane 5's settings. The second trim of the drop's ECO reported
+Cause, read from the per-register arrivals of the final database at the slow corner (a copy
+of the clock report's script that also writes each register's arrival, run outside the
+repository): 70 registers lie more than 0.30 ns before the latest, 40 of them in lane 0 (24 of
+the aligner, 16 of the write pointer synchronizer), 24 in lane 4 (15 of the expected-bits
+stage, 4 of the dropout qualifier, its run flags and enable synchronizer), 3 in lane 2, one of
+the cycle counter and 3 spare flops; 19 lie after 2.80 ns: 7 of lane 5's settings, 7 of lane
+0's aligner (result and tag registers) and 5 spare flops. The paths that the early registers
+launch have 0.35 ns (lane 4's ``run_q``) to over 3 ns of setup slack at the slow corner. The
+second trim of the drop's ECO reported
 ``clk_sample`` from 2.365 to 2.878 ns (0.513 ns) before it, and held back 19 of its trims
 because the paths launched by those registers had less setup slack than release 1.1's trim
 margin of 0.15 ns; release 1.0 had no such margin. The miss is in the drop's release 1.1 and
 so in its release 1.2, whose tree the change does not touch.
 
-A fix needs the base layers (clock buffers), so it belongs in release 1.1: trim the early
-lane 0 groups with the margin that the sign-off bar needs (0.10 ns) rather than 0.15 ns, or
-first repair setup on the paths that those registers launch, or move lane 5's settings
-registers, which hold quasi-static values, to an earlier branch. None has been run.
+Not yet read: which subgroups the second trim held back and with what slack. The trim judges
+each subgroup by the worst launched path of all its registers at its own point in the ECO,
+before the late passes, and a subgroup mixes registers; the final database gives the early
+registers themselves 0.35 ns or more. A fix needs the base layers (clock buffers), so it
+belongs in release 1.1. Candidates: report the held-back subgroups and their limiting paths;
+trim with the margin that the sign-off bar needs (0.10 ns) rather than 0.15 ns; trim below a
+held-back subgroup's root where its registers differ; or bring the late registers (lane 5's
+quasi-static settings, lane 0's result registers) to an earlier branch. None has been run.
 
 Status at the stop of this session
 ----------------------------------

@@ -164,8 +164,9 @@ What has run (runs 29 to 33):
   Every own check passes but one: the drop's clock report (`dropout_clock_tree`) finds
   `clk_sample`'s registers spread over 0.386 ns at the slow corner, against the
   specification's 0.30 ns. The ECO's second trim held back 19 trims for release 1.1's setup
-  margin of 0.15 ns, leaving lane 0's aligner and synchronizers early and lane 5's settings
-  late (run 33's record). The fix needs clock buffers, so it is one of release 1.1, and the
+  margin of 0.15 ns, leaving lane 0's aligner and write pointer synchronizer and lane 4's
+  expected-bits stage early, and lane 5's settings and lane 0's result registers late (run
+  33's record). The fix needs clock buffers, so it is one of release 1.1, and the
   drop's release 1.2 inherits the miss. So `make signoff` cannot pass at this commit.
 
   `signoff run signoff/ambriza_raw.toml --release` on the base's release 1.1 at `32123ad` gave
