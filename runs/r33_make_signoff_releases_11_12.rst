@@ -102,14 +102,33 @@ because the paths launched by those registers had less setup slack than release 
 margin of 0.15 ns; release 1.0 had no such margin. The miss is in the drop's release 1.1 and
 so in its release 1.2, whose tree the change does not touch.
 
-Not yet read: which subgroups the second trim held back and with what slack. The trim judges
-each subgroup by the worst launched path of all its registers at its own point in the ECO,
-before the late passes, and a subgroup mixes registers; the final database gives the early
-registers themselves 0.35 ns or more. A fix needs the base layers (clock buffers), so it
-belongs in release 1.1. Candidates: report the held-back subgroups and their limiting paths;
-trim with the margin that the sign-off bar needs (0.10 ns) rather than 0.15 ns; trim below a
-held-back subgroup's root where its registers differ; or bring the late registers (lane 5's
-quasi-static settings, lane 0's result registers) to an earlier branch. None has been run.
+Which trims were held back, read afterwards by a copy of ``flow/clock_trim.tcl`` that prints
+each held-back subgroup and stops before inserting anything, run outside the repository on the
+second trim's own input (``5_2_late_setup.odb`` and its extraction, with the drop's settings):
+
+.. code-block:: text
+
+   clk_sample: registers from 2.365 to 2.878 ns (skew 0.513), mean 2.576
+   HELD root clk_sample_rib_1_free/A     pins 161 early 2.608 late 2.651 wanted 0.120 kept 0.000 slack 0.093
+        via g_lane[0].u_lane/u_sample/run_q$_DFF_PN0_/Q to g_lane[0].u_lane/u_sample/u_interpolator/advance$_DFF_PN0_/D
+   HELD root clk_sample_rib_1_free_0_2/A pins  29 early 2.617 late 2.651 wanted 0.120 kept 0.000 slack 0.093  (same path)
+   HELD root clk_sample_rib_5_free/A     pins 136 early 2.543 late 2.651 wanted 0.130 kept 0.000 slack 0.242
+        via g_lane[4].u_lane/u_sample/run_q$_DFF_PN0_/Q to g_lane[4].u_lane/u_sample/u_stats/skipped[19]$_DFFE_PN0P_/D
+   HELD root clk_sample_rib_5_free_0_1_1/A pins 7 early 2.597 late 2.598 wanted 0.120 kept 0.000 slack 0.242  (same path)
+   (19 held in all: the chains of buffers above these roots, each with the same pins)
+
+So two registers hold back two whole branches: lane 0's ``run_q``, whose path to the
+interpolator's ``advance`` had 0.093 ns (under the 0.15 ns margin, which the late setup pass
+before the trim did not repair: it reported 13 endpoints under the margin and put 0
+repeaters), and lane 4's ``run_q`` (0.242 ns, so a trim of at most 0.092 ns). The trim
+descends to the leaf that holds the binding register and stops there, so every register on
+that leaf stays early with it.
+
+A fix needs the base layers (clock buffers), so it belongs in release 1.1, and none has been
+run. Candidates: at a held-back leaf, trim the other registers by a buffer on their clock pins
+alone (``insert_buffer -load_pins``) and leave the binding register on the untrimmed net; or
+repair the two ``run_q`` paths (a stronger driver or a repeater) before the trim, which would
+also bring lane 0's path over the 0.15 ns margin.
 
 Status at the stop of this session
 ----------------------------------

@@ -224,8 +224,9 @@ only on the base's release 1.1.
 ## Known weaknesses
 
 - The drop's release 1.1, and with it its release 1.2, misses the `clk_sample` skew budget:
-  0.386 ns against 0.30 ns at the slow corner (run 33), because the ECO's second trim keeps
-  0.15 ns of setup margin on the paths that the early registers launch.
+  0.386 ns against 0.30 ns at the slow corner (run 33). The ECO's second trim keeps 0.15 ns of
+  setup margin on launched paths, and one register on each of two branches (lanes 0 and 4's
+  `run_q`, 0.093 and 0.242 ns) held back the trim of the whole branch, down to its leaf.
 - Four sign-off runs side by side take 6 to 9 GB each; with a fifth beside them (a release
   run) the machine's 47 GB ran out and the kernel stopped two of them (run 33).
 - Release 1.1 leaves little of the utilization margin: 50.83% on the base against 51.0% and
