@@ -51,18 +51,34 @@ fi
 # log name, then configuration
 RUNS=(
   "signoff ambriza_raw"
-  "signoff_dropout ambriza_raw_dropout"
   "signoff_metal ambriza_raw_metal"
+  "signoff_dropout ambriza_raw_dropout"
   "signoff_dropout_metal ambriza_raw_dropout_metal"
 )
 # They start first and run beside the own checks, which read the same databases and write
 # nothing that sign-off reads, so that the runs do not wait for the checks on six databases.
-pids=()
-for run in "${RUNS[@]}"; do
-  set -- $run
-  signoff run signoff/$2.toml -j ${SIGNOFF_THREADS:-4} "${args[@]}" > $OWN/$1.log 2>&1 &
-  pids+=($!)
-done
+# At most SIGNOFF_PARALLEL runs go at once, the next starting as one ends: each holds 6 to 9 GB
+# and its drc step several KLayout processes of about 3 GB, and in run 33 four side by side
+# with the own checks ran out of this machine's 47 GB, so that the kernel stopped two of them.
+# Two side by side fitted in run 27.
+SIGNOFF_PARALLEL=${SIGNOFF_PARALLEL:-2}
+run_signoff() {
+  local running=0
+  for run in "${RUNS[@]}"; do
+    set -- $run
+    if [ $running -ge $SIGNOFF_PARALLEL ]; then
+      wait -n
+      running=$((running - 1))
+    fi
+    ( signoff run signoff/$2.toml -j ${SIGNOFF_THREADS:-4} "${args[@]}" > $OWN/$1.log 2>&1
+      echo $? > $OWN/$1.status ) &
+    running=$((running + 1))
+  done
+  wait
+}
+rm -f $OWN/*.status
+run_signoff &
+signoff_runs=$!
 
 listed() {
   grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
@@ -85,17 +101,18 @@ for entry in "${CHECKS[@]}"; do
   printf '%-20s %-6s %s (%d s)\n' "$key" "$result" "$OWN/$key.log" $(( $(date +%s) - start )) | tee -a $OWN/summary.txt
 done
 
+wait $signoff_runs
 statuses=()
-for pid in "${pids[@]}"; do
-  wait $pid
-  statuses+=($?)
+for run in "${RUNS[@]}"; do
+  set -- $run
+  statuses+=($(cat $OWN/$1.status 2>/dev/null || echo none))
 done
 for index in "${!RUNS[@]}"; do
   run="${RUNS[$index]%% *} ${statuses[$index]}"
   set -- $run
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $OWN/$1.log | tail -1)
   printf '%-20s %-6s %s\n' $1 "${verdict:-none}" "$OWN/$1.log (exit $2)" | tee -a $OWN/summary.txt
-  if [ -z "$verdict" ] || [ $2 -ne 0 ]; then
+  if [ -z "$verdict" ] || [ "$2" != 0 ]; then
     failures=$((failures + 1))
   fi
 done

@@ -59,7 +59,12 @@ out-of-memory killer after 10 minutes (every check it had reached had passed): i
 ``make signoff``'s four sign-off runs and own checks, and the sign-off processes hold 6 to 9 GB
 each on this design. The same kill took ``make signoff``'s run of
 ``ambriza_raw_dropout_metal`` (its process ended with no verdict), which was started again
-alone at 18:25 with the same arguments (``--record -j 3``).
+alone at 18:25 with the same arguments (``--record -j 3``). That start took the machine over
+again: the kernel stopped ``make signoff``'s run of ``ambriza_raw_dropout`` at about 18:26 (every
+check it had reached had passed: 14 of them, its slack among them) and the run started again at
+about 18:33. The base's two runs (``ambriza_raw``, ``ambriza_raw_metal``) went on. ``make
+signoff`` now starts at most two sign-off runs at once (``SIGNOFF_PARALLEL``, default 2; run 27
+ran two side by side), the base's pair first.
 
 ``runs/signoff.csv`` at this commit holds the rows that these two record runs wrote for
 ``ambriza_raw`` and ``ambriza_raw_dropout`` (release 1.1); the base's release run then passed
@@ -134,6 +139,6 @@ Status at the stop of this session
 ----------------------------------
 
 ``make signoff`` cannot pass at this commit: ``dropout_clock_tree`` fails and is not listed in
-``signoff/pending``. The four sign-off runs were still in their drc step (the deck's extra
-rules, close to three hours a revision in run 27) when this record was written; every check
-that had ended had passed.
+``signoff/pending``, and the drop's two sign-off runs were stopped. The base's two runs were
+still in their drc step (the deck's extra rules, close to three hours a revision in run 27)
+when this record was written; every check of theirs that had ended had passed.

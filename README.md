@@ -172,9 +172,10 @@ What has run (runs 29 to 33):
   `signoff run signoff/ambriza_raw.toml --release` on the base's release 1.1 at `32123ad` gave
   **SIGNOFF PASS** (30 checks, the lock compared, DRC with the main rules). The drop's release
   run was stopped by the machine's out-of-memory killer, which also stopped `make signoff`'s
-  sign-off run of `ambriza_raw_dropout_metal`: five sign-off processes of 6 to 9 GB each and
-  the own checks did not fit in 47 GB. That run was started again alone; see run 33's record
-  for how the runs ended.
+  sign-off runs of `ambriza_raw_dropout_metal` and `ambriza_raw_dropout` and, later, the first
+  of them started again: five sign-off processes of 6 to 9 GB each, their drc steps and the own
+  checks did not fit in 47 GB. The base's two sign-off runs (releases 1.1 and 1.2) went on;
+  see run 33's record for how they ended.
 
 Open: the drop's `clk_sample` skew (above), so neither release is signed off for the drop; no
 `make signoff` has passed all four configurations with every own check; `--release` has passed
@@ -217,8 +218,8 @@ only on the base's release 1.1.
   runs the base's flow and scripts on that copy in `build/flow_dropout`, and
   `make dropout-check-floorplan` holds its placement to the drop's utilization limit and to the
   base's macro places.
-- `make signoff` builds both revisions side by side (8 and 6 threads), runs the own checks on
-  each and the sign-off run of each in full.
+- `make signoff` builds both revisions side by side (8 and 6 threads), releases 1.1 and 1.2
+  of each, runs the own checks on each and the sign-off run of each of the four in full.
 - `signoff/pending` is empty: neither revision has an open sign-off item.
 
 ## Known weaknesses
@@ -227,8 +228,12 @@ only on the base's release 1.1.
   0.386 ns against 0.30 ns at the slow corner (run 33). The ECO's second trim keeps 0.15 ns of
   setup margin on launched paths, and one register on each of two branches (lanes 0 and 4's
   `run_q`, 0.093 and 0.242 ns) held back the trim of the whole branch, down to its leaf.
-- Four sign-off runs side by side take 6 to 9 GB each; with a fifth beside them (a release
-  run) the machine's 47 GB ran out and the kernel stopped two of them (run 33).
+- A sign-off run holds 6 to 9 GB, and its drc step adds KLayout processes of about 3 GB each.
+  In run 33, `make signoff`'s four runs side by side with the own checks, a release run and a
+  run started again ran out of the machine's 47 GB, and the kernel stopped four of them (the
+  drop's two sign-off runs, the drop's release run and the run started again). `make signoff`
+  now runs at most two at once (`SIGNOFF_PARALLEL`, as in run 27), which makes its sign-off
+  step about twice as long; this is not yet tried in a whole run.
 - Release 1.1 leaves little of the utilization margin: 50.83% on the base against 51.0% and
   55.37% on the drop against 55.5% (run 29), counted without the spares as the specification
   says. The buffers of the 1.0 ns slew limit take most of it.
@@ -319,11 +324,12 @@ database (`make metal-layout`). It runs the project's own checks (floorplan, uti
 spare islands on the placed database, clock-net connectivity and the clock report on the routed
 one, the scan shift and four-state simulations on the final netlists of both releases, and a
 known bad input for each kind of check, the change stage's among them, which must fail), and
-then `signoff run` on the four configurations in full (or the checks that `SIGNOFF_ONLY` lists,
-with commas), in `func` and `shift` at every corner, recording the figures in
-`runs/signoff.csv`. Run 16 took 1 hour 49 minutes to the base's GDS and 2 hours 36 minutes to
-the drop's, side by side; the change in metal takes about 10 minutes a revision (run 29). Run
-12's sign-off run took about 3 hours, 2.9 of them in the DRC deck with its extra rules. A
+beside them `signoff run` on the four configurations in full (or the checks that `SIGNOFF_ONLY`
+lists, with commas), at most two at once (`SIGNOFF_PARALLEL`; memory), the base's pair first,
+in `func` and `shift` at every corner, recording the figures in `runs/signoff.csv`. Run 33 took
+2 hours 15 minutes to the base's release 1.1 GDS and 3 hours 40 minutes to the drop's, side by
+side; the change in metal takes about 15 minutes a revision. Run 12's sign-off run took about 3
+hours, 2.9 of them in the DRC deck with its extra rules, so the sign-off step takes about 6. A
 failing own check whose key stands in `signoff/pending` is open; any other failure fails the
 target.
 
