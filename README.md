@@ -327,7 +327,7 @@ known bad input for each kind of check, the change stage's among them, which mus
 beside them `signoff run` on the four configurations in full (or the checks that `SIGNOFF_ONLY`
 lists, with commas), at most two at once (`SIGNOFF_PARALLEL`; memory), the base's pair first,
 in `func` and `shift` at every corner, recording the figures in `runs/signoff.csv`. Run 33 took
-2 hours 15 minutes to the base's release 1.1 GDS and 3 hours 40 minutes to the drop's, side by
+2 hours 15 minutes to the base's release 1.1 GDS and 3 hours 40 minutes to the drop's final database, side by
 side; the change in metal takes about 15 minutes a revision. Run 12's sign-off run took about 3
 hours, 2.9 of them in the DRC deck with its extra rules, so the sign-off step takes about 6. A
 failing own check whose key stands in `signoff/pending` is open; any other failure fails the
