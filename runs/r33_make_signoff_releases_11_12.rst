@@ -129,8 +129,24 @@ repeaters), and lane 4's ``run_q`` (0.242 ns, so a trim of at most 0.092 ns). Th
 descends to the leaf that holds the binding register and stops there, so every register on
 that leaf stays early with it.
 
+The per-register arrivals before and after the second trim (its input, ``5_2_late_setup``,
+and its routed output, ``5_2_retrim``, each on its own extraction, read with the same copy of
+the clock report) show more. After the trim ``clk_sample`` already spans 2.494 to 2.880 ns
+(0.386 ns), so the passes after it moved nothing that matters (mean drift -0.002 ns). The trim
+moved 4,362 registers later by more than 0.05 ns, but 92 registers of lane 4 (46 of the
+expected-bits stage, 29 of the sync detector, 16 of the dropout qualifier) came out 0.05 to
+0.20 ns earlier than before it, on the branch whose trim ``run_q`` held back. Lane 0's aligner
+registers sat at about 2.38 ns before the trim, in a subgroup that also reaches about 2.75 ns,
+so the one buffer (0.125 ns) that the subgroup's latest register allowed at its root left them
+early; the trim descends into a subgroup only when nothing fits at its root.
+
+A trial of a leaf split (a buffer for the registers of a held-back leaf apart from the binding
+one), run on the trim's input outside the repository, trimmed lane 4's leaf of 7 registers
+apart from its ``run_q`` and nothing in lane 0, so it is not committed.
+
 A fix needs the base layers (clock buffers), so it belongs in release 1.1, and none has been
-run. Candidates: at a held-back leaf, trim the other registers by a buffer on their clock pins
+run. It must explain why lane 4's branch came out up to 0.20 ns earlier with no buffer added
+to it, and descend into subgroups whose spread is wider than the window. Candidates: at a held-back leaf, trim the other registers by a buffer on their clock pins
 alone (``insert_buffer -load_pins``) and leave the binding register on the untrimmed net; or
 repair the two ``run_q`` paths (a stronger driver or a repeater) before the trim, which would
 also bring lane 0's path over the 0.15 ns margin.
