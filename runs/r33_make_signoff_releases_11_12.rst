@@ -126,8 +126,9 @@ So two registers hold back two whole branches: lane 0's ``run_q``, whose path to
 interpolator's ``advance`` had 0.093 ns (under the 0.15 ns margin, which the late setup pass
 before the trim did not repair: it reported 13 endpoints under the margin and put 0
 repeaters), and lane 4's ``run_q`` (0.242 ns, so a trim of at most 0.092 ns). The trim
-descends to the leaf that holds the binding register and stops there, so every register on
-that leaf stays early with it.
+descends to the leaf that holds the binding register and stops there. Lane 0's held branch was
+at 2.608 to 2.651 ns, within the budget; lane 4's is where the final database's early lane 4
+registers lie.
 
 The per-register arrivals before and after the second trim (its input, ``5_2_late_setup``,
 and its routed output, ``5_2_retrim``, each on its own extraction, read with the same copy of
