@@ -163,10 +163,9 @@ What has run (runs 29 to 33):
 
   Every own check passes but one: the drop's clock report (`dropout_clock_tree`) finds
   `clk_sample`'s registers spread over 0.386 ns at the slow corner, against the
-  specification's 0.30 ns. The ECO's second trim held back 19 trims for release 1.1's setup
-  margin of 0.15 ns, leaving lane 0's aligner and write pointer synchronizer and lane 4's
-  expected-bits stage early, and lane 5's settings and lane 0's result registers late (run
-  33's record). The fix needs clock buffers, so it is one of release 1.1, and the
+  specification's 0.30 ns: lane 0's aligner and write pointer synchronizer and lane 4's
+  expected-bits stage early, lane 5's settings and lane 0's result registers late. The spread
+  comes out of the ECO's second trim (run 33's record). The fix needs clock buffers, so it is one of release 1.1, and the
   drop's release 1.2 inherits the miss. So `make signoff` cannot pass at this commit.
 
   `signoff run signoff/ambriza_raw.toml --release` on the base's release 1.1 at `32123ad` gave
@@ -225,9 +224,10 @@ only on the base's release 1.1.
 ## Known weaknesses
 
 - The drop's release 1.1, and with it its release 1.2, misses the `clk_sample` skew budget:
-  0.386 ns against 0.30 ns at the slow corner (run 33). The ECO's second trim keeps 0.15 ns of
-  setup margin on launched paths, and one register on each of two branches (lanes 0 and 4's
-  `run_q`, 0.093 and 0.242 ns) held back the trim of the whole branch, down to its leaf.
+  0.386 ns against 0.30 ns at the slow corner (run 33). The spread comes out of the ECO's
+  second trim: lane 4's branch, whose trim its `run_q` held back for release 1.1's 0.15 ns
+  setup margin, came out up to 0.20 ns earlier with no buffer on it, and lane 0's aligner sits
+  in a subgroup wider than the trim's window, which the trim does not split.
 - A sign-off run holds 6 to 9 GB, and its drc step adds KLayout processes of about 3 GB each.
   In run 33, `make signoff`'s four runs side by side with the own checks, a release run and a
   run started again ran out of the machine's 47 GB, and the kernel stopped four of them (the
