@@ -340,4 +340,7 @@ Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `m
 `make dropout-source`, `make dropout-function`, `make dropout-flow`, `make dropout-check-floorplan`,
 `make dropout-size-table`, `make check-routes`, `make check-routes-bad`, `make final-timing`,
 `make spare-cells`, `make metal-source`, `make metal-function`, `make metal-synth`,
-`make metal-layout`, `make metal-change-bad`, and the same for the drop (`make dropout-metal-...`).
+`make metal-changes` (writes the change file from release 1.1's final database; commit it),
+`make metal-layout`, `make metal-change-bad`, `make spare-map-png`, and the same for the drop
+(`make dropout-metal-...`). `make views` and `make views-check` take release 1.2 of both
+revisions.
