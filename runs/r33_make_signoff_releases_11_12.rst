@@ -152,6 +152,19 @@ alone (``insert_buffer -load_pins``) and leave the binding register on the untri
 repair the two ``run_q`` paths (a stronger driver or a repeater) before the trim, which would
 also bring lane 0's path over the 0.15 ns margin.
 
+Views of release 1.2
+--------------------
+
+``make views`` and ``make views-check`` in the same clone at ``32123ad`` (their targets now take
+release 1.2 of both revisions) wrote every view of both and passed:
+
+.. code-block:: text
+
+   base 1.2  func slow setup 0.224 hold 0.106 ... shift fast 5.109 / 0.047; every mode and corner within 0.0 ps, 239 ports
+   drop 1.2  func slow setup 0.163 hold 0.084 ... shift fast 5.026 / 0.052; every mode and corner within 0.0 ps, 239 ports
+   PASS every mode and corner within 5 ps (both)
+   LIBERTY ambriza_raw_{slow,typ,fast}.lib: cell ambriza_raw, 241 pins as in the abstract, 270 timing arc sets (both)
+
 Status at the stop of this session
 ----------------------------------
 

@@ -176,6 +176,11 @@ What has run (runs 29 to 33):
   checks did not fit in 47 GB. The base's two sign-off runs (releases 1.1 and 1.2) went on;
   see run 33's record for how they ended.
 
+`make views views-check` at `32123ad` in run 33's folder wrote the hand-off views of release
+1.2 of both revisions: every stand-alone SDC times within 0.0 ps of the project's constraints
+in each mode and corner, and each Liberty loads with 241 pins as in the abstract (drop's
+release 1.2: setup +0.163 ns, hold +0.052 ns on the views' extraction).
+
 Open: the drop's `clk_sample` skew (above), so neither release is signed off for the drop; no
 `make signoff` has passed all four configurations with every own check; `--release` has passed
 only on the base's release 1.1.
