@@ -165,10 +165,36 @@ release 1.2 of both revisions) wrote every view of both and passed:
    PASS every mode and corner within 5 ps (both)
    LIBERTY ambriza_raw_{slow,typ,fast}.lib: cell ambriza_raw, 241 pins as in the abstract, 270 timing arc sets (both)
 
+Sign-off runs that ended
+------------------------
+
+``make signoff``'s run of ``ambriza_raw_metal`` (the base's release 1.2, every check, drc with
+the deck's extra rules, ``--record``) ended at about 20:25:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed      base_layers, ports, pins, pin_order, outline: 0 changes
+   PASS  drc          3 of 3 items passed      ran 862 KLayout rules (no marker)
+   figures: synth_cells=75224 cell_area_um2=1.3058e+06 wire_length_um=3.7359e+06 power_mw=73.441
+            setup_slack_ns=0.22445 hold_slack_ns=0.046954
+   SIGNOFF PASS ambriza_raw_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+   frozen figures: cells added 0, removed 0, resized 0, moved 0; nets rerouted 13
+
+The drop's release 1.2 (``ambriza_raw_dropout_metal``) was run again afterwards with every
+check but drc, coverage and mutants (``--only``, ``-j 6``), since ``make signoff``'s run of it
+had been stopped:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL ambriza_raw_dropout_metal (not signed off): 25 passed; not run: lock, coverage,
+   mutants, drc, rebuilt, levels, goals, faults, record
+   frozen figures: cells added 0, removed 0, resized 0, moved 0; nets rerouted 19
+   setup +0.163 ns (func, slow), hold +0.052 ns (fast), worst data slew 0.534 ns, equivalence proved
+
 Status at the stop of this session
 ----------------------------------
 
 ``make signoff`` cannot pass at this commit: ``dropout_clock_tree`` fails and is not listed in
-``signoff/pending``, and the drop's two sign-off runs were stopped. The base's two runs were
-still in their drc step (the deck's extra rules, close to three hours a revision in run 27)
-when this record was written; every check of theirs that had ended had passed.
+``signoff/pending``, and the drop's two sign-off runs were stopped. The base's release 1.2
+passed in full (above); its release 1.1 run was still in its drc step when this record was
+written, every other check of it passed.

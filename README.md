@@ -176,6 +176,14 @@ What has run (runs 29 to 33):
   checks did not fit in 47 GB. The base's two sign-off runs (releases 1.1 and 1.2) went on;
   see run 33's record for how they ended.
 
+`make signoff`'s sign-off run of the base's release 1.2 (`ambriza_raw_metal`, every check,
+DRC with the deck's extra rules) gave **SIGNOFF PASS** (30 checks): the metal netlist is proved
+equal to the changed RTL, and the frozen check counts 0 cells added, removed, resized or moved
+and 13 nets rerouted, with base layers, ports, pins, pin order and outline unchanged. The
+drop's release 1.2, run again with every check but drc, coverage and mutants after its run was
+stopped, passed all 25 (0 cells added or moved, 19 nets rerouted, setup +0.163 ns, hold
++0.052 ns).
+
 `make views views-check` at `32123ad` in run 33's folder wrote the hand-off views of release
 1.2 of both revisions: every stand-alone SDC times within 0.0 ps of the project's constraints
 in each mode and corner, and each Liberty loads with 241 pins as in the abstract (drop's
