@@ -31,3 +31,19 @@ ambriza_raw_dropout,setup_slack_ns,0.16506
 ambriza_raw_dropout,synth_cells,83244
 ambriza_raw_dropout,timed_endpoints,66657
 ambriza_raw_dropout,wire_length_um,4.16146e+06
+ambriza_raw_metal,bench_samples_per_lane_cycle,1
+ambriza_raw_metal,cell_area_um2,1.30584e+06
+ambriza_raw_metal,core_area_um2,3.03313e+06
+ambriza_raw_metal,die_area_um2,3.10302e+06
+ambriza_raw_metal,die_aspect,4.00027
+ambriza_raw_metal,excepted_endpoints,23002
+ambriza_raw_metal,exceptions,12
+ambriza_raw_metal,hold_slack_ns,0.046954
+ambriza_raw_metal,max_delays_ns,6.9
+ambriza_raw_metal,multicycles,3
+ambriza_raw_metal,period_ns,6.944
+ambriza_raw_metal,power_mw,73.4406
+ambriza_raw_metal,setup_slack_ns,0.224448
+ambriza_raw_metal,synth_cells,75224
+ambriza_raw_metal,timed_endpoints,62878
+ambriza_raw_metal,wire_length_um,3.73588e+06
