@@ -180,6 +180,28 @@ the deck's extra rules, ``--record``) ended at about 20:25:
    SIGNOFF PASS ambriza_raw_metal: 30 passed; not applicable: rebuilt, levels, faults, record
    frozen figures: cells added 0, removed 0, resized 0, moved 0; nets rerouted 13
 
+``make signoff``'s run of ``ambriza_raw`` (the base's release 1.1, every check, drc with the
+extra rules) ended at about 20:50 with **SIGNOFF PASS** (29 passed; not applicable: frozen,
+rebuilt, levels, faults, record). ``make signoff`` itself ended with exit 2 and its summary:
+
+.. code-block:: text
+
+   signoff              SIGNOFF PASS ambriza_raw: 29 passed ... (exit 0)
+   signoff_dropout      none   (exit 137)
+   signoff_metal        SIGNOFF PASS ambriza_raw_metal: 30 passed ... (exit 0)
+   signoff_dropout_metal none  (exit 137)
+   make signoff: 3 failures outside signoff/pending (see build/own/summary.txt)
+
+The three failures are ``dropout_clock_tree`` and the drop's two sign-off runs that the kernel
+stopped.
+
+``signoff run signoff/ambriza_raw_metal.toml --release`` (``-j 8``, after ``make signoff``'s
+run had recorded the configuration's figures) gave **SIGNOFF PASS** (31 checks, the lock and
+the record among them) at about 20:50.
+
+The drop's release 1.1 (``ambriza_raw_dropout``) was run again with every check but drc,
+coverage and mutants (``-j 5``): 25 passed (setup +0.165 ns, hold +0.046 ns).
+
 The drop's release 1.2 (``ambriza_raw_dropout_metal``) was run again afterwards with every
 check but drc, coverage and mutants (``--only``, ``-j 6``), since ``make signoff``'s run of it
 had been stopped:
@@ -195,6 +217,7 @@ Status at the stop of this session
 ----------------------------------
 
 ``make signoff`` cannot pass at this commit: ``dropout_clock_tree`` fails and is not listed in
-``signoff/pending``, and the drop's two sign-off runs were stopped. The base's release 1.2
-passed in full (above); its release 1.1 run was still in its drc step when this record was
-written, every other check of it passed.
+``signoff/pending``, and the drop's two sign-off runs were stopped. Both of the base's
+releases pass ``make signoff``'s sign-off runs in full and ``--release``. The drop's releases
+pass every sign-off check that was run on them (25 each, drc not among them); its release runs
+were started at 20:55 and had not ended when this record was written.

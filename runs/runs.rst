@@ -285,7 +285,7 @@ Runs
      - not run
      - 1.306 (sign-off, both)
    * - Run 33: make signoff from an empty folder (bc65d77, again at 32123ad after the drop's change file was generated); release run of the base's release 1.1
-     - both 1.1 and 1.2: GDS; own checks PASS but dropout_clock_tree (clk_sample skew 0.386 ns, budget 0.30); base 1.1 --release SIGNOFF PASS (30 checks); base 1.2 sign-off in full SIGNOFF PASS (30 checks, frozen 0 cells added or moved); drop's sign-off runs stopped by the OOM killer, drop 1.2 again without drc: 25 PASS; make views views-check PASS (1.2, both)
+     - both 1.1 and 1.2: GDS; own checks PASS but dropout_clock_tree (clk_sample skew 0.386 ns, budget 0.30); base 1.1 and 1.2 sign-off in full SIGNOFF PASS (29 and 30 checks; frozen 0 cells added or moved) and --release SIGNOFF PASS (30 and 31); make signoff exit 2; drop's sign-off runs stopped by the OOM killer, drop 1.2 again without drc: 25 PASS; make views views-check PASS (1.2, both)
      - base +0.224, drop +0.165 (sign-off, func slow)
      - 0
      - base +0.050, drop +0.046

@@ -24,9 +24,10 @@ compared) gave SIGNOFF PASS on both too. The final drop closes with setup +0.053
 **Release 1.1** adds 72 islands of spare cells to both revisions and leaves the margins that a
 change in metal alone needs (setup at least 0.10 ns, slews under 1.0 ns), and **release 1.2**
 makes `TAP_HOLD` reset to 0x04 in metal alone on each (*Ambriza-RAW specification*, sections
-"Spare cells" and "Metal-only change"). Neither is signed off yet: both are built from an
-empty folder (run 33) and the base's release 1.1 passes `signoff run --release`, but the
-drop's release 1.1 misses its `clk_sample` skew budget (0.386 ns against 0.30 ns). See
+"Spare cells" and "Metal-only change"). Both are built from an empty folder (run 33). The
+base's releases 1.1 and 1.2 give **SIGNOFF PASS** in full (DRC with the extra rules) and in
+their release runs; the drop's release 1.1, and so its 1.2, misses its `clk_sample` skew budget
+(0.386 ns against 0.30 ns), so `make signoff` does not pass and the drop is not signed off. See
 "Releases 1.1 and 1.2" below for what has run and what is open.
 
 ## RTL freeze
@@ -176,13 +177,16 @@ What has run (runs 29 to 33):
   checks did not fit in 47 GB. The base's two sign-off runs (releases 1.1 and 1.2) went on;
   see run 33's record for how they ended.
 
-`make signoff`'s sign-off run of the base's release 1.2 (`ambriza_raw_metal`, every check,
-DRC with the deck's extra rules) gave **SIGNOFF PASS** (30 checks): the metal netlist is proved
+`make signoff`'s sign-off runs of the base's release 1.1 (`ambriza_raw`) and release 1.2
+(`ambriza_raw_metal`), every check with DRC and the deck's extra rules, gave **SIGNOFF PASS**
+(29 and 30 checks), and `signoff run signoff/ambriza_raw_metal.toml --release` passed too (31
+checks), as release 1.1's had. Both of the base's releases so have SIGNOFF PASS in full and in
+their release runs; `make signoff` as a whole fails on the drop. In release 1.2 the metal netlist is proved
 equal to the changed RTL, and the frozen check counts 0 cells added, removed, resized or moved
 and 13 nets rerouted, with base layers, ports, pins, pin order and outline unchanged. The
-drop's release 1.2, run again with every check but drc, coverage and mutants after its run was
-stopped, passed all 25 (0 cells added or moved, 19 nets rerouted, setup +0.163 ns, hold
-+0.052 ns).
+drop's release 1.1 and 1.2, run again with every check but drc, coverage and mutants after
+their runs were stopped, passed all 25 each (release 1.2: 0 cells added or moved, 19 nets
+rerouted, setup +0.163 ns, hold +0.052 ns).
 
 `make views views-check` at `32123ad` in run 33's folder wrote the hand-off views of release
 1.2 of both revisions: every stand-alone SDC times within 0.0 ps of the project's constraints
@@ -190,8 +194,8 @@ in each mode and corner, and each Liberty loads with 241 pins as in the abstract
 release 1.2: setup +0.163 ns, hold +0.052 ns on the views' extraction).
 
 Open: the drop's `clk_sample` skew (above), so neither release is signed off for the drop; no
-`make signoff` has passed all four configurations with every own check; `--release` has passed
-only on the base's release 1.1.
+`make signoff` has passed all four configurations with every own check; the drop's sign-off
+runs with DRC and its release runs have not ended.
 
 ## Status of the deliverables
 
