@@ -219,5 +219,8 @@ Status at the stop of this session
 ``make signoff`` cannot pass at this commit: ``dropout_clock_tree`` fails and is not listed in
 ``signoff/pending``, and the drop's two sign-off runs were stopped. Both of the base's
 releases pass ``make signoff``'s sign-off runs in full and ``--release``. The drop's releases
-pass every sign-off check that was run on them (25 each, drc not among them); its release runs
-were started at 20:55 and had not ended when this record was written.
+pass every sign-off check that was run on them (25 each, drc not among them). Their release
+runs started at 20:55, each after a record run of its main figures: ``signoff run
+signoff/ambriza_raw_dropout.toml --release`` gave **SIGNOFF PASS** (31 checks, DRC with the main
+rules) at 21:17; the drop's release 1.2 release run had not ended when this record was written.
+A release run does not run the own checks, so the drop's skew miss stands beside it.

@@ -31,6 +31,21 @@ ambriza_raw_dropout,setup_slack_ns,0.16506
 ambriza_raw_dropout,synth_cells,83244
 ambriza_raw_dropout,timed_endpoints,66657
 ambriza_raw_dropout,wire_length_um,4.16146e+06
+ambriza_raw_dropout_metal,bench_samples_per_lane_cycle,1
+ambriza_raw_dropout_metal,cell_area_um2,1.42185e+06
+ambriza_raw_dropout_metal,core_area_um2,3.03313e+06
+ambriza_raw_dropout_metal,die_area_um2,3.10302e+06
+ambriza_raw_dropout_metal,excepted_endpoints,24800
+ambriza_raw_dropout_metal,exceptions,12
+ambriza_raw_dropout_metal,hold_slack_ns,0.051677
+ambriza_raw_dropout_metal,max_delays_ns,6.9
+ambriza_raw_dropout_metal,multicycles,3
+ambriza_raw_dropout_metal,period_ns,6.944
+ambriza_raw_dropout_metal,power_mw,79.9844
+ambriza_raw_dropout_metal,setup_slack_ns,0.163373
+ambriza_raw_dropout_metal,synth_cells,83237
+ambriza_raw_dropout_metal,timed_endpoints,66657
+ambriza_raw_dropout_metal,wire_length_um,4.16183e+06
 ambriza_raw_metal,bench_samples_per_lane_cycle,1
 ambriza_raw_metal,cell_area_um2,1.30584e+06
 ambriza_raw_metal,core_area_um2,3.03313e+06

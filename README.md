@@ -193,9 +193,13 @@ rerouted, setup +0.163 ns, hold +0.052 ns).
 in each mode and corner, and each Liberty loads with 241 pins as in the abstract (drop's
 release 1.2: setup +0.163 ns, hold +0.052 ns on the views' extraction).
 
+`signoff run signoff/ambriza_raw_dropout.toml --release` on the drop's release 1.1 gave SIGNOFF
+PASS (31 checks, DRC with the main rules); a release run does not run the own checks, whose
+clock report fails on the drop.
+
 Open: the drop's `clk_sample` skew (above), so neither release is signed off for the drop; no
 `make signoff` has passed all four configurations with every own check; the drop's sign-off
-runs with DRC and its release runs have not ended.
+runs with the deck's extra rules and the release run of its release 1.2 have not ended.
 
 ## Status of the deliverables
 
