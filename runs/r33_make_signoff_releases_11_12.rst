@@ -222,5 +222,10 @@ releases pass ``make signoff``'s sign-off runs in full and ``--release``. The dr
 pass every sign-off check that was run on them (25 each, drc not among them). Their release
 runs started at 20:55, each after a record run of its main figures: ``signoff run
 signoff/ambriza_raw_dropout.toml --release`` gave **SIGNOFF PASS** (31 checks, DRC with the main
-rules) at 21:17; the drop's release 1.2 release run had not ended when this record was written.
+rules) at 21:17. The drop's release 1.2 release run gave **SIGNOFF FAIL** at 21:20 on the record
+check alone (30 passed, DRC with the main rules among them): "1 figures are not in
+runs/signoff.csv (--record writes them): die_aspect". The record run before it had left out
+the checks that give ``die_aspect`` (``placement`` and ``goals``), so the fault is that run's,
+not the design's; ``--record --only placement,goals`` then wrote the figure (its ``goals``
+failed there for want of the other figures), and the release run has not been run again.
 A release run does not run the own checks, so the drop's skew miss stands beside it.

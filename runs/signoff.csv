@@ -35,6 +35,7 @@ ambriza_raw_dropout_metal,bench_samples_per_lane_cycle,1
 ambriza_raw_dropout_metal,cell_area_um2,1.42185e+06
 ambriza_raw_dropout_metal,core_area_um2,3.03313e+06
 ambriza_raw_dropout_metal,die_area_um2,3.10302e+06
+ambriza_raw_dropout_metal,die_aspect,4.00027
 ambriza_raw_dropout_metal,excepted_endpoints,24800
 ambriza_raw_dropout_metal,exceptions,12
 ambriza_raw_dropout_metal,hold_slack_ns,0.051677

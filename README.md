@@ -195,11 +195,14 @@ release 1.2: setup +0.163 ns, hold +0.052 ns on the views' extraction).
 
 `signoff run signoff/ambriza_raw_dropout.toml --release` on the drop's release 1.1 gave SIGNOFF
 PASS (31 checks, DRC with the main rules); a release run does not run the own checks, whose
-clock report fails on the drop.
+clock report fails on the drop. The drop's release 1.2 release run failed on the record check
+alone (`die_aspect` was missing from `runs/signoff.csv`, which the record run before it had not
+written; now written), with its other 30 checks passing; it has not been run again.
 
 Open: the drop's `clk_sample` skew (above), so neither release is signed off for the drop; no
 `make signoff` has passed all four configurations with every own check; the drop's sign-off
-runs with the deck's extra rules and the release run of its release 1.2 have not ended.
+runs with the deck's extra rules have not run to their end, and its release 1.2 has no passing
+release run.
 
 ## Status of the deliverables
 
