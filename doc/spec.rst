@@ -1056,7 +1056,8 @@ hold pass in each mode, which adds buffers on data pins and resizes nothing. Bot
 drop's trims keep a window of 0.18 ns, so that 0.12 ns of the budget is left for the passes
 that follow them. The second trim comes after the last setup repair, so it
 delays no group by more than the worst setup slack of the paths that the
-group's registers launch, less 0.05 ns: in run 23 the uncapped trim delayed
+group's registers launch, less 0.15 ns (0.05 ns up to release 1.0; the margins of
+release 1.1 below): in run 23 the uncapped trim delayed
 aligner registers by 0.125 ns and took their paths to the grader's clock gate,
 which is clocked 1.3 ns earlier in the tree, from +0.07 to -0.06 ns. A group
 held back in whole is trimmed branch by branch below it under the same rule.
@@ -1070,6 +1071,21 @@ enables as endpoints, and a gate is clocked about 1.1 ns ahead of the registers 
 its enable; so the drop's late setup pass puts an sg13g2_buf_8 beside the driver of each
 clock-gate enable whose path has less than 0.30 ns of slack, more than the second trim's
 window.
+The second trim puts its buffers after the root buffer that it trims, not ahead of it, so
+that the net feeding the root keeps its pins and so its wires: in run 33's drop the net from
+lane 4's datapath gate to the first buffer of its sync detector crossed 2.36 mm of the die,
+the second trim's buffers ahead of five other loads of that net made the router take it
+again, and the 92 registers at its far end came out 0.20 ns earlier than counted
+(``clk_sample`` 0.386 ns of skew). After a root that drives one buffer the trim's cells go in
+as they are; after a root that drives a net of several loads a copy of the root goes first,
+takes the net over and counts 0.11 ns (0.085 to 0.12 ns measured on that database, 0.17 ns
+on one 1 mm net). Where a trimmed subgroup is still below the window, the second trim goes
+on below it, counting the delay above; and at a buffer that it cannot trim whole, the
+registers that the buffer clocks directly and that lie below the window get a chain of their
+own (a leaf that clocks two cycle counter registers and six spare flip-flops of islands 0.2 to
+0.3 mm away), unless the launched paths of one of them do not leave the delay: moving the
+others off the buffer's net makes the one left on it earlier (lane 4's ``run_q`` by 0.019 ns in
+a trial).
 A pass that changes no net keeps every wire. ``make clock-report-final`` reads the
 flow's extraction of the final database for each corner, scaled as the trim and sign-off
 scale it.

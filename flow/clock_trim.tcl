@@ -53,6 +53,20 @@ if {[env_var_exists_and_non_empty CLOCK_TRIM_CEILING_NS]} {
     set ::trim_ceiling ""
 }
 set ::trim_ceiled 0
+# The final trim (CLOCK_TRIM_FINAL, the drop's second trim) puts its buffers after each root
+# buffer, not ahead of it, so that the net that feeds the root keeps its pins and its wires.
+# In run 33's drop, the net from lane 4's datapath gate to the first buffer of its sync
+# detector, 2.36 mm away across the die, was routed again because the second trim had put
+# buffers ahead of five other loads of it: its capacitance went from 0.84 to 0.69 pF and the
+# 92 registers below its far end came out 0.20 ns earlier than the trim had counted them, so
+# that clk_sample spread over 0.386 ns. A net whose pins are unchanged keeps its wires
+# (flow/eco_route.tcl), unless it has a non-default rule.
+set ::trim_final [expr {[env_var_exists_and_non_empty CLOCK_TRIM_FINAL] && $::env(CLOCK_TRIM_FINAL)}]
+if {[env_var_exists_and_non_empty CLOCK_TRIM_COPY_NS]} {
+    set ::trim_copy [expr {$::env(CLOCK_TRIM_COPY_NS) * 1e-9}]
+} else {
+    set ::trim_copy 0.11e-9
+}
 
 # Buffers for a gap. Each cell is taken as 0.07 ns (buf_2) or 0.11 ns (buf_4) at the slow
 # corner into a first-stage buffer, or as CLOCK_TRIM_CELL_NS gives (buf_4, then buf_2). Returns
@@ -109,9 +123,39 @@ proc fit_cells {cells delay limit} {
     while {[llength $cells] && $delay > $limit} {
         set cell [lindex $cells end]
         set cells [lrange $cells 0 end-1]
-        set delay [expr {$delay - ($cell eq "sg13g2_buf_4" ? $::trim_buf4 : $::trim_buf2)}]
+        set delay [expr {$delay - [cell_delay $cell]}]
     }
     list $cells $delay
+}
+
+proc cell_delay {cell} {
+    switch -- $cell {
+        sg13g2_buf_4 { return $::trim_buf4 }
+        copy { return $::trim_copy }
+        default { return $::trim_buf2 }
+    }
+}
+
+# The final trim's cells for a gap at a root: after a root that drives one buffer, the cells of
+# trim_cells; after a root that drives a net of several loads, a copy of the root first, which
+# takes the net over, and the cells between the two for what the copy does not add. The copy
+# counts as CLOCK_TRIM_COPY_NS (the root drives one input instead of its net); a gap below it
+# less a tolerance gets nothing at this root.
+proc final_cells {root gap} {
+    set loads 0
+    foreach iterm [[::ambriza_single_output [$root getInst]] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads <= 1} {
+        return [trim_cells $gap]
+    }
+    if {$gap < $::trim_copy - 0.03e-9} {
+        return [list {} 0.0]
+    }
+    lassign [trim_cells [expr {$gap - $::trim_copy}]] cells delay
+    list [linsert $cells 0 copy] [expr {$delay + $::trim_copy}]
 }
 
 proc pin_arrivals {pins} {
@@ -176,7 +220,7 @@ set ranges [clock_ranges $groups]
 # The register means after the trim are therefore counted from the cells' delays.
 # A subgroup whose spread leaves no room for a buffer at its root is trimmed below it, at
 # each buffer of its next stage.
-proc trim_below {root pins ranges window} {
+proc trim_below {root pins ranges window {offset 0.0}} {
     upvar changes changes shifted shifted
     set times [pin_arrivals $pins]
     if {![llength $times]} {
@@ -185,29 +229,48 @@ proc trim_below {root pins ranges window} {
     set clock [get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]]
     lassign [dict get $ranges $clock] low high
     set floor [expr {$high - $window}]
-    set early [tcl::mathfunc::min {*}$times]
-    set late [tcl::mathfunc::max {*}$times]
+    set early [expr {[tcl::mathfunc::min {*}$times] + $offset}]
+    set late [expr {[tcl::mathfunc::max {*}$times] + $offset}]
     if {$early >= $floor} {
         return
     }
-    lassign [trim_cells [expr {min($floor - $early, $high - $late)}]] cells delay
+    if {$::trim_final} {
+        lassign [final_cells $root [expr {min($floor - $early, $high - $late)}]] cells delay
+    } else {
+        lassign [trim_cells [expr {min($floor - $early, $high - $late)}]] cells delay
+    }
     if {$::trim_ceiling ne "" && [llength $cells] && $late + $delay > $::trim_ceiling} {
         lassign [fit_cells $cells $delay [expr {$::trim_ceiling - $late}]] cells delay
         incr ::trim_ceiled
     }
     if {$::trim_setup_margin ne "" && [llength $cells]} {
-        set limit [expr {[launch_slack $pins] * 1e-9 - $::trim_setup_margin}]
+        set limit [expr {[launch_slack $pins] * 1e-9 - $::trim_setup_margin - $offset}]
         if {$delay > $limit} {
             lassign [fit_cells $cells $delay $limit] cells delay
             incr ::trim_held
+            if {$::trim_final} {
+                utl::info FLW 982 [format "%s: %d registers from %s to %s ns, %s ns held to %s ns by their launched paths" \
+                    [[$root getInst] getName] [llength $times] [ns $early] [ns $late] \
+                    [ns [expr {min($floor - $early, $high - $late)}]] [ns $delay]]
+            }
         }
     }
     if {[llength $cells]} {
         lappend changes $root $cells
+        if {$::trim_final} {
+            utl::info FLW 981 [format "%s: %d registers from %s to %s ns, %s (%s ns)" \
+                [[$root getInst] getName] [llength $times] [ns $early] [ns $late] [join $cells +] [ns $delay]]
+        }
         lassign [dict get $shifted $clock] shifted_low shifted_high shifted_sum shifted_count
         dict set shifted $clock [list $shifted_low $shifted_high \
             [expr {$shifted_sum + $delay * [llength $times]}] $shifted_count]
-        return
+        # The final trim goes on below a trimmed subgroup whose spread is wider than the window,
+        # counting what the buffers above add (run 33's drop: one buffer at the root of a
+        # subgroup reaching 2.75 ns left lane 0's aligner at 2.51 ns, below the window).
+        if {!$::trim_final || $early + $delay >= $floor} {
+            return
+        }
+        set offset [expr {$offset + $delay}]
     }
     set output [::ambriza_single_output [$root getInst]]
     if {$output eq "" || [[[$root getInst] getMaster] getName] in $::ambriza(gate_masters)} {
@@ -217,10 +280,65 @@ proc trim_below {root pins ranges window} {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
             set child_pins [::ambriza_group_pins $iterm]
             if {[llength $child_pins]} {
-                trim_below $iterm $child_pins $ranges $window
+                trim_below $iterm $child_pins $ranges $window $offset
             }
         }
     }
+    if {$::trim_final} {
+        trim_loads $root $output $clock $floor $high $offset
+    }
+}
+
+# The final trim's last step at a root that it could not trim whole: the registers that the
+# root clocks directly and that lie below the window get a chain of their own after the root,
+# if the paths that each of them launches leave the delay. In run 33's drop a leaf
+# buffer clocked two cycle counter registers at 2.45 ns and six spare flip-flops of islands
+# 0.2 to 0.3 mm away at up to 2.73 ns, so that no trim of the leaf fitted.
+proc trim_loads {root output clock floor high offset} {
+    upvar changes changes shifted shifted
+    set early_pins {}
+    set early_times {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        set pin "[[$iterm getInst] getName]/CLK"
+        set arrival [::ambriza_arrival $pin]
+        if {$arrival ne "" && $arrival + $offset < $floor} {
+            lappend early_pins $pin
+            lappend early_times [expr {$arrival + $offset}]
+        }
+    }
+    if {![llength $early_pins]} {
+        return
+    }
+    set early [tcl::mathfunc::min {*}$early_times]
+    set late [tcl::mathfunc::max {*}$early_times]
+    lassign [trim_cells [expr {min($floor - $early, $high - $late)}]] cells delay
+    if {![llength $cells]} {
+        return
+    }
+    # Where one of them must keep its clock, none moves: the registers that a new chain takes
+    # off the root's net make the one left on it earlier (a trial on run 33's database: lane 4's
+    # run_q, held by a path of 0.242 ns, came out 0.019 ns earlier when the six registers
+    # beside it were moved, and clk_sample spread over 0.302 ns).
+    set pins $early_pins
+    if {$::trim_setup_margin ne ""} {
+        foreach pin $early_pins {
+            if {[launch_slack [list $pin]] * 1e-9 - $::trim_setup_margin - $offset < $delay} {
+                incr ::trim_held
+                utl::info FLW 982 [format "%s: %s ns held by its launched paths, with the %d registers beside it" \
+                    $pin [ns $delay] [expr {[llength $early_pins] - 1}]]
+                return
+            }
+        }
+    }
+    lappend changes $root [list $cells $pins]
+    utl::info FLW 981 [format "%s: %d of its registers from %s to %s ns, %s (%s ns)" \
+        [[$root getInst] getName] [llength $pins] [ns $early] [ns $late] [join $cells +] [ns $delay]]
+    lassign [dict get $shifted $clock] shifted_low shifted_high shifted_sum shifted_count
+    dict set shifted $clock [list $shifted_low $shifted_high \
+        [expr {$shifted_sum + $delay * [llength $pins]}] $shifted_count]
 }
 
 set changes {}
@@ -255,7 +373,14 @@ foreach group $groups {
 }
 
 foreach {root cells} $changes {
-    ::ambriza_add_delay $root $cells clock_trim
+    if {$::trim_final && [llength $cells] == 2 && [llength [lindex $cells 1]] > 0 &&
+        [string match */CLK [lindex $cells 1 0]]} {
+        ::ambriza_add_delay_loads $root {*}$cells clock_trim
+    } elseif {$::trim_final} {
+        ::ambriza_add_delay_after $root $cells clock_trim
+    } else {
+        ::ambriza_add_delay $root $cells clock_trim
+    }
 }
 utl::info FLW 988 "$::ambriza(delay_cells) trim buffers in clock paths"
 

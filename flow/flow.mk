@@ -164,7 +164,10 @@ CHECK_ROUTES := openroad -python -exit $(CURDIR)/flow/check_routes.py
 # drop came out 0.226 ns short after its reroute on a 2.7 mm net. With ECO_LATE = 1 (the final
 # drop) a setup pass on the new extraction follows the shift-mode pass, with repeaters on long
 # nets of failing paths (flow/late_setup.tcl, LATE_SETUP_SPAN); the trim then runs again, in the
-# window CLOCK_TRIM_WINDOW_NS, and only hold repairs follow it, one pass for each mode, which add
+# window CLOCK_TRIM_WINDOW_NS, with its buffers after each root it trims and going on below a
+# trimmed subgroup still too early (CLOCK_TRIM_FINAL, flow/clock_trim.tcl: run 33's drop missed
+# the skew budget when the second trim's buffers ahead of a root made the router take a 2.36 mm
+# gate net again), and only hold repairs follow it, one pass for each mode, which add
 # buffers on data pins and resize nothing. Run 20's drop still missed setup by 0.205 ns on two
 # registers whose launched paths had over 5 ns to spare. With ECO_LATE_SKEW = 1 two more passes
 # give such registers a later clock (flow/late_skew.tcl), where the paths into them keep the hold
@@ -187,7 +190,7 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 
 define ECO_LATE_PASSES
 	$(call ECO_PASS,5_2_shift_hold,late_setup.tcl,5_2_late_setup.odb,5_2_late_setup,LATE_SETUP_SPAN=$(LATE_SETUP_SPAN) LATE_GATE_MARGIN=$(LATE_GATE_MARGIN))
-	$(call ECO_PASS,5_2_late_setup,clock_trim.tcl,5_2_retrim.odb,5_2_retrim,CLOCK_TRIM_WINDOW_NS=$(CLOCK_TRIM_WINDOW_NS) CLOCK_TRIM_SETUP_MARGIN_NS=$(CLOCK_TRIM_SETUP_MARGIN_NS))
+	$(call ECO_PASS,5_2_late_setup,clock_trim.tcl,5_2_retrim.odb,5_2_retrim,CLOCK_TRIM_WINDOW_NS=$(CLOCK_TRIM_WINDOW_NS) CLOCK_TRIM_SETUP_MARGIN_NS=$(CLOCK_TRIM_SETUP_MARGIN_NS) CLOCK_TRIM_FINAL=1)
 	$(call ECO_PASS,5_2_retrim,late_hold.tcl,5_2_late_func.odb,5_2_late_func,LATE_HOLD_MODE=func)
 	$(call ECO_PASS,5_2_late_func,late_hold.tcl,5_2_late_shift.odb,5_2_late_shift,LATE_HOLD_MODE=shift)
 	$(if $(ECO_LATE_SKEW),$(call ECO_LATE_SKEW_PASSES))
