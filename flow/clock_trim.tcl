@@ -208,6 +208,59 @@ proc clock_ranges {groups} {
     return $ranges
 }
 
+# Chains after a root, kept here and not with the tree's groups (flow/clock_groups.tcl is an
+# input of the clock tree stage, which they do not change).
+# The same chain after a root buffer (the pin's instance): the buffers take every load of its
+# output, and the net that feeds the root keeps its pins. Each is placed on the root.
+proc ::ambriza_add_delay_after {iterm cells prefix} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    foreach cell $cells {
+        if {$cell eq "copy"} {
+            set cell [[$inst getMaster] getName]
+        }
+        # One pin name at a time: a list of names whose instances carry escaped brackets
+        # finds none of them (g_lane\[0\]...).
+        set loads {}
+        foreach load [[::ambriza_single_output $inst] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads {*}[get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            }
+        }
+        if {![llength $loads]} {
+            utl::error FLW 969 "[$inst getName]: no loads found after it"
+        }
+        set name "${prefix}_$::ambriza(delay_cells)"
+        insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name "${name}_net" \
+            -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
+        incr ::ambriza(delay_cells)
+    }
+}
+
+# A chain after a root buffer for some of its loads only (register clock pins, by name): the
+# first buffer takes them, each next one goes ahead of the last. Each is placed on the root.
+proc ::ambriza_add_delay_loads {iterm cells pins prefix} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set box [[$iterm getInst] getBBox]
+    set loads {}
+    foreach pin $pins {
+        lappend loads {*}[get_pins $pin]
+    }
+    if {[llength $loads] != [llength $pins]} {
+        utl::error FLW 968 "[[$iterm getInst] getName]: [llength $pins] loads to trim, [llength $loads] found"
+    }
+    foreach cell $cells {
+        set name "${prefix}_$::ambriza(delay_cells)"
+        insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name "${name}_net" \
+            -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
+        incr ::ambriza(delay_cells)
+        set loads [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $loads] -filter "direction == output"]] -filter "direction == input"]
+    }
+}
+
 set masters [cell_masters]
 set before [net_pins]
 set groups [::ambriza_clock_groups $sram_lead]
