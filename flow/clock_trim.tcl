@@ -210,7 +210,7 @@ proc clock_ranges {groups} {
 
 # Chains after a root, kept here and not with the tree's groups (flow/clock_groups.tcl is an
 # input of the clock tree stage, which they do not change).
-# The same chain after a root buffer (the pin's instance): the buffers take every load of its
+# A chain of the cells after a root buffer (the pin's instance): the buffers take every load of its
 # output, and the net that feeds the root keeps its pins. Each is placed on the root.
 proc ::ambriza_add_delay_after {iterm cells prefix} {
     set block [ord::get_db_block]
