@@ -292,3 +292,11 @@ Runs
      - 0
      - base 1.1: no marker (main rules, release run); base 1.2: no marker (extra rules included)
      - base 1.306, drop 1.422 (sign-off)
+   * - Run 34: the drop's second trim tried again on run 33's late setup database (trials A to F; F is 1861a37)
+     - second trim, its route, extraction and arrivals (no sign-off)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - not judged
