@@ -153,6 +153,74 @@ if {[env_var_exists_and_non_empty LATE_GATE_MARGIN]} {
 }
 set added [concat $added $gate_buffers]
 
+# Long clock nets
+# The drop places every lane's sync detector and statistics at the die's west edge, so the
+# first net after each lane's datapath gate runs up to 2.4 mm to the first buffer of that
+# subtree. In run 33's drop lane 4's (clk_sample_gate_7, a buf_16, to clk_sample_gate_7_0,
+# 2.36 mm) reached that buffer at 1.000 ns of slew at the slow corner, and once the second
+# trim left the net's wires alone (run 34) sign-off found 1.001 ns against the design's limit
+# of 1.0 ns. So every clock load that sees more than 0.75 ns at the slow corner and
+# lies more than LATE_SETUP_SPAN um from its driver gets repeaters (sg13g2_buf_16) on the line
+# between them, as the data nets above; the second trim then balances the tree on the new
+# wires. Nets with a non-default rule (trunks, spines, ribs) are left to the tree.
+set clock_slew_target 0.75
+set clock_repeaters {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {![llength $sta_net]} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    foreach load [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+        set slew [get_property $load slew_max]
+        if {$slew eq "" || $slew <= $clock_slew_target} {
+            continue
+        }
+        lassign [pin_xy $driver] x1 y1
+        lassign [pin_xy $load] x2 y2
+        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {$length <= $span} {
+            continue
+        }
+        set slow [expr {[$sta_net wire_capacitance [sta::find_scene slow] max] * 1e12}]
+        set fast [expr {[$sta_net wire_capacitance [sta::find_scene fast] min] * 1e12}]
+        lappend clock_repeaters [list $driver $load $length $slew $slow $fast]
+    }
+}
+foreach repeat $clock_repeaters {
+    lassign $repeat driver to length slew slow fast
+    set count [expr {int(ceil($length / $span)) - 1}]
+    lassign [pin_xy $driver] x1 y1
+    lassign [pin_xy $to] x2 y2
+    set load $to
+    set nets {}
+    for {set k $count} {$k >= 1} {incr k -1} {
+        set f [expr {double($k) / ($count + 1)}]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $load] \
+            -location [list [expr {$x1 + $f * ($x2 - $x1)}] [expr {$y1 + $f * ($y2 - $y1)}]] \
+            -buffer_name late_clock_repeater -net_name late_clock_repeater_net
+        set new_net [get_nets -of_objects $load]
+        set inst [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
+        lappend added $inst
+        lappend nets $new_net
+        set load [get_pins [get_full_name $inst]/A]
+    }
+    # The segments carry the load's share of the old net's wire, as the data nets above.
+    foreach net $nets {
+        set_load -max [expr {$slow / ($count + 1)}] $net
+        set_load -min [expr {$fast / ($count + 1)}] $net
+    }
+    utl::info FLW 959 [format "%s: clock load %.0f um from its driver %s at %.3f ns of slew: %d repeaters" \
+        [get_full_name $to] $length [get_full_name $driver] $slew $count]
+}
+utl::info FLW 958 "[llength $clock_repeaters] clock loads over $clock_slew_target ns of slew and $span um from the driver get repeaters"
+
 # Setup repair with the registers held and the repeaters kept
 set held {}
 foreach inst [concat [all_registers] $added] {
