@@ -167,6 +167,18 @@ PASS (29 checks). The drop has no open class.
      - Run 16: clk_sample 0.312 ns (0.348 ns on the scaled extraction), clk_fabric 0.265 ns.
        Run 20: 0.329 and 0.297 ns before the second trim, 0.232 and 0.183 ns after it, 0.216
        and 0.207 ns on the final database; SRAM lead 0.792 to 0.841 ns. Closed.
+   * - Clock skew of the drop's release 1.1 (own clock report)
+     - The second trim's buffers ahead of five loads of lane 4's datapath gate net, which runs
+       2.36 mm to the lane's sync detector at the die's west edge, made the router take that
+       net again; its 92 far registers came out 0.20 ns earlier than counted. Release 1.1's
+       0.15 ns trim margin held back two branches, each by its ``run_q``.
+     - The second trim puts its buffers after the roots it trims, goes on below a subgroup
+       still early and trims a leaf's early registers on their own (``1861a37``). That left
+       the gate net as routed, at 1.001 ns of slew at sign-off (limit 1.0); the late setup
+       pass puts repeaters on such clock nets before the trim (``635dead``).
+     - Run 33: clk_sample 0.386 ns. Run 34 (``1861a37``, drop rebuilt from run 33's routed
+       database): 0.281 ns (2.599 to 2.880 ns), sign-off electrical FAIL at 1.001 ns of slew.
+       ``635dead``: trial G and run 35. Open.
    * - Crossings (sign-off)
      - The entry for the dropout level named the RTL's ``dropout_q``, which the netlist
        calls ``dropout``.

@@ -78,6 +78,51 @@ which route the clock nets with a non-default rule again and add buffers on data
 these trials that reroute moved untouched registers by 0.007 ns at most. The skew of the
 drop's final database is measured by ``make signoff``'s own clock report (run 35).
 
+The drop rebuilt at ``1861a37``
+-------------------------------
+
+Run 33's build folder, updated to ``1861a37``, took the drop again from its routed database
+(``make dropout-flow dropout-metal-synth dropout-metal-layout``; the clock tree, global and
+detailed route stamps of ``32123ad`` hold the same hashes at ``1861a37``, since no input of
+those stages differs, and were written again by hand after a start at ``896a030`` had deleted
+them). The second trim made the same choices as trial F (87 trims, 104 buffers, 20 held
+back). The drop's change file applied with every expected connection holding.
+
+.. code-block:: text
+
+   own clock report, final database (make dropout-flow DROPOUT_FLOW_STAGE=clock-report-final)
+   clock      corner registers      min     mean      max     skew  lead min  lead max
+   clk_sample slow       5250    2.599    2.684    2.880    0.281     0.777     0.793
+   clk_sample fast       5250    1.143    1.195    1.420    0.277     0.342     0.351
+   clk_fabric slow       4219    2.230    2.330    2.485    0.255     0.806     0.843
+   clk_fabric fast       4219    0.988    1.031    1.116    0.129     0.341     0.363
+   setup slow 0.17, hold fast 0.051 (the flow's timing, func)
+
+Sign-off on the two databases (``--record --only bench,size,placement,goals,routing,power,
+slack,constrained,exceptions,sdc,clocks,corners``, then ``--release``, ``-j 4`` each, two at
+once):
+
+.. code-block:: text
+
+   ambriza_raw_dropout        record run: 12 passed (PARTIAL); setup +0.170 ns, hold +0.008 ns
+   ambriza_raw_dropout_metal  record run: 12 passed (PARTIAL); setup +0.168 ns, hold +0.008 ns
+   both release runs:  FAIL  electrical  17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst clk_sample_gate_7_0/A 1.001 ns (at most 1)
+        fail slew/shift/slow_1p08V_125C: 1 pins over; worst clk_sample_gate_7_0/A 1.001 ns (at most 1)
+   every other check that had finished passed (lock, design, size, structure, grid, crossings,
+   placement, equiv, antenna, frozen, macros, bench, parasitics, slack, corners)
+
+The net that the second trim now leaves alone is the 2.36 mm gate net of the cause above; it
+reached 1.000 ns of slew at its far load before the trim (the last repair reported it at
+1.001 ns), and run 33's reroute had happened to take it to 0.715 ns. ``635dead`` puts
+repeaters on such clock nets in the drop's late setup pass, before the second trim (four
+``sg13g2_buf_16`` on that net alone, on run 33's shift-hold database); the ECO passes from there
+on were run by hand on that database with ``635dead``'s scripts (trial G, below).
+
+Hold in shift mode at the fast corner came to +0.008 ns (run 33: +0.046 ns), on
+``fabric_alive_q`` into lane 3's ``u_alive_sync/stage1_q``: the last repair found 7 endpoints
+under its 0.05 ns margin and repaired none (``RSZ-0064``, flow's figure +0.010 ns).
+
 Not done
 --------
 

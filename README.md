@@ -26,9 +26,10 @@ change in metal alone needs (setup at least 0.10 ns, slews under 1.0 ns), and **
 makes `TAP_HOLD` reset to 0x04 in metal alone on each (*Ambriza-RAW specification*, sections
 "Spare cells" and "Metal-only change"). Both are built from an empty folder (run 33). The
 base's releases 1.1 and 1.2 give **SIGNOFF PASS** in full (DRC with the extra rules) and in
-their release runs; the drop's release 1.1, and so its 1.2, misses its `clk_sample` skew budget
-(0.386 ns against 0.30 ns), so `make signoff` does not pass and the drop is not signed off. See
-"Releases 1.1 and 1.2" below for what has run and what is open.
+their release runs. The drop is not signed off: at run 33 its `clk_sample` skew was 0.386 ns
+against 0.30 ns; the fix of run 34 brought it to 0.281 ns but left a clock net at 1.001 ns of
+slew (limit 1.0), which `635dead` repairs; `make signoff` with that commit (run 35) has not
+finished. See "Releases 1.1 and 1.2" below for what has run and what is open.
 
 ## RTL freeze
 
@@ -129,7 +130,7 @@ configurations (`ambriza_raw`, `ambriza_raw_dropout`, `ambriza_raw_metal`,
 | `build/flow_metal/results/ihp-sg13g2/ambriza_raw/base/6_final.odb`, `.gds` | 1.2, base |
 | `build/flow_dropout_metal/results/ihp-sg13g2/ambriza_raw/dropout/6_final.odb`, `.gds` | 1.2, final drop |
 
-What has run (runs 29 to 33):
+What has run (runs 29 to 35):
 
 - The plan of both releases was reviewed (*Ambriza-RAW design review*, rows E1 to E11), and
   each finding is fixed in the plan.
@@ -166,8 +167,9 @@ What has run (runs 29 to 33):
   `clk_sample`'s registers spread over 0.386 ns at the slow corner, against the
   specification's 0.30 ns: lane 0's aligner and write pointer synchronizer and lane 4's
   expected-bits stage early, lane 5's settings and lane 0's result registers late. The spread
-  comes out of the ECO's second trim (run 33's record). The fix needs clock buffers, so it is one of release 1.1, and the
-  drop's release 1.2 inherits the miss. So `make signoff` cannot pass at this commit.
+  comes out of the ECO's second trim (run 33's record; its cause and fix are run 34's). The
+  fix needs clock buffers, so it is one of release 1.1, and the drop's release 1.2 inherits
+  the miss. So `make signoff` could not pass at `32123ad`.
 
   `signoff run signoff/ambriza_raw.toml --release` on the base's release 1.1 at `32123ad` gave
   **SIGNOFF PASS** (30 checks, the lock compared, DRC with the main rules). The drop's release
@@ -199,10 +201,33 @@ clock report fails on the drop. The drop's release 1.2 release run failed on the
 alone (`die_aspect` was missing from `runs/signoff.csv`, which the record run before it had not
 written; now written), with its other 30 checks passing; it has not been run again.
 
-Open: the drop's `clk_sample` skew (above), so neither release is signed off for the drop; no
-`make signoff` has passed all four configurations with every own check; the drop's sign-off
-runs with the deck's extra rules have not run to their end, and its release 1.2 has no passing
-release run.
+Runs 34 and 35 (after run 33):
+
+- Run 34 found the cause of the drop's skew miss: the second trim put its buffers ahead of
+  five loads of the net from lane 4's datapath gate, whose far load (the first buffer of the
+  lane's sync detector, at the die's west edge) lies 2.36 mm away; the router took the net
+  again 150 fF shorter and 92 registers came out 0.20 ns earlier than counted. The drop's
+  second trim now puts its buffers after the roots that it trims (a copy of a root that drives
+  a net), goes on below a subgroup still early and trims a leaf's early registers on their
+  own (`1861a37`). On run 33's database it gave 0.283 ns, and the drop rebuilt with it from
+  run 33's routed database passed the own clock report: `clk_sample` 2.599 to 2.880 ns
+  (**0.281 ns**, budget 0.30), SRAM leads 0.777 to 0.793 ns.
+- Its sign-off runs (drop 1.1 and 1.2, `--release`) then failed one check: **electrical**, slew
+  of 1.001 ns at `clk_sample_gate_7_0/A` (limit 1.0 ns), the far end of that same gate net,
+  which the trim now leaves as routed (run 33's reroute had happened to take it to 0.715 ns).
+  Every other check that ran passed, the lock, frozen, equiv and slack among them (setup
+  +0.170 / +0.168 ns, hold +0.008 ns). `635dead` puts repeaters on such clock nets in the
+  drop's late setup pass, before the second trim; run 34's trial G runs the passes after it by
+  hand on run 33's database (see its record).
+- Run 35 is `make signoff` from an empty build folder, started at `1861a37` and run again at
+  `635dead` in the same folder (the one stage input that differs, `flow/late_setup.tcl`, is an
+  input of the drop's ECO stage alone, which had not finished). The base reached release 1.1
+  and release 1.2 at `1861a37`; the drop's ECO runs again. Its sign-off step had not started
+  when this README was written.
+
+Open: no `make signoff` has passed all four configurations with every own check; the drop's
+release 1.1 and 1.2 at `635dead` have no sign-off run yet, and its sign-off runs with the
+deck's extra rules have not run to their end since release 1.0.
 
 ## Status of the deliverables
 
@@ -247,11 +272,19 @@ release run.
 
 ## Known weaknesses
 
-- The drop's release 1.1, and with it its release 1.2, misses the `clk_sample` skew budget:
-  0.386 ns against 0.30 ns at the slow corner (run 33). The spread comes out of the ECO's
-  second trim: lane 4's branch, whose trim its `run_q` held back for release 1.1's 0.15 ns
-  setup margin, came out up to 0.20 ns earlier with no buffer on it, and lane 0's aligner sits
-  in a subgroup wider than the trim's window, which the trim does not split.
+- The drop's `clk_sample` skew at release 1.1 leaves little of its budget: 0.281 ns against
+  0.30 ns in run 34's rebuild. The earliest registers are lane 4's `run_q` and the six
+  registers on its leaf (2.599 ns): its path to `u_stats/skipped[19]` (0.242 ns) holds their
+  trim back under release 1.1's 0.15 ns setup margin, and lane 0's `run_q` (0.093 ns, which
+  the late setup pass leaves under that margin) holds back its branch at 2.61 to 2.65 ns. The
+  latest are lane 4's sync detector and lane 5's settings (2.880 ns), far west of their gates.
+  Neither `run_q` path is repaired. `635dead`'s clock repeaters change the tree below lane
+  4's datapath gate before the second trim; their effect on the skew is measured by trial G
+  (run 34) and run 35, not yet by a sign-off run.
+- Hold in shift mode at the fast corner is +0.008 ns on the drop (run 34's rebuild; run 33:
+  +0.046 ns), from `fabric_alive_q` into lane 3's `u_alive_sync/stage1_q`: the last repair
+  left seven endpoints under its 0.05 ns margin (`RSZ-0064`). It passes sign-off, but leaves a
+  metal change near that synchronizer no hold margin.
 - A sign-off run holds 6 to 9 GB, and its drc step adds KLayout processes of about 3 GB each.
   In run 33, `make signoff`'s four runs side by side with the own checks, a release run and a
   run started again ran out of the machine's 47 GB, and the kernel stopped four of them (the
