@@ -73,33 +73,39 @@ foreach path $paths {
     }
 }
 
-# Repeaters, from the load back to the driver, so that each new net drives the next one
-set added {}
-dict for {name split} $splits {
-    lassign $split from to length slow fast slack
-    set count [expr {int(ceil($length / $span)) - 1}]
+# Repeaters, from the load back to the driver, so that each new net drives the next one; each
+# segment carries its share of the extracted wire (slow and fast, pF) as a load. Returns the
+# new cells.
+proc add_repeaters {from to count slow fast cell name} {
     lassign [pin_xy $from] x1 y1
     lassign [pin_xy $to] x2 y2
     set load $to
     set nets {}
+    set insts {}
     for {set k $count} {$k >= 1} {incr k -1} {
         set f [expr {double($k) / ($count + 1)}]
         set x [expr {$x1 + $f * ($x2 - $x1)}]
         set y [expr {$y1 + $f * ($y2 - $y1)}]
-        insert_buffer -buffer_cell $repeater -load_pins [list $load] -location [list $x $y] \
-            -buffer_name late_repeater -net_name late_repeater_net
+        insert_buffer -buffer_cell $cell -load_pins [list $load] -location [list $x $y] \
+            -buffer_name $name -net_name ${name}_net
         set new_net [get_nets -of_objects $load]
-        set driver [get_pins -of_objects $new_net -filter "direction == output"]
-        set inst [get_cells -of_objects $driver]
-        lappend added $inst
+        set inst [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
+        lappend insts $inst
         lappend nets $new_net
         set load [get_pins [get_full_name $inst]/A]
     }
-    # Each segment carries its share of the extracted wire as a load.
     foreach net $nets {
         set_load -max [expr {$slow / ($count + 1)}] $net
         set_load -min [expr {$fast / ($count + 1)}] $net
     }
+    return $insts
+}
+
+set added {}
+dict for {name split} $splits {
+    lassign $split from to length slow fast slack
+    set count [expr {int(ceil($length / $span)) - 1}]
+    lappend added {*}[add_repeaters $from $to $count $slow $fast $repeater late_repeater]
     utl::info FLW 994 [format "%s: %.0f um from driver to load, %.3f pF of wire at slow, path slack %.3f ns: %d repeaters" \
         $name $length $slow $slack $count]
 }
@@ -196,26 +202,7 @@ foreach net [[ord::get_db_block] getNets] {
 foreach repeat $clock_repeaters {
     lassign $repeat driver to length slew slow fast
     set count [expr {int(ceil($length / $span)) - 1}]
-    lassign [pin_xy $driver] x1 y1
-    lassign [pin_xy $to] x2 y2
-    set load $to
-    set nets {}
-    for {set k $count} {$k >= 1} {incr k -1} {
-        set f [expr {double($k) / ($count + 1)}]
-        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $load] \
-            -location [list [expr {$x1 + $f * ($x2 - $x1)}] [expr {$y1 + $f * ($y2 - $y1)}]] \
-            -buffer_name late_clock_repeater -net_name late_clock_repeater_net
-        set new_net [get_nets -of_objects $load]
-        set inst [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
-        lappend added $inst
-        lappend nets $new_net
-        set load [get_pins [get_full_name $inst]/A]
-    }
-    # The segments carry the load's share of the old net's wire, as the data nets above.
-    foreach net $nets {
-        set_load -max [expr {$slow / ($count + 1)}] $net
-        set_load -min [expr {$fast / ($count + 1)}] $net
-    }
+    lappend added {*}[add_repeaters $driver $to $count $slow $fast sg13g2_buf_16 late_clock_repeater]
     utl::info FLW 959 [format "%s: clock load %.0f um from its driver %s at %.3f ns of slew: %d repeaters" \
         [get_full_name $to] $length [get_full_name $driver] $slew $count]
 }
