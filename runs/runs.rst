@@ -300,7 +300,7 @@ Runs
      - 0
      - drop 1.1: not finished (release run's drc still running when this was written)
      - drop 1.422 (sign-off)
-   * - Run 35: make signoff from an empty folder at 1861a37, run again at 635dead in the same folder (the drop's ECO stage alone again)
+   * - Run 35: make signoff from an empty folder at 1861a37, run again at 635dead and d6b3caa in the same folder (the drop's ECO stage alone again)
      - base 1.1 and 1.2 GDS at 1861a37; the drop's ECO running again; sign-off step not started
      - not judged
      - not judged

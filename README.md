@@ -220,8 +220,9 @@ Runs 34 and 35 (after run 33):
   drop's late setup pass, before the second trim; run 34's trial G runs the passes after it by
   hand on run 33's database (see its record).
 - Run 35 is `make signoff` from an empty build folder, started at `1861a37` and run again at
-  `635dead` in the same folder (the one stage input that differs, `flow/late_setup.tcl`, is an
-  input of the drop's ECO stage alone, which had not finished). The base reached release 1.1
+  `635dead` and at `d6b3caa` in the same folder (the one stage input that differs,
+  `flow/late_setup.tcl`, is an input of the drop's ECO stage alone, which had not finished;
+  `d6b3caa` only moves its repeater code into one procedure, which gives the same database). The base reached release 1.1
   and release 1.2 at `1861a37`; the drop's ECO runs again. Its sign-off step had not started
   when this README was written.
 
