@@ -175,10 +175,11 @@ PASS (29 checks). The drop has no open class.
      - The second trim puts its buffers after the roots it trims, goes on below a subgroup
        still early and trims a leaf's early registers on their own (``1861a37``). That left
        the gate net as routed, at 1.001 ns of slew at sign-off (limit 1.0); the late setup
-       pass puts repeaters on such clock nets before the trim (``635dead``).
+       pass puts a repeater on such clock nets, one for each 1.25 mm, before the trim.
      - Run 33: clk_sample 0.386 ns. Run 34 (``1861a37``, drop rebuilt from run 33's routed
        database): 0.281 ns (2.599 to 2.880 ns), sign-off electrical FAIL at 1.001 ns of slew.
-       ``635dead``: trial G and run 35. Open.
+       Trials on run 33's database after the trim: four repeaters 0.403 ns, one 0.261 ns
+       (2.503 to 2.764 ns). No full run or sign-off with the repeater yet. Open.
    * - Crossings (sign-off)
      - The entry for the dropout level named the RTL's ``dropout_q``, which the netlist
        calls ``dropout``.

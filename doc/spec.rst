@@ -1071,12 +1071,15 @@ enables as endpoints, and a gate is clocked about 1.1 ns ahead of the registers 
 its enable; so the drop's late setup pass puts an sg13g2_buf_8 beside the driver of each
 clock-gate enable whose path has less than 0.30 ns of slack, more than the second trim's
 window.
-The late setup pass also puts repeaters (``sg13g2_buf_16``, one for each 600 um) on every
+The late setup pass also puts repeaters (``sg13g2_buf_16``, one for each 1.25 mm) on every
 clock net without a non-default rule whose load sees more than 0.75 ns of slew at the slow
 corner and lies more than 600 um from its driver: the drop places each lane's sync detector
 and statistics at the die's west edge, and lane 4's datapath gate drives the first buffer of
 that subtree over 2.4 mm (1.001 ns at sign-off in run 34 against the design's limit of
-1.0 ns). The second trim then balances the tree on the new wires.
+1.0 ns). The second trim then balances the tree on the new wires. One repeater on that net
+took the latest register from 2.880 to 2.764 ns, and the second trim left ``clk_sample`` at
+0.261 ns (run 34, trial H); four, one for each 600 um, made the registers below it 0.12 ns
+later (trial G, 0.403 ns after the trim).
 The second trim puts its buffers after the root buffer that it trims, not ahead of it, so
 that the net feeding the root keeps its pins and so its wires: in run 33's drop the net from
 lane 4's datapath gate to the first buffer of its sync detector crossed 2.36 mm of the die,

@@ -165,11 +165,15 @@ set added [concat $added $gate_buffers]
 # subtree. In run 33's drop lane 4's (clk_sample_gate_7, a buf_16, to clk_sample_gate_7_0,
 # 2.36 mm) reached that buffer at 1.000 ns of slew at the slow corner, and once the second
 # trim left the net's wires alone (run 34) sign-off found 1.001 ns against the design's limit
-# of 1.0 ns. So every clock load that sees more than 0.75 ns at the slow corner and
-# lies more than LATE_SETUP_SPAN um from its driver gets repeaters (sg13g2_buf_16) on the line
-# between them, as the data nets above; the second trim then balances the tree on the new
-# wires. Nets with a non-default rule (trunks, spines, ribs) are left to the tree.
+# of 1.0 ns. So every clock load that sees more than 0.75 ns at the slow corner and lies more
+# than LATE_SETUP_SPAN um from its driver gets repeaters (sg13g2_buf_16) on the line between
+# them, as the data nets above but further apart; the second trim then balances the tree on
+# the new wires. Nets with a non-default rule (trunks, spines, ribs) are left to the tree.
 set clock_slew_target 0.75
+# One repeater for each 1.25 mm: a trial on run 33's database with one for each 600 um put four
+# on that 2.4 mm net, and the registers below it came out 0.12 ns later than before (2.964 ns),
+# past the second trim's ceiling, while the gate's other branches, unloaded, came 0.34 ns earlier.
+set clock_span 1250.0
 set clock_repeaters {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
@@ -201,7 +205,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 foreach repeat $clock_repeaters {
     lassign $repeat driver to length slew slow fast
-    set count [expr {int(ceil($length / $span)) - 1}]
+    set count [expr {int(ceil($length / $clock_span)) - 1}]
     lappend added {*}[add_repeaters $driver $to $count $slow $fast sg13g2_buf_16 late_clock_repeater]
     utl::info FLW 959 [format "%s: clock load %.0f um from its driver %s at %.3f ns of slew: %d repeaters" \
         [get_full_name $to] $length [get_full_name $driver] $slew $count]

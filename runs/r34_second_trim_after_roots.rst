@@ -117,7 +117,31 @@ reached 1.000 ns of slew at its far load before the trim (the last repair report
 1.001 ns), and run 33's reroute had happened to take it to 0.715 ns. ``635dead`` puts
 repeaters on such clock nets in the drop's late setup pass, before the second trim (four
 ``sg13g2_buf_16`` on that net alone, on run 33's shift-hold database); the ECO passes from there
-on were run by hand on that database with ``635dead``'s scripts (trial G, below).
+on were run by hand on that database (trials G and H, below).
+
+Trials G and H
+--------------
+
+Both ran the late setup pass on run 33's shift-hold database (``5_2_shift_hold.odb`` and its
+extraction, the drop's settings, 6 threads), then its route, extraction, the second trim, its
+route, extraction and ``make trim-arrivals``, by hand in folders of their own.
+
+.. code-block:: text
+
+   trial  clock repeaters                          after the late setup pass        after the second trim
+   G      4 on clk_sample_gate_7 -> _7_0 (635dead)  clk_sample 2.271-2.964 (0.693)   2.561-2.964 (0.403)
+   H      1 on the same net, one per 1.25 mm        clk_sample 2.344-2.764 (0.420)   2.503-2.764 (0.261)
+
+In both the pass found that one net alone (``clk_sample_gate_7_0/A``, 2424 um from its
+driver, 1.000 ns of slew). In G the four ``sg13g2_buf_16`` made the registers below it 0.12
+ns later (2.964 ns, past the trim's ceiling of 2.90 ns) while the gate's other branches, with
+the net's wire gone from their driver, came earlier (lane 4's expected-bits stage from 2.612
+to 2.271 ns; 2.344 ns in H); the trim could not close the spread. In H one repeater took the latest registers down to 2.764 ns (lane 3's
+settings), and the trim, with no trim held back, left 0.261 ns (32 trims, 41 buffers).
+``d6b3caa`` is G's script with its two repeater loops in one procedure (the same database byte
+for byte); the commit after it takes H's spacing. H's passes after the trim (the hold passes,
+the last repair) and the slew on the repeated net were not reached before this record was
+written.
 
 Hold in shift mode at the fast corner came to +0.008 ns (run 33: +0.046 ns), on
 ``fabric_alive_q`` into lane 3's ``u_alive_sync/stage1_q``: the last repair found 7 endpoints

@@ -292,7 +292,7 @@ Runs
      - 0
      - base 1.1: no marker (main rules, release run); base 1.2: no marker (extra rules included)
      - base 1.306, drop 1.422 (sign-off)
-   * - Run 34: the drop's second trim tried again on run 33's late setup database (trials A to F; F is 1861a37); the drop rebuilt with it from run 33's routed database; trial G (635dead's clock repeaters) by hand
+   * - Run 34: the drop's second trim tried again on run 33's late setup database (trials A to F; F is 1861a37); the drop rebuilt with it from run 33's routed database; trials G and H (clock repeaters, 4 and 1) by hand
      - drop 1.1 and 1.2 GDS; own clock report PASS (clk_sample 0.281 ns); sign-off record runs 12 PASS each, release runs FAIL electrical (slew 1.001 ns at clk_sample_gate_7_0/A)
      - drop +0.170 (sign-off, func slow)
      - 0
@@ -301,7 +301,7 @@ Runs
      - drop 1.1: not finished (release run's drc still running when this was written)
      - drop 1.422 (sign-off)
    * - Run 35: make signoff from an empty folder at 1861a37, run again at 635dead and d6b3caa in the same folder (the drop's ECO stage alone again)
-     - base 1.1 and 1.2 GDS at 1861a37; the drop's ECO running again; sign-off step not started
+     - base 1.1 and 1.2 GDS at 1861a37; the drop's ECO stopped at d6b3caa (four repeaters, trial G); sign-off step not started
      - not judged
      - not judged
      - not judged

@@ -28,8 +28,8 @@ makes `TAP_HOLD` reset to 0x04 in metal alone on each (*Ambriza-RAW specificatio
 base's releases 1.1 and 1.2 give **SIGNOFF PASS** in full (DRC with the extra rules) and in
 their release runs. The drop is not signed off: at run 33 its `clk_sample` skew was 0.386 ns
 against 0.30 ns; the fix of run 34 brought it to 0.281 ns but left a clock net at 1.001 ns of
-slew (limit 1.0), which `635dead` repairs; `make signoff` with that commit (run 35) has not
-finished. See "Releases 1.1 and 1.2" below for what has run and what is open.
+slew (limit 1.0), which a repeater in the late setup pass now splits (0.261 ns in a trial);
+no `make signoff` with it has finished (run 35). See "Releases 1.1 and 1.2" below for what has run and what is open.
 
 ## RTL freeze
 
@@ -216,18 +216,19 @@ Runs 34 and 35 (after run 33):
   of 1.001 ns at `clk_sample_gate_7_0/A` (limit 1.0 ns), the far end of that same gate net,
   which the trim now leaves as routed (run 33's reroute had happened to take it to 0.715 ns).
   Every other check that ran passed, the lock, frozen, equiv and slack among them (setup
-  +0.170 / +0.168 ns, hold +0.008 ns). `635dead` puts repeaters on such clock nets in the
-  drop's late setup pass, before the second trim; run 34's trial G runs the passes after it by
-  hand on run 33's database (see its record).
+  +0.170 / +0.168 ns, hold +0.008 ns). The drop's late setup pass now puts repeaters on such
+  clock nets before the second trim. Run 34's trials on run 33's database: four repeaters on
+  that net (one for each 600 um, `635dead`) left 0.403 ns after the trim; one (one for each
+  1.25 mm, the last commit of this round) left **0.261 ns** (2.503 to 2.764 ns). The passes
+  after the trim and a sign-off run on that version have not run yet.
 - Run 35 is `make signoff` from an empty build folder, started at `1861a37` and run again at
   `635dead` and at `d6b3caa` in the same folder (the one stage input that differs,
-  `flow/late_setup.tcl`, is an input of the drop's ECO stage alone, which had not finished;
-  `d6b3caa` only moves its repeater code into one procedure, which gives the same database). The base reached release 1.1
-  and release 1.2 at `1861a37`; the drop's ECO runs again. Its sign-off step had not started
-  when this README was written.
+  `flow/late_setup.tcl`, is an input of the drop's ECO stage alone). The base reached release
+  1.1 and release 1.2 at `1861a37`. The drop's ECO was stopped at `d6b3caa` once trial G had
+  shown four repeaters too many; it is to run again with one, and then the sign-off step.
 
 Open: no `make signoff` has passed all four configurations with every own check; the drop's
-release 1.1 and 1.2 at `635dead` have no sign-off run yet, and its sign-off runs with the
+release 1.1 and 1.2 with the clock repeaters have no database or sign-off run yet, and its sign-off runs with the
 deck's extra rules have not run to their end since release 1.0.
 
 ## Status of the deliverables
@@ -279,9 +280,9 @@ deck's extra rules have not run to their end since release 1.0.
   trim back under release 1.1's 0.15 ns setup margin, and lane 0's `run_q` (0.093 ns, which
   the late setup pass leaves under that margin) holds back its branch at 2.61 to 2.65 ns. The
   latest are lane 4's sync detector and lane 5's settings (2.880 ns), far west of their gates.
-  Neither `run_q` path is repaired. `635dead`'s clock repeaters change the tree below lane
-  4's datapath gate before the second trim; their effect on the skew is measured by trial G
-  (run 34) and run 35, not yet by a sign-off run.
+  Neither `run_q` path is repaired. The clock repeater that the late setup pass now puts on
+  lane 4's gate net changes the tree below that gate before the second trim: trial H (run 34)
+  measured 0.261 ns after the trim, but no pass after it and no sign-off run has seen it.
 - Hold in shift mode at the fast corner is +0.008 ns on the drop (run 34's rebuild; run 33:
   +0.046 ns), from `fabric_alive_q` into lane 3's `u_alive_sync/stage1_q`: the last repair
   left seven endpoints under its 0.05 ns margin (`RSZ-0064`). It passes sign-off, but leaves a
