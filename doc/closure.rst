@@ -179,7 +179,7 @@ PASS (29 checks). The drop has no open class.
      - Run 33: clk_sample 0.386 ns. Run 34 (``1861a37``, drop rebuilt from run 33's routed
        database): 0.281 ns (2.599 to 2.880 ns), sign-off electrical FAIL at 1.001 ns of slew.
        Trials on run 33's database after the trim: four repeaters 0.403 ns, one 0.261 ns
-       (2.503 to 2.764 ns). No full run or sign-off with the repeater yet. Open.
+       (2.503 to 2.765 ns at the end of the ECO). No full run or sign-off with it yet. Open.
    * - Crossings (sign-off)
      - The entry for the dropout level named the RTL's ``dropout_q``, which the netlist
        calls ``dropout``.

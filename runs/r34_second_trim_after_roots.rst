@@ -139,9 +139,13 @@ the net's wire gone from their driver, came earlier (lane 4's expected-bits stag
 to 2.271 ns; 2.344 ns in H); the trim could not close the spread. In H one repeater took the latest registers down to 2.764 ns (lane 3's
 settings), and the trim, with no trim held back, left 0.261 ns (32 trims, 41 buffers).
 ``d6b3caa`` is G's script with its two repeater loops in one procedure (the same database byte
-for byte); the commit after it takes H's spacing. H's passes after the trim (the hold passes,
-the last repair) and the slew on the repeated net were not reached before this record was
-written.
+for byte); ``92df29e`` takes H's spacing. H then ran the passes after the trim as the flow does
+(the hold pass in each mode, the last repair, each routed and extracted): on the ECO's last
+database ``clk_sample`` spans 2.503 to 2.765 ns (0.261 ns); the last repair's slew report in
+shift mode lists no pin over the limit after its sizing (it had listed the scan enables of
+lane 3 to 5, 1.76 ns, as in run 33's build), and its worst hold is +0.05 ns in the flow's
+timing, with no endpoint under the margin. The finish stage, the change stage and sign-off
+did not run on it.
 
 Hold in shift mode at the fast corner came to +0.008 ns (run 33: +0.046 ns), on
 ``fabric_alive_q`` into lane 3's ``u_alive_sync/stage1_q``: the last repair found 7 endpoints

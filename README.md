@@ -219,8 +219,9 @@ Runs 34 and 35 (after run 33):
   +0.170 / +0.168 ns, hold +0.008 ns). The drop's late setup pass now puts repeaters on such
   clock nets before the second trim. Run 34's trials on run 33's database: four repeaters on
   that net (one for each 600 um, `635dead`) left 0.403 ns after the trim; one (one for each
-  1.25 mm, the last commit of this round) left **0.261 ns** (2.503 to 2.764 ns). The passes
-  after the trim and a sign-off run on that version have not run yet.
+  1.25 mm, `92df29e`) left **0.261 ns** (2.503 to 2.765 ns) at the end of the ECO, with no
+  slew over the limit in the last repair's report and hold +0.05 ns in the flow's timing. No
+  finish stage, change stage or sign-off run has seen that version yet.
 - Run 35 is `make signoff` from an empty build folder, started at `1861a37` and run again at
   `635dead` and at `d6b3caa` in the same folder (the one stage input that differs,
   `flow/late_setup.tcl`, is an input of the drop's ECO stage alone). The base reached release
@@ -282,7 +283,7 @@ deck's extra rules have not run to their end since release 1.0.
   latest are lane 4's sync detector and lane 5's settings (2.880 ns), far west of their gates.
   Neither `run_q` path is repaired. The clock repeater that the late setup pass now puts on
   lane 4's gate net changes the tree below that gate before the second trim: trial H (run 34)
-  measured 0.261 ns after the trim, but no pass after it and no sign-off run has seen it.
+  measured 0.261 ns at the end of the ECO, but no sign-off run has seen it.
 - Hold in shift mode at the fast corner is +0.008 ns on the drop (run 34's rebuild; run 33:
   +0.046 ns), from `fabric_alive_q` into lane 3's `u_alive_sync/stage1_q`: the last repair
   left seven endpoints under its 0.05 ns margin (`RSZ-0064`). It passes sign-off, but leaves a
