@@ -98,9 +98,10 @@ def base_registers(gap_bits=HEAD_GAP_BITS):
 
 def register_writes(registers, cycle, enable):
     # settings first and the enable last, four fabric cycles apart
+    order = tuple(address for address in SETTINGS_ORDER if address in registers)
     writes = [(cycle + 4 * k, address, registers[address])
-              for k, address in enumerate(SETTINGS_ORDER)]
-    writes.append((cycle + 4 * len(SETTINGS_ORDER), sm.LANE_ENABLE, enable))
+              for k, address in enumerate(order)]
+    writes.append((cycle + 4 * len(order), sm.LANE_ENABLE, enable))
     return writes
 
 
@@ -544,6 +545,18 @@ def case_step_clamp():
     return scenario("step_clamp", 14000, bursts, seed, registers=registers)
 
 
+# tap_hold_reset: traffic as in the workload, with every setting written but TAP_HOLD, so that
+# the lanes adapt under its reset value. TAP_HOLD is also read once the traffic starts.
+def case_tap_hold_reset():
+    seed = 32
+    rng = np.random.default_rng(seed)
+    bursts = [session(rng, WRITE_START_NS, 10, POSTAMBLE_BITS)]
+    registers = base_registers()
+    del registers[sm.TAP_HOLD]
+    registers[sm.LANE_ENABLE] = (1 << LANES) - 1
+    return scenario("tap_hold_reset", 16000, bursts, seed, registers=registers)
+
+
 BUILDERS = {
     "workload": case_workload,
     "sample_reset": case_sample_reset,
@@ -558,6 +571,7 @@ BUILDERS = {
     "buffer_limits": case_buffer_limits,
     "late_overrun": case_late_overrun,
     "step_clamp": case_step_clamp,
+    "tap_hold_reset": case_tap_hold_reset,
 }
 
 
@@ -579,6 +593,7 @@ ADDRESS_STATUS = 0x06C
 ADDRESS_VALID_CYCLES = 0x078
 ADDRESS_LANE_STATUS = 0x080
 ADDRESS_LANE_TAKEN = 0x100
+RESET_READ_CYCLE = 1
 
 
 def arrival_windows(built, records):
@@ -592,6 +607,12 @@ def arrival_windows(built, records):
             latest = max(retired, hold_end) + ARRIVAL_AFTER_HOLD
         windows.append((max(0, done - ARRIVAL_EARLY), latest))
     return windows
+
+
+def reset_reads(built):
+    # settings that the case never writes
+    return [(RESET_READ_CYCLE, address, 0xFFFFFFFF, sm.RESET_VALUES[address])
+            for address in SETTINGS_ORDER if address not in built.registers]
 
 
 def status_reads(built, outcomes):
@@ -675,8 +696,9 @@ def write_case(built, outcomes, model, root=CASES):
 
     sample_reset = built.sample_reset or (0, 0)
     fabric_reset = built.fabric_reset or (0, 0)
-    reads = status_reads(built, outcomes) + end_reads(built, outcomes)
-    meta = [built.sample_cycles, built.fabric_cycles, len(SETTINGS_ORDER) + 1 + len(built.writes),
+    reads = reset_reads(built) + status_reads(built, outcomes) + end_reads(built, outcomes)
+    initial = register_writes(built.registers, 0, built.registers[sm.LANE_ENABLE])
+    meta = [built.sample_cycles, built.fabric_cycles, len(initial) + len(built.writes),
             len(records), built.flags, built.stats_window[0], built.stats_window[1],
             int(T0_NS), sample_reset[0], sample_reset[1], fabric_reset[0], fabric_reset[1],
             built.hold_window[0], built.hold_window[1], len(reads), len(built.more_sample_resets)]
@@ -685,7 +707,6 @@ def write_case(built, outcomes, model, root=CASES):
         write_lines(os.path.join(folder, "sample_resets.hex"),
                     [f"{(start << 32) | length:016x}" for start, length in built.more_sample_resets])
 
-    initial = register_writes(built.registers, 0, built.registers[sm.LANE_ENABLE])
     regs = [(0, address, data) for _, address, data in initial] + list(built.writes)
     write_lines(os.path.join(folder, "regs.hex"),
                 [f"{(cycle << 44) | (address << 32) | (data & 0xFFFFFFFF):016x}"

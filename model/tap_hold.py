@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Long run of one lane with only g2 held and with TAP_HOLD at its reset value (review case S6)
+# Long run of one lane with only g2 held (the reset value) and with g1 and g2 held (review case S6)
 
 import argparse
 import sys
@@ -17,7 +17,7 @@ PHASE_OFFSET_BITS = 0.3
 NOISE_LSB = 1.0
 SEED = 41
 ANSWER_CYCLES = 6
-HOLDS = ((0b00100, "g2 held"), (0b00110, "reset value, g1 and g2 held"))
+HOLDS = ((0b00100, "reset value, g2 held"), (0b00110, "g1 and g2 held, the reset value before release 1.2"))
 
 
 # The lane notes when each slot is interpolated, so that its sampling instant can be set against

@@ -225,7 +225,7 @@ module register_file #(
         if (!rst_n) begin
             nco_step_q <= 13'd1966;
             loop_gains_q <= 12'hA80;
-            tap_hold_q <= 5'b00110;
+            tap_hold_q <= 5'b00100;
             for (int tap = 0; tap < 5; tap++) begin
                 tap_init_q[tap] <= '0;
             end

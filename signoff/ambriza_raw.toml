@@ -29,12 +29,12 @@ name = "shift"
 sdc = ["constraints/ambriza_raw.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
-# Runs that only the coverage and mutant checks take: two directed cases of the model and a run
+# Runs that only the coverage and mutant checks take: three directed cases of the model and a run
 # of 2^24 fabric cycles that takes the log counters past bit 23, far too long for gate level.
 [[extra_bench]]
 top = "ambriza_raw_tb"
 files = ["tb/ambriza_raw_tb.sv"]
-plusargs = ["+test=late_overrun", "+test=step_clamp", "+test=write_count"]
+plusargs = ["+test=late_overrun", "+test=step_clamp", "+test=write_count", "+test=tap_hold_reset"]
 
 # Feed points are the TopVia2 landings where the chip's TopMetal2 straps cross our TopMetal1
 # stripes (Ambriza-RAW specification, section "Power grid"). VDD stripes at x = 61.0 + 75.6 k um

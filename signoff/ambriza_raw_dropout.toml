@@ -157,11 +157,11 @@ from = ["u_registers.dropout_enable*", "u_registers.dropout_levels*"]
 to = ["g_lane[*].u_lane.u_sample.u_settings.*"]
 reason = "DROPOUT_ENABLE and DROPOUT_LEVELS are lane settings. The clock gate u_settings_gate runs only while the output of u_enable_sync is low, and firmware writes them before it sets the lane enable, so they are static while they are taken."
 
-# Runs that only the coverage and mutant checks take: the base's three, on the drop's copy of
+# Runs that only the coverage and mutant checks take: the base's four, on the drop's copy of
 # the bench, a mark window of five fabric cycles, which no run of the bench can have, and a
 # measured block in every lane that meets ENTER exactly.
 [[extra_bench]]
 top = "ambriza_raw_tb"
 files = ["build/dropout/src/tb/ambriza_raw_tb.sv"]
 plusargs = ["+test=late_overrun", "+test=step_clamp", "+test=write_count", "+test=qualifier_window",
-            "+test=qualifier_threshold"]
+            "+test=qualifier_threshold", "+test=tap_hold_reset"]
