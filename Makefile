@@ -40,17 +40,14 @@ function:
 include flow/flow.mk
 include sim/sim.mk
 include flow/dropout.mk
-include flow/metal.mk
-include flow/metal_layout.mk
 include flow/views.mk
 
-# Both revisions from their sources to GDS side by side, each at its pinned thread count, each
-# as release 1.1 and then as release 1.2 (the change in metal, and the reference netlist of its
-# patched sources), then the project's own checks on each and the sign-off run of each in full
+# Both revisions from their sources to GDS side by side, each at its pinned thread count, then
+# the project's own checks on each and the sign-off run of each in full
 flows:
 	mkdir -p build
-	$(MAKE) --no-print-directory finish metal-synth metal-layout > build/flow_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory dropout-flow dropout-metal-synth dropout-metal-layout > build/flow_dropout.log 2>&1 & drop=$$!; \
+	$(MAKE) --no-print-directory finish > build/flow_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory dropout-flow > build/flow_dropout.log 2>&1 & drop=$$!; \
 	wait $$base; base_status=$$?; wait $$drop; drop_status=$$?; \
 	echo "base flow: exit $$base_status (build/flow_base.log), final drop flow: exit $$drop_status (build/flow_dropout.log)"; \
 	test $$base_status -eq 0 -a $$drop_status -eq 0

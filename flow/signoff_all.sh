@@ -1,6 +1,6 @@
 #!/bin/bash
-# make signoff: the project's own checks on both routed revisions, release 1.1 and release 1.2
-# of each, beside the sign-off run of each of the four in full. Each own check runs whatever the others did. A failing check whose key stands in
+# make signoff: the project's own checks on both routed revisions, beside the sign-off run of
+# each in full. Each own check runs whatever the others did. A failing check whose key stands in
 # signoff/pending is open; any other failure, or a sign-off verdict of FAIL or ERROR, fails.
 set -u
 cd "$(dirname "$0")/.."
@@ -8,8 +8,6 @@ MAKE=${MAKE:-make}
 OWN=build/own
 BASE=build/flow/results/ihp-sg13g2/ambriza_raw/base
 DROP=build/flow_dropout/results/ihp-sg13g2/ambriza_raw/dropout
-BASE_METAL=build/flow_metal/results/ihp-sg13g2/ambriza_raw/base
-DROP_METAL=build/flow_dropout_metal/results/ihp-sg13g2/ambriza_raw/dropout
 rm -rf $OWN && mkdir -p $OWN
 
 # key, then the make command line
@@ -29,13 +27,6 @@ CHECKS=(
   "dropout_clock_tree|dropout-flow DROPOUT_FLOW_STAGE=clock-report-final"
   "dropout_scan_shift|scan-shift SIM_DB=$DROP/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout"
   "dropout_four_state|four-state SIM_DB=$DROP/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout"
-  "metal_change_bad|metal-change-bad"
-  "metal_routes|check-routes CHECK_ROUTES_DB=$BASE_METAL/6_final.odb"
-  "metal_scan_shift|scan-shift SIM_DB=$BASE_METAL/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_metal"
-  "metal_four_state|four-state SIM_DB=$BASE_METAL/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_metal"
-  "dropout_metal_routes|dropout-flow DROPOUT_FLOW_STAGE=check-routes CHECK_ROUTES_DB=$PWD/$DROP_METAL/6_final.odb"
-  "dropout_metal_scan_shift|scan-shift SIM_DB=$DROP_METAL/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout_metal"
-  "dropout_metal_four_state|four-state SIM_DB=$DROP_METAL/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout_metal"
 )
 
 # The sign-off runs in full, side by side: every group, both modes, every corner. Each records
@@ -51,9 +42,7 @@ fi
 # log name, then configuration
 RUNS=(
   "signoff ambriza_raw"
-  "signoff_metal ambriza_raw_metal"
   "signoff_dropout ambriza_raw_dropout"
-  "signoff_dropout_metal ambriza_raw_dropout_metal"
 )
 # They start first and run beside the own checks, which read the same databases and write
 # nothing that sign-off reads, so that the runs do not wait for the checks on six databases.

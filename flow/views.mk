@@ -1,6 +1,6 @@
 # Hand-off views of a finished revision, included by the top Makefile
 
-# make views and make views-check take release 1.2 of both revisions. One revision alone:
+# make views and make views-check take both revisions' final databases. One revision alone:
 #   make revision-views VIEWS_REVISION=NAME VIEWS_RESULTS=FOLDER VIEWS_FINISH=
 # The base revision's database is rebuilt first when its inputs have changed. VIEWS_FINISH= takes it as it is.
 
@@ -35,22 +35,16 @@ VIEWS_FILES := $(VIEWS).gds $(VIEWS).lef $(VIEWS).v $(VIEWS)_pg.v \
 
 .PHONY: views views-check revision-views revision-views-check views-check-bad integration-tables
 
-# Both revisions at release 1.2, the current hand-off: each revision's change in metal on its
-# release 1.1 database, brought up to date by its own flow first. Release 1.1's views:
-#   make revision-views VIEWS_RESULTS=build/flow/results/ihp-sg13g2/ambriza_raw/base VIEWS_REVISION=base_1.1
-BASE_METAL_VIEWS = VIEWS_RESULTS=$(METAL_RESULTS) VIEWS_FINISH=
-DROPOUT_METAL_RESULTS := $(CURDIR)/build/flow_dropout_metal/results/ihp-sg13g2/ambriza_raw/dropout
-DROPOUT_VIEWS = VIEWS_REVISION=dropout VIEWS_RESULTS=$(DROPOUT_METAL_RESULTS) VIEWS_FINISH=
+# Both revisions, each brought up to date by its own flow first
+DROPOUT_VIEWS = VIEWS_REVISION=dropout VIEWS_RESULTS=$(CURDIR)/build/flow_dropout/results/ihp-sg13g2/ambriza_raw/dropout VIEWS_FINISH=
 views:
-	$(MAKE) --no-print-directory metal-layout
-	$(MAKE) --no-print-directory revision-views $(BASE_METAL_VIEWS)
-	$(MAKE) --no-print-directory dropout-metal-layout
+	$(MAKE) --no-print-directory revision-views
+	$(MAKE) --no-print-directory dropout-flow
 	$(MAKE) --no-print-directory revision-views $(DROPOUT_VIEWS)
 
 views-check:
-	$(MAKE) --no-print-directory metal-layout
-	$(MAKE) --no-print-directory revision-views-check $(BASE_METAL_VIEWS)
-	$(MAKE) --no-print-directory dropout-metal-layout
+	$(MAKE) --no-print-directory revision-views-check
+	$(MAKE) --no-print-directory dropout-flow
 	$(MAKE) --no-print-directory revision-views-check $(DROPOUT_VIEWS)
 
 revision-views: $(VIEWS_FILES)
