@@ -266,15 +266,18 @@ wrap at 2^32.
 Statistics
 ----------
 
-Writing 1 to ``STATS_CONTROL`` clears every statistics count and starts the
-window. ``STATS_STATUS`` and every count read 0 from the first read after the
-write, whose address phase may be the write's data phase. Writing 0 closes
-the window. Once every lane and the valid-cycle counter have stopped,
-``STATS_STATUS`` reads 1 and the counts hold still until the next window
-opens. The counts read 0 while ``STATS_STATUS`` is 0. A window must be open
-for at least 4 fabric cycles and for less than 2^20 sample cycles. After a
-shorter window ``STATS_STATUS`` and the counts may read 0 until the next
-window closes. For every lane, graded, skipped and ungraded add up to taken,
+Writing 1 to ``STATS_CONTROL`` while it reads 0 clears every statistics count
+and starts the window. A 1 written while the window is open changes nothing,
+so a window is restarted with 0 and then 1. ``STATS_STATUS`` and every count
+read 0 from the first read after the write, whose address phase may be the
+write's data phase. Writing 0 closes the window. Once every lane and the
+valid-cycle counter have stopped, ``STATS_STATUS`` reads 1 and the counts
+hold still until the next window opens. The counts read 0 while
+``STATS_STATUS`` is 0. A window must be open for at least 4 fabric cycles and
+for less than 2^20 sample cycles. After a shorter window ``STATS_STATUS`` and
+the counts may read 0 until the next window closes. A window that closes
+while the sample domain is in reset never freezes, so ``STATS_STATUS`` and
+every count read 0 until the next window closes. For every lane, graded, skipped and ungraded add up to taken,
 and a disabled lane takes nothing. The throughput figure is the sum of ``TAKEN``
 over the enabled lanes divided by the number of enabled lanes times
 ``STATS_VALID_CYCLES``.
