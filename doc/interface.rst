@@ -69,6 +69,11 @@ passed its two-flop synchronizer and takes samples from the edge after that.
 Samples that arrive while a lane is disabled, while its enable is still
 crossing, or while the sample domain is in reset are dropped.
 
+A cycle with ``smp_valid`` low stands for no sample time, because the lane's
+timing loop, NCO and slot count hold in it. Inside a codeword ``smp_valid``
+must therefore be low only where the ADC made no sample. A gap in which the
+ADC did make samples shifts the later samples against the written bits.
+
 Written bits
 ============
 
@@ -78,7 +83,8 @@ not depend on ``wb_valid``. It is high at all times except during a fabric
 reset and the restart after it (see "Resets"). One lane never stalls the
 others, and a lane that is disabled, unlocked or in a sample reset still
 takes its bits. A lane queues a start only while its ``LANE_ENABLE`` bit is
-set, so codewords that start while it is clear have no record.
+set, so codewords that start while it is clear have no record. A start taken
+at the edge at which a write to ``LANE_ENABLE`` ends sees the new bit.
 
 Once ``wb_valid`` has been low for ``IDLE_LIMIT`` cycles, every lane's newest
 codeword ends at the lane's present bit address, whether or not a buffer word
@@ -97,7 +103,13 @@ The formatter must keep to these rules.
   codeword. Such a pause ends the codeword at the idle flush, and when the
   lane's next transfer has no start flag the codeword is cut (see "Requests
   that meet").
-* ``HEAD_GAP`` is longer than the longest codeword plus ``IDLE_LIMIT``.
+* The longest codeword's time in fabric cycles (0.715 cycles a bit at
+  139.8 Mb/s) plus ``IDLE_LIMIT`` is less than ``HEAD_GAP - GAP_TOLERANCE``,
+  because a match needs the codeword's end and can come that early. At the
+  largest head gap of 7,680 bits (``HEAD_GAP`` about 5,516 and
+  ``GAP_TOLERANCE`` 46 for 64 bits) and ``IDLE_LIMIT`` 32, codewords of up to
+  about 7,600 bits can be verified. A longer codeword misses its match and is
+  not verified.
 
 Grade records
 =============
