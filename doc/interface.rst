@@ -124,7 +124,11 @@ Every codeword start taken while its lane is enabled yields exactly one
 record, unless the lane's start queue was full when the start arrived or the
 record was lost as described below. The records of one lane arrive in order,
 with sequence numbers that count up by one modulo 64 from 0 after a fabric
-reset. The order between lanes is free.
+reset. The order between lanes is free. While the collection chain and the
+grade port are free and no AHB log read intervenes, a record of lane i is
+offered at most 10 + i fabric cycles after the lane forms its codeword's
+result or the start expires, once the lane's earlier records have been
+sent. Otherwise the latency is free.
 
 ======  ===============  =====================================================
 Bits    Field            Meaning
@@ -325,6 +329,10 @@ AHB-Lite                While the reset is asserted ``hreadyout`` is high,
                         and 2 are answered OKAY with no wait states and ignored, so
                         a read gives 0 and a write is lost. The address phase at
                         edge 3 is the first one taken, and it completes normally.
+                        A ``STATUS`` read there returns bit 8 as 1, although the
+                        sample side was not reset, and one from an address phase
+                        at edge 4 on returns 0, once the sample side's state has
+                        crossed again.
 samples                 Every register clears, so ``LANE_ENABLE`` is 0 and the
                         lanes stop taking samples once the change has crossed. A
                         lane that was grading drops its codeword, and no record is
@@ -343,9 +351,11 @@ samples                 Samples are dropped while the reset is asserted and unti
                         again by age.
 written bits            Unaffected. ``wb_ready`` stays high, and a transfer in the
                         first cycle after the reset is taken as any other.
-grade records           Unaffected. Starts that arrive during the reset, and the
-                        codewords being graded when it asserted, yield not-verified
-                        records. A codeword whose result was crossing as the reset
+grade records           Unaffected. The codewords being graded when it asserted
+                        yield not-verified records. Starts that arrive during the
+                        reset queue as usual, and those whose sync marks pass
+                        before the lanes restart expire as not verified. A
+                        codeword whose result was crossing as the reset
                         asserted yields either its graded record or a not-verified
                         one with count and energy 0. Records keep their order and
                         sequence numbers.
@@ -374,7 +384,9 @@ Setting changed while a lane runs
   until it is disabled and enabled again. The fabric settings (``HEAD_GAP``,
   ``GAP_TOLERANCE``, ``CODEWORD_TIME``, ``IDLE_LIMIT``) act on every lane
   within a few cycles, and a change while starts are queued can make those
-  codewords not verified.
+  codewords not verified. During a pause, a new ``IDLE_LIMIT`` at or below
+  the idle cycles already counted (also one that replaces 0) acts only from
+  the next pause, so that pause has no flush.
 
 Setting written next to a lane's enable
   A lane takes its settings and ``TAP_INIT`` for the last time at most four
@@ -387,8 +399,8 @@ Lane disabled during grading
   The lane drops its match request and its codeword and sends no result. The
   fabric side closes the grading entry at once, and it yields a not-verified
   record with count and energy 0. Starts already queued yield not-verified
-  records as they expire, and no new start is queued until the lane is
-  enabled again.
+  records as they expire, unless the lane is enabled again in time to match
+  them, and no new start is queued until the lane is enabled again.
 
 Codeword cut by the idle flush
   When the lane's first transfer after an idle flush has no start flag, the
