@@ -488,7 +488,8 @@ start)                                   which the start was the lane's oldest q
                                          ``HEAD_GAP + GAP_TOLERANCE`` and at or below
                                          ``HEAD_GAP - GAP_TOLERANCE + L - L/4 - L/32``, with L
                                          the codeword's length in bits and each quotient
-                                         rounded down
+                                         rounded down. While the codeword's end is not known,
+                                         the window has no upper end.
 matched but stopped before its result    never
 (lane disabled, sample reset)
 on a lane whose qualifier is off         never
@@ -497,11 +498,12 @@ on a lane whose qualifier is off         never
 The lane decides dropout blocks from the samples, the written bits and
 ``DROPOUT_LEVELS`` alone, so bit 20 of a matched codeword follows exactly
 from the sample stream. For a codeword that was never matched, a change of
-the dropout state within a few fabric cycles of either end of that age window,
-or of the start's discard, can fall on either side. The window covers the part
-of the codeword after its sync mark for any tape offset within
-``GAP_TOLERANCE``, so blank tape before or after a codeword does not set its
-bit. It is empty when twice ``GAP_TOLERANCE`` reaches ``L - L/4 - L/32``.
+the dropout state in the first 7 fabric cycles of that window, or within
+3 cycles of its upper end or of the start's discard, can fall on either
+side. The window covers the part of the codeword after its sync mark for any
+tape offset within ``GAP_TOLERANCE``, so blank tape before or after a
+codeword does not set its bit. It is empty when twice ``GAP_TOLERANCE``
+reaches ``L - L/4 - L/32``.
 
 Resets
 ------
