@@ -319,8 +319,9 @@ signed integer. ``c_k`` multiplies ``w_k``.
 
 The interpolated point therefore lies between ``w2`` and ``w1``. At m = 8 and
 m = 24 all four products fall exactly on a half. Those round away from zero,
-so that every row sums to 64 and ``TABLE[32 - m]`` is ``TABLE[m]`` reversed.
-The table lists ``(c0, c1, c2, c3)``.
+so that ``TABLE[32 - m]`` is ``TABLE[m]`` reversed. Each coefficient is
+rounded on its own, so rows 3, 14, 18 and 29 sum to 63, rows 12 and 20 to 65,
+and the others to 64. The table lists ``(c0, c1, c2, c3)``.
 
 ====  ==================  ====  ==================  ====  ==================  ====  ==================
 m     c                   m     c                   m     c                   m     c
@@ -406,12 +407,13 @@ depend on a few cycles of latency. A late hit grades nothing, and its result
 comes at the usual time with count 0, energy 0 and ``complete`` = 0.
 
 A slot is graded (``g3_q``) when it is valid, a hit is held and was in time,
-grading has not stopped, and its index lies in the region. Grading stops
-early in any cycle in which the error count exceeds ``ERROR_LIMIT``. The slot
-already in ``g3_q`` is still counted and nothing after it. An early stop
-gives ``complete`` = 0 and drops lock. Grading also stops with
-``complete`` = 0 when the feeder runs dry (a bit is needed before its word is
-read) or reports an overrun.
+grading has not stopped, and its index lies in the region. Grading stops early
+in any cycle in which the error count exceeds ``ERROR_LIMIT``. The slot
+already in ``g3_q`` is still counted and nothing after it. An early stop gives
+``complete`` = 0 and drops lock. A count above ``ERROR_LIMIT`` gives
+``complete`` = 0 also when the last graded slot takes it there, with nothing
+left to stop. Grading also stops with ``complete`` = 0 when the feeder runs
+dry (a bit is needed before its word is read) or reports an overrun.
 
 The region ends when slot ``len - 4`` is in ``y_q``. The result is formed at
 the first edge after the region has ended or grading has stopped at which no
@@ -427,10 +429,11 @@ Lock status
 -----------
 
 Matching does not depend on lock, which is a status for firmware. A lane is
-locked once a result with ``complete`` = 1 is formed. It unlocks when no
-detection fires by the slot of index ``len - 1 + SYNC_WINDOW``, counted from
-the previous codeword's detection, on an early stop, on a miss, and on a
-reset or disable.
+locked once a result with ``complete`` = 1 is formed. It unlocks at every
+result with ``complete`` = 0 (an early stop, an overrun, a late hit or a dry
+feeder), when no detection fires by the slot of index
+``len - 1 + SYNC_WINDOW``, counted from the previous codeword's detection, on
+a miss, and on a reset or disable.
 
 Statistics
 ----------
@@ -506,18 +509,20 @@ The length of an entry is the next start's address minus the padding minus
 its own address, modulo 8,192. For an entry closed by an idle flush it is
 always the flush point minus its address, also when the codeword was cut and
 the next start comes later. Bits between two starts belong to the earlier
-codeword. A match on an entry whose end is not yet known misses, so
-``HEAD_GAP`` must be longer than the longest codeword plus ``IDLE_LIMIT``.
+codeword. A match on an entry whose end is not yet known misses, so the
+longest codeword's time in fabric cycles plus ``IDLE_LIMIT`` must be less than
+``HEAD_GAP - GAP_TOLERANCE`` (*Ambriza-RAW interface*, section "Written
+bits").
 
 Expiry
   A queued entry is done and not verified when the next entry's age exceeds
   ``HEAD_GAP + GAP_TOLERANCE``. The newest entry expires when its own age
   exceeds ``HEAD_GAP + GAP_TOLERANCE + CODEWORD_TIME``, so the last codeword
-  of a session also yields its record. While a match request waits, the
-  oldest queued entry is also done and not verified as soon as its own age
-  exceeds ``HEAD_GAP + GAP_TOLERANCE``, because no later request can choose
-  it. Records and their order are the same either way; only the record comes
-  earlier.
+  of a session also yields its record. While a match request waits, the oldest
+  queued entry, unless it is also the newest, is also done and not verified as
+  soon as its own age exceeds ``HEAD_GAP + GAP_TOLERANCE``, because no later
+  request can choose it. Records and their order are the same either way; only
+  the record comes earlier.
 
 Result
   The grading entry with the result's tag becomes done with the count and
@@ -672,10 +677,10 @@ in reset.
 Sample reset alone
   The lanes' sample sides and statistics clear, and the samples that arrive
   meanwhile are dropped. The fabric side keeps writing with ``wb_ready`` high,
-  starts keep queuing and expire as not verified, and grading entries become
-  not verified. After the release the lanes capture their settings again,
-  since their enables pass through a cleared synchronizer, and they lock again
-  by age.
+  and grading entries become not verified. Starts keep queuing, and those
+  whose sync marks pass before the lanes restart expire as not verified. After
+  the release the lanes capture their settings again, since their enables pass
+  through a cleared synchronizer, and they lock again by age.
 
   A result whose handshake is under way when the reset asserts is either taken
   with its data or lost with the reset, and its entry then closes as not
@@ -722,7 +727,8 @@ Clock gating
 
 Every clock gate is an explicit instance of a wrapper around
 ``sg13g2_slgcp_1``, with its test enable driven by ``scan_mode``. Each lane
-has four gates and the register file four, 28 in all.
+has four gates on its sample side and 13 in its start queue, 17 in all, and
+the register file has four, so the block has 106.
 
 ======================  ================================================
 Gated group             Enabled while
@@ -734,23 +740,30 @@ lane LMS taps           a graded slot, or the edge at which the lane
 lane grader             a graded slot, the clear after a result, or the
                         edge at which the lane starts
 lane settings capture   the lane's synchronized enable is low
+queue oldest start      a hit or discard of the oldest start, or a start
+                        queued into an empty queue
+queue later entry (9)   a start written into that entry while an older
+                        start is queued
+queue flush point       the first idle flush after a start
+queue match answer      a hit
+queue held result       a result taken for a grading entry
 register file bank      a write to that bank (control, alignment,
                         detection, loop)
 ======================  ================================================
 
-The lane gates are also open while the sample domain is in reset, and the
-register file's gates until the first edge after the fabric reset. A
+The sample-side gates are also open while the sample domain is in reset,
+and the register file's gates until the first edge after the fabric reset. A
 simulation that starts with a reset already low sees no falling edge, and a
 register behind a closed gate would otherwise keep its power-up value.
 
 Scan
 ====
 
-Every flip-flop is scanned. There are 24 scan ports (``scan_in[23:0]`` and
-``scan_out[23:0]``). A chain holds at most 400 flops, and we aim at 360 or
-fewer. A chain never mixes clock domains and never ends on a synchronizer's
-first stage. Chains are split between the domains in proportion to their
-flops and are stitched after placement.
+Every flip-flop but the 144 spares (section "Spare cells") is scanned. There
+are 24 scan ports (``scan_in[23:0]`` and ``scan_out[23:0]``). A chain holds at
+most 400 flops, and we aim at 360 or fewer. A chain never mixes clock domains
+and never ends on a synchronizer's first stage. Chains are split between the
+domains in proportion to their flops and are stitched after placement.
 
 The 24 chains hold at most 9,600 flops. The eight-lane synthesis had more
 flops than that, so 24 ports would not have been enough there. At six lanes
