@@ -205,10 +205,10 @@ stay high while the chains shift.
 Scan
 ====
 
-Every flip-flop of the block is on one of 24 scan chains. A chain runs from
-``scan_in[k]`` to ``scan_out[k]``, holds the flops of one clock domain only,
-and never ends on a synchronizer's first stage. The SRAMs are not on the
-chains.
+Every flip-flop of the block but the 144 spare flip-flops is on one of
+24 scan chains. A chain runs from ``scan_in[k]`` to ``scan_out[k]``, holds
+the flops of one clock domain only, and never ends on a synchronizer's first
+stage. The SRAMs are not on the chains.
 
 .. include:: integration/chains.rst
 
