@@ -287,15 +287,15 @@ and starts the window. A 1 written while the window is open changes nothing,
 so a window is restarted with 0 and then 1. ``STATS_STATUS`` and every count
 read 0 from the first read after the write, whose address phase may be the
 write's data phase. Writing 0 closes the window. Once every lane and the
-valid-cycle counter have stopped, ``STATS_STATUS`` reads 1 and the counts
-hold still until the next window opens. The counts read 0 while
-``STATS_STATUS`` is 0. A window must be open for at least 4 fabric cycles and
-for less than 2^20 sample cycles. After a shorter window ``STATS_STATUS`` and
-the counts may read 0 until the next window closes. A window that closes
-while the sample domain is in reset never freezes, so ``STATS_STATUS`` and
-every count read 0 until the next window closes. For every lane, graded, skipped and ungraded add up to taken,
-and a disabled lane takes nothing. The throughput figure is the sum of ``TAKEN``
-over the enabled lanes divided by the number of enabled lanes times
+valid-cycle counter have stopped, ``STATS_STATUS`` reads 1 and the counts hold
+still until the next window opens. The counts read 0 while ``STATS_STATUS``
+is 0. A window must be open for at least 4 fabric cycles and for less than
+2^20 sample cycles. After a shorter window ``STATS_STATUS`` and the counts may
+read 0 until the next window closes. A window that closes while the sample
+domain is in reset never freezes, so ``STATS_STATUS`` and every count read 0
+until the next window closes. For every lane, graded, skipped and ungraded add up to
+taken, and a disabled lane takes nothing. The throughput figure is the sum of
+``TAKEN`` over the enabled lanes divided by the number of enabled lanes times
 ``STATS_VALID_CYCLES``.
 
 Resets
@@ -355,9 +355,9 @@ grade records           Unaffected. The codewords being graded when it asserted
                         yield not-verified records. Starts that arrive during the
                         reset queue as usual, and those whose sync marks pass
                         before the lanes restart expire as not verified. A
-                        codeword whose result was crossing as the reset
-                        asserted yields either its graded record or a not-verified
-                        one with count and energy 0. Records keep their order and
+                        codeword whose result was crossing as the reset asserted
+                        yields either its graded record or a not-verified one
+                        with count and energy 0. Records keep their order and
                         sequence numbers.
 AHB-Lite                Unaffected. ``STATUS`` bit 8 reads 1 during the reset, a
                         few fabric cycles late, and every lock bit reads 0. The
