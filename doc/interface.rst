@@ -69,6 +69,11 @@ passed its two-flop synchronizer and takes samples from the edge after that.
 Samples that arrive while a lane is disabled, while its enable is still
 crossing, or while the sample domain is in reset are dropped.
 
+A cycle with ``smp_valid`` low stands for no sample time, because the lane's
+timing loop, NCO and slot count hold in it. Inside a codeword ``smp_valid``
+must therefore be low only where the ADC made no sample. A gap in which the
+ADC did make samples shifts the later samples against the written bits.
+
 Written bits
 ============
 
@@ -78,7 +83,8 @@ not depend on ``wb_valid``. It is high at all times except during a fabric
 reset and the restart after it (see "Resets"). One lane never stalls the
 others, and a lane that is disabled, unlocked or in a sample reset still
 takes its bits. A lane queues a start only while its ``LANE_ENABLE`` bit is
-set, so codewords that start while it is clear have no record.
+set, so codewords that start while it is clear have no record. A start taken
+at the edge at which a write to ``LANE_ENABLE`` ends sees the new bit.
 
 Once ``wb_valid`` has been low for ``IDLE_LIMIT`` cycles, every lane's newest
 codeword ends at the lane's present bit address, whether or not a buffer word
@@ -97,7 +103,13 @@ The formatter must keep to these rules.
   codeword. Such a pause ends the codeword at the idle flush, and when the
   lane's next transfer has no start flag the codeword is cut (see "Requests
   that meet").
-* ``HEAD_GAP`` is longer than the longest codeword plus ``IDLE_LIMIT``.
+* The longest codeword's time in fabric cycles (0.715 cycles a bit at
+  139.8 Mb/s) plus ``IDLE_LIMIT`` is less than ``HEAD_GAP - GAP_TOLERANCE``,
+  because a match needs the codeword's end and can come that early. At the
+  largest head gap of 7,680 bits (``HEAD_GAP`` about 5,516 and
+  ``GAP_TOLERANCE`` 46 for 64 bits) and ``IDLE_LIMIT`` 32, codewords of up to
+  about 7,600 bits can be verified. A longer codeword misses its match and is
+  not verified.
 
 Grade records
 =============
@@ -112,7 +124,11 @@ Every codeword start taken while its lane is enabled yields exactly one
 record, unless the lane's start queue was full when the start arrived or the
 record was lost as described below. The records of one lane arrive in order,
 with sequence numbers that count up by one modulo 64 from 0 after a fabric
-reset. The order between lanes is free.
+reset. The order between lanes is free. While the collection chain and the
+grade port are free and no AHB log read intervenes, a record of lane i is
+offered at most 10 + i fabric cycles after the lane forms its codeword's
+result or the start expires, once the lane's earlier records have been
+sent. Otherwise the latency is free.
 
 ======  ===============  =====================================================
 Bits    Field            Meaning
@@ -266,17 +282,20 @@ wrap at 2^32.
 Statistics
 ----------
 
-Writing 1 to ``STATS_CONTROL`` clears every statistics count and starts the
-window. ``STATS_STATUS`` and every count read 0 from the first read after the
-write, whose address phase may be the write's data phase. Writing 0 closes
-the window. Once every lane and the valid-cycle counter have stopped,
-``STATS_STATUS`` reads 1 and the counts hold still until the next window
-opens. The counts read 0 while ``STATS_STATUS`` is 0. A window must be open
-for at least 4 fabric cycles and for less than 2^20 sample cycles. After a
-shorter window ``STATS_STATUS`` and the counts may read 0 until the next
-window closes. For every lane, graded, skipped and ungraded add up to taken,
-and a disabled lane takes nothing. The throughput figure is the sum of ``TAKEN``
-over the enabled lanes divided by the number of enabled lanes times
+Writing 1 to ``STATS_CONTROL`` while it reads 0 clears every statistics count
+and starts the window. A 1 written while the window is open changes nothing,
+so a window is restarted with 0 and then 1. ``STATS_STATUS`` and every count
+read 0 from the first read after the write, whose address phase may be the
+write's data phase. Writing 0 closes the window. Once every lane and the
+valid-cycle counter have stopped, ``STATS_STATUS`` reads 1 and the counts hold
+still until the next window opens. The counts read 0 while ``STATS_STATUS``
+is 0. A window must be open for at least 4 fabric cycles and for less than
+2^20 sample cycles. After a shorter window ``STATS_STATUS`` and the counts may
+read 0 until the next window closes. A window that closes while the sample
+domain is in reset never freezes, so ``STATS_STATUS`` and every count read 0
+until the next window closes. For every lane, graded, skipped and ungraded add up to
+taken, and a disabled lane takes nothing. The throughput figure is the sum of
+``TAKEN`` over the enabled lanes divided by the number of enabled lanes times
 ``STATS_VALID_CYCLES``.
 
 Resets
@@ -310,6 +329,10 @@ AHB-Lite                While the reset is asserted ``hreadyout`` is high,
                         and 2 are answered OKAY with no wait states and ignored, so
                         a read gives 0 and a write is lost. The address phase at
                         edge 3 is the first one taken, and it completes normally.
+                        A ``STATUS`` read there returns bit 8 as 1, although the
+                        sample side was not reset, and one from an address phase
+                        at edge 4 on returns 0, once the sample side's state has
+                        crossed again.
 samples                 Every register clears, so ``LANE_ENABLE`` is 0 and the
                         lanes stop taking samples once the change has crossed. A
                         lane that was grading drops its codeword, and no record is
@@ -328,11 +351,13 @@ samples                 Samples are dropped while the reset is asserted and unti
                         again by age.
 written bits            Unaffected. ``wb_ready`` stays high, and a transfer in the
                         first cycle after the reset is taken as any other.
-grade records           Unaffected. Starts that arrive during the reset, and the
-                        codewords being graded when it asserted, yield not-verified
-                        records. A codeword whose result was crossing as the reset
-                        asserted yields either its graded record or a not-verified
-                        one with count and energy 0. Records keep their order and
+grade records           Unaffected. The codewords being graded when it asserted
+                        yield not-verified records. Starts that arrive during the
+                        reset queue as usual, and those whose sync marks pass
+                        before the lanes restart expire as not verified. A
+                        codeword whose result was crossing as the reset asserted
+                        yields either its graded record or a not-verified one
+                        with count and energy 0. Records keep their order and
                         sequence numbers.
 AHB-Lite                Unaffected. ``STATUS`` bit 8 reads 1 during the reset, a
                         few fabric cycles late, and every lock bit reads 0. The
@@ -359,7 +384,9 @@ Setting changed while a lane runs
   until it is disabled and enabled again. The fabric settings (``HEAD_GAP``,
   ``GAP_TOLERANCE``, ``CODEWORD_TIME``, ``IDLE_LIMIT``) act on every lane
   within a few cycles, and a change while starts are queued can make those
-  codewords not verified.
+  codewords not verified. During a pause, a new ``IDLE_LIMIT`` at or below
+  the idle cycles already counted (also one that replaces 0) acts only from
+  the next pause, so that pause has no flush.
 
 Setting written next to a lane's enable
   A lane takes its settings and ``TAP_INIT`` for the last time at most four
@@ -372,8 +399,8 @@ Lane disabled during grading
   The lane drops its match request and its codeword and sends no result. The
   fabric side closes the grading entry at once, and it yields a not-verified
   record with count and energy 0. Starts already queued yield not-verified
-  records as they expire, and no new start is queued until the lane is
-  enabled again.
+  records as they expire, unless the lane is enabled again in time to match
+  them, and no new start is queued until the lane is enabled again.
 
 Codeword cut by the idle flush
   When the lane's first transfer after an idle flush has no start flag, the
@@ -461,7 +488,8 @@ start)                                   which the start was the lane's oldest q
                                          ``HEAD_GAP + GAP_TOLERANCE`` and at or below
                                          ``HEAD_GAP - GAP_TOLERANCE + L - L/4 - L/32``, with L
                                          the codeword's length in bits and each quotient
-                                         rounded down
+                                         rounded down. While the codeword's end is not known,
+                                         the window has no upper end.
 matched but stopped before its result    never
 (lane disabled, sample reset)
 on a lane whose qualifier is off         never
@@ -470,11 +498,12 @@ on a lane whose qualifier is off         never
 The lane decides dropout blocks from the samples, the written bits and
 ``DROPOUT_LEVELS`` alone, so bit 20 of a matched codeword follows exactly
 from the sample stream. For a codeword that was never matched, a change of
-the dropout state within a few fabric cycles of either end of that age window,
-or of the start's discard, can fall on either side. The window covers the part
-of the codeword after its sync mark for any tape offset within
-``GAP_TOLERANCE``, so blank tape before or after a codeword does not set its
-bit. It is empty when twice ``GAP_TOLERANCE`` reaches ``L - L/4 - L/32``.
+the dropout state in the first 7 fabric cycles of that window, or within
+3 cycles of its upper end or of the start's discard, can fall on either
+side. The window covers the part of the codeword after its sync mark for any
+tape offset within ``GAP_TOLERANCE``, so blank tape before or after a
+codeword does not set its bit. It is empty when twice ``GAP_TOLERANCE``
+reaches ``L - L/4 - L/32``.
 
 Resets
 ------
