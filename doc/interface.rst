@@ -247,10 +247,8 @@ Offset        Name                Access  Bits         Reset       Description
 0x02C         NCO_STEP            RW      12:0         1966        nominal NCO step in 2^-16 sample
 0x030         LOOP_GAINS          RW      11:0         0x0A80      ``kp_shift`` 3:0, ``ki_shift`` 7:4,
                                                                    ``lms_shift`` 11:8
-0x034         TAP_HOLD            RW      4:0          0x06        bit j holds LMS tap j at its start value; the
-                                                       (0x04 from  reset value holds only tap 2 from release 1.2
-                                                       release
-                                                       1.2)
+0x034         TAP_HOLD            RW      4:0          0x04        bit j holds LMS tap j at its start value; the
+                                                                   reset value holds only tap 2
 0x038         TAP_INIT0           RW      9:0          0           start value of tap 0 in LSB/4, signed
 0x03C         TAP_INIT1           RW      9:0          0           start value of tap 1
 0x040         TAP_INIT2           RW      9:0          0           start value of tap 2
