@@ -274,9 +274,9 @@ has no shift before it is summed, so that a clean codeword reads about 40 in
 the record's energy field rather than 2 to 4.
 
 ``LOOP_GAINS`` resets to 0x0A80 (``kp_shift`` 0, ``ki_shift`` 8,
-``lms_shift`` 10), and ``TAP_HOLD`` resets to hold taps g1 and g2 (only g2
-from release 1.2, see "Metal-only change"). With a
-``kp_shift`` of 6 the loop locks slowly and its integrator hunts.
+``lms_shift`` 10), and ``TAP_HOLD`` resets to 0x04, which holds only the
+centre tap g2. With a ``kp_shift`` of 6 the loop locks slowly and its
+integrator hunts.
 
 The NCO step is the phase advance per sample in units of 2^-16 sample. The
 reset value of ``NCO_STEP``, 1966, is 0.030 of a sample, so the accumulator
@@ -1297,9 +1297,13 @@ synthesis or a later decision.
   runs takes effect at its next enable. The capture has a fourth clock gate
   per lane.
 * The LMS holds any subset of the five taps, chosen by ``TAP_HOLD``, whose
-  reset value holds g1 and g2 up to release 1.1 and only g2 from release 1.2. Holding only the centre tap was expected to
-  let the timing loop and the LMS drift together, which the model run of
-  review case S6 does not show (*Ambriza-RAW design review*).
+  reset value holds only g2. Holding only the centre tap was expected to let
+  the timing loop and the LMS drift together, which the model run of review
+  case S6 does not show (*Ambriza-RAW design review*). In that run, holding
+  g1 as well at a ``TAP_INIT`` unlike the channel skews the target, puts the
+  sampling phase about 0.4 bit off and leaves 595 of 2,000 codewords not
+  complete on the bench's channel, while holding only g2 finds the channel
+  and keeps the phase within 0.1 bit.
 * Per-lane statistics counters and a valid-cycle counter exist for the
   throughput figure.
 
@@ -1839,10 +1843,11 @@ qualifier_fabric_reset  the ``fabric_reset`` case with lane 3 in a dropout when 
                         comes, and AHB address phases at edges 1 to 3 after it
 ======================  ================================================================
 
-Coverage and mutants also take five runs that no release counts: the base's
-``late_overrun``, ``step_clamp`` and ``write_count``, ``qualifier_window`` and
-``qualifier_threshold``. In ``qualifier_window`` codeword 4 is 1,036 bits
-long, so its weighted length is 745, and ``GAP_TOLERANCE`` is 370, so its
+Coverage and mutants also take six runs that no release counts: the base's
+``late_overrun``, ``step_clamp``, ``write_count`` and ``tap_hold_reset``,
+``qualifier_window`` and ``qualifier_threshold``. In ``qualifier_window``
+codeword 4 is 1,036 bits long, so its weighted length is 745, and
+``GAP_TOLERANCE`` is 370, so its
 mark window holds five ages (371 to 375 above ``HEAD_GAP``). Every lane loses
 its signal over the whole codeword, and its record carries bit 20 only while
 the window's end is exact to a few cycles. The other cases cannot show such an
@@ -1922,11 +1927,11 @@ Spare cells
 ===========
 
 A late change to the function, made after the base layers are ordered, can
-only rewire what is already on the die. Release 1.1 of both revisions
-therefore carries islands of unused cells spread over the whole strip, and
-release 1.2 makes its fix with them in metal alone (section "Metal-only
-change"). The outline, pins, pin order, macro places and grid are those of
-release 1.0.
+only rewire what is already on the die. From release 1.1 every layout of
+both revisions therefore carries islands of unused cells spread over the
+whole strip, with which such a change is made in metal alone (section
+"Metal-only change"). The outline, pins, pin order, macro places and grid
+are those of release 1.0.
 
 Mix
 ---
@@ -2078,8 +2083,9 @@ then a spare ``inv_1``                 0.69 ns in all
 =====================================  ===========================================
 
 A fix therefore goes on a path whose slack exceeds its detour, or moves a
-weak driver's load onto a spare ``buf_4`` or ``inv_4`` first. The release
-1.2 change below has more than 4 ns to spare on every path it touches.
+weak driver's load onto a spare ``buf_4`` or ``inv_4`` first. The
+``TAP_HOLD`` change of release 1.2 had more than 4 ns to spare on every path
+that it touched.
 
 Slews are held to a design limit well under Liberty's 2.507 ns, because a
 slow edge is what a fix in metal cannot cure. In release 1.0 an
@@ -2122,72 +2128,73 @@ modes.
 Metal-only change
 =================
 
-Release 1.2 makes one functional fix in metal on release 1.1 of each
-revision.
+Once the base layers of a revision are ordered, a change to its function can
+only rewire the cells that are already on the die. No cell is added,
+removed, moved or resized. The change takes spare cells from the islands
+within its reach (section "Spare cells") and moves pins of existing cells,
+and only the nets that it touches are routed again.
 
-The fix
--------
+RTL and reference
+-----------------
 
-``TAP_HOLD`` resets to 0x04, which holds only the centre tap g2. It used to
-reset to 0x06, holding g1 and g2. The model run of review case S6 shows that
-g1 held at a ``TAP_INIT`` unlike the channel skews the target, puts the
-sampling phase about 0.4 bit off and leaves 595 of 2,000 codewords not
-complete on the bench's channel, while holding only g2 finds the channel and
-keeps the phase within 0.1 bit (*Ambriza-RAW design review*, case S6).
-Firmware that writes ``TAP_HOLD`` sees no change.
-
-The fix is written as an RTL change first. Release 1.1's sources stay as
-they are, and the change is a patch on them in ``eco/``, applied to a copy as
-the final drop's patch is, after that patch for the drop. The patch changes
-the reset value in the register file, the reference model and the bench's
-register table, and adds the model case ``tap_hold_reset``, which runs the
-lanes on the bench's channel with every setting written but ``TAP_HOLD``.
-On release 1.1's RTL the bench's ``ahb`` run, which reads every register's
-reset value, and ``tap_hold_reset`` fail.
-
-In the netlist the register bit ``tap_hold[1]`` is a reset flip-flop that
-stores the bit inverted, since the design's registers reset to 0. Its
-output feeds an inverter, whose output is the bit for the lanes and the
-read-back, and also the scan chain and the hold term of its own next-state
-logic, which selects between the old value and the write data. The change
-stores the bit true. A spare inverter goes in front of the flip-flop's
-``D``. The flip-flop's output takes over the net of the bit, and the old
-inverter moves behind it, so that it drives the hold term and the scan link
-that the output used to drive. The hold term must still see the stored
-value inverted: with the bit true on it, the register would toggle at every
-edge of its gated clock. No cell is added, moved or resized, three pins of
-existing cells move, and the inverter comes from the island nearest the
-register file.
+The change is written as an RTL change first. The revision's sources stay
+as they are, and the change is a patch in ``eco/`` on a copy of them, applied
+after the drop's own patch for the drop. The patch changes the RTL, the
+reference model and the bench together, and adds a case that fails without
+it. The patched copy passes the function checks and is synthesized as the
+revision is, and that netlist is the reference for equivalence.
 
 Change file and stage
 ---------------------
 
 The netlist edits are a change file for each revision in ``eco/``, one
-directive a line: which spare is used, which pins are disconnected and
-connected, and which nets are cut. The flow's repairs name the cells and
-nets around the register bit differently in each revision and build (a hold
-delay after the flop, buffers on the bit's net), so each file is generated
-from its revision's release-1.1 final database by a committed script, which
-finds the flop, the buffers and inverter between it and the net
-``tap_hold[1]``, the hold term and the nearest island with a free inverter
-and inv_4, and writes the edits with the connections that must stay. It is
-run again, and its file committed, whenever release 1.1 of a revision
-changes. A stage of the flow applies it to that
-revision's release-1.1 final database. It clears ``dont_touch`` on the spares
-and tie nets that it uses, checks that every pin it names exists and ends on
-the net it should, removes the wires of the touched nets and of the clock
-nets with a non-default rule (which the flow's incremental detailed route
-otherwise leaves in pieces, as in every ECO pass), and of no other net,
-routes them again, repairs antennas with layer jumpers only, since a diode would be a new
-cell, and writes the release-1.2 database and GDS.
+directive a line: which spares are used, which nets are made, which pins are
+disconnected and connected, and which connections must hold afterwards. The
+flow's repairs name the cells and nets around any register differently in
+each revision and build (a hold delay after a flop, buffers on its net), so
+each file is written against its revision's final database, best by a
+script that finds those cells on it, and written again whenever that
+database changes.
+
+Note that every register of the design resets to 0, so a bit with a reset
+value of 1 is a flip-flop that stores it inverted, followed by an inverter.
+A change of such a reset value to 0 stores the bit true through a spare inverter
+at ``D``, and the hold term of the register's next-state logic must still
+see the stored value inverted. With the bit true on it, the register would
+toggle at every edge of its gated clock.
+
+A stage of the flow applies the file to a copy of the revision's final
+database. It clears ``dont_touch`` on the spares and tie nets that it uses,
+checks that every pin it names exists and ends on the net it should, and
+refuses a file that leaves a pin open or a net without a driver. It then
+removes the wires of the touched nets and of the clock nets with a
+non-default rule, and of no other net, and routes them again. The clock nets
+are routed again whole because the flow's incremental detailed route
+otherwise leaves them in pieces, as in every ECO pass. Antennas are repaired
+with layer jumpers only, since a diode would be a new cell. The stage writes
+the changed database, DEF, netlist and GDS.
+
+Sign-off of a change
+--------------------
 
 Each revision's change has its own sign-off configuration with that
-revision's limits, a ``[frozen]`` table whose start is its release-1.1 final
-database and which keeps the base layers, ports, pins, pin order and
-outline, and the netlist synthesized from the changed RTL as the reference
-for equivalence. After the change, timing may be repaired only in metal,
-with spare buffers and rerouting. A miss that would need the base layers
-stays listed with its figure and the fix in all layers that it needs.
+revision's limits and a ``[frozen]`` table whose start is the revision's
+final database before the change, and which keeps ``base_layers``,
+``ports``, ``pins``, ``pin_order`` and ``outline``. Equivalence is proved
+against the netlist synthesized from the changed RTL. After the change,
+timing may be repaired only in metal, with spare buffers and rerouting. A
+miss that would need the base layers stays listed with its figure and the
+fix in all layers that it needs.
+
+The ``TAP_HOLD`` reset change
+-----------------------------
+
+The reset value of ``TAP_HOLD`` went from 0x06 to 0x04 in this way first,
+as release 1.2 on release 1.1 of both revisions, and is now in the sources
+of both, so every layout built from them carries it. The patches, change
+files, flow scripts and sign-off configurations that made release 1.2 stay
+in the tree outside the build, and they run at commit ``dbff8c6``, where
+``make signoff`` builds releases 1.1 and 1.2 of both revisions.
 
 Verification plan
 =================
@@ -2290,10 +2297,10 @@ codeword that expires on its own age.
 All twelve runs pass on the RTL at six lanes. The workload's figure is
 1.0000 (57,594 samples taken by six lanes over 9,599 valid cycles).
 
-Three more runs of the same testbench are listed as an extra bench in the
+Four more runs of the same testbench are listed as an extra bench in the
 sign-off configuration, so that only the coverage and mutant checks take
-them. They aim at logic that the twelve runs leave untested, and none adds
-anything at gate level, where the last would take hours.
+them. They aim at logic or settings that the twelve runs leave untested, and
+none adds anything at gate level, where ``write_count`` would take hours.
 
 ================  ===================================================
 Run               What it shows
@@ -2317,13 +2324,18 @@ write_count       2^24 fabric cycles with a start on every lane in
                   cycle. ``WRITE_COUNT`` and ``LOST_COUNT`` pass
                   2^23, and ``WRITE_COUNT`` equals the records sent
                   plus ``LOST_COUNT``.
+tap_hold_reset    The lanes run on the bench's channel with every
+                  setting written but ``TAP_HOLD``, so they adapt
+                  with its reset value, and every setting left at
+                  its reset value is read back at fabric cycle 1.
+                  Records are exact.
 ================  ===================================================
 
-With them the mutant check catches 30 of 30 mutants and 20 of 20 in
-control logic, and the twelve runs alone 27 of 30. The runs reach 99.1% of
-the lines and 99.2% of the branches, the twelve alone 97.6% and 97.5%.
-These figures come from the sign-off function checks (``make function``)
-run on the RTL with these three runs added.
+With the first three the mutant check catches 30 of 30 mutants and 20 of
+20 in control logic, and the twelve runs alone 27 of 30. The runs reach
+99.1% of the lines and 99.2% of the branches, the twelve alone 97.6% and
+97.5%. These figures come from the sign-off function checks
+(``make function``) run on the RTL with those three runs added.
 
 The bit feeder carries two assertions. The read data register loads only on
 the second cycle after a read, with the buffer address unchanged from the
