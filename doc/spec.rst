@@ -2158,10 +2158,10 @@ database changes.
 
 Note that every register of the design resets to 0, so a bit with a reset
 value of 1 is a flip-flop that stores it inverted, followed by an inverter.
-A change of such a reset value to 0 stores the bit true through a spare inverter
-at ``D``, and the hold term of the register's next-state logic must still
-see the stored value inverted. With the bit true on it, the register would
-toggle at every edge of its gated clock.
+A change of such a reset value to 0 stores the bit true through a spare
+inverter at ``D``, and the hold term of the register's next-state logic must
+still see the stored value inverted. With the bit true on it, the register
+would toggle at every edge of its gated clock.
 
 A stage of the flow applies the file to a copy of the revision's final
 database. It clears ``dont_touch`` on the spares and tie nets that it uses,
