@@ -318,40 +318,60 @@ and the flop ``flop_sample`` of each island is clocked by ``clk_sample``,
 .. figure:: images/spares.png
    :width: 100%
 
-   Spare map of the base at release 1.2 (run 32): every spare cell in red, drawn 3 um larger
-   than it is, and the two that the ``TAP_HOLD`` change took in green (island ``b1_03``).
-   Written by ``make spare-map-png`` from the release 1.2 DEF. The drop's 1,656 spare cells
-   stand at the same places and orientations as the base's (run 33's placed databases).
+   Spare map of the base at release 1.2, written by ``make spare-map-png`` at commit
+   ``dbff8c6`` from release 1.2's DEF (run 32): every spare cell in red, drawn 3 um larger than
+   it is, and the two that the ``TAP_HOLD`` change took in green (island ``b1_03``). The drop's
+   1,656 spare cells stand at the same places and orientations as the base's (run 33's placed
+   databases).
 
-A metal-only change is made in four steps.
+The ``TAP_HOLD`` reset change of release 1.2 was the first change made this
+way. It is now in the sources of both revisions, and ``make flows``,
+``make signoff`` and ``make views`` build each revision from its own sources
+to its final database, with no change stage. The Makefile therefore no
+longer includes ``flow/metal.mk`` and ``flow/metal_layout.mk``, and their
+targets (``make metal-source``, ``make metal-changes``,
+``make metal-layout``, ``make spare-map-png`` and the others) are not
+available. The scripts stay in the tree, and they run as they stand at
+commit ``dbff8c6``, where ``make signoff`` builds releases 1.1 and 1.2 of
+both revisions. Release 1.2's patches and change files in ``eco/`` apply
+there only, since today's sources already reset ``TAP_HOLD`` to 0x04.
 
-1. The function is changed as a patch on the frozen sources in ``eco/``,
-   with the model, the bench and a case that fails without it, and
-   ``make metal-source`` (or ``make dropout-metal-source``) and
-   ``make metal-function`` check it. ``make metal-synth`` synthesizes the
-   patched copy, which is the reference for equivalence.
+A later metal-only change follows the method of *Ambriza-RAW
+specification*, section "Metal-only change", with these scripts. Both
+``.mk`` files must be included in the Makefile again, with the new change's
+patches in ``METAL_PATCH`` and ``DROPOUT_METAL_PATCH`` and its change files
+in ``METAL_CHANGES``. The change is then made in four steps.
+
+1. The function is changed as a patch in ``eco/`` on the revision's
+   sources, with the model, the bench and a case that fails without it.
+   ``make metal-source`` (or ``make dropout-metal-source``) applies it to a
+   copy and ``make metal-function`` checks it. ``make metal-synth``
+   synthesizes the patched copy, which is the reference for equivalence.
 2. The netlist edits are written as a change file in ``eco/``, one
    directive a line: ``use`` a spare, make a ``net``, ``disconnect`` and
    ``connect`` pins, and ``expect`` connections that must hold afterwards.
-   ``eco/tap_hold_base.changes`` is an example, written by
-   ``flow/tap_hold_changes.tcl`` (``make metal-changes``) from the
-   release 1.1 final database, since the names of the flow's buffers and
-   hold delays near a register are that database's own; a new change takes
-   a script of the same kind or a file written against that database. The
-   nearest island's spares are taken, and a spare flop keeps its clock leaf
-   (an enable goes through the spare multiplexer).
-3. ``make metal-layout`` (``make dropout-metal-layout`` for the drop) applies
-   the file to the revision's release 1.1 final database in
-   ``build/flow_metal`` (``build/flow_dropout_metal``). It refuses a file
-   that leaves a pin open, a net with no driver or a connection other than
-   expected, reroutes the nets that the change touched and the clock nets
-   with a non-default rule (routed again whole, as in every ECO pass of the
-   flow), repairs antennas by layer jumpers and writes the new database,
-   DEF, netlist and GDS.
+   The file is written against the revision's final database, since the
+   names of the flow's buffers and hold delays near a register are that
+   database's own. ``eco/tap_hold_base.changes`` is an example, written by
+   ``flow/tap_hold_changes.tcl`` (``make metal-changes``), and a new change
+   takes a script of the same kind or a file written by hand. The nearest
+   island's spares are taken, and a spare flop keeps its clock leaf (an
+   enable goes through the spare multiplexer).
+3. ``make metal-layout`` (``make dropout-metal-layout`` for the drop) runs
+   ``flow/metal_change.tcl`` and ``flow/metal_route.tcl`` on a copy of the
+   revision's final database in ``build/flow_metal``
+   (``build/flow_dropout_metal``). The stage refuses a file that leaves a
+   pin open, a net with no driver or a connection other than expected,
+   reroutes the nets that the change touched and the clock nets with a
+   non-default rule (routed again whole, as in every ECO pass of the flow),
+   repairs antennas by layer jumpers and writes the new database, DEF,
+   netlist and GDS. ``make spare-map-png`` then draws the spare map with
+   the change's spares in green.
 4. ``signoff run signoff/ambriza_raw_metal.toml`` (or
-   ``ambriza_raw_dropout_metal.toml``) then proves the metal netlist equal
-   to the changed RTL and checks with its ``[frozen]`` table that the base
-   layers, ports, pins, pin order and outline are unchanged.
+   ``ambriza_raw_dropout_metal.toml``), with the new change's sources,
+   proves the metal netlist equal to the changed RTL and checks with its
+   ``[frozen]`` table that the base layers, ports, pins, pin order and
+   outline are unchanged.
 
 A change must also keep to the margins that release 1.1 leaves: setup of
 at least 0.10 ns at the slow corner in ``func``, and slews under the design
