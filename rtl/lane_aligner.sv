@@ -2,7 +2,8 @@
 // slot codeword bit 23, and we ask the fabric side for the queued start that matches it by age.
 // A hit starts the bit feeder, and if the first bits arrive in time we grade slots 64 to len-4
 // and send the outcome back as a result. Lock is held from a complete codeword until a sync
-// mark is missed or a codeword fails.
+// mark is missed or a codeword fails. A lane stopped by its enable closes both handshakes,
+// answering an abandoned codeword with an empty result, before it asks for a match again.
 module lane_aligner (
     input  logic        clk,
     input  logic        rst_n,
@@ -57,6 +58,8 @@ module lane_aligner (
     logic        stopped_q;
     logic        region_done_q;
     logic        window_open_q;
+    logic        settle_q;
+    logic        close_q;
     logic [13:0] slot_index_q;
     logic        y_in_region_q;
     logic        y_at_end_q;
@@ -64,6 +67,10 @@ module lane_aligner (
     logic        slices_past_window_q;
 
     logic        take;
+    logic        accept_hit;
+    logic        drop_hit;
+    logic        close;
+    logic        quiet;
     logic        hit_now;
     logic        late_start;
     logic        late_now;
@@ -85,7 +92,8 @@ module lane_aligner (
 
     // answer from the fabric side
     assign take = match_req & match_ack;
-    assign hit_now = fetch | (take & match_hit);
+    assign accept_hit = take & match_hit & run & ~settle_q;
+    assign hit_now = fetch | accept_hit;
     assign slot_next_index = slot_index_q + 14'd1;
     assign late_start = take ? (slot_index_q >= DEADLINE_SLOT) : late_q;
 
@@ -122,7 +130,17 @@ module lane_aligner (
 
     // A detection raises a request only if the aligner was idle before the edge. A result
     // formed at the same edge does not count as idle.
-    assign request = detect & run & alive & ~match_req & ~match_ack & ~fetch;
+    assign request = detect & run & alive & ~match_req & ~match_ack & ~fetch & ~settle_q;
+
+    // Stop by the lane enable. The fabric side may choose a start for a request that is still
+    // crossing after it last read the enable bit as 0, and then it waits for that codeword's
+    // result. So a stopped lane keeps its request up until the answer, answers a hit that it
+    // can no longer grade, and the codeword it was grading, with a not-verified result of
+    // their tag, and asks for no match until both handshakes have closed. The fabric side
+    // acknowledges and drops such a result for an entry that it has closed already.
+    assign drop_hit = take & match_hit & ~(run & ~settle_q);
+    assign close = close_q & alive & ~result_req & ~result_ack;
+    assign quiet = ~match_req & ~match_ack & ~close_q & ~result_req & ~result_ack;
 
     // The detected slot has left the slice register, so the valid slots still behind it
     // in the pipeline take the indices after 23.
@@ -156,8 +174,9 @@ module lane_aligner (
         end
     end
 
-    // Match handshake and the codeword held. A disabled lane drops its request and its codeword
-    // with no result, as a reset would, because the fabric side closes both as not verified.
+    // Match handshake and the codeword held. Without the other domain the lane drops its
+    // request and its codeword with no result, as a reset would, because the fabric side
+    // closes every grading entry while it sees sample_alive low.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             match_req <= 1'b0;
@@ -165,7 +184,7 @@ module lane_aligner (
             tag_q <= '0;
             start <= '0;
             length <= '0;
-        end else if (!alive || !run) begin
+        end else if (!alive) begin
             match_req <= 1'b0;
             fetch <= 1'b0;
         end else begin
@@ -175,12 +194,36 @@ module lane_aligner (
                 match_req <= 1'b0;
             end
             if (take && match_hit) begin
-                fetch <= 1'b1;
                 tag_q <= match_tag;
+            end
+            if (accept_hit) begin
+                fetch <= 1'b1;
                 start <= match_start;
                 length <= match_len;
-            end else if (finish) begin
+            end else if (finish || !run) begin
                 fetch <= 1'b0;
+            end
+        end
+    end
+
+    // handshakes closing after a stop
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle_q <= 1'b0;
+            close_q <= 1'b0;
+        end else if (!alive) begin
+            settle_q <= 1'b0;
+            close_q <= 1'b0;
+        end else begin
+            if (!run) begin
+                settle_q <= 1'b1;
+            end else if (quiet) begin
+                settle_q <= 1'b0;
+            end
+            if (drop_hit || (fetch && !run)) begin
+                close_q <= 1'b1;
+            end else if (close) begin
+                close_q <= 1'b0;
             end
         end
     end
@@ -213,6 +256,13 @@ module lane_aligner (
             result_overrun <= 1'b0;
         end else if (!alive) begin
             result_req <= 1'b0;
+        end else if (close) begin
+            result_req <= 1'b1;
+            result_tag <= tag_q;
+            result_count <= '0;
+            result_energy <= '0;
+            result_complete <= 1'b0;
+            result_overrun <= 1'b0;
         end else if (finish) begin
             result_req <= 1'b1;
             result_tag <= tag_q;
