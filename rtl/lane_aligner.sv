@@ -249,29 +249,30 @@ module lane_aligner (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_req <= 1'b0;
-            result_tag <= '0;
-            result_count <= '0;
-            result_energy <= '0;
-            result_complete <= 1'b0;
-            result_overrun <= 1'b0;
         end else if (!alive) begin
             result_req <= 1'b0;
-        end else if (close) begin
+        end else if (finish || close) begin
             result_req <= 1'b1;
+        end else if (result_ack) begin
+            result_req <= 1'b0;
+        end
+    end
+
+    // Result data, with no reset. The fabric side may sample it for two of its edges after a
+    // sample reset has cleared result_req, so only a new result may change it.
+    always_ff @(posedge clk) begin
+        if (close) begin
             result_tag <= tag_q;
             result_count <= '0;
             result_energy <= '0;
             result_complete <= 1'b0;
             result_overrun <= 1'b0;
         end else if (finish) begin
-            result_req <= 1'b1;
             result_tag <= tag_q;
             result_count <= count;
             result_energy <= energy[19:8];
             result_complete <= complete;
             result_overrun <= feed_overrun;
-        end else if (result_ack) begin
-            result_req <= 1'b0;
         end
     end
 

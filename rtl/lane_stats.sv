@@ -25,26 +25,29 @@ module lane_stats (
         if (!rst_n) begin
             running_q <= 1'b0;
             frozen <= 1'b0;
-            taken <= '0;
-            graded <= '0;
-            skipped <= '0;
-            ungraded <= '0;
         end else begin
             running_q <= stats_run;
             if (stats_run && !running_q) begin
                 frozen <= 1'b0;
-                taken <= '0;
-                graded <= '0;
-                skipped <= '0;
-                ungraded <= '0;
             end else if (!stats_run && running_q) begin
                 frozen <= 1'b1;
-            end else if (count_now) begin
-                taken <= taken + {19'd0, y_valid | y_skip};
-                graded <= graded + {19'd0, graded_next};
-                skipped <= skipped + {19'd0, y_skip};
-                ungraded <= ungraded + {19'd0, y_valid & ~graded_next};
             end
+        end
+    end
+
+    // Counts, with no reset. The fabric side reads them for up to two of its edges after a
+    // sample reset has cleared frozen, so they change only as a window opens or counts.
+    always_ff @(posedge clk) begin
+        if (stats_run && !running_q) begin
+            taken <= '0;
+            graded <= '0;
+            skipped <= '0;
+            ungraded <= '0;
+        end else if (count_now) begin
+            taken <= taken + {19'd0, y_valid | y_skip};
+            graded <= graded + {19'd0, graded_next};
+            skipped <= skipped + {19'd0, y_skip};
+            ungraded <= ungraded + {19'd0, y_valid & ~graded_next};
         end
     end
 

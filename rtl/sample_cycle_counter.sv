@@ -34,17 +34,22 @@ module sample_cycle_counter (
         if (!rst_n) begin
             running_q <= 1'b0;
             stats_frozen <= 1'b0;
-            valid_cycles <= '0;
         end else begin
             running_q <= run_sync;
             if (run_sync && !running_q) begin
                 stats_frozen <= 1'b0;
-                valid_cycles <= '0;
             end else if (!run_sync && running_q) begin
                 stats_frozen <= 1'b1;
-            end else if (run_sync && running_q) begin
-                valid_cycles <= valid_cycles + {19'd0, valid_delay_q[2]};
             end
+        end
+    end
+
+    // no reset, as for the lane counts
+    always_ff @(posedge clk_sample) begin
+        if (run_sync && !running_q) begin
+            valid_cycles <= '0;
+        end else if (run_sync && running_q) begin
+            valid_cycles <= valid_cycles + {19'd0, valid_delay_q[2]};
         end
     end
 
