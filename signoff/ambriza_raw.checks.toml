@@ -61,7 +61,7 @@ reason = "fabric_alive, set after the fabric reset, tells each lane that its sta
 scheme = "synchroniser"
 from = ["u_registers.lane_enable"]
 to = ["g_lane[*].u_lane.u_sample.u_enable_sync.stage1_q"]
-reason = "Lane enable bit, a level that stays put for many cycles."
+reason = "Lane enable bit, which firmware may write at any time, also low for a single fabric cycle. The start queue reads the bit itself: it queues starts only while the bit is 1 and closes a grading entry as not verified in every cycle in which the bit is 0. The sample side stops on the synchronized copy. A stopped aligner keeps a raised match request up until its answer, sends a not-verified result with count and energy 0 for a hit that it can no longer grade and for the codeword that it was grading, and raises no match request until both handshakes have closed. An entry that the queue makes grading, in whatever cycle and whatever the two copies of the bit show, is therefore closed by its result or by the bit read as 0, and a result for an entry closed already is acknowledged and dropped. Its tag cannot be used again before that result has crossed, because only a new match request makes an entry grading."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -108,19 +108,19 @@ reason = "Frozen level of the valid-cycle counter."
 scheme = "synchroniser"
 from = ["g_lane[*].u_lane.u_writer.write_word_gray", "g_lane[*].u_lane.u_writer.ram_address"]
 to = ["g_lane[*].u_lane.u_sample.u_write_pointer_sync.stage1_q"]
-reason = "Gray-coded word pointer of the buffer write port, which moves by one word at most every 16 fabric cycles."
+reason = "Gray-coded word pointer of the buffer write port. It moves by one word after 16 transfers and also after the partial word of an idle flush, so with IDLE_LIMIT 1 it can move twice 20 ns apart. Each move changes one bit, and 20 ns is well above the 6.9 ns bound on the path, so the synchronizer takes either the old or the new pointer."
 
 # Match answer
 [[crossing]]
 scheme = "qualified"
 from = ["g_lane[*].u_lane.u_queue.match_hit", "g_lane[*].u_lane.u_queue.match_tag", "g_lane[*].u_lane.u_queue.match_start", "g_lane[*].u_lane.u_queue.match_len"]
-reason = "The start queue loads hit, tag, start and length as it raises match_ack and holds them until the request falls. The aligner uses them only while its own request and the output of u_match_ack_sync are both high."
+reason = "The start queue loads hit, tag, start and length as it raises match_ack and holds them until the request falls. The aligner uses them only while its own request and the output of u_match_ack_sync are both high. A fabric reset clears them while the aligner may still take them, but it clears fabric_alive_q and the start queue too, so the aligner drops what it took within a few sample cycles, and no entry is left to take its result."
 
 # Result
 [[crossing]]
 scheme = "qualified"
 from = ["g_lane[*].u_lane.u_sample.u_aligner.result_tag", "g_lane[*].u_lane.u_sample.u_aligner.result_count", "g_lane[*].u_lane.u_sample.u_aligner.result_energy", "g_lane[*].u_lane.u_sample.u_aligner.result_complete", "g_lane[*].u_lane.u_sample.u_aligner.result_overrun"]
-reason = "The aligner loads the result as it raises result_req and holds it until the acknowledge. The start queue takes it, through the clock gate u_held_gate and the entry state enables, only while the result_req bit of u_request_sync is high."
+reason = "The result registers have no reset and load only at the edge at which the aligner raises result_req, so they hold from there until the next result. The next result is formed only once the synchronized acknowledge has fallen, which the start queue lets happen only after it has seen the request low. A sample reset clears result_req and the codeword held, so it forms no result, and the data stay as they were for the edges in which the start queue may still see the old request. The start queue takes the data, through the clock gate u_held_gate and the entry state enables, only while the result_req bit of u_request_sync is high."
 
 # Lane settings
 [[crossing]]
@@ -139,13 +139,13 @@ reason = "The taps load TAP_INIT once, at the edge at which the output of u_enab
 scheme = "qualified"
 from = ["g_lane[*].u_lane.u_sample.u_stats.taken", "g_lane[*].u_lane.u_sample.u_stats.graded", "g_lane[*].u_lane.u_sample.u_stats.skipped", "g_lane[*].u_lane.u_sample.u_stats.ungraded"]
 to = ["u_ahb.hrdata"]
-reason = "The counters stop when the window closes. The register file returns them only while the frozen bit of u_status_sync is set, and 0 otherwise."
+reason = "The counters stop when the window closes and have no reset, so they change only as a window opens or counts. A sample reset clears the frozen flag and leaves the counts as they were. The register file returns them only while it takes the frozen bit of u_status_sync as set for the window opened last, and 0 otherwise."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cycle_counter.valid_cycles"]
 to = ["u_ahb.hrdata"]
-reason = "The counter stops when the window closes. The register file returns it only while u_counter_frozen_sync is set, and 0 otherwise."
+reason = "The counter stops when the window closes and has no reset, as the lanes' counts. The register file returns it only while it takes the output of u_counter_frozen_sync as set for the window opened last, and 0 otherwise."
 
 # Scan
 [[inserted]]

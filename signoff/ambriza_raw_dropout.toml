@@ -149,7 +149,7 @@ reason = "Dropout level of each lane, read as LANE_STATUS bit 10 and used by the
 [[crossing]]
 scheme = "qualified"
 from = ["g_lane[*].u_lane.u_sample.u_aligner.result_dropout"]
-reason = "The aligner loads the result's dropout bit with the rest of the result as it raises result_req and holds it until the acknowledge. The start queue takes it only while the result_req bit of u_request_sync is high."
+reason = "The result's dropout bit has no reset and loads with the rest of the result only at the edge at which the aligner raises result_req, so it holds until the next result, which follows only after the handshake has closed, and a sample reset leaves it as it was. The start queue takes it only while the result_req bit of u_request_sync is high."
 
 [[crossing]]
 scheme = "qualified"
