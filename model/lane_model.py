@@ -15,6 +15,10 @@ SLICE_MASK = (1 << SYNC_BITS) - 1
 # by three, before its first word and the word behind it are held.
 FEED_LATENCY = 8
 
+# Cycles after the feeder starts on a word in which it may not yet have read the word
+# behind it
+NEXT_READ_CYCLES = 5
+
 # Cycles after a taken answer during which the request handshake is still
 # closing; a detection then is ignored.
 HANDSHAKE_TAIL = 6
@@ -191,6 +195,10 @@ class Lane:
         self.fault_at = None
         self.overrun = False
         self.starved = False
+        self.feed_word = 0
+        self.feed_since = 0
+        self.behind_since = None
+        self.behind_graded = 0
 
         # outputs of the last step
         self.request = False
@@ -206,6 +214,10 @@ class Lane:
                 or index > answer.length - 1):
             return -1
         address = (answer.start + index) % BUFFER_BITS
+        word = (answer.start + index) // 32 - (answer.start + FETCH_FIRST) // 32
+        if word != self.feed_word:
+            self.feed_word = word
+            self.feed_since = self.cycle
         if self.fetch_trace is not None:
             self.fetch_trace.append((self.cycle, answer.start, index))
         if self.feeder is not None and not self.feeder.available(address, self.cycle):
@@ -231,6 +243,9 @@ class Lane:
         self.fault_at = None
         self.overrun = False
         self.starved = False
+        self.feed_word = 0
+        self.feed_since = self.cycle
+        self.behind_since = None
         if self.feeder is not None and self.feeder.overrun(answer.start, self.cycle):
             # the first word is already 248 or more words behind the writer
             self.overrun = True
@@ -445,3 +460,38 @@ class Lane:
         self.slices_tag = slices_tag_next
         self.detect = detect_next
         self.detect_tag = detect_tag_next
+
+        # feeder distance to the words still to read
+        if self.state == CODEWORD and self.feeder is not None and not self.overrun:
+            self.check_behind()
+        elif self.result is not None and self.behind_since is not None:
+            self.feeder.fragile(self.cycle, "ends a codeword near the read limit")
+
+    # The feeder holds the word it consumes and the one behind it, and reads the next word
+    # when the first is used up. Past the codeword's last word nothing is checked.
+    def check_behind(self):
+        answer = self.answer
+        first = (answer.start + FETCH_FIRST) // 32
+        last = (answer.start + answer.length - 1) // 32 - first
+        offsets = [self.feed_word + 2]
+        if self.cycle - self.feed_since < NEXT_READ_CYCLES:
+            offsets.insert(0, self.feed_word + 1)
+        words = [(first + offset) % 256 for offset in offsets if offset <= last]
+        if not words:
+            return
+        verdict = self.feeder.behind(words, self.cycle)
+        if verdict is None:
+            # The overrun may be seen at any cycle from here on, which matters only if a slot is
+            # graded before it is certain.
+            if self.behind_since is None:
+                self.behind_since = self.cycle
+                self.behind_graded = self.graded
+        elif verdict:
+            if self.behind_since is not None and self.graded != self.behind_graded:
+                self.feeder.fragile(self.cycle, "grades while its reader nears the read limit")
+            self.behind_since = None
+            self.overrun = True
+            if self.fault_at is None:
+                self.fault_at = self.cycle + 1
+        elif self.behind_since is not None:
+            self.feeder.fragile(self.cycle, "reader near the read limit")

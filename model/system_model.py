@@ -99,13 +99,26 @@ class Feeder:
         raise FragileCase(f"{self.name}: lane {self.lane} first word at distance {sorted(distances)} "
                           f"from the writer at sample cycle {cycle}")
 
+    # The words that the feeder may still have to read, the next one last. The feeder checks
+    # the distance to its next word in every cycle, so a stall cannot hide it behind the wrap.
+    def behind(self, words, cycle):
+        near = set().union(*(self.distances(word, cycle) for word in words))
+        if all(READ_LIMIT_WORDS + 2 <= d <= 254 for d in self.distances(words[-1], cycle)):
+            return True
+        if all(d <= READ_LIMIT_WORDS - 1 for d in near):
+            return False
+        return None
+
+    def fragile(self, cycle, what):
+        raise FragileCase(f"{self.name}: lane {self.lane} {what} at sample cycle {cycle}")
+
     def available(self, address, cycle):
         word = address // 32
         now = self.distances(word, cycle)
         early = self.distances(word, cycle - self.LOAD_CYCLES)
         # A word at the read limit or past it when it is needed was written long ago and fetched
         # while it was nearer. Whether that fetch came too late is the overrun rule's question,
-        # which the model asks of a codeword's first word only.
+        # which overrun() asks of a codeword's first word and behind() of the words after it.
         if all(d != 0 for d in early):
             return True
         if all(d == 0 for d in now):

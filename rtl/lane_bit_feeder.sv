@@ -2,7 +2,9 @@
 // slot. It keeps two words, the one being consumed and the read data register behind it, and
 // reads the next word whenever one of them is free. A word is read only when it is older than
 // the synchronized write pointer and at most 247 words behind it. A word further behind has
-// been overwritten, and we report an overrun.
+// been overwritten, and we report an overrun. The distance to the next word is checked in every
+// cycle until the codeword's last word is read, also while both word registers are full, because
+// during a stall it can pass 255 and wrap to a small value before the next read.
 module lane_bit_feeder (
     input  logic        clk,
     input  logic        rst_n,
@@ -42,6 +44,7 @@ module lane_bit_feeder (
     logic [12:0] last_address;
     logic [7:0]  candidate;
     logic        wanted;
+    logic        pending;
     logic [7:0]  distance;
     logic        readable;
     logic        issue;
@@ -79,6 +82,9 @@ module lane_bit_feeder (
                      & ~(read_data_valid_q & read_load_q));
     assign issue = wanted & readable;
 
+    // words left to read
+    assign pending = begin_fetch | (active_q & ~fetched_all_q);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active_q <= 1'b0;
@@ -111,7 +117,7 @@ module lane_bit_feeder (
                 next_word_q <= candidate + 8'd1;
                 fetched_all_q <= (candidate == (begin_fetch ? last_address[12:5] : last_word_q));
             end
-            if (wanted && (distance >= 8'd248)) begin
+            if (pending && (distance >= 8'd248)) begin
                 overrun <= 1'b1;
             end
         end
