@@ -4,7 +4,8 @@
 // that bank. A read in the cycle after a write to the same register returns the new value, taken
 // from hwdata, because the write lands in that same cycle. Statistics read as 0 until the sample
 // side reports them frozen for the window that was opened last, which is what makes their
-// crossing safe.
+// crossing safe. A fabric reset leaves no window opened, so they read 0 until one opened after
+// it has closed.
 module register_file #(
     parameter int LANES = 6
 ) (
@@ -263,16 +264,24 @@ module register_file #(
     // A frozen flag counts only once it has been seen low after STATS_CONTROL.run was written
     // with 1. The flag of the last window stays high for the round trip through both
     // synchronizers while the sample side clears and restarts the counts.
+    // The sample side keeps its flags and counts through a fabric reset, and the flags'
+    // synchronizers here restart at 0, so nothing is seen low before a window has been opened
+    // since the reset. The opening write lands at the second edge after the reset at the
+    // earliest, and the flags are sampled from the edge after it, once both stages hold the
+    // sample side's value.
+    logic             window_opened_q;
     logic [LANES:0]   window_seen_q;
     logic [LANES-1:0] lane_counts_frozen;
     logic             cycles_frozen;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            window_seen_q <= '1;
-        end else if (write_enable && (write_address == STATS_CONTROL_WORD) && write_data[0]) begin
+            window_opened_q <= 1'b0;
             window_seen_q <= '0;
-        end else begin
+        end else if (write_enable && (write_address == STATS_CONTROL_WORD) && write_data[0]) begin
+            window_opened_q <= 1'b1;
+            window_seen_q <= '0;
+        end else if (window_opened_q) begin
             window_seen_q <= window_seen_q | ~{counter_frozen, lane_frozen};
         end
     end
