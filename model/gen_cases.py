@@ -235,6 +235,13 @@ def case_sample_reset():
     return built_with(short)
 
 
+# A statistics window closes before the fabric reset, and the sample side keeps it frozen. Its
+# flag and counts must read 0 from the first cycles after the reset to the end of the run, since
+# no window is opened again. The first reads are few, so that they end before the settings are
+# written again.
+STATS_AFTER_RESET = (300, 3000, 7000, None)
+
+
 def case_fabric_reset():
     seed = 13
     cycles = 19500
@@ -245,7 +252,14 @@ def case_fabric_reset():
     rewrite = reset_cycle + length + 20
     registers = base_registers()
     registers[sm.LANE_ENABLE] = (1 << LANES) - 1
-    writes = register_writes(registers, rewrite, (1 << LANES) - 1)
+    window = [(3000, sm.STATS_CONTROL, 1), (4000, sm.STATS_CONTROL, 0)]
+    writes = window + register_writes(registers, rewrite, (1 << LANES) - 1)
+    reads = [(4200, ADDRESS_STATS_STATUS, 0xFFFFFFFF, 1)]
+    reads += [(reset_cycle + length + 10, address, 0xFFFFFFFF, 0)
+              for address in (ADDRESS_STATS_STATUS, ADDRESS_VALID_CYCLES, ADDRESS_LANE_TAKEN)]
+    for delay in STATS_AFTER_RESET:
+        cycle = END_OF_RUN if delay is None else reset_cycle + length + delay
+        reads += [(cycle, address, 0xFFFFFFFF, 0) for address in STATS_ADDRESSES]
     clocks = channel.Clocks(T0_NS)
     enable_cycle = writes[-1][0]
     second_ns = clocks.fabric_ns(enable_cycle + 60)
@@ -254,7 +268,7 @@ def case_fabric_reset():
     low_stop = clocks.sample_at_or_after(clocks.fabric_ns(enable_cycle + 20))
     valid = valid_low(cycles, [(low_start, low_stop)])
     return scenario("fabric_reset", cycles, [first, second], seed, registers=registers,
-                    writes=writes, sample_valid=valid, fabric_reset=(reset_cycle, length))
+                    writes=writes, sample_valid=valid, fabric_reset=(reset_cycle, length), reads=reads)
 
 
 def case_enable_midstream():
@@ -590,9 +604,12 @@ STATUS_KEEP_OFF = 40
 END_OF_RUN = 0xFFFFF
 
 ADDRESS_STATUS = 0x06C
+ADDRESS_STATS_STATUS = 0x074
 ADDRESS_VALID_CYCLES = 0x078
 ADDRESS_LANE_STATUS = 0x080
 ADDRESS_LANE_TAKEN = 0x100
+STATS_ADDRESSES = (ADDRESS_STATS_STATUS, ADDRESS_VALID_CYCLES) + tuple(
+    ADDRESS_LANE_TAKEN + 16 * lane + 4 * count for lane in range(LANES) for count in range(4))
 RESET_READ_CYCLE = 1
 
 
@@ -696,7 +713,8 @@ def write_case(built, outcomes, model, root=CASES):
 
     sample_reset = built.sample_reset or (0, 0)
     fabric_reset = built.fabric_reset or (0, 0)
-    reads = reset_reads(built) + status_reads(built, outcomes) + end_reads(built, outcomes)
+    reads = sorted(reset_reads(built) + status_reads(built, outcomes) + built.reads,
+                   key=lambda read: read[0]) + end_reads(built, outcomes)
     initial = register_writes(built.registers, 0, built.registers[sm.LANE_ENABLE])
     meta = [built.sample_cycles, built.fabric_cycles, len(initial) + len(built.writes),
             len(records), built.flags, built.stats_window[0], built.stats_window[1],

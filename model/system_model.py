@@ -23,6 +23,7 @@ NCO_STEP = 0x02C
 LOOP_GAINS = 0x030
 TAP_HOLD = 0x034
 TAP_INIT = (0x038, 0x03C, 0x040, 0x044, 0x048)
+STATS_CONTROL = 0x070
 
 RESET_VALUES = {
     LANE_ENABLE: 0, HEAD_GAP: 0, GAP_TOLERANCE: 0, CODEWORD_TIME: 0, IDLE_LIMIT: 32,
@@ -186,6 +187,7 @@ class Scenario:
     quiet_from: int = None                                # samples are 0 from this sample cycle on
     exact_stats: bool = False                             # window edges lie where smp_valid is low
     extra_transfers: list = field(default_factory=list)   # (fabric cycle, data, starts) beside the tape's
+    reads: list = field(default_factory=list)             # (fabric cycle, address, mask, value) checked
 
 
 @dataclass

@@ -1454,7 +1454,7 @@ module ambriza_raw_tb;
         end
     endfunction
 
-    task automatic check_reset_values(input string when, input logic both_domains);
+    task automatic check_reset_values(input string when);
         int slots [$];
         logic [31:0] value;
         xfer_clear();
@@ -1484,9 +1484,8 @@ module ambriza_raw_tb;
                 fail($sformatf("%s: register 0x%03h reads 0x%08h, reset value is 0x%08h", when, readonly[i].addr,
                                value, readonly[i].reset));
         end
-        // After a fabric reset alone the sample side may still hold a closed window.
         value = xfer_rdata[xfer_count - 1];
-        if (value[31:1] !== '0 || (both_domains && value[0] !== 1'b0))
+        if (value !== '0)
             fail($sformatf("%s: STATS_STATUS reads 0x%08h", when, value));
     endtask
 
@@ -1675,6 +1674,48 @@ module ambriza_raw_tb;
         expect_read(ADDR_STATS_VALID_CYCLES, 32'd0, "valid cycles with no samples");
     endtask
 
+    // A statistics window over samples on every lane, closed or still open when a fabric reset
+    // comes. The sample side keeps its frozen flags and counts through that reset.
+    task automatic stats_window_before_reset(input logic close);
+        logic [31:0] value;
+        ahb_write(ADDR_LANE_ENABLE, 32'((1 << LANES) - 1));
+        wait_sample_fall(sample_falls + 1);
+        smp_valid = 1'b1;
+        ahb_write(ADDR_STATS_CONTROL, 32'd1);
+        wait_fabric_cycles(300);
+        if (close) begin
+            ahb_write(ADDR_STATS_CONTROL, 32'd0);
+            poll_stats_frozen(50, value);
+            if (value !== 32'd1)
+                fail($sformatf("STATS_STATUS reads 0x%08h after a window over samples closed", value));
+            ahb_read(ADDR_STATS_VALID_CYCLES, value);
+            if (value == 0 || value > 500)
+                fail($sformatf("STATS_VALID_CYCLES reads %0d after a window of 300 fabric cycles", value));
+            ahb_read(ADDR_LANE_TAKEN, value);
+            if (value == 0)
+                fail("LANE_TAKEN(0) reads 0 after a window over samples");
+        end
+        wait_sample_fall(sample_falls + 1);
+        smp_valid = 1'b0;
+    endtask
+
+    // Until a window opened after the fabric reset closes, the statistics read 0.
+    task automatic check_stats_after_fabric_reset(input int cycles);
+        int slots [$];
+        wait_fabric_cycles(cycles);
+        xfer_clear();
+        slots.push_back(add_read(ADDR_STATS_STATUS));
+        slots.push_back(add_read(ADDR_STATS_VALID_CYCLES));
+        for (int lane = 0; lane < LANES; lane++)
+            slots.push_back(add_read(ADDR_LANE_TAKEN + 12'(16 * lane)));
+        ahb_run();
+        foreach (slots[i]) begin
+            if (xfer_rdata[slots[i]] !== '0)
+                fail($sformatf("read 0x%03h %0d cycles after the fabric reset gave 0x%08h, expected 0",
+                               xfer_addr[slots[i]], cycles, xfer_rdata[slots[i]]));
+        end
+    endtask
+
     task automatic check_sample_reset_alone();
         logic [31:0] status;
         int polls;
@@ -1778,7 +1819,7 @@ module ambriza_raw_tb;
             first_cycles_write_taken();
         wait_fabric_cycles(10);
         wb_valid = 1'b0;
-        check_reset_values("after the fabric reset", 1'b0);
+        check_reset_values("after the fabric reset");
     endtask
 
     task automatic check_log_capture();
@@ -1932,7 +1973,7 @@ module ambriza_raw_tb;
         build_register_table();
         wait_fabric_cycles(8);
         check_idle_transfers();
-        check_reset_values("after reset", 1'b1);
+        check_reset_values("after reset");
         check_timestamp();
         check_read_write();
         check_unmapped();
@@ -1940,9 +1981,14 @@ module ambriza_raw_tb;
         check_statistics_idle();
         check_sample_reset_alone();
         check_sample_reset_stopped_clock();
+        stats_window_before_reset(1'b1);
         check_fabric_reset_alone(1'b1);
+        check_stats_after_fabric_reset(2000);
         check_timestamp();
+        stats_window_before_reset(1'b0);
         check_fabric_reset_alone(1'b0);
+        check_stats_after_fabric_reset(2000);
+        check_statistics_idle();
         check_log_capture();
         check_scan_shift();
     endtask
