@@ -183,6 +183,8 @@ def case_workload(name="workload", seed=11, sample_cycles=16000, codewords=10, f
 # sample cycles later and one reset meets each lane at another phase of the handshake. Together
 # they cover every sample cycle from 1 to HANDSHAKE_CYCLES after a result is formed.
 SHORT_RESETS = 5
+RESET_WINDOW_OPEN = 900
+RESET_WINDOW_CLOSE = 300
 FIRST_SHORT_RESET_CODEWORD = 11
 SHORT_RESET_LENGTH = 8
 HANDSHAKE_CYCLES = 18
@@ -232,7 +234,18 @@ def case_sample_reset():
     if not wanted <= phases:
         raise sm.FragileCase(f"sample_reset: the short resets meet the handshakes only at {sorted(phases)}")
     print(f"sample_reset: short resets at sample cycles {short}, {sorted(phases)} cycles after a result")
-    return built_with(short)
+
+    # Every reset also meets a closed statistics window, whose counts the fabric side takes as
+    # frozen until the cleared flags have crossed.
+    built = built_with(short)
+    clocks = built.clocks
+    for at in [start] + short:
+        edge = clocks.fabric_at_or_after(clocks.sample_ns(at))
+        built.writes += [(edge - RESET_WINDOW_OPEN, sm.STATS_CONTROL, 1),
+                         (edge - RESET_WINDOW_CLOSE, sm.STATS_CONTROL, 0)]
+        built.reads.append((edge - RESET_WINDOW_CLOSE // 2, ADDRESS_STATS_STATUS, 0xFFFFFFFF, 1))
+    built.writes.sort()
+    return built
 
 
 # A statistics window closes before the fabric reset, and the sample side keeps it frozen. Its
@@ -595,6 +608,10 @@ BUILDERS = {
 # The latest allows for the collection chain, the log and the grade port, and after a
 # hold of gr_ready for draining a full log.
 ARRIVAL_EARLY = 6
+
+# A record line that starts with this digit may also be the record's not-verified form with
+# count and energy 0.
+RECORD_EITHER = 1
 ARRIVAL_FLIGHT = 150
 ARRIVAL_AFTER_HOLD = 1500
 
@@ -750,7 +767,8 @@ def write_case(built, outcomes, model, root=CASES):
     write_lines(os.path.join(folder, "writes.hex"), lines)
 
     write_lines(os.path.join(folder, "records.hex"),
-                [f"{mask:08x}{value:08x}" for value, mask, _ in records])
+                [f"{RECORD_EITHER:x}{mask:08x}{value:08x}" if entry.graded_or_lost else f"{mask:08x}{value:08x}"
+                 for value, mask, entry in records])
 
     write_lines(os.path.join(folder, "arrivals.hex"),
                 [f"{earliest:08x}{latest:08x}" for earliest, latest in arrival_windows(built, records)])

@@ -51,9 +51,6 @@ DONE = 3
 
 NEVER = math.inf
 
-# lane, sequence number and the lost and reserved flags of a record
-ORDER_MASK = 0xFFB00000
-
 
 class FragileCase(Exception):
     pass
@@ -161,7 +158,7 @@ class Entry:
     overrun: bool = False
     starved: bool = False
     early_done: float = NEVER
-    order_only: bool = False
+    graded_or_lost: bool = False
 
 
 @dataclass
@@ -591,15 +588,15 @@ class Slice:
                 if self.fabric_of_sample[m] != seen[0] or (m > 0 and self.fabric_of_sample[m - 1] == seen[0]):
                     continue
                 # A result that crosses as the reset does may be taken with its data or be lost with
-                # the reset, and then its entry closes as not verified. Either way the record keeps
-                # its place, and only that is known.
+                # the reset, and then its entry closes as not verified with count and energy 0.
+                # Either way the record keeps its place.
                 for event in events:
                     if abs(event[2] - seen[0]) > MARGIN_FABRIC:
                         continue
                     if event[0] != "result":
                         raise FragileCase(f"{scenario.name}: lane {lane} match near a sample reset")
                     entry = entries[event[3]]
-                    entry.order_only = True
+                    entry.graded_or_lost = True
                     entry.done_at = min(entry.done_at, seen[0])
                 for index, entry in enumerate(entries):
                     if entry.state == GRADING:
@@ -654,8 +651,6 @@ class Slice:
             if entry.starved:
                 # which slot the feeder runs dry at is not fixed, so neither is what was counted
                 mask = 0xFFF00000
-            if entry.order_only:
-                mask = ORDER_MASK
             records.append((value, mask, entry))
 
         points = []

@@ -434,4 +434,19 @@ module register_file #(
     assign tap_hold = tap_hold_q;
     assign tap_init = {tap_init_q[4], tap_init_q[3], tap_init_q[2], tap_init_q[1], tap_init_q[0]};
 
+    // Counts taken as frozen must hold still while they are, whatever the sample side does
+    // meanwhile, a sample reset included, because a read may take them at any edge.
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_counts_held
+        counts_held : assert property (
+            @(posedge clk) disable iff (!rst_n)
+            lane_counts_frozen[lane] |-> $stable({lane_taken[20*lane +: 20], lane_graded[20*lane +: 20],
+                                                 lane_skipped[20*lane +: 20], lane_ungraded[20*lane +: 20]})
+        );
+    end
+
+    valid_cycles_held : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        cycles_frozen |-> $stable(valid_cycles)
+    );
+
 endmodule

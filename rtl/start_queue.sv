@@ -495,4 +495,12 @@ module start_queue #(
     assign overflow = overflow_q;
     assign overruns = overruns_q;
 
+    // The result's data must hold still from the request's rise until the synchronized request
+    // has fallen, whatever the sample side does meanwhile, a sample reset included, because
+    // result_accept may take it at any edge while the synchronized request is high.
+    result_held : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        result_req_sync |-> $stable({result_tag, result_count, result_energy, result_complete, result_overrun})
+    );
+
 endmodule

@@ -162,7 +162,7 @@ module ambriza_raw_tb;
     logic [63:0] regs_mem [0:MAX_REGS-1];
     logic [51:0] samples_mem [0:MAX_SAMPLES-1];
     logic [27:0] writes_mem [0:MAX_WRITES-1];
-    logic [63:0] records_mem [0:MAX_RECORDS-1];
+    logic [67:0] records_mem [0:MAX_RECORDS-1];
     logic [63:0] arrivals_mem [0:MAX_RECORDS-1];
     logic [95:0] reads_mem [0:MAX_CHECKED_READS-1];
     logic [63:0] resets_mem [0:MAX_SAMPLE_RESETS-1];
@@ -1232,11 +1232,17 @@ module ambriza_raw_tb;
                            earliest, latest));
     endtask
 
-    function automatic logic record_matches(input logic [31:0] got, input logic [63:0] expected, input logic ignore_lost);
+    // A record of kind RECORD_EITHER may also come as not verified with count and energy 0, which
+    // is what a result lost with a sample reset leaves.
+    localparam logic [3:0] RECORD_EITHER = 4'd1;
+
+    function automatic logic record_matches(input logic [31:0] got, input logic [67:0] expected, input logic ignore_lost);
         logic [31:0] mask;
         mask = expected[63:32];
         if (ignore_lost)
             mask[LOST_BIT] = 1'b0;
+        if (expected[67:64] == RECORD_EITHER && got[31:23] == expected[31:23] && got[22] && got[19:0] == '0)
+            return 1'b1;
         return ((got ^ expected[31:0]) & mask) == '0;
     endfunction
 
