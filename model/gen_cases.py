@@ -355,6 +355,16 @@ def case_partial_word():
     return scenario("partial_word", 16000, [first, second], seed)
 
 
+# A third session ends the run. While the lanes grade slot STALL_SLOT of its second codeword,
+# smp_valid stays low for STALL_CYCLES, about 62 words of writing, and the next word that each
+# lane must read falls from about 238 to about 300 words behind the writer. The lanes must find
+# the overrun while the distance passes 248 to 255, since it reads 44 once reading resumes. The
+# session runs on until well after the stall, so that the writer moves on throughout.
+STALL_SLOT = 400
+STALL_CYCLES = 2040
+STALL_SESSION_CODEWORDS = 12
+
+
 def case_write_pauses():
     seed = 18
     rng = np.random.default_rng(seed)
@@ -362,11 +372,18 @@ def case_write_pauses():
     first = session(rng, WRITE_START_NS, 6)
     second = session(rng, after(first, CODEWORD_BITS), 6)
     second.scale[1, 0:40] = 0.05
+    third = session(rng, after(second, CODEWORD_BITS), STALL_SESSION_CODEWORDS, POSTAMBLE_BITS)
     gaps = [gap_bits + phase for phase in LANE_PHASES]
     gaps[5] += 40
     registers = base_registers(gap_bits)
     registers[sm.LANE_ENABLE] = (1 << LANES) - 1
-    return scenario("write_pauses", 22500, [first, second], seed, gaps=gaps, registers=registers)
+    clocks = channel.Clocks(T0_NS)
+    stall_ns = third.start_ns + (third.starts[1] + STALL_SLOT + gap_bits) * BIT_PERIOD_NS
+    stall = clocks.sample_at_or_after(stall_ns)
+    end_ns = after(third, gap_bits + 200)
+    cycles = clocks.sample_at_or_after(end_ns)
+    return scenario("write_pauses", cycles, [first, second, third], seed, gaps=gaps, registers=registers,
+                    sample_valid=valid_low(cycles, [(stall, stall + STALL_CYCLES)]))
 
 
 def case_lost():

@@ -8,6 +8,7 @@ FETCH_FIRST = 61
 GRADE_FIRST = 64
 GRADE_END_MARGIN = 4
 BUFFER_BITS = 8192
+BUFFER_WORDS = BUFFER_BITS // 32
 SLICE_MASK = (1 << SYNC_BITS) - 1
 
 # A hit is in time when it is taken at least this many cycles before codeword
@@ -18,6 +19,10 @@ FEED_LATENCY = 8
 # Cycles after a taken answer during which the request handshake is still
 # closing; a detection then is ignored.
 HANDSHAKE_TAIL = 6
+
+# The feeder holds the word being read and the one after it, and reads the next one
+# within this many cycles of moving to a new word.
+WORD_READ_CYCLES = 8
 
 # Sign of the timing gradient: +1 uses e * d as it stands.
 GRADIENT_SIGN = 1
@@ -191,6 +196,8 @@ class Lane:
         self.fault_at = None
         self.overrun = False
         self.starved = False
+        self.read_word = None
+        self.read_word_since = 0
 
         # outputs of the last step
         self.request = False
@@ -206,6 +213,9 @@ class Lane:
                 or index > answer.length - 1):
             return -1
         address = (answer.start + index) % BUFFER_BITS
+        if address // 32 != self.read_word:
+            self.read_word = address // 32
+            self.read_word_since = self.cycle
         if self.fetch_trace is not None:
             self.fetch_trace.append((self.cycle, answer.start, index))
         if self.feeder is not None and not self.feeder.available(address, self.cycle):
@@ -231,6 +241,7 @@ class Lane:
         self.fault_at = None
         self.overrun = False
         self.starved = False
+        self.read_word = None
         if self.feeder is not None and self.feeder.overrun(answer.start, self.cycle):
             # the first word is already 248 or more words behind the writer
             self.overrun = True
@@ -248,6 +259,21 @@ class Lane:
 
         if answer is not None and self.state == REQUEST:
             self.take_answer(answer)
+
+        # The distance to the next word to read is checked in every cycle while words of the
+        # codeword remain, so a reader that falls 248 or more words behind while smp_valid is
+        # low finds its overrun before the distance wraps.
+        if (self.state == CODEWORD and self.fault_at is None and self.feeder is not None
+                and self.read_word is not None):
+            answer_held = self.answer
+            last_word = ((answer_held.start + answer_held.length - 1) % BUFFER_BITS) // 32
+            remaining = (last_word - self.read_word) % BUFFER_WORDS
+            steps = (1, 2) if self.cycle - self.read_word_since < WORD_READ_CYCLES else (2,)
+            words = [(self.read_word + step) % BUFFER_WORDS for step in steps if step <= remaining]
+            flowing = bool(valid or self.s0_valid or self.p_valid or self.y_valid or self.g3)
+            if words and self.feeder.overrun_now(words, self.cycle, flowing):
+                self.overrun = True
+                self.fault_at = self.cycle + 1
 
         # stage 0
         s0_valid_next = 1 if valid else 0

@@ -97,6 +97,19 @@ class Feeder:
         raise FragileCase(f"{self.name}: lane {self.lane} first word at distance {sorted(distances)} "
                           f"from the writer at sample cycle {cycle}")
 
+    def overrun_now(self, words, cycle, flowing):
+        # Where the pointer's age or the feeder's read decides the cycle of an overrun, the
+        # record is only fixed while the lane grades nothing, as during a stall of smp_valid.
+        past = [READ_LIMIT_WORDS < distance < 256 for word in words for distance in self.distances(word, cycle)]
+        if all(past):
+            return True
+        if not any(past):
+            return False
+        if flowing:
+            raise FragileCase(f"{self.name}: lane {self.lane} reaches the read limit while it grades, "
+                              f"at sample cycle {cycle}")
+        return True
+
     def available(self, address, cycle):
         word = address // 32
         now = self.distances(word, cycle)
