@@ -284,9 +284,19 @@ def case_fabric_reset():
                     writes=writes, sample_valid=valid, fabric_reset=(reset_cycle, length), reads=reads)
 
 
+# Enable pulses of 1 to 6 fabric cycles, each as the lane's bit written 0 and then 1. The pairs
+# give the cycles low and the first low cycle from the fabric edge that decides the match or
+# takes the result in the model, so that the pulse covers that edge or ends just after it while
+# the request is still crossing. The shortest pulse comes last, so that a lane that it stops
+# would stay stopped to the end of the run.
+REQUEST_PULSES = ((6, -5), (5, -4), (4, -2), (3, -1), (2, -1), (1, 0))
+RESULT_PULSES = ((6, -4), (5, -3), (4, -2), (3, -2), (2, -1), (1, 0))
+PULSE_SPACING = 3
+PULSE_SESSION_CODEWORDS = 22
+
+
 def case_enable_midstream():
     seed = 14
-    cycles = 19000
     rng = np.random.default_rng(seed)
     pause = 300
     first = session(rng, WRITE_START_NS, 3)
@@ -302,9 +312,26 @@ def case_enable_midstream():
     writes = [(enable_cycle, sm.LANE_ENABLE, (1 << LANES) - 1)]
     # 34 missing samples are 33.0 bit times, so the locked lanes keep their phase
     middle = clocks.sample_at_or_after(blank_middle_ns)
+    third = session(rng, after(second, pause), PULSE_SESSION_CODEWORDS, POSTAMBLE_BITS)
+    cycles = clocks.sample_at_or_after(after(third, HEAD_GAP_BITS + 400))
     valid = valid_low(cycles, [(middle - 17, middle + 17)])
-    return scenario("enable_midstream", cycles, [first, second], seed, registers=registers,
-                    writes=writes, sample_valid=valid)
+    built = scenario("enable_midstream", cycles, [first, second, third], seed, registers=registers,
+                     writes=writes, sample_valid=valid)
+
+    # Enable pulses in the third session, which the model does not see: on lane 0 across the match
+    # of every third codeword, and on lane 3 across the result of the codeword after it.
+    third_cycle = clocks.fabric_at_or_after(third.start_ns)
+    outcomes = {outcome.lane: outcome for outcome in sm.Slice(built).run(lanes=[0, 3])}
+    for lane, kind, sweep, first_codeword in ((0, "hit", REQUEST_PULSES, 1), (3, "result", RESULT_PULSES, 2)):
+        outcome = outcomes[lane]
+        base = sum(1 for entry in outcome.entries if entry.stamp < third_cycle)
+        seen = {event[3]: event[2] for event in outcome.events if event[0] == kind}
+        for k, (low, offset) in enumerate(sweep):
+            entry = base + first_codeword + PULSE_SPACING * k
+            if entry not in seen:
+                raise sm.FragileCase(f"enable_midstream: lane {lane} codeword {entry} has no {kind}")
+            built.enable_pulses.append((lane, entry, seen[entry] + offset - sm.AHB_WRITE_LATENCY, low))
+    return built
 
 
 def case_dropout():
@@ -656,8 +683,54 @@ def arrival_windows(built, records):
         latest = retired + ARRIVAL_FLIGHT
         if hold_end and retired + ARRIVAL_FLIGHT >= hold_start and retired < hold_end + ARRIVAL_AFTER_HOLD:
             latest = max(retired, hold_end) + ARRIVAL_AFTER_HOLD
-        windows.append((max(0, done - ARRIVAL_EARLY), latest))
+        earliest = max(0, done - ARRIVAL_EARLY)
+        if entry.pulsed_at is not None:
+            earliest = min(earliest, entry.pulsed_at)
+            latest += PULSE_ARRIVAL_MARGIN
+        windows.append((earliest, latest))
     return windows
+
+
+# After an enable pulse the lane starts again and locks by age on a later sync mark, at a phase
+# that the model does not follow. The pulsed codeword may yield its graded record or a
+# not-verified one with count and energy 0, the next PULSE_RELOCK codewords only their lane and
+# sequence number, and every later one its not-verified flag.
+PULSE_RELOCK = 2
+PULSE_ARRIVAL_MARGIN = 200
+RECORD_ORDER_MASK = 0xFFB00000
+RECORD_FLAGS_MASK = 0xFFF00000
+
+
+def pulsed_records(built, outcomes):
+    for lane, entry_index, cycle, _ in built.enable_pulses:
+        outcome = next(outcome for outcome in outcomes if outcome.lane == lane)
+        records = outcome.records
+        position = next(k for k, (_, _, entry) in enumerate(records) if entry is outcome.entries[entry_index])
+        for k in range(position, len(records)):
+            value, mask, entry = records[k]
+            if k == position:
+                entry.graded_or_lost = True
+            elif k <= position + PULSE_RELOCK:
+                mask = RECORD_ORDER_MASK
+            else:
+                mask &= RECORD_FLAGS_MASK
+            if k <= position + PULSE_RELOCK:
+                entry.pulsed_at = cycle
+            records[k] = (value, mask, entry)
+
+
+def pulse_writes(built):
+    # The bit is written 0 and then 1, back to back for one cycle low. A later write waits for the
+    # bench's first sequence to end, so it is due as many cycles after the first as the bit is low.
+    writes = []
+    for lane, _, cycle, low in built.enable_pulses:
+        enable = built.registers[sm.LANE_ENABLE]
+        for when, address, data in built.writes:
+            if address == sm.LANE_ENABLE and when < cycle:
+                enable = data
+        writes += [(cycle, sm.LANE_ENABLE, enable & ~(1 << lane)),
+                   (cycle + (low if low > 1 else 0), sm.LANE_ENABLE, enable)]
+    return writes
 
 
 def reset_reads(built):
@@ -681,6 +754,13 @@ def status_reads(built, outcomes):
         half = channel.SAMPLE_PERIOD_PS / 2000.0
         resets_ns.append((clocks.sample_ns(start) - half, clocks.sample_ns(start + length) - half + 60.0))
 
+    # a pulsed lane's lock is not followed from its first pulse on
+    pulsed = {}
+    for lane, _, cycle, _ in built.enable_pulses:
+        pulsed.setdefault(lane, []).append(cycle - STATUS_SETTLE)
+        busy.append(cycle)
+    pulsed = {lane: sorted(cycles) for lane, cycles in pulsed.items()}
+
     reads = []
     for cycle in range(STATUS_STEP, built.fabric_cycles - STATUS_KEEP_OFF, STATUS_STEP):
         if any(abs(cycle - other) <= STATUS_KEEP_OFF for other in busy):
@@ -694,6 +774,8 @@ def status_reads(built, outcomes):
         mask = 1 << 9
         value = 0
         for outcome in outcomes:
+            if outcome.lane in pulsed and pulsed[outcome.lane][0] <= cycle:
+                continue
             window = outcome.locked[max(first, 0):last + 1]
             if len(window) and window.min() == window.max():
                 mask |= 1 << outcome.lane
@@ -743,6 +825,7 @@ def write_lines(path, lines):
 def write_case(built, outcomes, model, root=CASES):
     folder = os.path.join(root, built.name)
     os.makedirs(folder, exist_ok=True)
+    pulsed_records(built, outcomes)
     records = [record for outcome in outcomes for record in outcome.records]
 
     sample_reset = built.sample_reset or (0, 0)
@@ -750,7 +833,7 @@ def write_case(built, outcomes, model, root=CASES):
     reads = sorted(reset_reads(built) + status_reads(built, outcomes) + built.reads,
                    key=lambda read: read[0]) + end_reads(built, outcomes)
     initial = register_writes(built.registers, 0, built.registers[sm.LANE_ENABLE])
-    meta = [built.sample_cycles, built.fabric_cycles, len(initial) + len(built.writes),
+    meta = [built.sample_cycles, built.fabric_cycles, len(initial) + len(built.writes) + 2 * len(built.enable_pulses),
             len(records), built.flags, built.stats_window[0], built.stats_window[1],
             int(T0_NS), sample_reset[0], sample_reset[1], fabric_reset[0], fabric_reset[1],
             built.hold_window[0], built.hold_window[1], len(reads), len(built.more_sample_resets)]
@@ -759,7 +842,8 @@ def write_case(built, outcomes, model, root=CASES):
         write_lines(os.path.join(folder, "sample_resets.hex"),
                     [f"{(start << 32) | length:016x}" for start, length in built.more_sample_resets])
 
-    regs = [(0, address, data) for _, address, data in initial] + list(built.writes)
+    regs = [(0, address, data) for _, address, data in initial] + sorted(
+        list(built.writes) + pulse_writes(built), key=lambda write: write[0])
     write_lines(os.path.join(folder, "regs.hex"),
                 [f"{(cycle << 44) | (address << 32) | (data & 0xFFFFFFFF):016x}"
                  for cycle, address, data in regs])

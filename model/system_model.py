@@ -172,6 +172,7 @@ class Entry:
     starved: bool = False
     early_done: float = NEVER
     graded_or_lost: bool = False
+    pulsed_at: int = None
 
 
 @dataclass
@@ -198,6 +199,7 @@ class Scenario:
     exact_stats: bool = False                             # window edges lie where smp_valid is low
     extra_transfers: list = field(default_factory=list)   # (fabric cycle, data, starts) beside the tape's
     reads: list = field(default_factory=list)             # (fabric cycle, address, mask, value) checked
+    enable_pulses: list = field(default_factory=list)     # (lane, entry, fabric cycle, cycles low), bench only
 
 
 @dataclass
