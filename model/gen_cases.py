@@ -265,8 +265,7 @@ def case_fabric_reset():
     rewrite = reset_cycle + length + 20
     registers = base_registers()
     registers[sm.LANE_ENABLE] = (1 << LANES) - 1
-    window = [(3000, sm.STATS_CONTROL, 1), (4000, sm.STATS_CONTROL, 0)]
-    writes = window + register_writes(registers, rewrite, (1 << LANES) - 1)
+    writes = register_writes(registers, rewrite, (1 << LANES) - 1)
     reads = [(4200, ADDRESS_STATS_STATUS, 0xFFFFFFFF, 1)]
     reads += [(reset_cycle + length + 10, address, 0xFFFFFFFF, 0)
               for address in (ADDRESS_STATS_STATUS, ADDRESS_VALID_CYCLES, ADDRESS_LANE_TAKEN)]
@@ -280,8 +279,9 @@ def case_fabric_reset():
     low_start = clocks.sample_at_or_after(clocks.fabric_ns(reset_cycle + length))
     low_stop = clocks.sample_at_or_after(clocks.fabric_ns(enable_cycle + 20))
     valid = valid_low(cycles, [(low_start, low_stop)])
+    window = [(3000, sm.STATS_CONTROL, 1), (4000, sm.STATS_CONTROL, 0)]
     return scenario("fabric_reset", cycles, [first, second], seed, registers=registers,
-                    writes=writes, sample_valid=valid, fabric_reset=(reset_cycle, length), reads=reads)
+                    writes=writes + window, sample_valid=valid, fabric_reset=(reset_cycle, length), reads=reads)
 
 
 # Enable pulses of 1 to 6 fabric cycles, each as the lane's bit written 0 and then 1. The pairs
