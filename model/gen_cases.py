@@ -183,6 +183,8 @@ def case_workload(name="workload", seed=11, sample_cycles=16000, codewords=10, f
 # sample cycles later and one reset meets each lane at another phase of the handshake. Together
 # they cover every sample cycle from 1 to HANDSHAKE_CYCLES after a result is formed.
 SHORT_RESETS = 5
+RESET_WINDOW_OPEN = 900
+RESET_WINDOW_CLOSE = 300
 FIRST_SHORT_RESET_CODEWORD = 11
 SHORT_RESET_LENGTH = 8
 HANDSHAKE_CYCLES = 18
@@ -232,7 +234,25 @@ def case_sample_reset():
     if not wanted <= phases:
         raise sm.FragileCase(f"sample_reset: the short resets meet the handshakes only at {sorted(phases)}")
     print(f"sample_reset: short resets at sample cycles {short}, {sorted(phases)} cycles after a result")
-    return built_with(short)
+
+    # Every reset also meets a closed statistics window, whose counts the fabric side takes as
+    # frozen until the cleared flags have crossed.
+    built = built_with(short)
+    clocks = built.clocks
+    for at in [start] + short:
+        edge = clocks.fabric_at_or_after(clocks.sample_ns(at))
+        built.writes += [(edge - RESET_WINDOW_OPEN, sm.STATS_CONTROL, 1),
+                         (edge - RESET_WINDOW_CLOSE, sm.STATS_CONTROL, 0)]
+        built.reads.append((edge - RESET_WINDOW_CLOSE // 2, ADDRESS_STATS_STATUS, 0xFFFFFFFF, 1))
+    built.writes.sort()
+    return built
+
+
+# A statistics window closes before the fabric reset, and the sample side keeps it frozen. Its
+# flag and counts must read 0 from the first cycles after the reset to the end of the run, since
+# no window is opened again. The first reads are few, so that they end before the settings are
+# written again.
+STATS_AFTER_RESET = (300, 3000, 7000, None)
 
 
 def case_fabric_reset():
@@ -246,6 +266,12 @@ def case_fabric_reset():
     registers = base_registers()
     registers[sm.LANE_ENABLE] = (1 << LANES) - 1
     writes = register_writes(registers, rewrite, (1 << LANES) - 1)
+    reads = [(4200, ADDRESS_STATS_STATUS, 0xFFFFFFFF, 1)]
+    reads += [(reset_cycle + length + 10, address, 0xFFFFFFFF, 0)
+              for address in (ADDRESS_STATS_STATUS, ADDRESS_VALID_CYCLES, ADDRESS_LANE_TAKEN)]
+    for delay in STATS_AFTER_RESET:
+        cycle = END_OF_RUN if delay is None else reset_cycle + length + delay
+        reads += [(cycle, address, 0xFFFFFFFF, 0) for address in STATS_ADDRESSES]
     clocks = channel.Clocks(T0_NS)
     enable_cycle = writes[-1][0]
     second_ns = clocks.fabric_ns(enable_cycle + 60)
@@ -253,13 +279,24 @@ def case_fabric_reset():
     low_start = clocks.sample_at_or_after(clocks.fabric_ns(reset_cycle + length))
     low_stop = clocks.sample_at_or_after(clocks.fabric_ns(enable_cycle + 20))
     valid = valid_low(cycles, [(low_start, low_stop)])
+    window = [(3000, sm.STATS_CONTROL, 1), (4000, sm.STATS_CONTROL, 0)]
     return scenario("fabric_reset", cycles, [first, second], seed, registers=registers,
-                    writes=writes, sample_valid=valid, fabric_reset=(reset_cycle, length))
+                    writes=writes + window, sample_valid=valid, fabric_reset=(reset_cycle, length), reads=reads)
+
+
+# Enable pulses of 1 to 6 fabric cycles, each as the lane's bit written 0 and then 1. The pairs
+# give the cycles low and the first low cycle from the fabric edge that decides the match or
+# takes the result in the model, so that the pulse covers that edge or ends just after it while
+# the request is still crossing. The shortest pulse comes last, so that a lane that it stops
+# would stay stopped to the end of the run.
+REQUEST_PULSES = ((6, -5), (5, -4), (4, -2), (3, -1), (2, -1), (1, 0))
+RESULT_PULSES = ((6, -4), (5, -3), (4, -2), (3, -2), (2, -1), (1, 0))
+PULSE_SPACING = 3
+PULSE_SESSION_CODEWORDS = 22
 
 
 def case_enable_midstream():
     seed = 14
-    cycles = 19000
     rng = np.random.default_rng(seed)
     pause = 300
     first = session(rng, WRITE_START_NS, 3)
@@ -275,9 +312,26 @@ def case_enable_midstream():
     writes = [(enable_cycle, sm.LANE_ENABLE, (1 << LANES) - 1)]
     # 34 missing samples are 33.0 bit times, so the locked lanes keep their phase
     middle = clocks.sample_at_or_after(blank_middle_ns)
+    third = session(rng, after(second, pause), PULSE_SESSION_CODEWORDS, POSTAMBLE_BITS)
+    cycles = clocks.sample_at_or_after(after(third, HEAD_GAP_BITS + 400))
     valid = valid_low(cycles, [(middle - 17, middle + 17)])
-    return scenario("enable_midstream", cycles, [first, second], seed, registers=registers,
-                    writes=writes, sample_valid=valid)
+    built = scenario("enable_midstream", cycles, [first, second, third], seed, registers=registers,
+                     writes=writes, sample_valid=valid)
+
+    # Enable pulses in the third session, which the model does not see: on lane 0 across the match
+    # of every third codeword, and on lane 3 across the result of the codeword after it.
+    third_cycle = clocks.fabric_at_or_after(third.start_ns)
+    outcomes = {outcome.lane: outcome for outcome in sm.Slice(built).run(lanes=[0, 3])}
+    for lane, kind, sweep, first_codeword in ((0, "hit", REQUEST_PULSES, 1), (3, "result", RESULT_PULSES, 2)):
+        outcome = outcomes[lane]
+        base = sum(1 for entry in outcome.entries if entry.stamp < third_cycle)
+        seen = {event[3]: event[2] for event in outcome.events if event[0] == kind}
+        for k, (low, offset) in enumerate(sweep):
+            entry = base + first_codeword + PULSE_SPACING * k
+            if entry not in seen:
+                raise sm.FragileCase(f"enable_midstream: lane {lane} codeword {entry} has no {kind}")
+            built.enable_pulses.append((lane, entry, seen[entry] + offset - sm.AHB_WRITE_LATENCY, low))
+    return built
 
 
 def case_dropout():
@@ -328,6 +382,16 @@ def case_partial_word():
     return scenario("partial_word", 16000, [first, second], seed)
 
 
+# A third session ends the run. While the lanes grade slot STALL_SLOT of its second codeword,
+# smp_valid stays low for STALL_CYCLES, about 62 words of writing, and the next word that each
+# lane must read falls from about 238 to about 300 words behind the writer. The lanes must find
+# the overrun while the distance passes 248 to 255, since it reads 44 once reading resumes. The
+# session runs on until well after the stall, so that the writer moves on throughout.
+STALL_SLOT = 400
+STALL_CYCLES = 2040
+STALL_SESSION_CODEWORDS = 12
+
+
 def case_write_pauses():
     seed = 18
     rng = np.random.default_rng(seed)
@@ -335,11 +399,18 @@ def case_write_pauses():
     first = session(rng, WRITE_START_NS, 6)
     second = session(rng, after(first, CODEWORD_BITS), 6)
     second.scale[1, 0:40] = 0.05
+    third = session(rng, after(second, CODEWORD_BITS), STALL_SESSION_CODEWORDS, POSTAMBLE_BITS)
     gaps = [gap_bits + phase for phase in LANE_PHASES]
     gaps[5] += 40
     registers = base_registers(gap_bits)
     registers[sm.LANE_ENABLE] = (1 << LANES) - 1
-    return scenario("write_pauses", 22500, [first, second], seed, gaps=gaps, registers=registers)
+    clocks = channel.Clocks(T0_NS)
+    stall_ns = third.start_ns + (third.starts[1] + STALL_SLOT + gap_bits) * BIT_PERIOD_NS
+    stall = clocks.sample_at_or_after(stall_ns)
+    end_ns = after(third, gap_bits + 200)
+    cycles = clocks.sample_at_or_after(end_ns)
+    return scenario("write_pauses", cycles, [first, second, third], seed, gaps=gaps, registers=registers,
+                    sample_valid=valid_low(cycles, [(stall, stall + STALL_CYCLES)]))
 
 
 def case_lost():
@@ -581,6 +652,10 @@ BUILDERS = {
 # The latest allows for the collection chain, the log and the grade port, and after a
 # hold of gr_ready for draining a full log.
 ARRIVAL_EARLY = 6
+
+# A record line that starts with this digit may also be the record's not-verified form with
+# count and energy 0.
+RECORD_EITHER = 1
 ARRIVAL_FLIGHT = 150
 ARRIVAL_AFTER_HOLD = 1500
 
@@ -590,9 +665,12 @@ STATUS_KEEP_OFF = 40
 END_OF_RUN = 0xFFFFF
 
 ADDRESS_STATUS = 0x06C
+ADDRESS_STATS_STATUS = 0x074
 ADDRESS_VALID_CYCLES = 0x078
 ADDRESS_LANE_STATUS = 0x080
 ADDRESS_LANE_TAKEN = 0x100
+STATS_ADDRESSES = (ADDRESS_STATS_STATUS, ADDRESS_VALID_CYCLES) + tuple(
+    ADDRESS_LANE_TAKEN + 16 * lane + 4 * count for lane in range(LANES) for count in range(4))
 RESET_READ_CYCLE = 1
 
 
@@ -605,8 +683,54 @@ def arrival_windows(built, records):
         latest = retired + ARRIVAL_FLIGHT
         if hold_end and retired + ARRIVAL_FLIGHT >= hold_start and retired < hold_end + ARRIVAL_AFTER_HOLD:
             latest = max(retired, hold_end) + ARRIVAL_AFTER_HOLD
-        windows.append((max(0, done - ARRIVAL_EARLY), latest))
+        earliest = max(0, done - ARRIVAL_EARLY)
+        if entry.pulsed_at is not None:
+            earliest = min(earliest, entry.pulsed_at)
+            latest += PULSE_ARRIVAL_MARGIN
+        windows.append((earliest, latest))
     return windows
+
+
+# After an enable pulse the lane starts again and locks by age on a later sync mark, at a phase
+# that the model does not follow. The pulsed codeword may yield its graded record or a
+# not-verified one with count and energy 0, the next PULSE_RELOCK codewords only their lane and
+# sequence number, and every later one its not-verified flag.
+PULSE_RELOCK = 2
+PULSE_ARRIVAL_MARGIN = 200
+RECORD_ORDER_MASK = 0xFFB00000
+RECORD_FLAGS_MASK = 0xFFF00000
+
+
+def pulsed_records(built, outcomes):
+    for lane, entry_index, cycle, _ in built.enable_pulses:
+        outcome = next(outcome for outcome in outcomes if outcome.lane == lane)
+        records = outcome.records
+        position = next(k for k, (_, _, entry) in enumerate(records) if entry is outcome.entries[entry_index])
+        for k in range(position, len(records)):
+            value, mask, entry = records[k]
+            if k == position:
+                entry.graded_or_lost = True
+            elif k <= position + PULSE_RELOCK:
+                mask = RECORD_ORDER_MASK
+            else:
+                mask &= RECORD_FLAGS_MASK
+            if k <= position + PULSE_RELOCK:
+                entry.pulsed_at = cycle
+            records[k] = (value, mask, entry)
+
+
+def pulse_writes(built):
+    # The bit is written 0 and then 1, back to back for one cycle low. A later write waits for the
+    # bench's first sequence to end, so it is due as many cycles after the first as the bit is low.
+    writes = []
+    for lane, _, cycle, low in built.enable_pulses:
+        enable = built.registers[sm.LANE_ENABLE]
+        for when, address, data in built.writes:
+            if address == sm.LANE_ENABLE and when < cycle:
+                enable = data
+        writes += [(cycle, sm.LANE_ENABLE, enable & ~(1 << lane)),
+                   (cycle + (low if low > 1 else 0), sm.LANE_ENABLE, enable)]
+    return writes
 
 
 def reset_reads(built):
@@ -630,6 +754,13 @@ def status_reads(built, outcomes):
         half = channel.SAMPLE_PERIOD_PS / 2000.0
         resets_ns.append((clocks.sample_ns(start) - half, clocks.sample_ns(start + length) - half + 60.0))
 
+    # a pulsed lane's lock is not followed from its first pulse on
+    pulsed = {}
+    for lane, _, cycle, _ in built.enable_pulses:
+        pulsed.setdefault(lane, []).append(cycle - STATUS_SETTLE)
+        busy.append(cycle)
+    pulsed = {lane: sorted(cycles) for lane, cycles in pulsed.items()}
+
     reads = []
     for cycle in range(STATUS_STEP, built.fabric_cycles - STATUS_KEEP_OFF, STATUS_STEP):
         if any(abs(cycle - other) <= STATUS_KEEP_OFF for other in busy):
@@ -643,6 +774,8 @@ def status_reads(built, outcomes):
         mask = 1 << 9
         value = 0
         for outcome in outcomes:
+            if outcome.lane in pulsed and pulsed[outcome.lane][0] <= cycle:
+                continue
             window = outcome.locked[max(first, 0):last + 1]
             if len(window) and window.min() == window.max():
                 mask |= 1 << outcome.lane
@@ -692,13 +825,15 @@ def write_lines(path, lines):
 def write_case(built, outcomes, model, root=CASES):
     folder = os.path.join(root, built.name)
     os.makedirs(folder, exist_ok=True)
+    pulsed_records(built, outcomes)
     records = [record for outcome in outcomes for record in outcome.records]
 
     sample_reset = built.sample_reset or (0, 0)
     fabric_reset = built.fabric_reset or (0, 0)
-    reads = reset_reads(built) + status_reads(built, outcomes) + end_reads(built, outcomes)
+    reads = sorted(reset_reads(built) + status_reads(built, outcomes) + built.reads,
+                   key=lambda read: read[0]) + end_reads(built, outcomes)
     initial = register_writes(built.registers, 0, built.registers[sm.LANE_ENABLE])
-    meta = [built.sample_cycles, built.fabric_cycles, len(initial) + len(built.writes),
+    meta = [built.sample_cycles, built.fabric_cycles, len(initial) + len(built.writes) + 2 * len(built.enable_pulses),
             len(records), built.flags, built.stats_window[0], built.stats_window[1],
             int(T0_NS), sample_reset[0], sample_reset[1], fabric_reset[0], fabric_reset[1],
             built.hold_window[0], built.hold_window[1], len(reads), len(built.more_sample_resets)]
@@ -707,7 +842,8 @@ def write_case(built, outcomes, model, root=CASES):
         write_lines(os.path.join(folder, "sample_resets.hex"),
                     [f"{(start << 32) | length:016x}" for start, length in built.more_sample_resets])
 
-    regs = [(0, address, data) for _, address, data in initial] + list(built.writes)
+    regs = [(0, address, data) for _, address, data in initial] + sorted(
+        list(built.writes) + pulse_writes(built), key=lambda write: write[0])
     write_lines(os.path.join(folder, "regs.hex"),
                 [f"{(cycle << 44) | (address << 32) | (data & 0xFFFFFFFF):016x}"
                  for cycle, address, data in regs])
@@ -732,7 +868,8 @@ def write_case(built, outcomes, model, root=CASES):
     write_lines(os.path.join(folder, "writes.hex"), lines)
 
     write_lines(os.path.join(folder, "records.hex"),
-                [f"{mask:08x}{value:08x}" for value, mask, _ in records])
+                [f"{RECORD_EITHER:x}{mask:08x}{value:08x}" if entry.graded_or_lost else f"{mask:08x}{value:08x}"
+                 for value, mask, entry in records])
 
     write_lines(os.path.join(folder, "arrivals.hex"),
                 [f"{earliest:08x}{latest:08x}" for earliest, latest in arrival_windows(built, records)])

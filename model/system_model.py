@@ -23,6 +23,7 @@ NCO_STEP = 0x02C
 LOOP_GAINS = 0x030
 TAP_HOLD = 0x034
 TAP_INIT = (0x038, 0x03C, 0x040, 0x044, 0x048)
+STATS_CONTROL = 0x070
 
 RESET_VALUES = {
     LANE_ENABLE: 0, HEAD_GAP: 0, GAP_TOLERANCE: 0, CODEWORD_TIME: 0, IDLE_LIMIT: 32,
@@ -49,9 +50,6 @@ GRADING = 2
 DONE = 3
 
 NEVER = math.inf
-
-# lane, sequence number and the lost and reserved flags of a record
-ORDER_MASK = 0xFFB00000
 
 
 class FragileCase(Exception):
@@ -173,7 +171,8 @@ class Entry:
     overrun: bool = False
     starved: bool = False
     early_done: float = NEVER
-    order_only: bool = False
+    graded_or_lost: bool = False
+    pulsed_at: int = None
 
 
 @dataclass
@@ -199,6 +198,8 @@ class Scenario:
     quiet_from: int = None                                # samples are 0 from this sample cycle on
     exact_stats: bool = False                             # window edges lie where smp_valid is low
     extra_transfers: list = field(default_factory=list)   # (fabric cycle, data, starts) beside the tape's
+    reads: list = field(default_factory=list)             # (fabric cycle, address, mask, value) checked
+    enable_pulses: list = field(default_factory=list)     # (lane, entry, fabric cycle, cycles low), bench only
 
 
 @dataclass
@@ -602,15 +603,15 @@ class Slice:
                 if self.fabric_of_sample[m] != seen[0] or (m > 0 and self.fabric_of_sample[m - 1] == seen[0]):
                     continue
                 # A result that crosses as the reset does may be taken with its data or be lost with
-                # the reset, and then its entry closes as not verified. Either way the record keeps
-                # its place, and only that is known.
+                # the reset, and then its entry closes as not verified with count and energy 0.
+                # Either way the record keeps its place.
                 for event in events:
                     if abs(event[2] - seen[0]) > MARGIN_FABRIC:
                         continue
                     if event[0] != "result":
                         raise FragileCase(f"{scenario.name}: lane {lane} match near a sample reset")
                     entry = entries[event[3]]
-                    entry.order_only = True
+                    entry.graded_or_lost = True
                     entry.done_at = min(entry.done_at, seen[0])
                 for index, entry in enumerate(entries):
                     if entry.state == GRADING:
@@ -665,8 +666,6 @@ class Slice:
             if entry.starved:
                 # which slot the feeder runs dry at is not fixed, so neither is what was counted
                 mask = 0xFFF00000
-            if entry.order_only:
-                mask = ORDER_MASK
             records.append((value, mask, entry))
 
         points = []

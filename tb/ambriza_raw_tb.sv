@@ -162,7 +162,7 @@ module ambriza_raw_tb;
     logic [63:0] regs_mem [0:MAX_REGS-1];
     logic [51:0] samples_mem [0:MAX_SAMPLES-1];
     logic [27:0] writes_mem [0:MAX_WRITES-1];
-    logic [63:0] records_mem [0:MAX_RECORDS-1];
+    logic [67:0] records_mem [0:MAX_RECORDS-1];
     logic [63:0] arrivals_mem [0:MAX_RECORDS-1];
     logic [95:0] reads_mem [0:MAX_CHECKED_READS-1];
     logic [63:0] resets_mem [0:MAX_SAMPLE_RESETS-1];
@@ -1232,11 +1232,17 @@ module ambriza_raw_tb;
                            earliest, latest));
     endtask
 
-    function automatic logic record_matches(input logic [31:0] got, input logic [63:0] expected, input logic ignore_lost);
+    // A record of kind RECORD_EITHER may also come as not verified with count and energy 0, which
+    // is what a result lost with a sample reset leaves.
+    localparam logic [3:0] RECORD_EITHER = 4'd1;
+
+    function automatic logic record_matches(input logic [31:0] got, input logic [67:0] expected, input logic ignore_lost);
         logic [31:0] mask;
         mask = expected[63:32];
         if (ignore_lost)
             mask[LOST_BIT] = 1'b0;
+        if (expected[67:64] == RECORD_EITHER && got[31:23] == expected[31:23] && got[22] && got[19:0] == '0)
+            return 1'b1;
         return ((got ^ expected[31:0]) & mask) == '0;
     endfunction
 
@@ -1454,7 +1460,7 @@ module ambriza_raw_tb;
         end
     endfunction
 
-    task automatic check_reset_values(input string when, input logic both_domains);
+    task automatic check_reset_values(input string when);
         int slots [$];
         logic [31:0] value;
         xfer_clear();
@@ -1484,9 +1490,8 @@ module ambriza_raw_tb;
                 fail($sformatf("%s: register 0x%03h reads 0x%08h, reset value is 0x%08h", when, readonly[i].addr,
                                value, readonly[i].reset));
         end
-        // After a fabric reset alone the sample side may still hold a closed window.
         value = xfer_rdata[xfer_count - 1];
-        if (value[31:1] !== '0 || (both_domains && value[0] !== 1'b0))
+        if (value !== '0)
             fail($sformatf("%s: STATS_STATUS reads 0x%08h", when, value));
     endtask
 
@@ -1675,6 +1680,48 @@ module ambriza_raw_tb;
         expect_read(ADDR_STATS_VALID_CYCLES, 32'd0, "valid cycles with no samples");
     endtask
 
+    // A statistics window over samples on every lane, closed or still open when a fabric reset
+    // comes. The sample side keeps its frozen flags and counts through that reset.
+    task automatic stats_window_before_reset(input logic close);
+        logic [31:0] value;
+        ahb_write(ADDR_LANE_ENABLE, 32'((1 << LANES) - 1));
+        wait_sample_fall(sample_falls + 1);
+        smp_valid = 1'b1;
+        ahb_write(ADDR_STATS_CONTROL, 32'd1);
+        wait_fabric_cycles(300);
+        if (close) begin
+            ahb_write(ADDR_STATS_CONTROL, 32'd0);
+            poll_stats_frozen(50, value);
+            if (value !== 32'd1)
+                fail($sformatf("STATS_STATUS reads 0x%08h after a window over samples closed", value));
+            ahb_read(ADDR_STATS_VALID_CYCLES, value);
+            if (value == 0 || value > 500)
+                fail($sformatf("STATS_VALID_CYCLES reads %0d after a window of 300 fabric cycles", value));
+            ahb_read(ADDR_LANE_TAKEN, value);
+            if (value == 0)
+                fail("LANE_TAKEN(0) reads 0 after a window over samples");
+        end
+        wait_sample_fall(sample_falls + 1);
+        smp_valid = 1'b0;
+    endtask
+
+    // Until a window opened after the fabric reset closes, the statistics read 0.
+    task automatic check_stats_after_fabric_reset(input int cycles);
+        int slots [$];
+        wait_fabric_cycles(cycles);
+        xfer_clear();
+        slots.push_back(add_read(ADDR_STATS_STATUS));
+        slots.push_back(add_read(ADDR_STATS_VALID_CYCLES));
+        for (int lane = 0; lane < LANES; lane++)
+            slots.push_back(add_read(ADDR_LANE_TAKEN + 12'(16 * lane)));
+        ahb_run();
+        foreach (slots[i]) begin
+            if (xfer_rdata[slots[i]] !== '0)
+                fail($sformatf("read 0x%03h %0d cycles after the fabric reset gave 0x%08h, expected 0",
+                               xfer_addr[slots[i]], cycles, xfer_rdata[slots[i]]));
+        end
+    endtask
+
     task automatic check_sample_reset_alone();
         logic [31:0] status;
         int polls;
@@ -1778,7 +1825,7 @@ module ambriza_raw_tb;
             first_cycles_write_taken();
         wait_fabric_cycles(10);
         wb_valid = 1'b0;
-        check_reset_values("after the fabric reset", 1'b0);
+        check_reset_values("after the fabric reset");
     endtask
 
     task automatic check_log_capture();
@@ -1932,7 +1979,7 @@ module ambriza_raw_tb;
         build_register_table();
         wait_fabric_cycles(8);
         check_idle_transfers();
-        check_reset_values("after reset", 1'b1);
+        check_reset_values("after reset");
         check_timestamp();
         check_read_write();
         check_unmapped();
@@ -1940,9 +1987,14 @@ module ambriza_raw_tb;
         check_statistics_idle();
         check_sample_reset_alone();
         check_sample_reset_stopped_clock();
+        stats_window_before_reset(1'b1);
         check_fabric_reset_alone(1'b1);
+        check_stats_after_fabric_reset(2000);
         check_timestamp();
+        stats_window_before_reset(1'b0);
         check_fabric_reset_alone(1'b0);
+        check_stats_after_fabric_reset(2000);
+        check_statistics_idle();
         check_log_capture();
         check_scan_shift();
     endtask
