@@ -199,6 +199,7 @@ class Lane:
         self.feed_since = 0
         self.behind_since = None
         self.behind_graded = 0
+        self.overrun_since = None
 
         # outputs of the last step
         self.request = False
@@ -246,6 +247,7 @@ class Lane:
         self.feed_word = 0
         self.feed_since = self.cycle
         self.behind_since = None
+        self.overrun_since = None
         if self.feeder is not None and self.feeder.overrun(answer.start, self.cycle):
             # the first word is already 248 or more words behind the writer
             self.overrun = True
@@ -489,6 +491,9 @@ class Lane:
         elif verdict:
             if self.behind_since is not None and self.graded != self.behind_graded:
                 self.feeder.fragile(self.cycle, "grades while its reader nears the read limit")
+            # The feeder may have seen it from the first uncertain cycle on, so the result and
+            # its record may come that much earlier.
+            self.overrun_since = self.cycle if self.behind_since is None else self.behind_since
             self.behind_since = None
             self.overrun = True
             if self.fault_at is None:

@@ -596,6 +596,8 @@ class Slice:
                 entry.energy_full = result.energy_full
                 entry.not_verified = (not result.complete) or entry.cut or result.overrun
                 entry.overrun = result.overrun
+                if result.overrun and model.overrun_since is not None:
+                    entry.early_done = min(entry.early_done, self.sample_to_fabric(model.overrun_since) + 1)
                 entry.starved = model.starved
                 events.append(("result", m, cycle, entries.index(entry), result))
 
