@@ -422,8 +422,8 @@ last graded slot is always counted. It takes the count and bits 19 to 8 of
 the energy accumulator. ``complete`` is 1 when the hit was in time, grading
 did not stop early and there was no overrun. Count and energy clear at that
 edge, the result request rises, and the aligner is idle again. Every hit is
-answered by exactly one result unless the sample side is reset or the lane
-stops first.
+answered by exactly one result unless a reset of either domain comes first,
+also a hit that a stopped lane can no longer grade (section "Start queue").
 
 Lock status
 -----------
@@ -445,7 +445,11 @@ the four always add up. A stopped lane counts nothing. A shared counter
 counts the cycles with ``smp_valid`` high at the same pipeline depth. The
 counts are 20 bits wide, clear when the synchronized run bit rises, and
 freeze when it falls. The frozen flag crosses back to the fabric side and
-qualifies the reads there.
+qualifies the reads there. The counts have no reset and change only as a
+window opens or counts, so the fabric side never reads a count that changes
+under it, not even while a sample reset clears the frozen flag and the
+fabric side still sees it high. Until the first window after power-up the
+counts hold no defined value, and the cleared flag makes them read 0.
 
 When a window opens, the frozen flag of the last window is still high on the
 fabric side for the round trip through both synchronizers, about five fabric
@@ -454,6 +458,19 @@ believes a lane's flag, and the valid-cycle counter's, only once it has seen
 that flag low after the write that opened the window. Firmware must keep a
 window open for at least 4 fabric cycles, or the flags may never be seen low
 and the counts then read 0 until the next window.
+
+A fabric reset leaves the sample side's counts and frozen flags as they were,
+but the flags' synchronizers in the register file restart at 0, which would
+pass for a flag seen low. The register file therefore believes no flag until
+a window has been opened since the reset (``window_opened_q``, set by a write
+of 1 to ``STATS_CONTROL``), and a window that ended before the reset, or was
+cut by it, never reads as closed. This holds with no margin. The AHB slave
+lands a register write one edge after its address phase, so the earliest
+opening write is taken at edge 3 after the reset and lands at edge 4
+(*Ambriza-RAW interface*, section "Resets"). The flags are first sampled at
+edge 5, and from edge 4 both synchronizer stages hold the sample side's
+value. A write that landed one edge earlier would take the stages' reset
+value for a flag seen low.
 
 Fabric side of a lane
 =====================
@@ -538,19 +555,48 @@ Retirement
 While the sample side is in reset, requests and results are ignored. While
 the sample side is in reset or the lane's ``LANE_ENABLE`` bit is 0, its
 grading entries become done and not verified, and a result that comes later
-for such an entry is acknowledged and dropped. A stopped lane forgets its hit
-and never answers it, so without this rule its grading entry would hold back
-the queue for good. An 8-bit saturating counter per lane counts results with
-an overrun.
+for such an entry is acknowledged and dropped. A reset drops the sample
+side's hit with no result, so without this rule its grading entry would hold
+back the queue for good. An 8-bit saturating counter per lane counts results
+with an overrun.
+
+The lane enable needs more than that rule, because the sample side stops on
+its own synchronized copy of the bit, a few sample cycles after the queue,
+and firmware may clear the bit for a single fabric cycle. The queue can then
+make an entry grading in the last cycle in which it reads the bit as 0, or
+just after it while the abandoned request is still crossing, and no later
+cycle closes it. The aligner therefore closes its handshakes after a stop.
+It keeps a raised match request up until its answer. For a hit in that
+answer, taken while the lane is stopped or after it has started again, and
+for the codeword that it was grading at the stop, it sends a result of that
+tag with ``complete``, count, energy and overrun 0 as soon as its result
+port is free. It raises no new match request until both handshakes have
+closed. Every grading entry is thus closed by its result or
+by a cycle that reads the bit as 0, whichever comes first, and the result of
+an entry closed already is dropped. A tag is not used again before such a
+result has crossed, because only a new match request makes an entry grading.
 
 Read side
 ---------
 
 The sample side reads its buffer on port B. Word ``w`` may be read only when
 ``1 <= (wr_word - w) mod 256 <= 247``, where ``wr_word`` is the write
-pointer synchronized into the sample domain. A distance of 248 or more during
-grading is an overrun. A distance of 0 means the word is not written yet, and
-the read waits.
+pointer synchronized into the sample domain. A distance of 0 means the word
+is not written yet, and the read waits.
+
+From the hit until the codeword's last word has been read, the bit feeder
+compares the distance to the next word that it must read in every sample
+cycle, also while both of its word registers are full and it reads nothing.
+A distance of 248 or more is an overrun. The check cannot wait for the next
+read, because while ``smp_valid`` is low the writer moves on and the
+distance can pass 255 and wrap. For example, a lane 238 words behind that
+sees ``smp_valid`` low for 2,040 sample cycles (about 62 words of writing)
+would find a distance of 44 when it reads again. The write pointer moves
+once in two fabric cycles at the most, around an idle flush with
+``IDLE_LIMIT`` 1, so the synchronized distance grows by at most one a sample
+cycle and the check sees 248 before any wrap. Once the last word has been
+read, the rest of the codeword is in the feeder and later distances do not
+matter.
 
 The macro's ``B_CLK`` to ``B_DOUT`` delay is 5.15 to 5.57 ns at the slow
 corner, which leaves too little of a 6.944 ns cycle. The read data register
@@ -626,7 +672,9 @@ Signal                        From    To      Scheme
 ``rst_fabric_n``              port    fabric  reset synchronizer
 ``sample_alive``              sample  fabric  synchronizer
 ``fabric_alive``              fabric  sample  synchronizer
-lane enable                   fabric  sample  synchronizer
+lane enable                   fabric  sample  synchronizer, also read directly by
+                                              the start queue, both handshakes
+                                              closed after a stop
 lane settings                 fabric  sample  captured only while the
                                               synchronized enable is low
 ``TAP_INIT`` values           fabric  sample  loaded once, at the edge at which
@@ -639,13 +687,15 @@ buffer words (macro)          fabric  sample  qualified by the synchronized
 hit, tag, start, length       fabric  sample  qualified by ``match_ack``
 ``result_req``                sample  fabric  synchronizer, 4-phase
 ``result_ack``                fabric  sample  synchronizer, 4-phase
-result tag, count, energy     sample  fabric  qualified by ``result_req``
-result complete, overrun      sample  fabric  qualified by ``result_req``
+result tag, count, energy     sample  fabric  qualified by ``result_req``, no
+                                              reset
+result complete, overrun      sample  fabric  qualified by ``result_req``, no
+                                              reset
 ``locked``                    sample  fabric  synchronizer, status
 ``stats_run``                 fabric  sample  synchronizer
 ``stats_frozen``              sample  fabric  synchronizer
-statistics counters           sample  fabric  qualified by ``stats_frozen``,
-                                              once seen low in the window
+statistics counters           sample  fabric  qualified by ``stats_frozen`` of
+                                              the window opened last, no reset
 ============================  ======  ======  ==================================
 
 The settings and ``TAP_INIT`` are static by rule while they are taken.
@@ -675,20 +725,23 @@ the other that it is out of reset through ``sample_alive`` and
 in reset.
 
 Sample reset alone
-  The lanes' sample sides and statistics clear, and the samples that arrive
-  meanwhile are dropped. The fabric side keeps writing with ``wb_ready`` high,
-  and grading entries become not verified. Starts keep queuing, and those
-  whose sync marks pass before the lanes restart expire as not verified. After
-  the release the lanes capture their settings again, since their enables pass
+  The lanes' sample sides clear, and the samples that arrive meanwhile are
+  dropped. The fabric side keeps writing with ``wb_ready`` high, and grading
+  entries become not verified. Starts keep queuing, and those whose sync
+  marks pass before the lanes restart expire as not verified. After the
+  release the lanes capture their settings again, since their enables pass
   through a cleared synchronizer, and they lock again by age.
 
   A result whose handshake is under way when the reset asserts is either taken
   with its data or lost with the reset, and its entry then closes as not
-  verified like any grading entry. The reset clears the result's data while
-  its request may still be crossing, so the start queue can take a result
-  with tag 0, count 0 and ``complete`` 0. It drops that result unless entry 0
-  is grading, and that entry closes as not verified either way, so every
-  start keeps exactly one record in its place.
+  verified like any grading entry. The result registers have no reset and
+  load only when a result is formed, which the reset rules out until the lane
+  has been matched again. A result taken in the edges after the reset asserts
+  therefore carries its own tag, count and energy.
+
+  The frozen flags clear, so ``STATS_STATUS`` and the counts read 0 once the
+  fabric side has seen that. A window open across the reset counts again from
+  the release, because the run bit rises through a cleared synchronizer.
 
 Fabric reset alone
   The start queues, buffer write pointers, sequence numbers, log pointers,
@@ -699,7 +752,22 @@ Fabric reset alone
   section "Resets"). The sample side sees ``fabric_alive`` fall, drops any
   request and its grading, and sends no result. Firmware then programs the
   settings again. The log macro keeps its contents, which are stale until
-  written again.
+  written again. The sample side keeps its statistics, and ``STATS_STATUS``
+  and every count read 0 until a window opened after the reset has closed
+  (section "Statistics").
+
+Both buffer pointers restart from zero once both sides are out of reset.
+
+Every flip-flop has an asynchronous reset except the result data of each
+lane's aligner (tag, count, energy, ``complete``, overrun, and the final
+drop's dropout bit) and the statistics counts (each lane's four counts and
+``STATS_VALID_CYCLES``). The fabric side samples these under a qualifier
+that reaches it two edges late, so a reset of the sample domain must not
+clear them bit by bit under it. The result data load only when a result is
+formed, and the counts clear synchronously as a window opens. The library's
+flip-flops all have a reset pin, so these take reset flip-flops with
+``RESET_B`` tied high, and one ``tiehi`` holds the ``RESET_B`` of up to eight
+bits of one register.
 
 Both buffer pointers restart from zero once both sides are out of reset.
 
@@ -1789,7 +1857,8 @@ Signal                                 From    To      Scheme
 =====================================  ======  ======  =====================================
 ``DROPOUT_ENABLE`` bit,                fabric  sample  captured only while the synchronized
 ``DROPOUT_LEVELS``                                     enable is low, as the lane settings
-result dropout bit                     sample  fabric  qualified by ``result_req``
+result dropout bit                     sample  fabric  qualified by ``result_req``, no
+                                                       reset
 dropout level (``dropout_q``)          sample  fabric  synchronizer, status and queue marks
 =====================================  ======  ======  =====================================
 
