@@ -1703,12 +1703,13 @@ Size, scan and timing
 ---------------------
 
 Scan sets the budget. Run 9's synthesized netlist holds 4,821 sample-domain
-flops in 13 chains and 3,957 fabric-domain flops in 11, and the base has
-gained 7 fabric flops since (the statistics flags seen low). At 400 flops a
-chain the sample chains can take 379 more flops, 63 a lane. Moving a chain to
-the sample domain does not help, because 10 fabric chains hold only 4,000
-flops against the drop's 4,060. The 24 scan ports are pins, which the drop
-keeps. This is why the qualifier has no floor on B and no running reference
+flops in 13 chains and 3,957 fabric-domain flops in 11. The base has gained
+8 fabric flops since (the statistics flags seen low and the flag of a window
+opened since the fabric reset) and 12 sample flops (two a lane that close
+the handshakes after a stop). At 400 flops a chain the sample chains can
+take 367 more flops, 61 a lane. Moving a chain to the sample domain does not
+help, because 10 fabric chains hold only 4,000 flops against the drop's
+4,145. The 24 scan ports are pins, which the drop keeps. This is why the qualifier has no floor on B and no running reference
 level for the blind rule, and why it keeps to the flops in the table.
 
 ================================================  ====================  =====
@@ -1728,8 +1729,8 @@ sync detector: distance counted ahead (5), less   sample, per lane      4
 the slice register's oldest bit (1)
 ================================================  ====================  =====
 
-That is 360 sample flops, so 5,181 in 13 chains of at most 399, and 180
-fabric flops, so 4,144 in 11 chains of at most 377. A synthesis of the drop's
+That is 360 sample flops, so 5,193 in 13 chains of at most 400, and 180
+fabric flops, so 4,145 in 11 chains of at most 377. A synthesis of the drop's
 copy had exactly the flops of the table without the last row (9,301 in all,
 run 14), and with it 9,325 (run 23; see below for the last row).
 
@@ -1814,8 +1815,8 @@ of B summed with ``-16 A`` and a sign test, and the multiplexer takes about
 paths that it reports. If placement shows the decision too slow, a register
 takes ``dropout_q ? LEAVE : ENTER`` one edge after each decision, which is
 early enough because decisions lie at least 8 edges apart. That takes the
-multiplexer out of the path for 4 flops a lane and leaves the sample chains at
-399 of 400. The fabric-side marks use the 10 ns clock.
+multiplexer out of the path for 4 flops a lane, but those 24 flops would take
+the sample chains past 400 flops. The fabric-side marks use the 10 ns clock.
 
 Run 13 timed these paths with wires at global route. The decision and the
 result's dropout bit met, but the sums missed by up to 0.62 ns. Their restart
@@ -2306,15 +2307,26 @@ sample_reset      ``rst_sample_n`` alone for 20 us in              R1, R2,
                   every phase of the handshake is met (the lanes'
                   head gaps lie 3 bits apart). Every start still
                   yields one record in order. A record whose
-                  result crossed as a reset came is checked for
-                  its lane and sequence number only.
+                  result crossed as a reset came must be its
+                  graded record or a not-verified one with count
+                  and energy 0. Every reset also comes while a
+                  closed statistics window reads frozen.
 fabric_reset      ``rst_fabric_n`` alone for 2 us in mid-traffic.  R1, R4
                   Sequence numbers restart at 0, ``wb_ready``
                   returns on its cycle, AHB address phases at
                   edges 1 and 2 are ignored and the one at edge 3
-                  is taken.
+                  is taken. A statistics window closed before
+                  the reset reads ``STATS_STATUS`` and every
+                  count as 0 from the first cycles after it to
+                  the end of the run.
 enable_midstream  Lane 2 enabled in mid-stream records the right   R1, R3
-                  codewords.
+                  codewords. ``LANE_ENABLE`` pulses of 1 to 6
+                  fabric cycles across lane 0's match requests
+                  and lane 3's results leave one record for every
+                  start, in order. The pulsed codeword's is
+                  graded or not verified with count and energy 0,
+                  and from the third codeword after a pulse the
+                  records' flags are those of a run without it.
 dropout           A dropout over two sync marks on lane 4 gives    R1, R3
                   not-verified records, none missing, and the
                   lane locks again to the right codeword.
@@ -2329,7 +2341,11 @@ write_pauses      Head gap of 7,680 bits with 1,024-bit            S1, S2,
                   lane 1 misses a sync mark, a real gap 40 bits
                   above ``HEAD_GAP`` on lane 5, and the write
                   ending on a word boundary after the last
-                  codeword.
+                  codeword. Then ``smp_valid`` low for 2,040
+                  sample cycles in the middle of a codeword takes
+                  every lane from about 238 to about 300 words
+                  behind the writer, and that codeword must be an
+                  overrun.
 lost              288 records with ``gr_ready`` held low until     R13
                   the log overwrites unsent ones. ``LOST_COUNT``
                   equals the missing records, and the lost bit
@@ -2340,7 +2356,10 @@ log_reads         Log entries read while records arrive match      R12
 ahb               Reset values, reads and writes of every          R4, R11
                   register, wait states, errors, sizes, each
                   reset alone, and accesses in the first cycles
-                  after a fabric reset. Ends in ``shift`` mode
+                  after a fabric reset. A statistics window over
+                  samples, closed or still open when a fabric
+                  reset comes, reads 0 just after it and 2,000
+                  cycles later. Ends in ``shift`` mode
                   with both clocks on one source and random
                   ``scan_in``, where each ``scan_out`` must
                   repeat its ``scan_in`` after a fixed count of
@@ -2410,7 +2429,11 @@ The bit feeder carries two assertions. The read data register loads only on
 the second cycle after a read, with the buffer address unchanged from the
 read to the load, and no two reads come in consecutive cycles. They back the
 2-cycle multicycle exception from ``B_CLK`` through ``B_DOUT`` and are
-checked in every run that grades.
+checked in every run that grades. Each start queue checks that a result's
+data hold still while its synchronized request is high, and the register
+file that a count it takes as frozen holds still. These two hold the
+crossings that rest on registers without a reset, and the sample resets of
+``sample_reset`` meet both.
 
 Besides the bench, sign-off runs coverage, mutants, equivalence, crossings,
 timing in both modes and the layout checks. Our own scripts add a scan shift
