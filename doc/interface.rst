@@ -72,7 +72,9 @@ crossing, or while the sample domain is in reset are dropped.
 A cycle with ``smp_valid`` low stands for no sample time, because the lane's
 timing loop, NCO and slot count hold in it. Inside a codeword ``smp_valid``
 must therefore be low only where the ADC made no sample. A gap in which the
-ADC did make samples shifts the later samples against the written bits.
+ADC did make samples shifts the later samples against the written bits. The
+written bits keep coming meanwhile, so a long gap can leave a lane so far
+behind the writer that its codeword ends in an overrun (see "Grade records").
 
 Written bits
 ============
@@ -151,6 +153,12 @@ graded only in part (early stop at ``ERROR_LIMIT``, an overrun, bits that came
 too late), or when its lane was disabled or its sample side reset before
 grading ended. A record that was not graded at all has count and energy 0.
 One that was graded in part carries what was counted.
+
+A codeword has an overrun when, at any time between its match and the read
+of its last buffer word, the next word that its lane must read lies 248 or
+more words (7,936 bits) behind the word being written, also while
+``smp_valid`` is low. Such a codeword is not verified and counts in
+``LANE_STATUS`` bits 7:0.
 
 The residual ``e`` is an integer in quarter ADC steps. The energy field is
 the sum of ``e`` squared over the graded slots divided by 256 and rounded
@@ -289,12 +297,18 @@ valid-cycle counter have stopped, ``STATS_STATUS`` reads 1 and the counts hold
 still until the next window opens. The counts read 0 while ``STATS_STATUS``
 is 0. A window must be open for at least 4 fabric cycles and for less than
 2^20 sample cycles. After a shorter window ``STATS_STATUS`` and the counts may
-read 0 until the next window closes. A window that closes while the sample
-domain is in reset never freezes, so ``STATS_STATUS`` and every count read 0
-until the next window closes. For every lane, graded, skipped and ungraded add up to
-taken, and a disabled lane takes nothing. The throughput figure is the sum of
-``TAKEN`` over the enabled lanes divided by the number of enabled lanes times
-``STATS_VALID_CYCLES``.
+read 0 until the next window closes. For every lane, graded, skipped and
+ungraded add up to taken, and a disabled lane takes nothing. The throughput
+figure is the sum of ``TAKEN`` over the enabled lanes divided by the number
+of enabled lanes times ``STATS_VALID_CYCLES``.
+
+A sample reset ends the frozen state. ``STATS_STATUS`` and every count read 0
+from a few fabric cycles after the reset asserts until the next window
+closes, and a window open across the reset counts from the release. A window
+that closes while the sample domain is in reset never freezes, so it too
+reads 0 until the next window closes. After a fabric reset ``STATS_STATUS``
+and every count read 0 until a window opened after the reset has closed,
+whatever window was open or closed before it.
 
 Resets
 ======
@@ -330,7 +344,8 @@ AHB-Lite                While the reset is asserted ``hreadyout`` is high,
                         A ``STATUS`` read there returns bit 8 as 1, although the
                         sample side was not reset, and one from an address phase
                         at edge 4 on returns 0, once the sample side's state has
-                        crossed again.
+                        crossed again. ``STATS_STATUS`` and the statistics counts
+                        read 0 from the reset on (see "Statistics").
 samples                 Every register clears, so ``LANE_ENABLE`` is 0 and the
                         lanes stop taking samples once the change has crossed. A
                         lane that was grading drops its codeword, and no record is
@@ -354,12 +369,14 @@ grade records           Unaffected. The codewords being graded when it asserted
                         reset queue as usual, and those whose sync marks pass
                         before the lanes restart expire as not verified. A
                         codeword whose result was crossing as the reset asserted
-                        yields either its graded record or a not-verified one
-                        with count and energy 0. Records keep their order and
-                        sequence numbers.
+                        yields either its graded record, with its own count and
+                        energy, or a not-verified one with count and energy 0.
+                        Records keep their order and sequence numbers.
 AHB-Lite                Unaffected. ``STATUS`` bit 8 reads 1 during the reset, a
-                        few fabric cycles late, and every lock bit reads 0. The
-                        statistics counts clear.
+                        few fabric cycles late, and every lock bit reads 0.
+                        ``STATS_STATUS`` and the statistics counts read 0 from a
+                        few fabric cycles after the reset asserts (see
+                        "Statistics").
 ======================  ==========================================================
 
 Requests that meet
@@ -394,11 +411,15 @@ Setting written next to a lane's enable
   in part, so firmware must not write there.
 
 Lane disabled during grading
-  The lane drops its match request and its codeword and sends no result. The
-  fabric side closes the grading entry at once, and it yields a not-verified
-  record with count and energy 0. Starts already queued yield not-verified
-  records as they expire, unless the lane is enabled again in time to match
-  them, and no new start is queued until the lane is enabled again.
+  A ``LANE_ENABLE`` bit cleared for any time, down to a single fabric cycle,
+  stops the lane. A codeword being graded when the bit is cleared yields a
+  not-verified record with count and energy 0, unless its result has been
+  taken before. So does a codeword matched for a sync mark that the lane
+  detected before it stopped, even when the match is made after the bit is
+  set again. The lane drops its codeword and starts again as at any enable,
+  and its later codewords are graded as usual. While the bit is 0 no start is
+  queued, and starts already queued yield not-verified records as they
+  expire, unless the lane is enabled again in time to match them.
 
 Codeword cut by the idle flush
   When the lane's first transfer after an idle flush has no start flag, the
