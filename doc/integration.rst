@@ -400,9 +400,5 @@ What is still weak, for both revisions unless named:
   +0.016 ns (a Gray write pointer into its synchronizer, run 26).
 * The lanes' logic sits 140 to 651 um west of their buffers, so the buffer
   ports cross that offset, with the 10 ns write side and the 2-cycle read.
-* A sample reset clears a lane's result while its request may still be
-  crossing, so the grade record side can take a result with tag 0 and
-  count 0. It is dropped, or lands on a grading entry 0 that the reset
-  closes as not verified, so records keep their order. The open-loop NCO
-  misses its first sync mark, and about 0.5% of codewords see a false sync
-  mark.
+* The open-loop NCO misses its first sync mark, and about 0.5% of codewords
+  see a false sync mark.
