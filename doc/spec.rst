@@ -299,10 +299,10 @@ for two more edges, the second of which clears every datapath register to its
 start value, and then stays off until the next start. The start values are 0
 for the window, ``s``, ``y``, the expected samples, ``e``, ``d``, ``acc``,
 ``pend``, ``mu``, ``skip`` and ``integ``, ``TABLE[0]`` for ``c_q``, -1 for
-every ``a`` in the bit window, a cleared grader and an unlocked, idle
-aligner. A stopped lane
-drops its match request and its codeword without a result. The taps keep
-their values until the next start loads them again.
+every ``a`` in the bit window, a cleared grader and an unlocked aligner that
+holds no codeword. A stopped lane still closes its match and result
+handshakes, and it asks for no match until they have closed (section "Start
+queue"). The taps keep their values until the next start loads them again.
 
 Interpolation coefficients
 --------------------------
@@ -571,10 +571,10 @@ answer, taken while the lane is stopped or after it has started again, and
 for the codeword that it was grading at the stop, it sends a result of that
 tag with ``complete``, count, energy and overrun 0 as soon as its result
 port is free. It raises no new match request until both handshakes have
-closed. Every grading entry is thus closed by its result or
-by a cycle that reads the bit as 0, whichever comes first, and the result of
-an entry closed already is dropped. A tag is not used again before such a
-result has crossed, because only a new match request makes an entry grading.
+closed. Every grading entry is thus closed by its result or by a cycle that
+reads the bit as 0, whichever comes first, and the result of an entry closed
+already is dropped. A tag is not used again before such a result has
+crossed, because only a new match request makes an entry grading.
 
 Read side
 ---------
@@ -761,10 +761,10 @@ Both buffer pointers restart from zero once both sides are out of reset.
 Every flip-flop has an asynchronous reset except the result data of each
 lane's aligner (tag, count, energy, ``complete``, overrun, and the final
 drop's dropout bit) and the statistics counts (each lane's four counts and
-``STATS_VALID_CYCLES``). The fabric side samples these under a qualifier
-that reaches it two edges late, so a reset of the sample domain must not
-clear them bit by bit under it. The result data load only when a result is
-formed, and the counts clear synchronously as a window opens. The library's
+``STATS_VALID_CYCLES``). The fabric side may still sample these for two of
+its edges after a sample reset has cleared their qualifier, so that reset
+must not touch them. The result data load only when a result is formed, and
+the counts clear synchronously as a window opens. The library's
 flip-flops all have a reset pin, so these take reset flip-flops with
 ``RESET_B`` tied high, and one ``tiehi`` holds the ``RESET_B`` of up to eight
 bits of one register.
@@ -1709,8 +1709,9 @@ opened since the fabric reset) and 12 sample flops (two a lane that close
 the handshakes after a stop). At 400 flops a chain the sample chains can
 take 367 more flops, 61 a lane. Moving a chain to the sample domain does not
 help, because 10 fabric chains hold only 4,000 flops against the drop's
-4,145. The 24 scan ports are pins, which the drop keeps. This is why the qualifier has no floor on B and no running reference
-level for the blind rule, and why it keeps to the flops in the table.
+4,145. The 24 scan ports are pins, which the drop keeps. This is why the
+qualifier has no floor on B and no running reference level for the blind
+rule, and why it keeps to the flops in the table.
 
 ================================================  ====================  =====
 Flops of the drop                                 Domain                Count
@@ -2315,18 +2316,19 @@ fabric_reset      ``rst_fabric_n`` alone for 2 us in mid-traffic.  R1, R4
                   Sequence numbers restart at 0, ``wb_ready``
                   returns on its cycle, AHB address phases at
                   edges 1 and 2 are ignored and the one at edge 3
-                  is taken. A statistics window closed before
-                  the reset reads ``STATS_STATUS`` and every
-                  count as 0 from the first cycles after it to
+                  is taken. With a statistics window closed
+                  before the reset, ``STATS_STATUS`` and every
+                  count read 0 from the first cycles after it to
                   the end of the run.
 enable_midstream  Lane 2 enabled in mid-stream records the right   R1, R3
                   codewords. ``LANE_ENABLE`` pulses of 1 to 6
                   fabric cycles across lane 0's match requests
                   and lane 3's results leave one record for every
-                  start, in order. The pulsed codeword's is
-                  graded or not verified with count and energy 0,
-                  and from the third codeword after a pulse the
-                  records' flags are those of a run without it.
+                  start, in order. The pulsed codeword's record
+                  is graded or not verified with count and energy
+                  0, and from the third codeword after a pulse
+                  the records' flags are those of a run without
+                  it.
 dropout           A dropout over two sync marks on lane 4 gives    R1, R3
                   not-verified records, none missing, and the
                   lane locks again to the right codeword.
@@ -2344,8 +2346,8 @@ write_pauses      Head gap of 7,680 bits with 1,024-bit            S1, S2,
                   codeword. Then ``smp_valid`` low for 2,040
                   sample cycles in the middle of a codeword takes
                   every lane from about 238 to about 300 words
-                  behind the writer, and that codeword must be an
-                  overrun.
+                  behind the writer, and that codeword must be
+                  not verified with its overrun counted.
 lost              288 records with ``gr_ready`` held low until     R13
                   the log overwrites unsent ones. ``LOST_COUNT``
                   equals the missing records, and the lost bit
