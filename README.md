@@ -11,39 +11,33 @@ final RTL drop adds a dropout qualifier to every lane and must close in the same
 
 ![Routed layout of run 26's base: the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
 
-**Release 1.0** (see "Release") is signed off and is built from commit `dd74a8c`. Both
-revisions pass sign-off in the one outline: run 27 is `make signoff` at commit `8d5a49c` with
-every check, the own checks on each revision and `signoff run` on both configurations in full,
-DRC with the deck's extra rules included, and it gave **SIGNOFF PASS** for the base (28 checks
-passed) and the final drop (29). Its flow stages were those of run 26, which built both
-revisions from an empty build folder at `51bfc7c`, and run 28 built the base again from an
-empty folder at `dd74a8c`. The release runs at `8d5a49c` (`signoff run --release`, the lock
-compared) gave SIGNOFF PASS on both too. The final drop closes with setup +0.053 ns and hold
-+0.016 ns at their worst. The drop's routed picture is `doc/images/routed_dropout.png`.
+**Release 1.0** is signed off and is built from commit `dd74a8c` (see "Release 1.0"). Both
+revisions passed sign-off in the one outline: run 27 is `make signoff` at `8d5a49c` with every
+check, and it gave **SIGNOFF PASS** for the base and the final drop, as did their release runs.
+The drop's routed picture is `doc/images/routed_dropout.png`.
 
-**Release 1.1** adds 72 islands of spare cells to both revisions and leaves the margins that a
-change in metal alone needs (setup at least 0.10 ns, slews under 1.0 ns), and **release 1.2**
-makes `TAP_HOLD` reset to 0x04 in metal alone on each (*Ambriza-RAW specification*, sections
-"Spare cells" and "Metal-only change"). Both are built from an empty folder (run 33). The
-base's releases 1.1 and 1.2 give **SIGNOFF PASS** in full (DRC with the extra rules) and in
-their release runs. The drop is not signed off: at run 33 its `clk_sample` skew was 0.386 ns
-against 0.30 ns; the fix of run 34 brought it to 0.281 ns but left a clock net at 1.001 ns of
-slew (limit 1.0), which a repeater in the late setup pass now splits (0.261 ns in a trial);
-no `make signoff` with it has finished (run 35). See "Releases 1.1 and 1.2" below for what has run and what is open.
+**Release 1.1** added 72 islands of spare cells to both revisions and the margins that a change
+in metal alone needs, and **release 1.2** made `TAP_HOLD` reset to 0x04 in metal alone on each
+(see "Releases 1.1 and 1.2"). The base's releases 1.1 and 1.2 have **SIGNOFF PASS** (run 33 at
+`32123ad`); the drop's have not passed (its `clk_sample` skew).
+
+**Release 2.0** is what the sources in this tree describe: release 1.1's spare islands and
+margins, `TAP_HOLD` resetting to 0x04 in the RTL itself, and the mends of four design faults
+with their tests (see "Release 2.0"). It needs a new layout of each revision, which is not yet
+signed off.
 
 ## RTL freeze
 
 The base RTL was frozen at commit `1c917e0` ("RTL: register LMS step decisions and split the
-timing-loop gradient"). One change came after it, for a failing bench case: commit `1d85a2e`
-makes the register file believe a lane's frozen statistics flag only after it has seen the
-flag low after the write that opens a window (a read within about five fabric cycles of
-`STATS_CONTROL.run` could return changing counters). The outline is fixed from the
-utilization rule at 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4.0003), core
-3,504.00 x 865.62 um.
+timing-loop gradient"). Changes after it: commit `1d85a2e` makes the register file believe a
+lane's frozen statistics flag only after it has seen the flag low after the write that opens a
+window; `0fd568b` takes `TAP_HOLD`'s reset value of 0x04 into the sources; and release 2.0's
+mends of four faults (see "Release 2.0"). The outline is fixed from the utilization rule at
+4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4.0003), core 3,504.00 x 865.62 um.
 
 ## Targets and results
 
-Base revision, run 16 (`make signoff` at `5e30f98`): its own checks and `signoff run
+These are release 1.0's figures. Base revision, run 16 (`make signoff` at `5e30f98`): its own checks and `signoff run
 --release` (SIGNOFF PASS). Its figures equal run 15's in every sign-off item. Run 20 built
 the base again on another machine (`2d1ed62`, its ECO again at `70669bb`) to byte-identical
 routed and final databases, and its release run gave the same figures (SIGNOFF PASS, 29
@@ -93,7 +87,7 @@ Final drop, run 26 (`make signoff` from an empty build folder at `51bfc7c`, sign
 | Size (synthesized cells, sign-off's count) | 83,244 | Run 26, sign-off |
 | Power (workload, typical corner) | 78.02 mW | Run 26, sign-off |
 
-## Release
+## Release 1.0
 
 Release 1.0 is declared at commit `dd74a8c`, which records run 27; `make signoff` at that
 commit builds and signs it off again. Its
@@ -118,119 +112,61 @@ not checked, and the block carries no metal or active fill (see the integration 
 
 ## Releases 1.1 and 1.2
 
-Both are built by the same `make signoff`, which takes each revision to release 1.1 and then
-applies the change in metal to it, and runs the own checks and the four sign-off
-configurations (`ambriza_raw`, `ambriza_raw_dropout`, `ambriza_raw_metal`,
-`ambriza_raw_dropout_metal`). No such run has passed yet.
+Release 1.1 adds 72 islands of spare cells to both revisions and closes with the margins that
+a change in metal alone needs: setup at least 0.10 ns at the slow corner in `func`, and a design
+slew limit of 1.0 ns (*Ambriza-RAW specification*, sections "Spare cells" and "Metal-only
+change"). Release 1.2 makes `TAP_HOLD` reset to 0x04 by a change in metal alone on release 1.1
+of each revision: a change file applied to the final database, the touched nets routed again,
+and a sign-off configuration whose `[frozen]` table keeps the base layers, ports, pins, pin order
+and outline while equivalence proves the metal netlist equal to the changed RTL.
 
-| Database | Release |
-|---|---|
-| `build/flow/results/ihp-sg13g2/ambriza_raw/base/6_final.odb`, `.gds` | 1.1, base |
-| `build/flow_dropout/results/ihp-sg13g2/ambriza_raw/dropout/6_final.odb`, `.gds` | 1.1, final drop |
-| `build/flow_metal/results/ihp-sg13g2/ambriza_raw/base/6_final.odb`, `.gds` | 1.2, base |
-| `build/flow_dropout_metal/results/ihp-sg13g2/ambriza_raw/dropout/6_final.odb`, `.gds` | 1.2, final drop |
+Both are built by `make signoff` at commit `dbff8c6`, the last commit whose build still holds
+the change in metal. The scripts and files that made release 1.2 stay in the tree outside the
+build and CI, and run only there: `flow/metal.mk`, `flow/metal_layout.mk`,
+`flow/metal_change.tcl`, `flow/metal_route.tcl`, `flow/tap_hold_changes.tcl`,
+`eco/tap_hold.patch`, `eco/dropout_tap_hold.patch`, `eco/tap_hold_base.changes`,
+`eco/tap_hold_dropout.changes`, `signoff/ambriza_raw_metal.toml`,
+`signoff/ambriza_raw_dropout_metal.toml` and `tests/cases/bad_changes`. At `dbff8c6` the release
+1.2 databases are `build/flow_metal/.../base/6_final.odb` and
+`build/flow_dropout_metal/.../dropout/6_final.odb`.
 
-What has run (runs 29 to 35):
+| Figure (run 33, `make signoff` from an empty folder at `32123ad`) | Base 1.1 | Drop 1.1 |
+|---|---|---|
+| Setup, `func`, slow corner (margin 0.10 ns) | +0.224 ns | +0.165 ns |
+| Hold, fast corner | +0.050 ns | +0.046 ns |
+| Utilization by the specification's rule (without spares) | 50.83% (limit 51.0%) | 55.37% (limit 55.5%) |
+| Every register within 150 um of an island | 137.7 um at most | 140.0 um at most |
+| `clk_sample` skew, slow corner (budget 0.30 ns) | within | **0.386 ns, FAIL** |
+| Power (workload, typical corner) | 73.44 mW | 79.98 mW |
 
-- The plan of both releases was reviewed (*Ambriza-RAW design review*, rows E1 to E11), and
-  each finding is fixed in the plan.
-- Release 1.2's RTL change fails the `ahb` and `tap_hold_reset` runs on release 1.1's RTL and
-  passes bench, coverage and mutants (30 of 30) on both revisions' patched copies (run 30).
-- Run 29 built release 1.1 of both revisions to placement (base 50.83% by the utilization
-  rule against 51.0%, drop 55.37% against 55.5%, every register within 140 um of an island).
-  Its sign-off run of the base found three faults, each since fixed in the flow: one net at
-  1.49 ns of slew, a shift-mode hold miss of 0.007 ns, and the spare tie nets named as their
-  tie cells (runs 29 and 31).
-- Run 32 (base, `bc65d77`): release 1.1 and its change in metal pass every sign-off check that
-  was run, 23 on release 1.1 and 24 on release 1.2, all but drc, lvs, coverage and mutants:
-  setup +0.224 ns in `func` at the slow corner (margin 0.10 ns), hold +0.050 ns and
-  +0.047 ns, no slew over 1.0 ns (worst data pin 0.527 ns), equivalence of the metal netlist
-  to the changed RTL proved, and the frozen check's figures 0 cells added, removed or moved
-  and 13 nets rerouted. The release 1.2 database also passes the scan-shift and four-state
-  simulations and `make views-check` (every stand-alone SDC within 0.0 ps, each Liberty with
-  241 pins).
-- Run 33: `make signoff` from an empty build folder (started at `bc65d77`, run again at
-  `32123ad` in the same folder once the drop's change file had been generated from its final
-  database; no earlier stage input differs). Its base equals run 32's byte for byte. Both
-  change stages applied their files with every expected connection holding. Figures so far:
+- Base: releases 1.1 and 1.2 gave **SIGNOFF PASS** in full (DRC with the deck's extra rules;
+  29 and 30 checks) and in their release runs (30 and 31 checks), with every own check passing.
+  In release 1.2 the frozen check counts 0 cells added, removed, resized or moved and 13 nets
+  rerouted, and equivalence of the metal netlist to the changed RTL is proved.
+- Final drop: not signed off. Its `clk_sample` skew was 0.386 ns at run 33; run 34's second
+  trim brought it to 0.281 ns, but left one clock net at 1.001 ns of slew against 1.0 ns, and a
+  repeater for that net (`92df29e`, 0.261 ns in a trial on run 33's database) has run through
+  no full build or sign-off run (runs 34 and 35). Work on these releases stopped there, since
+  release 2.0 came first.
 
-  | Figure | Base 1.1 | Drop 1.1 |
-  |---|---|---|
-  | Setup, `func`, slow corner (margin 0.10 ns) | +0.224 ns | +0.165 ns |
-  | Hold, fast corner | +0.050 ns | +0.046 ns |
-  | Utilization by the specification's rule (without spares) | 50.83% (limit 51.0%) | 55.37% (limit 55.5%) |
-  | Every register within 150 um of an island | 137.7 um at most | 140.0 um at most |
-  | `clk_sample` skew, slow corner (budget 0.30 ns) | within (own check PASS) | **0.386 ns, FAIL** |
-  | Power (workload, typical corner) | 73.44 mW | 79.98 mW |
+## Release 2.0
 
-  Every own check passes but one: the drop's clock report (`dropout_clock_tree`) finds
-  `clk_sample`'s registers spread over 0.386 ns at the slow corner, against the
-  specification's 0.30 ns: lane 0's aligner and write pointer synchronizer and lane 4's
-  expected-bits stage early, lane 5's settings and lane 0's result registers late. The spread
-  comes out of the ECO's second trim (run 33's record; its cause and fix are run 34's). The
-  fix needs clock buffers, so it is one of release 1.1, and the drop's release 1.2 inherits
-  the miss. So `make signoff` could not pass at `32123ad`.
+Release 2.0 keeps release 1.1's spare islands and margins, carries release 1.2's `TAP_HOLD`
+reset value (0x04) in the RTL, and mends four design faults that both revisions had:
 
-  `signoff run signoff/ambriza_raw.toml --release` on the base's release 1.1 at `32123ad` gave
-  **SIGNOFF PASS** (30 checks, the lock compared, DRC with the main rules). The drop's release
-  run was stopped by the machine's out-of-memory killer, which also stopped `make signoff`'s
-  sign-off runs of `ambriza_raw_dropout_metal` and `ambriza_raw_dropout` and, later, the first
-  of them started again: five sign-off processes of 6 to 9 GB each, their drc steps and the own
-  checks did not fit in 47 GB. The base's two sign-off runs (releases 1.1 and 1.2) went on;
-  see run 33's record for how they ended.
+| Fault | Mend | Test that fails on release 1.x RTL |
+|---|---|---|
+| A `LANE_ENABLE` bit low for one or two fabric cycles while the lane's match request crossed could leave a grading entry that no rule closed, so the lane sent no record until firmware cleared the bit again | A stopped lane keeps its match request up until the answer, answers a hit it can no longer grade and the codeword it was grading with a not-verified result (count and energy 0), and asks for no match until both handshakes have closed (`rtl/lane_aligner.sv`) | `enable_midstream`: pulses of 1 to 6 fabric cycles across lane 0's match requests and lane 3's results |
+| A sample reset cleared the result data asynchronously while the start queue could still load it, and the statistics counts while the register file believed them frozen | The result data and the statistics counts have no reset and change only when a new result is formed or a window opens | `sample_reset`, with assertions at the fabric side that a result's data and frozen counts hold while they may be sampled (`result_held`, `counts_held`, `valid_cycles_held`) |
+| A lane 256 words or more behind the writer after a pause of `smp_valid` read overwritten words and reported no overrun | The bit feeder checks its distance in every cycle while words of the codeword remain (`rtl/lane_bit_feeder.sv`) | `write_pauses`: a pause that leaves every lane about 300 words behind |
+| After a fabric reset, `STATS_STATUS` read 1 and the counts read the last window's values | A frozen flag counts only once a window has been opened since the fabric reset (`rtl/register_file.sv`) | `fabric_reset` and `ahb` |
 
-`make signoff`'s sign-off runs of the base's release 1.1 (`ambriza_raw`) and release 1.2
-(`ambriza_raw_metal`), every check with DRC and the deck's extra rules, gave **SIGNOFF PASS**
-(29 and 30 checks), and `signoff run signoff/ambriza_raw_metal.toml --release` passed too (31
-checks), as release 1.1's had. Both of the base's releases so have SIGNOFF PASS in full and in
-their release runs; `make signoff` as a whole fails on the drop. In release 1.2 the metal netlist is proved
-equal to the changed RTL, and the frozen check counts 0 cells added, removed, resized or moved
-and 13 nets rerouted, with base layers, ports, pins, pin order and outline unchanged. The
-drop's release 1.1 and 1.2, run again with every check but drc, coverage and mutants after
-their runs were stopped, passed all 25 each (release 1.2: 0 cells added or moved, 19 nets
-rerouted, setup +0.163 ns, hold +0.052 ns).
-
-`make views views-check` at `32123ad` in run 33's folder wrote the hand-off views of release
-1.2 of both revisions: every stand-alone SDC times within 0.0 ps of the project's constraints
-in each mode and corner, and each Liberty loads with 241 pins as in the abstract (drop's
-release 1.2: setup +0.163 ns, hold +0.052 ns on the views' extraction).
-
-`signoff run signoff/ambriza_raw_dropout.toml --release` on the drop's release 1.1 gave SIGNOFF
-PASS (31 checks, DRC with the main rules); a release run does not run the own checks, whose
-clock report fails on the drop. The drop's release 1.2 release run failed on the record check
-alone (`die_aspect` was missing from `runs/signoff.csv`, which the record run before it had not
-written; now written), with its other 30 checks passing; it has not been run again.
-
-Runs 34 and 35 (after run 33):
-
-- Run 34 found the cause of the drop's skew miss: the second trim put its buffers ahead of
-  five loads of the net from lane 4's datapath gate, whose far load (the first buffer of the
-  lane's sync detector, at the die's west edge) lies 2.36 mm away; the router took the net
-  again 150 fF shorter and 92 registers came out 0.20 ns earlier than counted. The drop's
-  second trim now puts its buffers after the roots that it trims (a copy of a root that drives
-  a net), goes on below a subgroup still early and trims a leaf's early registers on their
-  own (`1861a37`). On run 33's database it gave 0.283 ns, and the drop rebuilt with it from
-  run 33's routed database passed the own clock report: `clk_sample` 2.599 to 2.880 ns
-  (**0.281 ns**, budget 0.30), SRAM leads 0.777 to 0.793 ns.
-- Its sign-off runs (drop 1.1 and 1.2, `--release`) then failed one check: **electrical**, slew
-  of 1.001 ns at `clk_sample_gate_7_0/A` (limit 1.0 ns), the far end of that same gate net,
-  which the trim now leaves as routed (run 33's reroute had happened to take it to 0.715 ns).
-  Every other check that ran passed, the lock, frozen, equiv and slack among them (setup
-  +0.170 / +0.168 ns, hold +0.008 ns). The drop's late setup pass now puts repeaters on such
-  clock nets before the second trim. Run 34's trials on run 33's database: four repeaters on
-  that net (one for each 600 um, `635dead`) left 0.403 ns after the trim; one (one for each
-  1.25 mm, `92df29e`) left **0.261 ns** (2.503 to 2.765 ns) at the end of the ECO, with no
-  slew over the limit in the last repair's report and hold +0.05 ns in the flow's timing. No
-  finish stage, change stage or sign-off run has seen that version yet.
-- Run 35 is `make signoff` from an empty build folder, started at `1861a37` and run again at
-  `635dead` and at `d6b3caa` in the same folder (the one stage input that differs,
-  `flow/late_setup.tcl`, is an input of the drop's ECO stage alone). The base reached release
-  1.1 and release 1.2 at `1861a37`. The drop's ECO was stopped at `d6b3caa` once trial G had
-  shown four repeaters too many; it is to run again with one, and then the sign-off step.
-
-Open: no `make signoff` has passed all four configurations with every own check; the drop's
-release 1.1 and 1.2 with the clock repeaters have no database or sign-off run yet, and its sign-off runs with the
-deck's extra rules have not run to their end since release 1.0.
+The crossing declarations of the lane enable, the buffer write pointer and the result data
+state the reasons that the RTL now keeps (`signoff/ambriza_raw.checks.toml`). The result
+data and statistics counts take flops whose reset pin is tied high, and one tie cell holds the
+resets of up to eight bits of a register (`flow/scan.tcl`), which keeps the base within the
+utilization rule. Run 36 records the tests' failures on the old RTL and the function checks
+of both revisions; run 37 is the layout of both revisions.
 
 ## Status of the deliverables
 
@@ -269,8 +205,8 @@ deck's extra rules have not run to their end since release 1.0.
   runs the base's flow and scripts on that copy in `build/flow_dropout`, and
   `make dropout-check-floorplan` holds its placement to the drop's utilization limit and to the
   base's macro places.
-- `make signoff` builds both revisions side by side (8 and 6 threads), releases 1.1 and 1.2
-  of each, runs the own checks on each and the sign-off run of each of the four in full.
+- `make signoff` builds both revisions side by side (8 and 6 threads), runs the own checks on
+  each and the sign-off run of each in full.
 - `signoff/pending` is empty: neither revision has an open sign-off item.
 
 ## Known weaknesses
@@ -342,15 +278,7 @@ deck's extra rules have not run to their end since release 1.0.
 - Three of the mutants that the bench used to leave alive (`write_count_q` bit 23, the bit
   feeder's `wanted` stuck at 1, `step_sum` bit 16 stuck at 0) are caught only by runs of an
   extra bench, which a release does not count and gate-level simulation does not run.
-- A sample reset clears a lane's result while its request may still be crossing, so the start
-  queue can take a result with tag 0 and count 0. It is dropped, or lands on a grading entry 0
-  that the reset closes as not verified anyway, so records keep their order (the `sample_reset`
-  run meets every phase of the handshake). The open-loop NCO misses its first sync, and false
-  sync is about 0.5% of codewords.
-- The model run for review case S6 (`make tap-hold`) shows no drift with only g2 held. With
-  `TAP_HOLD` at its reset value and a `TAP_INIT` g1 unlike the channel's, the target skews, the
-  sampling phase settles about 0.4 bit off and 30% of codewords are not complete. Releases
-  1.0 and 1.1 keep that reset value; release 1.2 makes it 0x04 (g2 held alone) in metal.
+- The open-loop NCO misses its first sync, and false sync is about 0.5% of codewords.
 
 ## Tools
 
@@ -378,20 +306,16 @@ scan targets (`make check-floorplan`), which is also shown to fail on a known ba
 rebuilds both revisions from their sources to GDS side by side, the base on 8 threads and the
 final drop on 6 (synthesis, floorplan, spare islands, placement, clock tree, global and
 detailed route, the routed ECO passes, fill; each stage reruns when the content of its inputs
-changes). That is release 1.1. On each it then makes release 1.2: the patched sources and their
-synthesized netlist (`make metal-synth`), and the change file applied to the release 1.1
-database (`make metal-layout`). It runs the project's own checks (floorplan, utilization and
-spare islands on the placed database, clock-net connectivity and the clock report on the routed
-one, the scan shift and four-state simulations on the final netlists of both releases, and a
-known bad input for each kind of check, the change stage's among them, which must fail), and
-beside them `signoff run` on the four configurations in full (or the checks that `SIGNOFF_ONLY`
-lists, with commas), at most two at once (`SIGNOFF_PARALLEL`; memory), the base's pair first,
-in `func` and `shift` at every corner, recording the figures in `runs/signoff.csv`. Run 33 took
-2 hours 15 minutes to the base's release 1.1 GDS and 3 hours 40 minutes to the drop's final database, side by
-side; the change in metal takes about 15 minutes a revision. Run 12's sign-off run took about 3
-hours, 2.9 of them in the DRC deck with its extra rules, so the sign-off step takes about 6. A
-failing own check whose key stands in `signoff/pending` is open; any other failure fails the
-target.
+changes). It then runs the project's own checks (floorplan, utilization and spare islands on
+the placed database, clock-net connectivity and the clock report on the routed one, the scan
+shift and four-state simulations on the final netlists, and a known bad input for each kind of
+check, which must fail), and beside them `signoff run` on both configurations in full (or the
+checks that `SIGNOFF_ONLY` lists, with commas), at most two at once (`SIGNOFF_PARALLEL`;
+memory), in `func` and `shift` at every corner, recording the figures in `runs/signoff.csv`.
+Run 33 took 2 hours 15 minutes to the base's GDS and 3 hours 40 minutes to the drop's final
+database, side by side. Run 12's sign-off run took about 3 hours, 2.9 of them in the DRC deck
+with its extra rules. A failing own check whose key stands in `signoff/pending` is open; any
+other failure fails the target.
 
 Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `make placed-png`,
 `make routed-png`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish`,
@@ -399,8 +323,4 @@ Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `m
 `make views`, `make views-check`, `make views-check-bad`, `make integration-tables`,
 `make dropout-source`, `make dropout-function`, `make dropout-flow`, `make dropout-check-floorplan`,
 `make dropout-size-table`, `make check-routes`, `make check-routes-bad`, `make final-timing`,
-`make spare-cells`, `make metal-source`, `make metal-function`, `make metal-synth`,
-`make metal-changes` (writes the change file from release 1.1's final database; commit it),
-`make metal-layout`, `make metal-change-bad`, `make spare-map-png`, and the same for the drop
-(`make dropout-metal-...`). `make views` and `make views-check` take release 1.2 of both
-revisions.
+`make spare-cells`. `make views` and `make views-check` take both revisions' final databases.
