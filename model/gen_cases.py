@@ -391,6 +391,16 @@ STALL_SLOT = 400
 STALL_CYCLES = 2040
 STALL_SESSION_CODEWORDS = 12
 
+# An earlier stall comes while the lanes read bit LAST_WORD_STALL_BIT of the second session's
+# codeword LAST_WORD_STALL_CODEWORD, in its last word, which the feeder has already read. The
+# writer is then in the third session, and the words after that codeword fall from about 205
+# to about 251 words behind it. The feeder no longer checks the distance, so the codeword is
+# still complete, with its last slots graded against samples from after the stall. The sync
+# marks of the session's last two codewords fall in the stall.
+LAST_WORD_STALL_CODEWORD = 3
+LAST_WORD_STALL_BIT = 1004
+LAST_WORD_STALL_CYCLES = 1516
+
 
 def case_write_pauses():
     seed = 18
@@ -407,10 +417,14 @@ def case_write_pauses():
     clocks = channel.Clocks(T0_NS)
     stall_ns = third.start_ns + (third.starts[1] + STALL_SLOT + gap_bits) * BIT_PERIOD_NS
     stall = clocks.sample_at_or_after(stall_ns)
+    last_word_ns = second.start_ns + (second.starts[LAST_WORD_STALL_CODEWORD] + LAST_WORD_STALL_BIT
+                                      + gap_bits) * BIT_PERIOD_NS
+    last_word = clocks.sample_at_or_after(last_word_ns)
     end_ns = after(third, gap_bits + 200)
     cycles = clocks.sample_at_or_after(end_ns)
     return scenario("write_pauses", cycles, [first, second, third], seed, gaps=gaps, registers=registers,
-                    sample_valid=valid_low(cycles, [(stall, stall + STALL_CYCLES)]))
+                    sample_valid=valid_low(cycles, [(last_word, last_word + LAST_WORD_STALL_CYCLES),
+                                                    (stall, stall + STALL_CYCLES)]))
 
 
 def case_lost():
