@@ -374,10 +374,20 @@ def case_starved():
     return scenario("starved", 26600, bursts, seed, registers=registers)
 
 
+# Every lane also reads a fade in the first session's codeword FADE_CODEWORD, long after its
+# sync mark, so that the error count passes ERROR_LIMIT while the codeword is graded and
+# grading stops there. The record is not verified and carries the count and energy at the stop.
+FADE_CODEWORD = 1
+FADE_BITS = (300, 700)
+FADE_SCALE = 0.08
+
+
 def case_partial_word():
     seed = 17
     rng = np.random.default_rng(seed)
     first = session(rng, WRITE_START_NS, 4, 10)
+    start = first.starts[FADE_CODEWORD]
+    first.scale[:, start + FADE_BITS[0]:start + FADE_BITS[1]] = FADE_SCALE
     second = session(rng, after(first, 2000), 4, 6)
     return scenario("partial_word", 16000, [first, second], seed)
 
