@@ -294,6 +294,18 @@ RESULT_PULSES = ((6, -4), (5, -3), (4, -2), (3, -2), (2, -1), (1, 0))
 PULSE_SPACING = 3
 PULSE_SESSION_CODEWORDS = 22
 
+# A statistics window opens in the blank stretch where lane 2 starts, while smp_valid is low,
+# and closes after lanes 1, 2, 4 and 5 are stopped by their enable bits as they grade a
+# codeword of the third session. A lane counts nothing from the edge at which it stops, so
+# their SKIPPED and UNGRADED counts must be the model's. TAKEN and GRADED move with the
+# crossing of the enable bit and are not checked. The stopped codewords come out as not
+# verified, and the lanes stay stopped.
+STOPPED_LANES = (1, 2, 4, 5)
+STOP_CODEWORD = 3
+STOP_MARGIN_SAMPLES = 6
+STOP_PULSE_DISTANCE = 80
+STOP_WINDOW_CLOSE = 200
+
 
 def case_enable_midstream():
     seed = 14
@@ -315,13 +327,21 @@ def case_enable_midstream():
     third = session(rng, after(second, pause), PULSE_SESSION_CODEWORDS, POSTAMBLE_BITS)
     cycles = clocks.sample_at_or_after(after(third, HEAD_GAP_BITS + 400))
     valid = valid_low(cycles, [(middle - 17, middle + 17)])
+    # the statistics window opens while smp_valid is low for every lane
+    writes.append((enable_cycle + 2, sm.STATS_CONTROL, 1))
     built = scenario("enable_midstream", cycles, [first, second, third], seed, registers=registers,
                      writes=writes, sample_valid=valid)
+    open_ns = clocks.fabric_ns(enable_cycle + 2 + sm.AHB_WRITE_LATENCY)
+    open_sample = clocks.sample_at_or_after(open_ns) + sm.SYNC_STAGES
+    if valid[open_sample - STOP_MARGIN_SAMPLES:open_sample + STOP_MARGIN_SAMPLES + 1].any():
+        raise sm.FragileCase("enable_midstream: the statistics window opens while smp_valid is high")
 
     # Enable pulses in the third session, which the model does not see: on lane 0 across the match
     # of every third codeword, and on lane 3 across the result of the codeword after it.
     third_cycle = clocks.fabric_at_or_after(third.start_ns)
-    outcomes = {outcome.lane: outcome for outcome in sm.Slice(built).run(lanes=[0, 3])}
+    model = sm.Slice(built)
+    model.trace_counts = True
+    outcomes = {outcome.lane: outcome for outcome in model.run()}
     for lane, kind, sweep, first_codeword in ((0, "hit", REQUEST_PULSES, 1), (3, "result", RESULT_PULSES, 2)):
         outcome = outcomes[lane]
         base = sum(1 for entry in outcome.entries if entry.stamp < third_cycle)
@@ -331,6 +351,41 @@ def case_enable_midstream():
             if entry not in seen:
                 raise sm.FragileCase(f"enable_midstream: lane {lane} codeword {entry} has no {kind}")
             built.enable_pulses.append((lane, entry, seen[entry] + offset - sm.AHB_WRITE_LATENCY, low))
+
+    # The first fabric cycle from the middle of codeword STOP_CODEWORD on at which every stopped
+    # lane grades with no skip slot near, no pulse is written close by and no start is written.
+    pulses = [cycle for _, _, cycle, _ in built.enable_pulses]
+    starts = np.nonzero(model.transfer_starts)[0]
+    stop_ns = third.start_ns + (third.starts[STOP_CODEWORD] + CODEWORD_BITS // 2 + HEAD_GAP_BITS) * BIT_PERIOD_NS
+    first_stop = clocks.fabric_at_or_after(stop_ns)
+    for stop in range(first_stop, first_stop + CODEWORD_BITS):
+        crossed = clocks.sample_at_or_after(clocks.fabric_ns(stop + sm.AHB_WRITE_LATENCY)) + sm.SYNC_STAGES
+        span = slice(crossed - STOP_MARGIN_SAMPLES, crossed + STOP_MARGIN_SAMPLES + 1)
+        if any(abs(stop - cycle) < STOP_PULSE_DISTANCE for cycle in pulses) or not valid[span].all():
+            continue
+        if (np.abs(starts - stop) < 4 * sm.MARGIN_FABRIC).any():
+            continue
+        counts = [outcomes[lane].counts[span] for lane in STOPPED_LANES]
+        if all((lane_counts[:, 1] == lane_counts[0, 1]).all() and (lane_counts[:, 3] == lane_counts[0, 3]).all()
+               and lane_counts[-1, 2] > lane_counts[0, 2] for lane_counts in counts):
+            break
+    else:
+        raise sm.FragileCase("enable_midstream: no cycle to stop the lanes while they grade")
+    enable = (1 << LANES) - 1
+    for lane in STOPPED_LANES:
+        enable &= ~(1 << lane)
+    built.writes += [(stop, sm.LANE_ENABLE, enable), (stop + STOP_WINDOW_CLOSE, sm.STATS_CONTROL, 0)]
+    close_sample = clocks.sample_at_or_after(clocks.fabric_ns(stop + STOP_WINDOW_CLOSE))
+    built.stats_window = (open_sample, close_sample)
+    built.stopped_stats = STOPPED_LANES
+
+    # the model must stop the lanes inside the span checked above
+    check = sm.Slice(built)
+    check.prepare()
+    for lane in STOPPED_LANES:
+        fall = int(np.nonzero(np.diff(check.enables[lane].astype(int)) == -1)[0][-1]) + 1
+        if abs(fall - crossed) > STOP_MARGIN_SAMPLES - 2:
+            raise sm.FragileCase(f"enable_midstream: lane {lane} stops at sample cycle {fall}, not near {crossed}")
     return built
 
 
@@ -822,6 +877,13 @@ def end_reads(built, outcomes):
         reads.append((END_OF_RUN, ADDRESS_LANE_STATUS + 4 * outcome.lane, 0x3FF,
                       outcome.overruns | (final << 8)))
     reads.append((END_OF_RUN, ADDRESS_STATUS, 0x33F, locked))
+    for outcome in outcomes:
+        if outcome.lane in built.stopped_stats:
+            _, skipped, _, ungraded = outcome.stats
+            base = ADDRESS_LANE_TAKEN + 16 * outcome.lane
+            reads += [(END_OF_RUN, base + 8, 0xFFFFF, skipped), (END_OF_RUN, base + 12, 0xFFFFF, ungraded)]
+    if built.stopped_stats:
+        reads.append((END_OF_RUN, ADDRESS_STATS_STATUS, 0xFFFFFFFF, 1))
     if built.exact_stats:
         start, stop = built.stats_window
         valid = built.sample_valid

@@ -197,6 +197,7 @@ class Scenario:
     hold_window: tuple = (0, 0)
     quiet_from: int = None                                # samples are 0 from this sample cycle on
     exact_stats: bool = False                             # window edges lie where smp_valid is low
+    stopped_stats: tuple = ()                             # lanes stopped in the window, SKIPPED and UNGRADED checked
     extra_transfers: list = field(default_factory=list)   # (fabric cycle, data, starts) beside the tape's
     reads: list = field(default_factory=list)             # (fabric cycle, address, mask, value) checked
     enable_pulses: list = field(default_factory=list)     # (lane, entry, fabric cycle, cycles low), bench only
@@ -214,6 +215,7 @@ class LaneOutcome:
     locked: np.ndarray = None
     overruns: int = 0
     detections: list = None
+    counts: np.ndarray = None
 
 
 class Slice:
@@ -226,6 +228,7 @@ class Slice:
         self.tolerance = self.registers[GAP_TOLERANCE]
         self.codeword_time = self.registers[CODEWORD_TIME]
         self.trace_fetches = False
+        self.trace_counts = False
 
     # crossings
 
@@ -349,6 +352,13 @@ class Slice:
             for lane in range(channel.LANES):
                 table[lane, cycle + 1] = 0 if in_reset else (enable >> lane) & 1
         self.enable_table = table
+
+        # fabric cycles at which each lane's enable bit is cleared outside a fabric reset
+        self.enable_stops = []
+        for lane in range(channel.LANES):
+            falls = np.nonzero(np.diff(table[lane].astype(int)) == -1)[0]
+            self.enable_stops.append([int(fall) for fall in falls
+                                      if not (span and span[0] <= fall < span[1])])
 
         # sample-side enable: the fabric enable seen through a synchronizer
         sample_cycles = scenario.sample_cycles
@@ -523,6 +533,7 @@ class Slice:
         pending = None
         tags = {}
         events = []
+        counts = [] if self.trace_counts else None
         stats = None
         stats_start, stats_end = scenario.stats_window
         for m in range(scenario.sample_cycles):
@@ -536,6 +547,8 @@ class Slice:
                 answer = pending[1]
                 pending = None
             if not enables[m]:
+                if m > 0 and enables[m - 1]:
+                    self.stop_by_enable(lane, m, model, pending, entries, events)
                 pending = None
                 tags.clear()
             elif m == 0 or not enables[m - 1]:
@@ -545,6 +558,8 @@ class Slice:
             current[0] = self.fabric_of_sample[m]
             model.step(int(valid[m]), int(samples[m]), int(enables[m]), answer)
             locked[m] = model.locked
+            if counts is not None:
+                counts.append((model.taken, model.skipped, model.graded, model.ungraded))
 
             if model.busy_ignored:
                 raise FragileCase(f"{scenario.name}: lane {lane} detection while a handshake closes")
@@ -635,7 +650,27 @@ class Slice:
         outcome.locked = locked
         outcome.overruns = min(255, sum(1 for entry in entries if entry.overrun and entry.era == last_era))
         outcome.detections = detections
+        outcome.counts = None if counts is None else np.array(counts)
         return outcome
+
+    # A lane stopped by its enable bit while it grades a codeword: the fabric side closes the
+    # entry as not verified with count and energy 0 when it reads the bit as 0, and drops the
+    # empty result that the lane sends for it later.
+    def stop_by_enable(self, lane, m, model, pending, entries, events):
+        fabric = int(self.fabric_of_sample[m])
+        stops = [stop for stop in self.enable_stops[lane] if fabric - 4 * MARGIN_FABRIC <= stop <= fabric]
+        if not stops:
+            return
+        if pending is not None or model.state == lane_model.REQUEST:
+            raise FragileCase(f"{self.scenario.name}: lane {lane} stopped while it asks for a match")
+        for event in events:
+            if event[0] == "result" and abs(event[2] - stops[-1]) <= MARGIN_FABRIC:
+                raise FragileCase(f"{self.scenario.name}: lane {lane} stopped as it sends a result")
+        for index, entry in enumerate(entries):
+            if entry.state == GRADING:
+                entry.state = DONE
+                entry.done_at = stops[-1]
+                events.append(("stop_abort", m, stops[-1], index))
 
     def collect(self, lane, entries, events, model, stats):
         scenario = self.scenario
