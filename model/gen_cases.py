@@ -437,6 +437,19 @@ FADE_BITS = (300, 700)
 FADE_SCALE = 0.08
 
 
+# After the second session every lane restarts with the settings of step_clamp and an integral
+# shift of 4, and a third session is graded with the residual and the slope at full scale. The
+# loop filter's sum then leaves the NCO step's 13 bits by several times their range, and within
+# the first codeword the integral swings so far below zero that the sum of the nominal step, the
+# integral and its new term is negative while the proportional term lifts the whole sum back into
+# range. The lanes restart in the blank tape after the second session, where smp_valid is low
+# for a moment, and before the third session's first start is written.
+CLAMP_PAUSE_BITS = HEAD_GAP_BITS + 600
+CLAMP_RESTART_BITS = 300
+CLAMP_CODEWORDS = 2
+CLAMP_GAINS = 0x0A40
+
+
 def case_partial_word():
     seed = 17
     rng = np.random.default_rng(seed)
@@ -444,7 +457,26 @@ def case_partial_word():
     start = first.starts[FADE_CODEWORD]
     first.scale[:, start + FADE_BITS[0]:start + FADE_BITS[1]] = FADE_SCALE
     second = session(rng, after(first, 2000), 4, 6)
-    return scenario("partial_word", 16000, [first, second], seed)
+    third = session(rng, after(second, CLAMP_PAUSE_BITS), CLAMP_CODEWORDS, POSTAMBLE_BITS)
+    clocks = channel.Clocks(T0_NS)
+
+    restart = clocks.fabric_at_or_after(after(second, HEAD_GAP_BITS + CLAMP_RESTART_BITS))
+    clamp = {
+        sm.ERROR_THRESHOLD: sm.RESET_VALUES[sm.ERROR_THRESHOLD],
+        sm.ERROR_LIMIT: sm.RESET_VALUES[sm.ERROR_LIMIT],
+        sm.LOOP_GAINS: CLAMP_GAINS,
+        sm.TAP_HOLD: 0b11111,
+    }
+    for address, value in zip(sm.TAP_INIT, CLAMP_TAPS):
+        clamp[address] = value
+    writes = [(restart, sm.LANE_ENABLE, 0)] + register_writes(clamp, restart + 4, (1 << LANES) - 1)
+    enable_ns = clocks.fabric_ns(writes[-1][0] + sm.AHB_WRITE_LATENCY)
+    if clocks.fabric_at_or_after(third.start_ns) < writes[-1][0] + 40:
+        raise sm.FragileCase("partial_word: the third session is written before the lanes restart")
+    rise = clocks.sample_at_or_after(enable_ns) + sm.SYNC_STAGES
+    cycles = clocks.sample_at_or_after(after(third, HEAD_GAP_BITS + 400))
+    valid = valid_low(cycles, [(rise - 17, rise + 17)])
+    return scenario("partial_word", cycles, [first, second, third], seed, writes=writes, sample_valid=valid)
 
 
 # A third session ends the run. While the lanes grade slot STALL_SLOT of its second codeword,
