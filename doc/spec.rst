@@ -2245,7 +2245,12 @@ fabric_reset      ``rst_fabric_n`` alone for 2 us in mid-traffic.  R1, R4
                   edges 1 and 2 are ignored and the one at edge 3
                   is taken.
 enable_midstream  Lane 2 enabled in mid-stream records the right   R1, R3
-                  codewords.
+                  codewords. A statistics window opens while
+                  ``smp_valid`` is low and closes after lanes 1,
+                  2, 4 and 5 are stopped by their enable bits as
+                  they grade. Their stopped codewords are not
+                  verified, and their SKIPPED and UNGRADED counts
+                  are exact, so a stopped lane counts nothing.
 dropout           A dropout over two sync marks on lane 4 gives    R1, R3
                   not-verified records, none missing, and the
                   lane locks again to the right codeword.
@@ -2254,13 +2259,22 @@ starved           Lane 3 reads no signal for longer than its       R2
                   other lanes are exact.
 partial_word      A burst ends on a partial word and writing       R5, S2
                   pauses. The last codeword's record arrives and
-                  is exact.
+                  is exact. A fade in every lane stops a codeword
+                  on the error limit. A third session is graded
+                  after a restart with step_clamp's settings and
+                  an integral shift of 4, which drives the sum of
+                  the nominal step, the integral and its new term
+                  below zero while the whole sum stays in range.
 write_pauses      Head gap of 7,680 bits with 1,024-bit            S1, S2,
                   codewords, a pause of 1,024 bit times while      S3, S5
                   lane 1 misses a sync mark, a real gap 40 bits
                   above ``HEAD_GAP`` on lane 5, and the write
                   ending on a word boundary after the last
-                  codeword.
+                  codeword. ``smp_valid`` stalls once as the
+                  lanes read a codeword's last word, until the
+                  next words lie 248 or more behind the writer,
+                  and that codeword is still complete. A later
+                  stall in mid-codeword must end in an overrun.
 lost              288 records with ``gr_ready`` held low until     R13
                   the log overwrites unsent ones. ``LOST_COUNT``
                   equals the missing records, and the lost bit
