@@ -63,19 +63,48 @@ cycles before its window).
    * - Bench
      - 16 of 16 items
      - 16 of 16 items
-   * - Coverage, lines / branches (own bench alone)
+   * - Coverage, lines / branches (own bench alone), mends' tests only
      - 97.6% / 97.6%
      - 97.9% / 97.8%
-   * - Mutants with the extra bench
-     - pass
-     - pass
-   * - Mutants by the own bench alone, all / control (release bars 85% / 70%)
+   * - Mutants by the own bench alone, all / control, mends' tests only (release bars 85% / 70%)
      - 25 of 30 (83.3%) / 18 of 20
      - 24 of 30 (80.0%) / 19 of 20
+   * - Coverage, lines / branches (own bench alone), with the survivors' tests
+     - 99.1% / 99.2%
+     - 99.2% / 99.3%
+   * - Mutants by the own bench alone, all / control, with the survivors' tests
+     - 28 of 30 (93.3%) / 19 of 20
+     - 27 of 30 (90.0%) / 19 of 20
+   * - Mutants with the extra bench
+     - 29 of 30
+     - 29 of 30
 
-Survivors of the own bench: ``lane_aligner.sv`` ``take && match_hit`` stuck at 1 in the load
-of ``tag_q``, and ``accept_hit`` stuck at 1 in the load of ``length`` (both values are held by
-the start queue until its next hit, which the aligner cannot ask for while it still needs
-them, so no run can see either); ``lane_stats.sv`` ``run`` stuck at 1 in ``count_now``;
-``lane_bit_feeder.sv`` ``active_q & ~fetched_all_q`` stuck at 1 in ``wanted``; and in the base
-``lane_aligner.sv`` ``fetch_ok_now & (count > error_limit)`` stuck at 0 in ``stop_now``.
+The new draw put survivors on code that the mends touched or moved. Four got tests in the own
+bench's runs (the bench keeps its twelve runs, 5.2 s of simulation on the base and 6.7 s on the
+drop):
+
+- ``lane_stats.sv`` ``run`` stuck at 1 in ``count_now``: ``enable_midstream`` opens a statistics
+  window and stops lanes 1, 2, 4 and 5 by their enable bits as they grade, and checks their
+  SKIPPED and UNGRADED counts exactly (the mutant counts one more slot as ungraded as the lane
+  stops). The model closes a codeword stopped by its enable bit as not verified.
+- ``lane_bit_feeder.sv`` ``active_q & ~fetched_all_q`` stuck at 1 in ``wanted``:
+  ``write_pauses`` pauses ``smp_valid`` for 1,516 cycles while the lanes read a codeword's last
+  word, until the next words lie about 251 words behind the writer; the codeword must still be
+  complete, where the mutant reads on and reports an overrun.
+- ``lane_aligner.sv`` ``fetch_ok_now & (count > error_limit)`` stuck at 0 in ``stop_now``:
+  ``partial_word`` fades every lane in mid-codeword so that the error count passes
+  ``ERROR_LIMIT``, and the record must show the early stop (not verified, count 34).
+- the timing loop's step sum bit 16 stuck at 0 (caught before only by the extra run
+  ``step_clamp``): ``partial_word`` restarts the lanes with ``step_clamp``'s settings and an
+  integral shift of 4, so the sum goes below zero while the proportional term keeps the step in
+  range.
+
+Two survivors stay, and no run can catch them: in ``lane_aligner.sv`` ``take && match_hit``
+stuck at 1 in the load of ``tag_q``, and ``accept_hit`` stuck at 1 in the load of ``length``.
+Both values come from the start queue, which changes them only on its next hit; that needs a
+new match request, which the aligner raises only once its codeword's result has taken the tag
+and its lock window no longer needs the length. A fabric reset clears the start queue's copy a
+few sample cycles before the lane sees ``alive`` fall, and whatever the lane forms in those
+cycles is dropped with the reset.
+
+Not run: the gate-level simulations and the crossings check, which need the layout (run 37).

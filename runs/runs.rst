@@ -301,7 +301,15 @@ Runs
      - drop 1.1: not finished (release run's drc still running when this was written)
      - drop 1.422 (sign-off)
    * - Run 35: make signoff from an empty folder at 1861a37, run again at 635dead and d6b3caa in the same folder (the drop's ECO stage alone again)
-     - base 1.1 and 1.2 GDS at 1861a37; the drop's ECO stopped at d6b3caa (four repeaters, trial G); sign-off step not started
+     - base 1.1 and 1.2 GDS at 1861a37; the drop's ECO stopped at d6b3caa (four repeaters, trial G); sign-off step not started; its build folder did not outlast the session, and work on releases 1.1 and 1.2 stopped there
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not judged
+   * - Run 36: the bench's checks of four design faults on the RTL before and after their mends (0fd568b, then ff4df9f), both revisions
+     - function only: before, five runs fail on their new checks; after, bench 16 of 16, coverage 99.1% / 99.2% (base), mutants by the own bench 28 of 30 (base) and 27 of 30 (drop)
      - not judged
      - not judged
      - not judged
