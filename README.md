@@ -230,9 +230,11 @@ of both revisions; run 37 is the layout of both revisions.
   drop's two sign-off runs, the drop's release run and the run started again). `make signoff`
   now runs at most two at once (`SIGNOFF_PARALLEL`, as in run 27), which makes its sign-off
   step about twice as long; this is not yet tried in a whole run.
-- Release 1.1 leaves little of the utilization margin: 50.83% on the base against 51.0% and
-  55.37% on the drop against 55.5% (run 29), counted without the spares as the specification
-  says. The buffers of the 1.0 ns slew limit take most of it.
+- Little of the utilization margin is left: at release 2.0's placement 50.83% on the base
+  against 51.0% and 55.40% on the drop against 55.5% (run 37), counted without the spares as the
+  specification says. The buffers of the 1.0 ns slew limit take most of it, and the flops
+  without a reset take tie cells, which `flow/scan.tcl` shares eight to a cell (without that the
+  base's placement came to 51.07%).
 - The spare flops are clocked from the trees (144 sinks), because a flop with its clock tied
   off is an unclocked register that the constraints checks fail. They draw clock power for no
   function.
@@ -275,9 +277,20 @@ of both revisions; run 37 is the layout of both revisions.
   alone (run 20's release run), against a bar of 85%.
 - The lanes' logic sits 140 to 651 um west of their buffers (floorplan review F1): only the
   buffer ports cross that offset, with the 10 ns write side and the 2-cycle read.
-- Three of the mutants that the bench used to leave alive (`write_count_q` bit 23, the bit
-  feeder's `wanted` stuck at 1, `step_sum` bit 16 stuck at 0) are caught only by runs of an
-  extra bench, which a release does not count and gate-level simulation does not run.
+- `write_count_q` bit 23 is reached only by the extra run `write_count` (2^24 fabric cycles),
+  which a release does not count and gate-level simulation does not run. Two mutants of release
+  2.0's aligner survive every run: the load enables of `tag_q` and `length`, whose values the
+  start queue holds until a hit that the aligner cannot ask for while it still needs them
+  (run 36).
+- After a fabric reset the register file believes a statistics flag only once a window has
+  been opened, and it relies on the AHB slave's registered write for that: the earliest write
+  of `STATS_CONTROL` takes effect at the edge at which both stages of the flags' synchronizers
+  first hold the sample side's value, so the margin is zero. A change of the slave's write
+  timing must revisit it.
+- The mend of the result crossing under a sample reset rests on the result data having no
+  reset and on the crossing's declaration; RTL simulation clears every register at one instant
+  and cannot show the reset tree's skew. The bench's assertions check at the fabric side that
+  the data hold while they may be sampled.
 - The open-loop NCO misses its first sync, and false sync is about 0.5% of codewords.
 
 ## Tools
