@@ -32,11 +32,6 @@ ECO_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/extract.tcl flow/ec
 FINISH_INPUTS := flow/config.mk flow/late.mk flow/route.mk
 
 # The final drop's late passes (ECO_LATE = 1) add their scripts and settings to its ECO inputs.
-# The base takes the late setup pass alone (ECO_LATE = setup), with no second trim: in run 37 its
-# counter path from lane 5's aligner to its statistics came out 0.006 ns short after the passes
-# that followed the first repair, and its clk_sample skew (0.290 ns) leaves no room for a trim.
-ECO_LATE ?= setup
-LATE_SETUP_SPAN ?= 600
 ifneq ($(ECO_LATE),)
 ECO_INPUTS += flow/late_setup.tcl flow/late_hold.tcl $(if $(ECO_LATE_SKEW),flow/late_skew.tcl)
 # The second trim comes after the last setup repair, so it delays no register group by more
@@ -183,7 +178,7 @@ CHECK_ROUTES := openroad -python -exit $(CURDIR)/flow/check_routes.py
 # Every revision ends with a last pass on the extraction of all the others (flow/last_repair.tcl):
 # slew and capacitance, which no pass after the first repair had looked at, then hold in shift
 # mode (run 29's base: 1.49 ns of slew on a buffer that the repair added, and -0.007 ns of hold).
-ECO_BEFORE_LAST := $(if $(ECO_LATE),$(if $(ECO_LATE_SKEW),5_2_skew_shift,$(if $(filter setup,$(ECO_LATE)),5_2_late_setup,5_2_late_shift)),5_2_shift_hold)
+ECO_BEFORE_LAST := $(if $(ECO_LATE),$(if $(ECO_LATE_SKEW),5_2_skew_shift,5_2_late_shift),5_2_shift_hold)
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/finish.*
 	$(call ECO_PASS,5_2_route_drt,clock_trim.tcl,5_2_trim.odb,5_2_trim)
@@ -195,10 +190,6 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 
 define ECO_LATE_PASSES
 	$(call ECO_PASS,5_2_shift_hold,late_setup.tcl,5_2_late_setup.odb,5_2_late_setup,LATE_SETUP_SPAN=$(LATE_SETUP_SPAN) LATE_GATE_MARGIN=$(LATE_GATE_MARGIN))
-	$(if $(filter setup,$(ECO_LATE)),,$(call ECO_LATE_TRIM_PASSES))
-endef
-
-define ECO_LATE_TRIM_PASSES
 	$(call ECO_PASS,5_2_late_setup,clock_trim.tcl,5_2_retrim.odb,5_2_retrim,CLOCK_TRIM_WINDOW_NS=$(CLOCK_TRIM_WINDOW_NS) CLOCK_TRIM_SETUP_MARGIN_NS=$(CLOCK_TRIM_SETUP_MARGIN_NS) CLOCK_TRIM_FINAL=1)
 	$(call ECO_PASS,5_2_retrim,late_hold.tcl,5_2_late_func.odb,5_2_late_func,LATE_HOLD_MODE=func)
 	$(call ECO_PASS,5_2_late_func,late_hold.tcl,5_2_late_shift.odb,5_2_late_shift,LATE_HOLD_MODE=shift)
