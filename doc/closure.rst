@@ -265,3 +265,34 @@ The last pass found one slew violation and three fanout violations on the extrac
 the other passes, sized up two drivers and added one hold buffer in ``shift``. The change in
 metal moved hold by 3 ps through the clock nets that it routes again. The drop's release 1.1
 and 1.2 are in run 33.
+
+Release 2.0
+===========
+
+Release 2.0's first layout (run 37) carries the mends of four design faults. Its result data
+and statistics counts have no reset, and their flops first took a tie cell each, which put
+the placed base at 51.07% by the utilization rule; one tie cell for up to eight bits of a
+register brought it to 50.83%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Class
+     - Cause
+     - Fix
+     - Figures
+   * - Setup of the base (``func``, slow corner)
+     - Lane 5's statistics counters lie far from its aligner: four ``buf_16`` carry
+       ``graded_next`` to them (0.85 ns), the counters' carry and synchronous clear take the
+       last 2.2 ns, and the launching register has the latest clock (2.696 ns) and the
+       capturing one an early one (2.366 ns). The ECO's first repair stopped at +0.09 ns.
+     - A late setup pass with repeaters on the path's long nets made it worse and was taken out.
+       Placing each lane's statistics near its aligner, or delaying their clock, is the next fix.
+     - Run 37: -0.006 ns (one endpoint); with the late setup pass -0.194 ns. Open.
+   * - Setup, clock and slew of the drop
+     - The same counter paths as the base's, in several lanes, and a second trim that delayed
+       ``clk_sample`` groups while setup still failed.
+     - None yet.
+     - Run 37: setup -0.629 ns (36 endpoints), ``clk_sample`` insertion 3.028 ns and skew
+       0.364 ns, slew 1.655 ns on 19 pins. Open.

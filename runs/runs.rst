@@ -316,3 +316,11 @@ Runs
      - not judged
      - not run
      - not judged
+   * - Run 37: make flows from an empty folder on release 2.0's sources (2e4b4d5, stage hashes equal to main's head); a late setup pass tried on the base (109bdf7, reverted)
+     - both GDS; base own checks PASS, --release SIGNOFF FAIL (29 passed, slack); drop clock report FAIL (insertion 3.028, skew 0.364), record run FAIL (slack, electrical)
+     - base -0.006, drop -0.629 (sign-off, func slow); base with the late setup pass -0.194
+     - drop -9.062
+     - base +0.050, drop +0.038
+     - 0
+     - base: no marker (main rules, release run); drop: not run
+     - base 1.303, drop 1.428 (sign-off)

@@ -9,7 +9,7 @@ controller over a valid/ready port and into a 256-entry log that firmware reads 
 AHB-Lite. The sample clock is 144 MHz and the fabric clock 100 MHz, asynchronous to it. The
 final RTL drop adds a dropout qualifier to every lane and must close in the same outline.
 
-![Routed layout of run 26's base: the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
+![Routed layout of run 37's base (release 2.0): the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
 
 **Release 1.0** is signed off and is built from commit `dd74a8c` (see "Release 1.0"). Both
 revisions passed sign-off in the one outline: run 27 is `make signoff` at `8d5a49c` with every
@@ -23,8 +23,10 @@ in metal alone needs, and **release 1.2** made `TAP_HOLD` reset to 0x04 in metal
 
 **Release 2.0** is what the sources in this tree describe: release 1.1's spare islands and
 margins, `TAP_HOLD` resetting to 0x04 in the RTL itself, and the mends of four design faults
-with their tests (see "Release 2.0"). It needs a new layout of each revision, which is not yet
-signed off.
+with their tests (see "Release 2.0"). Its first layout (run 37) is not signed off: the base
+fails only setup, by 0.006 ns on one path, and the final drop
+misses setup by 0.63 ns, its `clk_sample` insertion (3.028 ns) and skew (0.364 ns) budgets and
+the slew limit.
 
 ## RTL freeze
 
@@ -107,7 +109,7 @@ holds both revisions' figures, which run 27's sign-off runs recorded again uncha
 - Report excerpts of run 27's sign-off runs are in `doc/reports` (base) and
   `doc/reports/dropout` (`make excerpts`).
 
-Nothing is open in `signoff/pending`. Not checked: sign-off's DRC notes that layer density was
+Not checked: sign-off's DRC notes that layer density was
 not checked, and the block carries no metal or active fill (see the integration notes).
 
 ## Releases 1.1 and 1.2
@@ -166,7 +168,26 @@ state the reasons that the RTL now keeps (`signoff/ambriza_raw.checks.toml`). Th
 data and statistics counts take flops whose reset pin is tied high, and one tie cell holds the
 resets of up to eight bits of a register (`flow/scan.tcl`), which keeps the base within the
 utilization rule. Run 36 records the tests' failures on the old RTL and the function checks
-of both revisions; run 37 is the layout of both revisions.
+of both revisions; run 37 is the first layout of both revisions.
+
+| Figure | Base | Final drop |
+|---|---|---|
+| Bench, coverage (lines / branches), mutants by the own bench alone | 16 of 16; 99.1% / 99.2%; 28 of 30, control 19 of 20 | 16 of 16; 99.2% / 99.3%; 27 of 30, control 19 of 20 |
+| Utilization by the specification's rule, placed (limit) | 50.83% (51.0%) | 55.40% (55.5%) |
+| Setup, `func`, slow corner | **-0.006 ns, FAIL** (lane 5's aligner to its `graded` counter) | **-0.629 ns, FAIL** (36 endpoints; lane 4's `run_q` to its `graded` counter) |
+| Hold, fast corner | +0.050 ns | +0.038 ns |
+| `clk_sample` / `clk_fabric` skew, slow corner (budget 0.30 ns) | 0.290 / 0.247 ns | **0.364** / 0.204 ns; insertion **3.028 ns** (budget 3.0) |
+| Own checks | all pass | clock report FAIL (insertion, skew); floorplan, routes, scan shift and four-state pass |
+| `signoff run --release` | FAIL: 29 passed, slack failed | not run; record run: slack and electrical (slew 1.655 ns, limit 1.0) fail |
+| Power (workload, typical corner) | 73.32 mW | 80.69 mW |
+
+Release 2.0 is therefore not signed off. The base misses setup by 0.006 ns on one path, whose
+launching register has the latest clock and the capturing one an early one; a late setup pass
+tried on it (repeaters on the path's long nets) made it -0.194 ns and was taken out again
+(run 37). Open for the next layout: the base's path from the aligner to the statistics
+counters (placement of each lane's statistics near its aligner, or the trim of their clock),
+the drop's same counter paths (36 endpoints) and its second trim, which delayed
+`clk_sample` past its insertion budget while setup still failed, the sign-off runs in full with the deck's extra rules, and `make views views-check`.
 
 ## Status of the deliverables
 
@@ -207,7 +228,8 @@ of both revisions; run 37 is the layout of both revisions.
   base's macro places.
 - `make signoff` builds both revisions side by side (8 and 6 threads), runs the own checks on
   each and the sign-off run of each in full.
-- `signoff/pending` is empty: neither revision has an open sign-off item.
+- `signoff/pending` lists release 2.0's misses of run 37: the base's setup, the drop's setup,
+  slew and clock report.
 
 ## Known weaknesses
 
