@@ -67,6 +67,20 @@ registers. The ECO's first repair brought the path to +0.09 ns and then stopped
 (``RSZ-0075 makeBufferedNet failed`` on ``fetch_ok_now`` and the counters' carry), and the
 passes after it took 0.10 ns.
 
+The placer puts every lane's statistics at the die's west edge, beside the register file
+that reads their counts, far from the aligners that drive their increments (mean cell
+locations on the base's final database, um):
+
+.. code-block:: text
+
+   lane   aligner x   statistics x   register file x
+   0          755          159             551
+   1          436          138
+   2         2383          160
+   3         2382          140
+   4         2863          152
+   5         2927          152
+
 A late setup pass on the base (the drop's ``flow/late_setup.tcl`` without its second trim)
 made it worse. It split the three long nets of ``graded_next`` with ``sg13g2_buf_8`` repeaters,
 each adding 0.16 ns to a net that a ``buf_16`` already drove, and the path came out at
