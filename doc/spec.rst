@@ -110,7 +110,7 @@ Lane configuration                    ``lane_settings``, the settings and datapa
                                       clock gates, and the cells placed directly in
                                       ``lane_sample`` and ``lane`` (run registers and
                                       the bit window)
-Slot statistics                       ``lane_stats``
+Slot statistics                       ``lane_stats`` with its ``stats_carry`` blocks
 Shared                                ``wb_distributor``, ``log_controller``,
                                       ``log_ram``, ``register_file``, ``ahb_slave``,
                                       ``sample_cycle_counter``, ``reset_sync``,

@@ -45,6 +45,7 @@ LANE_MODULES = {
     'lane_grader': 'grader',
     'collection_stage': 'grader',
     'lane_stats': 'statistics',
+    'stats_carry': 'statistics',
     'lane_dropout': 'dropout',
 }
 

@@ -16,6 +16,9 @@ module lane_stats (
 
     logic running_q;
     logic count_now;
+    logic ungraded_next;
+    logic [19:0] graded_carry;
+    logic [19:0] ungraded_carry;
 
     // The window opens on the rising edge of the synchronized run bit and freezes on its
     // falling edge. The valid-cycle counter uses the same rule at the same depth.
@@ -35,6 +38,22 @@ module lane_stats (
         end
     end
 
+    // The graded and ungraded counts add an increment that depends on the aligner's
+    // graded_next, which arrives late in the cycle. Their carries come from a block of their
+    // own, which synthesis keeps whole, so that the increment meets each bit at its last
+    // gates and not at the head of the carry chain. Each sum is still count + increment.
+    assign ungraded_next = y_valid & ~graded_next;
+
+    stats_carry u_graded_carry (
+        .count(graded),
+        .carry(graded_carry)
+    );
+
+    stats_carry u_ungraded_carry (
+        .count(ungraded),
+        .carry(ungraded_carry)
+    );
+
     // Counts, with no reset. The fabric side reads them for up to two of its edges after a
     // sample reset has cleared frozen, so they change only as a window opens or counts.
     always_ff @(posedge clk) begin
@@ -45,9 +64,25 @@ module lane_stats (
             ungraded <= '0;
         end else if (count_now) begin
             taken <= taken + {19'd0, y_valid | y_skip};
-            graded <= graded + {19'd0, graded_next};
+            graded <= graded ^ (graded_carry & {20{graded_next}});
             skipped <= skipped + {19'd0, y_skip};
-            ungraded <= ungraded + {19'd0, y_valid & ~graded_next};
+            ungraded <= ungraded ^ (ungraded_carry & {20{ungraded_next}});
+        end
+    end
+
+endmodule
+
+// Carry into each bit of a count that adds 1: bit i is set when every lower bit is set
+(* keep_hierarchy *)
+module stats_carry (
+    input  logic [19:0] count,
+    output logic [19:0] carry
+);
+
+    always_comb begin
+        carry[0] = 1'b1;
+        for (int i = 1; i < 20; i++) begin
+            carry[i] = carry[i - 1] & count[i - 1];
         end
     end
 
