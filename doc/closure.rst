@@ -272,7 +272,7 @@ Release 2.0
 Release 2.0's first layout (run 37) carries the mends of four design faults. Its result data
 and statistics counts have no reset, and their flops first took a tie cell each, which put
 the placed base at 51.07% by the utilization rule; one tie cell for up to eight bits of a
-register brought it to 50.83%.
+register brought it to 50.83%. Run 38 is its second layout.
 
 .. list-table::
    :header-rows: 1
@@ -282,17 +282,29 @@ register brought it to 50.83%.
      - Cause
      - Fix
      - Figures
-   * - Setup of the base (``func``, slow corner)
-     - Lane 5's statistics counters lie far from its aligner: four ``buf_16`` carry
-       ``graded_next`` to them (0.85 ns), the counters' carry and synchronous clear take the
-       last 2.2 ns, and the launching register has the latest clock (2.696 ns) and the
-       capturing one an early one (2.366 ns). The ECO's first repair stopped at +0.09 ns.
-     - A late setup pass with repeaters on the path's long nets made it worse and was taken out.
-       Placing each lane's statistics near its aligner, or delaying their clock, is the next fix.
-     - Run 37: -0.006 ns (one endpoint); with the late setup pass -0.194 ns. Open.
-   * - Setup, clock and slew of the drop
-     - The same counter paths as the base's, in several lanes, and a second trim that delayed
-       ``clk_sample`` groups while setup still failed.
+   * - Setup of both revisions (``func``, slow corner)
+     - Each lane's statistics counters lie at the die's west edge, beside the register file
+       that reads their counts, up to 2.8 mm from the aligner whose ``graded_next`` they add
+       (1.2 ns of wire), and synthesis had put ``graded_next`` at the head of the counters'
+       carry chain (the last 2.3 ns of the path).
+     - A fence per lane made the placer diverge (it counted the die's keep-outs into each
+       region), and moving the counters to the aligners lengthened the count wires by 0.9 m.
+       The graded and ungraded counts now take their carries from a block that synthesis
+       keeps whole (``stats_carry``), so ``graded_next`` meets each bit at its last gates; one
+       tie cell per eight macro pins pays for its area.
+     - Run 37: base -0.006 ns, drop -0.629 ns. Run 38: ``graded_next`` to the counters 2.99
+       against 4.44 ns on the netlist; base +0.160 ns at sign-off. The drop reads -0.841 ns
+       (126 endpoints) on the counts whose carry chains still start with the counting enable
+       (``run_q`` to ``skipped``), where the flow read +0.04 ns. Open.
+   * - Antenna (base)
+     - The ECO's last pass left lane 0's scan-enable net over the rule after its one round
+       of antenna repair (ratio 245.76 on Metal3 at sign-off).
+     - An antenna pass after the ECO puts a diode beside each gate pin that the router's check
+       names, and routes the nets as every ECO pass does. A first version that only called
+       the detailed router again left 21 clock nets open.
+     - Run 38: 8 diodes on the one net; sign-off's antenna check passes on the base.
+   * - ``clk_sample`` skew of the base
+     - Lane 4's sync detector, the far branch of its datapath clock gate, arrives 2.73 to
+       2.77 ns after the ECO's passes; the trim (window 0.22 ns) had met the spread before them.
      - None yet.
-     - Run 37: setup -0.629 ns (36 endpoints), ``clk_sample`` insertion 3.028 ns and skew
-       0.364 ns, slew 1.655 ns on 19 pins. Open.
+     - Run 38: 0.343 ns against the specification's 0.30 ns (own clock report). Open.

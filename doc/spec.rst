@@ -767,7 +767,16 @@ must not touch them. The result data load only when a result is formed, and
 the counts clear synchronously as a window opens. The library's
 flip-flops all have a reset pin, so these take reset flip-flops with
 ``RESET_B`` tied high, and one ``tiehi`` holds the ``RESET_B`` of up to eight
-bits of one register.
+bits of one register. In the same way one tie cell holds up to eight
+neighbouring tied pins of one macro at one level (the lane buffers' unused
+port and test pins, and the log's), where the floorplan's tie repair had
+given each pin a tie cell of its own.
+
+The graded and ungraded counts add an increment that depends on the
+aligner's ``graded_next``, which arrives late in the sample cycle. Their
+carries come from ``stats_carry`` blocks that synthesis keeps whole, so that
+the increment meets each bit at its last gates; the sums are
+count + increment as before.
 
 Both buffer pointers restart from zero once both sides are out of reset.
 

@@ -324,3 +324,11 @@ Runs
      - 0
      - base: no marker (main rules, release run); drop: not run
      - base 1.303, drop 1.428 (sign-off)
+   * - Run 38: make flows from an empty folder at 9440387 (statistics carries, shared macro ties); an antenna pass on both at 0463013 (a first antenna stage, 4f4f00f, reverted)
+     - both GDS; base --release SIGNOFF PASS (30 checks), own clock report FAIL (clk_sample skew 0.343 ns); drop own checks PASS, record run FAIL (slack, electrical: slew 1.301 ns), no release run
+     - base +0.160, drop -0.841 (sign-off, func slow); at global route base -0.205, drop -0.067 (flow, with 0.10 ns margin)
+     - base 0, drop -54.45 (sign-off)
+     - base +0.040, drop +0.050
+     - 0
+     - base: no marker (main rules, release run); drop: not run
+     - base 1.296, drop 1.412 (sign-off)

@@ -9,7 +9,7 @@ controller over a valid/ready port and into a 256-entry log that firmware reads 
 AHB-Lite. The sample clock is 144 MHz and the fabric clock 100 MHz, asynchronous to it. The
 final RTL drop adds a dropout qualifier to every lane and must close in the same outline.
 
-![Routed layout of run 37's base (release 2.0): the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
+![Routed layout of run 38's base (release 2.0): the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
 
 **Release 1.0** is signed off and is built from commit `dd74a8c` (see "Release 1.0"). Both
 revisions passed sign-off in the one outline: run 27 is `make signoff` at `8d5a49c` with every
@@ -23,18 +23,18 @@ in metal alone needs, and **release 1.2** made `TAP_HOLD` reset to 0x04 in metal
 
 **Release 2.0** is what the sources in this tree describe: release 1.1's spare islands and
 margins, `TAP_HOLD` resetting to 0x04 in the RTL itself, and the mends of four design faults
-with their tests (see "Release 2.0"). Its first layout (run 37) is not signed off: the base
-fails only setup, by 0.006 ns on one path, and the final drop
-misses setup by 0.63 ns, its `clk_sample` insertion (3.028 ns) and skew (0.364 ns) budgets and
-the slew limit.
+with their tests (see "Release 2.0"). Its base has **SIGNOFF PASS** in its release run (run 38;
+its own clock report misses the `clk_sample` skew budget, 0.343 against 0.30 ns); its final
+drop is not signed off (setup -0.841 ns and slew 1.301 ns at sign-off).
 
 ## RTL freeze
 
 The base RTL was frozen at commit `1c917e0` ("RTL: register LMS step decisions and split the
 timing-loop gradient"). Changes after it: commit `1d85a2e` makes the register file believe a
 lane's frozen statistics flag only after it has seen the flag low after the write that opens a
-window; `0fd568b` takes `TAP_HOLD`'s reset value of 0x04 into the sources; and release 2.0's
-mends of four faults (see "Release 2.0"). The outline is fixed from the utilization rule at
+window; `0fd568b` takes `TAP_HOLD`'s reset value of 0x04 into the sources; release 2.0's
+mends of four faults; and `9440387` builds the statistics counts' carries in blocks of their
+own, for timing (see "Release 2.0"). The outline is fixed from the utilization rule at
 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4.0003), core 3,504.00 x 865.62 um.
 
 ## Targets and results
@@ -166,29 +166,48 @@ reset value (0x04) in the RTL, and mends four design faults that both revisions 
 The crossing declarations of the lane enable, the buffer write pointer and the result data
 state the reasons that the RTL now keeps (`signoff/ambriza_raw.checks.toml`). The result
 data and statistics counts take flops whose reset pin is tied high, and one tie cell holds the
-resets of up to eight bits of a register (`flow/scan.tcl`), which keeps the base within the
-utilization rule. Run 36 records the tests' failures on the old RTL and the function checks
-of both revisions; run 37 is the first layout of both revisions.
+resets of up to eight bits of a register (`flow/scan.tcl`).
+
+Run 37, the first layout of both revisions, missed setup on both on the path from each lane's
+aligner to its statistics counters, which the placer puts at the die's west edge beside the
+register file. Release 2.0 therefore also changes, for timing alone:
+
+- `rtl/lane_stats.sv`: the graded and ungraded counts take their carries from a block that
+  synthesis keeps whole (`stats_carry`), so that the aligner's late `graded_next` meets each
+  bit at its last gates; the sums are unchanged (2.99 against 4.44 ns from `graded_next` to the
+  counters on the synthesized netlist).
+- `flow/scan.tcl`: one tie cell holds up to eight neighbouring pins of a macro (1,337 tie
+  cells fewer), which pays for the carry blocks' area.
+- `flow/antenna_diodes.tcl`: a pass after the ECO puts diodes on a net that the ECO's own
+  antenna repair left over the rule, and routes it as every ECO pass does.
+
+Run 36 records the tests' failures on the old RTL; run 38 is the layout of both revisions
+described here (make flows from an empty folder at `9440387`, the base's antenna pass at
+`0463013`).
 
 | Figure | Base | Final drop |
 |---|---|---|
-| Bench, coverage (lines / branches), mutants by the own bench alone | 16 of 16; 99.1% / 99.2%; 28 of 30, control 19 of 20 | 16 of 16; 99.2% / 99.3%; 27 of 30, control 19 of 20 |
-| Utilization by the specification's rule, placed (limit) | 50.83% (51.0%) | 55.40% (55.5%) |
-| Setup, `func`, slow corner | **-0.006 ns, FAIL** (lane 5's aligner to its `graded` counter) | **-0.629 ns, FAIL** (36 endpoints; lane 4's `run_q` to its `graded` counter) |
-| Hold, fast corner | +0.050 ns | +0.038 ns |
-| `clk_sample` / `clk_fabric` skew, slow corner (budget 0.30 ns) | 0.290 / 0.247 ns | **0.364** / 0.204 ns; insertion **3.028 ns** (budget 3.0) |
-| Own checks | all pass | clock report FAIL (insertion, skew); floorplan, routes, scan shift and four-state pass |
-| `signoff run --release` | FAIL: 29 passed, slack failed | not run; record run: slack and electrical (slew 1.655 ns, limit 1.0) fail |
-| Power (workload, typical corner) | 73.32 mW | 80.69 mW |
+| Bench, coverage (lines / branches), mutants by the own bench alone | 16 of 16; 98.9% / 99.0%; 28 of 30, control 19 of 20 | 16 of 16; 99.0% / 99.1%; 27 of 30, control 19 of 20 |
+| Utilization by the specification's rule, placed (limit) | 50.43% (51.0%) | 55.06% (55.5%) |
+| Setup, `func`, slow corner | +0.160 ns | **-0.841 ns, FAIL** (126 endpoints; lane 5's `run_q` to its `skipped` counter) |
+| Hold, fast corner | +0.040 ns | +0.050 ns |
+| `clk_sample` / `clk_fabric` skew, slow corner (budget 0.30 ns) | **0.343** / 0.265 ns | 0.260 / 0.204 ns; insertion 2.781 ns (budget 3.0) |
+| Own checks | clock report FAIL (`clk_sample` skew); floorplan, routes, scan shift, four-state and every bad input pass | all pass (floorplan, routes, clock report, scan shift, four-state) |
+| `signoff run --release` | **SIGNOFF PASS** (30 checks) | not run; record run: slack and electrical (slew 1.301 ns on 10 pins, limit 1.0) fail |
+| Power (workload, typical corner) | 73.50 mW | 79.79 mW |
 
-Release 2.0 is therefore not signed off. The base misses setup by 0.006 ns on one path, whose
-launching register has the latest clock and the capturing one an early one; a late setup pass
-tried on it (repeaters on the path's long nets) made it -0.194 ns and was taken out again
-(run 37). Open for the next layout: the base's path from the aligner to the statistics
-counters (placement of each lane's statistics near its aligner, or the trim of their clock),
-the drop's same counter paths (36 endpoints) and its second trim, which delayed
-`clk_sample` past its insertion budget while setup still failed, the sign-off runs in full with the deck's extra rules, and `make views views-check`.
-
+The base's release 2.0 passes sign-off: `signoff run signoff/ambriza_raw.toml --release` gave
+**SIGNOFF PASS** with 30 checks (run 38, with the lock compared), and its setup, hold, antenna
+and record figures are in `runs/signoff.csv`. Of its own checks the clock report fails:
+`clk_sample` spreads over 0.343 ns against the specification's 0.30 ns, a listed miss in
+`signoff/pending` (lane 4's sync detector, the far branch of its datapath clock gate, is the
+latest). The final drop is not signed off: sign-off reads -0.841 ns of setup on 126 endpoints
+where the flow's own timing read +0.04 ns, on the statistics counts whose carry chains still
+start with the counting enable (`run_q`), and 1.301 ns of slew on one net; its clock budgets
+now pass. Open for the next layout: the drop's counter paths (the taken and skipped counts,
+and the counting enable of all four), why the flow's timing misses them, the base's
+`clk_sample` skew, the sign-off runs in full with the deck's extra rules, the drop's release
+run, and `make views views-check`.
 ## Status of the deliverables
 
 - RTL (`rtl/`), reference model and case generator (`model/`), bench cases (`tests/cases/`),
@@ -228,8 +247,8 @@ the drop's same counter paths (36 endpoints) and its second trim, which delayed
   base's macro places.
 - `make signoff` builds both revisions side by side (8 and 6 threads), runs the own checks on
   each and the sign-off run of each in full.
-- `signoff/pending` lists release 2.0's misses of run 37: the base's setup, the drop's setup,
-  slew and clock report.
+- `signoff/pending` lists release 2.0's misses of run 38: the drop's setup and slew, and the
+  base's `clk_sample` skew in its own clock report.
 
 ## Known weaknesses
 
@@ -252,11 +271,19 @@ the drop's same counter paths (36 endpoints) and its second trim, which delayed
   drop's two sign-off runs, the drop's release run and the run started again). `make signoff`
   now runs at most two at once (`SIGNOFF_PARALLEL`, as in run 27), which makes its sign-off
   step about twice as long; this is not yet tried in a whole run.
-- Little of the utilization margin is left: at release 2.0's placement 50.83% on the base
-  against 51.0% and 55.40% on the drop against 55.5% (run 37), counted without the spares as the
-  specification says. The buffers of the 1.0 ns slew limit take most of it, and the flops
-  without a reset take tie cells, which `flow/scan.tcl` shares eight to a cell (without that the
-  base's placement came to 51.07%).
+- The utilization margin is thin on the drop: run 38 placed the base at 50.43% against 51.0%
+  and the drop at 55.06% against 55.5%, counted without the spares as the specification says.
+  The buffers of the 1.0 ns slew limit take most of it. The flops without a reset take tie
+  cells, and the macros' tied pins took one each, which `flow/scan.tcl` shares eight to a cell
+  (without the macro ties' sharing, a trial placement of the drop with the statistics carry
+  blocks came to 55.53%).
+- The statistics carry blocks (`stats_carry`) exist for timing alone: they keep synthesis from
+  starting the graded and ungraded counts' carry chains with the aligner's late
+  `graded_next`. A later synthesis that flattens them would bring back run 37's setup miss,
+  and they add 5,280 um2 of synthesized area.
+- The antenna pass after the ECO puts a diode beside every gate pin of a net that the router's
+  check names, not only beside the pins over the rule (8 diodes on the base's one net in
+  run 38).
 - The spare flops are clocked from the trees (144 sinks), because a flop with its clock tied
   off is an unclocked register that the constraints checks fail. They draw clock power for no
   function.
@@ -353,7 +380,7 @@ with its extra rules. A failing own check whose key stands in `signoff/pending` 
 other failure fails the target.
 
 Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `make placed-png`,
-`make routed-png`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish`,
+`make routed-png`, `make cts`, `make global-route`, `make route`, `make eco`, `make antenna`, `make finish`,
 `make clock-report`, `make route-report`, `make sim`, `make excerpts`, `make size-table`,
 `make views`, `make views-check`, `make views-check-bad`, `make integration-tables`,
 `make dropout-source`, `make dropout-function`, `make dropout-flow`, `make dropout-check-floorplan`,
