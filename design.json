@@ -26,6 +26,8 @@
     "rtl/sample_cycle_counter.sv",
     "rtl/scan_out_gate.sv",
     "rtl/start_queue.sv",
+    "rtl/stats_carry.sv",
+    "rtl/stats_window.sv",
     "rtl/sync_bits.sv",
     "rtl/wb_distributor.sv"
   ],

@@ -34,34 +34,53 @@ proc worst_load_slew {net} {
     }
     return $worst
 }
-set slew_target 0.9
-set sized 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind size] || [$inst isDoNotTouch]} {
-        continue
-    }
-    set net "NULL"
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set net [$iterm getNet]
-        }
-    }
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-        continue
-    }
-    foreach larger {2 4 8 16} {
-        if {$larger <= $size} {
+
+proc size_up_drivers {insts} {
+    set sized 0
+    foreach inst $insts {
+        if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind size] || [$inst isDoNotTouch]} {
             continue
         }
-        if {[worst_load_slew $net] <= $slew_target} {
-            break
+        set net "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
         }
-        replace_cell [get_cells [$inst getName]] sg13g2_${kind}_$larger
-        incr sized
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        foreach larger {2 4 8 16} {
+            if {$larger <= $size} {
+                continue
+            }
+            if {[worst_load_slew $net] <= 0.9} {
+                break
+            }
+            replace_cell [get_cells [$inst getName]] sg13g2_${kind}_$larger
+            incr sized
+        }
     }
+    return $sized
 }
+
+set sized [size_up_drivers [[ord::get_db_block] getInsts]]
 utl::info FLW 995 "$sized buffers and inverters sized up for slew"
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+
+# Buffers added in this pass have no wire in the extraction, so repair_design sized them on
+# their pins alone. In run 38's drop it split lane 5's run_q net for fanout (two antenna diodes
+# counted as loads) with a buf_1 that drove 208 fF of routed wire at 1.30 ns and cost its 126
+# counting paths 0.84 ns of setup. These buffers are sized again on placement estimates.
+set added {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+        lappend added $inst
+    }
+}
+estimate_parasitics -placement
+set sized [size_up_drivers $added]
+utl::info FLW 923 "[llength $added] cells added in this pass, $sized of their drivers sized up on placement estimates"
 puts "after the last repair, before routing"
 report_worst_slack -max
 report_worst_slack -min

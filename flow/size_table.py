@@ -60,7 +60,7 @@ INHERITED_MODULES = {'clock_gate'}
 
 SHARED_MODULES = {
     'ambriza_raw', 'wb_distributor', 'log_controller', 'log_ram', 'register_file', 'ahb_slave',
-    'sample_cycle_counter', 'reset_sync', 'sync_bits', 'scan_out_gate', 'clock_gate',
+    'sample_cycle_counter', 'stats_window', 'reset_sync', 'sync_bits', 'scan_out_gate', 'clock_gate',
 }
 
 LANE_PATTERN = re.compile(r'g_lane\[(\d+)\]')

@@ -94,7 +94,7 @@ module ambriza_raw #(
 
     // settings
     logic [LANES-1:0] lane_enable;
-    logic             stats_run;
+    logic [2:0]       stats_phase;
     logic [7:0]       idle_limit;
     logic [13:0]      gap_upper;
     logic [12:0]      gap_lower;
@@ -140,11 +140,26 @@ module ambriza_raw #(
     logic [LANES-1:0]      lane_locked;
     logic [LANES-1:0]      lane_overflow;
     logic [8*LANES-1:0]    lane_overruns;
-    logic [LANES-1:0]      lane_frozen;
     logic [20*LANES-1:0]   lane_taken;
     logic [20*LANES-1:0]   lane_graded;
     logic [20*LANES-1:0]   lane_skipped;
     logic [20*LANES-1:0]   lane_ungraded;
+
+    // statistics window on the sample side
+    logic       window_restart;
+    logic       window_counting;
+    logic       window_frozen_raw;
+    logic [2:0] window_phase_raw;
+
+    stats_window u_stats_window (
+        .clk     (clk_sample),
+        .rst_n   (sample_rst_n),
+        .phase   (stats_phase),
+        .restart (window_restart),
+        .counting(window_counting),
+        .frozen  (window_frozen_raw),
+        .reached (window_phase_raw)
+    );
 
     assign chain_valid[LANES] = 1'b0;
     assign chain_record[LANES] = '0;
@@ -171,7 +186,8 @@ module ambriza_raw #(
             .sample_alive       (sample_alive),
             .fabric_alive       (fabric_alive_q),
             .lane_enable        (lane_enable[index]),
-            .stats_run          (stats_run),
+            .window_restart     (window_restart),
+            .window_counting    (window_counting),
             .cfg_sync_pattern   (sync_pattern),
             .cfg_sync_mismatch  (sync_mismatch),
             .cfg_sync_window    (sync_window),
@@ -192,7 +208,6 @@ module ambriza_raw #(
             .locked             (lane_locked[index]),
             .overflow           (lane_overflow[index]),
             .overruns           (lane_overruns[8*index +: 8]),
-            .stats_frozen       (lane_frozen[index]),
             .stats_taken        (lane_taken[20*index +: 20]),
             .stats_graded       (lane_graded[20*index +: 20]),
             .stats_skipped      (lane_skipped[20*index +: 20]),
@@ -200,25 +215,27 @@ module ambriza_raw #(
         );
     end
 
-    // valid cycles of the statistics window
-    logic        counter_frozen_raw;
-    logic        counter_frozen;
+    // valid cycles and the window's report into the fabric domain
+    logic        window_frozen;
+    logic [2:0]  window_phase;
     logic [19:0] valid_cycles;
 
     sample_cycle_counter u_cycle_counter (
-        .clk_sample  (clk_sample),
-        .rst_n       (sample_rst_n),
-        .smp_valid   (smp_valid),
-        .stats_run   (stats_run),
-        .stats_frozen(counter_frozen_raw),
-        .valid_cycles(valid_cycles)
+        .clk_sample     (clk_sample),
+        .rst_n          (sample_rst_n),
+        .smp_valid      (smp_valid),
+        .window_restart (window_restart),
+        .window_counting(window_counting),
+        .valid_cycles   (valid_cycles)
     );
 
-    sync_bits u_counter_frozen_sync (
+    sync_bits #(
+        .WIDTH(4)
+    ) u_window_sync (
         .clk  (clk_fabric),
         .rst_n(fabric_rst_n),
-        .d    (counter_frozen_raw),
-        .q    (counter_frozen)
+        .d    ({window_frozen_raw, window_phase_raw}),
+        .q    ({window_frozen, window_phase})
     );
 
     // log and grade-record port
@@ -296,15 +313,15 @@ module ambriza_raw #(
         .lane_locked    (lane_locked),
         .lane_overflow  (lane_overflow),
         .lane_overruns  (lane_overruns),
-        .lane_frozen    (lane_frozen),
         .lane_taken     (lane_taken),
         .lane_graded    (lane_graded),
         .lane_skipped   (lane_skipped),
         .lane_ungraded  (lane_ungraded),
-        .counter_frozen (counter_frozen),
+        .window_frozen  (window_frozen),
+        .window_phase   (window_phase),
         .valid_cycles   (valid_cycles),
         .lane_enable    (lane_enable),
-        .stats_run      (stats_run),
+        .stats_phase    (stats_phase),
         .idle_limit     (idle_limit),
         .gap_upper      (gap_upper),
         .gap_lower      (gap_lower),

@@ -20,7 +20,8 @@ module lane #(
     input  logic        sample_alive,
     input  logic        fabric_alive,
     input  logic        lane_enable,
-    input  logic        stats_run,
+    input  logic        window_restart,
+    input  logic        window_counting,
     input  logic [23:0] cfg_sync_pattern,
     input  logic [4:0]  cfg_sync_mismatch,
     input  logic [7:0]  cfg_sync_window,
@@ -41,7 +42,6 @@ module lane #(
     output logic        locked,
     output logic        overflow,
     output logic [7:0]  overruns,
-    output logic        stats_frozen,
     output logic [19:0] stats_taken,
     output logic [19:0] stats_graded,
     output logic [19:0] stats_skipped,
@@ -74,7 +74,6 @@ module lane #(
     logic [31:0] record;
     logic        record_ready;
     logic        sample_locked;
-    logic        sample_frozen;
 
     // sample side
     lane_sample #(
@@ -116,8 +115,8 @@ module lane #(
         .buf_addr           (buffer_read_address),
         .buf_data           (buffer_read_data),
         .locked             (sample_locked),
-        .stats_run          (stats_run),
-        .stats_frozen       (sample_frozen),
+        .window_restart     (window_restart),
+        .window_counting    (window_counting),
         .stats_taken        (stats_taken),
         .stats_graded       (stats_graded),
         .stats_skipped      (stats_skipped),
@@ -206,12 +205,12 @@ module lane #(
 
     // lane status into the fabric domain
     sync_bits #(
-        .WIDTH(2)
+        .WIDTH(1)
     ) u_status_sync (
         .clk  (clk_fabric),
         .rst_n(fabric_rst_n),
-        .d    ({sample_frozen, sample_locked}),
-        .q    ({stats_frozen, locked})
+        .d    (sample_locked),
+        .q    (locked)
     );
 
 endmodule

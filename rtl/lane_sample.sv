@@ -42,8 +42,8 @@ module lane_sample #(
     output logic [7:0]  buf_addr,
     input  logic [31:0] buf_data,
     output logic        locked,
-    input  logic        stats_run,
-    output logic        stats_frozen,
+    input  logic        window_restart,
+    input  logic        window_counting,
     output logic [19:0] stats_taken,
     output logic [19:0] stats_graded,
     output logic [19:0] stats_skipped,
@@ -56,7 +56,6 @@ module lane_sample #(
     logic       match_ack_sync;
     logic       result_ack_sync;
     logic [7:0] write_pointer_sync;
-    logic       stats_run_sync;
 
     // enable and gated clocks
     logic run_q;
@@ -145,13 +144,6 @@ module lane_sample #(
         .rst_n(rst_n),
         .d    (wr_word_gray),
         .q    (write_pointer_sync)
-    );
-
-    sync_bits #(.WIDTH(1)) u_stats_run_sync (
-        .clk  (clk_sample),
-        .rst_n(rst_n),
-        .d    (stats_run),
-        .q    (stats_run_sync)
     );
 
     // One register after the synchronizer lets the datapath clock run for the edge at which
@@ -370,18 +362,18 @@ module lane_sample #(
     );
 
     lane_stats u_stats (
-        .clk        (clk_sample),
-        .rst_n      (rst_n),
-        .run        (run_q),
-        .stats_run  (stats_run_sync),
-        .y_valid    (y_valid),
-        .y_skip     (y_skip),
-        .graded_next(graded_next),
-        .frozen     (stats_frozen),
-        .taken      (stats_taken),
-        .graded     (stats_graded),
-        .skipped    (stats_skipped),
-        .ungraded   (stats_ungraded)
+        .clk            (clk_sample),
+        .rst_n          (rst_n),
+        .run            (run_q),
+        .window_restart (window_restart),
+        .window_counting(window_counting),
+        .y_valid        (y_valid),
+        .y_skip         (y_skip),
+        .graded_next    (graded_next),
+        .taken          (stats_taken),
+        .graded         (stats_graded),
+        .skipped        (stats_skipped),
+        .ungraded       (stats_ungraded)
     );
 
 endmodule

@@ -3,7 +3,7 @@
 // Settings sit in four banks, each on its own gated clock that only runs while firmware writes
 // that bank. A read in the cycle after a write to the same register returns the new value, taken
 // from hwdata, because the write lands in that same cycle. Statistics read as 0 until the sample
-// side reports them frozen for the window that was opened last, which is what makes their
+// side reports them frozen for the window that was closed last, which is what makes their
 // crossing safe. A fabric reset leaves no window opened, so they read 0 until one opened after
 // it has closed.
 module register_file #(
@@ -24,15 +24,15 @@ module register_file #(
     input  logic [LANES-1:0]    lane_locked,
     input  logic [LANES-1:0]    lane_overflow,
     input  logic [8*LANES-1:0]  lane_overruns,
-    input  logic [LANES-1:0]    lane_frozen,
     input  logic [20*LANES-1:0] lane_taken,
     input  logic [20*LANES-1:0] lane_graded,
     input  logic [20*LANES-1:0] lane_skipped,
     input  logic [20*LANES-1:0] lane_ungraded,
-    input  logic                counter_frozen,
+    input  logic                window_frozen,
+    input  logic [2:0]          window_phase,
     input  logic [19:0]         valid_cycles,
     output logic [LANES-1:0]    lane_enable,
-    output logic                stats_run,
+    output logic [2:0]          stats_phase,
     output logic [7:0]          idle_limit,
     output logic [13:0]         gap_upper,
     output logic [12:0]         gap_lower,
@@ -80,9 +80,20 @@ module register_file #(
 
     localparam logic [31:0] ID_VALUE = 32'h5241_5701;
 
+    // statistics window phase
+    function automatic logic window_open(input logic [2:0] phase);
+        return ^phase;
+    endfunction
+
+    function automatic logic [2:0] gray_next(input logic [2:0] phase);
+        logic [2:0] count;
+        count = {phase[2], ^phase[2:1], ^phase} + 3'd1;
+        return count ^ (count >> 1);
+    endfunction
+
     logic [LANES-1:0] lane_enable_q;
     logic [7:0]       idle_limit_q;
-    logic             stats_run_q;
+    logic [2:0]       stats_phase_q;
     logic [12:0]      head_gap_q;
     logic [8:0]       gap_tolerance_q;
     logic [12:0]      codeword_time_q;
@@ -161,7 +172,7 @@ module register_file #(
         if (!rst_n) begin
             lane_enable_q <= '0;
             idle_limit_q <= 8'd32;
-            stats_run_q <= 1'b0;
+            stats_phase_q <= '0;
         end else if (write_enable) begin
             if (write_address == LANE_ENABLE_WORD) begin
                 lane_enable_q <= write_data[LANES-1:0];
@@ -169,8 +180,8 @@ module register_file #(
             if (write_address == IDLE_LIMIT_WORD) begin
                 idle_limit_q <= write_data[7:0];
             end
-            if (write_address == STATS_CONTROL_WORD) begin
-                stats_run_q <= write_data[0];
+            if ((write_address == STATS_CONTROL_WORD) && (write_data[0] != window_open(stats_phase_q))) begin
+                stats_phase_q <= gray_next(stats_phase_q);
             end
         end
     end
@@ -261,33 +272,26 @@ module register_file #(
         end
     end
 
-    // A frozen flag counts only once it has been seen low after STATS_CONTROL.run was written
-    // with 1. The flag of the last window stays high for the round trip through both
-    // synchronizers while the sample side clears and restarts the counts.
-    // The sample side keeps its flags and counts through a fabric reset, and the flags'
-    // synchronizers here restart at 0, so nothing is seen low before a window has been opened
-    // since the reset. The opening write lands at the second edge after the reset at the
-    // earliest, and the flags are sampled from the edge after it, once both stages hold the
-    // sample side's value.
-    logic             window_opened_q;
-    logic [LANES:0]   window_seen_q;
-    logic [LANES-1:0] lane_counts_frozen;
-    logic             cycles_frozen;
+    // The window's phase is a 3-bit Gray count of its openings and closings, odd while it is
+    // open, so each write changes one bit as it crosses. The sample side steps its own copy
+    // through every phase in turn and reports the phase it has reached with its frozen flag.
+    // We believe the flag only for the phase that this side closed last, so a flag from an
+    // earlier window never counts, however soon a window is closed and opened again. A fabric
+    // reset restarts the phase at 0 while the sample side keeps its own, so no flag counts
+    // until a window has been opened since the reset.
+    logic window_opened_q;
+    logic counts_frozen;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             window_opened_q <= 1'b0;
-            window_seen_q <= '0;
         end else if (write_enable && (write_address == STATS_CONTROL_WORD) && write_data[0]) begin
             window_opened_q <= 1'b1;
-            window_seen_q <= '0;
-        end else if (window_opened_q) begin
-            window_seen_q <= window_seen_q | ~{counter_frozen, lane_frozen};
         end
     end
 
-    assign lane_counts_frozen = lane_frozen & window_seen_q[LANES-1:0];
-    assign cycles_frozen = counter_frozen & window_seen_q[LANES];
+    assign counts_frozen = window_opened_q && !window_open(stats_phase_q) && window_frozen
+        && (window_phase == stats_phase_q);
 
     // read mux
     logic [31:0]      register_value;
@@ -316,7 +320,7 @@ module register_file #(
                 2'd2: stats_value = lane_skipped[20*stats_lane +: 20];
                 default: stats_value = lane_ungraded[20*stats_lane +: 20];
             endcase
-            if (!lane_counts_frozen[stats_lane]) begin
+            if (!counts_frozen) begin
                 stats_value = '0;
             end
         end
@@ -404,11 +408,11 @@ module register_file #(
             TIMESTAMP_WORD: register_value = timestamp;
             STATUS_WORD: register_value = status_word;
             STATS_CONTROL_WORD: begin
-                register_value[0] = stats_run_q;
+                register_value[0] = window_open(stats_phase_q);
                 writable_mask[0] = 1'b1;
             end
-            STATS_STATUS_WORD: register_value[0] = (&lane_counts_frozen) && cycles_frozen;
-            STATS_VALID_CYCLES_WORD: register_value[19:0] = cycles_frozen ? valid_cycles : 20'd0;
+            STATS_STATUS_WORD: register_value[0] = counts_frozen;
+            STATS_VALID_CYCLES_WORD: register_value[19:0] = counts_frozen ? valid_cycles : 20'd0;
             default: begin
                 if ((read_address[8:3] == 6'b000100) && (32'(status_lane) < LANES)) begin
                     register_value[7:0] = lane_overruns[8*status_lane +: 8];
@@ -426,7 +430,7 @@ module register_file #(
         ? (write_data & writable_mask) : register_value;
 
     assign lane_enable = lane_enable_q;
-    assign stats_run = stats_run_q;
+    assign stats_phase = stats_phase_q;
     assign idle_limit = idle_limit_q;
     assign gap_upper = gap_upper_q;
     assign gap_lower = gap_lower_q;
@@ -448,14 +452,14 @@ module register_file #(
     for (genvar lane = 0; lane < LANES; lane++) begin : g_counts_held
         counts_held : assert property (
             @(posedge clk) disable iff (!rst_n)
-            lane_counts_frozen[lane] |-> $stable({lane_taken[20*lane +: 20], lane_graded[20*lane +: 20],
-                                                 lane_skipped[20*lane +: 20], lane_ungraded[20*lane +: 20]})
+            counts_frozen |-> $stable({lane_taken[20*lane +: 20], lane_graded[20*lane +: 20],
+                                       lane_skipped[20*lane +: 20], lane_ungraded[20*lane +: 20]})
         );
     end
 
     valid_cycles_held : assert property (
         @(posedge clk) disable iff (!rst_n)
-        cycles_frozen |-> $stable(valid_cycles)
+        counts_frozen |-> $stable(valid_cycles)
     );
 
 endmodule

@@ -3,23 +3,14 @@ module sample_cycle_counter (
     input  logic        clk_sample,
     input  logic        rst_n,
     input  logic        smp_valid,
-    input  logic        stats_run,
-    output logic        stats_frozen,
+    input  logic        window_restart,
+    input  logic        window_counting,
     output logic [19:0] valid_cycles
 );
 
-    logic       run_sync;
-    logic       running_q;
+    logic       restart_q;
+    logic       counting_q;
     logic [2:0] valid_delay_q;
-
-    sync_bits #(
-        .WIDTH(1)
-    ) u_run_sync (
-        .clk  (clk_sample),
-        .rst_n(rst_n),
-        .d    (stats_run),
-        .q    (run_sync)
-    );
 
     // delayed to the depth at which the lanes count their slots
     always_ff @(posedge clk_sample or negedge rst_n) begin
@@ -30,25 +21,22 @@ module sample_cycle_counter (
         end
     end
 
+    // window controls, taken at the same depth as in the lanes
     always_ff @(posedge clk_sample or negedge rst_n) begin
         if (!rst_n) begin
-            running_q <= 1'b0;
-            stats_frozen <= 1'b0;
+            restart_q <= 1'b0;
+            counting_q <= 1'b0;
         end else begin
-            running_q <= run_sync;
-            if (run_sync && !running_q) begin
-                stats_frozen <= 1'b0;
-            end else if (!run_sync && running_q) begin
-                stats_frozen <= 1'b1;
-            end
+            restart_q <= window_restart;
+            counting_q <= window_counting;
         end
     end
 
     // no reset, as for the lane counts
     always_ff @(posedge clk_sample) begin
-        if (run_sync && !running_q) begin
+        if (restart_q) begin
             valid_cycles <= '0;
-        end else if (run_sync && running_q) begin
+        end else if (counting_q) begin
             valid_cycles <= valid_cycles + {19'd0, valid_delay_q[2]};
         end
     end

@@ -994,6 +994,61 @@ module ambriza_raw_tb;
             fail($sformatf("STATS_STATUS reads 0x%08h after a short statistics window closed", value));
     endtask
 
+    int stats_close_open = 0;
+
+    // A window of 120 cycles is closed and opened again with `gap` idle cycles between the two
+    // writes, and STATS_STATUS and the counts are read in the 16 cycles after the opening write.
+    // The sample side still shows the old window's counts and flags then. Once the short new
+    // window has closed, its counts must be its own, which are far below the old window's.
+    task automatic stats_close_open_round(input int gap);
+        int slots [16];
+        logic [31:0] value;
+        logic [31:0] cycles;
+        logic [31:0] counts [4];
+        longint opened;
+        longint closed;
+        longint bound;
+        ahb_write(ADDR_STATS_CONTROL, 32'd1);
+        wait_fabric_cycles(120);
+        xfer_clear();
+        void'(add_write(ADDR_STATS_CONTROL, 32'd0));
+        for (int i = 0; i < gap; i++)
+            void'(xfer_add(ADDR_ID, 1'b0, '0, 3'd2, HTRANS_IDLE, 1'b1));
+        void'(add_write(ADDR_STATS_CONTROL, 32'd1));
+        for (int i = 0; i < 8; i++) begin
+            slots[2 * i] = add_read(ADDR_STATS_STATUS);
+            slots[2 * i + 1] = add_read(ADDR_LANE_TAKEN + 12'(16 * (i % LANES)));
+        end
+        opened = fabric_cycle_now();
+        ahb_run();
+        foreach (slots[i]) begin
+            if (xfer_rdata[slots[i]] !== '0)
+                fail($sformatf("read 0x%03h, %0d reads after a window was closed and opened again %0d cycles apart, gave 0x%08h, expected 0",
+                               xfer_addr[slots[i]], i + 1, gap + 1, xfer_rdata[slots[i]]));
+        end
+        ahb_write(ADDR_STATS_CONTROL, 32'd0);
+        closed = fabric_cycle_now();
+        poll_stats_frozen(40, value);
+        if (value !== 32'd1) begin
+            fail($sformatf("STATS_STATUS reads 0x%08h after the reopened window closed", value));
+            return;
+        end
+
+        // counts of the new window alone
+        ahb_read(ADDR_STATS_VALID_CYCLES, cycles);
+        bound = ((closed - opened + 4) * 10000) / 6944 + 4;
+        if (cycles > bound)
+            fail($sformatf("STATS_VALID_CYCLES reads %0d after a window of %0d fabric cycles, above %0d",
+                           cycles, closed - opened, bound));
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int word = 0; word < 4; word++)
+                ahb_read(ADDR_LANE_TAKEN + 12'(16 * lane + 4 * word), counts[word]);
+            if (counts[0] > cycles || counts[1] + counts[2] + counts[3] != counts[0])
+                fail($sformatf("lane %0d counts %0d taken, %0d graded, %0d skipped, %0d ungraded in a window of %0d valid cycles",
+                               lane, counts[0], counts[1], counts[2], counts[3], cycles));
+        end
+    endtask
+
     task automatic run_case();
         longint cycle;
         longint reset_start;
@@ -1037,6 +1092,11 @@ module ambriza_raw_tb;
                          && next_register_write() > cycle + 60 && next_checked_read() > cycle + 60) begin
                 stats_reopen_round(stats_reopen == 0 ? 8 : stats_reopen, stats_reopen > 0);
                 stats_reopen++;
+            end else if (flags[FLAG_STATS_REOPEN] && stats_reopen > 8 && stats_close_open < 2
+                         && cycle < stats_open_cycle - 300
+                         && next_register_write() > cycle + 235 && next_checked_read() > cycle + 235) begin
+                stats_close_open_round(stats_close_open);
+                stats_close_open++;
             end else if (stats_state == 0 && stats_open_cycle >= 0 && cycle >= stats_open_cycle) begin
                 ahb_write(ADDR_STATS_CONTROL, 32'd1);
                 stats_state = 1;
@@ -1062,6 +1122,8 @@ module ambriza_raw_tb;
             fail("the statistics window did not close within the traffic");
         if (flags[FLAG_STATS_REOPEN] && stats_reopen <= 8)
             fail($sformatf("only %0d of 9 short statistics windows ran before the main one", stats_reopen));
+        if (flags[FLAG_STATS_REOPEN] && stats_close_open < 2)
+            fail($sformatf("only %0d of 2 closed and reopened statistics windows ran before the main one", stats_close_open));
 
         drain_records();
         if (flags[FLAG_STATS])
