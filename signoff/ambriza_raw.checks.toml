@@ -65,9 +65,9 @@ reason = "Lane enable bit, which firmware may write at any time, also low for a 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.stats_run"]
-to = ["g_lane[*].u_lane.u_sample.u_stats_run_sync.stage1_q", "u_cycle_counter.u_run_sync.stage1_q"]
-reason = "Statistics run bit, a level that opens and closes the counting window."
+from = ["u_registers.stats_phase_q"]
+to = ["u_stats_window.u_phase_sync.stage1_q"]
+reason = "Phase of the statistics window, a 3-bit Gray count that moves by one step at each write that opens or closes the window. Writes land at least one fabric cycle (10 ns) apart, well above the 6.9 ns bound on the path, so the synchronizer takes either the old or the new phase, and the stepper in u_stats_window walks through any phase that it missed."
 
 # Match and result handshakes
 [[crossing]]
@@ -91,15 +91,15 @@ reason = "4-phase acknowledge of the result handshake, held until the request fa
 # Lane status
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_lane.u_sample.u_aligner.locked", "g_lane[*].u_lane.u_sample.u_stats.frozen"]
+from = ["g_lane[*].u_lane.u_sample.u_aligner.locked"]
 to = ["g_lane[*].u_lane.u_status_sync.stage1_q"]
-reason = "Lock and statistics-frozen levels of each lane, read as status."
+reason = "Lock level of each lane, read as status."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cycle_counter.stats_frozen"]
-to = ["u_counter_frozen_sync.stage1_q"]
-reason = "Frozen level of the valid-cycle counter."
+from = ["u_stats_window.report_out_q"]
+to = ["u_window_sync.stage1_q"]
+reason = "Frozen flag of the statistics window and the Gray phase that the sample side has reached. The phase moves by one step a sample cycle (6.9 ns), so its bits change one at a time, except as a sample reset ends, when it takes the register file's phase with the flag low and at least two cycles before the flag can rise. The register file believes the flag only with a closed phase equal to its own, which a flag and phase caught between two values never are: the flag falls as the phase steps into an open phase and rises as it steps into a closed one."
 
 # Buffer write pointer
 # Synthesis merges Gray bit 7 with bit 7 of the binary word address, which is the same
@@ -139,13 +139,13 @@ reason = "The taps load TAP_INIT once, at the edge at which the output of u_enab
 scheme = "qualified"
 from = ["g_lane[*].u_lane.u_sample.u_stats.taken", "g_lane[*].u_lane.u_sample.u_stats.graded", "g_lane[*].u_lane.u_sample.u_stats.skipped", "g_lane[*].u_lane.u_sample.u_stats.ungraded"]
 to = ["u_ahb.hrdata"]
-reason = "The counters stop when the window closes and have no reset, so they change only as a window opens or counts. A sample reset clears the frozen flag and leaves the counts as they were. The register file returns them only while it takes the frozen bit of u_status_sync as set for the window opened last, and 0 otherwise."
+reason = "The counters have no reset and change only when u_stats_window clears them as it steps into an open phase, or counts while the phase holds. Their last change comes one sample edge before the window's report shows the closed phase with the frozen flag. A sample reset clears the flag and leaves the counts as they were for at least four sample edges. The register file returns them only while the output of u_window_sync shows the flag set with the phase that the register file closed last, and 0 otherwise."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cycle_counter.valid_cycles"]
 to = ["u_ahb.hrdata"]
-reason = "The counter stops when the window closes and has no reset, as the lanes' counts. The register file returns it only while it takes the output of u_counter_frozen_sync as set for the window opened last, and 0 otherwise."
+reason = "The counter takes the window's controls at the same depth as the lanes and has no reset, as the lanes' counts. The register file returns it only while the output of u_window_sync shows the frozen flag with the phase that the register file closed last, and 0 otherwise."
 
 # Scan
 [[inserted]]

@@ -996,7 +996,7 @@ module ambriza_raw_tb;
 
     int stats_close_open = 0;
 
-    // A window of 120 cycles is closed and opened again with `gap` idle cycles between the two
+    // A window of 100 cycles is closed and opened again with `gap` idle cycles between the two
     // writes, and STATS_STATUS and the counts are read in the 16 cycles after the opening write.
     // The sample side still shows the old window's counts and flags then. Once the short new
     // window has closed, its counts must be its own, which are far below the old window's.
@@ -1009,7 +1009,7 @@ module ambriza_raw_tb;
         longint closed;
         longint bound;
         ahb_write(ADDR_STATS_CONTROL, 32'd1);
-        wait_fabric_cycles(120);
+        wait_fabric_cycles(100);
         xfer_clear();
         void'(add_write(ADDR_STATS_CONTROL, 32'd0));
         for (int i = 0; i < gap; i++)
@@ -1094,7 +1094,7 @@ module ambriza_raw_tb;
                 stats_reopen++;
             end else if (flags[FLAG_STATS_REOPEN] && stats_reopen > 8 && stats_close_open < 2
                          && cycle < stats_open_cycle - 300
-                         && next_register_write() > cycle + 235 && next_checked_read() > cycle + 235) begin
+                         && next_register_write() > cycle + 215 && next_checked_read() > cycle + 215) begin
                 stats_close_open_round(stats_close_open);
                 stats_close_open++;
             end else if (stats_state == 0 && stats_open_cycle >= 0 && cycle >= stats_open_cycle) begin
