@@ -295,9 +295,10 @@ read 0 from the first read after the write, whose address phase may be the
 write's data phase. Writing 0 closes the window. Once every lane and the
 valid-cycle counter have stopped, ``STATS_STATUS`` reads 1 and the counts hold
 still until the next window opens. The counts read 0 while ``STATS_STATUS``
-is 0. A window must be open for at least 4 fabric cycles and for less than
-2^20 sample cycles. After a shorter window ``STATS_STATUS`` and the counts may
-read 0 until the next window closes. For every lane, graded, skipped and
+is 0. This holds however soon a window is closed and opened again, back to
+back writes included. A window must be open for less than 2^20 sample
+cycles. One of only a few fabric cycles may count nothing, since the sample
+side can see it only after it has closed. For every lane, graded, skipped and
 ungraded add up to taken, and a disabled lane takes nothing. The throughput
 figure is the sum of ``TAKEN`` over the enabled lanes divided by the number
 of enabled lanes times ``STATS_VALID_CYCLES``.

@@ -113,8 +113,9 @@ Lane configuration                    ``lane_settings``, the settings and datapa
 Slot statistics                       ``lane_stats`` with its ``stats_carry`` blocks
 Shared                                ``wb_distributor``, ``log_controller``,
                                       ``log_ram``, ``register_file``, ``ahb_slave``,
-                                      ``sample_cycle_counter``, ``reset_sync``,
-                                      ``scan_out_gate`` and the top level's own
+                                      ``sample_cycle_counter``, ``stats_window``,
+                                      ``reset_sync``, ``scan_out_gate`` and the
+                                      top level's own
                                       synchronizers, timestamp and alive registers
 ====================================  ==================================================
 
@@ -443,34 +444,52 @@ decision of stage 3 is known. Every valid or dropped slot counts as taken, a
 dropped one as skipped, a graded one as graded, and the rest as ungraded, so
 the four always add up. A stopped lane counts nothing. A shared counter
 counts the cycles with ``smp_valid`` high at the same pipeline depth. The
-counts are 20 bits wide, clear when the synchronized run bit rises, and
-freeze when it falls. The frozen flag crosses back to the fabric side and
-qualifies the reads there. The counts have no reset and change only as a
-window opens or counts, so the fabric side never reads a count that changes
-under it, not even while a sample reset clears the frozen flag and the
-fabric side still sees it high. Until the first window after power-up the
-counts hold no defined value, and the cleared flag makes them read 0.
+counts are 20 bits wide and have no reset. Until the first window after
+power-up they hold no defined value, and the register file returns 0 for
+them.
 
-When a window opens, the frozen flag of the last window is still high on the
-fabric side for the round trip through both synchronizers, about five fabric
-cycles, while the counts clear and start again. The register file therefore
-believes a lane's flag, and the valid-cycle counter's, only once it has seen
-that flag low after the write that opened the window. Firmware must keep a
-window open for at least 4 fabric cycles, or the flags may never be seen low
-and the counts then read 0 until the next window.
+The register file keeps the window's phase (``stats_phase_q``), a 3-bit Gray
+count that moves one step at each write that opens or closes the window and
+is odd while the window is open. So each write changes one bit, and the
+phase crosses through an ordinary synchronizer. One block on the sample side
+(``stats_window``) follows it. It steps its own copy of the phase one step a
+cycle until the two match, so it passes through every phase in turn, even
+when a window was closed and opened again before it could see the gap.
+Stepping into an open phase clears the counts, which then count while the
+phase holds, and stepping into a closed phase freezes them. The lanes and the
+valid-cycle counter take these controls one edge later, at the same depth.
 
-A fabric reset leaves the sample side's counts and frozen flags as they were,
-but the flags' synchronizers in the register file restart at 0, which would
-pass for a flag seen low. The register file therefore believes no flag until
-a window has been opened since the reset (``window_opened_q``, set by a write
-of 1 to ``STATS_CONTROL``), and a window that ended before the reset, or was
-cut by it, never reads as closed. This holds with no margin. The AHB slave
-lands a register write one edge after its address phase, so the earliest
-opening write is taken at edge 3 after the reset and lands at edge 4
-(*Ambriza-RAW interface*, section "Resets"). The flags are first sampled at
-edge 5, and from edge 4 both synchronizer stages hold the sample side's
-value. A write that landed one edge earlier would take the stages' reset
-value for a flag seen low.
+The block reports the phase that it has reached, with a frozen flag, back to
+the fabric side, two edges after each step, so that the report shows a
+closed phase only once the last count has changed. The register file
+believes the flag only while its own phase is closed and equal to the phase
+reported. A flag left over from an earlier window carries an earlier phase,
+so it is never believed, however soon a window is closed and opened again.
+For example, a window closed at fabric edge N and opened again at N + 1 moves
+the phase from 1 to 2 to 3 (in count order). The sample side may still
+report 1 with the flag low, or 2 with it high, for a few cycles, and the
+counts then clear and start again, but the register file waits for a report
+of 4, its next closed phase, which comes only after it has closed the new
+window. To reach the same phase again, the fabric side would have to move
+eight steps ahead of the report, one write a cycle, within the round trip of
+about five fabric cycles.
+
+A sample reset clears the flag and the block's copy of the phase. For the
+first three edges after the reset the block takes the synchronized phase as it
+comes, one step short of it when it is open, and acts on nothing. A window
+open across the reset therefore clears and counts from the release, and one
+that closed before or during the reset is never frozen and reads 0 until the
+next window closes. The counts stay as they were for at least four edges
+after the release, so the fabric side, which may still see the flag for two
+of its edges, never reads a count that changes under it.
+
+A fabric reset restarts the register file's phase at 0, while the sample side
+keeps its counts, its flag and its own phase, and then walks to 0. The
+register file therefore believes no flag until a window has been opened
+since the reset (``window_opened_q``, set by a write of 1 to
+``STATS_CONTROL``). The first window after the reset closes at phase 2 at the
+earliest, at fabric edge 5 after the reset, by which time the sample side has
+long since walked away from any phase that it reported before the reset.
 
 Fabric side of a lane
 =====================
@@ -692,10 +711,10 @@ result tag, count, energy     sample  fabric  qualified by ``result_req``, no
 result complete, overrun      sample  fabric  qualified by ``result_req``, no
                                               reset
 ``locked``                    sample  fabric  synchronizer, status
-``stats_run``                 fabric  sample  synchronizer
-``stats_frozen``              sample  fabric  synchronizer
-statistics counters           sample  fabric  qualified by ``stats_frozen`` of
-                                              the window opened last, no reset
+``stats_phase_q``             fabric  sample  synchronizer, Gray
+window report (flag, phase)   sample  fabric  synchronizer, Gray phase
+statistics counters           sample  fabric  qualified by the report of the
+                                              phase closed last, no reset
 ============================  ======  ======  ==================================
 
 The settings and ``TAP_INIT`` are static by rule while they are taken.
@@ -739,9 +758,9 @@ Sample reset alone
   has been matched again. A result taken in the edges after the reset asserts
   therefore carries its own tag, count and energy.
 
-  The frozen flags clear, so ``STATS_STATUS`` and the counts read 0 once the
-  fabric side has seen that. A window open across the reset counts again from
-  the release, because the run bit rises through a cleared synchronizer.
+  The window's frozen flag clears, so ``STATS_STATUS`` and the counts read 0
+  once the fabric side has seen that. A window open across the reset counts
+  again from the release (section "Statistics").
 
 Fabric reset alone
   The start queues, buffer write pointers, sequence numbers, log pointers,
@@ -1713,9 +1732,9 @@ Size, scan and timing
 
 Scan sets the budget. Run 9's synthesized netlist holds 4,821 sample-domain
 flops in 13 chains and 3,957 fabric-domain flops in 11. The base has gained
-8 fabric flops since (the statistics flags seen low and the flag of a window
-opened since the fabric reset) and 12 sample flops (two a lane that close
-the handshakes after a stop). At 400 flops a chain the sample chains can
+12 sample flops (two a lane that close the handshakes after a stop), and
+the statistics window of release 2.0 (section "Statistics") took 11 fabric
+flops out and added 9 sample flops. At 400 flops a chain the sample chains can
 take 367 more flops, 61 a lane. Moving a chain to the sample domain does not
 help, because 10 fabric chains hold only 4,000 flops against the drop's
 4,145. The 24 scan ports are pins, which the drop keeps. This is why the
@@ -2307,7 +2326,13 @@ workload          All six lanes graded on a continuous stream,     R6, S6
                   frozen, with reads of a count,
                   ``STATS_VALID_CYCLES`` and ``STATS_STATUS``
                   at cycle 1 to 8 after the opening write. All
-                  must read 0.
+                  must read 0. Then two windows of 100 cycles
+                  are closed and opened again by back-to-back
+                  writes and with one idle cycle between them.
+                  ``STATS_STATUS`` and the counts read in the 16
+                  cycles after the opening write must be 0, and
+                  once the new window has closed its counts must
+                  add up and fit its own length.
 sample_reset      ``rst_sample_n`` alone for 20 us in              R1, R2,
                   mid-traffic. ``wb_ready`` stays high, later      R4, S4
                   records are exact, and a transfer comes in the

@@ -31,24 +31,8 @@ dropout-function: dropout-source
 # names its files from the project's root, as sign-off reads it.
 DROPOUT_FLOW_STAGE ?= finish
 DROPOUT_FLOW_THREADS ?= 6
-# The drop's ECO adds a setup pass on a new extraction, with repeaters on nets of failing paths
-# whose load lies over 600 um from the driver, and trims the clock again after it, before hold
-# passes alone (see the ECO in flow/flow.mk). Run 16's drop missed setup by 0.226 ns on a
-# 2.7 mm net after the first repair's reroute, and its clk_sample skew budget after the passes
-# that followed the only trim. Each pass after a trim routes the clock nets with a non-default
-# rule again; on run 20's base one such reroute alone moved clk_sample's skew from 0.228 to
-# 0.262 ns. So both of the drop's trims (make passes its settings to every pass) keep a window
-# of 0.18 ns, and 0.12 ns of the 0.30 ns budget is left for the passes after them; the base's
-# one trim keeps 0.22 ns.
-# Both of the drop's trims count each buffer at the delay that run 24 measured (0.13 ns a buf_4,
-# 0.12 ns a buf_2) and delay no group past 2.90 ns, the latest register before the first trim
-# (2.902 ns), so that the passes after them, which moved untouched registers by up to 0.06 ns
-# in run 24, leave the latest within the 3.0 ns insertion budget. The late setup pass buffers
-# every clock-gate enable with less than 0.30 ns of slack, which its repair does not see and the
-# second trim's window of 0.18 ns can take (flow/late_setup.tcl, flow/clock_trim.tcl).
+# The drop's ECO takes the same late passes and settings as the base's (flow/flow.mk).
 DROPOUT_FLOW_ARGS = FLOW_WORK=$(CURDIR)/build/flow_dropout FLOW_VARIANT=dropout FLOW_THREADS=$(DROPOUT_FLOW_THREADS) \
-    ECO_LATE=1 LATE_SETUP_SPAN=600 CLOCK_TRIM_WINDOW_NS=0.18 \
-    CLOCK_TRIM_CELL_NS="0.13 0.12" CLOCK_TRIM_CEILING_NS=2.90 LATE_GATE_MARGIN=0.30 \
     DESIGN_JSON=$(DROPOUT_SOURCE)/design.json \
     VERILOG_FILES="$$(python3 -c "import json; print(' '.join('$(CURDIR)/' + f for f in json.load(open('$(DROPOUT_SOURCE)/design.json'))['files']))")"
 dropout-flow: dropout-source

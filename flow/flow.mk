@@ -32,7 +32,28 @@ ECO_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/extract.tcl flow/ec
 ANTENNA_INPUTS := flow/antenna_diodes.tcl flow/eco_route.tcl flow/extract.tcl flow/eco_detail_route.tcl flow/check_routes.py
 FINISH_INPUTS := flow/config.mk flow/late.mk flow/route.mk
 
-# The final drop's late passes (ECO_LATE = 1) add their scripts and settings to its ECO inputs.
+# Late passes of the ECO, on both revisions (see the ECO below). A setup pass on a new
+# extraction puts repeaters on nets of failing paths whose load lies over 600 um from the driver,
+# and the clock is trimmed again after it, before hold passes alone. Each pass after a trim
+# routes the clock nets with a non-default rule again; on run 20's base one such reroute alone
+# moved clk_sample's skew from 0.228 to 0.262 ns, and in run 38's base, which trimmed only once,
+# the three passes after the trim left it at 0.343 ns against the budget of 0.30 ns. So both
+# trims keep a window of 0.18 ns, and 0.12 ns of the budget is left for the passes after them.
+# Both count each buffer at the delay that run 24 measured (0.13 ns a buf_4, 0.12 ns a buf_2)
+# and delay no group past 2.90 ns, the latest register before the first trim in run 24's drop
+# (2.902 ns), so that the passes after them, which moved untouched registers by up to 0.06 ns
+# in run 24, leave the latest within the 3.0 ns insertion budget. The late setup pass buffers
+# every clock-gate enable with less than 0.30 ns of slack, which its repair does not see and the
+# second trim's window can take (flow/late_setup.tcl, flow/clock_trim.tcl).
+ECO_LATE ?= 1
+LATE_SETUP_SPAN ?= 600
+CLOCK_TRIM_WINDOW_NS ?= 0.18
+CLOCK_TRIM_CELL_NS ?= 0.13 0.12
+CLOCK_TRIM_CEILING_NS ?= 2.90
+LATE_GATE_MARGIN ?= 0.30
+export ECO_LATE LATE_SETUP_SPAN CLOCK_TRIM_WINDOW_NS CLOCK_TRIM_CELL_NS CLOCK_TRIM_CEILING_NS LATE_GATE_MARGIN
+
+# The late passes add their scripts and settings to the ECO inputs.
 ifneq ($(ECO_LATE),)
 ECO_INPUTS += flow/late_setup.tcl flow/late_hold.tcl $(if $(ECO_LATE_SKEW),flow/late_skew.tcl)
 # The second trim comes after the last setup repair, so it delays no register group by more

@@ -154,14 +154,15 @@ build and CI, and run only there: `flow/metal.mk`, `flow/metal_layout.mk`,
 ## Release 2.0
 
 Release 2.0 keeps release 1.1's spare islands and margins, carries release 1.2's `TAP_HOLD`
-reset value (0x04) in the RTL, and mends four design faults that both revisions had:
+reset value (0x04) in the RTL, and mends five design faults that both revisions had:
 
 | Fault | Mend | Test that fails on release 1.x RTL |
 |---|---|---|
 | A `LANE_ENABLE` bit low for one or two fabric cycles while the lane's match request crossed could leave a grading entry that no rule closed, so the lane sent no record until firmware cleared the bit again | A stopped lane keeps its match request up until the answer, answers a hit it can no longer grade and the codeword it was grading with a not-verified result (count and energy 0), and asks for no match until both handshakes have closed (`rtl/lane_aligner.sv`) | `enable_midstream`: pulses of 1 to 6 fabric cycles across lane 0's match requests and lane 3's results |
 | A sample reset cleared the result data asynchronously while the start queue could still load it, and the statistics counts while the register file believed them frozen | The result data and the statistics counts have no reset and change only when a new result is formed or a window opens | `sample_reset`, with assertions at the fabric side that a result's data and frozen counts hold while they may be sampled (`result_held`, `counts_held`, `valid_cycles_held`) |
 | A lane 256 words or more behind the writer after a pause of `smp_valid` read overwritten words and reported no overrun | The bit feeder checks its distance in every cycle while words of the codeword remain (`rtl/lane_bit_feeder.sv`) | `write_pauses`: a pause that leaves every lane about 300 words behind |
-| After a fabric reset, `STATS_STATUS` read 1 and the counts read the last window's values | A frozen flag counts only once a window has been opened since the fabric reset (`rtl/register_file.sv`) | `fabric_reset` and `ahb` |
+| After a fabric reset, `STATS_STATUS` read 1 and the counts read the last window's values | No frozen flag counts until a window has been opened since the fabric reset, and then only with the phase that the register file closed last (`rtl/register_file.sv`) | `fabric_reset` and `ahb` |
+| A window closed and opened again within two fabric cycles read counts that were still changing (2 at the third edge after back-to-back writes), because the register file took the old window's flag for the new one | The window's phase crosses as a 3-bit Gray count, one sample-side block (`rtl/stats_window.sv`) steps through every phase and reports the phase it reached with the frozen flag, and the register file believes the flag only for the phase it closed last | `workload`: windows closed and opened again by back-to-back writes and with one idle cycle between them, read in the 16 cycles after the opening write; the old RTL stops at `valid_cycles_held` |
 
 The crossing declarations of the lane enable, the buffer write pointer and the result data
 state the reasons that the RTL now keeps (`signoff/ambriza_raw.checks.toml`). The result
@@ -172,10 +173,10 @@ Run 37, the first layout of both revisions, missed setup on both on the path fro
 aligner to its statistics counters, which the placer puts at the die's west edge beside the
 register file. Release 2.0 therefore also changes, for timing alone:
 
-- `rtl/lane_stats.sv`: the graded and ungraded counts take their carries from a block that
-  synthesis keeps whole (`stats_carry`), so that the aligner's late `graded_next` meets each
-  bit at its last gates; the sums are unchanged (2.99 against 4.44 ns from `graded_next` to the
-  counters on the synthesized netlist).
+- `rtl/lane_stats.sv`: each of the four counts takes its carries from a block that synthesis
+  keeps whole (`rtl/stats_carry.sv`), so that the aligner's late `graded_next` and the counting
+  enable meet each bit at its last gates; the sums are unchanged (2.99 against 4.44 ns from
+  `graded_next` to the counters on the synthesized netlist).
 - `flow/scan.tcl`: one tie cell holds up to eight neighbouring pins of a macro (1,337 tie
   cells fewer), which pays for the carry blocks' area.
 - `flow/antenna_diodes.tcl`: a pass after the ECO puts diodes on a net that the ECO's own
