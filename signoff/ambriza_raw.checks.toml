@@ -65,9 +65,9 @@ reason = "Lane enable bit, which firmware may write at any time, also low for a 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.stats_phase_q"]
+from = ["stats_phase", "u_registers.stats_phase"]
 to = ["u_stats_window.u_phase_sync.stage1_q"]
-reason = "Phase of the statistics window, a 3-bit Gray count that moves by one step at each write that opens or closes the window. Writes land at least one fabric cycle (10 ns) apart, well above the 6.9 ns bound on the path, so the synchronizer takes either the old or the new phase, and the stepper in u_stats_window walks through any phase that it missed."
+reason = "Phase of the statistics window (the register file's stats_phase_q, which synthesis names after the port that it drives), a 3-bit Gray count that moves by one step at each write that opens or closes the window. Writes land at least one fabric cycle (10 ns) apart, well above the 6.9 ns bound on the path, so the synchronizer takes either the old or the new phase, and the stepper in u_stats_window walks through any phase that it missed."
 
 # Match and result handshakes
 [[crossing]]
