@@ -1148,9 +1148,8 @@ the routed ``clk_sample`` registers spread over 0.362 ns: lane 4's datapath gate
 registers over 1.4 mm, and its far branch arrived 0.25 ns after its near ones. The first pass
 of the routed ECO therefore trims the tree on the extracted wires at the slow corner. A branch
 cannot be made faster, so each subgroup, or each branch below it, whose earliest register lies
-more than 0.22 ns below the latest register of its clock gets one or two buffers at its root
-(sg13g2_buf_2 for about 0.07 ns, sg13g2_buf_4 for about 0.11 ns). The window leaves 0.08 ns of
-the skew budget for the routes that the trim changes. Each SRAM clock pin then gets buffers
+more than 0.18 ns below the latest register of its clock gets one or two buffers at its root
+(sg13g2_buf_2 or sg13g2_buf_4, at the delays given below). Each SRAM clock pin then gets buffers
 where the register mean, counted with the trim's delays, leaves it more than 0.06 ns over its
 lead. The repair and the shift-mode hold pass follow on the trimmed tree.
 
@@ -1158,26 +1157,25 @@ Every ECO pass routes the clock nets with a non-default rule again, whole, and e
 reroute moves the arrivals below them: on run 20's base one reroute of those nets alone took
 ``clk_sample`` from 0.228 to 0.262 ns of skew. The final drop's tree is wider, and in run 16
 the two passes after its trim moved untrimmed groups up to 0.104 ns earlier (0.348 ns of
-skew). The drop's ECO therefore adds late passes after the shift-mode hold pass: a setup pass
+skew), and in run 38 the base's, with one trim, ended at 0.343 ns. The ECO of both revisions
+therefore adds late passes after the shift-mode hold pass: a setup pass
 on a new extraction, which puts repeaters on the nets of failing paths whose load lies more
 than 600 um from the driver and repairs setup with the registers held; the trim again; and a
-hold pass in each mode, which adds buffers on data pins and resizes nothing. Both of the
-drop's trims keep a window of 0.18 ns, so that 0.12 ns of the budget is left for the passes
-that follow them. The second trim comes after the last setup repair, so it
+hold pass in each mode, which adds buffers on data pins and resizes nothing. Both trims keep
+a window of 0.18 ns, so that 0.12 ns of the budget is left for the passes that follow them. The second trim comes after the last setup repair, so it
 delays no group by more than the worst setup slack of the paths that the
 group's registers launch, less 0.15 ns (0.05 ns up to release 1.0; the margins of
 release 1.1 below): in run 23 the uncapped trim delayed
 aligner registers by 0.125 ns and took their paths to the grader's clock gate,
 which is clocked 1.3 ns earlier in the tree, from +0.07 to -0.06 ns. A group
 held back in whole is trimmed branch by branch below it under the same rule.
-The drop's two trims count each buffer at the delay that run 24 measured on its routed and
+The two trims count each buffer at the delay that run 24 measured on the drop's routed and
 extracted database, 0.13 ns for an sg13g2_buf_4 and 0.12 ns for an sg13g2_buf_2 (0.11 and
 0.07 ns had been taken, and every trimmed group came out later than planned, the latest
 ``clk_sample`` register at 3.051 ns), and they delay no group past 2.90 ns, the latest
-register before the first trim, counted from the group's latest register. The base's trim
-keeps its first estimates. The repair does not take the clock gating checks on the gates'
+register before the first trim, counted from the group's latest register. The repair does not take the clock gating checks on the gates'
 enables as endpoints, and a gate is clocked about 1.1 ns ahead of the registers that launch
-its enable; so the drop's late setup pass puts an sg13g2_buf_8 beside the driver of each
+its enable; so the late setup pass puts an sg13g2_buf_8 beside the driver of each
 clock-gate enable whose path has less than 0.30 ns of slack, more than the second trim's
 window.
 The late setup pass also puts repeaters (``sg13g2_buf_16``, one for each 1.25 mm) on every

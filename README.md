@@ -224,7 +224,7 @@ run, and `make views views-check`.
 - Routing: global route with repair, detailed route with antenna repair, and three ECO passes on
   the routed database, each on extraction scaled per corner as sign-off scales it: clock trim,
   repair with margins (`flow/eco.tcl`) and a shift-mode hold pass (`flow/shift_hold.tcl`).
-  The final drop adds four late passes: setup with repeaters on long nets of failing paths
+  Both revisions add four late passes: setup with repeaters on long nets of failing paths
   and a buffer on each clock-gate enable with less than 0.30 ns of slack (`flow/late_setup.tcl`), the clock trim again, and a hold pass in each mode
   (`flow/late_hold.tcl`). Every pass that changes a net routes the nets with a non-default rule
   again whole, and `flow/check_routes.py` fails the stage on an open clock net
@@ -298,13 +298,12 @@ run, and `make views views-check`.
   spare to drive the detour; the 0.10 ns margin covers only the paths that the reroute moves.
 - `tap_hold_reset` is an extra run, because the bench holds twelve runs at most, so a release
   and the gate-level simulations count only the `ahb` run's read of the reset value.
-- The final drop's clock-gate enables are buffered by a pass of the project's own
+- The clock-gate enables are buffered by a pass of the project's own
   (`flow/late_setup.tcl`), since the repair takes no clock gating check as an endpoint; a gate
   enable that some later change slows would not be repaired by the flow. On lane 1's datapath
   gate the new buffer stands beside a repeater that the same pass had just put on that net
-  (one stage more, on a path with 0.4 ns or more to spare). The drop's trims count measured
-  buffer delays (0.13 and 0.12 ns) that run 24's database gave; the base's trim keeps its first
-  estimates (0.11 and 0.07 ns), which made its groups later than planned too, within its budgets.
+  (one stage more, on a path with 0.4 ns or more to spare). The trims count measured
+  buffer delays (0.13 and 0.12 ns) that run 24's database of the drop gave.
 - Layer density is not checked by sign-off, and the block has no fill of its own, so the
   chip's fill must bring Metal1 to TopMetal1 and Activ over the block to the kit's density
   rules.
@@ -312,8 +311,8 @@ run, and `make views views-check`.
   synchronizer), the thinnest margin of either revision.
 - Each ECO pass that changes a net routes the clock nets with a non-default rule again, and each
   such reroute moves arrivals by up to about 0.06 ns (run 20: one reroute took the base's
-  clk_sample skew from 0.228 to 0.262 ns). The drop's second trim keeps 0.12 ns of the budget
-  for the two hold passes after it (0.216 ns at the end of run 20).
+  clk_sample skew from 0.228 to 0.262 ns). The second trim keeps 0.12 ns of the budget for the
+  two hold passes after it (the drop: 0.216 ns at the end of run 20).
 - `make dropout-flow` used to make the drop's copy again on every call. In run 16 that deleted
   the case files under the drop's running sign-off, whose gate-level simulations then failed,
   and the run was stopped. The copy is now made again only when its inputs change.
