@@ -29,6 +29,8 @@ GLOBAL_ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/fastroute.
 ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/check_routes.py
 ECO_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/last_repair.tcl \
     flow/eco_detail_route.tcl flow/check_routes.py flow/clock_trim.tcl flow/clock_groups.tcl flow/macro_outputs.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
+FINAL_SETUP_INPUTS := flow/final_setup.tcl flow/eco_route.tcl flow/extract.tcl flow/eco_detail_route.tcl flow/check_routes.py \
+    constraints/ambriza_raw.sdc
 ANTENNA_INPUTS := flow/antenna_diodes.tcl flow/eco_route.tcl flow/extract.tcl flow/eco_detail_route.tcl flow/check_routes.py
 FINISH_INPUTS := flow/config.mk flow/late.mk flow/route.mk
 
@@ -74,7 +76,8 @@ CTS_HASH := $(call content_hash,$(CTS_INPUTS),$(PLACE_HASH))
 GLOBAL_ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
 ROUTE_HASH := $(call content_hash,$(ROUTE_INPUTS),$(GLOBAL_ROUTE_HASH))
 ECO_HASH := $(call content_hash,$(ECO_INPUTS),$(ROUTE_HASH)$(ECO_LATE_KEY))
-ANTENNA_HASH := $(call content_hash,$(ANTENNA_INPUTS),$(ECO_HASH))
+FINAL_SETUP_HASH := $(call content_hash,$(FINAL_SETUP_INPUTS),$(ECO_HASH))
+ANTENNA_HASH := $(call content_hash,$(ANTENNA_INPUTS),$(FINAL_SETUP_HASH))
 FINISH_HASH := $(call content_hash,$(FINISH_INPUTS),$(ANTENNA_HASH))
 
 SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
@@ -86,6 +89,7 @@ CTS_STAMP := $(FLOW_STAMPS)/cts.$(CTS_HASH)
 GLOBAL_ROUTE_STAMP := $(FLOW_STAMPS)/global_route.$(GLOBAL_ROUTE_HASH)
 ROUTE_STAMP := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 ECO_STAMP := $(FLOW_STAMPS)/eco.$(ECO_HASH)
+FINAL_SETUP_STAMP := $(FLOW_STAMPS)/final_setup.$(FINAL_SETUP_HASH)
 ANTENNA_STAMP := $(FLOW_STAMPS)/antenna.$(ANTENNA_HASH)
 FINISH_STAMP := $(FLOW_STAMPS)/finish.$(FINISH_HASH)
 
@@ -101,7 +105,7 @@ FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 CHECK_ROUTES_DB ?= $(FINAL_ODB)
 BAD_ROUTES := tests/cases/bad_routes
 
-.PHONY: check-routes check-routes-bad synth floorplan spare-cells global-place place cts global-route route eco antenna finish ci-place early check-floorplan check-floorplan-bad placed-png routed-png report-place \
+.PHONY: check-routes check-routes-bad synth floorplan spare-cells global-place place cts global-route route eco final-setup antenna finish ci-place early check-floorplan check-floorplan-bad placed-png routed-png report-place \
     clock-report clock-report-bad clock-report-final route-report final-timing trim-arrivals
 
 synth: $(SYNTH_STAMP)
@@ -113,11 +117,12 @@ cts: $(CTS_STAMP)
 global-route: $(GLOBAL_ROUTE_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO_STAMP)
+final-setup: $(FINAL_SETUP_STAMP)
 antenna: $(ANTENNA_STAMP)
 finish: $(FINISH_STAMP)
 
 # A stage that runs drops its own old stamp and every later one.
-LATER_STAMPS = $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/antenna.* $(FLOW_STAMPS)/finish.*
+LATER_STAMPS = $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final_setup.* $(FLOW_STAMPS)/antenna.* $(FLOW_STAMPS)/finish.*
 $(SYNTH_STAMP):
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	rm -f $(FLOW_STAMPS)/*
@@ -205,7 +210,7 @@ CHECK_ROUTES := openroad -python -exit $(CURDIR)/flow/check_routes.py
 # mode (run 29's base: 1.49 ns of slew on a buffer that the repair added, and -0.007 ns of hold).
 ECO_BEFORE_LAST := $(if $(ECO_LATE),$(if $(ECO_LATE_SKEW),5_2_skew_shift,5_2_late_shift),5_2_shift_hold)
 $(ECO_STAMP): | $(ROUTE_STAMP)
-	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/antenna.* $(FLOW_STAMPS)/finish.*
+	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final_setup.* $(FLOW_STAMPS)/antenna.* $(FLOW_STAMPS)/finish.*
 	$(call ECO_PASS,5_2_route_drt,clock_trim.tcl,5_2_trim.odb,5_2_trim)
 	$(call ECO_PASS,5_2_trim,eco.tcl,5_2_eco.odb,5_2_eco)
 	$(call ECO_PASS,5_2_eco,shift_hold.tcl,5_2_shift_hold.odb,5_2_shift_hold)
@@ -249,11 +254,20 @@ final-timing: $(ECO_STAMP)
 	done
 	cat $(FINAL_TIMING)
 
+# A last setup pass in the functional mode after the ECO (flow/final_setup.tcl), on a copy of the
+# ECO's result, whose routing writes 5_2_route.odb again. With no path below its margin it
+# changes nothing.
+$(FINAL_SETUP_STAMP): | $(ECO_STAMP)
+	rm -f $(FLOW_STAMPS)/final_setup.* $(FLOW_STAMPS)/antenna.* $(FLOW_STAMPS)/finish.*
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_eco_last.odb
+	$(call ECO_PASS,5_2_eco_last,final_setup.tcl,5_2_route.odb,5_2_final_setup)
+	touch $@
+
 # Filler cells, metal fill, final reports and the GDS
-# Antenna diodes after the ECO, as a pass of its own on the ECO's result (flow/antenna_diodes.tcl),
-# whose routing writes 5_2_route.odb again. It starts from a copy of the ECO's result; run again
-# on its own result, it finds no net over the rule and changes nothing.
-$(ANTENNA_STAMP): | $(ECO_STAMP)
+# Antenna diodes after the ECO, as a pass of its own on the last setup pass's result
+# (flow/antenna_diodes.tcl), whose routing writes 5_2_route.odb again. It starts from a copy of
+# that result; run again on its own result, it finds no net over the rule and changes nothing.
+$(ANTENNA_STAMP): | $(FINAL_SETUP_STAMP)
 	rm -f $(FLOW_STAMPS)/antenna.* $(FLOW_STAMPS)/finish.*
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_eco_done.odb
 	$(call ECO_PASS,5_2_eco_done,antenna_diodes.tcl,5_2_route.odb,5_2_antenna)
