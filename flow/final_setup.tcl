@@ -74,7 +74,8 @@ foreach inst [all_registers] {
         lappend held $db_inst
     }
 }
-repair_timing -setup -setup_margin $margin -max_passes 200 -verbose
+# Pin swaps crash the repair here (SIGSEGV in the global router's dirty-net list, run 39).
+repair_timing -setup -setup_margin $margin -max_passes 200 -skip_pin_swap -verbose
 foreach inst $held {
     $inst setDoNotTouch 0
 }
