@@ -5,7 +5,7 @@
 # path that still misses, the repair at global routing may have left a chain of rebuffer cells
 # in series (each a buf_1 with one load), which costs about 0.1 ns a cell. This pass takes such
 # chains off the failing paths where the hold slack through them stays above the margin, then
-# repairs setup with the registers held, so that no clock pin changes.
+# resizes cells on them with the registers held, so that no clock pin changes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR_PROJECT)/eco_route.tcl
@@ -74,8 +74,10 @@ foreach inst [all_registers] {
         lappend held $db_inst
     }
 }
-# Pin swaps crash the repair here (SIGSEGV in the global router's dirty-net list, run 39).
-repair_timing -setup -setup_margin $margin -max_passes 200 -skip_pin_swap -verbose
+# The repair only resizes here: its pin swaps and rebuffering call into the global router,
+# which holds no routing in this session, and crashed it (SIGSEGV, run 39).
+repair_timing -setup -setup_margin $margin -max_passes 200 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -verbose
 foreach inst $held {
     $inst setDoNotTouch 0
 }
