@@ -3,9 +3,10 @@
 # The hold passes after the late setup pass add buffers on data pins and route the clock nets
 # again, which moves arrivals by a few tens of ps, and no pass after them times setup. On a
 # path that still misses, the repair at global routing may have left a chain of rebuffer cells
-# in series (each a buf_1 with one load), which costs about 0.1 ns a cell. This pass takes such
-# chains off the failing paths where the hold slack through them stays above the margin, then
-# resizes cells on them with the registers held, so that no clock pin changes.
+# in series (each a buf_1 with one load), which costs about 0.1 ns a cell. This pass resizes
+# cells on the failing paths with the registers held, so that no clock pin changes, and then
+# takes such chains off the paths that still fail, where the hold slack through them stays
+# above the margin.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR_PROJECT)/eco_route.tcl
@@ -23,10 +24,28 @@ report_tns
 set masters [cell_masters]
 set before [net_pins]
 
-# Rebuffer chains on the failing paths
-set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 1000 \
+# Resizing first, with the registers held. The repair only resizes here: its pin swaps and
+# rebuffering call into the global router, which holds no routing in this session, and crashed
+# it (SIGSEGV, run 39).
+set held {}
+foreach inst [all_registers] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {![$db_inst isDoNotTouch]} {
+        $db_inst setDoNotTouch 1
+        lappend held $db_inst
+    }
+}
+repair_timing -setup -setup_margin $margin -max_passes 200 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -verbose
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+
+# Rebuffer chains on the paths still failing. Nothing is repaired after their removal, since
+# a cell change after remove_buffers also crashed the repair in the global router (run 39).
+set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 \
     -endpoint_path_count 1 -sort_by_slack]
-utl::info FLW 936 "[llength $paths] endpoints below the setup margin of $margin ns"
+utl::info FLW 936 "[llength $paths] endpoints still below 0 ns after resizing"
 set chain {}
 foreach path $paths {
     foreach point [get_property $path points] {
@@ -64,23 +83,6 @@ if {[llength $removed] > 0} {
     remove_buffers {*}$cells
 }
 utl::info FLW 939 "[llength $removed] rebuffer cells taken off failing paths"
-
-# Setup repair with the registers held
-set held {}
-foreach inst [all_registers] {
-    set db_inst [sta::sta_to_db_inst $inst]
-    if {![$db_inst isDoNotTouch]} {
-        $db_inst setDoNotTouch 1
-        lappend held $db_inst
-    }
-}
-# The repair only resizes here: its pin swaps and rebuffering call into the global router,
-# which holds no routing in this session, and crashed it (SIGSEGV, run 39).
-repair_timing -setup -setup_margin $margin -max_passes 200 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -verbose
-foreach inst $held {
-    $inst setDoNotTouch 0
-}
 puts "after the final setup pass, before routing"
 report_worst_slack -max
 report_worst_slack -min
