@@ -24,25 +24,79 @@ report_tns
 set masters [cell_masters]
 set before [net_pins]
 
-# Resizing first, with the registers held. The repair only resizes here: its pin swaps and
-# rebuffering call into the global router, which holds no routing in this session, and crashed
-# it (SIGSEGV, run 39).
-set held {}
+# Resizing first, one cell at a time on the worst failing path, each kept only where the path
+# gains: the next larger drive of the same function, never a register or a clock cell, so that
+# no clock pin changes and every net keeps its extracted wire. repair_timing is not used here,
+# since it crashed in the global router's callbacks on this database (SIGSEGV, run 39), while
+# replace_cell alone does not.
+set registers {}
 foreach inst [all_registers] {
-    set db_inst [sta::sta_to_db_inst $inst]
-    if {![$db_inst isDoNotTouch]} {
-        $db_inst setDoNotTouch 1
-        lappend held $db_inst
-    }
-}
-repair_timing -setup -setup_margin $margin -max_passes 200 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -verbose
-foreach inst $held {
-    $inst setDoNotTouch 0
+    dict set registers [get_full_name $inst] 1
 }
 
-# Rebuffer chains on the paths still failing. Nothing is repaired after their removal, since
-# a cell change after remove_buffers also crashed the repair in the global router (run 39).
+proc endpoint_slack {endpoint} {
+    set path [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0]
+    return [get_property $path slack]
+}
+
+proc larger_masters {master} {
+    if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master -> base size]} {
+        return {}
+    }
+    set sizes {}
+    foreach cell [get_lib_cells -quiet */${base}_*] {
+        if {[regexp "^${base}_(\[0-9\]+)\$" [get_name $cell] -> other] && $other > $size} {
+            lappend sizes $other
+        }
+    }
+    return [lmap other [lsort -integer $sizes] { string cat ${base}_ $other }]
+}
+
+set resized 0
+for {set round 0} {$round < 40} {incr round} {
+    set path [lindex [find_timing_paths -path_delay max -corner slow -slack_max $margin -sort_by_slack] 0]
+    if {$path eq ""} {
+        break
+    }
+    set endpoint [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set gained 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $registers $name] || [[sta::sta_to_db_inst $cell] isDoNotTouch]
+            || [[[sta::sta_to_db_inst $cell] getMaster] getType] ne "CORE"
+            || [[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set master [get_property $cell ref_name]
+        foreach larger [larger_masters $master] {
+            replace_cell $cell $larger
+            set new [endpoint_slack $endpoint]
+            if {$new > $slack + 0.002} {
+                utl::info FLW 924 [format "%s: %s to %s, endpoint slack %.3f to %.3f ns" $name $master $larger $slack $new]
+                set slack $new
+                set gained 1
+                incr resized
+                break
+            }
+            replace_cell $cell $master
+        }
+        if {$slack >= $margin} {
+            break
+        }
+    }
+    if {!$gained} {
+        break
+    }
+}
+utl::info FLW 942 "$resized cells resized on failing paths"
+
+# Rebuffer chains on the paths still failing
 set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 \
     -endpoint_path_count 1 -sort_by_slack]
 utl::info FLW 936 "[llength $paths] endpoints still below 0 ns after resizing"
