@@ -35,7 +35,7 @@ foreach inst [all_registers] {
 }
 
 proc endpoint_slack {endpoint} {
-    set path [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0]
+    set path [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint -sort_by_slack] 0]
     return [get_property $path slack]
 }
 
