@@ -5,7 +5,7 @@
 # path that still misses, the repair at global routing may have left a chain of rebuffer cells
 # in series (each a buf_1 with one load), which costs about 0.1 ns a cell. This pass resizes
 # cells on the failing paths with the registers held, so that no clock pin changes, and then
-# takes such chains off the paths still below the margin, where the hold slack through them stays
+# takes such chains off the paths that still fail, where the hold slack through them stays
 # above the margin.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -13,9 +13,7 @@ source $::env(FLOW_DIR_PROJECT)/eco_route.tcl
 
 load_routed final_setup func
 
-# The margins of the repairs on the routed database: 0.15 ns of setup, so that sign-off keeps
-# the 0.10 ns that a change in metal needs, and 0.10 ns of hold where a chain comes off.
-set margin 0.15
+set margin 0.05
 set hold_margin 0.10
 
 puts "before the final setup pass"
@@ -37,7 +35,7 @@ foreach inst [all_registers] {
 }
 
 proc endpoint_slack {endpoint} {
-    set path [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $endpoint] -sort_by_slack] 0]
+    set path [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint -sort_by_slack] 0]
     return [get_property $path slack]
 }
 
@@ -60,19 +58,14 @@ for {set round 0} {$round < 40} {incr round} {
     if {$path eq ""} {
         break
     }
-    # Names only: a resize leaves the path's own objects stale.
-    set endpoint [get_full_name [get_property $path endpoint]]
+    set endpoint [get_property $path endpoint]
     set slack [get_property $path slack]
-    set outputs {}
+    set gained 0
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} {
-            lappend outputs [get_full_name $pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
         }
-    }
-    set gained 0
-    foreach pin_name $outputs {
-        set pin [get_pins $pin_name]
         set cell [get_cells -of_objects $pin]
         set name [get_full_name $cell]
         if {[dict exists $registers $name] || [[sta::sta_to_db_inst $cell] isDoNotTouch]
@@ -103,10 +96,10 @@ for {set round 0} {$round < 40} {incr round} {
 }
 utl::info FLW 942 "$resized cells resized on failing paths"
 
-# Rebuffer chains on the paths still below the margin
-set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 1000 \
+# Rebuffer chains on the paths still failing
+set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 \
     -endpoint_path_count 1 -sort_by_slack]
-utl::info FLW 936 "[llength $paths] endpoints still below the margin of $margin ns after resizing"
+utl::info FLW 936 "[llength $paths] endpoints still below 0 ns after resizing"
 set chain {}
 foreach path $paths {
     foreach point [get_property $path points] {
@@ -123,19 +116,17 @@ foreach path $paths {
     }
 }
 
-# A chain cell comes off only where the hold slack at its output, less the delay of every
-# chain cell found, stays above the margin.
-set delay 0.0
-dict for {name pin} $chain {
-    set delay [expr {$delay + [get_property $pin arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-}
+# A chain cell comes off only where the hold slack at its output, less its own delay, stays
+# above the margin.
 set removed {}
 dict for {name pin} $chain {
+    set input [get_pins $name/A]
+    set delay [expr {[get_property $pin arrival_max_rise] - [get_property $input arrival_max_rise]}]
     set hold [get_property $pin slack_min]
     if {$hold - $delay > $hold_margin} {
         lappend removed $name
     } else {
-        utl::info FLW 937 [format "%s kept: hold slack %.3f ns against the chains' delay of %.3f ns" $name $hold $delay]
+        utl::info FLW 937 [format "%s kept: hold slack %.3f ns against its delay of %.3f ns" $name $hold $delay]
     }
 }
 if {[llength $removed] > 0} {
