@@ -272,7 +272,8 @@ Release 2.0
 Release 2.0's first layout (run 37) carries the mends of four design faults. Its result data
 and statistics counts have no reset, and their flops first took a tie cell each, which put
 the placed base at 51.07% by the utilization rule; one tie cell for up to eight bits of a
-register brought it to 50.83%. Run 38 is its second layout.
+register brought it to 50.83%. Run 38 is its second layout, and run 39, with the fifth fault's
+mend (the statistics window), its third.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +296,7 @@ register brought it to 50.83%. Run 38 is its second layout.
      - Run 37: base -0.006 ns, drop -0.629 ns. Run 38: ``graded_next`` to the counters 2.99
        against 4.44 ns on the netlist; base +0.160 ns at sign-off. The drop reads -0.841 ns
        (126 endpoints) on the counts whose carry chains still start with the counting enable
-       (``run_q`` to ``skipped``), where the flow read +0.04 ns. Open.
+       (``run_q`` to ``skipped``), where the flow read +0.04 ns; see the next rows.
    * - Antenna (base)
      - The ECO's last pass left lane 0's scan-enable net over the rule after its one round
        of antenna repair (ratio 245.76 on Metal3 at sign-off).
@@ -306,5 +307,23 @@ register brought it to 50.83%. Run 38 is its second layout.
    * - ``clk_sample`` skew of the base
      - Lane 4's sync detector, the far branch of its datapath clock gate, arrives 2.73 to
        2.77 ns after the ECO's passes; the trim (window 0.22 ns) had met the spread before them.
-     - None yet.
-     - Run 38: 0.343 ns against the specification's 0.30 ns (own clock report). Open.
+     - The base takes the drop's late passes: a setup pass, a second trim in a window of
+       0.18 ns with measured buffer delays, and hold passes alone after it.
+     - Run 38: 0.343 ns against the specification's 0.30 ns (own clock report). Run 39: the
+       second trim saw 0.366 ns and the final database reads 0.241 ns.
+   * - Setup and slew of the drop (``func``, slow corner)
+     - The last repair split lane 5's ``run_q`` net for fanout (two antenna diodes counted as
+       loads) with a ``buf_1`` timed without wire, which drove 208 fF of routed wire at
+       1.30 ns; the taken and skipped counts still started their carry chains with the
+       counting enable.
+     - Buffers that the last repair adds are sized again on placement estimates, and all four
+       counts take carry blocks with the counting enable at each bit's last gates.
+     - Run 38: -0.841 ns on 126 endpoints, 1.301 ns of slew. Run 39: +0.163 ns, no slew over
+       the limit, release run SIGNOFF PASS.
+   * - Setup of the base after the hold passes
+     - The three hold passes after the late setup pass moved lane 4's sync detector to
+       aligner path from +0.11 ns (flow) to -0.105 ns at sign-off; it holds seven rebuffer
+       cells in series from the repair at global routing.
+     - A last setup pass in the functional mode (``flow/final_setup.tcl``) resizes cells on the
+       worst failing paths and takes rebuffer chains off paths still below its margin.
+     - Run 39: FINAL_SETUP_FIGURES

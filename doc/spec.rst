@@ -1732,10 +1732,10 @@ Scan sets the budget. Run 9's synthesized netlist holds 4,821 sample-domain
 flops in 13 chains and 3,957 fabric-domain flops in 11. The base has gained
 12 sample flops (two a lane that close the handshakes after a stop), and
 the statistics window of release 2.0 (section "Statistics") took 11 fabric
-flops out and added 9 sample flops. At 400 flops a chain the sample chains can
-take 367 more flops, 61 a lane. Moving a chain to the sample domain does not
-help, because 10 fabric chains hold only 4,000 flops against the drop's
-4,145. The 24 scan ports are pins, which the drop keeps. This is why the
+flops out and added 9 sample flops (17 and 5 on the drop). At 400 flops a chain
+the sample chains can take 358 more flops, 59 a lane. Moving a chain to the
+sample domain does not help, because 10 fabric chains hold only 4,000 flops
+against the drop's 4,128. The 24 scan ports are pins, which the drop keeps. This is why the
 qualifier has no floor on B and no running reference level for the blind
 rule, and why it keeps to the flops in the table.
 
@@ -1756,8 +1756,8 @@ sync detector: distance counted ahead (5), less   sample, per lane      4
 the slice register's oldest bit (1)
 ================================================  ====================  =====
 
-That is 360 sample flops, so 5,193 in 13 chains of at most 400, and 180
-fabric flops, so 4,145 in 11 chains of at most 377. A synthesis of the drop's
+That is 360 sample flops, so 5,198 in 13 chains of at most 400 with the
+statistics window, and 180 fabric flops, so 4,128 in 11 chains of at most 376. A synthesis of the drop's
 copy had exactly the flops of the table without the last row (9,301 in all,
 run 14), and with it 9,325 (run 23; see below for the last row).
 

@@ -9,7 +9,7 @@ controller over a valid/ready port and into a 256-entry log that firmware reads 
 AHB-Lite. The sample clock is 144 MHz and the fabric clock 100 MHz, asynchronous to it. The
 final RTL drop adds a dropout qualifier to every lane and must close in the same outline.
 
-![Routed layout of run 38's base (release 2.0): the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
+![Routed layout of run 39's base (release 2.0): the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
 
 **Release 1.0** is signed off and is built from commit `dd74a8c` (see "Release 1.0"). Both
 revisions passed sign-off in the one outline: run 27 is `make signoff` at `8d5a49c` with every
@@ -22,19 +22,22 @@ in metal alone needs, and **release 1.2** made `TAP_HOLD` reset to 0x04 in metal
 `32123ad`); the drop's have not passed (its `clk_sample` skew).
 
 **Release 2.0** is what the sources in this tree describe: release 1.1's spare islands and
-margins, `TAP_HOLD` resetting to 0x04 in the RTL itself, and the mends of four design faults
-with their tests (see "Release 2.0"). Its base has **SIGNOFF PASS** in its release run (run 38;
-its own clock report misses the `clk_sample` skew budget, 0.343 against 0.30 ns); its final
-drop is not signed off (setup -0.841 ns and slew 1.301 ns at sign-off).
+margins, `TAP_HOLD` resetting to 0x04 in the RTL itself, and the mends of five design faults
+with their tests (see "Release 2.0"). Run 39 laid out both revisions from these sources.
+The base has **SIGNOFF PASS** in its release run and its own checks pass, but its
+setup slack (+0.042 ns) misses the 0.10 ns that the specification keeps for a change in metal,
+a listed miss in `signoff/pending`. The final drop has **SIGNOFF PASS** in its release run, and
+its own checks pass.
 
 ## RTL freeze
 
 The base RTL was frozen at commit `1c917e0` ("RTL: register LMS step decisions and split the
-timing-loop gradient"). Changes after it: commit `1d85a2e` makes the register file believe a
-lane's frozen statistics flag only after it has seen the flag low after the write that opens a
-window; `0fd568b` takes `TAP_HOLD`'s reset value of 0x04 into the sources; release 2.0's
-mends of four faults; and `9440387` builds the statistics counts' carries in blocks of their
-own, for timing (see "Release 2.0"). The outline is fixed from the utilization rule at
+timing-loop gradient"). Changes after it: commit `1d85a2e` made the register file wait for a
+lane's frozen statistics flag to be seen low after the opening write (replaced in release 2.0);
+`0fd568b` takes `TAP_HOLD`'s reset value of 0x04 into the sources; release 2.0's mends of five
+faults, among them the statistics window's phase (`3382c38`); and `9440387` and `3382c38` build
+the statistics counts' carries in blocks of their own, for timing (see "Release 2.0").
+The outline is fixed from the utilization rule at
 4:1: die 3,523.20 x 880.74 um (3.1030 mm2, aspect 4.0003), core 3,504.00 x 865.62 um.
 
 ## Targets and results
@@ -164,8 +167,9 @@ reset value (0x04) in the RTL, and mends five design faults that both revisions 
 | After a fabric reset, `STATS_STATUS` read 1 and the counts read the last window's values | No frozen flag counts until a window has been opened since the fabric reset, and then only with the phase that the register file closed last (`rtl/register_file.sv`) | `fabric_reset` and `ahb` |
 | A window closed and opened again within two fabric cycles read counts that were still changing (2 at the third edge after back-to-back writes), because the register file took the old window's flag for the new one | The window's phase crosses as a 3-bit Gray count, one sample-side block (`rtl/stats_window.sv`) steps through every phase and reports the phase it reached with the frozen flag, and the register file believes the flag only for the phase it closed last | `workload`: windows closed and opened again by back-to-back writes and with one idle cycle between them, read in the 16 cycles after the opening write; the old RTL stops at `valid_cycles_held` |
 
-The crossing declarations of the lane enable, the buffer write pointer and the result data
-state the reasons that the RTL now keeps (`signoff/ambriza_raw.checks.toml`). The result
+The crossing declarations of the lane enable, the buffer write pointer, the result data and
+the statistics window state the reasons that the RTL now keeps
+(`signoff/ambriza_raw.checks.toml`). The result
 data and statistics counts take flops whose reset pin is tied high, and one tie cell holds the
 resets of up to eight bits of a register (`flow/scan.tcl`).
 
@@ -181,34 +185,40 @@ register file. Release 2.0 therefore also changes, for timing alone:
   cells fewer), which pays for the carry blocks' area.
 - `flow/antenna_diodes.tcl`: a pass after the ECO puts diodes on a net that the ECO's own
   antenna repair left over the rule, and routes it as every ECO pass does.
+- `flow/last_repair.tcl`: the buffers that the last repair adds are sized again on placement
+  estimates, since they have no wire in the extraction (run 38's drop: a `buf_1` split lane 5's
+  `run_q` net for fanout and drove 208 fF at 1.30 ns, 0.84 ns of setup on 126 endpoints).
+- `flow/flow.mk`: the base takes the drop's late ECO passes (setup, second trim, hold), since its
+  one trim left `clk_sample` at 0.343 ns after the passes that followed it (run 38).
+- `flow/final_setup.tcl`: a last setup pass in the functional mode after the ECO resizes cells on
+  the worst failing paths and takes rebuffer chains off paths still below its margin, since
+  the hold passes after the late setup pass move setup and no pass after them timed it.
 
-Run 36 records the tests' failures on the old RTL; run 38 is the layout of both revisions
-described here (make flows from an empty folder at `9440387`, the base's antenna pass at
-`0463013`).
+Run 36 records the tests' failures on the release 1.x RTL. Run 39 is the layout of both
+revisions described here (`make flows` from an empty folder at `3382c38`, the base's late
+passes from `5e61a1c`, the last setup pass at `30eba04`):
 
 | Figure | Base | Final drop |
 |---|---|---|
-| Bench, coverage (lines / branches), mutants by the own bench alone | 16 of 16; 98.9% / 99.0%; 28 of 30, control 19 of 20 | 16 of 16; 99.0% / 99.1%; 27 of 30, control 19 of 20 |
-| Utilization by the specification's rule, placed (limit) | 50.43% (51.0%) | 55.06% (55.5%) |
-| Setup, `func`, slow corner | +0.160 ns | **-0.841 ns, FAIL** (126 endpoints; lane 5's `run_q` to its `skipped` counter) |
-| Hold, fast corner | +0.040 ns | +0.050 ns |
-| `clk_sample` / `clk_fabric` skew, slow corner (budget 0.30 ns) | **0.343** / 0.265 ns | 0.260 / 0.204 ns; insertion 2.781 ns (budget 3.0) |
-| Own checks | clock report FAIL (`clk_sample` skew); floorplan, routes, scan shift, four-state and every bad input pass | all pass (floorplan, routes, clock report, scan shift, four-state) |
-| `signoff run --release` | **SIGNOFF PASS** (30 checks) | not run; record run: slack and electrical (slew 1.301 ns on 10 pins, limit 1.0) fail |
-| Power (workload, typical corner) | 73.50 mW | 79.79 mW |
+| Bench, coverage (lines / branches), mutants by the own bench alone | 16 of 16; 98.9% / 98.8%; 28 of 30, control 18 of 20 | 16 of 16; 99.0% / 98.9%; 27 of 30, control 18 of 20 |
+| Utilization by the specification's rule, placed (limit) | 50.68% (51.0%) | 55.25% (55.5%) |
+| Setup, `func`, slow corner (margin for a metal change 0.10 ns) | **+0.042 ns** (under the 0.10 ns margin; lane 4's sync detector to aligner) | +0.163 ns |
+| Hold, fast corner | +0.051 ns | +0.050 ns |
+| `clk_sample` / `clk_fabric` skew, slow corner (budget 0.30 ns) | 0.241 / 0.247 ns; insertion 2.682 ns (budget 3.0) | 0.255 / 0.201 ns; insertion 2.923 ns (budget 3.0) |
+| Own checks | all pass (floorplan, routes, clock report, scan shift, four-state, every bad input) | all pass (floorplan, routes, clock report, scan shift, four-state) |
+| `signoff run --release` | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (31 checks) |
+| `signoff run` in full (DRC with the deck's extra rules) | BASE_FULL_CELL | DROP_FULL_CELL |
+| Power (workload, typical corner) | 73.58 mW | 79.64 mW |
+| `make views views-check` | VIEWS_CELL | VIEWS_CELL |
 
-The base's release 2.0 passes sign-off: `signoff run signoff/ambriza_raw.toml --release` gave
-**SIGNOFF PASS** with 30 checks (run 38, with the lock compared), and its setup, hold, antenna
-and record figures are in `runs/signoff.csv`. Of its own checks the clock report fails:
-`clk_sample` spreads over 0.343 ns against the specification's 0.30 ns, a listed miss in
-`signoff/pending` (lane 4's sync detector, the far branch of its datapath clock gate, is the
-latest). The final drop is not signed off: sign-off reads -0.841 ns of setup on 126 endpoints
-where the flow's own timing read +0.04 ns, on the statistics counts whose carry chains still
-start with the counting enable (`run_q`), and 1.301 ns of slew on one net; its clock budgets
-now pass. Open for the next layout: the drop's counter paths (the taken and skipped counts,
-and the counting enable of all four), why the flow's timing misses them, the base's
-`clk_sample` skew, the sign-off runs in full with the deck's extra rules, the drop's release
-run, and `make views views-check`.
+Both revisions pass `signoff run --release` (run 39, the lock compared), with their figures in
+`runs/signoff.csv`, and every own check passes on both. The final drop is signed off. The
+base is not: its setup slack at sign-off, +0.042 ns, is under the 0.10 ns that the
+specification keeps for a change in metal, on lane 4's path from its sync detector to its
+aligner's `locked` register, which starts 0.27 ns late on the far branch of the lane's
+datapath clock gate and crosses 2.7 mm. Three attempts left it there (the late setup pass,
+resizing on the routed database, and the path's rebuffer chain taken off as well), and it
+stands in `signoff/pending` with that figure. FULL_TEXT
 ## Status of the deliverables
 
 - RTL (`rtl/`), reference model and case generator (`model/`), bench cases (`tests/cases/`),
@@ -226,7 +236,9 @@ run, and `make views views-check`.
   repair with margins (`flow/eco.tcl`) and a shift-mode hold pass (`flow/shift_hold.tcl`).
   Both revisions add four late passes: setup with repeaters on long nets of failing paths
   and a buffer on each clock-gate enable with less than 0.30 ns of slack (`flow/late_setup.tcl`), the clock trim again, and a hold pass in each mode
-  (`flow/late_hold.tcl`). Every pass that changes a net routes the nets with a non-default rule
+  (`flow/late_hold.tcl`). A last setup pass in the functional mode follows the ECO
+  (`flow/final_setup.tcl`, `make final-setup`), then an antenna pass (`flow/antenna_diodes.tcl`,
+  `make antenna`). Every pass that changes a net routes the nets with a non-default rule
   again whole, and `flow/check_routes.py` fails the stage on an open clock net
   (`make check-routes`, `make check-routes-bad`). `flow/late_skew.tcl` (useful skew for the
   last setup misses) runs only with `ECO_LATE_SKEW` set, which no revision sets (runs 21
@@ -248,8 +260,8 @@ run, and `make views views-check`.
   base's macro places.
 - `make signoff` builds both revisions side by side (8 and 6 threads), runs the own checks on
   each and the sign-off run of each in full.
-- `signoff/pending` lists release 2.0's misses of run 38: the drop's setup and slew, and the
-  base's `clk_sample` skew in its own clock report.
+- `signoff/pending` lists the miss that stands open: the base's setup margin for a change in
+  metal (run 39: +0.042 ns against 0.10 ns).
 
 ## Known weaknesses
 
@@ -272,19 +284,33 @@ run, and `make views views-check`.
   drop's two sign-off runs, the drop's release run and the run started again). `make signoff`
   now runs at most two at once (`SIGNOFF_PARALLEL`, as in run 27), which makes its sign-off
   step about twice as long; this is not yet tried in a whole run.
-- The utilization margin is thin on the drop: run 38 placed the base at 50.43% against 51.0%
-  and the drop at 55.06% against 55.5%, counted without the spares as the specification says.
+- The utilization margin is thin on the drop: run 39 placed the base at 50.68% against 51.0%
+  and the drop at 55.25% against 55.5%, counted without the spares as the specification says.
   The buffers of the 1.0 ns slew limit take most of it. The flops without a reset take tie
   cells, and the macros' tied pins took one each, which `flow/scan.tcl` shares eight to a cell
-  (without the macro ties' sharing, a trial placement of the drop with the statistics carry
-  blocks came to 55.53%).
+  (without the macro ties' sharing, a trial placement of the drop with the graded and ungraded
+  carry blocks alone came to 55.53%).
 - The statistics carry blocks (`stats_carry`) exist for timing alone: they keep synthesis from
-  starting the graded and ungraded counts' carry chains with the aligner's late
-  `graded_next`. A later synthesis that flattens them would bring back run 37's setup miss,
-  and they add 5,280 um2 of synthesized area.
+  starting the counts' carry chains with the aligner's late `graded_next` or the counting
+  enable. A later synthesis that flattens them would bring back runs 37 and 38's setup misses.
+  The four blocks a lane and the statistics window added 3,330 um2 (base) and 5,369 um2 (drop)
+  of synthesized area to run 38's netlists.
+- The statistics window's phase and its report cross as Gray codes, on the argument in their
+  crossing declarations; the bench checks the reads around back-to-back writes, but no
+  assertion holds the phase to one bit a step, and the crossings check leaves Gray coding to
+  the bench. A fabric reset shorter than about two sample cycles, with a window opened and
+  closed within five fabric cycles after it, could still meet a stale report of the same phase.
+- The mutant that leaves lane 3's `u_alive_sync/stage2_q` without its reset survives on both
+  revisions (control mutants 18 of 20): after a sample reset it makes the lane's alive bit read
+  1, 0, 1 on the first three edges instead of 0, 0, 1, while the lane's enable keeps it stopped,
+  so no port shows it. The bench may not reach inside the design, and no equivalence proof
+  of it was run.
+- The last setup pass (`flow/final_setup.tcl`) resizes by `replace_cell` with its own loop,
+  because `repair_timing` crashed on that database in the global router's callbacks (run 39).
+  Its rebuffer-chain step ran on no revision in a passing build (see run 39's record).
 - The antenna pass after the ECO puts a diode beside every gate pin of a net that the router's
   check names, not only beside the pins over the rule (8 diodes on the base's one net in
-  run 38).
+  run 38; none was needed in run 39).
 - The spare flops are clocked from the trees (144 sinks), because a flop with its clock tied
   off is an unclocked register that the constraints checks fail. They draw clock power for no
   function.
