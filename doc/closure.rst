@@ -326,4 +326,6 @@ mend (the statistics window), its third.
        cells in series from the repair at global routing.
      - A last setup pass in the functional mode (``flow/final_setup.tcl``) resizes cells on the
        worst failing paths and takes rebuffer chains off paths still below its margin.
-     - Run 39: FINAL_SETUP_FIGURES
+     - Run 39: -0.105 ns on 2 endpoints before it, +0.042 ns after (5 cells resized), under
+       the 0.10 ns margin for a change in metal; with the chain taken off as well, +0.031 ns
+       (trial). Open (``setup_margin``).

@@ -223,4 +223,12 @@ Before and after
 Not done
 --------
 
-NOT_DONE
+The sign-off run in full on the base. The drop's run in full (``signoff run
+signoff/ambriza_raw_dropout.toml --record -j 6``) passed its first 28 checks, among them LVS,
+IR drop, gate-level simulation and mutants, and its DRC with the deck's extra rules had run
+for over an hour in tiles when the session ended; it has no verdict. ``make views`` had written
+the base's views and part of the drop's, and ``make views-check`` was not run on either. The
+drop's final database after its second finishing is byte-identical to the one that its release
+run read (``6_final.odb``, SHA-256 ``33c0aab0...``). Its GDS, streamed again from that
+database, differs from the release run's file in its bytes (a GDS file carries its time of
+writing); the shapes of the two were not compared.

@@ -338,5 +338,5 @@ Runs
      - base 0, drop 0 (sign-off)
      - base +0.051, drop +0.050
      - 0
-     - base: no marker (main rules, release run); drop: DROP_DRC
+     - base: no marker (main rules, release run); drop: no marker (main rules, release run), extra rules unfinished
      - base 1.301, drop 1.416 (sign-off)

@@ -27,7 +27,7 @@ with their tests (see "Release 2.0"). Run 39 laid out both revisions from these 
 The base has **SIGNOFF PASS** in its release run and its own checks pass, but its
 setup slack (+0.042 ns) misses the 0.10 ns that the specification keeps for a change in metal,
 a listed miss in `signoff/pending`. The final drop has **SIGNOFF PASS** in its release run, and
-its own checks pass.
+its own checks pass. Neither has had its sign-off run in full on release 2.0.
 
 ## RTL freeze
 
@@ -191,7 +191,7 @@ register file. Release 2.0 therefore also changes, for timing alone:
 - `flow/flow.mk`: the base takes the drop's late ECO passes (setup, second trim, hold), since its
   one trim left `clk_sample` at 0.343 ns after the passes that followed it (run 38).
 - `flow/final_setup.tcl`: a last setup pass in the functional mode after the ECO resizes cells on
-  the worst failing paths and takes rebuffer chains off paths still below its margin, since
+  the worst failing paths and takes rebuffer chains off paths still failing, since
   the hold passes after the late setup pass move setup and no pass after them timed it.
 
 Run 36 records the tests' failures on the release 1.x RTL. Run 39 is the layout of both
@@ -207,18 +207,22 @@ passes from `5e61a1c`, the last setup pass at `30eba04`):
 | `clk_sample` / `clk_fabric` skew, slow corner (budget 0.30 ns) | 0.241 / 0.247 ns; insertion 2.682 ns (budget 3.0) | 0.255 / 0.201 ns; insertion 2.923 ns (budget 3.0) |
 | Own checks | all pass (floorplan, routes, clock report, scan shift, four-state, every bad input) | all pass (floorplan, routes, clock report, scan shift, four-state) |
 | `signoff run --release` | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (31 checks) |
-| `signoff run` in full (DRC with the deck's extra rules) | BASE_FULL_CELL | DROP_FULL_CELL |
+| `signoff run` in full (DRC with the deck's extra rules) | not run | started; 28 checks passed, DRC with the extra rules unfinished when the session ended |
 | Power (workload, typical corner) | 73.58 mW | 79.64 mW |
-| `make views views-check` | VIEWS_CELL | VIEWS_CELL |
+| `make views views-check` | views written, check not run | views under way, check not run |
 
 Both revisions pass `signoff run --release` (run 39, the lock compared), with their figures in
-`runs/signoff.csv`, and every own check passes on both. The final drop is signed off. The
-base is not: its setup slack at sign-off, +0.042 ns, is under the 0.10 ns that the
+`runs/signoff.csv`, and every own check passes on both. The base is not signed off: its setup
+slack at sign-off, +0.042 ns, is under the 0.10 ns that the
 specification keeps for a change in metal, on lane 4's path from its sync detector to its
 aligner's `locked` register, which starts 0.27 ns late on the far branch of the lane's
 datapath clock gate and crosses 2.7 mm. Three attempts left it there (the late setup pass,
 resizing on the routed database, and the path's rebuffer chain taken off as well), and it
-stands in `signoff/pending` with that figure. FULL_TEXT
+stands in `signoff/pending` with that figure. Not yet run on release 2.0: the base's sign-off
+run in full (DRC with the deck's extra rules), the end of the drop's (its DRC with the extra
+rules had not ended), and `make views-check` on either revision, so the final drop is not
+signed off in full either.
+
 ## Status of the deliverables
 
 - RTL (`rtl/`), reference model and case generator (`model/`), bench cases (`tests/cases/`),
