@@ -194,8 +194,9 @@ Resets
 asynchronously and released through a two-flop synchronizer on its own clock,
 so the internal reset ends at the second rising edge after the port rises,
 and the clock must run for the release. The constraints bound each port to
-6.9 ns from its clock's edge at the pin, with no hold relation. The chip can
-assert either reset alone, and the other domain keeps working. The outcome
+6.9 ns from its clock's edge at the pin, with no hold relation.
+``rst_fabric_n`` must be low at two rising edges of ``clk_fabric`` at least.
+The chip can assert either reset alone, and the other domain keeps working. The outcome
 at every port is in *Ambriza-RAW interface*, section "Resets".
 
 With ``scan_mode`` high the synchronizers pass the reset ports straight to

@@ -307,9 +307,10 @@ A sample reset ends the frozen state. ``STATS_STATUS`` and every count read 0
 from a few fabric cycles after the reset asserts until the next window
 closes, and a window open across the reset counts from the release. A window
 that closes while the sample domain is in reset never freezes, so it too
-reads 0 until the next window closes. After a fabric reset ``STATS_STATUS``
-and every count read 0 until a window opened after the reset has closed,
-whatever window was open or closed before it.
+reads 0 until the next window closes. After a fabric reset of the length
+given in "Resets", ``STATS_STATUS`` and every count read 0 until a window
+opened after the reset has closed, whatever window was open or closed before
+it.
 
 Resets
 ======
@@ -317,7 +318,8 @@ Resets
 We number the rising edges of a clock after its reset port rises, edge 1
 being the first rising edge at which the port is high. The internal reset of
 that domain ends at edge 2, and its logic works from edge 3. "The first cycle
-after the reset" means the cycle that ends at edge 3.
+after the reset" means the cycle that ends at edge 3. ``rst_fabric_n`` must be
+low at two rising edges of ``clk_fabric`` at least.
 
 Fabric reset
 ------------

@@ -488,8 +488,18 @@ keeps its counts, its flag and its own phase, and then walks to 0. The
 register file therefore believes no flag until a window has been opened
 since the reset (``window_opened_q``, set by a write of 1 to
 ``STATS_CONTROL``). The first window after the reset closes at phase 2 at the
-earliest, at fabric edge 5 after the reset, by which time the sample side has
-long since walked away from any phase that it reported before the reset.
+earliest, at fabric edge 5, so the first report that the register file can
+believe is the one that ``u_window_sync`` takes at edge 4. A stale report of
+phase 2, from before the reset or from a walk that starts at phase 1, is gone
+by the sixth sample edge after the reset asserts: the first edge sees phase
+0, the synchronizer's second stage holds it at the next, and then come the
+step to phase 3 (or to 2 and 3) and the report's two edges. This is why
+``rst_fabric_n`` must be low at two fabric edges at least (*Ambriza-RAW
+interface*, section "Resets"). Edge 4 then comes five fabric cycles (50 ns)
+or more after the reset asserts, against 41.7 ns for six sample cycles at the
+rated clocks, a margin of about 8 ns. A reset that is low at one fabric edge
+or none leaves 30 to 40 ns, and ``STATS_STATUS`` can then read 1 for a window
+that has not stopped.
 
 Fabric side of a lane
 =====================

@@ -164,7 +164,7 @@ reset value (0x04) in the RTL, and mends five design faults that both revisions 
 | A `LANE_ENABLE` bit low for one or two fabric cycles while the lane's match request crossed could leave a grading entry that no rule closed, so the lane sent no record until firmware cleared the bit again | A stopped lane keeps its match request up until the answer, answers a hit it can no longer grade and the codeword it was grading with a not-verified result (count and energy 0), and asks for no match until both handshakes have closed (`rtl/lane_aligner.sv`) | `enable_midstream`: pulses of 1 to 6 fabric cycles across lane 0's match requests and lane 3's results |
 | A sample reset cleared the result data asynchronously while the start queue could still load it, and the statistics counts while the register file believed them frozen | The result data and the statistics counts have no reset and change only when a new result is formed or a window opens | `sample_reset`, with assertions at the fabric side that a result's data and frozen counts hold while they may be sampled (`result_held`, `counts_held`, `valid_cycles_held`) |
 | A lane 256 words or more behind the writer after a pause of `smp_valid` read overwritten words and reported no overrun | The bit feeder checks its distance in every cycle while words of the codeword remain (`rtl/lane_bit_feeder.sv`) | `write_pauses`: a pause that leaves every lane about 300 words behind |
-| After a fabric reset, `STATS_STATUS` read 1 and the counts read the last window's values | No frozen flag counts until a window has been opened since the fabric reset, and then only with the phase that the register file closed last (`rtl/register_file.sv`) | `fabric_reset` and `ahb` |
+| After a fabric reset, `STATS_STATUS` read 1 and the counts read the last window's values | No frozen flag counts until a window has been opened since the fabric reset, and then only with the phase that the register file closed last (`rtl/register_file.sv`). This holds for a fabric reset low at two fabric edges at least, the least length in the interface's "Resets" | `fabric_reset` and `ahb` |
 | A window closed and opened again within two fabric cycles read counts that were still changing (2 at the third edge after back-to-back writes), because the register file took the old window's flag for the new one | The window's phase crosses as a 3-bit Gray count, one sample-side block (`rtl/stats_window.sv`) steps through every phase and reports the phase it reached with the frozen flag, and the register file believes the flag only for the phase it closed last | `workload`: windows closed and opened again by back-to-back writes and with one idle cycle between them, read in the 16 cycles after the opening write; the old RTL stops at `valid_cycles_held` |
 
 The crossing declarations of the lane enable, the buffer write pointer, the result data and
@@ -302,8 +302,7 @@ signed off in full either.
 - The statistics window's phase and its report cross as Gray codes, on the argument in their
   crossing declarations; the bench checks the reads around back-to-back writes, but no
   assertion holds the phase to one bit a step, and the crossings check leaves Gray coding to
-  the bench. A fabric reset shorter than about two sample cycles, with a window opened and
-  closed within five fabric cycles after it, could still meet a stale report of the same phase.
+  the bench.
 - The mutant that leaves lane 3's `u_alive_sync/stage2_q` without its reset survives on both
   revisions (control mutants 18 of 20): after a sample reset it makes the lane's alive bit read
   1, 0, 1 on the first three edges instead of 0, 0, 1, while the lane's enable keeps it stopped,
@@ -361,11 +360,6 @@ signed off in full either.
   2.0's aligner survive every run: the load enables of `tag_q` and `length`, whose values the
   start queue holds until a hit that the aligner cannot ask for while it still needs them
   (run 36).
-- After a fabric reset the register file believes a statistics flag only once a window has
-  been opened, and it relies on the AHB slave's registered write for that: the earliest write
-  of `STATS_CONTROL` takes effect at the edge at which both stages of the flags' synchronizers
-  first hold the sample side's value, so the margin is zero. A change of the slave's write
-  timing must revisit it.
 - The mend of the result crossing under a sample reset rests on the result data having no
   reset and on the crossing's declaration; RTL simulation clears every register at one instant
   and cannot show the reset tree's skew. The bench's assertions check at the fabric side that
