@@ -29,6 +29,8 @@ VIEWS_CAP_slow := 1.12
 VIEWS_CAP_typ := 1
 VIEWS_CAP_fast := 0.88
 
+VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)_$(corner).spef)
+
 VIEWS_FILES := $(VIEWS).gds $(VIEWS).lef $(VIEWS).v $(VIEWS)_pg.v \
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)_$(corner).spef $(VIEWS)_$(corner).lib) \
     $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)_$(mode)_$(corner).sdc))
@@ -87,7 +89,6 @@ $(VIEWS)_%.lib: $(VIEWS_DB) $(VIEWS)_%.spef $(VIEWS)_func_%.sdc flow/views_liber
 # The stand-alone constraints must time like the project's: worst slack, failing endpoints
 # and the slack at every port, each mode at each corner.
 VIEWS_PAIRS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
-VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)_$(corner).spef)
 VIEWS_SLACK = @mkdir -p $(VIEWS_CHECK); VIEWS_MODE=$(word 1,$(subst _, ,$(1))) VIEWS_CORNER=$(word 2,$(subst _, ,$(1))) \
     VIEWS_TIMED_SDC=$(2) VIEWS_SLACK_TABLE=$(VIEWS_CHECK)/$(3).tsv $(call VIEWS_SESSION,views_slack.tcl,$(3))
 
