@@ -497,7 +497,12 @@ step to phase 3 (or to 2 and 3) and the report's two edges. This is why
 ``rst_fabric_n`` must be low at two fabric edges at least (*Ambriza-RAW
 interface*, section "Resets"). Edge 4 then comes five fabric cycles (50 ns)
 or more after the reset asserts, against 41.7 ns for six sample cycles at the
-rated clocks, a margin of about 8 ns. A reset that is low at one fabric edge
+rated clocks, a margin of about 8 ns in the RTL. In run 39's layout at the
+slow corner, the path from the reset port through the register file's phase
+to the sample side's synchronizer takes 2.9 ns (base) and 2.5 ns (drop), and
+the report's path to ``u_window_sync`` 1.1 and 1.0 ns. With the setup times,
+and the 2.3 and 2.6 ns by which the fabric clock reaches ``u_window_sync``
+after its pin, 5.9 and 6.7 ns remain. A reset that is low at one fabric edge
 or none leaves 30 to 40 ns, and ``STATS_STATUS`` can then read 1 for a window
 that has not stopped.
 
