@@ -220,15 +220,100 @@ Before and after
      - not run
      - SIGNOFF PASS
 
-Not done
---------
+Sign-off in full and views
+--------------------------
 
-The sign-off run in full on the base. The drop's run in full (``signoff run
-signoff/ambriza_raw_dropout.toml --record -j 6``) passed its first 28 checks, among them LVS,
-IR drop, gate-level simulation and mutants, and its DRC with the deck's extra rules had run
-for over an hour in tiles when the session ended; it has no verdict. ``make views`` had written
-the base's views and part of the drop's, and ``make views-check`` was not run on either. The
-drop's final database after its second finishing is byte-identical to the one that its release
-run read (``6_final.odb``, SHA-256 ``33c0aab0...``). Its GDS, streamed again from that
-database, differs from the release run's file in its bytes (a GDS file carries its time of
-writing); the shapes of the two were not compared.
+Run 39's final databases were then taken as they were (``make -n flows`` found every
+stage up to date by content) and ran ``signoff run CONFIG --record -j 6`` in full on both,
+side by side, at ``79f5bc4``. The base gave:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10652 s
+           note: density was not checked
+   PASS  rtl          7 of 7 items passed, 3938 s
+   PASS  mutants      2 of 2 items passed, 4091 s
+   SIGNOFF PASS ambriza_raw: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every marker database of the deck, its extra rules in six tiles among them, holds no marker
+(``doc/reports/drc.txt``). Its figures equal the release run's, so ``runs/signoff.csv`` did not
+change. Two release runs started beside the two runs in full took the machine's memory: the
+kernel stopped the drop's run in full (9.1 GB, after 28 checks had passed and with four of its
+six extra-rule tiles still running) and the drop's release run. The base's release run, which
+was further on, ended with SIGNOFF PASS (30 checks; setup +0.042 ns, hold +0.051 ns, power
+73.58 mW), as in the run before. The drop's run in full was started again on its own and its
+release run once the base's run in full had ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8058 s
+           note: density was not checked
+   PASS  rtl          7 of 7 items passed, 2003 s
+   SIGNOFF PASS ambriza_raw_dropout: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   SIGNOFF PASS ambriza_raw_dropout: 31 passed; not applicable: rebuilt, levels, faults   (--release -j 3)
+
+No marker in any of the drop's marker databases either (``doc/reports/dropout/drc.txt``). The
+release run read the same figures as before (setup +0.163 ns, hold +0.050 ns, power 79.64 mW).
+The base's run in full was at ``79f5bc4`` and the drop's at ``78925db``; the commits between
+them change only documents and ``flow/views.mk``, which sign-off does not read.
+
+``make -j3 views`` wrote every view of both revisions again from these databases, and
+``make views-check`` passed on both: each stand-alone SDC times within 0.0 ps of the project's
+constraints in every mode and corner (base setup +0.042 ns and drop +0.163 ns at the slow
+corner in ``func``), and each Liberty reads back with 241 pins as in the abstract. The fast
+views carry the fast corner's delays (``gr_valid`` clock-to-output 1.16 to 1.70 ns, against
+2.68 to 3.99 ns in the slow view), since each corner's Liberty is written in an OpenROAD
+session of its own. ``flow/views.mk`` set the list of corner SPEFs below the SDC rule that
+needs it, so that rule had no SPEF prerequisite and ``make -j3`` started an SDC session beside
+the extraction; the list now comes first.
+
+The fabric reset's least length
+-------------------------------
+
+The interface now asks that ``rst_fabric_n`` be low at two rising edges of ``clk_fabric`` at
+least. A shorter reset, with a statistics window open or closed before it, read
+``STATS_STATUS`` 1, 0, 0, 1 in the first window after it, because the sample side keeps its
+window state through a fabric reset and a stale report of phase 2 can reach ``u_window_sync``
+at fabric edge 4. A simulation of the RTL alone (Icarus, 38,976 trials of the reset's fall
+against both clocks, not part of the repository) read the stale report's end at 6 sample
+cycles after the fall at most (41.66 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset low at
+     - First window open
+     - First window closed
+   * - no fabric edge
+     - 1,296 of 2,262 failed
+     - 966 of 2,262 failed
+   * - one fabric edge
+     - 183 of 8,613 failed
+     - none of 8,613
+   * - two fabric edges
+     - none of 8,613 (least margin 8.44 ns)
+     - none of 8,613 (15.38 ns)
+
+OpenSTA on the run in full's slow-corner extraction gives the layout's share of the margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (slow corner)
+     - Base
+     - Drop
+   * - ``rst_fabric_n`` through ``stats_phase`` to the sample side's first synchronizer stage
+     - 2.891 ns
+     - 2.500 ns
+   * - ``report_out_q`` to ``u_window_sync`` (clock to output included)
+     - 1.132 ns
+     - 1.013 ns
+   * - ``clk_fabric`` at ``u_window_sync`` after its pin
+     - 2.274 ns
+     - 2.615 ns
+   * - Margin left, setup times of about 0.35 ns at each end taken off
+     - 5.9 ns
+     - 6.7 ns
+
+No gate-level simulation of the short reset was run.

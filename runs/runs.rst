@@ -333,10 +333,10 @@ Runs
      - base: no marker (main rules, release run); drop: not run
      - base 1.296, drop 1.412 (sign-off)
    * - Run 39: make flows from an empty folder at 3382c38 (statistics window, four carry blocks a lane), the base's late passes from 5e61a1c, the last setup pass at 30eba04
-     - both GDS; both --release SIGNOFF PASS (base 30 checks, drop 31), own checks PASS on both; base setup under the 0.10 ns metal-change margin (pending)
+     - both GDS; both --release SIGNOFF PASS (base 30 checks, drop 31) and runs in full SIGNOFF PASS (base 29, drop 30), own checks PASS and views-check PASS on both; base setup under the 0.10 ns metal-change margin (pending)
      - base +0.042, drop +0.163 (sign-off, func slow); at global route base -0.394, drop -0.235 (flow, with 0.10 ns margin)
      - base 0, drop 0 (sign-off)
      - base +0.051, drop +0.050
      - 0
-     - base: no marker (main rules, release run); drop: no marker (main rules, release run), extra rules unfinished
+     - no marker on either (main and extra rules, runs in full)
      - base 1.301, drop 1.416 (sign-off)

@@ -24,10 +24,12 @@ in metal alone needs, and **release 1.2** made `TAP_HOLD` reset to 0x04 in metal
 **Release 2.0** is what the sources in this tree describe: release 1.1's spare islands and
 margins, `TAP_HOLD` resetting to 0x04 in the RTL itself, and the mends of five design faults
 with their tests (see "Release 2.0"). Run 39 laid out both revisions from these sources.
-The base has **SIGNOFF PASS** in its release run and its own checks pass, but its
-setup slack (+0.042 ns) misses the 0.10 ns that the specification keeps for a change in metal,
-a listed miss in `signoff/pending`. The final drop has **SIGNOFF PASS** in its release run, and
-its own checks pass. Neither has had its sign-off run in full on release 2.0.
+Both have **SIGNOFF PASS** in their sign-off runs in full (DRC with the deck's extra rules)
+and in their release runs, their own checks pass, and `make views-check` passes on their
+views. The final drop is signed off on run 39's database, with its stages, own checks and
+sign-off runs run one by one rather than as one `make signoff`. The base is not: its setup slack (+0.042 ns) misses the
+0.10 ns that the specification keeps for a change in metal, a listed miss in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -97,8 +99,8 @@ Final drop, run 26 (`make signoff` from an empty build folder at `51bfc7c`, sign
 Release 1.0 is declared at commit `dd74a8c`, which records run 27; `make signoff` at that
 commit builds and signs it off again. Its
 figures come from run 27, `make signoff` at `8d5a49c` with every check, whose flow stages run
-26 built from an empty build folder at `51bfc7c` (the same stage inputs). `runs/signoff.csv`
-holds both revisions' figures, which run 27's sign-off runs recorded again unchanged.
+26 built from an empty build folder at `51bfc7c` (the same stage inputs). Its sign-off
+figures are in run 27's record (`runs/signoff.csv` holds run 39's).
 
 - Base: every own check passes, and `signoff run signoff/ambriza_raw.toml` in full gave
   SIGNOFF PASS (28 checks passed), DRC with the extra rules included. The release run at
@@ -109,8 +111,6 @@ holds both revisions' figures, which run 27's sign-off runs recorded again uncha
 - Views: `make views views-check` at `8d5a49c` on run 27's databases wrote every view of both
   revisions; each stand-alone SDC times within 0.0 ps of the project's constraints in every
   mode and corner, and each Liberty loads with 241 pins as in the abstract.
-- Report excerpts of run 27's sign-off runs are in `doc/reports` (base) and
-  `doc/reports/dropout` (`make excerpts`).
 
 Not checked: sign-off's DRC notes that layer density was
 not checked, and the block carries no metal or active fill (see the integration notes).
@@ -207,21 +207,20 @@ passes from `5e61a1c`, the last setup pass at `30eba04`):
 | `clk_sample` / `clk_fabric` skew, slow corner (budget 0.30 ns) | 0.241 / 0.247 ns; insertion 2.682 ns (budget 3.0) | 0.255 / 0.201 ns; insertion 2.923 ns (budget 3.0) |
 | Own checks | all pass (floorplan, routes, clock report, scan shift, four-state, every bad input) | all pass (floorplan, routes, clock report, scan shift, four-state) |
 | `signoff run --release` | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (31 checks) |
-| `signoff run` in full (DRC with the deck's extra rules) | not run | started; 28 checks passed, DRC with the extra rules unfinished when the session ended |
+| `signoff run` in full (DRC with the deck's extra rules) | **SIGNOFF PASS** (29 checks), no DRC marker | **SIGNOFF PASS** (30 checks), no DRC marker |
 | Power (workload, typical corner) | 73.58 mW | 79.64 mW |
-| `make views views-check` | views written, check not run | views under way, check not run |
+| `make views views-check` | every view; 0.0 ps in every mode and corner, Liberty 241 pins | every view; 0.0 ps in every mode and corner, Liberty 241 pins |
 
-Both revisions pass `signoff run --release` (run 39, the lock compared), with their figures in
-`runs/signoff.csv`, and every own check passes on both. The base is not signed off: its setup
+Both revisions pass `signoff run` in full and `signoff run --release` (run 39, the lock
+compared), with their figures in `runs/signoff.csv`, every own check passes on both, and
+`make views-check` passes on both. Report excerpts of the runs in full are in `doc/reports`
+(base) and `doc/reports/dropout` (`make excerpts`). The base is not signed off: its setup
 slack at sign-off, +0.042 ns, is under the 0.10 ns that the
 specification keeps for a change in metal, on lane 4's path from its sync detector to its
 aligner's `locked` register, which starts 0.27 ns late on the far branch of the lane's
 datapath clock gate and crosses 2.7 mm. Three attempts left it there (the late setup pass,
 resizing on the routed database, and the path's rebuffer chain taken off as well), and it
-stands in `signoff/pending` with that figure. Not yet run on release 2.0: the base's sign-off
-run in full (DRC with the deck's extra rules), the end of the drop's (its DRC with the extra
-rules had not ended), and `make views-check` on either revision, so the final drop is not
-signed off in full either.
+stands in `signoff/pending` with that figure.
 
 ## Status of the deliverables
 
@@ -251,7 +250,7 @@ signed off in full either.
   netlist with and without supply pins, SPEF and Liberty at the slow, typical and fast corners,
   and a stand-alone SDC for `func` and `shift` at each corner into `build/views/REVISION/`.
   `make views-check` times each SDC against the project's constraints at its corner and loads
-  each Liberty (run 27, both revisions: 0.0 ps in every mode and corner).
+  each Liberty (run 39, both revisions: 0.0 ps in every mode and corner).
   *Ambriza-RAW integration notes* give the chip team the pins, supply, clocks, budgets,
   resets, scan and SRAM ties, with tables from run 16's base.
 - Final drop (dropout qualifier): an ECO on the frozen base. Its changes to the RTL, the model,
