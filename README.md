@@ -302,6 +302,12 @@ stands in `signoff/pending` with that figure.
   crossing declarations; the bench checks the reads around back-to-back writes, but no
   assertion holds the phase to one bit a step, and the crossings check leaves Gray coding to
   the bench.
+- The fabric reset's least length (low at two fabric edges) leaves 5.9 ns (base) and 6.7 ns
+  (drop) against a stale statistics report in run 39's layout at the slow corner, read with
+  OpenSTA from the sign-off extraction, outside the flow. The constraints bound the reset path
+  and each crossing only to 6.9 ns, so that margin depends on the layout, and no check
+  measures it again. The bench drives no fabric reset shorter than the limit, and no
+  gate-level simulation of one was run.
 - The mutant that leaves lane 3's `u_alive_sync/stage2_q` without its reset survives on both
   revisions (control mutants 18 of 20): after a sample reset it makes the lane's alive bit read
   1, 0, 1 on the first three edges instead of 0, 0, 1, while the lane's enable keeps it stopped,
