@@ -7,7 +7,7 @@ CONFIG := signoff/ambriza_raw.toml
 .PHONY: help cases check-cases bench function flows signoff excerpts size-table ci clean
 
 help:
-	@echo "make ci          checks run on every landing (bench, mutants, flow to global placement, early sign-off, floorplan rules)"
+	@echo "make ci          checks run on every landing (bench, mutants, flow to global placement, early sign-off, floorplan rules, the strict antenna check on its bad layout)"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make bench       sign-off's bench check on the RTL"
 	@echo "make place       synthesis, floorplan, grid and placement"
@@ -66,7 +66,7 @@ SIZE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 size-table:
 	$(PYTHON) flow/size_table.py $(SIZE_NETLIST)
 
-ci: check-cases function ci-place early check-floorplan check-floorplan-bad
+ci: check-cases function ci-place early check-floorplan check-floorplan-bad antenna-strict-bad
 
 clean:
 	rm -rf build/*

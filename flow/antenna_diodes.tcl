@@ -1,18 +1,17 @@
 # Antenna diodes on the routed database after the ECO, as a pass of its own
 #
-# Each ECO pass repairs antennas once after its detailed routing (flow/eco_detail_route.tcl).
-# In run 38's base the last pass found one net over the rule (lane 0's scan-enable net to its
-# settings and start-queue clock gates), inserted a diode, routed again and still left the net
-# over it; sign-off failed it (ratio 245.76 on Metal3, at most 200). This pass reads the
-# router's antenna check, puts one sg13g2_antennanp beside every gate pin that the check names
-# on a net over the rule, legalizes the new cells around the rest, and gives the nets new
-# guides, so that the pass's detailed routing (which repairs again) routes them. A plain
-# detailed_route in a session of its own, tried first on that database, left 21 clock nets
-# open, which the route check caught: the clock nets' non-default rule needs the guides that
-# guide_changed gives.
+# Each ECO pass repairs antennas once after its detailed routing (flow/eco_detail_route.tcl),
+# and a net can still stand over the rule after it. This pass reads the router's antenna check,
+# puts one sg13g2_antennanp beside every gate pin that the check names on a net over the rule,
+# and puts one beside every SRAM input and every gate that an SRAM output drives that has
+# none on its net within reach (flow/macro_diodes.tcl), since the repairs after global routing
+# move pins to new nets and add gates there. It legalizes the new cells around the rest and
+# gives the changed nets new guides, so that the pass's detailed routing (which repairs again)
+# routes them; the clock nets' non-default rule needs the guides that guide_changed gives.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR_PROJECT)/eco_route.tcl
+source $::env(FLOW_DIR_PROJECT)/macro_diodes.tcl
 load_routed antenna_diodes func
 
 set block [ord::get_db_block]
@@ -60,7 +59,9 @@ foreach entry $pins {
     incr added
 }
 utl::info FLW 929 "$added antenna diodes beside the gate pins of [llength [lsort -unique [lmap p $pins {lindex $p 0}]]] nets"
+set macro_added [macro_diodes macro_diode_eco]
 
 place_changed $masters
+macro_diodes_report $macro_added
 guide_changed $before
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT)

@@ -25,13 +25,13 @@ GLOBAL_PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/macro_outputs.t
 PLACE_INPUTS := flow/config.mk flow/detail_place.tcl
 CTS_INPUTS := flow/config.mk flow/late.mk flow/clock_tree.tcl flow/clock_repeaters.tcl flow/balance_clock.tcl flow/clock_groups.tcl flow/fastroute.tcl \
     flow/post_cts.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
-GLOBAL_ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/fastroute.tcl
+GLOBAL_ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/macro_diodes.tcl
 ROUTE_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/check_routes.py
 ECO_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/last_repair.tcl \
     flow/eco_detail_route.tcl flow/check_routes.py flow/clock_trim.tcl flow/clock_groups.tcl flow/macro_outputs.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
 FINAL_SETUP_INPUTS := flow/final_setup.tcl flow/eco_route.tcl flow/extract.tcl flow/eco_detail_route.tcl flow/check_routes.py \
     constraints/ambriza_raw.sdc
-ANTENNA_INPUTS := flow/antenna_diodes.tcl flow/eco_route.tcl flow/extract.tcl flow/eco_detail_route.tcl flow/check_routes.py
+ANTENNA_INPUTS := flow/antenna_diodes.tcl flow/macro_diodes.tcl flow/eco_route.tcl flow/extract.tcl flow/eco_detail_route.tcl flow/check_routes.py
 FINISH_INPUTS := flow/config.mk flow/late.mk flow/route.mk
 
 # Late passes of the ECO, on both revisions (see the ECO below). A setup pass on a new
@@ -105,7 +105,7 @@ FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 CHECK_ROUTES_DB ?= $(FINAL_ODB)
 BAD_ROUTES := tests/cases/bad_routes
 
-.PHONY: check-routes check-routes-bad synth floorplan spare-cells global-place place cts global-route route eco final-setup antenna finish ci-place early check-floorplan check-floorplan-bad placed-png routed-png report-place \
+.PHONY: check-routes check-routes-bad synth floorplan spare-cells global-place place cts global-route route eco final-setup antenna finish ci-place early check-floorplan check-floorplan-bad antenna-strict antenna-strict-bad placed-png routed-png report-place \
     clock-report clock-report-bad clock-report-final route-report final-timing trim-arrivals
 
 synth: $(SYNTH_STAMP)
@@ -308,6 +308,33 @@ check-floorplan-bad: $(GLOBAL_PLACE_STAMP)
 	    grep -q "^FAIL $$rule:" $(FLOW_WORK)/bad_floorplan.log || { echo "bad floorplan: rule $$rule did not fail"; exit 1; }; \
 	done
 	@echo "bad floorplan: every expected rule failed"
+
+# Antenna rule on the final GDS, with the SRAMs' own metal and gates, counting a driver or diode
+# only from the metal that joins it (flow/antenna_strict.py). Sign-off's antenna check reads the
+# routed database, where an SRAM is its abstract, so it stands in for that check on the nets
+# across an SRAM's edge (signoff/pending, antenna_signoff). It takes over half an hour.
+ANTENNA_STRICT_GDS ?= $(FINAL_GDS)
+ANTENNA_STRICT_OUT ?= $(FLOW_WORK)/antenna_strict
+antenna-strict:
+	python3 flow/antenna_strict.py $(ANTENNA_STRICT_GDS) ambriza_raw $(ANTENNA_STRICT_OUT) --threads 4
+
+# The same check must fail on a known bad layout, and say of each gate what expected_failures says.
+BAD_ANTENNA := tests/cases/bad_antenna
+BAD_ANTENNA_OUT := $(FLOW_WORK)/bad_antenna
+antenna-strict-bad:
+	mkdir -p $(BAD_ANTENNA_OUT)
+	python3 $(BAD_ANTENNA)/layout.py $(BAD_ANTENNA_OUT)/bad.gds
+	! python3 flow/antenna_strict.py $(BAD_ANTENNA_OUT)/bad.gds antenna_bad $(BAD_ANTENNA_OUT) --threads 2 > $(BAD_ANTENNA_OUT).log 2>&1
+	@cat $(BAD_ANTENNA_OUT).log
+	@grep -v '^#' $(BAD_ANTENNA)/expected_failures | while read -r verdict rule place; do \
+	    if [ "$$verdict" = none ]; then \
+	        if grep -qF "gate at $$place" $(BAD_ANTENNA_OUT)/summary.txt; then echo "bad antenna: a marker at $$place"; exit 1; fi; \
+	    else \
+	        grep -E "^$$verdict +$$rule " $(BAD_ANTENNA_OUT)/summary.txt | grep -qF "gate at $$place" || \
+	            { echo "bad antenna: no $$verdict of $$rule at $$place"; exit 1; }; \
+	    fi; \
+	done
+	@echo "bad antenna: every expected marker found"
 
 # Picture of the placed layout
 placed-png: $(PLACE_STAMP)

@@ -7,3 +7,6 @@
 # where the estimates after the tree had shown no miss.
 export SKIP_INCREMENTAL_REPAIR = 0
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Antenna diodes beside every SRAM input and every gate that an SRAM output drives, before
+# global routing (flow/macro_diodes.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

@@ -22,11 +22,14 @@ CHECKS=(
   "scan_shift_bad|scan-shift-bad SIM_DB=$BASE/6_final.odb SIM_PLACE="
   "four_state|four-state SIM_DB=$BASE/6_final.odb SIM_PLACE="
   "four_state_bad|four-state-bad SIM_DB=$BASE/6_final.odb SIM_PLACE="
+  "antenna_strict|antenna-strict"
+  "antenna_strict_bad|antenna-strict-bad"
   "dropout_floorplan|dropout-check-floorplan"
   "dropout_routes|dropout-flow DROPOUT_FLOW_STAGE=check-routes"
   "dropout_clock_tree|dropout-flow DROPOUT_FLOW_STAGE=clock-report-final"
   "dropout_scan_shift|scan-shift SIM_DB=$DROP/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout"
   "dropout_four_state|four-state SIM_DB=$DROP/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout"
+  "dropout_antenna_strict|dropout-flow DROPOUT_FLOW_STAGE=antenna-strict"
 )
 
 # The sign-off runs in full, side by side: every group, both modes, every corner. Each records
