@@ -4,10 +4,12 @@
 # and a net can still stand over the rule after it. This pass reads the router's antenna check,
 # puts one sg13g2_antennanp beside every gate pin that the check names on a net over the rule,
 # and puts one beside every SRAM input and every gate that an SRAM output drives that has
-# none on its net within reach (flow/macro_diodes.tcl), since the repairs after global routing
-# move pins to new nets and add gates there. It legalizes the new cells around the rest and
-# gives the changed nets new guides, so that the pass's detailed routing (which repairs again)
-# routes them; the clock nets' non-default rule needs the guides that guide_changed gives.
+# none on its net within reach (flow/macro_diodes.tcl), on free sites, since the repairs after
+# global routing move pins to new nets and add gates there; one that finds no free site within
+# reach is reported and left to the strict antenna check on the GDS. It legalizes the new cells
+# around the rest and gives the changed nets new guides, so that the pass's detailed routing
+# (which repairs again) routes them; the clock nets' non-default rule needs the guides that
+# guide_changed gives.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR_PROJECT)/eco_route.tcl
@@ -59,9 +61,9 @@ foreach entry $pins {
     incr added
 }
 utl::info FLW 929 "$added antenna diodes beside the gate pins of [llength [lsort -unique [lmap p $pins {lindex $p 0}]]] nets"
-set macro_added [macro_diodes macro_diode_eco]
+set macro_added [macro_diodes macro_diode_eco 1]
 
 place_changed $masters
-macro_diodes_report $macro_added
+macro_diodes_report $macro_added 0
 guide_changed $before
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT)

@@ -117,8 +117,130 @@ proc macro_diode_targets {} {
     return $targets
 }
 
-# A diode for every pin that has none of its own within reach; names start with prefix
-proc macro_diodes {prefix} {
+# The rows' sites, for placing the diodes: ::macro_diode_row(LEVEL) lists the row segments of
+# each row level {x_min x_max orient} and ::macro_diode_taken(LEVEL,SITE) marks a site that a
+# macro, a hard blockage, a fixed or firm cell or a diode holds, or, with every_cell, any cell.
+# Sites count from the lowest row's origin in steps of the site width.
+proc macro_diode_sites {every_cell} {
+    set block [ord::get_db_block]
+    array unset ::macro_diode_row
+    array unset ::macro_diode_taken
+    set rows [$block getRows]
+    set first [lindex $rows 0]
+    set ::macro_diode_pitch [[$first getSite] getWidth]
+    set ::macro_diode_height [[$first getSite] getHeight]
+    lassign [$first getOrigin] ::macro_diode_x0 ::macro_diode_y0
+    foreach row $rows {
+        lassign [$row getOrigin] x y
+        set ::macro_diode_x0 [expr {min($x, $::macro_diode_x0)}]
+        set ::macro_diode_y0 [expr {min($y, $::macro_diode_y0)}]
+    }
+    foreach row $rows {
+        lassign [$row getOrigin] x y
+        set box [$row getBBox]
+        set level [expr {($y - $::macro_diode_y0) / $::macro_diode_height}]
+        lappend ::macro_diode_row($level) [list [macro_diode_site [$box xMin]] \
+            [expr {[macro_diode_site [$box xMax]] - 1}] [$row getOrient]]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} ||
+            [macro_diode_is_diode $inst] || ($every_cell && [$inst isPlaced])} {
+            macro_diode_take [$inst getBBox]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            macro_diode_take [$blockage getBBox]
+        }
+    }
+}
+
+proc macro_diode_site {x} {
+    return [expr {($x - $::macro_diode_x0) / $::macro_diode_pitch}]
+}
+
+# Every site that a box covers, in whole or in part
+proc macro_diode_take {box} {
+    set level_lo [expr {max(0, ([$box yMin] - $::macro_diode_y0) / $::macro_diode_height)}]
+    set level_hi [expr {([$box yMax] - $::macro_diode_y0 - 1) / $::macro_diode_height}]
+    set site_lo [macro_diode_site [$box xMin]]
+    set site_hi [expr {([$box xMax] - $::macro_diode_x0 - 1) / $::macro_diode_pitch}]
+    for {set level $level_lo} {$level <= $level_hi} {incr level} {
+        if {![info exists ::macro_diode_row($level)]} {
+            continue
+        }
+        for {set site $site_lo} {$site <= $site_hi} {incr site} {
+            set ::macro_diode_taken($level,$site) 1
+        }
+    }
+}
+
+# The row orientation at a free run of width sites from site on, or "" if there is none
+proc macro_diode_fits {level site width} {
+    if {![info exists ::macro_diode_row($level)]} {
+        return ""
+    }
+    foreach segment $::macro_diode_row($level) {
+        lassign $segment lo hi orient
+        if {$site >= $lo && $site + $width - 1 <= $hi} {
+            for {set s $site} {$s < $site + $width} {incr s} {
+                if {[info exists ::macro_diode_taken($level,$s)]} {
+                    return ""
+                }
+            }
+            return $orient
+        }
+    }
+    return ""
+}
+
+# The nearest free place for a cell of width sites whose centre would be (x, y), within reach:
+# {x y orient} of its origin, or "" if there is none. The place is taken.
+proc macro_diode_slot {x y width reach} {
+    set level_t [expr {int(floor(double($y - $::macro_diode_y0) / $::macro_diode_height))}]
+    set site_t [expr {int(round(double($x - $::macro_diode_x0) / $::macro_diode_pitch - $width / 2.0))}]
+    set best ""
+    set best_cost [expr {$reach + 1}]
+    set levels [expr {$reach / $::macro_diode_height + 1}]
+    set sites [expr {$reach / $::macro_diode_pitch + 1}]
+    for {set d 0} {$d <= $levels} {incr d} {
+        foreach level [lsort -unique [list [expr {$level_t - $d}] [expr {$level_t + $d}]]] {
+            set dy [expr {abs(($level + 0.5) * $::macro_diode_height + $::macro_diode_y0 - $y)}]
+            if {$dy >= $best_cost} {
+                continue
+            }
+            for {set ds 0} {$ds <= $sites} {incr ds} {
+                if {$dy + $ds * $::macro_diode_pitch >= $best_cost} {
+                    break
+                }
+                foreach site [lsort -unique [list [expr {$site_t - $ds}] [expr {$site_t + $ds}]]] {
+                    set orient [macro_diode_fits $level $site $width]
+                    if {$orient ne ""} {
+                        set best_cost [expr {$dy + $ds * $::macro_diode_pitch}]
+                        set best [list $level $site $orient]
+                        break
+                    }
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    lassign $best level site orient
+    for {set s $site} {$s < $site + $width} {incr s} {
+        set ::macro_diode_taken($level,$s) 1
+    }
+    return [list [expr {$::macro_diode_x0 + $site * $::macro_diode_pitch}] \
+        [expr {$::macro_diode_y0 + $level * $::macro_diode_height}] $orient]
+}
+
+# A diode for every pin that has none of its own within reach; names start with prefix. Each new
+# diode takes the nearest free sites within reach of its target: with every_cell 0 among the
+# macros, blockages, fixed cells and diodes alone, so that legalizing the placed cells around
+# the new diodes (held where they are) makes room for them; with every_cell 1 among all cells.
+# A diode with no such place is left at its target for the legalizer.
+proc macro_diodes {prefix every_cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -129,9 +251,12 @@ proc macro_diodes {prefix} {
     set half_h [expr {[$master getHeight] / 2}]
     set reach [expr {round($::macro_diode_reach * $dbu)}]
     set targets [macro_diode_targets]
+    macro_diode_sites $every_cell
+    set width [expr {[$master getWidth] / $::macro_diode_pitch}]
     set added {}
     set served {}
     set index 0
+    set unplaced 0
     foreach target $targets {
         lassign $target net x y what
         set diode [macro_diode_free $net $x $y $reach $served $what]
@@ -143,20 +268,41 @@ proc macro_diodes {prefix} {
             incr index
         }
         set diode [odb::dbInst_create $block $master "${prefix}_$index"]
-        $diode setLocation [expr {$x - $half_w}] [expr {$y - $half_h}]
+        set slot [macro_diode_slot $x $y $width $reach]
+        if {$slot eq ""} {
+            $diode setLocation [expr {$x - $half_w}] [expr {$y - $half_h}]
+            incr unplaced
+        } else {
+            lassign $slot slot_x slot_y orient
+            $diode setOrient $orient
+            $diode setLocation $slot_x $slot_y
+        }
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect $net
         odb::dbStringProperty_create $diode macro_diode_pin $what
         dict set served [$diode getName] 1
         lappend added [list $diode $x $y $what]
     }
-    utl::info FLW 943 "[llength $targets] SRAM inputs and gates driven by SRAM outputs, [llength $added] new diodes beside them"
+    utl::info FLW 943 "[llength $targets] SRAM inputs and gates driven by SRAM outputs,\
+        [llength $added] new diodes beside them, $unplaced without a free place within reach"
     return $added
 }
 
-# After legalization: how far each new diode stands from its target, and a failure if any
-# stands beyond reach, since it would then not be beside its pin
-proc macro_diodes_report {added} {
+# The new diodes held where they are while the placed cells are legalized around them
+proc macro_diodes_legalize {added} {
+    foreach entry $added {
+        [lindex $entry 0] setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach entry $added {
+        [lindex $entry 0] setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# After legalization: how far each new diode stands from its target, and each that stands beyond
+# reach, which is then not beside its pin; with fatal 1 such a diode fails the stage
+proc macro_diodes_report {added fatal} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set reach [expr {round($::macro_diode_reach * $dbu)}]
     set worst 0
@@ -178,7 +324,9 @@ proc macro_diodes_report {added} {
     }
     utl::info FLW 944 [format "%d new diodes legalized; farthest %.2f um from its target (%s)" \
         [llength $added] [expr {$worst / double($dbu)}] $worst_what]
-    if {$far > 0} {
+    if {$far > 0 && $fatal} {
         utl::error FLW 970 "$far diodes stand farther than $::macro_diode_reach um from their pins"
+    } elseif {$far > 0} {
+        utl::warn FLW 970 "$far diodes stand farther than $::macro_diode_reach um from their pins"
     }
 }
