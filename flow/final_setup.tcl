@@ -35,7 +35,11 @@ foreach inst [all_registers] {
 }
 
 proc endpoint_slack {endpoint} {
-    set path [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint -sort_by_slack] 0]
+    set to [get_pins -quiet $endpoint]
+    if {$to eq ""} {
+        set to [get_ports $endpoint]
+    }
+    set path [lindex [find_timing_paths -path_delay max -corner slow -to $to -sort_by_slack] 0]
     return [get_property $path slack]
 }
 
@@ -58,12 +62,21 @@ for {set round 0} {$round < 40} {incr round} {
     if {$path eq ""} {
         break
     }
-    set endpoint [get_property $path endpoint]
+    # The path's pins are read by name before any replacement, since a path's points refer into
+    # the timing graph, which replace_cell changes.
+    set endpoint [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
-    set gained 0
+    set outputs {}
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
+        if {[get_property $pin direction] eq "output"} {
+            lappend outputs [get_full_name $pin]
+        }
+    }
+    set gained 0
+    foreach output $outputs {
+        set pin [get_pins -quiet $output]
+        if {$pin eq ""} {
             continue
         }
         set cell [get_cells -of_objects $pin]
