@@ -3,7 +3,7 @@ Ambriza-RAW closure summary
 ==============================
 
 This summary follows each class of violation from the first full sign-off of the base revision
-(run 9) to run 27, with its cause, the fix and the figures before and after. The run
+(run 9) to run 40, with its cause, the fix and the figures before and after. The run
 records in ``runs/`` hold the tool lines behind each figure.
 
 Base revision
@@ -329,3 +329,15 @@ mend (the statistics window), its third.
      - Run 39: -0.105 ns on 2 endpoints before it, +0.042 ns after (5 cells resized), under
        the 0.10 ns margin for a change in metal; with the chain taken off as well, +0.031 ns
        (trial). Open (``setup_margin``).
+   * - Antenna at the SRAM edges (both revisions)
+     - Each SRAM is its abstract in the routed database, so the router's check and repair,
+       and sign-off's antenna check, count neither the SRAM's own metal and gates nor where a
+       driver joins a net; the kit's rule, counted on the GDS with a driver or diode joined
+       only from its own layer, broke on three address inputs of run 39's base.
+     - A diode of its own beside every SRAM input and every gate that an SRAM output drives,
+       on free sites with the placed cells legalized around it, before global routing; the
+       antenna pass after the ECO adds one where a repair made a new such pin. The project's
+       strict antenna check on the GDS stands in for sign-off's check there.
+     - Run 39: 255, 238 and 235 against 200. Run 40: base no marker; drop two gates of a
+       scan-enable pin (no SRAM on the net) at 200.1, standing under the check's 220, a listed
+       miss.

@@ -14,9 +14,9 @@ diffusion joins the gate's net at that layer or below, and the rule holds for ev
 (without the diode's relief), runs it on the GDS, the SRAMs' own metal and gates included, and
 reads its report.
 
-It fails on any marker of the copy, except a cumulative metal ratio (Ant.b) of up to STAND over
-the kit's limit of 200, which is listed as standing: the copy counts a layer's whole metal on a
-gate even where a diode joins the rest of the net one layer higher. It also fails if the kit's
+It fails on any marker of the copy, except a cumulative metal ratio (Ant.b) over the kit's limit
+of 200 and up to STAND, which is listed as standing (the allowance that came with this stricter
+count; no figure of the kit's gives it). It also fails if the kit's
 deck no longer has the lines that the copy changes, if KLayout fails or times out, or if the
 report lacks a rule or holds a marker it cannot read.
 """

@@ -9,7 +9,7 @@ controller over a valid/ready port and into a 256-entry log that firmware reads 
 AHB-Lite. The sample clock is 144 MHz and the fabric clock 100 MHz, asynchronous to it. The
 final RTL drop adds a dropout qualifier to every lane and must close in the same outline.
 
-![Routed layout of run 39's base (release 2.0): the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
+![Routed layout of run 40's base (release 2.0): the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
 
 **Release 1.0** is signed off and is built from commit `dd74a8c` (see "Release 1.0"). Both
 revisions passed sign-off in the one outline: run 27 is `make signoff` at `8d5a49c` with every
@@ -23,13 +23,16 @@ in metal alone needs, and **release 1.2** made `TAP_HOLD` reset to 0x04 in metal
 
 **Release 2.0** is what the sources in this tree describe: release 1.1's spare islands and
 margins, `TAP_HOLD` resetting to 0x04 in the RTL itself, and the mends of five design faults
-with their tests (see "Release 2.0"). Run 39 laid out both revisions from these sources.
-Both have **SIGNOFF PASS** in their sign-off runs in full (DRC with the deck's extra rules)
-and in their release runs, their own checks pass, and `make views-check` passes on their
-views. The final drop is signed off on run 39's database, with its stages, own checks and
-sign-off runs run one by one rather than as one `make signoff`. The base is not: its setup slack (+0.042 ns) misses the
-0.10 ns that the specification keeps for a change in metal, a listed miss in
-`signoff/pending`.
+with their tests (see "Release 2.0"). Run 40 laid out both revisions from these sources, with
+an antenna diode of its own beside every SRAM input and every gate that an SRAM output drives,
+since run 39's GDS broke the kit's antenna rule at three SRAM inputs while sign-off's antenna
+check passed. Neither revision of run 40 is signed off yet. The strict antenna check finds no
+marker on the base's GDS, and two gates at 200.1 that stand under its 220 on the drop's
+(a listed miss against the rule's 200). The base's release run passed every check but the
+comparison with the recorded figures, which run 40 renews; the drop misses the
+specification's `clk_sample` skew budget (0.312 ns against 0.30 ns, own clock report), and the
+base its 0.10 ns setup margin for a change in metal (+0.023 ns). Both misses stand in
+`signoff/pending` (see "Release 2.0").
 
 ## RTL freeze
 
@@ -194,9 +197,9 @@ register file. Release 2.0 therefore also changes, for timing alone:
   the worst failing paths and takes rebuffer chains off paths still failing, since
   the hold passes after the late setup pass move setup and no pass after them timed it.
 
-Run 36 records the tests' failures on the release 1.x RTL. Run 39 is the layout of both
-revisions described here (`make flows` from an empty folder at `3382c38`, the base's late
-passes from `5e61a1c`, the last setup pass at `30eba04`):
+Run 36 records the tests' failures on the release 1.x RTL. Run 39 was the layout of both
+revisions before the antenna diodes at the SRAM edges (`make flows` from an empty folder at
+`3382c38`, the base's late passes from `5e61a1c`, the last setup pass at `30eba04`):
 
 | Figure | Base | Final drop |
 |---|---|---|
@@ -211,16 +214,40 @@ passes from `5e61a1c`, the last setup pass at `30eba04`):
 | Power (workload, typical corner) | 73.58 mW | 79.64 mW |
 | `make views views-check` | every view; 0.0 ps in every mode and corner, Liberty 241 pins | every view; 0.0 ps in every mode and corner, Liberty 241 pins |
 
-Both revisions pass `signoff run` in full and `signoff run --release` (run 39, the lock
-compared), with their figures in `runs/signoff.csv`, every own check passes on both, and
-`make views-check` passes on both. Report excerpts of the runs in full are in `doc/reports`
-(base) and `doc/reports/dropout` (`make excerpts`). The base is not signed off: its setup
-slack at sign-off, +0.042 ns, is under the 0.10 ns that the
-specification keeps for a change in metal, on lane 4's path from its sync detector to its
-aligner's `locked` register, which starts 0.27 ns late on the far branch of the lane's
-datapath clock gate and crosses 2.7 mm. Three attempts left it there (the late setup pass,
-resizing on the routed database, and the path's rebuffer chain taken off as well), and it
-stands in `signoff/pending` with that figure.
+Run 39's GDS broke the kit's antenna rule on three SRAM address inputs once the SRAM's own
+metal and gates were counted and a driver counted only from the metal that joins it (lane 3
+`A_ADDR[1]` 255 on Metal4, lane 4 `A_ADDR[4]` 238 and `A_ADDR[1]` 235 on Metal3, against
+200), which sign-off's antenna check does not see (see "Sign-off"). Report excerpts of run
+39's runs in full are in `doc/reports` (base) and `doc/reports/dropout`.
+
+Run 40 is the layout of both revisions that the sources and scripts in this tree build: every
+SRAM input and every gate that an SRAM output drives has a diode of its own beside it
+(`flow/macro_diodes.tcl`; 2,393 on the base and 2,403 on the drop), and the last setup pass
+reads a failing path's pins by name before it resizes (synthesis to clock tree at `ff7ca3c`,
+global route on at `b3c81f0`, the last setup pass and after at `d6f5219`; see
+`runs/r40_sram_antenna_diodes.rst`):
+
+| Figure (run 40) | Base | Final drop |
+|---|---|---|
+| Strict antenna check on the GDS (`make antenna-strict`; rule 200, stands up to 220) | **PASS**, no marker | **PASS**; two gates of lane 2's match clock gate (`SCE`, a scan-enable net with no SRAM) at **200.1** from Metal4 up stand, a miss against the rule's 200 |
+| Utilization by the specification's rule, placed (limit) | 50.68% (51.0%) | see the run record |
+| Setup, `func`, slow corner (margin for a metal change 0.10 ns) | **+0.023 ns** (under the 0.10 ns margin; lane 4's sync detector to aligner) | see the run record |
+| Hold, fast corner | +0.050 ns | see the run record |
+| `clk_sample` / `clk_fabric` skew, slow corner (budget 0.30 ns) | 0.246 / 0.249 ns; insertion 2.645 ns (budget 3.0) | **0.312** / 0.219 ns, a miss; insertion 2.874 ns (budget 3.0) |
+| Own checks | all pass (floorplan, routes, clock report, scan shift, four-state, strict antenna, every bad input) | clock report **FAIL** (skew); floorplan, routes and strict antenna pass; see the run record for the rest |
+| `signoff run --release` | 29 checks pass, antenna among them; **record FAIL** (21,704 endpoints under exceptions, run 39 recorded 21,702) | see the run record |
+| `signoff run` in full (DRC with the deck's extra rules) | not run on run 40 | not run on run 40 |
+| Power (workload, typical corner) | 73.49 mW | see the run record |
+
+Neither revision of run 40 is signed off. The base's setup slack at sign-off, +0.023 ns, is
+under the 0.10 ns that the specification keeps for a change in metal, on lane 4's path from
+its sync detector to its aligner's `locked` register, over a 2.7 mm net from the far branch
+of the lane's datapath clock gate. The late setup pass, resizing on the routed database (six
+cells in run 40) and taking the path's rebuffer chain off (seven cells in run 40) left it
+there, and it stands in `signoff/pending` with that figure. The drop's `clk_sample` skew,
+0.312 ns against the specification's 0.30 ns, stands there too: its second trim saw the
+registers from 2.560 to 2.884 ns and left them from 2.562 to 2.874 ns. `make views` and
+`make views-check` were not run on run 40's databases.
 
 ## Status of the deliverables
 
@@ -241,7 +268,10 @@ stands in `signoff/pending` with that figure.
   and a buffer on each clock-gate enable with less than 0.30 ns of slack (`flow/late_setup.tcl`), the clock trim again, and a hold pass in each mode
   (`flow/late_hold.tcl`). A last setup pass in the functional mode follows the ECO
   (`flow/final_setup.tcl`, `make final-setup`), then an antenna pass (`flow/antenna_diodes.tcl`,
-  `make antenna`). Every pass that changes a net routes the nets with a non-default rule
+  `make antenna`). Before global routing every SRAM input and every gate that an SRAM output
+  drives gets an antenna diode of its own beside it, on free sites with the placed cells
+  legalized around it (`flow/macro_diodes.tcl`, `flow/pre_global_route.tcl`), and the antenna
+  pass gives one to each such pin that the repairs after it made new. Every pass that changes a net routes the nets with a non-default rule
   again whole, and `flow/check_routes.py` fails the stage on an open clock net
   (`make check-routes`, `make check-routes-bad`). `flow/late_skew.tcl` (useful skew for the
   last setup misses) runs only with `ECO_LATE_SKEW` set, which no revision sets (runs 21
@@ -250,7 +280,7 @@ stands in `signoff/pending` with that figure.
   netlist with and without supply pins, SPEF and Liberty at the slow, typical and fast corners,
   and a stand-alone SDC for `func` and `shift` at each corner into `build/views/REVISION/`.
   `make views-check` times each SDC against the project's constraints at its corner and loads
-  each Liberty (run 39, both revisions: 0.0 ps in every mode and corner).
+  each Liberty (run 39, both revisions: 0.0 ps in every mode and corner; not run on run 40).
   *Ambriza-RAW integration notes* give the chip team the pins, supply, clocks, budgets,
   resets, scan and SRAM ties, with tables from run 16's base.
 - Final drop (dropout qualifier): an ECO on the frozen base. Its changes to the RTL, the model,
@@ -263,8 +293,10 @@ stands in `signoff/pending` with that figure.
   base's macro places.
 - `make signoff` builds both revisions side by side (8 and 6 threads), runs the own checks on
   each and the sign-off run of each in full.
-- `signoff/pending` lists the miss that stands open: the base's setup margin for a change in
-  metal (run 39: +0.042 ns against 0.10 ns).
+- `signoff/pending` lists what stands open: the base's setup margin for a change in metal
+  (run 40: +0.023 ns against 0.10 ns), the drop's `clk_sample` skew (run 40: 0.312 ns against
+  0.30 ns), and sign-off's antenna check, which cannot see the nets across an SRAM's edge
+  (a `tool:` row; the strict antenna check stands in).
 
 ## Known weaknesses
 
@@ -304,9 +336,9 @@ stands in `signoff/pending` with that figure.
   the bench.
 - The fabric reset's least length (low at two fabric edges) leaves 5.9 ns (base) and 6.7 ns
   (drop) against a stale statistics report in run 39's layout at the slow corner, read with
-  OpenSTA from the sign-off extraction, outside the flow. The constraints bound the reset path
-  and each crossing only to 6.9 ns, so that margin depends on the layout, and no check
-  measures it again. The bench drives no fabric reset shorter than the limit, and no
+  OpenSTA from the sign-off extraction, outside the flow; it was not measured on run 40's
+  layout. The constraints bound the reset path and each crossing only to 6.9 ns, so that
+  margin depends on the layout, and no check measures it again. The bench drives no fabric reset shorter than the limit, and no
   gate-level simulation of one was run.
 - The mutant that leaves lane 3's `u_alive_sync/stage2_q` without its reset survives on both
   revisions (control mutants 18 of 20): after a sample reset it makes the lane's alive bit read
@@ -315,10 +347,26 @@ stands in `signoff/pending` with that figure.
   of it was run.
 - The last setup pass (`flow/final_setup.tcl`) resizes by `replace_cell` with its own loop,
   because `repair_timing` crashed on that database in the global router's callbacks (run 39).
-  Its rebuffer-chain step ran on no revision in a passing build (see run 39's record).
+  It reads a failing path's pins by name before it resizes, since the path's points refer into
+  the timing graph that a replacement changes. Its rebuffer-chain step first took cells off in
+  run 40's base (seven), on a path that still misses the metal-change margin.
 - The antenna pass after the ECO puts a diode beside every gate pin of a net that the router's
   check names, not only beside the pins over the rule (8 diodes on the base's one net in
-  run 38; none was needed in run 39).
+  run 38; none was needed in runs 39 and 40).
+- Sign-off's antenna check cannot see the SRAMs' own metal and gates, so the kit's antenna rule
+  at the SRAM edges rests on the project's strict check (`make antenna-strict`), which runs
+  only in `make signoff`, not in CI (CI runs its bad layout alone). That check lets a
+  cumulative metal ratio of up to 220 stand against the rule's 200; the allowance came with
+  the stricter count, and no figure of the kit's gives it. On run 40's drop two gates of one
+  scan-enable pin (lane 2's match clock gate, `SCE`, on a net with no SRAM) stand at 200.1,
+  on a net that the router's repair gave diodes joined only above Metal4. The check copies the
+  kit's deck by pattern at run time, and fails if the deck's lines that it changes move.
+- The diodes at the SRAM edges stand within 25 um of their targets (run 40: 8.64 um on the
+  base and 10.98 um on the drop before routing), and nothing holds the router to join each to
+  its pin by the lowest metal; the strict check on the GDS is what shows it. A diode that the
+  antenna pass after the ECO adds takes a free site only, and one with none within reach is
+  reported and left where the legalizer puts it (none in run 40). The flow's repairs count
+  the diodes as loads for fanout, where sign-off does not.
 - The spare flops are clocked from the trees (144 sinks), because a flop with its clock tied
   off is an unclocked register that the constraints checks fail. They draw clock power for no
   function.
@@ -388,7 +436,8 @@ through global placement and checks the constraints in every mode (no unconstrai
 no constraint that matches nothing), the macros and the supplies, runs `signoff run --early`
 on the placed database, and holds the placement and the flow's settings to the floorplan and
 scan targets (`make check-floorplan`), which is also shown to fail on a known bad floorplan
-(`make check-floorplan-bad`). CI calls it through `.ci/run`.
+(`make check-floorplan-bad`). It also runs the strict antenna check on a known bad layout,
+where it must fail (`make antenna-strict-bad`). CI calls it through `.ci/run`.
 
 ## Sign-off
 
@@ -399,8 +448,8 @@ final drop on 6 (synthesis, floorplan, spare islands, placement, clock tree, glo
 detailed route, the routed ECO passes, fill; each stage reruns when the content of its inputs
 changes). It then runs the project's own checks (floorplan, utilization and spare islands on
 the placed database, clock-net connectivity and the clock report on the routed one, the scan
-shift and four-state simulations on the final netlists, and a known bad input for each kind of
-check, which must fail), and beside them `signoff run` on both configurations in full (or the
+shift and four-state simulations on the final netlists, the strict antenna check on each final
+GDS, and a known bad input for each kind of check, which must fail), and beside them `signoff run` on both configurations in full (or the
 checks that `SIGNOFF_ONLY` lists, with commas), at most two at once (`SIGNOFF_PARALLEL`;
 memory), in `func` and `shift` at every corner, recording the figures in `runs/signoff.csv`.
 Run 33 took 2 hours 15 minutes to the base's GDS and 3 hours 40 minutes to the drop's final
@@ -408,10 +457,22 @@ database, side by side. Run 12's sign-off run took about 3 hours, 2.9 of them in
 with its extra rules. A failing own check whose key stands in `signoff/pending` is open; any
 other failure fails the target.
 
+Sign-off's antenna check runs `check_antennas` on the routed database, where each SRAM is its
+abstract: it counts neither the SRAM's own metal and gates nor where a driver joins a net, so
+it passes nets across an SRAM's edge that break the kit's antenna rule in the GDS. That item
+stays open in `signoff/pending` (`antenna_signoff`, a `tool:` row), and the project's own
+check stands in for it: `make antenna-strict` (`flow/antenna_strict.py`) writes at run time a
+copy of the kit's KLayout antenna deck in which a driver or diode counts only from the metal
+that joins it at each layer, runs it on the final GDS with the SRAMs inside (over half an
+hour), and fails on any marker but a cumulative metal ratio of up to 220 against the rule's
+200, which it lists as standing. `make antenna-strict-bad` shows it failing on a small layout
+of four gates (`tests/cases/bad_antenna`), one of them with a driver joined only through
+Metal3, which the kit's deck passes.
+
 Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `make placed-png`,
 `make routed-png`, `make cts`, `make global-route`, `make route`, `make eco`, `make antenna`, `make finish`,
 `make clock-report`, `make route-report`, `make sim`, `make excerpts`, `make size-table`,
 `make views`, `make views-check`, `make views-check-bad`, `make integration-tables`,
 `make dropout-source`, `make dropout-function`, `make dropout-flow`, `make dropout-check-floorplan`,
 `make dropout-size-table`, `make check-routes`, `make check-routes-bad`, `make final-timing`,
-`make spare-cells`. `make views` and `make views-check` take both revisions' final databases.
+`make spare-cells`, `make antenna-strict`, `make antenna-strict-bad`. `make views` and `make views-check` take both revisions' final databases.
