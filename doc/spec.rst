@@ -691,14 +691,15 @@ drives ``hrdata`` or ``gr_data`` directly.
 
 Every SRAM input, tied or driven, has an antenna diode (``sg13g2_antennanp``)
 of its own beside its pin, and every gate that an SRAM output drives has one
-beside it: 2,130 inputs and 256 gates on each revision. A macro's abstract
-carries none of its own metal, while the kit's antenna rule counts the metal
-inside the SRAM with the top's wire, layer by layer, and counts a driver or a
-diode only from the metal that joins it at that layer. The rule holds on the
-final GDS of each revision with the SRAMs' own metal and gates counted that
-way: no cumulative metal ratio above 200, and no via ratio above 20. The
-project's own check of it (``make antenna-strict``) fails on any marker but a
-cumulative metal ratio of up to 220, which it lists as standing.
+beside it (2,130 inputs and 256 gates on each revision of run 40 when they are
+placed, before global routing). A macro's abstract carries none of its own
+metal, while the kit's antenna rule counts the metal inside the SRAM with the
+top's wire, layer by layer, and counts a driver or a diode only from the metal
+that joins it at that layer. The rule must hold on the final GDS of each
+revision with the SRAMs' own metal and gates counted that way: no cumulative
+metal ratio above 200, and no via ratio above 20. The project's own check of
+it (``make antenna-strict``) fails on any marker but a cumulative metal ratio
+of up to 220, which it lists as standing.
 
 Clock domains and crossings
 ===========================

@@ -97,6 +97,19 @@ diodes that join that gate only above Metal4. The net touches no SRAM. At 200.1 
 rule's 200 and within the 220 that the check lets stand: a listed miss, not mended in this
 run.
 
+The same check on a copy of the base's final GDS without the 2,393 diodes that
+``flow/macro_diodes.tcl`` placed (their instances deleted from the top cell at their places in
+the final database; a script outside the tree), so on run 40's routes:
+
+.. code-block:: text
+
+   86 markers on 18 gates: 60 fail, 26 stand
+   antenna_strict: FAIL: 60 markers over the rule (summary out/summary.txt)
+
+All 12 failing gates lie inside lane 1's and lane 3's buffers (``u_buffer/u_macro``), the
+worst at 462.2. Sign-off's antenna check counts none of these gates, since it reads each SRAM
+as its abstract.
+
 ``make antenna-strict-bad`` fails on its four-gate layout as it must, naming both gates over
 the rule (491.5 on Metal2, one of them with a driver joined only through Metal3), the one at
 209.1 as standing, and nothing at the gate whose diffusion joins on Metal1.
@@ -118,5 +131,42 @@ report:
 and slack among them (setup +0.023 ns in ``func`` at the slow corner, lane 4's sync detector
 ``slices_q[0]`` to its aligner's ``locked``; hold +0.050 ns; power 73.485 mW), and failed
 ``record``: the count of endpoints under exceptions is 21,704 against run 39's 21,702 in
-``runs/signoff.csv``. The figures are renewed by a record run and the release run is made
-again (next section).
+``runs/signoff.csv``.
+
+Final drop own checks: floorplan (utilization 55.25% without spares against 55.5%), routes,
+scan shift and four-state PASS; the clock report FAILS on ``clk_sample`` skew:
+
+.. code-block:: text
+
+   clock      corner registers      min     mean      max     skew  lead min  lead max
+   clk_sample slow       5271    2.562    2.710    2.874    0.312     0.775     0.806
+   FAIL skew: clk_sample slow: registers spread over 0.312 ns, budget 0.300 ns
+   clk_fabric slow       4209    2.445    2.521    2.665    0.219     0.793      0.87
+
+The second trim saw ``clk_sample`` from 2.560 to 2.884 ns (0.324 ns) and put buffers on
+early groups, but the earliest registers stayed at 2.562 ns (run 39's drop: 2.668 to
+2.923 ns, 0.255 ns). The cause is not yet found, and the miss stands in ``signoff/pending``
+(``dropout_clock_tree``).
+
+``signoff run signoff/ambriza_raw_dropout.toml --release -j 4`` passed 30 checks, the frozen
+check and the antenna check among them (setup +0.201 ns in ``func`` at the slow corner, lane
+4's interpolator to its expected-sample step; hold +0.050 ns in ``shift`` at the fast corner;
+power 79.656 mW), and failed ``record`` (23,492 endpoints under exceptions against run 39's
+23,494).
+
+Both revisions' figures were renewed in ``runs/signoff.csv`` by record runs of every check
+that gives a figure (``--record --only`` without coverage, mutants, gate-level simulation,
+DRC and LVS), and the release runs made again.
+
+.. code-block:: text
+
+   signoff run signoff/ambriza_raw.toml --release -j 4
+   SIGNOFF PASS ambriza_raw: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/ambriza_raw_dropout.toml --release -j 4
+   SIGNOFF PASS ambriza_raw_dropout: 31 passed; not applicable: rebuilt, levels, faults
+
+Mutants are as in run 39 on both (survivors: ``write_count_q`` bit 23, the aligner's ``tag_q``
+and ``length`` load enables, lane 3's ``u_alive_sync/stage2_q`` reset). Neither revision is
+signed off: the base's setup margin for a change in metal and the drop's ``clk_sample`` skew
+stand in ``signoff/pending``. Not run on run 40: ``signoff run`` in full (DRC with the extra
+rules), ``make views`` and ``make views-check``, and the fabric reset's margin measurement.

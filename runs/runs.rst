@@ -341,10 +341,10 @@ Runs
      - no marker on either (main and extra rules, runs in full)
      - base 1.301, drop 1.416 (sign-off)
    * - Run 40: both revisions from an empty folder with a diode of its own at every SRAM input and every gate an SRAM output drives (clock tree at ff7ca3c, global route on at b3c81f0, the last setup pass and after at d6f5219)
-     - both GDS; strict antenna check PASS on both (base no marker, drop two gates at 200.1 standing); base own checks PASS, --release 29 checks pass and record FAIL (figures moved); drop clock report FAIL (clk_sample skew 0.312 ns)
-     - base +0.023 (sign-off, func slow); at global route base -0.42, drop -0.28 (flow, with 0.10 ns margin)
-     - base 0 (sign-off)
-     - base +0.050
+     - both GDS; strict antenna check PASS on both (base no marker, drop two gates at 200.1 standing); both --release SIGNOFF PASS after record runs (base 30 checks, drop 31); base own checks PASS; drop clock report FAIL (clk_sample skew 0.312 ns, pending); base setup under the metal-change margin (pending)
+     - base +0.023, drop +0.201 (sign-off, func slow); at global route base -0.42, drop -0.28 (flow, with 0.10 ns margin)
+     - base 0, drop 0 (sign-off)
+     - base +0.050, drop +0.050
      - 0
-     - base: no marker (main rules, release run)
-     - base 1.313 (sign-off)
+     - no marker on either (main rules, release runs); extra rules not run
+     - base 1.313, drop 1.427 (sign-off)

@@ -1,36 +1,36 @@
 name,figure,value
 ambriza_raw,bench_samples_per_lane_cycle,1
-ambriza_raw,cell_area_um2,1.30067e+06
+ambriza_raw,cell_area_um2,1.31322e+06
 ambriza_raw,core_area_um2,3.03313e+06
 ambriza_raw,die_area_um2,3.10302e+06
 ambriza_raw,die_aspect,4.00027
-ambriza_raw,excepted_endpoints,21702
+ambriza_raw,excepted_endpoints,21704
 ambriza_raw,exceptions,12
-ambriza_raw,hold_slack_ns,0.050638
+ambriza_raw,hold_slack_ns,0.050427
 ambriza_raw,max_delays_ns,6.9
 ambriza_raw,multicycles,3
 ambriza_raw,period_ns,6.944
-ambriza_raw,power_mw,73.5822
-ambriza_raw,setup_slack_ns,0.042002
+ambriza_raw,power_mw,73.4853
+ambriza_raw,setup_slack_ns,0.02301
 ambriza_raw,synth_cells,75951
-ambriza_raw,timed_endpoints,61637
-ambriza_raw,wire_length_um,3.68027e+06
+ambriza_raw,timed_endpoints,61638
+ambriza_raw,wire_length_um,3.68967e+06
 ambriza_raw_dropout,bench_samples_per_lane_cycle,1
-ambriza_raw_dropout,cell_area_um2,1.41622e+06
+ambriza_raw_dropout,cell_area_um2,1.42706e+06
 ambriza_raw_dropout,core_area_um2,3.03313e+06
 ambriza_raw_dropout,die_area_um2,3.10302e+06
 ambriza_raw_dropout,die_aspect,4.00027
-ambriza_raw_dropout,excepted_endpoints,23494
+ambriza_raw_dropout,excepted_endpoints,23492
 ambriza_raw_dropout,exceptions,12
-ambriza_raw_dropout,hold_slack_ns,0.050416
+ambriza_raw_dropout,hold_slack_ns,0.050444
 ambriza_raw_dropout,max_delays_ns,6.9
 ambriza_raw_dropout,multicycles,3
 ambriza_raw_dropout,period_ns,6.944
-ambriza_raw_dropout,power_mw,79.6437
-ambriza_raw_dropout,setup_slack_ns,0.162572
+ambriza_raw_dropout,power_mw,79.6562
+ambriza_raw_dropout,setup_slack_ns,0.20091
 ambriza_raw_dropout,synth_cells,84046
-ambriza_raw_dropout,timed_endpoints,65407
-ambriza_raw_dropout,wire_length_um,4.16989e+06
+ambriza_raw_dropout,timed_endpoints,65406
+ambriza_raw_dropout,wire_length_um,4.17919e+06
 ambriza_raw_dropout_metal,bench_samples_per_lane_cycle,1
 ambriza_raw_dropout_metal,cell_area_um2,1.42185e+06
 ambriza_raw_dropout_metal,core_area_um2,3.03313e+06

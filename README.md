@@ -26,13 +26,14 @@ margins, `TAP_HOLD` resetting to 0x04 in the RTL itself, and the mends of five d
 with their tests (see "Release 2.0"). Run 40 laid out both revisions from these sources, with
 an antenna diode of its own beside every SRAM input and every gate that an SRAM output drives,
 since run 39's GDS broke the kit's antenna rule at three SRAM inputs while sign-off's antenna
-check passed. Neither revision of run 40 is signed off yet. The strict antenna check finds no
-marker on the base's GDS, and two gates at 200.1 that stand under its 220 on the drop's
-(a listed miss against the rule's 200). The base's release run passed every check but the
-comparison with the recorded figures, which run 40 renews; the drop misses the
-specification's `clk_sample` skew budget (0.312 ns against 0.30 ns, own clock report), and the
-base its 0.10 ns setup margin for a change in metal (+0.023 ns). Both misses stand in
-`signoff/pending` (see "Release 2.0").
+check passed. Both revisions of run 40 pass
+`signoff run --release` (SIGNOFF PASS, 30 and 31 checks, the lock compared), and the strict
+antenna check, which stands in for sign-off's antenna check at the SRAM edges, passes on both:
+no marker on the base's GDS, and two gates at 200.1 that stand under its 220 on the drop's
+(a listed miss against the rule's 200). Neither is signed off: the base misses the 0.10 ns
+setup margin that the specification keeps for a change in metal (+0.023 ns), and the drop
+misses the specification's `clk_sample` skew budget (0.312 ns against 0.30 ns, own clock
+report). Both misses stand in `signoff/pending` (see "Release 2.0").
 
 ## RTL freeze
 
@@ -103,7 +104,7 @@ Release 1.0 is declared at commit `dd74a8c`, which records run 27; `make signoff
 commit builds and signs it off again. Its
 figures come from run 27, `make signoff` at `8d5a49c` with every check, whose flow stages run
 26 built from an empty build folder at `51bfc7c` (the same stage inputs). Its sign-off
-figures are in run 27's record (`runs/signoff.csv` holds run 39's).
+figures are in run 27's record (`runs/signoff.csv` holds run 40's).
 
 - Base: every own check passes, and `signoff run signoff/ambriza_raw.toml` in full gave
   SIGNOFF PASS (28 checks passed), DRC with the extra rules included. The release run at
@@ -230,24 +231,28 @@ global route on at `b3c81f0`, the last setup pass and after at `d6f5219`; see
 | Figure (run 40) | Base | Final drop |
 |---|---|---|
 | Strict antenna check on the GDS (`make antenna-strict`; rule 200, stands up to 220) | **PASS**, no marker | **PASS**; two gates of lane 2's match clock gate (`SCE`, a scan-enable net with no SRAM) at **200.1** from Metal4 up stand, a miss against the rule's 200 |
-| Utilization by the specification's rule, placed (limit) | 50.68% (51.0%) | see the run record |
-| Setup, `func`, slow corner (margin for a metal change 0.10 ns) | **+0.023 ns** (under the 0.10 ns margin; lane 4's sync detector to aligner) | see the run record |
-| Hold, fast corner | +0.050 ns | see the run record |
+| Utilization by the specification's rule, placed (limit) | 50.68% (51.0%) | 55.25% (55.5%) |
+| Setup, `func`, slow corner (margin for a metal change 0.10 ns) | **+0.023 ns** (under the 0.10 ns margin; lane 4's sync detector to aligner) | +0.201 ns |
+| Hold, fast corner | +0.050 ns | +0.050 ns |
 | `clk_sample` / `clk_fabric` skew, slow corner (budget 0.30 ns) | 0.246 / 0.249 ns; insertion 2.645 ns (budget 3.0) | **0.312** / 0.219 ns, a miss; insertion 2.874 ns (budget 3.0) |
-| Own checks | all pass (floorplan, routes, clock report, scan shift, four-state, strict antenna, every bad input) | clock report **FAIL** (skew); floorplan, routes and strict antenna pass; see the run record for the rest |
-| `signoff run --release` | 29 checks pass, antenna among them; **record FAIL** (21,704 endpoints under exceptions, run 39 recorded 21,702) | see the run record |
+| Own checks | all pass (floorplan, routes, clock report, scan shift, four-state, strict antenna, every bad input) | clock report **FAIL** (skew); floorplan, routes, scan shift, four-state and strict antenna pass |
+| `signoff run --release` | **SIGNOFF PASS** (30 checks), after a record run renewed run 39's figures | **SIGNOFF PASS** (31 checks), after a record run renewed run 39's figures |
 | `signoff run` in full (DRC with the deck's extra rules) | not run on run 40 | not run on run 40 |
-| Power (workload, typical corner) | 73.49 mW | see the run record |
+| Power (workload, typical corner) | 73.49 mW | 79.66 mW |
 
-Neither revision of run 40 is signed off. The base's setup slack at sign-off, +0.023 ns, is
+Both release runs pass, but neither revision of run 40 is signed off. The base's setup slack
+at sign-off, +0.023 ns, is
 under the 0.10 ns that the specification keeps for a change in metal, on lane 4's path from
 its sync detector to its aligner's `locked` register, over a 2.7 mm net from the far branch
 of the lane's datapath clock gate. The late setup pass, resizing on the routed database (six
 cells in run 40) and taking the path's rebuffer chain off (seven cells in run 40) left it
 there, and it stands in `signoff/pending` with that figure. The drop's `clk_sample` skew,
 0.312 ns against the specification's 0.30 ns, stands there too: its second trim saw the
-registers from 2.560 to 2.884 ns and left them from 2.562 to 2.874 ns. `make views` and
-`make views-check` were not run on run 40's databases.
+registers from 2.560 to 2.884 ns and left them from 2.562 to 2.874 ns. The record runs that
+renewed `runs/signoff.csv` left out coverage, mutants, gate-level simulation, DRC and LVS,
+which give no recorded figure; the release runs after them ran every check. `make views` and
+`make views-check`, and sign-off runs in full with the DRC deck's extra rules, were not run on
+run 40's databases, and `doc/reports` still holds excerpts of run 39's runs in full.
 
 ## Status of the deliverables
 
