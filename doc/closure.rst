@@ -328,7 +328,28 @@ mend (the statistics window), its third.
        worst failing paths and takes rebuffer chains off paths still below its margin.
      - Run 39: -0.105 ns on 2 endpoints before it, +0.042 ns after (5 cells resized), under
        the 0.10 ns margin for a change in metal; with the chain taken off as well, +0.031 ns
-       (trial). Open (``setup_margin``).
+       (trial). Run 40: +0.023 ns (six cells resized, seven rebuffer cells taken off); see the
+       next rows.
+   * - Setup margin of the base for a change in metal (``func``, slow corner)
+     - Lane 4's sync detector lies on the far branch of the lane's datapath gate, 0.30 ns
+       after the aligner's ``locked`` on its free rib, with a 2.4 mm net between them; the
+       legalization around the SRAM-edge diodes (run 40) took the path to +0.023 ns.
+     - The late clock stage after the last setup pass gives each register under 0.12 ns of
+       setup slack one buffer at its clock pin, where its launched paths and the hold into it
+       allow (``flow/late_skew.tcl``): ``locked`` and ``window_open_q``, whose launched paths
+       have over 5 ns to spare; hold passes in both modes follow.
+     - Run 40: +0.023 ns. Run 41: +0.120 ns at sign-off (``locked``'s clock 0.102 ns later).
+       Closed.
+   * - ``clk_sample`` skew of the drop after the SRAM-edge diodes
+     - The second trim held lane 3's six registers below ``clk_sample_gate_11_7_0`` back on
+       ``y[0]``'s path to ``lower_step_q[7]`` (0.236 ns against its 0.15 ns margin and a
+       0.13 ns buffer), judged before the buffer that the same trim put on
+       ``lower_step_q[7]``'s group (+0.116 ns); they stayed at 2.562 ns, 0.06 ns below every
+       other group.
+     - The late clock stage runs the trim once more, under the same rules, on the extraction
+       after the second trim and the passes after it: one ``sg13g2_buf_4`` above the six.
+     - Run 40: 0.312 ns against 0.30 ns (own clock report). Run 41: 0.251 ns (2.623 to
+       2.874 ns). Closed.
    * - Antenna at the SRAM edges (both revisions)
      - Each SRAM is its abstract in the routed database, so the router's check and repair,
        and sign-off's antenna check, count neither the SRAM's own metal and gates nor where a

@@ -497,12 +497,16 @@ step to phase 3 (or to 2 and 3) and the report's two edges. This is why
 ``rst_fabric_n`` must be low at two fabric edges at least (*Ambriza-RAW
 interface*, section "Resets"). Edge 4 then comes five fabric cycles (50 ns)
 or more after the reset asserts, against 41.7 ns for six sample cycles at the
-rated clocks, a margin of about 8 ns in the RTL. In run 39's layout at the
-slow corner, the path from the reset port through the register file's phase
-to the sample side's synchronizer takes 2.9 ns (base) and 2.5 ns (drop), and
-the report's path to ``u_window_sync`` 1.1 and 1.0 ns. With the setup times,
-and the 2.3 and 2.6 ns by which the fabric clock reaches ``u_window_sync``
-after its pin, 5.9 and 6.7 ns remain. A reset that is low at one fabric edge
+rated clocks, a margin of 8.34 ns in the RTL. The layout takes from it the
+reset's delay from its pin through a phase register's clear to the sample
+side's first synchronizer stage, with that stage's setup time, less the
+earliest ``clk_sample`` arrival there; and the latest ``clk_sample`` arrival at
+``report_out_q``, its clock to output and its path to ``u_window_sync``, with
+that stage's setup time, less the earliest ``clk_fabric`` arrival there
+(``make reset-margin``, at the slow corner on the views' extraction). On the
+delivered layout of release 2.0 (run 41) these take 0.92 and 2.01 ns on the
+base and 0.28 and 1.86 ns on the drop, and 5.41 ns (base) and 6.20 ns (drop)
+remain. A reset that is low at one fabric edge
 or none leaves 30 to 40 ns, and ``STATS_STATUS`` can then read 1 for a window
 that has not stopped.
 
@@ -1229,6 +1233,23 @@ own (a leaf that clocks two cycle counter registers and six spare flip-flops of 
 0.3 mm away), unless the launched paths of one of them do not leave the delay: moving the
 others off the buffer's net makes the one left on it earlier (lane 4's ``run_q`` by 0.019 ns in
 a trial).
+The second trim judges a group's launched paths on the timing from before its own buffers, so
+it can hold a group back on a path whose capturing register it delays in the same pass. So a
+late clock stage after the last setup pass runs the trim once more, under the same rules, on
+the extraction that follows the second trim's buffers and the hold passes after them. In run
+40's drop the second trim held lane 3's six registers below ``clk_sample_gate_11_7_0`` at
+2.562 ns on the path from the interpolator's ``y[0]`` to the expected-sample step's
+``lower_step_q[7]`` (0.236 ns of slack against 0.15 ns and a buffer of 0.13 ns), while it
+delayed the group of ``lower_step_q[7]`` by 0.116 ns, and ``clk_sample`` spread over
+0.312 ns; the third trim on that database put one ``sg13g2_buf_4`` above the six and found
+no group held back (run 41). The same stage then gives each register whose setup slack in
+``func`` at the slow corner is below 0.12 ns (the 0.10 ns for a change in metal and 0.02 ns
+for the reroute) one buffer or delay cell at its clock pin, where the paths that it launches
+keep that margin and the paths into it the hold margin, and repairs hold in each mode after
+it. On the base this takes lane 4's aligner ``locked`` and ``window_open_q``, at the end of
+the path from the sync detector, whose registers lie on the far branch of the lane's
+datapath gate 0.30 ns after the aligner's and 2.4 mm away; their launched paths have over
+5 ns to spare.
 A pass that changes no net keeps every wire. ``make clock-report-final`` reads the
 flow's extraction of the final database for each corner, scaled as the trim and sign-off
 scale it.

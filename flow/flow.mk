@@ -31,6 +31,8 @@ ECO_INPUTS := flow/config.mk flow/late.mk flow/route.mk flow/extract.tcl flow/ec
     flow/eco_detail_route.tcl flow/check_routes.py flow/clock_trim.tcl flow/clock_groups.tcl flow/macro_outputs.tcl flow/shift_hold.tcl constraints/ambriza_raw.sdc
 FINAL_SETUP_INPUTS := flow/final_setup.tcl flow/eco_route.tcl flow/extract.tcl flow/eco_detail_route.tcl flow/check_routes.py \
     constraints/ambriza_raw.sdc
+LATE_CLOCK_INPUTS := flow/clock_trim.tcl flow/clock_groups.tcl flow/late_skew.tcl flow/late_hold.tcl flow/eco_route.tcl \
+    flow/extract.tcl flow/eco_detail_route.tcl flow/check_routes.py constraints/ambriza_raw.sdc
 ANTENNA_INPUTS := flow/antenna_diodes.tcl flow/macro_diodes.tcl flow/eco_route.tcl flow/extract.tcl flow/eco_detail_route.tcl flow/check_routes.py
 FINISH_INPUTS := flow/config.mk flow/late.mk flow/route.mk
 
@@ -66,6 +68,11 @@ CLOCK_TRIM_SETUP_MARGIN_NS ?= 0.15
 ECO_LATE_KEY := late $(ECO_LATE) span $(LATE_SETUP_SPAN) window $(CLOCK_TRIM_WINDOW_NS) trim setup margin $(CLOCK_TRIM_SETUP_MARGIN_NS)$(if $(ECO_LATE_SKEW), skew $(ECO_LATE_SKEW))$(if $(CLOCK_TRIM_CELL_NS), cells $(CLOCK_TRIM_CELL_NS))$(if $(CLOCK_TRIM_CEILING_NS), ceiling $(CLOCK_TRIM_CEILING_NS))$(if $(LATE_GATE_MARGIN), gate margin $(LATE_GATE_MARGIN))
 endif
 
+# The late clock stage's settings (see the stage below): its trim takes the second trim's.
+CLOCK_TRIM_SETUP_MARGIN_NS ?= 0.15
+LATE_SKEW_MARGIN_NS ?= 0.12
+LATE_CLOCK_KEY := window $(CLOCK_TRIM_WINDOW_NS) trim setup margin $(CLOCK_TRIM_SETUP_MARGIN_NS) cells $(CLOCK_TRIM_CELL_NS) ceiling $(CLOCK_TRIM_CEILING_NS) skew margin $(LATE_SKEW_MARGIN_NS)
+
 content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call content_hash,$(SYNTH_INPUTS),synth)
 FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
@@ -77,7 +84,8 @@ GLOBAL_ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
 ROUTE_HASH := $(call content_hash,$(ROUTE_INPUTS),$(GLOBAL_ROUTE_HASH))
 ECO_HASH := $(call content_hash,$(ECO_INPUTS),$(ROUTE_HASH)$(ECO_LATE_KEY))
 FINAL_SETUP_HASH := $(call content_hash,$(FINAL_SETUP_INPUTS),$(ECO_HASH))
-ANTENNA_HASH := $(call content_hash,$(ANTENNA_INPUTS),$(FINAL_SETUP_HASH))
+LATE_CLOCK_HASH := $(call content_hash,$(LATE_CLOCK_INPUTS),$(FINAL_SETUP_HASH) $(LATE_CLOCK_KEY))
+ANTENNA_HASH := $(call content_hash,$(ANTENNA_INPUTS),$(LATE_CLOCK_HASH))
 FINISH_HASH := $(call content_hash,$(FINISH_INPUTS),$(ANTENNA_HASH))
 
 SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
@@ -90,6 +98,7 @@ GLOBAL_ROUTE_STAMP := $(FLOW_STAMPS)/global_route.$(GLOBAL_ROUTE_HASH)
 ROUTE_STAMP := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 ECO_STAMP := $(FLOW_STAMPS)/eco.$(ECO_HASH)
 FINAL_SETUP_STAMP := $(FLOW_STAMPS)/final_setup.$(FINAL_SETUP_HASH)
+LATE_CLOCK_STAMP := $(FLOW_STAMPS)/late_clock.$(LATE_CLOCK_HASH)
 ANTENNA_STAMP := $(FLOW_STAMPS)/antenna.$(ANTENNA_HASH)
 FINISH_STAMP := $(FLOW_STAMPS)/finish.$(FINISH_HASH)
 
@@ -105,7 +114,7 @@ FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 CHECK_ROUTES_DB ?= $(FINAL_ODB)
 BAD_ROUTES := tests/cases/bad_routes
 
-.PHONY: check-routes check-routes-bad synth floorplan spare-cells global-place place cts global-route route eco final-setup antenna finish ci-place early check-floorplan check-floorplan-bad antenna-strict antenna-strict-bad placed-png routed-png report-place \
+.PHONY: check-routes check-routes-bad synth floorplan spare-cells global-place place cts global-route route eco final-setup late-clock antenna finish ci-place early check-floorplan check-floorplan-bad antenna-strict antenna-strict-bad placed-png routed-png report-place \
     clock-report clock-report-bad clock-report-final route-report final-timing trim-arrivals
 
 synth: $(SYNTH_STAMP)
@@ -118,11 +127,12 @@ global-route: $(GLOBAL_ROUTE_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO_STAMP)
 final-setup: $(FINAL_SETUP_STAMP)
+late-clock: $(LATE_CLOCK_STAMP)
 antenna: $(ANTENNA_STAMP)
 finish: $(FINISH_STAMP)
 
 # A stage that runs drops its own old stamp and every later one.
-LATER_STAMPS = $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final_setup.* $(FLOW_STAMPS)/antenna.* $(FLOW_STAMPS)/finish.*
+LATER_STAMPS = $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final_setup.* $(FLOW_STAMPS)/late_clock.* $(FLOW_STAMPS)/antenna.* $(FLOW_STAMPS)/finish.*
 $(SYNTH_STAMP):
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	rm -f $(FLOW_STAMPS)/*
@@ -210,7 +220,7 @@ CHECK_ROUTES := openroad -python -exit $(CURDIR)/flow/check_routes.py
 # mode (run 29's base: 1.49 ns of slew on a buffer that the repair added, and -0.007 ns of hold).
 ECO_BEFORE_LAST := $(if $(ECO_LATE),$(if $(ECO_LATE_SKEW),5_2_skew_shift,5_2_late_shift),5_2_shift_hold)
 $(ECO_STAMP): | $(ROUTE_STAMP)
-	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final_setup.* $(FLOW_STAMPS)/antenna.* $(FLOW_STAMPS)/finish.*
+	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final_setup.* $(FLOW_STAMPS)/late_clock.* $(FLOW_STAMPS)/antenna.* $(FLOW_STAMPS)/finish.*
 	$(call ECO_PASS,5_2_route_drt,clock_trim.tcl,5_2_trim.odb,5_2_trim)
 	$(call ECO_PASS,5_2_trim,eco.tcl,5_2_eco.odb,5_2_eco)
 	$(call ECO_PASS,5_2_eco,shift_hold.tcl,5_2_shift_hold.odb,5_2_shift_hold)
@@ -258,16 +268,45 @@ final-timing: $(ECO_STAMP)
 # ECO's result, whose routing writes 5_2_route.odb again. With no path below its margin it
 # changes nothing.
 $(FINAL_SETUP_STAMP): | $(ECO_STAMP)
-	rm -f $(FLOW_STAMPS)/final_setup.* $(FLOW_STAMPS)/antenna.* $(FLOW_STAMPS)/finish.*
+	rm -f $(FLOW_STAMPS)/final_setup.* $(FLOW_STAMPS)/late_clock.* $(FLOW_STAMPS)/antenna.* $(FLOW_STAMPS)/finish.*
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_eco_last.odb
 	$(call ECO_PASS,5_2_eco_last,final_setup.tcl,5_2_route.odb,5_2_final_setup)
 	touch $@
 
+# The late clock stage, after the last setup pass, on a copy of its result; its last routing
+# writes 5_2_route.odb again.
+# 1. The trim once more, as the second trim runs (flow/clock_trim.tcl, CLOCK_TRIM_FINAL), on the
+#    extraction after the second trim and the passes after it. The second trim judges each
+#    group's launched paths on the timing from before its own buffers, so that a group whose
+#    paths end at registers that the same trim delays is held back on slack that it has. In run
+#    40's final drop it held lane 3's six registers below clk_sample_gate_11_7_0 at 2.562 ns,
+#    on the path from the interpolator's y[0] to the expected-sample step's lower_step_q[7]
+#    (0.236 ns against its margin of 0.15 ns and a buffer of 0.13 ns), while it put a buffer on
+#    that capturing register's group (+0.116 ns); clk_sample then spread over 0.312 ns against
+#    the budget of 0.30 ns. On run 40's final database this trim finds the room and puts one
+#    buf_4 on the group; on the base it finds no group to trim.
+# 2. Useful skew (flow/late_skew.tcl) on each register whose setup slack in func at the slow
+#    corner is below LATE_SKEW_MARGIN_NS: the specification's 0.10 ns for a change in metal and
+#    0.02 ns for the reroute. In run 40's base lane 4's aligner locked (+0.023 ns) and
+#    window_open_q (+0.063 ns) end the path from the sync detector, whose registers lie on the
+#    far branch of the lane's datapath gate, 0.30 ns after the aligner's, over a 2.4 mm net;
+#    their launched paths have over 5 ns to spare, and the paths into them 0.25 ns of hold.
+# 3. Hold repair in func, then in shift (flow/late_hold.tcl), for the paths into the delayed
+#    registers.
+$(LATE_CLOCK_STAMP): | $(FINAL_SETUP_STAMP)
+	rm -f $(FLOW_STAMPS)/late_clock.* $(FLOW_STAMPS)/antenna.* $(FLOW_STAMPS)/finish.*
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_setup_done.odb
+	$(call ECO_PASS,5_2_setup_done,clock_trim.tcl,5_2_late_trim.odb,5_2_late_trim,CLOCK_TRIM_WINDOW_NS=$(CLOCK_TRIM_WINDOW_NS) CLOCK_TRIM_SETUP_MARGIN_NS=$(CLOCK_TRIM_SETUP_MARGIN_NS) CLOCK_TRIM_FINAL=1)
+	$(call ECO_PASS,5_2_late_trim,late_skew.tcl,5_2_useful_skew.odb,5_2_useful_skew,LATE_SKEW_MARGIN_NS=$(LATE_SKEW_MARGIN_NS))
+	$(call ECO_PASS,5_2_useful_skew,late_hold.tcl,5_2_clock_func.odb,5_2_clock_func,LATE_HOLD_MODE=func)
+	$(call ECO_PASS,5_2_clock_func,late_hold.tcl,5_2_route.odb,5_2_clock_shift,LATE_HOLD_MODE=shift)
+	touch $@
+
 # Filler cells, metal fill, final reports and the GDS
-# Antenna diodes after the ECO, as a pass of its own on the last setup pass's result
+# Antenna diodes after the ECO, as a pass of its own on the late clock stage's result
 # (flow/antenna_diodes.tcl), whose routing writes 5_2_route.odb again. It starts from a copy of
 # that result; run again on its own result, it finds no net over the rule and changes nothing.
-$(ANTENNA_STAMP): | $(FINAL_SETUP_STAMP)
+$(ANTENNA_STAMP): | $(LATE_CLOCK_STAMP)
 	rm -f $(FLOW_STAMPS)/antenna.* $(FLOW_STAMPS)/finish.*
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_eco_done.odb
 	$(call ECO_PASS,5_2_eco_done,antenna_diodes.tcl,5_2_route.odb,5_2_antenna)

@@ -1,4 +1,5 @@
-# Useful skew for the last setup misses on the routed database (the final drop's late passes)
+# Useful skew for the last setup misses on the routed database (the late clock stage, both
+# revisions, flow/flow.mk)
 #
 # Run 20's drop ended 0.205 ns short on two registers of lane 4's aligner (locked and
 # window_open_q), at the end of a path from the lane's settings through its sync detector and a
@@ -15,14 +16,22 @@
 # corner, measured on run 20's drop (lane 4's locked) before the new net is routed. Run 21
 # counted 0.11 ns for a chain of sg13g2_buf_4 and got 0.18 ns a buffer, 0.54 ns for three. In
 # run 22 one sg13g2_dlygate4sd2_1 met setup in both modes but moved the registers 0.43 ns in
-# the clock report, past the insertion and skew budgets, so no revision runs this pass yet
-# (ECO_LATE_SKEW in flow/flow.mk).
+# the clock report, past the insertion and skew budgets, so no revision runs this pass inside
+# the ECO (ECO_LATE_SKEW in flow/flow.mk). The late clock stage runs it after the last setup
+# pass, with LATE_SKEW_MARGIN_NS, and hold passes in both modes follow it there.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR_PROJECT)/eco_route.tcl
 load_routed late_skew func
 
-set margin 0.05
+# The setup margin that an endpoint must reach (LATE_SKEW_MARGIN_NS, default 0.05 ns). The late
+# clock stage asks for the specification's 0.10 ns for a change in metal, with 0.02 ns for the
+# reroute.
+if {[env_var_exists_and_non_empty LATE_SKEW_MARGIN_NS]} {
+    set margin $::env(LATE_SKEW_MARGIN_NS)
+} else {
+    set margin 0.05
+}
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set delay_cells {sg13g2_buf_2 0.11 sg13g2_dlygate4sd1_1 0.21 sg13g2_dlygate4sd2_1 0.29}
 # A buffer's delay at the fast corner, as a share of the slow corner's (the clock trees' insertion

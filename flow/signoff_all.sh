@@ -30,6 +30,8 @@ CHECKS=(
   "dropout_scan_shift|scan-shift SIM_DB=$DROP/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout"
   "dropout_four_state|four-state SIM_DB=$DROP/6_final.odb SIM_PLACE= SIM_WORK=$PWD/build/sim_dropout"
   "dropout_antenna_strict|dropout-flow DROPOUT_FLOW_STAGE=antenna-strict"
+  "reset_margin|reset-margin"
+  "reset_margin_bad|reset-margin-bad"
 )
 
 # The sign-off runs in full, side by side: every group, both modes, every corner. Each records

@@ -35,7 +35,7 @@ VIEWS_FILES := $(VIEWS).gds $(VIEWS).lef $(VIEWS).v $(VIEWS)_pg.v \
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)_$(corner).spef $(VIEWS)_$(corner).lib) \
     $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)_$(mode)_$(corner).sdc))
 
-.PHONY: views views-check revision-views revision-views-check views-check-bad integration-tables
+.PHONY: views views-check revision-views revision-views-check views-check-bad integration-tables reset-margin revision-reset-margin reset-margin-bad
 
 # Both revisions, each brought up to date by its own flow first
 DROPOUT_VIEWS = VIEWS_REVISION=dropout VIEWS_RESULTS=$(CURDIR)/build/flow_dropout/results/ihp-sg13g2/ambriza_raw/dropout VIEWS_FINISH=
@@ -122,6 +122,33 @@ views-check-bad: $(VIEWS_CHECK)/project_func_slow.tsv $(VIEWS)_func_slow.sdc $(V
 	@cat $(VIEWS_CHECK)/bad_liberty.txt
 	grep -q 'pins differ from the abstract' $(VIEWS_CHECK)/bad_liberty.txt
 	@echo "bad views: the shifted budget and the renamed pin failed as expected"
+
+# The fabric reset's least length against a stale statistics report, on each revision's final
+# database and the views' slow-corner extraction (flow/reset_margin.tcl): it fails where no
+# margin is left, and on constraints whose fabric period leaves none.
+RESET_SDC ?= $(CURDIR)/constraints/ambriza_raw.sdc
+RESET_OUT ?= $(VIEWS_CHECK)/reset_margin.tsv
+reset-margin:
+	$(MAKE) --no-print-directory revision-reset-margin
+	$(MAKE) --no-print-directory dropout-flow
+	$(MAKE) --no-print-directory revision-reset-margin $(DROPOUT_VIEWS)
+
+revision-reset-margin: $(VIEWS_DB) $(VIEWS)_slow.spef flow/reset_margin.tcl
+	@mkdir -p $(VIEWS_CHECK)
+	RESET_DB=$(VIEWS_DB) RESET_SPEF=$(VIEWS)_slow.spef RESET_SDC=$(RESET_SDC) RESET_OUT=$(RESET_OUT) \
+	    $(call VIEWS_SESSION,reset_margin.tcl,reset_margin)
+	@grep -h '^reset\|^report' $(VIEWS_DIR)/logs/reset_margin.log
+	@cat $(RESET_OUT)
+
+BAD_RESET := tests/cases/bad_reset_margin
+reset-margin-bad: $(VIEWS_DB) $(VIEWS)_slow.spef flow/reset_margin.tcl
+	@mkdir -p $(VIEWS_CHECK)
+	sed -f $(BAD_RESET)/sdc.sed constraints/ambriza_raw.sdc > $(VIEWS_CHECK)/bad_reset.sdc
+	! grep -q 'create_clock.*clk_fabric.*-period 10' $(VIEWS_CHECK)/bad_reset.sdc
+	! $(MAKE) --no-print-directory revision-reset-margin RESET_SDC=$(VIEWS_CHECK)/bad_reset.sdc \
+	    RESET_OUT=$(VIEWS_CHECK)/bad_reset_margin.tsv > $(VIEWS_CHECK)/bad_reset.log 2>&1
+	grep -h 'reset_margin: FAIL: the margin is' $(VIEWS_DIR)/logs/reset_margin.log
+	@echo "bad reset margin: a fabric period that leaves no margin failed as expected"
 
 # Tables of the integration notes, from the final database, its traced chains and a sign-off run
 INTEGRATION_RUN ?= the last full run
