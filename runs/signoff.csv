@@ -1,6 +1,6 @@
 name,figure,value
 ambriza_raw,bench_samples_per_lane_cycle,1
-ambriza_raw,cell_area_um2,1.31322e+06
+ambriza_raw,cell_area_um2,1.31325e+06
 ambriza_raw,core_area_um2,3.03313e+06
 ambriza_raw,die_area_um2,3.10302e+06
 ambriza_raw,die_aspect,4.00027
@@ -10,13 +10,13 @@ ambriza_raw,hold_slack_ns,0.050427
 ambriza_raw,max_delays_ns,6.9
 ambriza_raw,multicycles,3
 ambriza_raw,period_ns,6.944
-ambriza_raw,power_mw,73.4853
-ambriza_raw,setup_slack_ns,0.02301
+ambriza_raw,power_mw,73.4922
+ambriza_raw,setup_slack_ns,0.120432
 ambriza_raw,synth_cells,75951
 ambriza_raw,timed_endpoints,61638
 ambriza_raw,wire_length_um,3.68967e+06
 ambriza_raw_dropout,bench_samples_per_lane_cycle,1
-ambriza_raw_dropout,cell_area_um2,1.42706e+06
+ambriza_raw_dropout,cell_area_um2,1.42717e+06
 ambriza_raw_dropout,core_area_um2,3.03313e+06
 ambriza_raw_dropout,die_area_um2,3.10302e+06
 ambriza_raw_dropout,die_aspect,4.00027
@@ -26,11 +26,11 @@ ambriza_raw_dropout,hold_slack_ns,0.050444
 ambriza_raw_dropout,max_delays_ns,6.9
 ambriza_raw_dropout,multicycles,3
 ambriza_raw_dropout,period_ns,6.944
-ambriza_raw_dropout,power_mw,79.6562
+ambriza_raw_dropout,power_mw,79.6659
 ambriza_raw_dropout,setup_slack_ns,0.20091
 ambriza_raw_dropout,synth_cells,84046
 ambriza_raw_dropout,timed_endpoints,65406
-ambriza_raw_dropout,wire_length_um,4.17919e+06
+ambriza_raw_dropout,wire_length_um,4.17924e+06
 ambriza_raw_dropout_metal,bench_samples_per_lane_cycle,1
 ambriza_raw_dropout_metal,cell_area_um2,1.42185e+06
 ambriza_raw_dropout_metal,core_area_um2,3.03313e+06
