@@ -348,3 +348,11 @@ Runs
      - 0
      - no marker on either (main rules, release runs); extra rules not run
      - base 1.313, drop 1.427 (sign-off)
+   * - Run 41: the late clock stage (trim once more, useful skew under 0.12 ns, hold passes), the antenna pass and finish on run 40's last setup pass results, at 02e042d
+     - both GDS; own checks PASS on both (clock report, strict antenna, reset margin among them); runs in full SIGNOFF PASS (base 29 checks, drop 30); --release SIGNOFF PASS on both (base 30 checks, drop 31); views-check PASS on both
+     - base +0.120, drop +0.201 (sign-off, func slow)
+     - base 0, drop 0 (sign-off)
+     - base +0.050, drop +0.050
+     - 0
+     - no marker on either (main and extra rules, runs in full)
+     - base 1.313, drop 1.427 (sign-off)

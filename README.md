@@ -9,7 +9,7 @@ controller over a valid/ready port and into a 256-entry log that firmware reads 
 AHB-Lite. The sample clock is 144 MHz and the fabric clock 100 MHz, asynchronous to it. The
 final RTL drop adds a dropout qualifier to every lane and must close in the same outline.
 
-![Routed layout of run 40's base (release 2.0): the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
+![Routed layout of run 41's base (release 2.0): the grade log at the west end of the north row, three lane columns east of it, lane buffers facing the band](doc/images/routed.png)
 
 **Release 1.0** is signed off and is built from commit `dd74a8c` (see "Release 1.0"). Both
 revisions passed sign-off in the one outline: run 27 is `make signoff` at `8d5a49c` with every
@@ -23,17 +23,18 @@ in metal alone needs, and **release 1.2** made `TAP_HOLD` reset to 0x04 in metal
 
 **Release 2.0** is what the sources in this tree describe: release 1.1's spare islands and
 margins, `TAP_HOLD` resetting to 0x04 in the RTL itself, and the mends of five design faults
-with their tests (see "Release 2.0"). Run 40 laid out both revisions from these sources, with
-an antenna diode of its own beside every SRAM input and every gate that an SRAM output drives,
-since run 39's GDS broke the kit's antenna rule at three SRAM inputs while sign-off's antenna
-check passed. Both revisions of run 40 pass
-`signoff run --release` (SIGNOFF PASS, 30 and 31 checks, the lock compared), and the strict
-antenna check, which stands in for sign-off's antenna check at the SRAM edges, passes on both:
-no marker on the base's GDS, and two gates at 200.1 that stand under its 220 on the drop's
-(a listed miss against the rule's 200). Neither is signed off: the base misses the 0.10 ns
-setup margin that the specification keeps for a change in metal (+0.023 ns), and the drop
-misses the specification's `clk_sample` skew budget (0.312 ns against 0.30 ns, own clock
-report). Both misses stand in `signoff/pending` (see "Release 2.0").
+with their tests (see "Release 2.0"). Run 41 is its delivered layout of both revisions: run
+40's stages, which put an antenna diode of its own beside every SRAM input and every gate that
+an SRAM output drives, and after the last setup pass the late clock stage (the trim once more,
+useful skew on registers under 0.12 ns of setup slack, hold passes), the antenna pass and
+finish. **Both revisions of release 2.0 are signed off on run 41**: every own check passes on
+each, the strict antenna check among them, and `signoff run` in full (DRC with the deck's extra
+rules) gives SIGNOFF PASS on the base (29 checks) and on the final drop (30 checks), as does
+`signoff run --release` (SIGNOFF PASS, 30 and 31 checks, the lock compared). The base's setup margin for a change in metal is
++0.120 ns against the specification's 0.10 ns, and the drop's `clk_sample` skew 0.251 ns
+against 0.30 ns. The one row left in `signoff/pending` is a `tool:` row: sign-off's antenna
+check cannot see the nets across an SRAM's edge, and the strict check stands in for it. On the
+drop's GDS that check lets two gates stand at 200.1 against the rule's 200 (within its 220).
 
 ## RTL freeze
 
@@ -104,7 +105,7 @@ Release 1.0 is declared at commit `dd74a8c`, which records run 27; `make signoff
 commit builds and signs it off again. Its
 figures come from run 27, `make signoff` at `8d5a49c` with every check, whose flow stages run
 26 built from an empty build folder at `51bfc7c` (the same stage inputs). Its sign-off
-figures are in run 27's record (`runs/signoff.csv` holds run 40's).
+figures are in run 27's record (`runs/signoff.csv` holds run 41's).
 
 - Base: every own check passes, and `signoff run signoff/ambriza_raw.toml` in full gave
   SIGNOFF PASS (28 checks passed), DRC with the extra rules included. The release run at
@@ -197,6 +198,13 @@ register file. Release 2.0 therefore also changes, for timing alone:
 - `flow/final_setup.tcl`: a last setup pass in the functional mode after the ECO resizes cells on
   the worst failing paths and takes rebuffer chains off paths still failing, since
   the hold passes after the late setup pass move setup and no pass after them timed it.
+- `flow/flow.mk`: the late clock stage after the last setup pass (`make late-clock`): the trim
+  once more on the next extraction, since the second trim judges a group's launched paths
+  before the buffers it puts at their capturing registers (run 40's drop: 0.312 ns of skew);
+  useful skew (`flow/late_skew.tcl`) on each register under 0.12 ns of setup slack (run 40's
+  base: +0.023 ns); and a hold pass in each mode.
+- `flow/reset_margin.tcl` (`make reset-margin`, `make reset-margin-bad`): the fabric reset's
+  margin against a stale statistics report, on each final database.
 
 Run 36 records the tests' failures on the release 1.x RTL. Run 39 was the layout of both
 revisions before the antenna diodes at the SRAM edges (`make flows` from an empty folder at
@@ -219,40 +227,37 @@ Run 39's GDS broke the kit's antenna rule on three SRAM address inputs once the 
 metal and gates were counted and a driver counted only from the metal that joins it (lane 3
 `A_ADDR[1]` 255 on Metal4, lane 4 `A_ADDR[4]` 238 and `A_ADDR[1]` 235 on Metal3, against
 200), which sign-off's antenna check does not see (see "Sign-off"). Report excerpts of run
-39's runs in full are in `doc/reports` (base) and `doc/reports/dropout`.
+41's runs in full are in `doc/reports` (base) and `doc/reports/dropout`.
 
-Run 40 is the layout of both revisions that the sources and scripts in this tree build: every
-SRAM input and every gate that an SRAM output drives has a diode of its own beside it
-(`flow/macro_diodes.tcl`; 2,393 on the base and 2,403 on the drop), and the last setup pass
-reads a failing path's pins by name before it resizes (synthesis to clock tree at `ff7ca3c`,
-global route on at `b3c81f0`, the last setup pass and after at `d6f5219`; see
-`runs/r40_sram_antenna_diodes.rst`):
+Run 40 laid out both revisions with a diode of its own beside every SRAM input and every gate
+that an SRAM output drives (`flow/macro_diodes.tcl`; 2,393 on the base and 2,403 on the
+drop), which mends those antenna faults; it left the base at +0.023 ns of setup and the drop's
+`clk_sample` skew at 0.312 ns (`runs/r40_sram_antenna_diodes.rst`). Run 41 is the layout that
+the sources and scripts in this tree build: run 40's stages up to the last setup pass
+(synthesis to clock tree at `ff7ca3c`, global route to the last setup pass at `d6f5219`), then
+the late clock stage, the antenna pass and finish at this tree's scripts (see
+`runs/r41_late_clock_stage.rst`):
 
-| Figure (run 40) | Base | Final drop |
+| Figure (run 41) | Base | Final drop |
 |---|---|---|
 | Strict antenna check on the GDS (`make antenna-strict`; rule 200, stands up to 220) | **PASS**, no marker | **PASS**; two gates of lane 2's match clock gate (`SCE`, a scan-enable net with no SRAM) at **200.1** from Metal4 up stand, a miss against the rule's 200 |
 | Utilization by the specification's rule, placed (limit) | 50.68% (51.0%) | 55.25% (55.5%) |
-| Setup, `func`, slow corner (margin for a metal change 0.10 ns) | **+0.023 ns** (under the 0.10 ns margin; lane 4's sync detector to aligner) | +0.201 ns |
+| Setup, `func`, slow corner (margin for a metal change 0.10 ns) | +0.120 ns (lane 4's sync detector to aligner) | +0.201 ns |
 | Hold, fast corner | +0.050 ns | +0.050 ns |
-| `clk_sample` / `clk_fabric` skew, slow corner (budget 0.30 ns) | 0.246 / 0.249 ns; insertion 2.645 ns (budget 3.0) | **0.312** / 0.219 ns, a miss; insertion 2.874 ns (budget 3.0) |
-| Own checks | all pass (floorplan, routes, clock report, scan shift, four-state, strict antenna, every bad input) | clock report **FAIL** (skew); floorplan, routes, scan shift, four-state and strict antenna pass |
-| `signoff run --release` | **SIGNOFF PASS** (30 checks), after a record run renewed run 39's figures | **SIGNOFF PASS** (31 checks), after a record run renewed run 39's figures |
-| `signoff run` in full (DRC with the deck's extra rules) | not run on run 40 | not run on run 40 |
-| Power (workload, typical corner) | 73.49 mW | 79.66 mW |
+| `clk_sample` / `clk_fabric` skew, slow corner (budget 0.30 ns) | 0.283 / 0.249 ns; insertion 2.683 ns (budget 3.0) | 0.251 / 0.219 ns; insertion 2.874 ns (budget 3.0) |
+| Fabric reset's least length against a stale statistics report, slow corner (`make reset-margin`) | 5.41 ns left | 6.20 ns left |
+| Own checks | all pass, every bad input fails | all pass |
+| `signoff run` in full (DRC with the deck's extra rules) | **SIGNOFF PASS** (29 checks), no DRC marker | **SIGNOFF PASS** (30 checks), no DRC marker |
+| `signoff run --release` | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (31 checks) |
+| Power (workload, typical corner) | 73.49 mW | 79.67 mW |
+| `make views views-check` | every view; 0.0 ps in every mode and corner, Liberty 241 pins | every view; 0.0 ps in every mode and corner, Liberty 241 pins |
 
-Both release runs pass, but neither revision of run 40 is signed off. The base's setup slack
-at sign-off, +0.023 ns, is
-under the 0.10 ns that the specification keeps for a change in metal, on lane 4's path from
-its sync detector to its aligner's `locked` register, over a 2.7 mm net from the far branch
-of the lane's datapath clock gate. The late setup pass, resizing on the routed database (six
-cells in run 40) and taking the path's rebuffer chain off (seven cells in run 40) left it
-there, and it stands in `signoff/pending` with that figure. The drop's `clk_sample` skew,
-0.312 ns against the specification's 0.30 ns, stands there too: its second trim saw the
-registers from 2.560 to 2.884 ns and left them from 2.562 to 2.874 ns. The record runs that
-renewed `runs/signoff.csv` left out coverage, mutants, gate-level simulation, DRC and LVS,
-which give no recorded figure; the release runs after them ran every check. `make views` and
-`make views-check`, and sign-off runs in full with the DRC deck's extra rules, were not run on
-run 40's databases, and `doc/reports` still holds excerpts of run 39's runs in full.
+Both revisions of run 41 are signed off. The late clock stage mends run 40's two misses at
+their causes: the drop's second trim had held lane 3's six registers at 2.562 ns on a path
+whose capturing register it delayed in the same pass, and the trim on the next extraction
+takes them up (0.312 to 0.251 ns); the base's lane 4 path from the sync detector, on the far
+branch of the lane's datapath gate, to the aligner's `locked` gets a later capturing clock
+(+0.023 to +0.120 ns at sign-off). The record of the runs in full renewed `runs/signoff.csv`.
 
 ## Status of the deliverables
 
@@ -272,20 +277,22 @@ run 40's databases, and `doc/reports` still holds excerpts of run 39's runs in f
   Both revisions add four late passes: setup with repeaters on long nets of failing paths
   and a buffer on each clock-gate enable with less than 0.30 ns of slack (`flow/late_setup.tcl`), the clock trim again, and a hold pass in each mode
   (`flow/late_hold.tcl`). A last setup pass in the functional mode follows the ECO
-  (`flow/final_setup.tcl`, `make final-setup`), then an antenna pass (`flow/antenna_diodes.tcl`,
-  `make antenna`). Before global routing every SRAM input and every gate that an SRAM output
+  (`flow/final_setup.tcl`, `make final-setup`), then the late clock stage (`make late-clock`):
+  the trim once more on the extraction after the second trim, which then sees the capturing
+  groups that the second trim delayed, useful skew (`flow/late_skew.tcl`) on each register
+  whose setup slack is below 0.12 ns, and a hold pass in each mode. An antenna pass
+  (`flow/antenna_diodes.tcl`, `make antenna`) ends the routed passes. Before global routing every SRAM input and every gate that an SRAM output
   drives gets an antenna diode of its own beside it, on free sites with the placed cells
   legalized around it (`flow/macro_diodes.tcl`, `flow/pre_global_route.tcl`), and the antenna
   pass gives one to each such pin that the repairs after it made new. Every pass that changes a net routes the nets with a non-default rule
   again whole, and `flow/check_routes.py` fails the stage on an open clock net
-  (`make check-routes`, `make check-routes-bad`). `flow/late_skew.tcl` (useful skew for the
-  last setup misses) runs only with `ECO_LATE_SKEW` set, which no revision sets (runs 21
-  and 22).
+  (`make check-routes`, `make check-routes-bad`).
 - Hand-off views: `make views` writes, for each revision, the GDS, the LEF abstract, the
   netlist with and without supply pins, SPEF and Liberty at the slow, typical and fast corners,
   and a stand-alone SDC for `func` and `shift` at each corner into `build/views/REVISION/`.
   `make views-check` times each SDC against the project's constraints at its corner and loads
-  each Liberty (run 39, both revisions: 0.0 ps in every mode and corner; not run on run 40).
+  each Liberty (run 41, both revisions: 0.0 ps in every mode and corner, each Liberty 241
+  pins as in the abstract).
   *Ambriza-RAW integration notes* give the chip team the pins, supply, clocks, budgets,
   resets, scan and SRAM ties, with tables from run 16's base.
 - Final drop (dropout qualifier): an ECO on the frozen base. Its changes to the RTL, the model,
@@ -298,10 +305,8 @@ run 40's databases, and `doc/reports` still holds excerpts of run 39's runs in f
   base's macro places.
 - `make signoff` builds both revisions side by side (8 and 6 threads), runs the own checks on
   each and the sign-off run of each in full.
-- `signoff/pending` lists what stands open: the base's setup margin for a change in metal
-  (run 40: +0.023 ns against 0.10 ns), the drop's `clk_sample` skew (run 40: 0.312 ns against
-  0.30 ns), and sign-off's antenna check, which cannot see the nets across an SRAM's edge
-  (a `tool:` row; the strict antenna check stands in).
+- `signoff/pending` lists what stands open: sign-off's antenna check, which cannot see the nets
+  across an SRAM's edge (a `tool:` row; the strict antenna check stands in).
 
 ## Known weaknesses
 
@@ -339,12 +344,24 @@ run 40's databases, and `doc/reports` still holds excerpts of run 39's runs in f
   crossing declarations; the bench checks the reads around back-to-back writes, but no
   assertion holds the phase to one bit a step, and the crossings check leaves Gray coding to
   the bench.
-- The fabric reset's least length (low at two fabric edges) leaves 5.9 ns (base) and 6.7 ns
-  (drop) against a stale statistics report in run 39's layout at the slow corner, read with
-  OpenSTA from the sign-off extraction, outside the flow; it was not measured on run 40's
-  layout. The constraints bound the reset path and each crossing only to 6.9 ns, so that
-  margin depends on the layout, and no check measures it again. The bench drives no fabric reset shorter than the limit, and no
-  gate-level simulation of one was run.
+- The fabric reset's least length (low at two fabric edges) leaves 5.41 ns (base) and 6.20 ns
+  (drop) against a stale statistics report in run 41's layout at the slow corner
+  (`make reset-margin`, in `make signoff`, on the views' extraction). The constraints bound the
+  reset path and each crossing only to 6.9 ns, so that margin depends on the layout, and only
+  that own check holds it; sign-off does not. The bench drives no fabric reset shorter than the
+  limit, and no gate-level simulation of one was run.
+- The second trim (`flow/clock_trim.tcl`, inside the ECO) still judges a group's launched paths
+  on the timing from before its own buffers, so it can hold a group back on a path whose
+  capturing register it delays in the same pass (run 40's drop: lane 3's six registers at
+  2.562 ns, 0.312 ns of skew). The late clock stage's trim, on the next extraction, is what
+  takes such a group up; it is not mended inside the second trim, whose change would build
+  every ECO pass of both revisions again.
+- The useful skew of the late clock stage counts an `sg13g2_buf_2` at a register's clock pin
+  as 0.11 ns; on run 41's base it moved `locked`'s capturing clock by 0.102 ns at sign-off,
+  and the two delayed registers, `locked` and `window_open_q`, are now the base's latest
+  `clk_sample` registers in the own clock report (2.681 and 2.683 ns; the latest before them
+  2.645 ns), which leaves 0.017 ns of the 0.30 ns skew budget. The pass checks the setup and
+  hold of the paths at the register, not the clock's skew budget.
 - The mutant that leaves lane 3's `u_alive_sync/stage2_q` without its reset survives on both
   revisions (control mutants 18 of 20): after a sample reset it makes the lane's alive bit read
   1, 0, 1 on the first three edges instead of 0, 0, 1, while the lane's enable keeps it stopped,
@@ -354,15 +371,16 @@ run 40's databases, and `doc/reports` still holds excerpts of run 39's runs in f
   because `repair_timing` crashed on that database in the global router's callbacks (run 39).
   It reads a failing path's pins by name before it resizes, since the path's points refer into
   the timing graph that a replacement changes. Its rebuffer-chain step first took cells off in
-  run 40's base (seven), on a path that still misses the metal-change margin.
+  run 40's base (seven), on a path that it left under the metal-change margin; the late clock
+  stage's useful skew after it is what meets that margin.
 - The antenna pass after the ECO puts a diode beside every gate pin of a net that the router's
   check names, not only beside the pins over the rule (8 diodes on the base's one net in
-  run 38; none was needed in runs 39 and 40).
+  run 38; none was needed in runs 39 to 41).
 - Sign-off's antenna check cannot see the SRAMs' own metal and gates, so the kit's antenna rule
   at the SRAM edges rests on the project's strict check (`make antenna-strict`), which runs
   only in `make signoff`, not in CI (CI runs its bad layout alone). That check lets a
   cumulative metal ratio of up to 220 stand against the rule's 200; the allowance came with
-  the stricter count, and no figure of the kit's gives it. On run 40's drop two gates of one
+  the stricter count, and no figure of the kit's gives it. On run 40's and run 41's drop two gates of one
   scan-enable pin (lane 2's match clock gate, `SCE`, on a net with no SRAM) stand at 200.1,
   on a net that the router's repair gave diodes joined only above Metal4. The check copies the
   kit's deck by pattern at run time, and fails if the deck's lines that it changes move.
@@ -454,7 +472,8 @@ detailed route, the routed ECO passes, fill; each stage reruns when the content 
 changes). It then runs the project's own checks (floorplan, utilization and spare islands on
 the placed database, clock-net connectivity and the clock report on the routed one, the scan
 shift and four-state simulations on the final netlists, the strict antenna check on each final
-GDS, and a known bad input for each kind of check, which must fail), and beside them `signoff run` on both configurations in full (or the
+GDS, the fabric reset's margin on each final database, and a known bad input for each kind of
+check, which must fail), and beside them `signoff run` on both configurations in full (or the
 checks that `SIGNOFF_ONLY` lists, with commas), at most two at once (`SIGNOFF_PARALLEL`;
 memory), in `func` and `shift` at every corner, recording the figures in `runs/signoff.csv`.
 Run 33 took 2 hours 15 minutes to the base's GDS and 3 hours 40 minutes to the drop's final
@@ -480,4 +499,6 @@ Other targets: `make cases`, `make bench`, `make place`, `make report-place`, `m
 `make views`, `make views-check`, `make views-check-bad`, `make integration-tables`,
 `make dropout-source`, `make dropout-function`, `make dropout-flow`, `make dropout-check-floorplan`,
 `make dropout-size-table`, `make check-routes`, `make check-routes-bad`, `make final-timing`,
-`make spare-cells`, `make antenna-strict`, `make antenna-strict-bad`. `make views` and `make views-check` take both revisions' final databases.
+`make spare-cells`, `make antenna-strict`, `make antenna-strict-bad`, `make late-clock`,
+`make reset-margin`, `make reset-margin-bad`. `make views`, `make views-check` and
+`make reset-margin` take both revisions' final databases.
